@@ -31,10 +31,15 @@ foreach inst [$block getInsts] {
 }
 
 # Build the register tree
+#
+# Only the root net gets the double-spacing rule. By default 1,033 of the
+# 2,789 clock nets carried it, down to the inputs of the 512 link gates, and
+# the first detailed route left 21,138 violations in the crowded lower layers.
 clock_tree_synthesis \
   -root_buf $kit(cts_root) \
   -buf_list $kit(cts_buffers) \
   -sink_clustering_enable \
+  -apply_ndr root_only \
   -repair_clock_nets
 
 # Find the leaf nets: tree buffer outputs that reach register clock pins

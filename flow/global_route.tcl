@@ -9,8 +9,14 @@ read_clocked_constraints
 set_parasitics
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
 
-# Keep a quarter of each layer's tracks for the detailed router, as the kit does
-set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
+# Reserve tracks for the detailed router, most on the pin layers
+#
+# With a flat quarter, M2 took 28% of the wire and 352,000 vias while M5 and
+# M6 stayed under 10% full, and detailed routing of M2 did not converge.
+# Cutting M2 and M3 harder moves the longer nets up.
+foreach {layer adjustment} $routing_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # Route and report the congestion
 set route_log $reports_dir/grt_congestion.txt

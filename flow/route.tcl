@@ -15,6 +15,7 @@ if {![grt::have_routes]} {
 detailed_route \
   -output_drc $reports_dir/route_drc.rpt \
   -droute_end_iter 64 \
+  -drc_report_iter_step 4 \
   -verbose 1
 
 # Count the router's violations

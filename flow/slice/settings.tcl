@@ -22,6 +22,9 @@ set max_signal_layer M6
 set min_clock_layer M4
 set max_clock_layer M6
 
+# Share of each layer's tracks held back from global routing
+set routing_layer_adjustments {M2 0.55 M3 0.4 M4 0.2 M5 0.15 M6 0.15}
+
 # Placement density of the standard cells
 set place_density 0.62
 
