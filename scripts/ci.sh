@@ -59,7 +59,7 @@ signoff_step() {
 echo "ci: function checks of both levels in the background"
 (
   step function_top signoff_step "$OUT/function_top.out" signoff/rte_top.toml -j 6 \
-    --only lock,design,bench,mutants --out "$OUT/signoff_top"
+    --only lock,design,bench,mutants,coverage --out "$OUT/signoff_top"
   step function_slice signoff_step "$OUT/function_slice.out" signoff/rte_slice.toml -j 6 \
     --only lock,design,bench --out "$OUT/signoff_slice"
   echo "$passed $failed ${failures[*]:-}" > "$OUT/function.result"
