@@ -42,9 +42,37 @@ clock_tree_synthesis \
   -apply_ndr root_only \
   -repair_clock_nets
 
-# Find the leaf nets: tree buffer outputs that reach register clock pins
+# Tell whether a clock net comes from the clock port through tree buffers alone
+#
+# Leaves behind a link entry's clock gate also reach register clock pins, and
+# an SRAM hung on one of them would only be clocked when that entry is written.
+proc is_free_running {net tree_masters} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    if {[[$driver getMaster] getName] ni $tree_masters} {
+      return 0
+    }
+    set input [[$driver findITerm A] getNet]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    return [is_free_running $input $tree_masters]
+  }
+  return 0
+}
+
+# Find the free-running leaf nets: tree buffer outputs that reach register clock pins
 set tree_masters [concat $kit(cts_buffers) [list $kit(cts_root)]]
 set leaves {}
+set gated_leaves 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $tree_masters} {
     continue
@@ -56,15 +84,20 @@ foreach inst [$block getInsts] {
   }
   foreach load [$net getITerms] {
     if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK"} {
-      lassign [$output getAvgXY] found x y
-      lappend leaves [list $net $x $y]
+      if {[is_free_running $net $tree_masters]} {
+        lassign [$output getAvgXY] found x y
+        lappend leaves [list $net $x $y]
+      } else {
+        incr gated_leaves
+      }
       break
     }
   }
 }
 if {[llength $leaves] == 0} {
-  stop "the tree has no leaf net"
+  stop "the tree has no free-running leaf net"
 }
+puts "clock: [llength $leaves] free-running leaf nets, $gated_leaves behind clock gates left out"
 
 # Hang each SRAM clock pin on the nearest leaf
 foreach iterm $sram_clock_pins {
