@@ -209,13 +209,48 @@ proc scan_stitch {chains limit report} {
         }
         set previous [$qn getNet]
       }
+      set old_net [$out_port getNet]
       $out_port disconnect
       $out_port connect $previous
+      if {$old_net ne "NULL"} {
+        remove_unloaded $old_net
+      }
       puts $handle "chain $index clock $clock flops [llength $order] first [[lindex $order 0] getName] last [[lindex $order end] getName]"
       puts "scan: chain $index on $clock with [llength $order] flops"
     }
   }
   close $handle
+}
+
+# Remove a net that nothing loads, with the cells that only drive it
+#
+# The RTL ties each scan_out low through a port buffer. Left behind once the
+# port moves to the chain, that buffer still drives a net that write_verilog
+# names after the port, so the netlist would drive scan_out twice.
+proc remove_unloaded {net} {
+  if {[llength [$net getBTerms]] > 0 || [$net getSigType] in {POWER GROUND}} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend inputs [$pin getNet]
+      }
+    }
+    puts "scan: removed [$inst getName], which only drove [$net getName]"
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    remove_unloaded $input
+  }
 }
 
 # Rebuild the scan enable's buffer tree by location
