@@ -968,6 +968,36 @@ module rte_tb;
     corrupt_ctx.delete();
     drain(2000);
     check_counters(1'b0);
+    probe_flush_restart(709);
+  endtask
+
+  // Flush a context whose receiver keeps expecting the first flushed PSN, then offer more
+  task automatic probe_flush_restart(int ctx);
+    int first_after;
+    int delivered;
+    int flushed_after;
+    longint begin_cycle;
+    rx_resync = 1'b0;
+    configure(15, 2, 1, 0, 2);
+    corrupt_ctx[ctx] = 1'b1;
+    repeat (3) offer(ctx);
+    begin_cycle = cycle;
+    while (!model.was_flushed(ctx, 2) && cycle - begin_cycle < 2000) wait_cycles(8);
+    if (!model.was_flushed(ctx, 2)) tb_fail($sformatf("ctx %0d was not flushed", ctx));
+    corrupt_ctx.delete();
+    $display("cycle %0d ctx %0d flushed, receiver expects PSN %0h", cycle, ctx, model.psn_of(ctx, rx_expected[ctx]));
+
+    // offer three more to the recovered receiver
+    first_after = model.accepted[ctx];
+    repeat (3) offer(ctx);
+    drain(3000);
+    delivered = rx_expected[ctx] > first_after ? rx_expected[ctx] - first_after : 0;
+    flushed_after = 0;
+    for (int seq = first_after; seq < first_after + 3; seq++) if (model.was_flushed(ctx, seq)) flushed_after++;
+    $display("cycle %0d ctx %0d after the flush: 3 offered, %0d delivered, %0d flushed, receiver expects PSN %0h",
+             cycle, ctx, delivered, flushed_after, model.psn_of(ctx, rx_expected[ctx]));
+    if (delivered != 3) tb_fail($sformatf("ctx %0d delivered %0d of the 3 descriptors offered after its flush", ctx, delivered));
+    rx_resync = 1'b1;
   endtask
 
   // stale: duplicate, stale and out-of-window answers and code 3

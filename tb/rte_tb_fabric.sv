@@ -51,14 +51,15 @@ module rte_tb_fabric (
     int seq;
     seq = model.seq_of(ctx, psn);
 
-    // skip what a flush returned
-    while (model.was_flushed(ctx, rx_expected[ctx])) begin
+    // Skip what a flush returned, unless the run asks for a receiver that
+    // keeps its place after a flush as a real one does
+    while (rx_resync && model.was_flushed(ctx, rx_expected[ctx])) begin
       rx_expected[ctx]++;
       gap_nacked[ctx] = 1'b0;
     end
 
     // Take as received what a bench-made answer retired, so that the receiver never waits for it
-    if (rx_expected[ctx] < model.head(ctx)) begin
+    if (rx_resync && rx_expected[ctx] < model.head(ctx)) begin
       rx_expected[ctx] = model.head(ctx);
       gap_nacked[ctx] = 1'b0;
     end

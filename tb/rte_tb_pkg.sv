@@ -44,6 +44,7 @@ package rte_tb_pkg;
   bit lose_ctx[int];
   bit lose_next[int];
   bit nack_next[int];
+  bit rx_resync = 1'b1;
 
   // receiver state per context
   int rx_expected[1024];
