@@ -158,7 +158,8 @@ Every data port is a flip-flop at the boundary. ``sch_ready``, ``an_ready``,
      - out
      - 1
      - ``clk``
-     - 1 if the descriptor was flushed, 0 if acknowledged
+     - 1 if the descriptor was flushed or returned unsent in the error
+       state, 0 if acknowledged
    * - ``ahb_hsel``
      - in
      - 1
@@ -362,6 +363,16 @@ cycle per event.
      - in
      - 4 each
      - configuration copies (time-out and retry never 0)
+   * - ``cfg_resume``
+     - in
+     - 1
+     - pulse, leave the error state of ``cfg_resume_ctx``, from the
+       RESUME register of this slice's contexts
+   * - ``cfg_resume_ctx``
+     - in
+     - 8
+     - context of the resume, stable from the pulse until the next
+       RESUME write
    * - ``evt_timeout``
      - out
      - 1
@@ -407,7 +418,34 @@ never overtakes an older one of its context, except that a replay restarts the
 context's stream at the head or at a NACK's PSN. Duplicates on ``pe_`` after a
 replay are allowed. On ``ret_`` the descriptors of a context leave in PSN
 order, and the order between contexts is free. A descriptor with ``ret_error``
-high was flushed after RETRY replays without progress.
+high was flushed after RETRY replays without progress, or was taken while its
+context was in the error state and never sent.
+
+Error state
+-----------
+
+A flush puts its context in the error state. The receiver still expects the
+first flushed PSN, so the context can deliver again only after you restart
+both ends. While the context is in the error state:
+
+* every descriptor of the context taken on ``sch_`` is returned on ``ret_``
+  with ``ret_error`` high, in PSN order, and never appears on ``pe_``,
+  normally within one tick (TICK + 1 unstalled cycles) of reaching its slice;
+* every ACK and NACK of the context is dropped and counted in CNT_DROP;
+* the context has no time-out, backoff or replay.
+
+To leave the state, stop offering descriptors of the context, wait until every
+descriptor of it that you offered has come back on ``ret_``, agree a starting
+PSN with the receiver and give it to the scheduler, then write the context's
+number to RESUME. Every descriptor of the context that you offer after the
+write has ended is sent, from that PSN on. The first ones may leave with
+``pe_replay`` high, because the context drains through a replay while its
+blocked bit is cleared.
+
+A RESUME write for a context that is not in the error state has no effect,
+and neither has one for a context with a descriptor still outstanding in its
+slice. The context then stays in the error state and returns what you offer
+with ``ret_error`` high, so you can see it and write RESUME again.
 
 Latency
 -------
@@ -490,6 +528,12 @@ reset with ``rst_n``.
      - RO
      - 
      - [0] core domain out of reset, as seen in ``hclk``
+   * - 0x018
+     - RESUME
+     - RW
+     - 0
+     - [9:0] context to take out of the error state. A read returns the
+       last context written.
    * - 0x020
      - CNT_NEW
      - RO
@@ -520,7 +564,7 @@ reset with ``rst_n``.
      - RO
      - 0
      - code 3 transfers, and ACKs and NACKs that a slice finds outside the
-       window
+       window or for a context in the error state
    * - 0x038
      - CNT_TIMEOUT
      - RO
@@ -548,6 +592,13 @@ checks it as a range. Counters are 32 bits and wrap.
    * - read or write of STATUS
      - OKAY, never ERROR. Up to two wait states in the first cycles after
        ``hresetn``. A write is ignored.
+   * - read of RESUME
+     - OKAY, no wait state
+   * - write of RESUME, core domain running
+     - OKAY after wait states, about six and at most 16, which end once the
+       core has taken the resume
+   * - write of RESUME while the core domain is in reset
+     - ERROR, and the write has no effect
    * - read of a counter, core domain running
      - OKAY after wait states while the value is fetched from ``clk``, about
        six and at most 16
@@ -555,7 +606,7 @@ checks it as a range. Counters are 32 bits and wrap.
      - OKAY after wait states, ignored
    * - any access to a counter while the core domain is in reset
      - ERROR
-   * - ``ahb_hsize`` other than 2, address not word-aligned, address 0x018,
+   * - ``ahb_hsize`` other than 2, address not word-aligned, address
        0x01C or 0x040 and above
      - ERROR
 
@@ -605,6 +656,18 @@ Where requests meet
        behind it wait until the slice answers an abort.
    * - a new candidate and a NACK or time-out of its context while it waits
      - The candidate is discarded and recorded with ``rec_sent`` 0.
+   * - RESUME write and a descriptor of its context taken on ``sch_``
+       after the write has ended
+     - The descriptor finds the context out of the error state and is
+       sent.
+   * - RESUME write and a descriptor of its context taken before the write
+       has ended
+     - The order is free. The descriptor is returned with ``ret_error``
+       high, or it is sent. If it is still outstanding when the resume
+       reaches the slice, the resume has no effect.
+   * - a NACK of a context in the error state
+     - The NACK is dropped and counted. The blocked bit stays set, and the
+       context stays in the error state.
    * - AHB write, then read of one register in the next transfer
      - The read returns the written value.
    * - AHB read, then write of one register in the next transfer
@@ -630,8 +693,8 @@ Resets
 While ``rst_n`` is low, ``sch_ready``, ``an_ready``, ``pe_valid`` and
 ``ret_valid`` are low, even with ``clk`` stopped. They stay low until the
 synchronized core reset has ended, two ``clk`` edges after ``rst_n`` rises or
-later. Every outstanding descriptor is lost, the counters read 0, and the
-blocked vector is clear. ``STATUS[0]`` reads 0 until the release has crossed
+later. Every outstanding descriptor is lost, the counters read 0, the
+blocked vector is clear and no context is in the error state. ``STATUS[0]`` reads 0 until the release has crossed
 into ``hclk``, and counter accesses end with ERROR until then. Every
 configuration register is sent to the core again after the release, so the
 core uses the programmed values, not the reset values, within 32 ``hclk``
@@ -641,5 +704,9 @@ While ``hresetn`` is low, ``ahb_hreadyout`` is low, even with ``hclk``
 stopped. It rises in the first cycle after the synchronized AHB reset has
 ended, so an access presented in the first cycle after ``hresetn`` rises
 sees wait states and then completes normally. The datapath keeps running on
-its configuration copy. After the release the configuration registers hold
-their reset values and are sent to the core, which then uses them too.
+its configuration copy, and every context in the error state stays in it.
+After the release the configuration registers hold their reset values and are
+sent to the core, which then uses them too. A RESUME write that ``hresetn``
+cuts short may or may not take effect, so write RESUME again after the
+release. A second resume of a context that has left the error state has no
+effect.

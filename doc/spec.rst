@@ -96,7 +96,8 @@ in order again.
 
 A descriptor bank word holds the 96-bit descriptor and its 10-bit context.
 The context word holds head, tail, count, head PSN, state, retry count and
-backoff exponent.
+backoff exponent. The state bits are marked, replay pending, backoff and
+error.
 
 Normal operation
 ----------------
@@ -227,11 +228,51 @@ flushes.
 
 A flush returns every descriptor of the context on ``ret_`` with ``ret_error``
 high, in PSN order, held-back ones included, and clears the retry count and
-backoff exponent. At the tail it requests the clear. Records that arrive
-before the marker carry ``rec_sent`` low, because the bit is still set, and are
-flushed as well. Records after the marker start a new stream. A flush does not
-raise ``rpl_active``. An ACK or NACK of the context that arrives during the
-flush is handled after it, finds an empty window and is dropped.
+backoff exponent. Records that arrive while it runs are flushed as well. A
+flush does not raise ``rpl_active`` and requests no clear, because the context
+enters the error state.
+
+Error state
+~~~~~~~~~~~
+
+After a flush the receiver still expects the first flushed PSN, while the
+scheduler goes on numbering from the PSN after the last flushed one. Nothing
+that the engine sends can close that gap, so a context that simply went on
+would have every later descriptor discarded by the receiver and flushed in
+turn. The context therefore enters the error state when its flush is decided,
+and stays there until software restarts both ends at a common PSN and writes
+its number to the RESUME register.
+
+In the error state the blocked bit stays set, because the slice requests no
+clear. Every new descriptor of the context is discarded by the merge and
+recorded with ``rec_sent`` low. The slice appends it and arms the context's
+timer for one tick, and the expiry starts a flush walk that returns it with
+``ret_error`` high. Such a descriptor is never sent. Every ACK and NACK of the
+context is dropped and counted, and a dropped NACK requests no clear. A retire
+job that was queued behind the flush finds the context in the error state and
+flushes too, so nothing of the context is retired without error. Time-outs,
+backoffs and replays do not happen in this state.
+
+A resume travels with the next configuration copy to ``clk`` and reaches the
+owning slice as a pulse on ``cfg_resume``. The slice holds it in a register
+and takes it into the context pipeline ahead of every record. If the context
+is in the error state, its list is empty and no flush walk of it is left, the
+resume clears the error state and requests a replay of the context. The
+replay finds the list empty or
+holding only records that arrived after the resume, sends those with
+``pe_replay`` high and requests the clear at its tail (rules 4 and 5). Any
+other resume has no effect.
+
+The RESUME write ends only after the core has taken the copy that carries it.
+The pulse reaches the slice's context pipeline about three cycles after that
+copy, while the handshake acknowledge needs at least two ``hclk`` cycles to
+end the write, and a descriptor taken on ``sch_`` after the write needs five
+cycles to reach the slice. Every descriptor that software offers after the
+write has ended therefore finds the context out of the error state.
+
+The error bit is one of the four state bits of the context word and is held
+in each open context register, so the state costs no storage beyond the
+table.
 
 Retire
 ~~~~~~
@@ -304,8 +345,9 @@ while the context's stream is being repaired. The design keeps five rules.
    first replay head of a context, so the top never holds a head of a context
    that it does not see as active.
 4. Only the owning slice clears a bit, by a clear request on ``blk_clr``. It
-   requests a clear when a replay or flush has passed the tail, or when it
-   drops a NACK for a context that is neither replaying nor backing off. It
+   requests a clear when a replay has passed the tail, or when it drops a
+   NACK for a context that is neither replaying, backing off nor in the error
+   state. It
    never requests one while a NACK for that context is in its ``ack_``
    register or queue, and it keeps at most one request outstanding. The top
    rejects the request while a NACK for that context is in ``rte_ackdisp`` or
@@ -463,6 +505,10 @@ free-entry vector.
      - none
      - read and write, none on an open context
      - first
+   * - resume
+     - none
+     - read and write, none on an open context
+     - ahead of records
    * - hit in an open register
      - as above
      - none
@@ -588,7 +634,8 @@ its reset ends.
      - ``hresetn`` alone
    * - What stops
      - The whole ``clk`` domain, slices included. Outstanding descriptors,
-       lists, the blocked vector, queues and counters are lost or cleared.
+       lists, error states, the blocked vector, queues and counters are lost
+       or cleared.
      - The AHB slave and the configuration registers, which return to their
        reset values.
    * - What keeps answering
@@ -941,9 +988,10 @@ to bring it nearest 24,000 placed cells, within 512 to 1,024 in steps of 256.
      - 61 bits
 
 The context word holds head and tail (ENTRY_W bits each), count
-(ENTRY_W + 1 bits), head PSN (24), retry count (4) and backoff exponent (2).
-At 1,024 entries that is 61 bits, which leaves 3 bits of state in the 64-bit
-word. The bank stays 256x128, so a value above 512 adds SRAMs, needs more
+(ENTRY_W + 1 bits), head PSN (24), retry count (4) and backoff exponent (2),
+and four state bits. At 512 entries that is 62 bits. At 768 or 1,024 entries
+the fields take 61 bits and leave only three for state, so a value above 512
+also needs a wider context table or one state bit folded into another field. The bank stays 256x128, so a value above 512 adds SRAMs, needs more
 scan chains and a new slice outline, and must be recorded.
 
 The value chosen is set by the trial synthesis.

@@ -25,6 +25,10 @@ package rte_ref_pkg;
     longint last_nack_cycle[CONTEXTS];
     longint last_replay_cycle[CONTEXTS];
 
+    // error state after a flush, entered at the first error retire
+    bit in_error[CONTEXTS];
+    int error_from[CONTEXTS];
+
     // pending NACK replay per context
     bit nack_pending[CONTEXTS];
     int nack_seq[CONTEXTS];
@@ -98,6 +102,8 @@ package rte_ref_pkg;
         nack_seq[c] = 0;
         nack_low[c] = 0;
         nack_cycle[c] = 0;
+        in_error[c] = 1'b0;
+        error_from[c] = 0;
       end
       store.delete();
       accept_cycle.delete();
@@ -212,6 +218,7 @@ package rte_ref_pkg;
       if (transfer_cycles.size() > queue_capacity) void'(transfer_cycles.pop_front());
 
       // check order on the stream
+      if (in_error[ctx] && seq >= error_from[ctx]) fail(cycle, $sformatf("pe_ ctx %0d PSN %0h sent in the error state", ctx, desc[23:0]));
       if (!replay && seq <= max_sent[ctx]) fail(cycle, $sformatf("pe_ ctx %0d PSN %0h sent again without pe_replay", ctx, desc[23:0]));
       if (seq > last_sent[ctx] + 1 && seq - 1 > covered[ctx]) begin
         skip_ctx.push_back(ctx);
@@ -259,6 +266,14 @@ package rte_ref_pkg;
         return;
       end
       if (code != 2'd0) last_nack_cycle[ctx] = cycle;
+
+      // drop every answer in the error state
+      if (in_error[ctx]) begin
+        count_drop++;
+        if (code == 2'd0) count_ack++;
+        else count_nack++;
+        return;
+      end
       in_window = 1'b0;
       if (started[ctx]) begin
         seq = seq_of(ctx, psn);
@@ -313,6 +328,11 @@ package rte_ref_pkg;
       if (store[key(ctx, seq)] !== desc) fail(cycle, $sformatf("ret_ ctx %0d PSN %0h data %h differs from accepted %h", ctx, desc[23:0], desc, store[key(ctx, seq)]));
 
       // check the cause
+      if (!error && in_error[ctx]) fail(cycle, $sformatf("ret_ ctx %0d PSN %0h retired without error in the error state", ctx, desc[23:0]));
+      if (error && !in_error[ctx]) begin
+        in_error[ctx] = 1'b1;
+        error_from[ctx] = accepted[ctx];
+      end
       if (!error && seq > covered[ctx]) fail(cycle, $sformatf("ret_ ctx %0d PSN %0h retired before an ACK or NACK covered it", ctx, desc[23:0]));
       // A flushing time-out, or a time-out replay aborted before its first head left, is not
       // seen at the ports, so this bound is loose by two. The flush run counts replays exactly.
@@ -324,6 +344,17 @@ package rte_ref_pkg;
       if (error && nack_pending[ctx] && nack_seq[ctx] <= seq) nack_pending[ctx] = 1'b0;
       next_retire[ctx]++;
       outstanding_slice[ctx % SLICES]--;
+    endfunction
+
+    // Leave the error state with both ends restarted at PSN psn, which
+    // continues the context's sequence numbers
+    function void resume(int ctx, logic [23:0] psn, longint cycle);
+      if (!in_error[ctx]) fail(cycle, $sformatf("RESUME of ctx %0d, which is not in the error state", ctx));
+      if (next_retire[ctx] != accepted[ctx]) fail(cycle, $sformatf("RESUME of ctx %0d with %0d descriptors outstanding", ctx, accepted[ctx] - next_retire[ctx]));
+      base[ctx] = int'(psn) - accepted[ctx];
+      in_error[ctx] = 1'b0;
+      replay_events[ctx] = 0;
+      nack_pending[ctx] = 1'b0;
     endfunction
 
     function int sends_of(int ctx, int seq);
