@@ -59,6 +59,8 @@ module rte_slice
   input  logic [3:0]               cfg_backoff,
   input  logic [3:0]               cfg_jitter,
   input  logic [3:0]               cfg_retry,
+  input  logic                     cfg_resume,
+  input  logic [LCTX_W-1:0]        cfg_resume_ctx,
 
   // events
   output logic                     evt_timeout,
@@ -109,6 +111,7 @@ module rte_slice
   logic [ENTRY_W:0]   retire_count;
   logic               retire_chain;
   logic               retire_block;
+  logic               retire_error;
   logic [ENTRY_W-1:0] retire_new_head;
   logic [1:0]         retire_index;
   logic               retire_end;
@@ -265,6 +268,7 @@ module rte_slice
     .count             (retire_count),
     .chain             (retire_chain),
     .block             (retire_block),
+    .error             (retire_error),
     .walk_index        (retire_index),
     .walk_end          (retire_end),
     .walk_code         (retire_code),
@@ -383,6 +387,8 @@ module rte_slice
     .expire_valid        (expire_valid),
     .expire_ctx          (expire_ctx),
     .expire_pop          (expire_pop),
+    .cfg_resume          (cfg_resume),
+    .cfg_resume_ctx      (cfg_resume_ctx),
     .exec_ctx            (exec_ctx),
     .exec_queued         (query_queued[0]),
     .exec_job            (query_job[0]),
@@ -399,6 +405,7 @@ module rte_slice
     .retire_stale        (retire_stale),
     .retire_ctx          (query_ctx[4]),
     .retire_queued       (query_queued[4]),
+    .retire_error        (retire_error),
     .retire_chain        (retire_chain),
     .retire_head         (retire_head),
     .retire_head_psn     (retire_head_psn),

@@ -50,6 +50,7 @@ module slc_ack
   input  logic [ENTRY_W:0]   count,
   input  logic               chain,
   input  logic               block,
+  input  logic               error,
   output logic [1:0]         walk_index,
   output logic               walk_end,
   output logic [1:0]         walk_code,
@@ -128,6 +129,7 @@ module slc_ack
   logic [ENTRY_W+1:0] stop_distance;
   logic               more;
   logic               last_step;
+  logic               flushing;
   logic [2:0]         credits;
   logic               credit_in;
   logic               read_valid;
@@ -335,16 +337,19 @@ module slc_ack
   // the stop is compared by its distance from the head. Stops lie at most
   // ENTRIES behind or ahead of the head, which two bits above the entry
   // width tell apart.
+  // A job queued behind a flush finds its context in the error state and
+  // flushes too, so nothing of that context is retired without error.
+  assign flushing = job_flush[0] || error;
   assign stop_distance = (ENTRY_W+2)'(job_stop[0] - head_psn);
-  assign more = count != '0 && (job_flush[0] || (stop_distance != '0 && !stop_distance[ENTRY_W+1]));
+  assign more = count != '0 && (flushing || (stop_distance != '0 && !stop_distance[ENTRY_W+1]));
   assign read_request = job_valid[0] && more && credits != 3'd0 && !block;
-  assign last_step = count == (ENTRY_W+1)'(1) || (!job_flush[0] && stop_distance == (ENTRY_W+2)'(1));
-  assign walk_end = job_valid[0] && (read_grant ? (last_step && !job_flush[0]) : !more);
+  assign last_step = count == (ENTRY_W+1)'(1) || (!flushing && stop_distance == (ENTRY_W+2)'(1));
+  assign walk_end = job_valid[0] && (read_grant ? (last_step && !flushing) : !more);
   assign walk_index = job_index[0];
   assign walk_code = job_code[0];
   assign walk_progress = job_progress[0];
-  assign walk_flush = job_flush[0];
-  assign walk_stale = job_code[0] != CODE_ACK && !job_flush[0] && stop_distance[ENTRY_W+1];
+  assign walk_flush = flushing;
+  assign walk_stale = job_code[0] != CODE_ACK && !flushing && stop_distance[ENTRY_W+1];
   assign job_pop = walk_end && !chain;
 
   // shift the finished job out, then append the new one
@@ -417,7 +422,7 @@ module slc_ack
 
   always_ff @(posedge clk) begin
     read_ctx <= job_ctx[0];
-    read_error <= job_flush[0];
+    read_error <= flushing;
   end
 
   // drive the retire port from flops

@@ -39,6 +39,10 @@ module slc_ctx
   input  logic [LCTX_W-1:0]  expire_ctx,
   output logic               expire_pop,
 
+  // resume request from the registers
+  input  logic               cfg_resume,
+  input  logic [LCTX_W-1:0]  cfg_resume_ctx,
+
   // NACK lookups for the executing context and the window stage
   output logic [LCTX_W-1:0]  exec_ctx,
   input  logic               exec_queued,
@@ -58,6 +62,7 @@ module slc_ctx
   input  logic               retire_stale,
   output logic [LCTX_W-1:0]  retire_ctx,
   input  logic               retire_queued,
+  output logic               retire_error,
   output logic               retire_chain,
   output logic [ENTRY_W-1:0] retire_head,
   output logic [PSN_W-1:0]   retire_head_psn,
@@ -111,7 +116,7 @@ module slc_ctx
 
   localparam int REGS = 3;
   localparam int COUNT_W = ENTRY_W + 1;
-  localparam int USED_W = 3 * ENTRY_W + 1 + PSN_W + 4 + 2 + 3;
+  localparam int USED_W = 3 * ENTRY_W + 1 + PSN_W + 4 + 2 + 4;
   localparam int PAD_W = 64 - USED_W;
   localparam int CONTEXTS = 256;
 
@@ -120,6 +125,7 @@ module slc_ctx
   localparam logic [2:0] OP_ACK = 3'd2;
   localparam logic [2:0] OP_EXPIRE = 3'd3;
   localparam logic [2:0] OP_START = 3'd4;
+  localparam logic [2:0] OP_RESUME = 3'd5;
 
   // open context registers
   logic               open_valid [REGS];
@@ -135,6 +141,7 @@ module slc_ctx
   logic               open_backoff [REGS];
   logic               open_pend [REGS];
   logic               open_walk [REGS];
+  logic               open_error [REGS];
   logic [COUNT_W-1:0] count_next [REGS];
   logic [REGS-1:0]    left_after;
   logic [1:0]         recent;
@@ -204,6 +211,9 @@ module slc_ctx
   logic               take_start;
   logic               take_ack;
   logic               take_expire;
+  logic               take_resume;
+  logic               resume_valid;
+  logic [LCTX_W-1:0]  resume_ctx;
 
   // executing context
   logic [ENTRY_W-1:0] xr_head;
@@ -215,10 +225,12 @@ module slc_ctx
   logic               xr_backoff;
   logic               xr_pend;
   logic               xr_walk;
+  logic               xr_error;
   logic               x_append;
   logic               x_ack;
   logic               x_expire;
   logic               x_start;
+  logic               x_resume;
   logic               x_stepped;
   logic               y_valid;
   logic [LCTX_W-1:0]  y_ctx;
@@ -228,12 +240,17 @@ module slc_ctx
   logic [PSN_W-1:0]   y_distance;
   logic [COUNT_W-1:0] y_count;
   logic               in_window;
+  logic               y_error;
+  logic               y_live;
   logic               y_drop;
   logic               y_clear_request;
   logic               x_backoff_over;
   logic               x_timeout;
   logic [4:0]         x_retry_bumped;
   logic               x_flush;
+  logic               x_error_flush;
+  logic               x_leave_error;
+  logic               x_set_error;
   logic               nack_behind;
   logic               x_set_marked;
   logic               x_clr_marked;
@@ -249,6 +266,7 @@ module slc_ctx
   logic               rr_pend;
   logic               rr_backoff;
   logic               rr_walk;
+  logic               r_set_error;
   logic [3:0]         base_retry;
   logic [1:0]         base_exp;
   logic [4:0]         bumped_retry;
@@ -281,15 +299,18 @@ module slc_ctx
   assign retire_none = job_count == 2'd0 && pipe_none;
   assign retire_one = (job_count == 2'd0 && pipe_one) || (job_count == 2'd1 && pipe_none);
   assign retire_room = retire_none || retire_one || (job_count == 2'd0 && pipe_two) || (job_count == 2'd1 && pipe_one) || (job_count == 2'd2 && pipe_none);
-  assign take_append = g0_free && append_valid;
+  // A resume goes ahead of every record, so that each record that reaches
+  // the slice after it finds the context out of the error state.
+  assign take_resume = g0_free && resume_valid;
+  assign take_append = g0_free && !resume_valid && append_valid;
   // Keep the retire jobs on one context while the replay walker runs, and on
   // two while it is idle, so that the walkers pin at most two registers and a
   // record always finds one to fill. A replay start waits until one retire
   // context is left.
   assign replay_busy = walk_active || (g0_valid && g0_kind == OP_START) || (g1_valid && g1_kind == OP_START) || (x_valid && x_kind == OP_START);
-  assign take_start = g0_free && !append_valid && start_valid && (retire_none || retire_one);
-  assign take_ack = g0_free && !append_valid && !start_valid && ack_op_valid && (retire_none || (retire_room && ack_op_match) || (retire_one && !replay_busy));
-  assign take_expire = g0_free && !append_valid && !start_valid && !take_ack && expire_valid && retire_none;
+  assign take_start = g0_free && !resume_valid && !append_valid && start_valid && (retire_none || retire_one);
+  assign take_ack = g0_free && !resume_valid && !append_valid && !start_valid && ack_op_valid && (retire_none || (retire_room && ack_op_match) || (retire_one && !replay_busy));
+  assign take_expire = g0_free && !resume_valid && !append_valid && !start_valid && !take_ack && expire_valid && retire_none;
   assign ack_op_match_ctx = retire_pick_ctx;
   assign append_pop = take_append;
   assign start_pop = take_start;
@@ -300,7 +321,22 @@ module slc_ctx
     if (!rst_n) begin
       g0_valid <= 1'b0;
     end else begin
-      g0_valid <= (g0_valid && !g0_leave) || take_append || take_start || take_ack || take_expire;
+      g0_valid <= (g0_valid && !g0_leave) || take_resume || take_append || take_start || take_ack || take_expire;
+    end
+  end
+
+  // hold a resume request until the pipeline takes it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resume_valid <= 1'b0;
+    end else begin
+      resume_valid <= cfg_resume || (resume_valid && !take_resume);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cfg_resume) begin
+      resume_ctx <= cfg_resume_ctx;
     end
   end
 
@@ -313,7 +349,10 @@ module slc_ctx
   end
 
   always_ff @(posedge clk) begin
-    if (take_append) begin
+    if (take_resume) begin
+      g0_kind <= OP_RESUME;
+      g0_ctx <= resume_ctx;
+    end else if (take_append) begin
       g0_kind <= append_marker ? OP_MARKER : OP_APPEND;
       g0_ctx <= append_ctx;
       g0_entry <= append_entry;
@@ -411,7 +450,7 @@ module slc_ctx
   assign table_ce = g0_miss || g1_writeback;
   assign table_we = g1_writeback;
   assign table_addr = g1_valid ? open_ctx[g1_victim] : g0_ctx;
-  assign table_wdata = {{PAD_W{1'b0}}, open_backoff[g1_victim], open_pend[g1_victim], open_marked[g1_victim], open_exp[g1_victim], open_retry[g1_victim], open_psn[g1_victim], open_count[g1_victim], open_tail[g1_victim], open_head[g1_victim]};
+  assign table_wdata = {{PAD_W{1'b0}}, open_error[g1_victim], open_backoff[g1_victim], open_pend[g1_victim], open_marked[g1_victim], open_exp[g1_victim], open_retry[g1_victim], open_psn[g1_victim], open_count[g1_victim], open_tail[g1_victim], open_head[g1_victim]};
 
   rte_sram_256x64 u_table (
     .clk   (clk),
@@ -479,12 +518,14 @@ module slc_ctx
   assign xr_backoff = open_backoff[x_index];
   assign xr_pend = open_pend[x_index];
   assign xr_walk = open_walk[x_index];
+  assign xr_error = open_error[x_index];
   assign exec_ctx = x_ctx;
 
   assign x_append = x_valid && x_kind == OP_APPEND;
   assign x_ack = x_valid && x_kind == OP_ACK;
   assign x_expire = x_valid && x_kind == OP_EXPIRE;
   assign x_start = x_valid && x_kind == OP_START;
+  assign x_resume = x_valid && x_kind == OP_RESUME;
   assign x_stepped = retire_step && retire_index == x_index;
 
   // append behind the tail
@@ -520,14 +561,22 @@ module slc_ctx
   // check the ACK or NACK window
   assign window_ctx = y_ctx;
   assign in_window = y_count != '0 && y_distance[PSN_W-1:COUNT_W] == '0 && y_distance[COUNT_W-1:0] < y_count;
-  assign y_drop = y_valid && !in_window;
-  assign y_clear_request = y_drop && y_code != CODE_ACK && !open_walk[y_index] && !open_backoff[y_index] && !open_pend[y_index] && !window_queued;
+  assign y_error = open_error[y_index];
+  assign y_live = in_window && !y_error;
+  assign y_drop = y_valid && !y_live;
+  assign y_clear_request = y_drop && y_code != CODE_ACK && !y_error && !open_walk[y_index] && !open_backoff[y_index] && !open_pend[y_index] && !window_queued;
 
   // time out or end a backoff
   assign x_backoff_over = x_expire && xr_backoff;
-  assign x_timeout = x_expire && !xr_backoff && xr_count != '0 && !xr_walk && !xr_pend;
+  assign x_timeout = x_expire && !xr_backoff && !xr_error && xr_count != '0 && !xr_walk && !xr_pend;
   assign x_retry_bumped = {1'b0, xr_retry} + 5'd1;
-  assign x_flush = x_timeout && x_retry_bumped > retry_limit;
+  assign x_error_flush = x_expire && xr_error && xr_count != '0;
+  assign x_flush = (x_timeout && x_retry_bumped > retry_limit) || x_error_flush;
+
+  // Leave the error state only with an empty list and no flush walk left,
+  // otherwise ignore the resume.
+  assign x_leave_error = x_resume && xr_error && xr_count == '0 && !exec_job;
+  assign x_set_error = x_flush;
 
   // Start a replay only when no NACK of the context waits anywhere,
   // otherwise give the request back.
@@ -541,14 +590,14 @@ module slc_ctx
   // state changes of the executing operation
   assign x_set_marked = (x_append && !x_flag && (!xr_walk || ((walk_end || walk_stop) && walk_index == x_index))) || (x_timeout && !x_flush);
   assign x_clr_marked = start_done && xr_marked;
-  assign x_set_pend = (x_timeout && !x_flush) || (x_backoff_over && !xr_pend && !xr_walk);
+  assign x_set_pend = (x_timeout && !x_flush) || (x_backoff_over && !xr_pend && !xr_walk) || x_leave_error;
   assign x_clr_pend = start_done;
   assign x_set_walk = start_done;
   assign x_clr_backoff = x_backoff_over;
   assign x_write_retry = x_timeout && !x_flush;
 
   // hand ACK, NACK and flush walks to the retire walker
-  assign job_push = (y_valid && in_window) || x_flush;
+  assign job_push = (y_valid && y_live) || x_flush;
   assign job_push_index = x_flush ? x_index : y_index;
   assign job_push_ctx = x_flush ? x_ctx : y_ctx;
   assign job_push_stop = (y_code == CODE_ACK) ? y_psn + PSN_W'(1) : y_psn;
@@ -567,6 +616,7 @@ module slc_ctx
   assign rr_pend = open_pend[retire_index];
   assign rr_backoff = open_backoff[retire_index];
   assign rr_walk = open_walk[retire_index];
+  assign retire_error = open_error[retire_index];
 
   // backoff of a resource NACK
   assign base_retry = retire_progress ? 4'd0 : rr_retry;
@@ -586,18 +636,20 @@ module slc_ctx
     r_set_pend = 1'b0;
     r_set_marked = 1'b0;
     r_clr_marked = 1'b0;
+    r_set_error = 1'b0;
     r_set_backoff = 1'b0;
     r_clr_backoff = 1'b0;
     r_load = 1'b0;
     r_ticks = 4'd0;
     if (retire_end) begin
       if (retire_flush) begin
+        // Stay blocked in the error state after a flush. Records that
+        // arrive meanwhile are flushed in turn.
         r_write_retry = 1'b1;
         r_retry = 4'd0;
         r_exp = 2'd0;
         r_clr_marked = 1'b1;
         r_clr_backoff = 1'b1;
-        r_set_pend = 1'b1;
         r_load = 1'b1;
       end else if (retire_code == CODE_ACK) begin
         r_write_retry = 1'b1;
@@ -611,6 +663,7 @@ module slc_ctx
         r_write_retry = 1'b1;
       end else if (bumped_retry > retry_limit) begin
         retire_chain = 1'b1;
+        r_set_error = 1'b1;
       end else if (retire_code == CODE_NACK_CRC || backoff_ticks == 4'd0) begin
         r_write_retry = 1'b1;
         r_retry = bumped_retry[3:0];
@@ -651,6 +704,7 @@ module slc_ctx
         open_marked[i] <= fill_word[3*ENTRY_W+PSN_W+7];
         open_pend[i] <= fill_word[3*ENTRY_W+PSN_W+8];
         open_backoff[i] <= fill_word[3*ENTRY_W+PSN_W+9];
+        open_error[i] <= fill_word[3*ENTRY_W+PSN_W+10];
         open_walk[i] <= 1'b0;
       end else begin
         open_count[i] <= count_next[i];
@@ -693,6 +747,9 @@ module slc_ctx
                            || (retire_end && retire_index == 2'(i) && r_set_backoff);
         open_walk[i] <= (open_walk[i] && !((walk_end || walk_stop) && walk_index == 2'(i)))
                         || (x_set_walk && x_index == 2'(i));
+        open_error[i] <= (open_error[i] && !(x_leave_error && x_index == 2'(i)))
+                         || (x_set_error && x_index == 2'(i))
+                         || (retire_end && retire_index == 2'(i) && r_set_error);
       end
     end
   end
@@ -724,9 +781,11 @@ module slc_ctx
   assign pend_ctx[2] = y_ctx;
 
   // load the timers: appends, retire ends, replay ends
-  assign load_valid[0] = x_append && xr_count == '0 && !xr_walk && !xr_pend && !xr_backoff;
+  // A record in the error state arms one tick, whose expiry flushes it. The
+  // arm ignores a backoff that the flush walk ending in this cycle clears.
+  assign load_valid[0] = x_append && xr_count == '0 && (xr_error || (!xr_walk && !xr_pend && !xr_backoff));
   assign load_ctx[0] = x_ctx;
-  assign load_ticks[0] = timeout_ticks;
+  assign load_ticks[0] = xr_error ? 4'd1 : timeout_ticks;
   assign load_valid[1] = r_load;
   assign load_ctx[1] = open_ctx[retire_index];
   assign load_ticks[1] = r_ticks;

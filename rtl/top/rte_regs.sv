@@ -22,6 +22,8 @@ module rte_regs (
   output logic [3:0]  cfg_backoff,
   output logic [3:0]  cfg_jitter,
   output logic [3:0]  cfg_retry,
+  output logic [3:0]  cfg_resume,
+  output logic [7:0]  cfg_resume_ctx,
   input  logic        egress_stalled,
   input  logic        evt_new,
   input  logic        evt_sent,
@@ -50,6 +52,8 @@ module rte_regs (
   logic [3:0]  held_backoff;
   logic [3:0]  held_jitter;
   logic [3:0]  held_retry;
+  logic        held_resume;
+  logic [9:0]  held_resume_ctx;
   logic        count_request;
   logic [2:0]  count_index;
   logic        count_acknowledge_sync;
@@ -90,6 +94,8 @@ module rte_regs (
     .held_backoff       (held_backoff),
     .held_jitter        (held_jitter),
     .held_retry         (held_retry),
+    .held_resume        (held_resume),
+    .held_resume_ctx    (held_resume_ctx),
     .count_request      (count_request),
     .count_index        (count_index),
     .count_acknowledge  (count_acknowledge_sync),
@@ -114,6 +120,8 @@ module rte_regs (
     .held_backoff       (held_backoff),
     .held_jitter        (held_jitter),
     .held_retry         (held_retry),
+    .held_resume        (held_resume),
+    .held_resume_ctx    (held_resume_ctx),
     .count_request      (count_request_sync),
     .count_acknowledge  (count_acknowledge),
     .count_index        (count_index),
@@ -123,6 +131,8 @@ module rte_regs (
     .cfg_backoff        (cfg_backoff),
     .cfg_jitter         (cfg_jitter),
     .cfg_retry          (cfg_retry),
+    .cfg_resume         (cfg_resume),
+    .cfg_resume_ctx     (cfg_resume_ctx),
     .egress_stalled     (egress_stalled),
     .evt_new            (evt_new),
     .evt_sent           (evt_sent),

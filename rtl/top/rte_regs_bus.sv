@@ -31,6 +31,8 @@ module rte_regs_bus #(
   output logic [3:0]  held_backoff,
   output logic [3:0]  held_jitter,
   output logic [3:0]  held_retry,
+  output logic        held_resume,
+  output logic [9:0]  held_resume_ctx,
   output logic        count_request,
   output logic [2:0]  count_index,
   input  logic        count_acknowledge,
@@ -51,20 +53,24 @@ module rte_regs_bus #(
   logic        enter_wait;
   logic        register_write;
   logic        register_read;
+  logic        resume_select;
 
   // data phase
   logic        write_tick;
   logic        write_timeout;
   logic        write_backoff;
   logic        write_retry;
+  logic        write_resume;
   logic        wait_status;
   logic        counter_read;
+  logic        resume_wait;
   logic [2:0]  read_index;
   logic        waiting;
   logic        bus_live;
   logic        status_done;
   logic        write_done;
   logic        count_done;
+  logic        resume_done;
   logic        core_lost;
   logic        finish;
 
@@ -83,6 +89,9 @@ module rte_regs_bus #(
   logic [3:0]  backoff_next;
   logic [3:0]  jitter_next;
   logic [3:0]  retry_next;
+  logic [9:0]  resume_ctx;
+  logic        resume_queued;
+  logic        resume_sent;
   logic        config_written;
   logic        config_pending;
   logic        config_start;
@@ -103,7 +112,8 @@ module rte_regs_bus #(
   assign low_page = (ahb_haddr[11:6] == 6'd0);
   assign word = ahb_haddr[4:2];
   assign counter_select = word_access & low_page & ahb_haddr[5];
-  assign register_select = word_access & low_page & !ahb_haddr[5] & !(word[2] & word[1]);
+  assign register_select = word_access & low_page & !ahb_haddr[5] & (word != 3'd7);
+  assign resume_select = register_select & (word == 3'd6) & ahb_hwrite;
 
   // A STATUS read in the first two cycles after reset waits until the
   // synchronizer holds the real core state.
@@ -111,7 +121,7 @@ module rte_regs_bus #(
 
   // classify the transfer
   assign enter_error = transfer & !counter_select & !register_select;
-  assign enter_wait = transfer & (counter_select | early_status);
+  assign enter_wait = transfer & (counter_select | early_status | resume_select);
   assign register_write = transfer & register_select & ahb_hwrite;
   assign register_read = transfer & register_select & !ahb_hwrite;
 
@@ -133,11 +143,13 @@ module rte_regs_bus #(
       write_timeout <= 1'b0;
       write_backoff <= 1'b0;
       write_retry <= 1'b0;
+      write_resume <= 1'b0;
     end else begin
       write_tick <= register_write & (word == 3'd1);
       write_timeout <= register_write & (word == 3'd2);
       write_backoff <= register_write & (word == 3'd3);
       write_retry <= register_write & (word == 3'd4);
+      write_resume <= register_write & (word == 3'd6);
     end
   end
 
@@ -146,6 +158,7 @@ module rte_regs_bus #(
     if (ready) begin
       wait_status <= early_status;
       counter_read <= counter_select & !ahb_hwrite;
+      resume_wait <= resume_select;
       read_index <= word;
     end
   end
@@ -163,10 +176,11 @@ module rte_regs_bus #(
   // resolve a waiting transfer
   assign waiting = bus_live & !ready & !ahb_hresp;
   assign status_done = waiting & wait_status & status_valid;
-  assign write_done = waiting & !wait_status & !counter_read & core_running;
+  assign write_done = waiting & !wait_status & !counter_read & !resume_wait & core_running;
   assign count_done = waiting & count_live & count_acknowledge;
-  assign core_lost = waiting & !wait_status & status_valid & !core_running & !count_done;
-  assign finish = status_done | write_done | count_done;
+  assign resume_done = waiting & resume_wait & resume_sent & !resume_queued & config_acknowledge;
+  assign core_lost = waiting & !wait_status & status_valid & !core_running & !count_done & !resume_done;
+  assign finish = status_done | write_done | count_done | resume_done;
 
   // A waiting transfer ends with OKAY or turns into the first ERROR cycle,
   // and the first ERROR cycle is always followed by the second.
@@ -212,7 +226,7 @@ module rte_regs_bus #(
 
   // Resend after every write, after this reset, and while the core is in
   // reset, so that the core copies match once it runs again.
-  assign config_written = write_tick | write_timeout | write_backoff | write_retry;
+  assign config_written = write_tick | write_timeout | write_backoff | write_retry | write_resume;
   assign config_start = config_pending & !config_request & !config_acknowledge & core_running;
 
   // track the configuration handshake
@@ -223,6 +237,27 @@ module rte_regs_bus #(
     end else begin
       config_pending <= config_written | !core_running | (config_pending & !config_start);
       config_request <= config_start | (config_request & !config_acknowledge);
+    end
+  end
+
+  // A resume rides on the next configuration copy. Its write ends only once
+  // the core has taken that copy, so a descriptor offered after the write
+  // reaches the slice behind the resume.
+  always_ff @(posedge hclk) begin
+    if (!hrst_n) begin
+      resume_ctx <= '0;
+    end else if (write_resume & !core_lost) begin
+      resume_ctx <= ahb_hwdata[9:0];
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (!hrst_n) begin
+      resume_queued <= 1'b0;
+      resume_sent <= 1'b0;
+    end else begin
+      resume_queued <= (write_resume & !core_lost) | (resume_queued & !config_start & !(core_lost & resume_wait));
+      resume_sent <= (config_start & resume_queued) | (resume_sent & !config_acknowledge);
     end
   end
 
@@ -242,6 +277,17 @@ module rte_regs_bus #(
     held_backoff <= backoff;
     held_jitter <= jitter;
     held_retry <= retry | {3'd0, retry == 4'd0};
+    held_resume_ctx <= resume_ctx;
+  end
+
+  // The resume flag gates a pulse in the core, so unlike the held data it
+  // has a reset value.
+  always_ff @(posedge hclk) begin
+    if (!hrst_n) begin
+      held_resume <= 1'b0;
+    end else if (config_start) begin
+      held_resume <= resume_queued;
+    end
   end
 
   // A request that loses its transfer to a core reset stays raised until
@@ -279,6 +325,7 @@ module rte_regs_bus #(
       end
       3'd4: read_data[3:0] = retry_next;
       3'd5: read_data[0] = core_running;
+      3'd6: read_data[9:0] = resume_ctx;
       default: read_data = '0;
     endcase
   end

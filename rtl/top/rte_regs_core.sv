@@ -17,6 +17,8 @@ module rte_regs_core #(
   input  logic [3:0]  held_backoff,
   input  logic [3:0]  held_jitter,
   input  logic [3:0]  held_retry,
+  input  logic        held_resume,
+  input  logic [9:0]  held_resume_ctx,
   input  logic        count_request,
   output logic        count_acknowledge,
   input  logic [2:0]  count_index,
@@ -26,6 +28,8 @@ module rte_regs_core #(
   output logic [3:0]  cfg_backoff,
   output logic [3:0]  cfg_jitter,
   output logic [3:0]  cfg_retry,
+  output logic [3:0]  cfg_resume,
+  output logic [7:0]  cfg_resume_ctx,
   input  logic        egress_stalled,
   input  logic        evt_new,
   input  logic        evt_sent,
@@ -82,12 +86,25 @@ module rte_regs_core #(
       cfg_backoff <= BACKOFF_RESET;
       cfg_jitter <= JITTER_RESET;
       cfg_retry <= RETRY_RESET;
+      cfg_resume_ctx <= '0;
     end else begin
       tick_period <= held_tick;
       cfg_timeout <= held_timeout;
       cfg_backoff <= held_backoff;
       cfg_jitter <= held_jitter;
       cfg_retry <= held_retry;
+      cfg_resume_ctx <= held_resume_ctx[9:2];
+    end
+  end
+
+  // pulse the owning slice's resume with the copy
+  always_ff @(posedge clk) begin
+    for (int slice = 0; slice < 4; slice++) begin
+      if (!rst_n) begin
+        cfg_resume[slice] <= 1'b0;
+      end else begin
+        cfg_resume[slice] <= config_load & held_resume & (held_resume_ctx[1:0] == 2'(slice));
+      end
     end
   end
 

@@ -71,6 +71,8 @@ module rte_top
   logic [3:0]                      cfg_backoff;
   logic [3:0]                      cfg_jitter;
   logic [3:0]                      cfg_retry;
+  logic [SLICES-1:0]               cfg_resume;
+  logic [LCTX_W-1:0]               cfg_resume_ctx;
 
   // records and markers
   logic [SLICES-1:0]               rec_valid;
@@ -453,6 +455,8 @@ module rte_top
     .cfg_backoff    (cfg_backoff),
     .cfg_jitter     (cfg_jitter),
     .cfg_retry      (cfg_retry),
+    .cfg_resume     (cfg_resume),
+    .cfg_resume_ctx (cfg_resume_ctx),
     .egress_stalled (egress_stalled),
     .evt_new        (evt_new),
     .evt_sent       (evt_sent),
@@ -506,6 +510,8 @@ module rte_top
     .cfg_backoff    (cfg_backoff),
     .cfg_jitter     (cfg_jitter),
     .cfg_retry      (cfg_retry),
+    .cfg_resume     (cfg_resume[0]),
+    .cfg_resume_ctx (cfg_resume_ctx),
     .evt_timeout    (slice_evt_timeout[0]),
     .evt_flush      (slice_evt_flush[0]),
     .evt_drop       (slice_evt_drop[0])
@@ -552,6 +558,8 @@ module rte_top
     .cfg_backoff    (cfg_backoff),
     .cfg_jitter     (cfg_jitter),
     .cfg_retry      (cfg_retry),
+    .cfg_resume     (cfg_resume[1]),
+    .cfg_resume_ctx (cfg_resume_ctx),
     .evt_timeout    (slice_evt_timeout[1]),
     .evt_flush      (slice_evt_flush[1]),
     .evt_drop       (slice_evt_drop[1])
@@ -598,6 +606,8 @@ module rte_top
     .cfg_backoff    (cfg_backoff),
     .cfg_jitter     (cfg_jitter),
     .cfg_retry      (cfg_retry),
+    .cfg_resume     (cfg_resume[2]),
+    .cfg_resume_ctx (cfg_resume_ctx),
     .evt_timeout    (slice_evt_timeout[2]),
     .evt_flush      (slice_evt_flush[2]),
     .evt_drop       (slice_evt_drop[2])
@@ -644,6 +654,8 @@ module rte_top
     .cfg_backoff    (cfg_backoff),
     .cfg_jitter     (cfg_jitter),
     .cfg_retry      (cfg_retry),
+    .cfg_resume     (cfg_resume[3]),
+    .cfg_resume_ctx (cfg_resume_ctx),
     .evt_timeout    (slice_evt_timeout[3]),
     .evt_flush      (slice_evt_flush[3]),
     .evt_drop       (slice_evt_drop[3])
