@@ -202,4 +202,19 @@ the same kind of review as the plan.
      - The top captures every slice output in a flip-flop, as it drives
        every slice input from one.
      - top placement timing in the runs table
-
+   * - R21
+     - The receiver expects PSN 5, and PSN 5 to 7 fail until the retry
+       limit. The flush returns them and unblocks the context, the scheduler
+       goes on with PSN 8, and the receiver discards it as out of order and
+       its NACK 5 as outside the window. PSN 8 and every later descriptor
+       time out and are flushed in turn, although the destination has
+       recovered.
+     - serious
+     - A flush puts the context in an error state. Its blocked bit stays
+       set, every later descriptor returns with ``ret_error`` unsent, and
+       its ACKs and NACKs are dropped. Software restarts both ends at a
+       common PSN and writes RESUME, whose write ends once the resume has
+       reached the core, so every descriptor offered after it is sent.
+     - ``+test=flush`` (a receiver that keeps its place after the flush,
+       error returns, a NACK in the error state, RESUME and delivery from
+       the new PSN), ``+test=regs``

@@ -15,6 +15,7 @@ module rte_tb;
   localparam logic [11:0] REG_BACKOFF = 12'h00C;
   localparam logic [11:0] REG_RETRY = 12'h010;
   localparam logic [11:0] REG_STATUS = 12'h014;
+  localparam logic [11:0] REG_RESUME = 12'h018;
   localparam logic [11:0] REG_CNT_NEW = 12'h020;
   localparam logic [11:0] REG_CNT_SENT = 12'h024;
   localparam logic [11:0] REG_CNT_REPLAY = 12'h028;
@@ -386,6 +387,22 @@ module rte_tb;
 
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
+  endtask
+
+  // Restart a context in the error state at a new PSN at both ends, then leave the state
+  task automatic resume_context(int ctx);
+    logic [23:0] psn;
+    logic [31:0] data;
+    bit error;
+    int waits;
+    psn = 24'($urandom());
+    next_psn[ctx] = int'(psn);
+    model.resume(ctx, psn, cycle);
+    u_fabric.restart(ctx, model.accepted[ctx]);
+    ahb_access(1'b1, REG_RESUME, 3'd2, 32'hFFFF_FC00 | ctx, data, error, waits);
+    if (error) tb_fail($sformatf("RESUME write of ctx %0d got ERROR", ctx));
+    if (waits == 0 || waits > 16) tb_fail($sformatf("RESUME write took %0d wait states, expected 1 to 16", waits));
+    $display("cycle %0d ctx %0d resumed at PSN %0h after %0d wait states", cycle, ctx, psn, waits);
   endtask
 
   // Reset both domains, program the registers, and release the core
@@ -946,11 +963,12 @@ module rte_tb;
         tb_fail($sformatf("ctx %0d sent its head %0d times before the flush, expected %0d with RETRY %0d", targets[i], model.sends_of(targets[i], 0), retry_setting + 1, retry_setting));
     end
 
-    // heal the targets and send more
+    // heal the targets, restart them and send more
     corrupt_ctx.delete();
     resource_ctx.delete();
     lose_ctx.delete();
     flushed_before = model.count_flush;
+    foreach (targets[i]) resume_context(targets[i]);
     foreach (targets[i]) repeat (5) offer(targets[i]);
     wait_cycles(1000);
     drain(4000);
@@ -971,14 +989,18 @@ module rte_tb;
     probe_flush_restart(709);
   endtask
 
-  // Flush a context whose receiver keeps expecting the first flushed PSN, then offer more
+  // Flush a context whose receiver keeps expecting the first flushed PSN,
+  // offer more in the error state, then restart both ends and resume
   task automatic probe_flush_restart(int ctx);
     int first_after;
     int delivered;
     int flushed_after;
+    int sent_after;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
     longint begin_cycle;
     rx_resync = 1'b0;
-    configure(15, 2, 1, 0, 2);
+    configure(15, 4, 1, 0, 2);
     corrupt_ctx[ctx] = 1'b1;
     repeat (3) offer(ctx);
     begin_cycle = cycle;
@@ -987,16 +1009,42 @@ module rte_tb;
     corrupt_ctx.delete();
     $display("cycle %0d ctx %0d flushed, receiver expects PSN %0h", cycle, ctx, model.psn_of(ctx, rx_expected[ctx]));
 
-    // offer three more to the recovered receiver
+    // offer three more, which come back with ret_error unsent
     first_after = model.accepted[ctx];
     repeat (3) offer(ctx);
     drain(3000);
-    delivered = rx_expected[ctx] > first_after ? rx_expected[ctx] - first_after : 0;
     flushed_after = 0;
-    for (int seq = first_after; seq < first_after + 3; seq++) if (model.was_flushed(ctx, seq)) flushed_after++;
-    $display("cycle %0d ctx %0d after the flush: 3 offered, %0d delivered, %0d flushed, receiver expects PSN %0h",
-             cycle, ctx, delivered, flushed_after, model.psn_of(ctx, rx_expected[ctx]));
-    if (delivered != 3) tb_fail($sformatf("ctx %0d delivered %0d of the 3 descriptors offered after its flush", ctx, delivered));
+    sent_after = 0;
+    for (int seq = first_after; seq < first_after + 3; seq++) begin
+      if (model.was_flushed(ctx, seq)) flushed_after++;
+      sent_after += model.sends_of(ctx, seq);
+    end
+    $display("cycle %0d ctx %0d in the error state: 3 offered, %0d sent, %0d flushed, receiver expects PSN %0h",
+             cycle, ctx, sent_after, flushed_after, model.psn_of(ctx, rx_expected[ctx]));
+    if (flushed_after != 3 || sent_after != 0) tb_fail($sformatf("ctx %0d in the error state sent %0d and flushed %0d of 3 descriptors", ctx, sent_after, flushed_after));
+
+    // Let the receiver NACK its expected PSN, which is dropped and does not unblock the context
+    reg_read(REG_CNT_DROP, drops_before);
+    answer_front(2'd1, ctx, rx_expected[ctx]);
+    wait_cycles(40);
+    first_after = model.accepted[ctx];
+    offer(ctx);
+    drain(1000);
+    reg_read(REG_CNT_DROP, drops_after);
+    if (drops_after != drops_before + 1) tb_fail($sformatf("CNT_DROP rose by %0d for one NACK in the error state", drops_after - drops_before));
+    if (!model.was_flushed(ctx, first_after) || model.sends_of(ctx, first_after) != 0) tb_fail($sformatf("ctx %0d left the error state after a NACK", ctx));
+
+    // restart both ends and offer right after the write
+    resume_context(ctx);
+    first_after = model.accepted[ctx];
+    flushed_after = int'(model.count_flush);
+    repeat (6) offer(ctx);
+    drain(3000);
+    delivered = rx_expected[ctx] - first_after;
+    $display("cycle %0d ctx %0d after RESUME: 6 offered, %0d delivered, %0d flushed, receiver expects PSN %0h",
+             cycle, ctx, delivered, int'(model.count_flush) - flushed_after, model.psn_of(ctx, rx_expected[ctx]));
+    if (delivered != 6) tb_fail($sformatf("ctx %0d delivered %0d of the 6 descriptors offered after RESUME", ctx, delivered));
+    if (model.count_flush != flushed_after) tb_fail($sformatf("ctx %0d flushed after RESUME", ctx));
     rx_resync = 1'b1;
   endtask
 
@@ -1308,6 +1356,8 @@ module rte_tb;
     reg_expect(REG_RETRY, 32'hF, 32'd4);
     reg_expect(REG_STATUS, 32'h1, 32'h0);
     expect_error(1'b0, REG_CNT_SENT, 3'd2);
+    expect_error(1'b1, REG_RESUME, 3'd2);
+    reg_expect(REG_RESUME, 32'hFFFF_FFFF, 32'h0);
     @(posedge clk);
     #0.2;
     rst_n = 1'b1;
@@ -1330,6 +1380,11 @@ module rte_tb;
     reg_expect(REG_RETRY, 32'hFFFF_FFFF, 32'h0);
     reg_write(REG_TIMEOUT, 32'h5);
     reg_write(REG_RETRY, 32'h6);
+
+    // ignore a resume of a context that is not in the error state
+    ahb_access(1'b1, REG_RESUME, 3'd2, 32'hFFFF_F9C5, data, error, waits);
+    if (error || waits == 0 || waits > 16) tb_fail($sformatf("RESUME write gave %s after %0d wait states", error ? "ERROR" : "OKAY", waits));
+    reg_expect(REG_RESUME, 32'hFFFF_FFFF, 32'h1C5);
 
     // Write then read one register back to back, then read then write
     u_ahb.access_pair(1'b1, REG_TICK, 32'h0000_4321, 1'b0, REG_TICK, 32'h0, data, data2, error);
@@ -1385,7 +1440,6 @@ module rte_tb;
     expect_error(1'b1, REG_TICK, 3'd0);
     expect_error(1'b0, 12'h006, 3'd2);
     expect_error(1'b1, 12'h00A, 3'd2);
-    expect_error(1'b0, 12'h018, 3'd2);
     expect_error(1'b0, 12'h01C, 3'd2);
     expect_error(1'b1, 12'h040, 3'd2);
     expect_error(1'b0, 12'h800, 3'd2);

@@ -38,6 +38,14 @@ module rte_tb_fabric (
 
   initial clear();
 
+  // Restart one context's receiver at a sequence number, as software does
+  function automatic void restart(int ctx, int seq);
+    rx_expected[ctx] = seq;
+    last_acked[ctx] = seq - 1;
+    unacked_since[ctx] = -1;
+    gap_nacked[ctx] = 1'b0;
+  endfunction
+
   function automatic void push_answer(logic [1:0] code, int ctx, int seq);
     an_item_t item;
     item.code = code;
