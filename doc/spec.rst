@@ -255,13 +255,12 @@ backoffs and replays do not happen in this state.
 
 A resume travels with the next configuration copy to ``clk`` and reaches the
 owning slice as a pulse on ``cfg_resume``. The slice holds it in a register
-and takes it into the context pipeline ahead of every record. If the context
-is in the error state, its list is empty and no flush walk of it is left, the
-resume clears the error state and requests a replay of the context. The
-replay finds the list empty or
-holding only records that arrived after the resume, sends those with
-``pe_replay`` high and requests the clear at its tail (rules 4 and 5). Any
-other resume has no effect.
+and takes it into the context pipeline ahead of every waiting record. If the
+context is in the error state, its list is empty and no flush walk of it is
+left, the resume clears the error state and requests a replay of the context.
+The replay finds the list empty or holding only records that arrived after
+the resume, sends those with ``pe_replay`` high and requests the clear at its
+tail (rules 4 and 5). Any other resume has no effect.
 
 The RESUME write ends only after the core has taken the copy that carries it.
 The pulse reaches the slice's context pipeline about three cycles after that
@@ -270,9 +269,9 @@ end the write, and a descriptor taken on ``sch_`` after the write needs five
 cycles to reach the slice. Every descriptor that software offers after the
 write has ended therefore finds the context out of the error state.
 
-The error bit is one of the four state bits of the context word and is held
-in each open context register, so the state costs no storage beyond the
-table.
+The error bit is one of the four state bits of the context word, with one
+flip-flop in each open context register, so the state needs no vector of its
+own.
 
 Retire
 ~~~~~~

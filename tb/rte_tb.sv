@@ -1034,6 +1034,21 @@ module rte_tb;
     if (drops_after != drops_before + 1) tb_fail($sformatf("CNT_DROP rose by %0d for one NACK in the error state", drops_after - drops_before));
     if (!model.was_flushed(ctx, first_after) || model.sends_of(ctx, first_after) != 0) tb_fail($sformatf("ctx %0d left the error state after a NACK", ctx));
 
+    // Ignore a RESUME while descriptors of the context are still in its slice, held by a retire stall
+    ret_ready_percent = 0;
+    first_after = model.accepted[ctx];
+    repeat (10) offer(ctx);
+    while (model.accepted[ctx] < first_after + 10) wait_cycles(4);
+    wait_cycles(100);
+    reg_write(REG_RESUME, ctx);
+    wait_cycles(20);
+    ret_ready_percent = 100;
+    offer(ctx);
+    drain(1000);
+    flushed_after = 0;
+    for (int seq = first_after; seq < first_after + 11; seq++) if (model.was_flushed(ctx, seq)) flushed_after++;
+    if (flushed_after != 11) tb_fail($sformatf("ctx %0d flushed %0d of 11 descriptors around a RESUME with descriptors outstanding", ctx, flushed_after));
+
     // restart both ends and offer right after the write
     resume_context(ctx);
     first_after = model.accepted[ctx];
@@ -1384,6 +1399,7 @@ module rte_tb;
     // ignore a resume of a context that is not in the error state
     ahb_access(1'b1, REG_RESUME, 3'd2, 32'hFFFF_F9C5, data, error, waits);
     if (error || waits == 0 || waits > 16) tb_fail($sformatf("RESUME write gave %s after %0d wait states", error ? "ERROR" : "OKAY", waits));
+    $display("cycle %0d RESUME right after a RETRY write took %0d wait states", cycle, waits);
     reg_expect(REG_RESUME, 32'hFFFF_FFFF, 32'h1C5);
 
     // Write then read one register back to back, then read then write
