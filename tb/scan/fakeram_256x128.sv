@@ -1,0 +1,24 @@
+// Descriptor bank model
+
+module fakeram_256x128 (
+  input  logic           clk,
+  input  logic           ce_in,
+  input  logic           we_in,
+  input  logic [7:0]     addr_in,
+  input  logic [127:0]   wd_in,
+  output logic [127:0]   rd_out
+);
+
+  logic [127:0] words [0:255];
+
+  // Write, and read the word as it was
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      words[addr_in] <= wd_in;
+    end
+    if (ce_in) begin
+      rd_out <= words[addr_in];
+    end
+  end
+
+endmodule
