@@ -218,6 +218,7 @@ clean:
 FORCE:
 
 include flow/top.mk
+include flow/checks.mk
 
 # Landing checks, as CI runs them
 .PHONY: ci
