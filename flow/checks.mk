@@ -21,6 +21,8 @@ FLAT_TRIAL_TOP_NETLIST ?= $(TOP)/synth/rte_top.v
 FLAT_TRIAL_SLICE_NETLIST ?= $(SLICE)/synth/rte_slice.v
 FLAT_TRIAL_SLICE_LIB_SLOW ?= $(SLICE)/views/rte_slice_ss.lib
 FLAT_TRIAL_SLICE_LIB_FAST ?= $(SLICE)/views/rte_slice_ff.lib
+FLAT_TRIAL_TOP_SPEF ?=
+FLAT_TRIAL_SLICE_SPEF ?=
 
 .PHONY: scan-shift-slice scan-shift-top scan-shift-bad-input flat-timing flat-timing-trial flat-timing-bad-input
 
@@ -58,11 +60,12 @@ flat-timing: $(KIT)
 	  --slice-lib-slow $(FLAT_SLICE_LIB_SLOW) --slice-lib-fast $(FLAT_SLICE_LIB_FAST) \
 	  --out $(CHECKS)/flat_timing 2>&1 | tee $(CHECKS)/flat_timing.log
 
-# Flat timing trial without parasitics, which never stands for the final check
+# Flat timing trial without parasitics or clock trees, which never stands for the final check
 flat-timing-trial: $(KIT)
 	@mkdir -p $(CHECKS)
-	bash scripts/flat_timing.sh --kit $(KIT) --threads $(CHECK_THREADS) --no-spef \
+	bash scripts/flat_timing.sh --kit $(KIT) --threads $(CHECK_THREADS) --no-spef --ideal-clocks \
 	  --top-netlist $(FLAT_TRIAL_TOP_NETLIST) --slice-netlist $(FLAT_TRIAL_SLICE_NETLIST) \
+	  --top-spef "$(FLAT_TRIAL_TOP_SPEF)" --slice-spef "$(FLAT_TRIAL_SLICE_SPEF)" \
 	  --slice-lib-slow $(FLAT_TRIAL_SLICE_LIB_SLOW) --slice-lib-fast $(FLAT_TRIAL_SLICE_LIB_FAST) \
 	  --out $(CHECKS)/flat_timing_trial 2>&1 | tee $(CHECKS)/flat_timing_trial.log
 

@@ -8,8 +8,8 @@ cd "$root"
 usage() {
   echo "usage: $0 --top-netlist FILE --slice-netlist FILE --top-spef FILE --slice-spef FILE"
   echo "          --slice-lib-slow FILE --slice-lib-fast FILE --out DIR [--sdc FILE] [--kit KIT] [--threads N] [--no-spef]"
-  echo "          [--top NAME] [--block NAME]"
-  echo "--no-spef times pre-route netlists without parasitics and with ideal clocks, as a trial only."
+  echo "          [--ideal-clocks] [--top NAME] [--block NAME]"
+  echo "--no-spef accepts a missing SPEF and --ideal-clocks times netlists from before the clock tree, both as trials only."
   exit 2
 }
 
@@ -31,6 +31,7 @@ kit=build/kit/kit.tcl
 out=""
 threads=3
 no_spef=0
+ideal_clocks=0
 while [ $# -gt 0 ]; do
   case "$1" in
     --top) top=$2; shift 2 ;;
@@ -46,6 +47,7 @@ while [ $# -gt 0 ]; do
     --out) out=$2; shift 2 ;;
     --threads) threads=$2; shift 2 ;;
     --no-spef) no_spef=1; shift ;;
+    --ideal-clocks) ideal_clocks=1; shift ;;
     *) usage ;;
   esac
 done
@@ -107,7 +109,7 @@ run() {
   local block_lib=$3
   local name=${view}_$corner
   echo "flat_timing: $view run at corner $corner, log in $out/$name.log"
-  FLAT_VIEW=$view CORNER=$corner TOP=$top BLOCK=$block KIT="$kit" SDC="$sdc" NO_SPEF=$no_spef \
+  FLAT_VIEW=$view CORNER=$corner TOP=$top BLOCK=$block KIT="$kit" SDC="$sdc" NO_SPEF=$no_spef IDEAL_CLOCKS=$ideal_clocks \
     TOP_NETLIST="$top_netlist" BLOCK_NETLIST="$slice_netlist" TOP_SPEF="$top_spef" BLOCK_SPEF="$slice_spef" \
     BLOCK_LIB="$block_lib" SUMMARY="$out/$name.txt" \
     sta -no_init -no_splash -threads "$threads" -exit scripts/flat_timing.tcl > "$out/$name.log" 2>&1
@@ -166,8 +168,8 @@ compare ff || failed=1
 if [ $failed -ne 0 ]; then
   fail "see the lines above and the logs in $out"
 fi
-if [ $no_spef -eq 1 ]; then
-  echo "flat_timing: trial without SPEF passed; the final check needs every SPEF"
+if [ $no_spef -eq 1 ] || [ $ideal_clocks -eq 1 ]; then
+  echo "flat_timing: trial passed, with --no-spef or --ideal-clocks, which never stands for the final check"
   exit 0
 fi
 echo "PASS flat_timing"

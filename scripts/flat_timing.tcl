@@ -70,8 +70,11 @@ read_file_or_stop read_verilog [setting TOP_NETLIST]
 if {$view eq "flat"} {
   read_file_or_stop read_verilog [setting BLOCK_NETLIST]
 }
-set link_report [capture {link_design -no_black_boxes $top}]
-puts -nonewline $link_report
+set link_report [capture {set linked [link_design $top]}]
+if {!$linked} {
+  puts $link_report
+  stop "link_design $top failed"
+}
 
 # Allow only physical-only cells without a model
 set unmodelled {}
@@ -119,22 +122,46 @@ foreach copy $copies {
   }
 }
 
-# Count the nets that no SPEF annotates, by copy
-set unannotated 0
+# List the loaded nets that no SPEF annotates, in full or in part
+#
+# An SRAM output bit that nothing reads has no wire and no SPEF entry, so
+# a driver whose net has no load is left out.
+set unannotated {}
 if {[llength $missing] == 0} {
   set annotation [capture {report_parasitic_annotation -report_unannotated}]
-  set unannotated_nets [regexp -all -inline -line {^\s+\S+\s*$} $annotation]
-  set unannotated [llength $unannotated_nets]
-  puts "flat_timing: $unannotated unannotated nets"
+  set section ""
+  foreach line [split $annotation "\n"] {
+    if {[regexp {^Found \d+ unannotated drivers} $line]} {
+      set section full
+    } elseif {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+      set section partial
+    } elseif {[regexp {^ (\S+)\s*$} $line all name]} {
+      set loaded 1
+      if {$section eq "full"} {
+        set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+        set loaded [expr {$net ne "" && ([llength [get_pins -quiet -of_objects $net]] > 1 || [llength [get_ports -quiet -of_objects $net]] > 0)}]
+      }
+      if {$loaded} {
+        lappend unannotated $name
+      }
+    }
+  }
+  set handle [open [file rootname $summary_path].unannotated.txt w]
+  puts $handle [join $unannotated "\n"]
+  close $handle
+  puts "flat_timing: [llength $unannotated] loaded nets without parasitics, listed in [file rootname $summary_path].unannotated.txt"
 }
 
-# Read the constraints, with the tree built once parasitics are real
+# Read the constraints and propagate the clocks through their trees
 #
-# A trial without SPEF times pre-route netlists, whose clock nets have no
-# tree yet, so it keeps the clocks ideal.
-set ::clock_tree_built [expr {!$no_spef}]
+# A trial on netlists from before the clock tree keeps the clocks ideal,
+# since a bare clock net would reach its flops several hundred ps late.
+set ideal_clocks [setting IDEAL_CLOCKS 0]
+set ::clock_tree_built [expr {!$ideal_clocks}]
 read_file_or_stop read_sdc [setting SDC]
-if {!$no_spef} {
+if {$ideal_clocks} {
+  puts "flat_timing: CLOCKS IDEAL, for a trial before the clock tree only"
+} else {
   set_propagated_clock [all_clocks]
 }
 
@@ -171,7 +198,7 @@ puts $summary "view $view"
 puts $summary "corner $corner"
 puts $summary "copies [llength $copies]"
 puts $summary "spef_missing [llength $missing] $missing"
-puts $summary "unannotated $unannotated"
+puts $summary "unannotated [llength $unannotated]"
 puts $summary "unconstrained $unconstrained"
 
 # Report the worst setup and hold by capturing clock
@@ -231,8 +258,8 @@ if {[llength $missing] > 0} {
     lappend faults "no SPEF for $missing"
   }
 }
-if {$unannotated > 0} {
-  lappend faults "$unannotated nets without parasitics"
+if {[llength $unannotated] > 0} {
+  lappend faults "[llength $unannotated] loaded nets without parasitics"
 }
 if {$unconstrained > 0} {
   lappend faults "$unconstrained unconstrained endpoints"

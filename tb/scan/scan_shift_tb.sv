@@ -87,6 +87,7 @@ module scan_shift_tb;
     end
     total = longest + PATTERN;
     $display("scan_shift: %0d chains, longest %0d, flushing with %0d shifts of 0", CHAINS, longest, longest + 2);
+    $fflush();
 
     // Open the clock gates' latches with the clock low
     #(4 * HALF_PERIOD);
@@ -102,6 +103,7 @@ module scan_shift_tb;
 
     // Shift the pattern and compare every chain after every shift
     $display("scan_shift: shifting %0d bits, marker %b then 0011 repeated", total, MARKER);
+    $fflush();
     for (int shifts = 1; shifts <= total; shifts++) begin
       scan_in = {SCAN_WIDTH{stream_bit(shifts - 1)}};
       shift_once();
@@ -125,6 +127,7 @@ module scan_shift_tb;
       end
       if (shifts % 500 == 0) begin
         $display("scan_shift: %0d of %0d shifts", shifts, total);
+        $fflush();
       end
     end
 
