@@ -232,7 +232,11 @@ foreach copy $copies {
     foreach delay {max min} check {setup hold} {
       set text [capture {report_checks -path_delay $delay {*}$selection -format full_clock -fields {input_pin} -digits 1}]
       set slack ""
-      regexp -line {^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $text all slack
+      foreach {all value} [regexp -all -inline -line {^\s*(-?[0-9.]+)\s+slack \((?:MET|VIOLATED)\)} $text] {
+        if {$slack eq "" || $value < $slack} {
+          set slack $value
+        }
+      }
       lappend figures $check [figure $slack]
       puts $paths_report "$copy $side $check"
       puts $paths_report $text
