@@ -118,7 +118,7 @@ run() {
   return $status
 }
 
-# Setup at the slow corner, hold at both, as sign-off times them
+# Time setup and hold at the slow corner, then at the fast one
 failed=0
 rm -f "$out"/flat_*.txt "$out"/views_*.txt
 for corner in ss ff; do

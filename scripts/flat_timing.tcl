@@ -249,7 +249,7 @@ close $paths_report
 close $summary
 puts "flat_timing: paths across the copies' ports in $details"
 
-# Judge the flat view; the view run is only the reference
+# Judge the flat run, and take the view run as the reference only
 if {$view eq "views"} {
   puts "flat_timing: reference run done"
   exit 0

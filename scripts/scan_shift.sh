@@ -111,8 +111,8 @@ width=$(awk -v top="$level" '
 
 # Turn a flop name of the report into a hierarchical reference
 #
-# The report keeps OpenROAD's escaped brackets; the netlist writes each
-# name once as an escaped identifier.
+# The report keeps OpenROAD's escaped brackets, while the netlist writes
+# each name as one escaped identifier.
 chain_rows() {
   local report=$1
   local prefix=$2

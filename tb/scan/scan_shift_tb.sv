@@ -54,13 +54,16 @@ module scan_shift_tb;
     return logic'(((index - 8) >> 1) & 1);
   endfunction
 
-  // Expected scan_out after a number of shifts; every SDFH stage inverts
+  // Give scan_out as expected after a number of shifts
+  //
+  // Every SDFH stage has only QN, so a chain of odd length inverts the stream.
   function automatic logic expected_out(input int chain, input int shifts);
     logic value;
     value = shifts >= chain_length[chain] ? stream_bit(shifts - chain_length[chain]) : 1'b0;
     return value ^ logic'(chain_length[chain] & 1);
   endfunction
 
+  // Pulse the tester clock once
   task automatic shift_once();
     #(HALF_PERIOD) clk = 1'b1;
     #(HALF_PERIOD) clk = 1'b0;
