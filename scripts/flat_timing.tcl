@@ -202,20 +202,24 @@ puts $summary "unannotated [llength $unannotated]"
 puts $summary "unconstrained $unconstrained"
 
 # Report the worst setup and hold by capturing clock
+set details [file rootname $summary_path].paths.txt
+set paths_report [open $details w]
 foreach clock [get_clocks *] {
   set name [get_full_name $clock]
   set setup [worst_slack [find_timing_paths -path_delay max -to $clock -group_path_count 1]]
   set hold [worst_slack [find_timing_paths -path_delay min -to $clock -group_path_count 1]]
   puts "flat_timing: clock $name setup [figure $setup] ps hold [figure $hold] ps"
   puts $summary "clock $name setup [figure $setup] hold [figure $hold]"
+  foreach delay {max min} check {setup hold} {
+    puts $paths_report "clock $name $check"
+    puts $paths_report [capture {report_checks -path_delay $delay -to $clock -format full_clock -fields {input_pin} -digits 1}]
+  }
 }
 
 # Report the worst paths across each copy's ports
 #
 # Read flat, a path crosses the copy's hierarchical pins. With the view, a
 # path into the copy ends at its pin and a path out of it starts there.
-set details [file rootname $summary_path].paths.txt
-set paths_report [open $details w]
 foreach copy $copies {
   set inputs [get_pins -filter "direction == input" $copy/*]
   set outputs [get_pins -filter "direction == output" $copy/*]
@@ -247,7 +251,7 @@ foreach copy $copies {
 }
 close $paths_report
 close $summary
-puts "flat_timing: paths across the copies' ports in $details"
+puts "flat_timing: worst path of each clock and across the copies' ports in $details"
 
 # Judge the flat run, and take the view run as the reference only
 if {$view eq "views"} {
