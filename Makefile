@@ -224,3 +224,8 @@ include flow/checks.mk
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# Every level to GDS and views, then signoff on each level and the project's own checks
+.PHONY: signoff
+signoff: backend-slice backend-top
+	CORES=$(THREADS) bash scripts/signoff.sh
