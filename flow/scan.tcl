@@ -86,30 +86,78 @@ proc clock_root {iterm} {
   return ""
 }
 
+# Tell whether a net is driven by a clock gate
+proc is_gated_clock {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Order a group of flops as a snake that starts and ends at the north edge
+#
+# The flops behind one clock gate stay together in the chain. Their clock
+# comes about 25 ps after the free-running flops' at the fast corner, so each
+# shift path from a free-running flop into a gated one needs hold buffers;
+# kept together, a gate's flops cost that once instead of at every flop.
 proc snake_order {flops} {
-  set xs {}
+  set units {}
+  set gated {}
   foreach flop $flops {
-    lappend xs [lindex [$flop getLocation] 0]
+    set net [[$flop findITerm CLK] getNet]
+    if {[is_gated_clock $net]} {
+      dict lappend gated $net $flop
+    } else {
+      lassign [$flop getLocation] x y
+      lappend units [list $x $y [list $flop]]
+    }
+  }
+  dict for {net members} $gated {
+    set sum_x 0
+    set sum_y 0
+    set by_y {}
+    foreach flop $members {
+      lassign [$flop getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend by_y [list $y $flop]
+    }
+    set ordered {}
+    foreach item [lsort -integer -index 0 $by_y] {
+      lappend ordered [lindex $item 1]
+    }
+    set count [llength $members]
+    lappend units [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $ordered]
+  }
+
+  # Walk down the west half and up the east half
+  set xs {}
+  foreach unit $units {
+    lappend xs [lindex $unit 0]
   }
   set xs [lsort -integer $xs]
   set middle [lindex $xs [expr {[llength $xs] / 2}]]
   set down {}
   set up {}
-  foreach flop $flops {
-    lassign [$flop getLocation] x y
+  foreach unit $units {
+    lassign $unit x y members
     if {$x < $middle} {
-      lappend down [list $y $x $flop]
+      lappend down [list $y $x $members]
     } else {
-      lappend up [list $y $x $flop]
+      lappend up [list $y $x $members]
     }
   }
   set order {}
   foreach item [lsort -integer -decreasing -index 0 $down] {
-    lappend order [lindex $item 2]
+    lappend order {*}[lindex $item 2]
   }
   foreach item [lsort -integer -increasing -index 0 $up] {
-    lappend order [lindex $item 2]
+    lappend order {*}[lindex $item 2]
   }
   return $order
 }

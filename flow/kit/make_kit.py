@@ -200,7 +200,7 @@ def main():
     rc_lines += layer_rc(platform / "setRC.tcl")
     rc_lines.append("")
     rc_lines.append("# The kit's clock estimate of 51 ohm/um is an average over all layers.")
-    rc_lines.append("# The tree is routed on M5 (19 ohm/um), so clock wires take M5's values.")
+    rc_lines.append("# The tree's long wires run on M4 to M6, so clock wires take M5's values (19 ohm/um).")
     rc_lines.append("set_wire_rc -clock -layer M5")
     (out / "layer_rc.tcl").write_text("\n".join(rc_lines) + "\n")
 

@@ -19,8 +19,12 @@ set macro_halo 2.0
 # Routing layers
 set min_signal_layer M2
 set max_signal_layer M6
-set min_clock_layer M4
 set max_clock_layer M6
+
+# Clock nets may use every signal layer. With M4 as their lowest layer, the
+# detailed router had to leave its guides at each of the 10,000 clock pins on
+# M1, and its first pass ran for an hour and a half.
+set min_clock_layer M2
 
 # Share of each layer's tracks held back from global routing
 set routing_layer_adjustments {M2 0.55 M3 0.4 M4 0.2 M5 0.15 M6 0.15}
