@@ -42,6 +42,55 @@ clock_tree_synthesis \
   -apply_ndr root_only \
   -repair_clock_nets
 
+# Drive each clock gate's flops straight from the gate
+#
+# The tree builder hangs two BUFx12f under every gate, 1,024 buffers for the
+# link entries' nine flops each, in the densest part of the slice. Without
+# them the gate drives its own flops at about the same arrival, since the
+# gate's output then slows by what the buffers added.
+set tree_masters [concat $kit(cts_buffers) [list $kit(cts_root)]]
+proc tree_below {net tree_masters} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] in $tree_masters} {
+      lappend found $inst
+      lappend found {*}[tree_below [[$inst findITerm Y] getNet] $tree_masters]
+    }
+  }
+  return $found
+}
+set dropped_buffers 0
+set dropped_loads 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  foreach buffer [tree_below $gated_net $tree_masters] {
+    set buffer_net [[$buffer findITerm Y] getNet]
+    foreach iterm [$buffer_net getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        $iterm disconnect
+        $iterm connect $gated_net
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $buffer_net
+    incr dropped_buffers
+  }
+  foreach iterm [$gated_net getITerms] {
+    if {[string match clkload* [[$iterm getInst] getName]]} {
+      odb::dbInst_destroy [$iterm getInst]
+      incr dropped_loads
+    }
+  }
+}
+puts "clock: removed $dropped_buffers tree buffers and $dropped_loads dummy loads below the clock gates"
+
 # Tell whether a clock net comes from the clock port through tree buffers alone
 #
 # Leaves behind a link entry's clock gate also reach register clock pins, and
@@ -70,7 +119,6 @@ proc is_free_running {net tree_masters} {
 }
 
 # Find the free-running leaf nets: tree buffer outputs that reach register clock pins
-set tree_masters [concat $kit(cts_buffers) [list $kit(cts_root)]]
 set leaves {}
 set gated_leaves 0
 foreach inst [$block getInsts] {
