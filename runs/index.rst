@@ -75,6 +75,15 @@ overflow and DRC are blank until the stage that measures them has run.
      - 127,978 (trial)
      -
      - 45,466 own cells, band 49.0%
+   * - :doc:`slice-backend-2`
+     - slice
+     - detailed route, stopped in its second pass
+     - +56.2
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 18,289 after the first pass
+     - 52,153 cells at global route
 
 .. toctree::
    :hidden:
@@ -82,3 +91,4 @@ overflow and DRC are blank until the stage that measures them has run.
    trial-placement
    slice-backend-1
    top-placement-2
+   slice-backend-2
