@@ -25,7 +25,6 @@
   "rtl/top/rte_regs_bus.sv",
   "rtl/top/rte_regs_core.sv",
   "rtl/top/rte_retire.sv",
-  "rtl/top/rte_ring_fifo.sv",
   "rtl/top/rte_shift_fifo.sv",
   "rtl/top/rte_top.sv"
  ],

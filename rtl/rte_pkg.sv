@@ -14,7 +14,7 @@ package rte_pkg;
   localparam int BANKS = ENTRIES / 256;
   localparam int ENTRY_W = $clog2(ENTRIES);
   localparam int ACK_QUEUE = 8;
-  localparam int REC_QUEUE = 8;
+  localparam int REC_QUEUE = 16;
 
   // top buffers
   localparam int EGRESS_DEPTH = 512;

@@ -77,6 +77,9 @@ module rte_tb;
   int generate_percent;
   int hot_ctx;
   int hot_percent;
+  int burst_longest;
+  int burst_left;
+  int burst_slice;
   bit hooks_on;
   int tail_nack_percent;
   int tail_offer_percent;
@@ -303,6 +306,16 @@ module rte_tb;
 
   function automatic int pick_ctx();
     if (hot_percent > 0 && $urandom_range(99) < hot_percent) return hot_ctx;
+
+    // Send bursts of 1 to burst_longest descriptors to random contexts of one random slice
+    if (burst_longest > 0) begin
+      if (burst_left == 0) begin
+        burst_left = $urandom_range(burst_longest, 1);
+        burst_slice = $urandom_range(SLICES - 1);
+      end
+      burst_left--;
+      return $urandom_range(CONTEXTS / SLICES - 1) * SLICES + burst_slice;
+    end
     return pool[$urandom_range(pool.size() - 1)];
   endfunction
 
@@ -659,6 +672,8 @@ module rte_tb;
 
     probe_replay_order();
     probe_abort_pairs();
+    probe_replay_end_hold();
+    probe_walker_share();
 
     // Refuse the first send of every context, so that each blocked bit must hold a new descriptor
     configure(15, 4, 2, 1, 15);
@@ -803,6 +818,124 @@ module rte_tb;
     $display("cycle %0d abort pair probe: two NACKs on each slice during its walk", cycle);
     fabric_hold = 1'b0;
     drain(2000);
+  endtask
+
+  // Offer three descriptors of a slice-0 context around the end of its short replay while the
+  // other slices replay long lists, then one of an idle context. The bit of the context is clear
+  // when the third is looked up in some rounds, so a descriptor that leaves as new must leave
+  // within the 9-cycle bound, as must the one behind it.
+  task automatic probe_replay_end_hold();
+    int busy[SLICES];
+    int target[8];
+    int first[8];
+    int idle[8];
+    int timed;
+    longint worst;
+    longint begin_cycle;
+    bit waiting;
+    configure(63, 15, 1, 0, 15);
+    fabric_hold = 1'b1;
+    for (int s = 1; s < SLICES; s++) begin
+      busy[s] = 9 * SLICES + s;
+      repeat (80) offer(busy[s]);
+    end
+    for (int round = 0; round < 8; round++) begin
+      target[round] = (12 + round) * SLICES;
+      idle[round] = (40 + round) * SLICES + 2;
+      repeat (2) offer(target[round]);
+    end
+
+    // wait until every descriptor has left once
+    begin_cycle = cycle;
+    do begin
+      wait_cycles(1);
+      waiting = sch_queue.size() > 0 || sch_valid;
+      for (int s = 1; s < SLICES; s++) if (model.max_sent[busy[s]] < model.accepted[busy[s]] - 1) waiting = 1'b1;
+    end while (waiting && cycle - begin_cycle < 300);
+
+    // replay the long lists, then one short list a round with new traffic at its end
+    for (int s = 1; s < SLICES; s++) answer_front(2'd1, busy[s], model.head(busy[s]));
+    wait_cycles(12);
+    for (int round = 0; round < 8; round++) begin
+      answer_front(2'd1, target[round], model.head(target[round]));
+      wait_cycles(10 + 2 * round);
+      first[round] = model.accepted[target[round]];
+      repeat (3) offer(target[round]);
+      offer(idle[round]);
+      wait_cycles(30 - 2 * round);
+    end
+    fabric_hold = 1'b0;
+    drain(2000);
+
+    // time every descriptor that left as new
+    worst = 0;
+    timed = 0;
+    for (int round = 0; round < 8; round++) begin
+      for (int k = 0; k < 4; k++) begin
+        longint key;
+        key = (k < 3) ? model.key(target[round], first[round] + k) : model.key(idle[round], model.accepted[idle[round]] - 1);
+        if (model.first_send_cycle.exists(key) && !model.first_send_replay[key]) begin
+          longint took;
+          took = model.first_send_cycle[key] - model.accept_cycle[key];
+          timed++;
+          if (took > worst) worst = took;
+          if (took > 9) tb_fail($sformatf("replay end hold: ctx %0d, descriptor %0d of round %0d, left as new %0d cycles after its transfer", (k < 3) ? target[round] : idle[round], k, round, took));
+        end
+      end
+    end
+    $display("cycle %0d replay end hold probe: %0d descriptors left as new, the slowest after %0d cycles", cycle, timed, worst);
+  endtask
+
+  // Keep one context of every slice replaying under steady new traffic, which its walk must
+  // append and send, then NACK another context of slice 0. The CRC NACK must start its replay
+  // within 100 cycles while the traffic lasts, the walk of 16 heads that it may wait for at a
+  // quarter of the merge and the start of its own.
+  task automatic probe_walker_share();
+    int busy[SLICES];
+    int target;
+    longint nack_at;
+    longint begin_cycle;
+    bit waiting;
+    configure(63, 15, 1, 0, 15);
+    fabric_hold = 1'b1;
+    target = 30 * SLICES;
+    for (int s = 0; s < SLICES; s++) begin
+      busy[s] = 20 * SLICES + s;
+      repeat (8) offer(busy[s]);
+    end
+    repeat (3) offer(target);
+
+    // wait until every descriptor has left once
+    begin_cycle = cycle;
+    do begin
+      wait_cycles(1);
+      waiting = sch_queue.size() > 0 || sch_valid || model.max_sent[target] < model.accepted[target] - 1;
+      for (int s = 0; s < SLICES; s++) if (model.max_sent[busy[s]] < model.accepted[busy[s]] - 1) waiting = 1'b1;
+    end while (waiting && cycle - begin_cycle < 100);
+
+    // replay the busy contexts and offer them one descriptor a cycle in turn
+    for (int s = 0; s < SLICES; s++) answer_front(2'd1, busy[s], model.head(busy[s]));
+    pool.delete();
+    for (int s = 0; s < SLICES; s++) pool.push_back(busy[s]);
+    generate_full = 1'b1;
+    generate_on = 1'b1;
+    wait_cycles(60);
+    nack_at = cycle;
+    answer_front(2'd1, target, model.head(target));
+    while (model.last_replay_cycle[target] < nack_at && cycle - nack_at < 100) wait_cycles(1);
+    generate_on = 1'b0;
+    generate_full = 1'b0;
+    if (model.last_replay_cycle[target] < nack_at) begin
+      while (model.last_replay_cycle[target] < nack_at && cycle - nack_at < 1000) wait_cycles(1);
+      if (model.last_replay_cycle[target] < nack_at) tb_fail($sformatf("walker share probe: ctx %0d never replayed after its CRC NACK", target));
+      else tb_fail($sformatf("walker share probe: ctx %0d replayed %0d cycles after its CRC NACK, only once the traffic to the walked contexts stopped", target, model.last_replay_cycle[target] - nack_at));
+    end else begin
+      $display("cycle %0d walker share probe: ctx %0d replayed %0d cycles after its CRC NACK under steady traffic to four walked contexts", cycle, target, model.last_replay_cycle[target] - nack_at);
+    end
+    pool.delete();
+    for (int c = 0; c < 48; c++) pool.push_back(c);
+    fabric_hold = 1'b0;
+    drain(3000);
   endtask
 
   // timeout: one-entry lists with new traffic, then a long packet-engine stall
@@ -1149,10 +1282,16 @@ module rte_tb;
     int given[SLICES];
     start(255, 8, 2, 3, 4);
 
-    // fill the egress queue and NACK the waiting descriptors
-    for (int c = 0; c < 16; c++) pool.push_back(c);
+    // Offer one descriptor a cycle in bursts of up to 16 to one slice, each record opening a
+    // context, and measure the rate that the record credits leave
+    if (!$value$plusargs("burst_longest=%d", burst_longest)) burst_longest = 16;
     generate_full = 1'b1;
     generate_on = 1'b1;
+    measure("burst_desc_per_kcycle", 100, 600, 744);
+    burst_longest = 0;
+
+    // fill the egress queue and NACK the waiting descriptors
+    for (int c = 0; c < 16; c++) pool.push_back(c);
     wait_cycles(100);
     pe_ready_percent = 0;
     wait_cycles(700);
@@ -1684,6 +1823,12 @@ module rte_tb;
     int played;
     int passed_count;
     bit passed;
+
+    // play one scenario alone on request
+    if ($value$plusargs("scenario=%s", name)) begin
+      play_scenario(name, passed);
+      return;
+    end
     index = $fopen("tests/cases/index.txt", "r");
     if (index == 0) begin
       tb_fail("tests/cases/index.txt cannot be opened");
@@ -1721,6 +1866,8 @@ module rte_tb;
     int seed;
     model = new(EGRESS_DEPTH + 1);
     other_slave_wait = 1'b0;
+    burst_longest = 0;
+    burst_left = 0;
     rst_n = 1'b0;
     hresetn = 1'b0;
     generate_on = 1'b0;

@@ -137,10 +137,16 @@ module rte_slice
   logic [ENTRY_W-1:0] append_notify_entry;
   logic               append_notify_sent;
   logic               marker_notify;
+  logic               marker_applied;
+  logic [LCTX_W-1:0]  held_query;
+  logic               held_in_record;
+  logic               held_in_append;
+  logic               held_found;
   logic               walk_active;
   logic [1:0]         walk_index;
   logic               walk_end;
   logic               walk_stop;
+  logic               walk_yield;
   logic               replay_request;
   logic [ENTRY_W-1:0] replay_entry;
   logic               replay_grant;
@@ -195,6 +201,8 @@ module rte_slice
     .append_flag   (append_flag),
     .append_psn    (append_psn),
     .append_pop    (append_pop),
+    .held_query    (held_query),
+    .held_found    (held_in_record),
     .crd_record    (crd_record)
   );
 
@@ -287,6 +295,8 @@ module rte_slice
   );
 
   // replay pick and walker
+  assign held_found = held_in_record || held_in_append;
+
   slc_replay u_replay (
     .clk              (clk),
     .rst_n            (rst_sync_n),
@@ -312,8 +322,12 @@ module rte_slice
     .append_entry     (append_notify_entry),
     .append_sent      (append_notify_sent),
     .marker_notify    (marker_notify),
+    .marker_applied   (marker_applied),
+    .held_query       (held_query),
+    .held_found       (held_found),
     .retire_step      (retire_grant),
     .retire_index     (retire_index),
+    .retire_ctx       (query_ctx[4]),
     .retire_entry     (retire_head),
     .retire_new_head  (retire_new_head),
     .retire_block     (retire_block),
@@ -322,6 +336,7 @@ module rte_slice
     .walk_index       (walk_index),
     .walk_end         (walk_end),
     .walk_stop        (walk_stop),
+    .walk_yield       (walk_yield),
     .read_request     (replay_request),
     .read_entry       (replay_entry),
     .read_grant       (replay_grant),
@@ -422,10 +437,14 @@ module rte_slice
     .walk_index          (walk_index),
     .walk_end            (walk_end),
     .walk_stop           (walk_stop),
+    .walk_yield          (walk_yield),
     .append_notify       (append_notify),
     .append_notify_entry (append_notify_entry),
     .append_notify_sent  (append_notify_sent),
     .marker_notify       (marker_notify),
+    .marker_applied      (marker_applied),
+    .held_query          (held_query),
+    .held_found          (held_in_append),
     .link_next           (link_next),
     .link_write          (link_write),
     .link_write_entry    (link_write_entry),

@@ -81,10 +81,14 @@ module slc_ctx
   input  logic [1:0]         walk_index,
   input  logic               walk_end,
   input  logic               walk_stop,
+  input  logic               walk_yield,
   output logic               append_notify,
   output logic [ENTRY_W-1:0] append_notify_entry,
   output logic               append_notify_sent,
   output logic               marker_notify,
+  output logic               marker_applied,
+  input  logic [LCTX_W-1:0]  held_query,
+  output logic               held_found,
 
   // link of the stepping walker, link write of an append
   input  logic [ENTRY_W-1:0] link_next,
@@ -536,6 +540,12 @@ module slc_ctx
   assign append_notify_entry = x_entry;
   assign append_notify_sent = x_flag;
   assign marker_notify = x_valid && x_kind == OP_MARKER;
+  assign marker_applied = x_flag;
+
+  // find an append of a held-back record of the queried context
+  assign held_found = (g0_valid && g0_kind == OP_APPEND && !g0_flag && g0_ctx == held_query)
+                      || (g1_valid && g1_kind == OP_APPEND && !g1_flag && g1_ctx == held_query)
+                      || (x_append && !x_flag && x_ctx == held_query);
 
   // The window check of an ACK or NACK takes a second stage: the distance
   // to the head is registered here and compared with the count taken in the
@@ -588,7 +598,7 @@ module slc_ctx
   assign start_remaining = xr_marked ? xr_count - COUNT_W'(x_stepped) : '0;
 
   // state changes of the executing operation
-  assign x_set_marked = (x_append && !x_flag && (!xr_walk || ((walk_end || walk_stop) && walk_index == x_index))) || (x_timeout && !x_flush);
+  assign x_set_marked = (x_append && !x_flag && (!xr_walk || ((walk_end || walk_stop || walk_yield) && walk_index == x_index))) || (x_timeout && !x_flush);
   assign x_clr_marked = start_done && xr_marked;
   assign x_set_pend = (x_timeout && !x_flush) || (x_backoff_over && !xr_pend && !xr_walk) || x_leave_error;
   assign x_clr_pend = start_done;
@@ -738,14 +748,15 @@ module slc_ctx
         open_marked[i] <= (open_marked[i] && !(retire_end && retire_index == 2'(i) && r_clr_marked) && !(x_clr_marked && x_index == 2'(i)))
                           || (x_set_marked && x_index == 2'(i))
                           || (retire_end && retire_index == 2'(i) && r_set_marked)
-                          || (walk_stop && walk_index == 2'(i));
+                          || ((walk_stop || walk_yield) && walk_index == 2'(i));
         open_pend[i] <= (open_pend[i] && !(x_clr_pend && x_index == 2'(i)))
                         || (x_set_pend && x_index == 2'(i))
                         || (y_clear_request && y_index == 2'(i))
-                        || (retire_end && retire_index == 2'(i) && r_set_pend);
+                        || (retire_end && retire_index == 2'(i) && r_set_pend)
+                        || (walk_yield && walk_index == 2'(i));
         open_backoff[i] <= (open_backoff[i] && !(x_clr_backoff && x_index == 2'(i)) && !(retire_end && retire_index == 2'(i) && r_clr_backoff))
                            || (retire_end && retire_index == 2'(i) && r_set_backoff);
-        open_walk[i] <= (open_walk[i] && !((walk_end || walk_stop) && walk_index == 2'(i)))
+        open_walk[i] <= (open_walk[i] && !((walk_end || walk_stop || walk_yield) && walk_index == 2'(i)))
                         || (x_set_walk && x_index == 2'(i));
         open_error[i] <= (open_error[i] && !(x_leave_error && x_index == 2'(i)))
                          || (x_set_error && x_index == 2'(i))
@@ -765,7 +776,7 @@ module slc_ctx
         if (g1_valid && g1_victim == 2'(i)) begin
           open_valid[i] <= 1'b1;
           open_dirty[i] <= 1'b0;
-        end else if ((x_valid && x_index == 2'(i) && x_kind != OP_MARKER) || (y_clear_request && y_index == 2'(i)) || (retire_step && retire_index == 2'(i)) || (retire_end && retire_index == 2'(i)) || ((walk_end || walk_stop) && walk_index == 2'(i))) begin
+        end else if ((x_valid && x_index == 2'(i) && x_kind != OP_MARKER) || (y_clear_request && y_index == 2'(i)) || (retire_step && retire_index == 2'(i)) || (retire_end && retire_index == 2'(i)) || ((walk_end || walk_stop || walk_yield) && walk_index == 2'(i))) begin
           open_dirty[i] <= 1'b1;
         end
       end

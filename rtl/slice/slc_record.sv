@@ -28,6 +28,10 @@ module slc_record
   output logic [PSN_W-1:0]   append_psn,
   input  logic               append_pop,
 
+  // held-back records of the walked context
+  input  logic [LCTX_W-1:0]  held_query,
+  output logic               held_found,
+
   // record credits
   output logic               crd_record
 );
@@ -58,6 +62,10 @@ module slc_record
   logic [QUEUE_W-1:0] queue_write;
   logic [QUEUE_W:0]   queue_count;
   logic               queue_push;
+  logic [REC_QUEUE-1:0] queue_busy;
+  logic [REC_QUEUE-1:0] queue_held;
+  logic [HOLD-1:0]    hold_held;
+  logic               in_held;
 
   // register the port
   always_ff @(posedge clk) begin
@@ -136,6 +144,35 @@ module slc_record
       queue_count <= queue_count + (QUEUE_W+1)'(queue_push) - (QUEUE_W+1)'(append_pop);
     end
   end
+
+  // mark the occupied queue entries
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_busy <= '0;
+    end else begin
+      for (int i = 0; i < REC_QUEUE; i++) begin
+        if (queue_push && queue_write == QUEUE_W'(i)) begin
+          queue_busy[i] <= 1'b1;
+        end else if (append_pop && queue_read == QUEUE_W'(i)) begin
+          queue_busy[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // find a held-back record of the queried context anywhere before the append
+  assign in_held = in_valid && !in_marker && !in_sent && in_ctx == held_query;
+
+  always_comb begin
+    for (int i = 0; i < HOLD; i++) begin
+      hold_held[i] = hold_count > 2'(i) && !hold_marker[i] && !hold_sent[i] && hold_ctx[i] == held_query;
+    end
+    for (int i = 0; i < REC_QUEUE; i++) begin
+      queue_held[i] = queue_busy[i] && !queue_marker[i] && !queue_flag[i] && queue_ctx[i] == held_query;
+    end
+  end
+
+  assign held_found = in_held || (|hold_held) || (|queue_held);
 
   assign append_valid = queue_count != '0;
   assign append_marker = queue_marker[queue_read];

@@ -37,10 +37,16 @@ module slc_replay
   input  logic [ENTRY_W-1:0] append_entry,
   input  logic               append_sent,
   input  logic               marker_notify,
+  input  logic               marker_applied,
+
+  // held-back records of the walked context before their append
+  output logic [LCTX_W-1:0]  held_query,
+  input  logic               held_found,
 
   // retire walker on the same entry
   input  logic               retire_step,
   input  logic [1:0]         retire_index,
+  input  logic [LCTX_W-1:0]  retire_ctx,
   input  logic [ENTRY_W-1:0] retire_entry,
   input  logic [ENTRY_W-1:0] retire_new_head,
   output logic               retire_block,
@@ -51,6 +57,7 @@ module slc_replay
   output logic [1:0]         walk_index,
   output logic               walk_end,
   output logic               walk_stop,
+  output logic               walk_yield,
 
   // bank read
   output logic               read_request,
@@ -73,6 +80,8 @@ module slc_replay
 );
 
   localparam int CONTEXTS = 256;
+  localparam int WALK_LIMIT = 16;
+  localparam int SLOTS = 2;
 
   logic [2:0]          pend_q;
   logic [LCTX_W-1:0]   pend_ctx_q [3];
@@ -111,6 +120,22 @@ module slc_replay
   logic                abort_answer;
   logic                read_valid;
 
+  logic [4:0]          walk_reads;
+  logic [ENTRY_W:0]    behind;
+  logic                walk_step_back;
+  logic                yielding;
+  logic                slot_free;
+  logic [$clog2(SLOTS)-1:0] free_slot;
+  logic                slot_valid [SLOTS];
+  logic [LCTX_W-1:0]   slot_ctx [SLOTS];
+  logic [ENTRY_W-1:0]  slot_entry [SLOTS];
+  logic [ENTRY_W:0]    slot_behind [SLOTS];
+  logic                resume_hit;
+  logic [ENTRY_W-1:0]  resume_entry;
+  logic [ENTRY_W:0]    resume_behind;
+  logic                resume_step;
+  logic                resume_use;
+
   // register the replay requests
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -133,6 +158,9 @@ module slc_replay
       if (pend_q[p]) begin
         pend_hit = pend_hit | (CONTEXTS'(1) << pend_ctx_q[p]);
       end
+    end
+    if (walk_yield) begin
+      pend_hit = pend_hit | (CONTEXTS'(1) << walk_ctx);
     end
     taken_hit = start_pop ? (CONTEXTS'(1) << candidate_ctx) : '0;
   end
@@ -225,13 +253,36 @@ module slc_replay
 
   // stop on any NACK for the walked context
   assign walk_query = walk_ctx;
+  assign held_query = walk_ctx;
   assign stop = active && nack_now && nack_now_ctx == walk_ctx;
-  assign request_clear = active && !draining && remaining == '0 && !walk_queued && !stop;
-  // End a walk only once every head has left the top's buffer, so that a
-  // NACK which makes the top discard one still stops and marks the walk.
+
+  // Request the clear only once the merge has taken every head and no
+  // held-back record of the context is on its way to the walker. The top
+  // rejects it while such a record is on its way from the merge, so a new
+  // descriptor sent after the clear cannot pass an older one.
+  assign request_clear = active && !draining && remaining == '0 && !walk_queued && !stop && credits == 3'(RPL_BUF) && !read_valid && !held_found;
   assign walk_end = active && !stop && remaining == '0 && credits == 3'(RPL_BUF) && ((!draining && walk_queued) || (draining && marker_seen));
   assign walk_stop = stop;
   assign walk_active = active;
+
+  // A walk that has sent WALK_LIMIT heads while another context waits
+  // stops reading, parks its resume point in a free slot once every head
+  // has left the top, and hands the walker on. The context stays blocked and
+  // pending. Appends to a walked context that gets steady new traffic would
+  // otherwise keep the only walker for as long as the traffic lasts.
+  always_comb begin
+    slot_free = 1'b0;
+    free_slot = '0;
+    for (int k = SLOTS - 1; k >= 0; k--) begin
+      if (!slot_valid[k]) begin
+        slot_free = 1'b1;
+        free_slot = $clog2(SLOTS)'(k);
+      end
+    end
+  end
+
+  assign yielding = active && walk_reads == 5'(WALK_LIMIT) && any_found && slot_free && !draining && !walk_queued;
+  assign walk_yield = yielding && remaining != '0 && credits == 3'(RPL_BUF) && !read_valid && !stop && !moved;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -241,7 +292,7 @@ module slc_replay
       if (start_done) begin
         active <= 1'b1;
       end
-      if (stop || walk_end) begin
+      if (stop || walk_end || walk_yield) begin
         active <= 1'b0;
       end
       if (request_clear) begin
@@ -253,12 +304,36 @@ module slc_replay
     end
   end
 
+  // look up a parked resume point of the starting context
+  always_comb begin
+    resume_hit = 1'b0;
+    resume_entry = start_entry;
+    resume_behind = '0;
+    for (int k = 0; k < SLOTS; k++) begin
+      if (slot_valid[k] && slot_ctx[k] == start_ctx_hold) begin
+        resume_hit = 1'b1;
+        resume_entry = slot_entry[k];
+        resume_behind = slot_behind[k];
+      end
+    end
+  end
+
+  // Resume past the entries sent before the context was parked. A retire
+  // in the start cycle has already left start_remaining one lower.
+  assign resume_step = retire_step && retire_index == start_index;
+  assign resume_use = resume_hit && resume_behind != '0 && start_remaining + (ENTRY_W+1)'(resume_step) > resume_behind;
+
   always_ff @(posedge clk) begin
     if (start_done) begin
       walk_ctx <= start_ctx_hold;
       walk_index <= start_index;
-      current <= start_entry;
-      remaining <= start_remaining;
+      if (resume_use) begin
+        current <= resume_entry;
+        remaining <= start_remaining + (ENTRY_W+1)'(resume_step) - resume_behind;
+      end else begin
+        current <= start_entry;
+        remaining <= start_remaining;
+      end
       draining <= 1'b0;
       marker_seen <= 1'b0;
     end else begin
@@ -269,17 +344,68 @@ module slc_replay
         current <= current_step;
         remaining <= remaining_step + (ENTRY_W+1)'(append_notify);
       end
+      // walk on after a rejected clear
       if (request_clear) begin
         draining <= 1'b1;
+      end else if (marker_notify && !marker_applied) begin
+        draining <= 1'b0;
       end
-      if (marker_notify) begin
+      if (marker_notify && marker_applied) begin
         marker_seen <= 1'b1;
       end
     end
   end
 
-  // read while credits last, pause while an abort waits for its answer
-  assign read_request = active && remaining != '0 && credits != 3'd0 && !moved && aborts == 2'd0;
+  // Count the entries between the head and the walker. A retire of the
+  // walker's own entry moves it to the new head instead.
+  assign walk_step_back = retire_step && retire_index == walk_index && behind != '0;
+
+  always_ff @(posedge clk) begin
+    if (start_done) begin
+      behind <= resume_use ? resume_behind - (ENTRY_W+1)'(resume_step) : '0;
+      walk_reads <= '0;
+    end else begin
+      behind <= behind + (ENTRY_W+1)'(read_grant) - (ENTRY_W+1)'(walk_step_back);
+      if (read_grant && walk_reads != 5'(WALK_LIMIT)) begin
+        walk_reads <= walk_reads + 5'd1;
+      end
+    end
+  end
+
+  // Park on a yield, count retires ahead of a parked point, and drop a
+  // point on a start of its context or on any NACK of it, whose replay
+  // begins at its own PSN.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int k = 0; k < SLOTS; k++) begin
+        slot_valid[k] <= 1'b0;
+      end
+    end else begin
+      for (int k = 0; k < SLOTS; k++) begin
+        if (walk_yield && free_slot == $clog2(SLOTS)'(k)) begin
+          slot_valid[k] <= 1'b1;
+        end else if ((start_done && slot_ctx[k] == start_ctx_hold) || (nack_now && nack_now_ctx == slot_ctx[k])) begin
+          slot_valid[k] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < SLOTS; k++) begin
+      if (walk_yield && free_slot == $clog2(SLOTS)'(k)) begin
+        slot_ctx[k] <= walk_ctx;
+        slot_entry[k] <= current;
+        slot_behind[k] <= behind - (ENTRY_W+1)'(walk_step_back);
+      end else if (retire_step && retire_ctx == slot_ctx[k] && slot_behind[k] != '0) begin
+        slot_behind[k] <= slot_behind[k] - (ENTRY_W+1)'(1);
+      end
+    end
+  end
+
+  // read while credits last, pause while an abort waits for its answer and
+  // while a walk waits to yield
+  assign read_request = active && remaining != '0 && credits != 3'd0 && !moved && aborts == 2'd0 && !yielding;
   assign read_entry = current;
 
   // count replay credits

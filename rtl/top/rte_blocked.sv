@@ -18,6 +18,10 @@ module rte_blocked
   input  logic [INFLIGHT-1:0]              inflight_valid,
   input  logic [INFLIGHT-1:0][CTX_W-1:0]   inflight_ctx,
 
+  // held-back records on their way to the slices
+  input  logic [2:0]                       held_valid,
+  input  logic [2:0][CTX_W-1:0]            held_ctx,
+
   // slice requests
   input  logic [SLICES-1:0]                blk_set_valid,
   input  logic [SLICES-1:0][LCTX_W-1:0]    blk_set_ctx,
@@ -56,17 +60,23 @@ module rte_blocked
     clear_ctx <= blk_clr_ctx;
   end
 
-  // reject a clear while a NACK for its context is in flight
+  // reject a clear while a NACK or a held-back record of its context is in
+  // flight
   for (genvar s = 0; s < SLICES; s++) begin : gen_clear
     logic [INFLIGHT-1:0] nack_match;
+    logic [2:0]          held_match;
     logic                set_match;
 
     for (genvar i = 0; i < INFLIGHT; i++) begin : gen_match
       assign nack_match[i] = inflight_valid[i] & (inflight_ctx[i] == {clear_ctx[s], 2'(s)});
     end
 
+    for (genvar i = 0; i < 3; i++) begin : gen_held
+      assign held_match[i] = held_valid[i] & (held_ctx[i] == {clear_ctx[s], 2'(s)});
+    end
+
     assign set_match = slice_set_valid[s] & (slice_set_ctx[s] == clear_ctx[s]);
-    assign clear_applied[s] = clear_valid[s] & !(|nack_match) & !set_match;
+    assign clear_applied[s] = clear_valid[s] & !(|nack_match) & !(|held_match) & !set_match;
   end
 
   // Decode each request into a row and a column of sixteen, so that every

@@ -30,17 +30,10 @@ module rte_ingress
   output logic [CTX_W-1:0]               new_ctx,
   input  logic                           new_sent,
   input  logic                           new_discarded,
-  input  logic                           new_parked,
 
-  // parked candidates to the merge
-  output logic                           park_present,
-  output logic                           park_full,
-  output logic                           park_valid,
-  output logic                           park_blocked,
-  output logic [DESC_W-1:0]              park_desc,
-  output logic [CTX_W-1:0]               park_ctx,
-  input  logic                           park_sent,
-  input  logic                           park_discarded,
+  // held-back records of the last three cycles
+  output logic [2:0]                     held_valid,
+  output logic [2:0][CTX_W-1:0]          held_ctx,
 
   // free-entry and record credits
   input  logic [SLICES-1:0][1:0]         crd_entries,
@@ -59,8 +52,6 @@ module rte_ingress
   localparam int PORT_W = DESC_W + CTX_W;
   localparam int CREDIT_W = $clog2(ENTRIES + 1);
   localparam int RECORD_W = $clog2(REC_QUEUE + 1);
-  localparam int PARK = 4;
-  localparam int PARK_W = $clog2(PARK + 1);
 
   logic                   port_push;
   logic                   port_pop;
@@ -86,16 +77,6 @@ module rte_ingress
   logic                   lookup_set_hit;
   logic                   lookup_clear_hit;
   logic                   lookup_flag_next;
-
-  logic [1:0]             park_slice;
-  logic                   park_set_hit;
-  logic                   park_clear_hit;
-  logic                   park_leave;
-  logic                   park_flag;
-  logic [PARK_W-1:0]      park_count;
-  logic                   park_head_valid;
-  logic                   decided_sent;
-  logic [LCTX_W-1:0]      decided_ctx;
 
   logic [SLICES-1:0][RECORD_W-1:0] record_credits;
   logic [SLICES-1:0]               has_record_credit;
@@ -154,7 +135,7 @@ module rte_ingress
   end
 
   // advance when the lookup register frees and the slice has room
-  assign lookup_leave = new_sent | new_discarded | new_parked;
+  assign lookup_leave = new_sent | new_discarded;
   assign port_pop = head_valid & (!lookup_valid | lookup_leave) & has_credit[head_slice];
 
   // take one credit per descriptor, return the slice's freed entries
@@ -182,10 +163,6 @@ module rte_ingress
   assign lookup_clear_hit = clear_applied[lookup_slice] & (clear_ctx[lookup_slice] == lookup_ctx_q[CTX_W-1:2]);
   assign lookup_flag_next = lookup_set_hit | (lookup_flag & !lookup_clear_hit);
 
-  assign park_slice = park_ctx[1:0];
-  assign park_set_hit = (nack_set_valid & (nack_set_ctx == park_ctx)) | (slice_set_valid[park_slice] & (slice_set_ctx[park_slice] == park_ctx[CTX_W-1:2]));
-  assign park_clear_hit = clear_applied[park_slice] & (clear_ctx[park_slice] == park_ctx[CTX_W-1:2]);
-
   // register the lookup with its flag
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -202,43 +179,6 @@ module rte_ingress
       lookup_flag <= lookup_blocked;
     end else begin
       lookup_flag <= lookup_flag_next;
-    end
-  end
-
-  // Park the candidates of a context that waits for the end of its replay,
-  // so that the descriptors of other contexts behind them keep moving.
-  assign park_leave = park_sent | park_discarded;
-  assign park_present = park_count != '0;
-  assign park_full = park_count == PARK_W'(PARK);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      park_count <= '0;
-    end else begin
-      park_count <= park_count + PARK_W'(new_parked) - PARK_W'(park_leave);
-    end
-  end
-
-  rte_ring_fifo #(
-    .WIDTH (DESC_W),
-    .DEPTH (PARK)
-  ) u_park (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (new_parked),
-    .push_data (lookup_desc),
-    .pop       (park_leave),
-    .not_empty (park_head_valid),
-    .head      (park_desc)
-  );
-
-  // track the parked context and its blocked bit
-  always_ff @(posedge clk) begin
-    if (new_parked & !park_present) begin
-      park_ctx <= lookup_ctx_q;
-      park_flag <= lookup_flag_next;
-    end else begin
-      park_flag <= park_set_hit | (park_flag & !park_clear_hit);
     end
   end
 
@@ -266,24 +206,34 @@ module rte_ingress
     end
   end
 
-  // hold both candidates while their slice sends a marker or has no credit
+  // hold the candidate while its slice sends a marker or has no credit
   assign new_valid = lookup_valid & slice_open[lookup_slice];
   assign new_blocked = lookup_flag;
   assign new_desc = lookup_desc;
   assign new_ctx = lookup_ctx_q;
-  assign park_valid = park_head_valid & slice_open[park_slice];
-  assign park_blocked = park_flag;
+
+  // Keep the held-back records of the last three cycles. They are still on
+  // their way to the slice's queue when the slice asks for a clear, so the
+  // blocked vector rejects a clear of their context.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= '0;
+    end else begin
+      held_valid <= {held_valid[1:0], new_discarded};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    held_ctx <= {held_ctx[1:0], lookup_ctx_q};
+  end
 
   // send markers and records to the owning slice
-  assign decided_sent = park_sent | new_sent;
-  assign decided_ctx = park_leave ? park_ctx[CTX_W-1:2] : lookup_ctx_q[CTX_W-1:2];
-
   for (genvar s = 0; s < SLICES; s++) begin : gen_record
     logic                record;
     logic                take;
     logic [RECORD_W-1:0] returned;
 
-    assign record = ((park_leave & (park_slice == s)) | ((new_sent | new_discarded) & (lookup_slice == s)));
+    assign record = (new_sent | new_discarded) & (lookup_slice == s);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -302,8 +252,8 @@ module rte_ingress
         rec_sent[s] <= marker_applied[s];
         rec_ctx[s] <= marker_ctx[s];
       end else begin
-        rec_sent[s] <= decided_sent;
-        rec_ctx[s] <= decided_ctx;
+        rec_sent[s] <= new_sent;
+        rec_ctx[s] <= lookup_ctx_q[CTX_W-1:2];
       end
     end
 
@@ -324,9 +274,7 @@ module rte_ingress
   end
 
   always_ff @(posedge clk) begin
-    if (park_leave) begin
-      rec_desc <= park_desc;
-    end else if (new_sent | new_discarded) begin
+    if (new_sent | new_discarded) begin
       rec_desc <= lookup_desc;
     end
   end

@@ -15,25 +15,12 @@ module rte_merge
   input  logic [CTX_W-1:0]                    new_ctx,
   output logic                                new_sent,
   output logic                                new_discarded,
-  output logic                                new_parked,
-
-  // parked candidate
-  input  logic                                park_present,
-  input  logic                                park_full,
-  input  logic                                park_valid,
-  input  logic                                park_blocked,
-  input  logic [DESC_W-1:0]                   park_desc,
-  input  logic [CTX_W-1:0]                    park_ctx,
-  output logic                                park_sent,
-  output logic                                park_discarded,
 
   // replay heads from the slices
   input  logic [SLICES-1:0]                   rpl_valid,
   input  logic [SLICES-1:0][LCTX_W-1:0]       rpl_ctx,
   input  logic [SLICES-1:0][DESC_W-1:0]       rpl_desc,
   output logic [SLICES-1:0]                   rpl_credit,
-  input  logic [SLICES-1:0]                   rpl_active,
-  input  logic [SLICES-1:0][LCTX_W-1:0]       rpl_active_ctx,
 
   // abort registers
   input  logic [SLICES-1:0][1:0]              abort_valid,
@@ -57,21 +44,11 @@ module rte_merge
   logic [SLICES-1:0]             head_ready;
   logic [SLICES-1:0]             pop;
 
-  logic [1:0]                    new_slice;
-  logic                          new_held;
-  logic                          new_free;
-  logic                          new_same;
   logic                          new_ready;
-  logic [1:0]                    park_slice;
-  logic                          park_held;
-  logic                          park_ready;
-  logic                          candidate_ready;
   logic                          new_wins;
   logic                          replay_wins;
   logic                          prefer_new;
 
-  logic [DESC_W-1:0]             candidate_desc;
-  logic [CTX_W-1:0]              candidate_ctx;
   logic [DESC_W-1:0]             replay_desc;
   logic [CTX_W-1:0]              replay_ctx;
 
@@ -115,25 +92,9 @@ module rte_merge
     assign head_ready[s] = valid[0] & !head_aborted[s];
   end
 
-  // discard a blocked parked candidate, hold one whose context is replaying
-  assign park_slice = park_ctx[1:0];
-  assign park_held = rpl_active[park_slice] & (rpl_active_ctx[park_slice] == park_ctx[CTX_W-1:2]);
-  assign park_discarded = park_valid & park_blocked;
-  assign park_ready = park_valid & !park_blocked & !park_held;
-
-  // Let the newer candidate decide only when the parked ones cannot, which
-  // keeps one record a cycle, and queue it behind them if it belongs to
-  // their context.
-  assign new_same = park_present & (new_ctx == park_ctx);
-  assign new_free = new_valid & !new_same & !park_discarded & !park_ready;
-
-  // discard a blocked candidate, park one whose context is replaying
-  assign new_slice = new_ctx[1:0];
-  assign new_held = rpl_active[new_slice] & (rpl_active_ctx[new_slice] == new_ctx[CTX_W-1:2]);
-  assign new_discarded = new_free & new_blocked;
-  assign new_ready = new_free & !new_blocked & !new_held;
-  assign new_parked = (new_valid & new_same & !park_full) | (new_free & !new_blocked & new_held & !park_present);
-  assign candidate_ready = park_ready | new_ready;
+  // discard a blocked candidate
+  assign new_discarded = new_valid & new_blocked;
+  assign new_ready = new_valid & !new_blocked;
 
   // pick a replay head round-robin
   always_comb begin
@@ -148,10 +109,9 @@ module rte_merge
   assign grant = head_ready & (SLICES'(1) << grant_index);
 
   // let the new candidate win at least every other cycle
-  assign new_wins = egress_space & candidate_ready & (prefer_new | !(|head_ready));
+  assign new_wins = egress_space & new_ready & (prefer_new | !(|head_ready));
   assign replay_wins = egress_space & (|head_ready) & !new_wins;
-  assign park_sent = new_wins & park_ready;
-  assign new_sent = new_wins & new_ready;
+  assign new_sent = new_wins;
 
   assign pop = head_aborted | (grant & {SLICES{replay_wins}});
 
@@ -187,9 +147,8 @@ module rte_merge
     end
   end
 
-  // Select the replay data by the one-hot grant and the candidate data by
-  // the parked flag alone, so the late win decision drives one final 2:1
-  // select.
+  // Select the replay data by the one-hot grant, so the late win decision
+  // drives one final 2:1 select.
   always_comb begin
     replay_desc = '0;
     replay_ctx = '0;
@@ -199,13 +158,10 @@ module rte_merge
     end
   end
 
-  assign candidate_desc = park_ready ? park_desc : new_desc;
-  assign candidate_ctx = park_ready ? park_ctx : new_ctx;
-
   always_ff @(posedge clk) begin
     if (new_wins) begin
-      win_desc <= candidate_desc;
-      win_ctx <= candidate_ctx;
+      win_desc <= new_desc;
+      win_ctx <= new_ctx;
       win_replay <= 1'b0;
     end else if (replay_wins) begin
       win_desc <= replay_desc;

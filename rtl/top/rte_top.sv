@@ -92,8 +92,11 @@ module rte_top
   logic [SLICES-1:0]               slice_rpl_valid;
   logic [SLICES-1:0][LCTX_W-1:0]   slice_rpl_ctx;
   logic [SLICES-1:0][DESC_W-1:0]   slice_rpl_desc;
+  // The slices report their replay context, which the top does not need.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [SLICES-1:0]               slice_rpl_active;
   logic [SLICES-1:0][LCTX_W-1:0]   slice_rpl_active_ctx;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [SLICES-1:0]               slice_rpl_abort_ack;
   logic [SLICES-1:0][1:0]          slice_crd_entries;
   logic [SLICES-1:0]               slice_crd_ack;
@@ -104,8 +107,6 @@ module rte_top
   logic [SLICES-1:0][LCTX_W-1:0]   rpl_ctx;
   logic [SLICES-1:0][DESC_W-1:0]   rpl_desc;
   logic [SLICES-1:0]               rpl_credit;
-  logic [SLICES-1:0]               rpl_active;
-  logic [SLICES-1:0][LCTX_W-1:0]   rpl_active_ctx;
   logic [SLICES-1:0]               rpl_abort_ack;
 
   // credits
@@ -160,15 +161,8 @@ module rte_top
   logic [CTX_W-1:0]                new_ctx;
   logic                            new_sent;
   logic                            new_discarded;
-  logic                            new_parked;
-  logic                            park_present;
-  logic                            park_full;
-  logic                            park_valid;
-  logic                            park_blocked;
-  logic [DESC_W-1:0]               park_desc;
-  logic [CTX_W-1:0]                park_ctx;
-  logic                            park_sent;
-  logic                            park_discarded;
+  logic [2:0]                      held_valid;
+  logic [2:0][CTX_W-1:0]           held_ctx;
   logic                            win_valid;
   logic [DESC_W-1:0]               win_desc;
   logic [CTX_W-1:0]                win_ctx;
@@ -224,7 +218,6 @@ module rte_top
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       rpl_valid <= '0;
-      rpl_active <= '0;
       rpl_abort_ack <= '0;
       crd_entries <= '0;
       crd_ack <= '0;
@@ -235,7 +228,6 @@ module rte_top
       slice_drop <= '0;
     end else begin
       rpl_valid <= slice_rpl_valid;
-      rpl_active <= slice_rpl_active;
       rpl_abort_ack <= slice_rpl_abort_ack;
       crd_entries <= slice_crd_entries;
       crd_ack <= slice_crd_ack;
@@ -250,7 +242,6 @@ module rte_top
   always_ff @(posedge clk) begin
     rpl_ctx <= slice_rpl_ctx;
     rpl_desc <= slice_rpl_desc;
-    rpl_active_ctx <= slice_rpl_active_ctx;
     retire_ctx <= slice_ret_ctx;
     retire_desc <= slice_ret_desc;
     retire_error <= slice_ret_error;
@@ -278,15 +269,8 @@ module rte_top
     .new_ctx         (new_ctx),
     .new_sent        (new_sent),
     .new_discarded   (new_discarded),
-    .new_parked      (new_parked),
-    .park_present    (park_present),
-    .park_full       (park_full),
-    .park_valid      (park_valid),
-    .park_blocked    (park_blocked),
-    .park_desc       (park_desc),
-    .park_ctx        (park_ctx),
-    .park_sent       (park_sent),
-    .park_discarded  (park_discarded),
+    .held_valid      (held_valid),
+    .held_ctx        (held_ctx),
     .crd_entries     (crd_entries),
     .crd_record      (crd_record),
     .rec_valid       (rec_valid),
@@ -308,6 +292,8 @@ module rte_top
     .nack_set_ctx    (nack_set_ctx),
     .inflight_valid  (inflight_valid),
     .inflight_ctx    (inflight_ctx),
+    .held_valid      (held_valid),
+    .held_ctx        (held_ctx),
     .blk_set_valid   (blk_set_valid),
     .blk_set_ctx     (blk_set_ctx),
     .blk_clr_valid   (blk_clr_valid),
@@ -361,21 +347,10 @@ module rte_top
     .new_ctx        (new_ctx),
     .new_sent       (new_sent),
     .new_discarded  (new_discarded),
-    .new_parked     (new_parked),
-    .park_present   (park_present),
-    .park_full      (park_full),
-    .park_valid     (park_valid),
-    .park_blocked   (park_blocked),
-    .park_desc      (park_desc),
-    .park_ctx       (park_ctx),
-    .park_sent      (park_sent),
-    .park_discarded (park_discarded),
     .rpl_valid      (rpl_valid),
     .rpl_ctx        (rpl_ctx),
     .rpl_desc       (rpl_desc),
     .rpl_credit     (rpl_credit),
-    .rpl_active     (rpl_active),
-    .rpl_active_ctx (rpl_active_ctx),
     .abort_valid    (abort_valid),
     .abort_ctx      (abort_ctx),
     .waiting_valid  (waiting_valid),
