@@ -49,8 +49,8 @@ model's counterexamples are also played by the testbench run
      - A fixed drain window ends before a late held-back record reaches the
        walker, and a new descriptor overtakes it.
      - serious
-     - Rule 5. The marker ends the drain, and ``rpl_active_ctx`` holds until
-       every replay head of the context is taken.
+     - Rule 5. The marker ends the drain, and the walker asks for the clear
+       only once every replay head of the context is taken (R25).
      - pipeline model (new traffic at a replay end), ``+test=nack`` order
        check
    * - R5
@@ -161,8 +161,8 @@ the same kind of review as the plan.
        context-table read and write, the slice absorbs about 0.45 a cycle,
        and its two-record buffer overflows.
      - serious
-     - Records and markers flow on record credits into an eight-entry append
-       queue in the slice (``crd_record``).
+     - Records and markers flow on record credits into an append queue in
+       the slice (``crd_record``), of eight entries and of sixteen since R22.
      - ``+test=full``, ``+test=workload``, pipeline model (record-credit
        wait), ``record_credit_new_wait.scn``
    * - R17
@@ -218,3 +218,47 @@ the same kind of review as the plan.
      - ``+test=flush`` (a receiver that keeps its place after the flush,
        error returns, a NACK in the error state, RESUME and delivery from
        the new PSN), ``+test=regs``
+   * - R22
+     - The scheduler sends descriptors to contexts 0, 4, 8 and so on back to
+       back. Each record opens another context of one slice, which takes its
+       single-port table two cycles, and with credits for free entries alone
+       the two-record buffer overflows after about six records and loses the
+       only copy of a sent descriptor.
+     - serious
+     - The record credits of R16 already hold the burst at the top. Random
+       bursts of 1 to 16 descriptors to one slice then reached only 695 to
+       753 per 1,000 cycles, so the append queue and the credits grew to
+       sixteen (985).
+     - ``record_burst_one_slice.scn``, ``+test=full``
+       (``burst_desc_per_kcycle``)
+   * - R23
+     - An ACK empties context C while the walker replays another context of
+       its slice, and NACK 8 of C is dropped. A clear requested at the drop
+       lets descriptor 9 out while the held-back 8 still waits for the walker.
+     - serious
+     - Only the walker requests clears. The dropped NACK makes C pending, and
+       its walk sends the held-back records before it asks. The design
+       already worked this way.
+     - ``dropped_nack_empty_list.scn``
+   * - R24
+     - Every slice replays one context that gets new descriptors as fast as
+       its walker sends heads. The walk never reaches its tail, so a CRC NACK
+       of another context of the slice waits until the traffic stops (153
+       cycles in the bench, with no bound).
+     - serious
+     - A walk yields after 16 heads when another context of its slice is
+       pending, and parks the context with its resume entry in one of two
+       slots. A NACK of the parked context drops the slot. The NACK's replay
+       now starts 45 cycles after it.
+     - ``+test=nack`` (walker share probe)
+   * - R25
+     - New descriptors arrive as a replay ends while the other slices replay.
+       The clear lands before the last heads reach the merge, which then holds
+       the new descriptors until the slice reports its walk over, up to 25
+       cycles after their transfer against the bound of 9.
+     - serious
+     - The walker asks for the clear only when every head is taken and no
+       held-back record of the context is in the slice, and the top rejects
+       it while such a record is on its way from the merge. The merge no
+       longer holds new descriptors. The slowest now leaves after 4 cycles.
+     - ``+test=nack`` (replay end hold probe)

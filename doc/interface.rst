@@ -306,7 +306,7 @@ cycle per event.
      - out
      - 1
      - a replay has been picked to start, or a context is being replayed
-       or is draining
+       or is draining (status only, the top does not use it)
    * - ``rpl_active_ctx``
      - out
      - 8
@@ -387,7 +387,7 @@ cycle per event.
      - pulse per ACK or NACK dropped outside its window
 
 The top starts with ENTRIES free-entry credits, ACK_QUEUE (8) ACK credits and
-REC_QUEUE (8) record credits for each slice. Every record and every marker
+REC_QUEUE (16) record credits for each slice. Every record and every marker
 sent on ``rec_`` takes a record credit. The credit, blocked-vector, abort and
 marker rules are in the specification.
 
@@ -478,6 +478,11 @@ Latency
 The NACK bound is stated at the egress queue's input, which a testbench sees
 through a probe on the queue's write. Cycle 1 starts at the ``an_`` transfer
 edge.
+
+The 9-cycle bound also holds for a descriptor that arrives as the replay of
+its context ends. Such a descriptor either finds its context still blocked,
+and is then sent by the replay with ``pe_replay`` high, or leaves with
+``pe_replay`` low within the bound.
 
 AHB-Lite registers
 ------------------

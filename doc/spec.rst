@@ -75,14 +75,14 @@ in order again.
    * - Unit
      - Function
    * - ``slc_record``
-     - two-record buffer, append queue of eight, entry allocation, bank
+     - two-record buffer, append queue of sixteen, entry allocation, bank
        write, list append,
        free-entry credits
    * - ``slc_ack``
      - ACK/NACK queue of eight with merging, retire walker, flush
    * - ``slc_replay``
      - 256-bit replay-pending vector with a round-robin pick, one replay
-       walker
+       walker, two resume slots
    * - ``slc_timer``
      - one 4-bit down-counter per context for time-out and backoff, 16-bit
        LFSR for jitter
@@ -213,6 +213,22 @@ the tail requests the clear of the blocked bit (see the blocked-vector rules).
 The slice replays one context at a time and picks the next pending context
 round-robin.
 
+A context that keeps getting new descriptors while it replays would hold the
+walker for as long as its traffic lasts, because every descriptor that the
+merge holds back is appended and walked. A walk that has presented 16 heads
+therefore yields when another context of its slice is pending and one of the
+slice's two resume slots is free. It stops reading, waits until the merge has
+taken every head it presented, and parks the context in the slot with the
+entry it stopped at. The context stays blocked and pending, and its new
+descriptors are still held back and appended. When the round-robin pick comes
+back to it, the walk resumes at the parked entry, or at the head if ACKs have
+retired everything before that entry meanwhile. A NACK of a parked context
+drops its slot, so the replay that the NACK causes starts at the NACK's PSN
+as usual. With both slots full a walk does not yield. A CRC NACK of a context
+therefore starts its replay after at most 16 heads of another context's walk
+(the bench measures 47 cycles under steady traffic to a replaying context in
+every slice).
+
 On the egress port a descriptor never overtakes an older one of its context,
 and a descriptor is never lost. The stream restarts at a lower PSN only where a
 replay begins.
@@ -339,35 +355,35 @@ while the context's stream is being repaired. The design keeps five rules.
    arriving heads of its context as a loaded register would, so heads already
    in the top's buffer behind a stalled egress queue cannot enter the queue
    after the bound. The registers are loaded in the order in which the NACKs
-   reach the slice. The slice
-   raises ``rpl_active`` and ``rpl_active_ctx`` no later than it presents the
-   first replay head of a context, so the top never holds a head of a context
-   that it does not see as active.
-4. Only the owning slice clears a bit, by a clear request on ``blk_clr``. It
-   requests a clear when a replay has passed the tail, or when it drops a
-   NACK for a context that is neither replaying, backing off nor in the error
-   state. It
-   never requests one while a NACK for that context is in its ``ack_``
-   register or queue, and it keeps at most one request outstanding. The top
-   rejects the request while a NACK for that context is in ``rte_ackdisp`` or
-   on its way to the slice, and otherwise clears the bit. Either way it
-   answers with a marker on ``rec_``, in order with the records.
-5. Between its request and the marker the context is draining. Every record of
-   that context with ``rec_sent`` low that arrives in this time is appended
-   and sent by the walker. The slice keeps the context as ``rpl_active_ctx``
-   until the marker has arrived and every replay credit is back, and the merge
-   holds new candidates of that context meanwhile. The slice raises
-   ``rpl_active`` in the cycle after it picks a replay to start, one cycle
-   before the walk can begin, so the top's captured copy is high in every
-   cycle in which the walk is active. The captured copy falls one cycle after
-   the slice's output, which only lengthens the hold. A record with ``rec_sent``
-   low that arrives outside a replay marks its context, and the block of a
-   marked context ends only through a replay from its head. A slice that
-   would request a clear for a marked context after a dropped NACK starts
-   that replay instead.
+   reach the slice.
+4. Only the owning slice clears a bit, by a clear request on ``blk_clr``, and
+   only its replay walker requests one, when a walk has passed the tail. A
+   NACK that the slice drops for a context that is neither replaying, backing
+   off nor in the error state makes the context pending, and its walk then
+   requests the clear, after sending the context's held-back records if it is
+   marked. The slice never requests a clear while a NACK for that context is
+   in its ``ack_`` register or queue, and it keeps at most one request
+   outstanding. The top rejects the request while a NACK for that context is
+   in ``rte_ackdisp`` or on its way to the slice, and otherwise clears the
+   bit. Either way it answers with a marker on ``rec_``, in order with the
+   records.
+5. The walker requests the clear only when the merge has taken every head of
+   the walk (every replay credit is back) and no record of the context with
+   ``rec_sent`` low is in the slice's input register, record buffer, append
+   queue or context pipeline. The top also rejects the request if the merge
+   held back a descriptor of the context in any of the three cycles before
+   its decision, because that record was still on its way to the slice when
+   the slice looked. Between its request and the marker the context is
+   draining. A rejected marker sends the walker on, so it walks the records
+   that caused the rejection and asks again at the tail. An applied marker
+   ends the walk. Once the bit is clear, nothing of the context waits in
+   front of a new descriptor, so the merge sends it at once and the 9-cycle
+   bound holds at the end of a replay too. A record with ``rec_sent`` low
+   that arrives outside a replay marks its context, and the block of a marked
+   context ends only through a replay from its head.
 
-A new candidate held under rule 5 that is discarded because its bit is set is
-recorded with ``rec_sent`` low. While it is only held, it waits.
+The slice still reports the context that it is replaying or draining on
+``rpl_active`` and ``rpl_active_ctx``, but the top does not use them.
 
 Abort handshake
 ---------------
@@ -392,9 +408,10 @@ decides in the cycle it registers the request. It sends the marker on
 ``rec_`` (``rec_marker`` high, ``rec_sent`` high if applied, low if rejected)
 in a cycle in which the merge produces no record for that slice and the slice
 has a record credit, holding new candidates of that slice meanwhile. A
-rejected request leaves the
-bit set, and the slice acts on the NACK that caused the rejection when it
-arrives. An applied request ends the drain of rule 5.
+rejected request leaves the bit set. The walker then walks on, so a NACK that
+caused the rejection stops it when it arrives, and held-back records that
+caused it are appended and walked before the walker asks again. An applied
+request ends the walk.
 
 Credits
 -------
@@ -432,7 +449,7 @@ credits, returned one pulse per unit.
        record leaves on ``ret_``
    * - record queue
      - top, per slice
-     - REC_QUEUE (8)
+     - REC_QUEUE (16)
      - taken per record or marker sent on ``rec_``, returned on
        ``crd_record`` when it leaves the slice's append queue
 
@@ -454,7 +471,7 @@ Record credits
 A record to a context that is not open costs the context table a read and a
 write, so a slice takes records of changing contexts at only about 0.45 a
 cycle, while the top can send one a cycle. The slice therefore keeps its
-records and markers in an append queue of REC_QUEUE (8) behind the two-record
+records and markers in an append queue of REC_QUEUE (16) behind the two-record
 buffer, and the top sends them on record credits. The top holds REC_QUEUE
 credits per slice, takes one for every record and every marker that it sends
 on ``rec_``, and gets one back on ``crd_record`` when a record or marker leaves
@@ -463,6 +480,15 @@ merge, and so does a marker, which the records of its slice then wait behind.
 The credits cover the port register, the buffer and the queue together, so
 none of them can overflow. The slice keeps the context of its last record
 open, so consecutive records of one context cost no table access.
+
+A burst of new descriptors to changing contexts of one slice therefore passes
+the top at one a cycle until the sixteen credits are spent and at one every
+two cycles after that, and the ingress holds everything behind it meanwhile. The
+sixteen credits let random bursts of 1 to 16 descriptors to one random slice
+keep line rate (the bench measures 985 per 1,000 cycles, against 695 to 753
+over four seeds with eight credits). Sustained traffic to the contexts of one
+slice alone is limited to 500 per 1,000 cycles by its context table. Line
+rate needs destinations spread over the slices.
 
 Bank and context-table access
 -----------------------------
@@ -561,7 +587,9 @@ a cycle.
 One context alone lives in one slice. At one descriptor every two cycles
 (500 per 1,000) its records and retires need 1.0 bank access a cycle over two
 banks, and the open registers absorb the table accesses. The bench measures
-both figures (at least 744 and at least 500).
+both figures (at least 744 and at least 500), and a third one for random
+bursts to one slice (``burst_desc_per_kcycle`` in the full run, at least 744,
+see Record credits).
 
 Latency bounds
 --------------
@@ -578,7 +606,7 @@ Latency bounds
        context, empty egress queue, ``pe_ready`` high
      - 9 cycles
      - 4 cycles
-     - 5 cycles for merge waits, record credits and rule 5 holds
+     - 5 cycles for merge waits and record credits
    * - ``an_`` transfer of a NACK to the last entry of its context into the
        egress queue, replay from the NACK excepted
      - 6 cycles

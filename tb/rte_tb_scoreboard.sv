@@ -67,7 +67,7 @@ module rte_tb_scoreboard (
       if (sch_valid && sch_ready) begin
         int ctx;
         ctx = int'(sch_ctx);
-        if (pe_ready && model.count_new - model.count_resolved <= 3 && model.quiet(ctx, cycle) && slices_have_room() && cycle - last_replay_send > 16) begin
+        if (pe_ready && model.count_new - model.count_resolved <= 3 && slices_have_room()) begin
           watch_ctx.push_back(ctx);
           watch_seq.push_back(model.accepted[ctx]);
           watch_cycle.push_back(cycle);
@@ -115,7 +115,7 @@ module rte_tb_scoreboard (
         key = model.key(ctx, watch_seq[i]);
         if (model.first_send_cycle.exists(key) || model.was_flushed(ctx, watch_seq[i])) begin
           if (model.first_send_cycle.exists(key) && model.first_send_cycle[key] > watch_cycle[i] + NEW_BOUND && !model.first_send_replay[key]
-              && last_ready_low < watch_cycle[i] && last_replay_send < watch_cycle[i] - 16 && model.last_nack_cycle[ctx] < watch_cycle[i] - 64)
+              && last_ready_low < watch_cycle[i])
             tb_fail($sformatf("ctx %0d PSN %0h accepted in cycle %0d left in cycle %0d, beyond the %0d-cycle bound", ctx, model.psn_of(ctx, watch_seq[i]), watch_cycle[i], model.first_send_cycle[key], NEW_BOUND));
           checked_new++;
           watch_ctx.delete(i);
