@@ -228,7 +228,7 @@ the same kind of review as the plan.
      - The record credits of R16 already hold the burst at the top. Random
        bursts of 1 to 16 descriptors to one slice then reached only 695 to
        753 per 1,000 cycles, so the append queue and the credits grew to
-       sixteen (985).
+       sixteen (861 to 985).
      - ``record_burst_one_slice.scn``, ``+test=full``
        (``burst_desc_per_kcycle``)
    * - R23
@@ -249,7 +249,7 @@ the same kind of review as the plan.
      - A walk yields after 16 heads when another context of its slice is
        pending, and parks the context with its resume entry in one of two
        slots. A NACK of the parked context drops the slot. The NACK's replay
-       now starts 45 cycles after it.
+       now starts 45 to 47 cycles after it.
      - ``+test=nack`` (walker share probe)
    * - R25
      - New descriptors arrive as a replay ends while the other slices replay.

@@ -281,7 +281,9 @@ module slc_replay
     end
   end
 
-  assign yielding = active && walk_reads == 5'(WALK_LIMIT) && any_found && slot_free && !draining && !walk_queued;
+  // The registered candidate flag says that a context is pending, which keeps
+  // the pick's find-first off the path to the bank request.
+  assign yielding = active && walk_reads == 5'(WALK_LIMIT) && candidate_valid && slot_free && !draining && !walk_queued;
   assign walk_yield = yielding && remaining != '0 && credits == 3'(RPL_BUF) && !read_valid && !stop && !moved;
 
   always_ff @(posedge clk) begin
