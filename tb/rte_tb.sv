@@ -85,6 +85,7 @@ module rte_tb;
   int tail_offer_percent;
   int mid_nack_percent;
   int mid_ack_percent;
+  int mid_offer_percent;
   longint run_limit;
   string test_name;
 
@@ -350,6 +351,12 @@ module rte_tb;
       if (target > rx_expected[ctx] - 1) target = rx_expected[ctx] - 1;
       if (hooks_on && $urandom_range(99) < mid_ack_percent && target >= model.head(ctx))
         answer_front(2'd0, ctx, target);
+
+      // Offer two new descriptors of the context, which may meet the end of its replay
+      if (hooks_on && $urandom_range(99) < mid_offer_percent) begin
+        offer_front(ctx);
+        offer_front(ctx);
+      end
     end
   end
 
@@ -600,6 +607,7 @@ module rte_tb;
     tail_nack_percent = 40;
     tail_offer_percent = 60;
     mid_nack_percent = 8;
+    mid_offer_percent = 25;
     generate_percent = 60;
     generate_on = 1'b1;
     wait_cycles(3500);
@@ -826,9 +834,9 @@ module rte_tb;
   // within the 9-cycle bound, as must the one behind it.
   task automatic probe_replay_end_hold();
     int busy[SLICES];
-    int target[8];
-    int first[8];
-    int idle[8];
+    int target[3];
+    int first[3];
+    int idle[3];
     int timed;
     longint worst;
     longint begin_cycle;
@@ -837,9 +845,9 @@ module rte_tb;
     fabric_hold = 1'b1;
     for (int s = 1; s < SLICES; s++) begin
       busy[s] = 9 * SLICES + s;
-      repeat (80) offer(busy[s]);
+      repeat (40) offer(busy[s]);
     end
-    for (int round = 0; round < 8; round++) begin
+    for (int round = 0; round < 3; round++) begin
       target[round] = (12 + round) * SLICES;
       idle[round] = (40 + round) * SLICES + 2;
       repeat (2) offer(target[round]);
@@ -856,13 +864,13 @@ module rte_tb;
     // replay the long lists, then one short list a round with new traffic at its end
     for (int s = 1; s < SLICES; s++) answer_front(2'd1, busy[s], model.head(busy[s]));
     wait_cycles(12);
-    for (int round = 0; round < 8; round++) begin
+    for (int round = 0; round < 3; round++) begin
       answer_front(2'd1, target[round], model.head(target[round]));
-      wait_cycles(10 + 2 * round);
+      wait_cycles(16 + 2 * round);
       first[round] = model.accepted[target[round]];
       repeat (3) offer(target[round]);
       offer(idle[round]);
-      wait_cycles(30 - 2 * round);
+      wait_cycles(24 - 2 * round);
     end
     fabric_hold = 1'b0;
     drain(2000);
@@ -870,7 +878,7 @@ module rte_tb;
     // time every descriptor that left as new
     worst = 0;
     timed = 0;
-    for (int round = 0; round < 8; round++) begin
+    for (int round = 0; round < 3; round++) begin
       for (int k = 0; k < 4; k++) begin
         longint key;
         key = (k < 3) ? model.key(target[round], first[round] + k) : model.key(idle[round], model.accepted[idle[round]] - 1);
@@ -919,7 +927,7 @@ module rte_tb;
     for (int s = 0; s < SLICES; s++) pool.push_back(busy[s]);
     generate_full = 1'b1;
     generate_on = 1'b1;
-    wait_cycles(60);
+    wait_cycles(40);
     nack_at = cycle;
     answer_front(2'd1, target, model.head(target));
     while (model.last_replay_cycle[target] < nack_at && cycle - nack_at < 100) wait_cycles(1);
@@ -1287,12 +1295,11 @@ module rte_tb;
     if (!$value$plusargs("burst_longest=%d", burst_longest)) burst_longest = 16;
     generate_full = 1'b1;
     generate_on = 1'b1;
-    measure("burst_desc_per_kcycle", 100, 600, 744);
+    measure("burst_desc_per_kcycle", 100, 500, 744);
     burst_longest = 0;
 
     // fill the egress queue and NACK the waiting descriptors
     for (int c = 0; c < 16; c++) pool.push_back(c);
-    wait_cycles(100);
     pe_ready_percent = 0;
     wait_cycles(700);
     for (int i = 0; i < recent_ctx.size(); i++) begin

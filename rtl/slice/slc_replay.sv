@@ -256,11 +256,11 @@ module slc_replay
   assign held_query = walk_ctx;
   assign stop = active && nack_now && nack_now_ctx == walk_ctx;
 
-  // Request the clear only once the merge has taken every head and no
-  // held-back record of the context is on its way to the walker. The top
-  // rejects it while such a record is on its way from the merge, so a new
-  // descriptor sent after the clear cannot pass an older one.
-  assign request_clear = active && !draining && remaining == '0 && !walk_queued && !stop && credits == 3'(RPL_BUF) && !read_valid && !held_found;
+  // Request the clear only while no held-back record of the context is on
+  // its way to the walker. The top decides once the merge has taken every
+  // head and rejects the request while such a record is on its way from the
+  // merge, so a new descriptor sent after the clear cannot pass an older one.
+  assign request_clear = active && !draining && remaining == '0 && !walk_queued && !stop && !held_found;
   assign walk_end = active && !stop && remaining == '0 && credits == 3'(RPL_BUF) && ((!draining && walk_queued) || (draining && marker_seen));
   assign walk_stop = stop;
   assign walk_active = active;

@@ -22,6 +22,10 @@ module rte_blocked
   input  logic [2:0]                       held_valid,
   input  logic [2:0][CTX_W-1:0]            held_ctx,
 
+  // replay heads of the requested contexts still in the top
+  output logic [SLICES-1:0][LCTX_W-1:0]    clear_query,
+  input  logic [SLICES-1:0]                clear_heads,
+
   // slice requests
   input  logic [SLICES-1:0]                blk_set_valid,
   input  logic [SLICES-1:0][LCTX_W-1:0]    blk_set_ctx,
@@ -40,6 +44,11 @@ module rte_blocked
   localparam int ROWS = 16;
 
   logic [CONTEXTS-1:0] blocked;
+  logic [SLICES-1:0]                request_valid;
+  logic [SLICES-1:0][LCTX_W-1:0]    request_ctx;
+  logic [SLICES-1:0]                waiting;
+  logic [SLICES-1:0][LCTX_W-1:0]    waiting_ctx;
+  logic [SLICES-1:0]                seen;
   logic [1:0]          lookup_slice;
   logic                lookup_set_hit;
   logic                lookup_clear_hit;
@@ -48,35 +57,73 @@ module rte_blocked
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slice_set_valid <= '0;
-      clear_valid <= '0;
+      request_valid <= '0;
     end else begin
       slice_set_valid <= blk_set_valid;
-      clear_valid <= blk_clr_valid;
+      request_valid <= blk_clr_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     slice_set_ctx <= blk_set_ctx;
-    clear_ctx <= blk_clr_ctx;
+    request_ctx <= blk_clr_ctx;
   end
 
-  // reject a clear while a NACK or a held-back record of its context is in
-  // flight
+  // A slice asks for a clear when its walker passes the tail, which can be
+  // before the merge has taken the last heads. Decide the request only once
+  // no head of its context is left in the top, so that a new descriptor
+  // sent after the clear cannot pass one.
   for (genvar s = 0; s < SLICES; s++) begin : gen_clear
     logic [INFLIGHT-1:0] nack_match;
     logic [2:0]          held_match;
     logic                set_match;
+    logic                conflict;
 
+    assign clear_query[s] = request_valid[s] ? request_ctx[s] : waiting_ctx[s];
+    assign clear_ctx[s] = waiting_ctx[s];
+
+    // Decide in the cycle after no head was left, from a flop, so that the
+    // buffer compares stay off the merge's paths. No head can arrive
+    // meanwhile unless a held-back record reached the walker, and that
+    // record rejects the request.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        waiting[s] <= 1'b0;
+        clear_valid[s] <= 1'b0;
+      end else begin
+        waiting[s] <= (request_valid[s] | waiting[s]) & !clear_valid[s];
+        clear_valid[s] <= (request_valid[s] | waiting[s]) & !clear_valid[s] & !clear_heads[s];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (request_valid[s]) begin
+        waiting_ctx[s] <= request_ctx[s];
+      end
+    end
+
+    // reject a clear while a NACK or a held-back record of its context is in
+    // flight, or if one passed while the request waited
     for (genvar i = 0; i < INFLIGHT; i++) begin : gen_match
-      assign nack_match[i] = inflight_valid[i] & (inflight_ctx[i] == {clear_ctx[s], 2'(s)});
+      assign nack_match[i] = inflight_valid[i] & (inflight_ctx[i] == {clear_query[s], 2'(s)});
     end
 
     for (genvar i = 0; i < 3; i++) begin : gen_held
-      assign held_match[i] = held_valid[i] & (held_ctx[i] == {clear_ctx[s], 2'(s)});
+      assign held_match[i] = held_valid[i] & (held_ctx[i] == {clear_query[s], 2'(s)});
     end
 
-    assign set_match = slice_set_valid[s] & (slice_set_ctx[s] == clear_ctx[s]);
-    assign clear_applied[s] = clear_valid[s] & !(|nack_match) & !(|held_match) & !set_match;
+    assign set_match = slice_set_valid[s] & (slice_set_ctx[s] == clear_query[s]);
+    assign conflict = (|nack_match) | (|held_match) | set_match;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        seen[s] <= 1'b0;
+      end else begin
+        seen[s] <= (request_valid[s] | waiting[s]) & !clear_valid[s] & (seen[s] | conflict);
+      end
+    end
+
+    assign clear_applied[s] = clear_valid[s] & !conflict & !seen[s];
   end
 
   // Decode each request into a row and a column of sixteen, so that every

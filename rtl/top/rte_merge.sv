@@ -22,6 +22,10 @@ module rte_merge
   input  logic [SLICES-1:0][DESC_W-1:0]       rpl_desc,
   output logic [SLICES-1:0]                   rpl_credit,
 
+  // heads of a context whose clear waits
+  input  logic [SLICES-1:0][LCTX_W-1:0]       clear_query,
+  output logic [SLICES-1:0]                   clear_heads,
+
   // abort registers
   input  logic [SLICES-1:0][1:0]              abort_valid,
   input  logic [SLICES-1:0][1:0][LCTX_W-1:0]  abort_ctx,
@@ -63,6 +67,7 @@ module rte_merge
     logic [RPL_BUF-1:0]             valid;
     logic [RPL_BUF-1:0][HEAD_W-1:0] entries;
     /* verilator lint_on UNUSEDSIGNAL */
+    logic [RPL_BUF-1:0]             query_hit;
 
     rte_shift_fifo #(
       .WIDTH (HEAD_W),
@@ -79,6 +84,13 @@ module rte_merge
 
     assign head_desc[s] = entries[0][HEAD_W-1:LCTX_W];
     assign head_ctx[s] = entries[0][LCTX_W-1:0];
+
+    // find heads of the queried context, buffered or arriving
+    for (genvar i = 0; i < RPL_BUF; i++) begin : gen_query
+      assign query_hit[i] = valid[i] & (entries[i][LCTX_W-1:0] == clear_query[s]);
+    end
+
+    assign clear_heads[s] = (|query_hit) | (rpl_valid[s] & (rpl_ctx[s] == clear_query[s]));
 
     // Discard heads of an aborted context, and of a NACK that still waits
     // in rte_ackdisp for a free abort register of this slice.

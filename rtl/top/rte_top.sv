@@ -162,6 +162,8 @@ module rte_top
   logic                            new_sent;
   logic                            new_discarded;
   logic [2:0]                      held_valid;
+  logic [SLICES-1:0][LCTX_W-1:0]   clear_query;
+  logic [SLICES-1:0]               clear_heads;
   logic [2:0][CTX_W-1:0]           held_ctx;
   logic                            win_valid;
   logic [DESC_W-1:0]               win_desc;
@@ -294,6 +296,8 @@ module rte_top
     .inflight_ctx    (inflight_ctx),
     .held_valid      (held_valid),
     .held_ctx        (held_ctx),
+    .clear_query     (clear_query),
+    .clear_heads     (clear_heads),
     .blk_set_valid   (blk_set_valid),
     .blk_set_ctx     (blk_set_ctx),
     .blk_clr_valid   (blk_clr_valid),
@@ -351,6 +355,8 @@ module rte_top
     .rpl_ctx        (rpl_ctx),
     .rpl_desc       (rpl_desc),
     .rpl_credit     (rpl_credit),
+    .clear_query    (clear_query),
+    .clear_heads    (clear_heads),
     .abort_valid    (abort_valid),
     .abort_ctx      (abort_ctx),
     .waiting_valid  (waiting_valid),
