@@ -49,8 +49,8 @@ model's counterexamples are also played by the testbench run
      - A fixed drain window ends before a late held-back record reaches the
        walker, and a new descriptor overtakes it.
      - serious
-     - Rule 5. The marker ends the drain, and the walker asks for the clear
-       only once every replay head of the context is taken (R25).
+     - Rule 5. The marker ends the drain, and the top decides a clear only
+       once every replay head of the context is taken (R25).
      - pipeline model (new traffic at a replay end), ``+test=nack`` order
        check
    * - R5
@@ -257,8 +257,9 @@ the same kind of review as the plan.
        the new descriptors until the slice reports its walk over, up to 25
        cycles after their transfer against the bound of 9.
      - serious
-     - The walker asks for the clear only when every head is taken and no
-       held-back record of the context is in the slice, and the top rejects
-       it while such a record is on its way from the merge. The merge no
-       longer holds new descriptors. The slowest now leaves after 4 cycles.
+     - The walker asks for the clear only while no held-back record of the
+       context is in the slice. The top decides once no head of the context
+       is left in the top, and rejects the clear if such a record left the
+       merge meanwhile. The merge no longer holds new descriptors. The
+       slowest now leaves after 4 cycles.
      - ``+test=nack`` (replay end hold probe)

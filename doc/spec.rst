@@ -367,20 +367,23 @@ while the context's stream is being repaired. The design keeps five rules.
    in ``rte_ackdisp`` or on its way to the slice, and otherwise clears the
    bit. Either way it answers with a marker on ``rec_``, in order with the
    records.
-5. The walker requests the clear only when the merge has taken every head of
-   the walk (every replay credit is back) and no record of the context with
-   ``rec_sent`` low is in the slice's input register, record buffer, append
-   queue or context pipeline. The top also rejects the request if the merge
-   held back a descriptor of the context in any of the three cycles before
-   its decision, because that record was still on its way to the slice when
-   the slice looked. Between its request and the marker the context is
-   draining. A rejected marker sends the walker on, so it walks the records
-   that caused the rejection and asks again at the tail. An applied marker
-   ends the walk. Once the bit is clear, nothing of the context waits in
-   front of a new descriptor, so the merge sends it at once and the 9-cycle
-   bound holds at the end of a replay too. A record with ``rec_sent`` low
-   that arrives outside a replay marks its context, and the block of a marked
-   context ends only through a replay from its head.
+5. The walker requests the clear at the tail, and only while no record of
+   the context with ``rec_sent`` low is in the slice's input register, record
+   buffer, append queue or context pipeline. The top holds the request until
+   no replay head of the context is left in its capture register or replay
+   buffer, and decides it in the next cycle. It also rejects the request if
+   the merge held back a descriptor of the context at any time from the cycle
+   before the request left the slice until the decision, because that record
+   was still on its way to the slice when the slice looked, and likewise if a
+   NACK for the context was in flight or the slice set its bit meanwhile.
+   Between its request and the marker the context is draining. A rejected
+   marker sends the walker on, so it walks the records that caused the
+   rejection and asks again at the tail. An applied marker ends the walk once
+   every replay credit is back. Once the bit is clear, nothing of the context
+   waits in front of a new descriptor, so the merge sends it at once and the
+   9-cycle bound holds at the end of a replay too. A record with ``rec_sent``
+   low that arrives outside a replay marks its context, and the block of a
+   marked context ends only through a replay from its head.
 
 The slice still reports the context that it is replaying or draining on
 ``rpl_active`` and ``rpl_active_ctx``, but the top does not use them.
@@ -404,7 +407,8 @@ Marker handshake
 ----------------
 
 A slice raises ``blk_clr_valid`` for one cycle with the context. The top
-decides in the cycle it registers the request. It sends the marker on
+registers the request and decides it in the cycle after no replay head of the
+context is left in the top (rule 5). It sends the marker on
 ``rec_`` (``rec_marker`` high, ``rec_sent`` high if applied, low if rejected)
 in a cycle in which the merge produces no record for that slice and the slice
 has a record credit, holding new candidates of that slice meanwhile. A

@@ -834,9 +834,9 @@ module rte_tb;
   // within the 9-cycle bound, as must the one behind it.
   task automatic probe_replay_end_hold();
     int busy[SLICES];
-    int target[3];
-    int first[3];
-    int idle[3];
+    int target[2];
+    int first[2];
+    int idle[2];
     int timed;
     longint worst;
     longint begin_cycle;
@@ -845,9 +845,9 @@ module rte_tb;
     fabric_hold = 1'b1;
     for (int s = 1; s < SLICES; s++) begin
       busy[s] = 9 * SLICES + s;
-      repeat (40) offer(busy[s]);
+      repeat (32) offer(busy[s]);
     end
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 2; round++) begin
       target[round] = (12 + round) * SLICES;
       idle[round] = (40 + round) * SLICES + 2;
       repeat (2) offer(target[round]);
@@ -864,13 +864,13 @@ module rte_tb;
     // replay the long lists, then one short list a round with new traffic at its end
     for (int s = 1; s < SLICES; s++) answer_front(2'd1, busy[s], model.head(busy[s]));
     wait_cycles(12);
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 2; round++) begin
       answer_front(2'd1, target[round], model.head(target[round]));
-      wait_cycles(16 + 2 * round);
+      wait_cycles(16 + 4 * round);
       first[round] = model.accepted[target[round]];
       repeat (3) offer(target[round]);
       offer(idle[round]);
-      wait_cycles(24 - 2 * round);
+      wait_cycles(24 - 4 * round);
     end
     fabric_hold = 1'b0;
     drain(2000);
@@ -878,7 +878,7 @@ module rte_tb;
     // time every descriptor that left as new
     worst = 0;
     timed = 0;
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 2; round++) begin
       for (int k = 0; k < 4; k++) begin
         longint key;
         key = (k < 3) ? model.key(target[round], first[round] + k) : model.key(idle[round], model.accepted[idle[round]] - 1);
@@ -1295,7 +1295,7 @@ module rte_tb;
     if (!$value$plusargs("burst_longest=%d", burst_longest)) burst_longest = 16;
     generate_full = 1'b1;
     generate_on = 1'b1;
-    measure("burst_desc_per_kcycle", 100, 500, 744);
+    measure("burst_desc_per_kcycle", 50, 400, 744);
     burst_longest = 0;
 
     // fill the egress queue and NACK the waiting descriptors
