@@ -228,7 +228,7 @@ the same kind of review as the plan.
      - The record credits of R16 already hold the burst at the top. Random
        bursts of 1 to 16 descriptors to one slice then reached only 695 to
        753 per 1,000 cycles, so the append queue and the credits grew to
-       sixteen (861 to 985).
+       sixteen (834 to 985).
      - ``record_burst_one_slice.scn``, ``+test=full``
        (``burst_desc_per_kcycle``)
    * - R23
@@ -244,12 +244,12 @@ the same kind of review as the plan.
      - Every slice replays one context that gets new descriptors as fast as
        its walker sends heads. The walk never reaches its tail, so a CRC NACK
        of another context of the slice waits until the traffic stops (153
-       cycles in the bench, with no bound).
+       to 172 cycles in the bench, with no bound).
      - serious
      - A walk yields after 16 heads when another context of its slice is
        pending, and parks the context with its resume entry in one of two
        slots. A NACK of the parked context drops the slot. The NACK's replay
-       now starts 45 to 47 cycles after it.
+       now starts 64 cycles after it (172 before the change).
      - ``+test=nack`` (walker share probe)
    * - R25
      - New descriptors arrive as a replay ends while the other slices replay.

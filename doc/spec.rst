@@ -226,7 +226,7 @@ retired everything before that entry meanwhile. A NACK of a parked context
 drops its slot, so the replay that the NACK causes starts at the NACK's PSN
 as usual. With both slots full a walk does not yield. A CRC NACK of a context
 therefore starts its replay after at most 16 heads of another context's walk
-(the bench measures 45 to 47 cycles under steady traffic to a replaying context in
+(the bench measures 64 cycles under steady traffic to a replaying context in
 every slice).
 
 On the egress port a descriptor never overtakes an older one of its context,
@@ -489,8 +489,8 @@ A burst of new descriptors to changing contexts of one slice therefore passes
 the top at one a cycle until the sixteen credits are spent and at one every
 two cycles after that, and the ingress holds everything behind it meanwhile. The
 sixteen credits let random bursts of 1 to 16 descriptors to one random slice
-keep line rate (the bench measured 861 to 985 per 1,000 cycles over five
-runs, against 695 to 753 over four seeds with eight credits). Sustained traffic to the contexts of one
+keep line rate (the full run measures 977 per 1,000 cycles, and other seeds
+gave 834 to 985, against 695 to 753 over four seeds with eight credits). Sustained traffic to the contexts of one
 slice alone is limited to 500 per 1,000 cycles by its context table. Line
 rate needs destinations spread over the slices.
 
