@@ -175,19 +175,8 @@ $(SLICE)/final/rte_slice.gds: $(SLICE)/gds.sum $(SLICE)/route.odb
 	  -rd allow_empty='fakeram_.*' \
 	  -rd out=$@ 2>&1 | tee $(SLICE)/logs/stream.log
 
-# Routed slice views for the top, one session a corner
-views-slice: $(SLICE)/views/rte_slice_SS.lib
-
-$(SLICE)/views/routed.sum: $(SLICE)/finish.sum FORCE
-	$(call stamp,$(SLICE)/finish.sum flow/common.tcl flow/slice/views.tcl $(SLICE_SDC_FILES),$(SLICE_SDC_FILES))
-
-$(SLICE)/views/rte_slice_SS.lib: $(SLICE)/views/routed.sum $(SLICE)/final/rte_slice.spef
-	for corner in ss ff tt; do \
-	  $(OPENROAD_ENV) LEVEL=rte_slice BUILD_DIR=$(SLICE)/views SDC=$(SLICE_SDC) CORNER=$$corner VIEWS_DIR=$(SLICE)/views \
-	    SLICE_DB=$(SLICE)/final/rte_slice.odb SLICE_SPEF=$(SLICE)/final/rte_slice.spef \
-	    $(OPENROAD) flow/slice/views.tcl 2>&1 | tee $(SLICE)/logs/views_routed_$$corner.log; \
-	done
-	@for file in rte_slice.lef rte_slice_SS.lib rte_slice_TT.lib rte_slice_FF.lib; do test -s $(@D)/$$file || { echo "missing $(@D)/$$file"; exit 1; }; done
+# Routed slice views for the top (flow/top.mk writes them)
+views-slice: slice-views
 
 # Slice back end from the placement to GDS and views
 backend-slice: finish-slice gds-slice views-slice

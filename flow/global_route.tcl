@@ -7,7 +7,13 @@ source [file join [file dirname [info script]] backend.tcl]
 load_checkpoint $build_dir/cts.odb
 read_clocked_constraints
 set_parasitics
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
+
+# Route up to the top signal layer, or to the layer that a level's settings name above it
+set route_top_layer $max_signal_layer
+if {[info exists global_route_top_layer]} {
+  set route_top_layer $global_route_top_layer
+}
+set_routing_layers -signal $min_signal_layer-$route_top_layer -clock $min_clock_layer-$route_top_layer
 
 # Reserve tracks for the detailed router, most on the pin layers
 #

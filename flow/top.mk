@@ -3,37 +3,47 @@
 TOP_SDC ?= constraints/rte_top.sdc
 TOP_SDC_FILES := $(TOP_SDC) $(wildcard constraints/rte_top.common.sdc)
 
-# The slice stage that the views come from: its placement until it is routed
-SLICE_VIEW_STAGE ?= place
+# The slice stage that the views come from: route (the routed slice and its
+# extracted parasitics) for sign-off, or place for an early top
+SLICE_VIEW_STAGE ?= route
 SLICE_VIEWS := $(SLICE)/views
 SLICE_VIEW_CORNERS := ss ff tt
-SLICE_VIEW_FILES := $(SLICE_VIEWS)/rte_slice.lef $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_VIEWS)/rte_slice_$(corner).lib)
+SLICE_VIEW_FILES := $(SLICE_VIEWS)/rte_slice.lef $(foreach corner,SS FF TT,$(SLICE_VIEWS)/rte_slice_$(corner).lib)
+ifeq ($(SLICE_VIEW_STAGE),route)
+SLICE_VIEW_SUM := $(SLICE)/finish.sum
+SLICE_VIEW_DB := $(SLICE)/final/rte_slice.odb
+SLICE_VIEW_SPEF := $(SLICE)/final/rte_slice.spef
+else
+SLICE_VIEW_SUM := $(SLICE)/$(SLICE_VIEW_STAGE).sum
+SLICE_VIEW_DB := $(SLICE)/$(SLICE_VIEW_STAGE).odb
+SLICE_VIEW_SPEF :=
+endif
 
 TOP_ENV = $(OPENROAD_ENV) LEVEL=rte_top LEVEL_DIR=top BUILD_DIR=$(TOP) SDC=$(TOP_SDC) SLICE_VIEWS=$(abspath $(SLICE_VIEWS))
 
 # Stages
 .PHONY: slice-views floorplan-top pdn-top place-global-top place-top image-top check-keepout-top report-band-top route-trial-top
 
-# Slice abstract and timing views, one session a corner
+# Slice abstract and timing views, one session a corner, named as sign-off reads them
 slice-views: $(SLICE_VIEWS)/rte_slice.lef
 
-$(SLICE_VIEWS)/views.sum: $(SLICE)/$(SLICE_VIEW_STAGE).sum FORCE
-	$(call stamp,$(SLICE)/$(SLICE_VIEW_STAGE).sum flow/common.tcl flow/top/slice_views.tcl $(SLICE_SDC_FILES),$(SLICE_VIEW_STAGE) $(SLICE_VIEW_CORNERS))
+$(SLICE_VIEWS)/views.sum: $(SLICE_VIEW_SUM) FORCE
+	$(call stamp,$(SLICE_VIEW_SUM) flow/common.tcl flow/slice/views.tcl $(SLICE_SDC_FILES),$(SLICE_VIEW_STAGE) $(SLICE_VIEW_CORNERS))
 
-$(SLICE_VIEWS)/rte_slice.lef: $(SLICE_VIEWS)/views.sum $(SLICE)/$(SLICE_VIEW_STAGE).odb
+$(SLICE_VIEWS)/rte_slice.lef: $(SLICE_VIEWS)/views.sum $(SLICE_VIEW_DB) $(SLICE_VIEW_SPEF)
 	@mkdir -p $(SLICE)/logs
 	for corner in $(SLICE_VIEW_CORNERS); do \
 	  $(OPENROAD_ENV) LEVEL=rte_slice BUILD_DIR=$(SLICE_VIEWS) SDC=$(SLICE_SDC) CORNER=$$corner \
-	    VIEWS_DIR=$(SLICE_VIEWS) SLICE_DB=$(SLICE)/$(SLICE_VIEW_STAGE).odb \
-	    $(OPENROAD) flow/top/slice_views.tcl 2>&1 | tee $(SLICE)/logs/views_$$corner.log; \
+	    VIEWS_DIR=$(SLICE_VIEWS) SLICE_DB=$(SLICE_VIEW_DB) SLICE_SPEF=$(SLICE_VIEW_SPEF) \
+	    $(OPENROAD) flow/slice/views.tcl 2>&1 | tee $(SLICE)/logs/views_$$corner.log; \
 	done
 	@for file in $(SLICE_VIEW_FILES); do test -s $$file || { echo "missing $$file"; exit 1; }; done
 
 # Top floorplan, with scan replacement
 floorplan-top: $(TOP)/floorplan.odb
 
-$(TOP)/floorplan.sum: $(TOP)/synth.sum $(SLICE_VIEWS)/views.sum FORCE
-	$(call stamp,$(TOP)/synth.sum $(SLICE_VIEWS)/views.sum flow/common.tcl flow/scan.tcl flow/margins.tcl flow/top/settings.tcl flow/top/floorplan.tcl $(TOP_SDC_FILES),$(TOP_SDC_FILES))
+$(TOP)/floorplan.sum: $(TOP)/synth.sum $(SLICE_VIEWS)/rte_slice.lef FORCE
+	$(call stamp,$(TOP)/synth.sum $(SLICE_VIEW_FILES) flow/common.tcl flow/scan.tcl flow/margins.tcl flow/top/settings.tcl flow/top/floorplan.tcl $(TOP_SDC_FILES),$(TOP_SDC_FILES))
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.sum $(TOP)/synth/rte_top.v $(SLICE_VIEWS)/rte_slice.lef
 	@mkdir -p $(TOP)/logs
@@ -85,3 +95,4 @@ report-band-top: $(TOP)/place.odb
 # Trial global route of the placed top: overflow by layer, worst paths before and after
 route-trial-top: $(TOP)/place.odb
 	$(TOP_ENV) STAGE=place $(OPENROAD) flow/top/route_trial.tcl 2>&1 | tee $(TOP)/logs/route_trial.log
+

@@ -1,4 +1,4 @@
-# Routed slice views
+# Slice views for the top
 
 source [file join [file dirname [info script]] .. common.tcl]
 
@@ -6,7 +6,7 @@ set corner $::env(CORNER)
 set views_dir $::env(VIEWS_DIR)
 file mkdir $views_dir
 
-# Read the routed slice with one corner only
+# Read the slice with one corner only
 #
 # With several corners loaded, write_timing_model gives every view the slow
 # corner's clock-to-output, which hides hold misses at the top.
@@ -20,9 +20,26 @@ set_dont_use $kit(dont_use)
 puts "views: $::env(SLICE_DB) at corner $corner"
 
 # Write the abstract from the slow session
+#
+# Every layer that the slice uses is obstructed over the whole outline, so
+# that the top routes nothing through a slice below M7 even while the slice
+# database holds no routing yet.
 if {$corner eq [lindex $kit(setup_corners) 0]} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef
   puts "views: wrote $views_dir/$level.lef"
+}
+
+# Find whether a tree drives the flops
+#
+# The scan enable tree uses the tree's buffer masters too, so judge by what
+# the clock port drives: no flip-flop directly once the tree is built.
+# Propagated through the bare net of a placed slice, the clock would reach
+# its flops several hundred ps late and every output arc would carry that.
+set has_tree 1
+foreach iterm [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] {
+  if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+    set has_tree 0
+  }
 }
 
 # Read the SDC without its driving cells
@@ -35,7 +52,7 @@ set ::driving_cells_left_out 0
 proc set_driving_cell {args} {
   incr ::driving_cells_left_out
 }
-set ::clock_tree_built 1
+set ::clock_tree_built $has_tree
 set messages ""
 set failed [catch {tee -variable messages -quiet [list read_sdc $::env(SDC)]} error]
 rename set_driving_cell ""
@@ -44,13 +61,22 @@ if {$failed || [string trim $messages] ne ""} {
   puts $messages
   stop "the SDC $::env(SDC) gave warnings or errors: $error"
 }
-set_propagated_clock [all_clocks]
 puts "views: left out $::driving_cells_left_out set_driving_cell of the SDC"
+if {$has_tree} {
+  set_propagated_clock [all_clocks]
+}
 
-# Annotate the extracted parasitics
-read_spef $::env(SLICE_SPEF)
+# Annotate the extracted parasitics, else estimate them from the placement
+if {$::env(SLICE_SPEF) ne ""} {
+  read_spef $::env(SLICE_SPEF)
+  set parasitics "extracted"
+} else {
+  set_parasitics
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
 
 # Write the timing model under the corner's name in capitals
 set name [string toupper $corner]
 write_timing_model -library_name ${level}_$name -cell_name $level $views_dir/${level}_$name.lib
-puts "views: wrote $views_dir/${level}_$name.lib"
+puts "views: wrote $views_dir/${level}_$name.lib (clock [expr {$has_tree ? "propagated" : "ideal"}], parasitics $parasitics)"

@@ -7,7 +7,10 @@ set stage $::env(STAGE)
 load_checkpoint $build_dir/$stage.odb
 read_constraints
 set_parasitics
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
+set_routing_layers -signal $min_signal_layer-$global_route_top_layer -clock $min_clock_layer-$global_route_top_layer
+foreach {layer adjustment} $routing_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # Report the worst paths on placement parasitics
 estimate_parasitics -placement
@@ -42,6 +45,28 @@ if {[llength $table] == 0} {
 }
 set overflow [lindex [lindex $table end] end]
 
+# Count the route guides over the slices by layer
+set block [ord::get_db_block]
+set slice_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "rte_slice"} {
+    lappend slice_boxes [$inst getBBox]
+  }
+}
+set guides_over [dict create]
+foreach net [$block getNets] {
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach slice_box $slice_boxes {
+      if {$x > [$slice_box xMin] && $x < [$slice_box xMax] && $y > [$slice_box yMin] && $y < [$slice_box yMax]} {
+        dict incr guides_over [[$guide getLayer] getName]
+      }
+    }
+  }
+}
+
 # Time on the global routes
 estimate_parasitics -global_routing
 set routed_wns [worst_slack -max]
@@ -51,6 +76,7 @@ tee -file $paths_report -append -quiet {report_checks -path_delay max -corner ss
 # Report
 set lines $table
 lappend lines [format "overflow %s after global route" $overflow]
+lappend lines "route guides over the slices by layer: [lsort -stride 2 $guides_over]"
 lappend lines [format "WNS %.1f ps, TNS %.1f ps at ss on placement parasitics" $placed_wns $placed_tns]
 lappend lines [format "WNS %.1f ps, TNS %.1f ps at ss on global-route parasitics" $routed_wns $routed_tns]
 set handle [open $reports_dir/congestion_$stage.txt w]

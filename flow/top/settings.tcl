@@ -4,7 +4,7 @@
 set slice_views $::env(SLICE_VIEWS)
 lappend kit(macro_lefs) $slice_views/rte_slice.lef
 foreach corner $kit(corners) {
-  lappend kit(libs,$corner) $slice_views/rte_slice_$corner.lib
+  lappend kit(libs,$corner) $slice_views/rte_slice_[string toupper $corner].lib
 }
 
 # Slice array in the south, top logic and egress banks in a band across the north
@@ -34,6 +34,18 @@ set min_signal_layer M2
 set max_signal_layer M7
 set min_clock_layer M4
 set max_clock_layer M7
+
+# Route globally up to M8, which gets no tracks
+#
+# The global router also closes the last layer of its range over a block
+# whose obstructions reach the layer below it. With M7 as the last layer it
+# gave M7 no capacity over the slices, which are obstructed up to M6, and
+# every crossing net overflowed on M2 to M5. Ending the range on M8 leaves
+# M7 open there, and M8 keeps no track for signals.
+set global_route_top_layer M8
+
+# Share of each layer's tracks held back from global routing
+set routing_layer_adjustments {M2 0.55 M3 0.4 M4 0.2 M5 0.15 M6 0.15 M7 0.15 M8 1.0}
 
 # Layers that the monitor keep-out closes to routing
 set keepout_layers {M1 M2 M3 M4 M5}
