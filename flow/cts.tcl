@@ -14,11 +14,12 @@ file delete -force $reports_dir/slack.txt
 #
 # The tree builder gives macros a tree of their own, which clocked SRAMs up to
 # 150 ps before their flops. Build the register tree alone and hang each SRAM
-# on it afterwards.
+# on it afterwards. A hardened block stays on the clock net, and the tree
+# builder balances it by the insertion delay that its timing view gives.
 set block [ord::get_db_block]
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] getName] ni $kit(macros)} {
     continue
   }
   foreach iterm [$inst getITerms] {

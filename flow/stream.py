@@ -39,14 +39,25 @@ if top is None:
     sys.exit(1)
 
 # Empty the cells that the DEF drew from LEF, keeping its vias
+#
+# Each emptied cell is marked a ghost, so that the first GDS that holds it
+# fills it. A block's GDS brings its own copies of the standard cells, which
+# are then skipped instead of drawn a second time over the kit's.
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
+        cell.ghost_cell = True
 
 # Read the cell layouts
+read_options = pya.LoadLayoutOptions()
+read_options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
 for path in gds_paths:
-    layout.read(path)
+    layout.read(path, read_options)
     log(f"read {path}")
+
+# Write a cell that no GDS filled as an empty cell, not as a ghost
+for cell in layout.each_cell():
+    cell.ghost_cell = False
 
 # Copy the design's tree alone into the output
 output = pya.Layout()

@@ -1,4 +1,4 @@
-# Top level: slice views, floorplan, power grid, placement and picture
+# Top level: slice views, floorplan, power grid, placement, back end and pictures
 
 TOP_SDC ?= constraints/rte_top.sdc
 TOP_SDC_FILES := $(TOP_SDC) $(wildcard constraints/rte_top.common.sdc)
@@ -20,9 +20,11 @@ SLICE_VIEW_SPEF :=
 endif
 
 TOP_ENV = $(OPENROAD_ENV) LEVEL=rte_top LEVEL_DIR=top BUILD_DIR=$(TOP) SDC=$(TOP_SDC) SLICE_VIEWS=$(abspath $(SLICE_VIEWS))
+TOP_BACKEND_SCRIPTS := flow/common.tcl flow/margins.tcl flow/backend.tcl flow/top/settings.tcl
 
 # Stages
 .PHONY: slice-views floorplan-top pdn-top place-global-top place-top image-top check-keepout-top report-band-top route-trial-top
+.PHONY: cts-top grt-top route-top finish-top gds-top image-route-top backend-top
 
 # Slice abstract and timing views, one session a corner, named as sign-off reads them
 slice-views: $(SLICE_VIEWS)/rte_slice.lef
@@ -96,3 +98,73 @@ report-band-top: $(TOP)/place.odb
 route-trial-top: $(TOP)/place.odb
 	$(TOP_ENV) STAGE=place $(OPENROAD) flow/top/route_trial.tcl 2>&1 | tee $(TOP)/logs/route_trial.log
 
+# Top clock tree balanced against the slices, with setup and hold repair
+cts-top: $(TOP)/cts.odb
+
+$(TOP)/cts.sum: $(TOP)/place.sum FORCE
+	$(call stamp,$(TOP)/place.sum $(TOP_BACKEND_SCRIPTS) flow/cts.tcl $(TOP_SDC_FILES),$(TOP_SDC_FILES) $(THREADS))
+
+$(TOP)/cts.odb: $(TOP)/cts.sum $(TOP)/place.odb
+	$(TOP_ENV) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(TOP)/logs/cts.log
+
+# Top global routing, with repair on the routes
+grt-top: $(TOP)/grt.odb
+
+$(TOP)/grt.sum: $(TOP)/cts.sum FORCE
+	$(call stamp,$(TOP)/cts.sum $(TOP_BACKEND_SCRIPTS) flow/global_route.tcl $(TOP_SDC_FILES),$(TOP_SDC_FILES) $(THREADS))
+
+$(TOP)/grt.odb: $(TOP)/grt.sum $(TOP)/cts.odb
+	$(TOP_ENV) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(TOP)/logs/grt.log
+
+# Top detailed routing on M1 to M7 and fill, written to final/ before extraction
+route-top: $(TOP)/route.odb
+
+$(TOP)/route.sum: $(TOP)/grt.sum FORCE
+	$(call stamp,$(TOP)/grt.sum $(TOP_BACKEND_SCRIPTS) flow/route.tcl,$(THREADS))
+
+$(TOP)/route.odb: $(TOP)/route.sum $(TOP)/grt.odb
+	$(TOP_ENV) $(OPENROAD) flow/route.tcl 2>&1 | tee $(TOP)/logs/route.log
+
+# Top extraction by OpenRCX, timing on it and correlation to the global routes
+finish-top: $(TOP)/final/rte_top.spef
+
+$(TOP)/finish.sum: $(TOP)/route.sum FORCE
+	$(call stamp,$(TOP)/route.sum $(TOP_BACKEND_SCRIPTS) flow/finish.tcl flow/kit/fit_layer_rc.py $(TOP_SDC_FILES),$(TOP_SDC_FILES))
+
+$(TOP)/final/rte_top.spef: $(TOP)/finish.sum $(TOP)/route.odb
+	$(TOP_ENV) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(TOP)/logs/finish.log
+	$(PYTHON) flow/kit/fit_layer_rc.py --nets $(TOP)/reports/net_rc.csv --kit-rc $(KIT_DIR)/layer_rc.tcl \
+	  --out $(TOP)/reports/layer_rc_fit.txt 2>&1 | tee $(TOP)/logs/layer_rc_fit.log
+
+# Top GDS, streamed by KLayout with the slice's own GDS merged in
+#
+# The slice GDS is not a prerequisite, so that a top built on early slice
+# views never starts the slice's back end. Without it the stage stops.
+gds-top: $(TOP)/final/rte_top.gds
+
+SLICE_GDS := $(SLICE)/final/rte_slice.gds
+
+$(TOP)/gds.sum: $(TOP)/route.sum FORCE
+	$(call stamp,$(TOP)/route.sum flow/stream.py $(wildcard $(SLICE_GDS)),$(PLATFORM_DIR) $(SLICE_GDS))
+
+$(TOP)/final/rte_top.gds: $(TOP)/gds.sum $(TOP)/route.odb
+	@test -s $(SLICE_GDS) || { echo "gds-top: the slice GDS $(SLICE_GDS) is missing, run make gds-slice first"; exit 1; }
+	kit_files() { echo "source $(abspath $(KIT)); puts [concat $$1]" | tclsh; }; \
+	klayout -zz -r flow/stream.py \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd def_file=$(TOP)/final/rte_top.def \
+	  -rd design=rte_top \
+	  -rd lefs="$$(kit_files '$$kit(tech_lef) $$kit(cell_lefs) $$kit(macro_lefs)') $(abspath $(SLICE_VIEWS)/rte_slice.lef)" \
+	  -rd gds_files="$$(kit_files '$$kit(gds)') $(abspath $(SLICE_GDS))" \
+	  -rd allow_empty='fakeram_.*' \
+	  -rd out=$@ 2>&1 | tee $(TOP)/logs/stream.log
+
+# Layout picture of the routed top
+image-route-top: $(TOP)/reports/route.png
+
+$(TOP)/reports/route.png: $(TOP)/route.odb flow/top/image.py
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/top/image.py -rd def_file=$(TOP)/final/rte_top.def -rd kit=$(KIT) \
+	  -rd lefs=$(SLICE_VIEWS)/rte_slice.lef -rd out=$@ 2>&1 | tee $(TOP)/logs/image_route.log
+
+# Top back end from the placement to GDS
+backend-top: finish-top gds-top image-route-top
