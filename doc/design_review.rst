@@ -263,3 +263,15 @@ the same kind of review as the plan.
        merge meanwhile. The merge no longer holds new descriptors. The
        slowest now leaves after 4 cycles.
      - ``+test=nack`` (replay end hold probe)
+   * - R26
+     - The top's IR-drop analysis loads only the egress banks as macros. The
+       four slices hold 12 of the 14 SRAMs and most of the cells, yet none of
+       their current passes the top's grid, so a top drop of 0.5% can stand
+       for more than 3% in silicon.
+     - serious
+     - Each slice instance draws 49 mW at its M6 supply pins, its three SRAMs
+       included, and each rail is fed at the specification's bumps on M9
+       (40 um pitch, 16 um pads) in the top's sign-off configuration.
+     - ``signoff run signoff/rte_top.toml`` (ir), with
+       ``scripts/power_sources.py --check``; not run yet, since the top is
+       not routed with the final slice

@@ -144,7 +144,8 @@ Power
 The block's grid reaches M9, and M8 and M9 carry only power, so you connect
 the supplies to its M9 straps and route no signal over the block on M8 or M9.
 The top's IR analysis assumes bumps of each rail on a 40 um square grid, the
-two rails offset by 20 um, each a 16 um pad over the M9 straps, and 2.5 mW per
-SRAM (fourteen SRAMs). The block's share of the 2.5% static drop per rail is
+two rails offset by 20 um, each a 16 um pad over the M9 straps, 2.5 mW per
+SRAM, and 49 mW for each slice (three of the SRAMs included) drawn at its M6
+supply pins. The block's share of the 2.5% static drop per rail is
 1.5% for the top and 1.0% for each slice. The measured drop is set by the
 first routed run.

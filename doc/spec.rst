@@ -970,6 +970,9 @@ Budgets
    * - power assumed per SRAM
      - 2.5 mW
      - 2.5 mW
+   * - power drawn by each slice in the top's analysis (estimate)
+     -
+     - 49 mW
    * - SLVT share of cells
      - at most 28%
      - at most 28%
@@ -981,6 +984,14 @@ two rails offset by 20 um in both directions, each bump a 16 um pad that feeds
 the M9 straps under it. The drop across a mesh grows with the square of the
 feed pitch, and 40 um leaves the top room within its 1.5% at the assumed SRAM
 power.
+
+In the top's analysis each slice is a macro, so its current enters the top's
+grid only where the analysis places it. Every slice instance draws 49 mW at
+its M6 supply pins. That is 41.3 mW of logic, estimated without vectors at an
+input activity of 0.1 on the placed slice at TT, and its three SRAMs at
+2.5 mW each. The four slices then carry most of the top's current, so a top
+that meets 1.5% without them proves nothing. Replace the estimate by the
+slice's measured power once its routed sign-off run exists.
 
 Entry count
 -----------

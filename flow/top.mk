@@ -24,7 +24,7 @@ TOP_BACKEND_SCRIPTS := flow/common.tcl flow/margins.tcl flow/backend.tcl flow/to
 
 # Stages
 .PHONY: slice-views floorplan-top pdn-top place-global-top place-top image-top check-keepout-top report-band-top route-trial-top
-.PHONY: cts-top grt-top route-top finish-top gds-top image-route-top backend-top
+.PHONY: cts-top grt-top route-top finish-top gds-top image-route-top check-power-sources-top backend-top
 
 # Slice abstract and timing views, one session a corner, named as sign-off reads them
 slice-views: $(SLICE_VIEWS)/rte_slice.lef
@@ -166,5 +166,9 @@ $(TOP)/reports/route.png: $(TOP)/route.odb flow/top/image.py
 	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/top/image.py -rd def_file=$(TOP)/final/rte_top.def -rd kit=$(KIT) \
 	  -rd lefs=$(SLICE_VIEWS)/rte_slice.lef -rd out=$@ 2>&1 | tee $(TOP)/logs/image_route.log
 
+# Bump feed points of the top's sign-off configuration against its power grid
+check-power-sources-top: $(TOP)/pdn.odb
+	$(PYTHON) scripts/power_sources.py --reports $(TOP)/reports --config signoff/rte_top.toml --check
+
 # Top back end from the placement to GDS
-backend-top: finish-top gds-top image-route-top
+backend-top: finish-top gds-top image-route-top check-power-sources-top

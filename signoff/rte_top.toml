@@ -131,3 +131,358 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in at the floorplan and stitched after global placement"
+
+# Each slice draws its whole power at its M6 supply pins: 41.3 mW of logic,
+# estimated without vectors (input activity 0.1) on the placed slice at TT,
+# and its three SRAMs at 2.5 mW each. Each rail is fed at the bumps that the
+# specification states, every 40 um, through the M9 straps under each 16 um
+# pad. scripts/power_sources.py writes the points from the power grid.
+[power]
+macro_mw.rte_slice = 49.0
+sources.VDD = [
+  ["M9", 24.000, 12.000], ["M9", 24.000, 16.000], ["M9", 24.000, 20.000], ["M9", 24.000, 24.000],
+  ["M9", 24.000, 28.000], ["M9", 16.000, 12.000], ["M9", 16.000, 16.000], ["M9", 16.000, 20.000],
+  ["M9", 16.000, 24.000], ["M9", 16.000, 28.000], ["M9", 24.000, 52.000], ["M9", 24.000, 56.000],
+  ["M9", 24.000, 60.000], ["M9", 24.000, 64.000], ["M9", 24.000, 68.000], ["M9", 16.000, 52.000],
+  ["M9", 16.000, 56.000], ["M9", 16.000, 60.000], ["M9", 16.000, 64.000], ["M9", 16.000, 68.000],
+  ["M9", 24.000, 92.000], ["M9", 24.000, 96.000], ["M9", 24.000, 100.000], ["M9", 24.000, 104.000],
+  ["M9", 24.000, 108.000], ["M9", 16.000, 92.000], ["M9", 16.000, 96.000], ["M9", 16.000, 100.000],
+  ["M9", 16.000, 104.000], ["M9", 16.000, 108.000], ["M9", 24.000, 132.000], ["M9", 24.000, 136.000],
+  ["M9", 24.000, 140.000], ["M9", 24.000, 144.000], ["M9", 24.000, 148.000], ["M9", 16.000, 132.000],
+  ["M9", 16.000, 136.000], ["M9", 16.000, 140.000], ["M9", 16.000, 144.000], ["M9", 16.000, 148.000],
+  ["M9", 24.000, 172.000], ["M9", 24.000, 176.000], ["M9", 24.000, 180.000], ["M9", 24.000, 184.000],
+  ["M9", 24.000, 188.000], ["M9", 16.000, 172.000], ["M9", 16.000, 176.000], ["M9", 16.000, 180.000],
+  ["M9", 16.000, 184.000], ["M9", 16.000, 188.000], ["M9", 24.000, 212.000], ["M9", 24.000, 216.000],
+  ["M9", 24.000, 220.000], ["M9", 24.000, 224.000], ["M9", 24.000, 228.000], ["M9", 16.000, 212.000],
+  ["M9", 16.000, 216.000], ["M9", 16.000, 220.000], ["M9", 16.000, 224.000], ["M9", 16.000, 228.000],
+  ["M9", 24.000, 252.000], ["M9", 24.000, 256.000], ["M9", 24.000, 260.000], ["M9", 24.000, 264.000],
+  ["M9", 24.000, 268.000], ["M9", 16.000, 252.000], ["M9", 16.000, 256.000], ["M9", 16.000, 260.000],
+  ["M9", 16.000, 264.000], ["M9", 16.000, 268.000], ["M9", 24.000, 292.000], ["M9", 24.000, 296.000],
+  ["M9", 24.000, 300.000], ["M9", 24.000, 304.000], ["M9", 24.000, 308.000], ["M9", 16.000, 292.000],
+  ["M9", 16.000, 296.000], ["M9", 16.000, 300.000], ["M9", 16.000, 304.000], ["M9", 16.000, 308.000],
+  ["M9", 24.000, 332.000], ["M9", 24.000, 336.000], ["M9", 24.000, 340.000], ["M9", 24.000, 344.000],
+  ["M9", 24.000, 348.000], ["M9", 16.000, 332.000], ["M9", 16.000, 336.000], ["M9", 16.000, 340.000],
+  ["M9", 16.000, 344.000], ["M9", 16.000, 348.000], ["M9", 24.000, 372.000], ["M9", 24.000, 376.000],
+  ["M9", 24.000, 380.000], ["M9", 24.000, 384.000], ["M9", 24.000, 388.000], ["M9", 16.000, 372.000],
+  ["M9", 16.000, 376.000], ["M9", 16.000, 380.000], ["M9", 16.000, 384.000], ["M9", 16.000, 388.000],
+  ["M9", 64.000, 12.000], ["M9", 64.000, 16.000], ["M9", 64.000, 20.000], ["M9", 64.000, 24.000],
+  ["M9", 64.000, 28.000], ["M9", 56.000, 12.000], ["M9", 56.000, 16.000], ["M9", 56.000, 20.000],
+  ["M9", 56.000, 24.000], ["M9", 56.000, 28.000], ["M9", 64.000, 52.000], ["M9", 64.000, 56.000],
+  ["M9", 64.000, 60.000], ["M9", 64.000, 64.000], ["M9", 64.000, 68.000], ["M9", 56.000, 52.000],
+  ["M9", 56.000, 56.000], ["M9", 56.000, 60.000], ["M9", 56.000, 64.000], ["M9", 56.000, 68.000],
+  ["M9", 64.000, 92.000], ["M9", 64.000, 96.000], ["M9", 64.000, 100.000], ["M9", 64.000, 104.000],
+  ["M9", 64.000, 108.000], ["M9", 56.000, 92.000], ["M9", 56.000, 96.000], ["M9", 56.000, 100.000],
+  ["M9", 56.000, 104.000], ["M9", 56.000, 108.000], ["M9", 64.000, 132.000], ["M9", 64.000, 136.000],
+  ["M9", 64.000, 140.000], ["M9", 64.000, 144.000], ["M9", 64.000, 148.000], ["M9", 56.000, 132.000],
+  ["M9", 56.000, 136.000], ["M9", 56.000, 140.000], ["M9", 56.000, 144.000], ["M9", 56.000, 148.000],
+  ["M9", 64.000, 172.000], ["M9", 64.000, 176.000], ["M9", 64.000, 180.000], ["M9", 64.000, 184.000],
+  ["M9", 64.000, 188.000], ["M9", 56.000, 172.000], ["M9", 56.000, 176.000], ["M9", 56.000, 180.000],
+  ["M9", 56.000, 184.000], ["M9", 56.000, 188.000], ["M9", 64.000, 212.000], ["M9", 64.000, 216.000],
+  ["M9", 64.000, 220.000], ["M9", 64.000, 224.000], ["M9", 64.000, 228.000], ["M9", 56.000, 212.000],
+  ["M9", 56.000, 216.000], ["M9", 56.000, 220.000], ["M9", 56.000, 224.000], ["M9", 56.000, 228.000],
+  ["M9", 64.000, 252.000], ["M9", 64.000, 256.000], ["M9", 64.000, 260.000], ["M9", 64.000, 264.000],
+  ["M9", 64.000, 268.000], ["M9", 56.000, 252.000], ["M9", 56.000, 256.000], ["M9", 56.000, 260.000],
+  ["M9", 56.000, 264.000], ["M9", 56.000, 268.000], ["M9", 64.000, 292.000], ["M9", 64.000, 296.000],
+  ["M9", 64.000, 300.000], ["M9", 64.000, 304.000], ["M9", 64.000, 308.000], ["M9", 56.000, 292.000],
+  ["M9", 56.000, 296.000], ["M9", 56.000, 300.000], ["M9", 56.000, 304.000], ["M9", 56.000, 308.000],
+  ["M9", 64.000, 332.000], ["M9", 64.000, 336.000], ["M9", 64.000, 340.000], ["M9", 64.000, 344.000],
+  ["M9", 64.000, 348.000], ["M9", 56.000, 332.000], ["M9", 56.000, 336.000], ["M9", 56.000, 340.000],
+  ["M9", 56.000, 344.000], ["M9", 56.000, 348.000], ["M9", 64.000, 372.000], ["M9", 64.000, 376.000],
+  ["M9", 64.000, 380.000], ["M9", 64.000, 384.000], ["M9", 64.000, 388.000], ["M9", 56.000, 372.000],
+  ["M9", 56.000, 376.000], ["M9", 56.000, 380.000], ["M9", 56.000, 384.000], ["M9", 56.000, 388.000],
+  ["M9", 104.000, 12.000], ["M9", 104.000, 16.000], ["M9", 104.000, 20.000], ["M9", 104.000, 24.000],
+  ["M9", 104.000, 28.000], ["M9", 96.000, 12.000], ["M9", 96.000, 16.000], ["M9", 96.000, 20.000],
+  ["M9", 96.000, 24.000], ["M9", 96.000, 28.000], ["M9", 104.000, 52.000], ["M9", 104.000, 56.000],
+  ["M9", 104.000, 60.000], ["M9", 104.000, 64.000], ["M9", 104.000, 68.000], ["M9", 96.000, 52.000],
+  ["M9", 96.000, 56.000], ["M9", 96.000, 60.000], ["M9", 96.000, 64.000], ["M9", 96.000, 68.000],
+  ["M9", 104.000, 92.000], ["M9", 104.000, 96.000], ["M9", 104.000, 100.000], ["M9", 104.000, 104.000],
+  ["M9", 104.000, 108.000], ["M9", 96.000, 92.000], ["M9", 96.000, 96.000], ["M9", 96.000, 100.000],
+  ["M9", 96.000, 104.000], ["M9", 96.000, 108.000], ["M9", 104.000, 132.000], ["M9", 104.000, 136.000],
+  ["M9", 104.000, 140.000], ["M9", 104.000, 144.000], ["M9", 104.000, 148.000], ["M9", 96.000, 132.000],
+  ["M9", 96.000, 136.000], ["M9", 96.000, 140.000], ["M9", 96.000, 144.000], ["M9", 96.000, 148.000],
+  ["M9", 104.000, 172.000], ["M9", 104.000, 176.000], ["M9", 104.000, 180.000], ["M9", 104.000, 184.000],
+  ["M9", 104.000, 188.000], ["M9", 96.000, 172.000], ["M9", 96.000, 176.000], ["M9", 96.000, 180.000],
+  ["M9", 96.000, 184.000], ["M9", 96.000, 188.000], ["M9", 104.000, 212.000], ["M9", 104.000, 216.000],
+  ["M9", 104.000, 220.000], ["M9", 104.000, 224.000], ["M9", 104.000, 228.000], ["M9", 96.000, 212.000],
+  ["M9", 96.000, 216.000], ["M9", 96.000, 220.000], ["M9", 96.000, 224.000], ["M9", 96.000, 228.000],
+  ["M9", 104.000, 252.000], ["M9", 104.000, 256.000], ["M9", 104.000, 260.000], ["M9", 104.000, 264.000],
+  ["M9", 104.000, 268.000], ["M9", 96.000, 252.000], ["M9", 96.000, 256.000], ["M9", 96.000, 260.000],
+  ["M9", 96.000, 264.000], ["M9", 96.000, 268.000], ["M9", 104.000, 292.000], ["M9", 104.000, 296.000],
+  ["M9", 104.000, 300.000], ["M9", 104.000, 304.000], ["M9", 104.000, 308.000], ["M9", 96.000, 292.000],
+  ["M9", 96.000, 296.000], ["M9", 96.000, 300.000], ["M9", 96.000, 304.000], ["M9", 96.000, 308.000],
+  ["M9", 104.000, 332.000], ["M9", 104.000, 336.000], ["M9", 104.000, 340.000], ["M9", 104.000, 344.000],
+  ["M9", 104.000, 348.000], ["M9", 96.000, 332.000], ["M9", 96.000, 336.000], ["M9", 96.000, 340.000],
+  ["M9", 96.000, 344.000], ["M9", 96.000, 348.000], ["M9", 104.000, 372.000], ["M9", 104.000, 376.000],
+  ["M9", 104.000, 380.000], ["M9", 104.000, 384.000], ["M9", 104.000, 388.000], ["M9", 96.000, 372.000],
+  ["M9", 96.000, 376.000], ["M9", 96.000, 380.000], ["M9", 96.000, 384.000], ["M9", 96.000, 388.000],
+  ["M9", 144.000, 12.000], ["M9", 144.000, 16.000], ["M9", 144.000, 20.000], ["M9", 144.000, 24.000],
+  ["M9", 144.000, 28.000], ["M9", 136.000, 12.000], ["M9", 136.000, 16.000], ["M9", 136.000, 20.000],
+  ["M9", 136.000, 24.000], ["M9", 136.000, 28.000], ["M9", 144.000, 52.000], ["M9", 144.000, 56.000],
+  ["M9", 144.000, 60.000], ["M9", 144.000, 64.000], ["M9", 144.000, 68.000], ["M9", 136.000, 52.000],
+  ["M9", 136.000, 56.000], ["M9", 136.000, 60.000], ["M9", 136.000, 64.000], ["M9", 136.000, 68.000],
+  ["M9", 144.000, 92.000], ["M9", 144.000, 96.000], ["M9", 144.000, 100.000], ["M9", 144.000, 104.000],
+  ["M9", 144.000, 108.000], ["M9", 136.000, 92.000], ["M9", 136.000, 96.000], ["M9", 136.000, 100.000],
+  ["M9", 136.000, 104.000], ["M9", 136.000, 108.000], ["M9", 144.000, 132.000], ["M9", 144.000, 136.000],
+  ["M9", 144.000, 140.000], ["M9", 144.000, 144.000], ["M9", 144.000, 148.000], ["M9", 136.000, 132.000],
+  ["M9", 136.000, 136.000], ["M9", 136.000, 140.000], ["M9", 136.000, 144.000], ["M9", 136.000, 148.000],
+  ["M9", 144.000, 172.000], ["M9", 144.000, 176.000], ["M9", 144.000, 180.000], ["M9", 144.000, 184.000],
+  ["M9", 144.000, 188.000], ["M9", 136.000, 172.000], ["M9", 136.000, 176.000], ["M9", 136.000, 180.000],
+  ["M9", 136.000, 184.000], ["M9", 136.000, 188.000], ["M9", 144.000, 212.000], ["M9", 144.000, 216.000],
+  ["M9", 144.000, 220.000], ["M9", 144.000, 224.000], ["M9", 144.000, 228.000], ["M9", 136.000, 212.000],
+  ["M9", 136.000, 216.000], ["M9", 136.000, 220.000], ["M9", 136.000, 224.000], ["M9", 136.000, 228.000],
+  ["M9", 144.000, 252.000], ["M9", 144.000, 256.000], ["M9", 144.000, 260.000], ["M9", 144.000, 264.000],
+  ["M9", 144.000, 268.000], ["M9", 136.000, 252.000], ["M9", 136.000, 256.000], ["M9", 136.000, 260.000],
+  ["M9", 136.000, 264.000], ["M9", 136.000, 268.000], ["M9", 144.000, 292.000], ["M9", 144.000, 296.000],
+  ["M9", 144.000, 300.000], ["M9", 144.000, 304.000], ["M9", 144.000, 308.000], ["M9", 136.000, 292.000],
+  ["M9", 136.000, 296.000], ["M9", 136.000, 300.000], ["M9", 136.000, 304.000], ["M9", 136.000, 308.000],
+  ["M9", 144.000, 332.000], ["M9", 144.000, 336.000], ["M9", 144.000, 340.000], ["M9", 144.000, 344.000],
+  ["M9", 144.000, 348.000], ["M9", 136.000, 332.000], ["M9", 136.000, 336.000], ["M9", 136.000, 340.000],
+  ["M9", 136.000, 344.000], ["M9", 136.000, 348.000], ["M9", 144.000, 372.000], ["M9", 144.000, 376.000],
+  ["M9", 144.000, 380.000], ["M9", 144.000, 384.000], ["M9", 144.000, 388.000], ["M9", 136.000, 372.000],
+  ["M9", 136.000, 376.000], ["M9", 136.000, 380.000], ["M9", 136.000, 384.000], ["M9", 136.000, 388.000],
+  ["M9", 184.000, 12.000], ["M9", 184.000, 16.000], ["M9", 184.000, 20.000], ["M9", 184.000, 24.000],
+  ["M9", 184.000, 28.000], ["M9", 176.000, 12.000], ["M9", 176.000, 16.000], ["M9", 176.000, 20.000],
+  ["M9", 176.000, 24.000], ["M9", 176.000, 28.000], ["M9", 184.000, 52.000], ["M9", 184.000, 56.000],
+  ["M9", 184.000, 60.000], ["M9", 184.000, 64.000], ["M9", 184.000, 68.000], ["M9", 176.000, 52.000],
+  ["M9", 176.000, 56.000], ["M9", 176.000, 60.000], ["M9", 176.000, 64.000], ["M9", 176.000, 68.000],
+  ["M9", 184.000, 92.000], ["M9", 184.000, 96.000], ["M9", 184.000, 100.000], ["M9", 184.000, 104.000],
+  ["M9", 184.000, 108.000], ["M9", 176.000, 92.000], ["M9", 176.000, 96.000], ["M9", 176.000, 100.000],
+  ["M9", 176.000, 104.000], ["M9", 176.000, 108.000], ["M9", 184.000, 132.000], ["M9", 184.000, 136.000],
+  ["M9", 184.000, 140.000], ["M9", 184.000, 144.000], ["M9", 184.000, 148.000], ["M9", 176.000, 132.000],
+  ["M9", 176.000, 136.000], ["M9", 176.000, 140.000], ["M9", 176.000, 144.000], ["M9", 176.000, 148.000],
+  ["M9", 184.000, 172.000], ["M9", 184.000, 176.000], ["M9", 184.000, 180.000], ["M9", 184.000, 184.000],
+  ["M9", 184.000, 188.000], ["M9", 176.000, 172.000], ["M9", 176.000, 176.000], ["M9", 176.000, 180.000],
+  ["M9", 176.000, 184.000], ["M9", 176.000, 188.000], ["M9", 184.000, 212.000], ["M9", 184.000, 216.000],
+  ["M9", 184.000, 220.000], ["M9", 184.000, 224.000], ["M9", 184.000, 228.000], ["M9", 176.000, 212.000],
+  ["M9", 176.000, 216.000], ["M9", 176.000, 220.000], ["M9", 176.000, 224.000], ["M9", 176.000, 228.000],
+  ["M9", 184.000, 252.000], ["M9", 184.000, 256.000], ["M9", 184.000, 260.000], ["M9", 184.000, 264.000],
+  ["M9", 184.000, 268.000], ["M9", 176.000, 252.000], ["M9", 176.000, 256.000], ["M9", 176.000, 260.000],
+  ["M9", 176.000, 264.000], ["M9", 176.000, 268.000], ["M9", 184.000, 292.000], ["M9", 184.000, 296.000],
+  ["M9", 184.000, 300.000], ["M9", 184.000, 304.000], ["M9", 184.000, 308.000], ["M9", 176.000, 292.000],
+  ["M9", 176.000, 296.000], ["M9", 176.000, 300.000], ["M9", 176.000, 304.000], ["M9", 176.000, 308.000],
+  ["M9", 184.000, 332.000], ["M9", 184.000, 336.000], ["M9", 184.000, 340.000], ["M9", 184.000, 344.000],
+  ["M9", 184.000, 348.000], ["M9", 176.000, 332.000], ["M9", 176.000, 336.000], ["M9", 176.000, 340.000],
+  ["M9", 176.000, 344.000], ["M9", 176.000, 348.000], ["M9", 184.000, 372.000], ["M9", 184.000, 376.000],
+  ["M9", 184.000, 380.000], ["M9", 184.000, 384.000], ["M9", 184.000, 388.000], ["M9", 176.000, 372.000],
+  ["M9", 176.000, 376.000], ["M9", 176.000, 380.000], ["M9", 176.000, 384.000], ["M9", 176.000, 388.000],
+  ["M9", 224.000, 12.000], ["M9", 224.000, 16.000], ["M9", 224.000, 20.000], ["M9", 224.000, 24.000],
+  ["M9", 224.000, 28.000], ["M9", 216.000, 12.000], ["M9", 216.000, 16.000], ["M9", 216.000, 20.000],
+  ["M9", 216.000, 24.000], ["M9", 216.000, 28.000], ["M9", 224.000, 52.000], ["M9", 224.000, 56.000],
+  ["M9", 224.000, 60.000], ["M9", 224.000, 64.000], ["M9", 224.000, 68.000], ["M9", 216.000, 52.000],
+  ["M9", 216.000, 56.000], ["M9", 216.000, 60.000], ["M9", 216.000, 64.000], ["M9", 216.000, 68.000],
+  ["M9", 224.000, 92.000], ["M9", 224.000, 96.000], ["M9", 224.000, 100.000], ["M9", 224.000, 104.000],
+  ["M9", 224.000, 108.000], ["M9", 216.000, 92.000], ["M9", 216.000, 96.000], ["M9", 216.000, 100.000],
+  ["M9", 216.000, 104.000], ["M9", 216.000, 108.000], ["M9", 224.000, 132.000], ["M9", 224.000, 136.000],
+  ["M9", 224.000, 140.000], ["M9", 224.000, 144.000], ["M9", 224.000, 148.000], ["M9", 216.000, 132.000],
+  ["M9", 216.000, 136.000], ["M9", 216.000, 140.000], ["M9", 216.000, 144.000], ["M9", 216.000, 148.000],
+  ["M9", 224.000, 172.000], ["M9", 224.000, 176.000], ["M9", 224.000, 180.000], ["M9", 224.000, 184.000],
+  ["M9", 224.000, 188.000], ["M9", 216.000, 172.000], ["M9", 216.000, 176.000], ["M9", 216.000, 180.000],
+  ["M9", 216.000, 184.000], ["M9", 216.000, 188.000], ["M9", 224.000, 212.000], ["M9", 224.000, 216.000],
+  ["M9", 224.000, 220.000], ["M9", 224.000, 224.000], ["M9", 224.000, 228.000], ["M9", 216.000, 212.000],
+  ["M9", 216.000, 216.000], ["M9", 216.000, 220.000], ["M9", 216.000, 224.000], ["M9", 216.000, 228.000],
+  ["M9", 224.000, 252.000], ["M9", 224.000, 256.000], ["M9", 224.000, 260.000], ["M9", 224.000, 264.000],
+  ["M9", 224.000, 268.000], ["M9", 216.000, 252.000], ["M9", 216.000, 256.000], ["M9", 216.000, 260.000],
+  ["M9", 216.000, 264.000], ["M9", 216.000, 268.000], ["M9", 224.000, 292.000], ["M9", 224.000, 296.000],
+  ["M9", 224.000, 300.000], ["M9", 224.000, 304.000], ["M9", 224.000, 308.000], ["M9", 216.000, 292.000],
+  ["M9", 216.000, 296.000], ["M9", 216.000, 300.000], ["M9", 216.000, 304.000], ["M9", 216.000, 308.000],
+  ["M9", 224.000, 332.000], ["M9", 224.000, 336.000], ["M9", 224.000, 340.000], ["M9", 224.000, 344.000],
+  ["M9", 224.000, 348.000], ["M9", 216.000, 332.000], ["M9", 216.000, 336.000], ["M9", 216.000, 340.000],
+  ["M9", 216.000, 344.000], ["M9", 216.000, 348.000], ["M9", 224.000, 372.000], ["M9", 224.000, 376.000],
+  ["M9", 224.000, 380.000], ["M9", 224.000, 384.000], ["M9", 224.000, 388.000], ["M9", 216.000, 372.000],
+  ["M9", 216.000, 376.000], ["M9", 216.000, 380.000], ["M9", 216.000, 384.000], ["M9", 216.000, 388.000],
+  ["M9", 264.000, 12.000], ["M9", 264.000, 16.000], ["M9", 264.000, 20.000], ["M9", 264.000, 24.000],
+  ["M9", 264.000, 28.000], ["M9", 256.000, 12.000], ["M9", 256.000, 16.000], ["M9", 256.000, 20.000],
+  ["M9", 256.000, 24.000], ["M9", 256.000, 28.000], ["M9", 264.000, 52.000], ["M9", 264.000, 56.000],
+  ["M9", 264.000, 60.000], ["M9", 264.000, 64.000], ["M9", 264.000, 68.000], ["M9", 256.000, 52.000],
+  ["M9", 256.000, 56.000], ["M9", 256.000, 60.000], ["M9", 256.000, 64.000], ["M9", 256.000, 68.000],
+  ["M9", 264.000, 92.000], ["M9", 264.000, 96.000], ["M9", 264.000, 100.000], ["M9", 264.000, 104.000],
+  ["M9", 264.000, 108.000], ["M9", 256.000, 92.000], ["M9", 256.000, 96.000], ["M9", 256.000, 100.000],
+  ["M9", 256.000, 104.000], ["M9", 256.000, 108.000], ["M9", 264.000, 132.000], ["M9", 264.000, 136.000],
+  ["M9", 264.000, 140.000], ["M9", 264.000, 144.000], ["M9", 264.000, 148.000], ["M9", 256.000, 132.000],
+  ["M9", 256.000, 136.000], ["M9", 256.000, 140.000], ["M9", 256.000, 144.000], ["M9", 256.000, 148.000],
+  ["M9", 264.000, 172.000], ["M9", 264.000, 176.000], ["M9", 264.000, 180.000], ["M9", 264.000, 184.000],
+  ["M9", 264.000, 188.000], ["M9", 256.000, 172.000], ["M9", 256.000, 176.000], ["M9", 256.000, 180.000],
+  ["M9", 256.000, 184.000], ["M9", 256.000, 188.000], ["M9", 264.000, 212.000], ["M9", 264.000, 216.000],
+  ["M9", 264.000, 220.000], ["M9", 264.000, 224.000], ["M9", 264.000, 228.000], ["M9", 256.000, 212.000],
+  ["M9", 256.000, 216.000], ["M9", 256.000, 220.000], ["M9", 256.000, 224.000], ["M9", 256.000, 228.000],
+  ["M9", 264.000, 252.000], ["M9", 264.000, 256.000], ["M9", 264.000, 260.000], ["M9", 264.000, 264.000],
+  ["M9", 264.000, 268.000], ["M9", 256.000, 252.000], ["M9", 256.000, 256.000], ["M9", 256.000, 260.000],
+  ["M9", 256.000, 264.000], ["M9", 256.000, 268.000], ["M9", 264.000, 292.000], ["M9", 264.000, 296.000],
+  ["M9", 264.000, 300.000], ["M9", 264.000, 304.000], ["M9", 264.000, 308.000], ["M9", 256.000, 292.000],
+  ["M9", 256.000, 296.000], ["M9", 256.000, 300.000], ["M9", 256.000, 304.000], ["M9", 256.000, 308.000],
+  ["M9", 264.000, 332.000], ["M9", 264.000, 336.000], ["M9", 264.000, 340.000], ["M9", 264.000, 344.000],
+  ["M9", 264.000, 348.000], ["M9", 256.000, 332.000], ["M9", 256.000, 336.000], ["M9", 256.000, 340.000],
+  ["M9", 256.000, 344.000], ["M9", 256.000, 348.000], ["M9", 264.000, 372.000], ["M9", 264.000, 376.000],
+  ["M9", 264.000, 380.000], ["M9", 264.000, 384.000], ["M9", 264.000, 388.000], ["M9", 256.000, 372.000],
+  ["M9", 256.000, 376.000], ["M9", 256.000, 380.000], ["M9", 256.000, 384.000], ["M9", 256.000, 388.000],
+]
+sources.VSS = [
+  ["M9", 44.000, 32.000], ["M9", 44.000, 36.000], ["M9", 44.000, 40.000], ["M9", 44.000, 44.000],
+  ["M9", 44.000, 48.000], ["M9", 36.000, 32.000], ["M9", 36.000, 36.000], ["M9", 36.000, 40.000],
+  ["M9", 36.000, 44.000], ["M9", 36.000, 48.000], ["M9", 44.000, 72.000], ["M9", 44.000, 76.000],
+  ["M9", 44.000, 80.000], ["M9", 44.000, 84.000], ["M9", 44.000, 88.000], ["M9", 36.000, 72.000],
+  ["M9", 36.000, 76.000], ["M9", 36.000, 80.000], ["M9", 36.000, 84.000], ["M9", 36.000, 88.000],
+  ["M9", 44.000, 112.000], ["M9", 44.000, 116.000], ["M9", 44.000, 120.000], ["M9", 44.000, 124.000],
+  ["M9", 44.000, 128.000], ["M9", 36.000, 112.000], ["M9", 36.000, 116.000], ["M9", 36.000, 120.000],
+  ["M9", 36.000, 124.000], ["M9", 36.000, 128.000], ["M9", 44.000, 152.000], ["M9", 44.000, 156.000],
+  ["M9", 44.000, 160.000], ["M9", 44.000, 164.000], ["M9", 44.000, 168.000], ["M9", 36.000, 152.000],
+  ["M9", 36.000, 156.000], ["M9", 36.000, 160.000], ["M9", 36.000, 164.000], ["M9", 36.000, 168.000],
+  ["M9", 44.000, 192.000], ["M9", 44.000, 196.000], ["M9", 44.000, 200.000], ["M9", 44.000, 204.000],
+  ["M9", 44.000, 208.000], ["M9", 36.000, 192.000], ["M9", 36.000, 196.000], ["M9", 36.000, 200.000],
+  ["M9", 36.000, 204.000], ["M9", 36.000, 208.000], ["M9", 44.000, 232.000], ["M9", 44.000, 236.000],
+  ["M9", 44.000, 240.000], ["M9", 44.000, 244.000], ["M9", 44.000, 248.000], ["M9", 36.000, 232.000],
+  ["M9", 36.000, 236.000], ["M9", 36.000, 240.000], ["M9", 36.000, 244.000], ["M9", 36.000, 248.000],
+  ["M9", 44.000, 272.000], ["M9", 44.000, 276.000], ["M9", 44.000, 280.000], ["M9", 44.000, 284.000],
+  ["M9", 44.000, 288.000], ["M9", 36.000, 272.000], ["M9", 36.000, 276.000], ["M9", 36.000, 280.000],
+  ["M9", 36.000, 284.000], ["M9", 36.000, 288.000], ["M9", 44.000, 312.000], ["M9", 44.000, 316.000],
+  ["M9", 44.000, 320.000], ["M9", 44.000, 324.000], ["M9", 44.000, 328.000], ["M9", 36.000, 312.000],
+  ["M9", 36.000, 316.000], ["M9", 36.000, 320.000], ["M9", 36.000, 324.000], ["M9", 36.000, 328.000],
+  ["M9", 44.000, 352.000], ["M9", 44.000, 356.000], ["M9", 44.000, 360.000], ["M9", 44.000, 364.000],
+  ["M9", 44.000, 368.000], ["M9", 36.000, 352.000], ["M9", 36.000, 356.000], ["M9", 36.000, 360.000],
+  ["M9", 36.000, 364.000], ["M9", 36.000, 368.000], ["M9", 44.000, 392.000], ["M9", 44.000, 396.000],
+  ["M9", 44.000, 400.000], ["M9", 36.000, 392.000], ["M9", 36.000, 396.000], ["M9", 36.000, 400.000],
+  ["M9", 84.000, 32.000], ["M9", 84.000, 36.000], ["M9", 84.000, 40.000], ["M9", 84.000, 44.000],
+  ["M9", 84.000, 48.000], ["M9", 76.000, 32.000], ["M9", 76.000, 36.000], ["M9", 76.000, 40.000],
+  ["M9", 76.000, 44.000], ["M9", 76.000, 48.000], ["M9", 84.000, 72.000], ["M9", 84.000, 76.000],
+  ["M9", 84.000, 80.000], ["M9", 84.000, 84.000], ["M9", 84.000, 88.000], ["M9", 76.000, 72.000],
+  ["M9", 76.000, 76.000], ["M9", 76.000, 80.000], ["M9", 76.000, 84.000], ["M9", 76.000, 88.000],
+  ["M9", 84.000, 112.000], ["M9", 84.000, 116.000], ["M9", 84.000, 120.000], ["M9", 84.000, 124.000],
+  ["M9", 84.000, 128.000], ["M9", 76.000, 112.000], ["M9", 76.000, 116.000], ["M9", 76.000, 120.000],
+  ["M9", 76.000, 124.000], ["M9", 76.000, 128.000], ["M9", 84.000, 152.000], ["M9", 84.000, 156.000],
+  ["M9", 84.000, 160.000], ["M9", 84.000, 164.000], ["M9", 84.000, 168.000], ["M9", 76.000, 152.000],
+  ["M9", 76.000, 156.000], ["M9", 76.000, 160.000], ["M9", 76.000, 164.000], ["M9", 76.000, 168.000],
+  ["M9", 84.000, 192.000], ["M9", 84.000, 196.000], ["M9", 84.000, 200.000], ["M9", 84.000, 204.000],
+  ["M9", 84.000, 208.000], ["M9", 76.000, 192.000], ["M9", 76.000, 196.000], ["M9", 76.000, 200.000],
+  ["M9", 76.000, 204.000], ["M9", 76.000, 208.000], ["M9", 84.000, 232.000], ["M9", 84.000, 236.000],
+  ["M9", 84.000, 240.000], ["M9", 84.000, 244.000], ["M9", 84.000, 248.000], ["M9", 76.000, 232.000],
+  ["M9", 76.000, 236.000], ["M9", 76.000, 240.000], ["M9", 76.000, 244.000], ["M9", 76.000, 248.000],
+  ["M9", 84.000, 272.000], ["M9", 84.000, 276.000], ["M9", 84.000, 280.000], ["M9", 84.000, 284.000],
+  ["M9", 84.000, 288.000], ["M9", 76.000, 272.000], ["M9", 76.000, 276.000], ["M9", 76.000, 280.000],
+  ["M9", 76.000, 284.000], ["M9", 76.000, 288.000], ["M9", 84.000, 312.000], ["M9", 84.000, 316.000],
+  ["M9", 84.000, 320.000], ["M9", 84.000, 324.000], ["M9", 84.000, 328.000], ["M9", 76.000, 312.000],
+  ["M9", 76.000, 316.000], ["M9", 76.000, 320.000], ["M9", 76.000, 324.000], ["M9", 76.000, 328.000],
+  ["M9", 84.000, 352.000], ["M9", 84.000, 356.000], ["M9", 84.000, 360.000], ["M9", 84.000, 364.000],
+  ["M9", 84.000, 368.000], ["M9", 76.000, 352.000], ["M9", 76.000, 356.000], ["M9", 76.000, 360.000],
+  ["M9", 76.000, 364.000], ["M9", 76.000, 368.000], ["M9", 84.000, 392.000], ["M9", 84.000, 396.000],
+  ["M9", 84.000, 400.000], ["M9", 76.000, 392.000], ["M9", 76.000, 396.000], ["M9", 76.000, 400.000],
+  ["M9", 124.000, 32.000], ["M9", 124.000, 36.000], ["M9", 124.000, 40.000], ["M9", 124.000, 44.000],
+  ["M9", 124.000, 48.000], ["M9", 116.000, 32.000], ["M9", 116.000, 36.000], ["M9", 116.000, 40.000],
+  ["M9", 116.000, 44.000], ["M9", 116.000, 48.000], ["M9", 124.000, 72.000], ["M9", 124.000, 76.000],
+  ["M9", 124.000, 80.000], ["M9", 124.000, 84.000], ["M9", 124.000, 88.000], ["M9", 116.000, 72.000],
+  ["M9", 116.000, 76.000], ["M9", 116.000, 80.000], ["M9", 116.000, 84.000], ["M9", 116.000, 88.000],
+  ["M9", 124.000, 112.000], ["M9", 124.000, 116.000], ["M9", 124.000, 120.000], ["M9", 124.000, 124.000],
+  ["M9", 124.000, 128.000], ["M9", 116.000, 112.000], ["M9", 116.000, 116.000], ["M9", 116.000, 120.000],
+  ["M9", 116.000, 124.000], ["M9", 116.000, 128.000], ["M9", 124.000, 152.000], ["M9", 124.000, 156.000],
+  ["M9", 124.000, 160.000], ["M9", 124.000, 164.000], ["M9", 124.000, 168.000], ["M9", 116.000, 152.000],
+  ["M9", 116.000, 156.000], ["M9", 116.000, 160.000], ["M9", 116.000, 164.000], ["M9", 116.000, 168.000],
+  ["M9", 124.000, 192.000], ["M9", 124.000, 196.000], ["M9", 124.000, 200.000], ["M9", 124.000, 204.000],
+  ["M9", 124.000, 208.000], ["M9", 116.000, 192.000], ["M9", 116.000, 196.000], ["M9", 116.000, 200.000],
+  ["M9", 116.000, 204.000], ["M9", 116.000, 208.000], ["M9", 124.000, 232.000], ["M9", 124.000, 236.000],
+  ["M9", 124.000, 240.000], ["M9", 124.000, 244.000], ["M9", 124.000, 248.000], ["M9", 116.000, 232.000],
+  ["M9", 116.000, 236.000], ["M9", 116.000, 240.000], ["M9", 116.000, 244.000], ["M9", 116.000, 248.000],
+  ["M9", 124.000, 272.000], ["M9", 124.000, 276.000], ["M9", 124.000, 280.000], ["M9", 124.000, 284.000],
+  ["M9", 124.000, 288.000], ["M9", 116.000, 272.000], ["M9", 116.000, 276.000], ["M9", 116.000, 280.000],
+  ["M9", 116.000, 284.000], ["M9", 116.000, 288.000], ["M9", 124.000, 312.000], ["M9", 124.000, 316.000],
+  ["M9", 124.000, 320.000], ["M9", 124.000, 324.000], ["M9", 124.000, 328.000], ["M9", 116.000, 312.000],
+  ["M9", 116.000, 316.000], ["M9", 116.000, 320.000], ["M9", 116.000, 324.000], ["M9", 116.000, 328.000],
+  ["M9", 124.000, 352.000], ["M9", 124.000, 356.000], ["M9", 124.000, 360.000], ["M9", 124.000, 364.000],
+  ["M9", 124.000, 368.000], ["M9", 116.000, 352.000], ["M9", 116.000, 356.000], ["M9", 116.000, 360.000],
+  ["M9", 116.000, 364.000], ["M9", 116.000, 368.000], ["M9", 124.000, 392.000], ["M9", 124.000, 396.000],
+  ["M9", 124.000, 400.000], ["M9", 116.000, 392.000], ["M9", 116.000, 396.000], ["M9", 116.000, 400.000],
+  ["M9", 164.000, 32.000], ["M9", 164.000, 36.000], ["M9", 164.000, 40.000], ["M9", 164.000, 44.000],
+  ["M9", 164.000, 48.000], ["M9", 156.000, 32.000], ["M9", 156.000, 36.000], ["M9", 156.000, 40.000],
+  ["M9", 156.000, 44.000], ["M9", 156.000, 48.000], ["M9", 164.000, 72.000], ["M9", 164.000, 76.000],
+  ["M9", 164.000, 80.000], ["M9", 164.000, 84.000], ["M9", 164.000, 88.000], ["M9", 156.000, 72.000],
+  ["M9", 156.000, 76.000], ["M9", 156.000, 80.000], ["M9", 156.000, 84.000], ["M9", 156.000, 88.000],
+  ["M9", 164.000, 112.000], ["M9", 164.000, 116.000], ["M9", 164.000, 120.000], ["M9", 164.000, 124.000],
+  ["M9", 164.000, 128.000], ["M9", 156.000, 112.000], ["M9", 156.000, 116.000], ["M9", 156.000, 120.000],
+  ["M9", 156.000, 124.000], ["M9", 156.000, 128.000], ["M9", 164.000, 152.000], ["M9", 164.000, 156.000],
+  ["M9", 164.000, 160.000], ["M9", 164.000, 164.000], ["M9", 164.000, 168.000], ["M9", 156.000, 152.000],
+  ["M9", 156.000, 156.000], ["M9", 156.000, 160.000], ["M9", 156.000, 164.000], ["M9", 156.000, 168.000],
+  ["M9", 164.000, 192.000], ["M9", 164.000, 196.000], ["M9", 164.000, 200.000], ["M9", 164.000, 204.000],
+  ["M9", 164.000, 208.000], ["M9", 156.000, 192.000], ["M9", 156.000, 196.000], ["M9", 156.000, 200.000],
+  ["M9", 156.000, 204.000], ["M9", 156.000, 208.000], ["M9", 164.000, 232.000], ["M9", 164.000, 236.000],
+  ["M9", 164.000, 240.000], ["M9", 164.000, 244.000], ["M9", 164.000, 248.000], ["M9", 156.000, 232.000],
+  ["M9", 156.000, 236.000], ["M9", 156.000, 240.000], ["M9", 156.000, 244.000], ["M9", 156.000, 248.000],
+  ["M9", 164.000, 272.000], ["M9", 164.000, 276.000], ["M9", 164.000, 280.000], ["M9", 164.000, 284.000],
+  ["M9", 164.000, 288.000], ["M9", 156.000, 272.000], ["M9", 156.000, 276.000], ["M9", 156.000, 280.000],
+  ["M9", 156.000, 284.000], ["M9", 156.000, 288.000], ["M9", 164.000, 312.000], ["M9", 164.000, 316.000],
+  ["M9", 164.000, 320.000], ["M9", 164.000, 324.000], ["M9", 164.000, 328.000], ["M9", 156.000, 312.000],
+  ["M9", 156.000, 316.000], ["M9", 156.000, 320.000], ["M9", 156.000, 324.000], ["M9", 156.000, 328.000],
+  ["M9", 164.000, 352.000], ["M9", 164.000, 356.000], ["M9", 164.000, 360.000], ["M9", 164.000, 364.000],
+  ["M9", 164.000, 368.000], ["M9", 156.000, 352.000], ["M9", 156.000, 356.000], ["M9", 156.000, 360.000],
+  ["M9", 156.000, 364.000], ["M9", 156.000, 368.000], ["M9", 164.000, 392.000], ["M9", 164.000, 396.000],
+  ["M9", 164.000, 400.000], ["M9", 156.000, 392.000], ["M9", 156.000, 396.000], ["M9", 156.000, 400.000],
+  ["M9", 204.000, 32.000], ["M9", 204.000, 36.000], ["M9", 204.000, 40.000], ["M9", 204.000, 44.000],
+  ["M9", 204.000, 48.000], ["M9", 196.000, 32.000], ["M9", 196.000, 36.000], ["M9", 196.000, 40.000],
+  ["M9", 196.000, 44.000], ["M9", 196.000, 48.000], ["M9", 204.000, 72.000], ["M9", 204.000, 76.000],
+  ["M9", 204.000, 80.000], ["M9", 204.000, 84.000], ["M9", 204.000, 88.000], ["M9", 196.000, 72.000],
+  ["M9", 196.000, 76.000], ["M9", 196.000, 80.000], ["M9", 196.000, 84.000], ["M9", 196.000, 88.000],
+  ["M9", 204.000, 112.000], ["M9", 204.000, 116.000], ["M9", 204.000, 120.000], ["M9", 204.000, 124.000],
+  ["M9", 204.000, 128.000], ["M9", 196.000, 112.000], ["M9", 196.000, 116.000], ["M9", 196.000, 120.000],
+  ["M9", 196.000, 124.000], ["M9", 196.000, 128.000], ["M9", 204.000, 152.000], ["M9", 204.000, 156.000],
+  ["M9", 204.000, 160.000], ["M9", 204.000, 164.000], ["M9", 204.000, 168.000], ["M9", 196.000, 152.000],
+  ["M9", 196.000, 156.000], ["M9", 196.000, 160.000], ["M9", 196.000, 164.000], ["M9", 196.000, 168.000],
+  ["M9", 204.000, 192.000], ["M9", 204.000, 196.000], ["M9", 204.000, 200.000], ["M9", 204.000, 204.000],
+  ["M9", 204.000, 208.000], ["M9", 196.000, 192.000], ["M9", 196.000, 196.000], ["M9", 196.000, 200.000],
+  ["M9", 196.000, 204.000], ["M9", 196.000, 208.000], ["M9", 204.000, 232.000], ["M9", 204.000, 236.000],
+  ["M9", 204.000, 240.000], ["M9", 204.000, 244.000], ["M9", 204.000, 248.000], ["M9", 196.000, 232.000],
+  ["M9", 196.000, 236.000], ["M9", 196.000, 240.000], ["M9", 196.000, 244.000], ["M9", 196.000, 248.000],
+  ["M9", 204.000, 272.000], ["M9", 204.000, 276.000], ["M9", 204.000, 280.000], ["M9", 204.000, 284.000],
+  ["M9", 204.000, 288.000], ["M9", 196.000, 272.000], ["M9", 196.000, 276.000], ["M9", 196.000, 280.000],
+  ["M9", 196.000, 284.000], ["M9", 196.000, 288.000], ["M9", 204.000, 312.000], ["M9", 204.000, 316.000],
+  ["M9", 204.000, 320.000], ["M9", 204.000, 324.000], ["M9", 204.000, 328.000], ["M9", 196.000, 312.000],
+  ["M9", 196.000, 316.000], ["M9", 196.000, 320.000], ["M9", 196.000, 324.000], ["M9", 196.000, 328.000],
+  ["M9", 204.000, 352.000], ["M9", 204.000, 356.000], ["M9", 204.000, 360.000], ["M9", 204.000, 364.000],
+  ["M9", 204.000, 368.000], ["M9", 196.000, 352.000], ["M9", 196.000, 356.000], ["M9", 196.000, 360.000],
+  ["M9", 196.000, 364.000], ["M9", 196.000, 368.000], ["M9", 204.000, 392.000], ["M9", 204.000, 396.000],
+  ["M9", 204.000, 400.000], ["M9", 196.000, 392.000], ["M9", 196.000, 396.000], ["M9", 196.000, 400.000],
+  ["M9", 244.000, 32.000], ["M9", 244.000, 36.000], ["M9", 244.000, 40.000], ["M9", 244.000, 44.000],
+  ["M9", 244.000, 48.000], ["M9", 236.000, 32.000], ["M9", 236.000, 36.000], ["M9", 236.000, 40.000],
+  ["M9", 236.000, 44.000], ["M9", 236.000, 48.000], ["M9", 244.000, 72.000], ["M9", 244.000, 76.000],
+  ["M9", 244.000, 80.000], ["M9", 244.000, 84.000], ["M9", 244.000, 88.000], ["M9", 236.000, 72.000],
+  ["M9", 236.000, 76.000], ["M9", 236.000, 80.000], ["M9", 236.000, 84.000], ["M9", 236.000, 88.000],
+  ["M9", 244.000, 112.000], ["M9", 244.000, 116.000], ["M9", 244.000, 120.000], ["M9", 244.000, 124.000],
+  ["M9", 244.000, 128.000], ["M9", 236.000, 112.000], ["M9", 236.000, 116.000], ["M9", 236.000, 120.000],
+  ["M9", 236.000, 124.000], ["M9", 236.000, 128.000], ["M9", 244.000, 152.000], ["M9", 244.000, 156.000],
+  ["M9", 244.000, 160.000], ["M9", 244.000, 164.000], ["M9", 244.000, 168.000], ["M9", 236.000, 152.000],
+  ["M9", 236.000, 156.000], ["M9", 236.000, 160.000], ["M9", 236.000, 164.000], ["M9", 236.000, 168.000],
+  ["M9", 244.000, 192.000], ["M9", 244.000, 196.000], ["M9", 244.000, 200.000], ["M9", 244.000, 204.000],
+  ["M9", 244.000, 208.000], ["M9", 236.000, 192.000], ["M9", 236.000, 196.000], ["M9", 236.000, 200.000],
+  ["M9", 236.000, 204.000], ["M9", 236.000, 208.000], ["M9", 244.000, 232.000], ["M9", 244.000, 236.000],
+  ["M9", 244.000, 240.000], ["M9", 244.000, 244.000], ["M9", 244.000, 248.000], ["M9", 236.000, 232.000],
+  ["M9", 236.000, 236.000], ["M9", 236.000, 240.000], ["M9", 236.000, 244.000], ["M9", 236.000, 248.000],
+  ["M9", 244.000, 272.000], ["M9", 244.000, 276.000], ["M9", 244.000, 280.000], ["M9", 244.000, 284.000],
+  ["M9", 244.000, 288.000], ["M9", 236.000, 272.000], ["M9", 236.000, 276.000], ["M9", 236.000, 280.000],
+  ["M9", 236.000, 284.000], ["M9", 236.000, 288.000], ["M9", 244.000, 312.000], ["M9", 244.000, 316.000],
+  ["M9", 244.000, 320.000], ["M9", 244.000, 324.000], ["M9", 244.000, 328.000], ["M9", 236.000, 312.000],
+  ["M9", 236.000, 316.000], ["M9", 236.000, 320.000], ["M9", 236.000, 324.000], ["M9", 236.000, 328.000],
+  ["M9", 244.000, 352.000], ["M9", 244.000, 356.000], ["M9", 244.000, 360.000], ["M9", 244.000, 364.000],
+  ["M9", 244.000, 368.000], ["M9", 236.000, 352.000], ["M9", 236.000, 356.000], ["M9", 236.000, 360.000],
+  ["M9", 236.000, 364.000], ["M9", 236.000, 368.000], ["M9", 244.000, 392.000], ["M9", 244.000, 396.000],
+  ["M9", 244.000, 400.000], ["M9", 236.000, 392.000], ["M9", 236.000, 396.000], ["M9", 236.000, 400.000],
+  ["M9", 284.000, 32.000], ["M9", 284.000, 36.000], ["M9", 284.000, 40.000], ["M9", 284.000, 44.000],
+  ["M9", 284.000, 48.000], ["M9", 276.000, 32.000], ["M9", 276.000, 36.000], ["M9", 276.000, 40.000],
+  ["M9", 276.000, 44.000], ["M9", 276.000, 48.000], ["M9", 284.000, 72.000], ["M9", 284.000, 76.000],
+  ["M9", 284.000, 80.000], ["M9", 284.000, 84.000], ["M9", 284.000, 88.000], ["M9", 276.000, 72.000],
+  ["M9", 276.000, 76.000], ["M9", 276.000, 80.000], ["M9", 276.000, 84.000], ["M9", 276.000, 88.000],
+  ["M9", 284.000, 112.000], ["M9", 284.000, 116.000], ["M9", 284.000, 120.000], ["M9", 284.000, 124.000],
+  ["M9", 284.000, 128.000], ["M9", 276.000, 112.000], ["M9", 276.000, 116.000], ["M9", 276.000, 120.000],
+  ["M9", 276.000, 124.000], ["M9", 276.000, 128.000], ["M9", 284.000, 152.000], ["M9", 284.000, 156.000],
+  ["M9", 284.000, 160.000], ["M9", 284.000, 164.000], ["M9", 284.000, 168.000], ["M9", 276.000, 152.000],
+  ["M9", 276.000, 156.000], ["M9", 276.000, 160.000], ["M9", 276.000, 164.000], ["M9", 276.000, 168.000],
+  ["M9", 284.000, 192.000], ["M9", 284.000, 196.000], ["M9", 284.000, 200.000], ["M9", 284.000, 204.000],
+  ["M9", 284.000, 208.000], ["M9", 276.000, 192.000], ["M9", 276.000, 196.000], ["M9", 276.000, 200.000],
+  ["M9", 276.000, 204.000], ["M9", 276.000, 208.000], ["M9", 284.000, 232.000], ["M9", 284.000, 236.000],
+  ["M9", 284.000, 240.000], ["M9", 284.000, 244.000], ["M9", 284.000, 248.000], ["M9", 276.000, 232.000],
+  ["M9", 276.000, 236.000], ["M9", 276.000, 240.000], ["M9", 276.000, 244.000], ["M9", 276.000, 248.000],
+  ["M9", 284.000, 272.000], ["M9", 284.000, 276.000], ["M9", 284.000, 280.000], ["M9", 284.000, 284.000],
+  ["M9", 284.000, 288.000], ["M9", 276.000, 272.000], ["M9", 276.000, 276.000], ["M9", 276.000, 280.000],
+  ["M9", 276.000, 284.000], ["M9", 276.000, 288.000], ["M9", 284.000, 312.000], ["M9", 284.000, 316.000],
+  ["M9", 284.000, 320.000], ["M9", 284.000, 324.000], ["M9", 284.000, 328.000], ["M9", 276.000, 312.000],
+  ["M9", 276.000, 316.000], ["M9", 276.000, 320.000], ["M9", 276.000, 324.000], ["M9", 276.000, 328.000],
+  ["M9", 284.000, 352.000], ["M9", 284.000, 356.000], ["M9", 284.000, 360.000], ["M9", 284.000, 364.000],
+  ["M9", 284.000, 368.000], ["M9", 276.000, 352.000], ["M9", 276.000, 356.000], ["M9", 276.000, 360.000],
+  ["M9", 276.000, 364.000], ["M9", 276.000, 368.000], ["M9", 284.000, 392.000], ["M9", 284.000, 396.000],
+  ["M9", 284.000, 400.000], ["M9", 276.000, 392.000], ["M9", 276.000, 396.000], ["M9", 276.000, 400.000],
+]
