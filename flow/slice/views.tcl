@@ -42,6 +42,18 @@ foreach iterm [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] {
   }
 }
 
+# Put the root buffer of the future tree on the clock port of a slice without a tree
+#
+# Before its tree the port drives every flop, and the view gave the top a
+# clock pin of 3.1 pF. The top's tree builder drove that with one buffer,
+# read arrivals of 7 to 13 ns at the slices and padded the top's tree with
+# 2,728 delay buffers. The tree's root buffer will stand at the port, so the
+# view shows the top that buffer's input. The clock stays ideal inside.
+if {!$has_tree} {
+  insert_buffer -buffer_cell $kit(cts_root) -net [get_nets clk] -buffer_name clock_root
+  puts "views: no tree yet, so the clock port drives a $kit(cts_root) for the view"
+}
+
 # Read the SDC without its driving cells
 #
 # write_timing_model counts the clock port's driver into every arc, about
