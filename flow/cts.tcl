@@ -36,12 +36,17 @@ foreach inst [$block getInsts] {
 # Only the root net gets the double-spacing rule. By default 1,033 of the
 # 2,789 clock nets carried it, down to the inputs of the 512 link gates, and
 # the first detailed route left 21,138 violations in the crowded lower layers.
+set tree_options {}
+if {[info exists cts_options]} {
+  set tree_options $cts_options
+}
 clock_tree_synthesis \
   -root_buf $kit(cts_root) \
   -buf_list $kit(cts_buffers) \
   -sink_clustering_enable \
   -apply_ndr root_only \
-  -repair_clock_nets
+  -repair_clock_nets \
+  {*}$tree_options
 
 # Drive each clock gate's flops straight from the gate
 #

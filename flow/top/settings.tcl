@@ -47,6 +47,17 @@ set global_route_top_layer M8
 # Share of each layer's tracks held back from global routing
 set routing_layer_adjustments {M2 0.55 M3 0.4 M4 0.2 M5 0.15 M6 0.15 M7 0.15 M8 1.0}
 
+# Build one tree for the registers and the slices' clock pins
+#
+# With the slices on a macro tree of their own, the tree builder's latency
+# balancing put 1.45 ns of delay buffers in front of the register tree
+# although the slices' pins arrived 90 ps before the registers, and setup
+# fell to -1.2 ns at SS. In one tree the slices' pins are balanced as
+# register sinks, and the tree builder ignores the views' insertion delay.
+# That is exact for the views of a placed slice, whose clock is ideal, but
+# not for a routed slice's, which must then be balanced by other means.
+set cts_options {-no_insertion_delay -delay_buffer_derate 0}
+
 # Layers that the monitor keep-out closes to routing
 set keepout_layers {M1 M2 M3 M4 M5}
 
