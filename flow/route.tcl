@@ -13,7 +13,6 @@ if {![grt::have_routes]} {
 
 # Route in detail on the global routes
 detailed_route \
-  -top_routing_layer $max_signal_layer \
   -output_drc $reports_dir/route_drc.rpt \
   -droute_end_iter 64 \
   -drc_report_iter_step 4 \
