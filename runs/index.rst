@@ -84,6 +84,15 @@ overflow and DRC are blank until the stage that measures them has run.
      - 0
      - 18,289 after the first pass
      - 52,153 cells at global route
+   * - :doc:`top-route-1`
+     - top
+     - global route (stand-in slice views)
+     - -145.5 on the routes before repair
+     - -23,637
+     - +2.1 (SS), -8.6 (FF)
+     - 0 (127,978 before the fix)
+     -
+     - 45,537 placed cells, 1,702 hold buffers
 
 .. toctree::
    :hidden:
@@ -92,3 +101,4 @@ overflow and DRC are blank until the stage that measures them has run.
    slice-backend-1
    top-placement-2
    slice-backend-2
+   top-route-1
