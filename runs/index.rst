@@ -86,12 +86,12 @@ overflow and DRC are blank until the stage that measures them has run.
      - 52,153 cells at global route
    * - :doc:`top-route-1`
      - top
-     - global route (stand-in slice views)
-     - -145.5 on the routes before repair
-     - -23,637
-     - +2.1 (SS), -8.6 (FF)
+     - detailed route, stopped in its first pass (stand-in slice views)
+     - +36.9
+     - 0
+     - +18.9 (SS), -20.3 (FF)
      - 0 (127,978 before the fix)
-     -
+     - 2,244 at 20% of the first pass
      - 45,537 placed cells, 1,702 hold buffers
 
 .. toctree::

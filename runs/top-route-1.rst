@@ -172,3 +172,51 @@ violations at SS, the worst on the long scan input
 wires that cross the north slices on M7::
 
     u_slice0_scan_in_6_channel/A          320.00  457.87 -137.87 (VIOLATED)
+
+Detailed routing
+----------------
+
+Detailed routing on M2 to M7 with four threads did not finish in the time
+of this run and was stopped in its first pass. Pin access took 12 minutes,
+track assignment half a minute, and the first pass then reached 20% of its
+work in about 15 minutes::
+
+    [INFO DRT-0267] cpu time = 00:49:35, elapsed time = 00:12:27, memory = 1921.71 (MB), peak = 1969.61 (MB)
+        Completing 10% with 0 violations.
+        Completing 20% with 2244 violations.
+
+At that rate the first pass alone takes more than an hour at four threads,
+so the routed database, the DRC count, extraction and the GDS are open.
+No signal reached M8 in the global routes, and detailed routing was given
+M2 to M7 only.
+
+What failed or went unchecked
+-----------------------------
+
+- Every figure rests on stand-in views of the placed slice, with an ideal
+  clock and placement parasitics, and on typical-only SRAM views. The
+  integration build's own view files were stale (eight scan chains, a
+  132 x 143 um slice against ten chains in the RTL), so the views were
+  written afresh from that build's placed slice with this flow's view
+  script.
+- The tree ignores the slices' insertion delay, which is zero in these
+  views. With routed views the slices must be balanced another way, since
+  the tree builder's own balancing padded the wrong branch.
+- The placement was made before the view fix of the clock pin and was not
+  repeated, and the tree and routing ran on the clock-tree script from
+  before the clock gates drive their flops directly. A rebuild from the
+  floorplan with both is the next run.
+- ``gds-top`` was not streamed, because no slice GDS exists yet. It stops
+  as it should::
+
+      gds-top: the slice GDS build/rte_slice/final/rte_slice.gds is missing, run make gds-slice first
+
+  The merge of a block's GDS through ghost cells was tried only on a small
+  hand-made layout, where each standard cell came out once and the block
+  filled.
+- The IR analysis of the top with the slice load and the bump sources has
+  not run. It needs the routed top, the workload's power and the final
+  slice outline, whose bumps ``scripts/power_sources.py`` must then write
+  again.
+- Extraction, the correlation of global-route slack to extracted slack and
+  the layout picture of the routed top wait for detailed routing.
