@@ -14,8 +14,8 @@ Cause and fix
 
 The first pass of the trial global route overflowed on 127,978 tracks, and
 the router put no crossing net on M7 over a slice. The resource table showed
-the reason before any net was routed. With the routing range M2 to M7, M7 had
-less than a third of the tracks that the outline holds::
+the reason before any net was routed. With the routing range M2 to M7, M7
+had about half the tracks that it has once the range goes up to M8 (below)::
 
     M7         Vertical       933454        933454          0.00%
 
@@ -94,21 +94,28 @@ ideal, but it ignores the insertion delay of a routed slice, so the routed
 views will need the slices balanced another way. The SRAMs hang on the
 register tree as in the slice.
 
-.. list-table:: Clock tree at SS
+.. list-table:: Clock tree after repair, rising edges
    :header-rows: 1
 
    * - Clock
-     - Latency (ps)
-     - Skew (ps)
-     - Latest sink
+     - Latency at SS (ps)
+     - Skew at SS (ps)
+     - Latency at FF (ps)
+     - Skew at FF (ps)
    * - ``clk``
+     - 302.5 to 374.0
+     - 71.4
      - 184.6 to 228.6
      - 44.0
-     - ``u_slice3/clk``
    * - ``hclk``
+     - 65.5 to 177.5
+     - 112.0
      - 37.0 to 99.5
      - 62.4
-     - ``u_regs.u_bus.held_timeout[0]_reg/CLK``
+
+The latest ``clk`` sink at both corners is ``u_slice3/clk``, and the slices'
+pins arrive 70 ps after the earliest register, which the views of a routed
+slice, with their own insertion delay, would make worse.
 
 Stages
 ------
