@@ -11,7 +11,7 @@ SLICE_VIEW_CORNERS := ss ff tt
 SLICE_VIEW_FILES := $(SLICE_VIEWS)/rte_slice.lef $(foreach corner,SS FF TT,$(SLICE_VIEWS)/rte_slice_$(corner).lib)
 ifeq ($(SLICE_VIEW_STAGE),route)
 SLICE_VIEW_SUM := $(SLICE)/finish.sum
-SLICE_VIEW_DB := $(SLICE)/final/rte_slice.odb
+SLICE_VIEW_DB := $(SLICE)/route.odb
 SLICE_VIEW_SPEF := $(SLICE)/final/rte_slice.spef
 else
 SLICE_VIEW_SUM := $(SLICE)/$(SLICE_VIEW_STAGE).sum
