@@ -19,8 +19,8 @@ FLAT_SLICE_LIB_FAST ?= $(SLICE)/views/rte_slice_FF.lib
 # Trial inputs before routing: synthesized netlists and the placed slice's views
 FLAT_TRIAL_TOP_NETLIST ?= $(TOP)/synth/rte_top.v
 FLAT_TRIAL_SLICE_NETLIST ?= $(SLICE)/synth/rte_slice.v
-FLAT_TRIAL_SLICE_LIB_SLOW ?= $(SLICE)/views/rte_slice_ss.lib
-FLAT_TRIAL_SLICE_LIB_FAST ?= $(SLICE)/views/rte_slice_ff.lib
+FLAT_TRIAL_SLICE_LIB_SLOW ?= $(SLICE)/views/rte_slice_SS.lib
+FLAT_TRIAL_SLICE_LIB_FAST ?= $(SLICE)/views/rte_slice_FF.lib
 FLAT_TRIAL_TOP_SPEF ?=
 FLAT_TRIAL_SLICE_SPEF ?=
 
