@@ -8,8 +8,12 @@ foreach corner $kit(corners) {
 }
 
 # Slice array in the south, top logic and egress banks in a band across the north
+#
+# The 38 ACK/NACK pins need about 4 um of east edge between u_slice3 and the
+# keep-out. With the 151.2 um slice a 95 um band left 3.4 um, so the band is
+# 100 um high.
 set slice_channel 10.0
-set band_height 95.0
+set band_height 100.0
 
 # Margin between the core and the south and north die edges, so that the
 # outermost rails lie inside the die
