@@ -873,7 +873,27 @@ south part with 10 um channels (the limit is 12 um). The table gives the
 planning figures. The top's scripts take the outline from the slice abstract,
 so it grows with the slice. Around the 142 um slice the top measured
 298.9 x 403.9 um with a 92.0 um keep-out (7.01%), and its own logic placed
-45,466 cells at 49.0% of the band.
+45,466 cells at 49.0% of the band. The 151.2 um high slice left only 3.4 um of
+east edge between ``u_slice3`` and the keep-out for the 38 ``an_`` pins, so
+the band is now 100 um high.
+
+.. list-table:: Outlines at RTL freeze
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Level
+     - Die
+     - Core
+   * - ``rte_slice``
+     - 147.312 x 151.2 um (22,273.6 um2)
+     - 145.152 x 146.88 um (21,320.0 um2)
+   * - ``rte_top``
+     - 304.992 x 419.04 um (127,803.8 um2)
+     - 304.992 x 414.72 um (126,486.3 um2)
+
+The top's keep-out is a 94.608 um square (7.00% of the outline), the
+channels between the slices are 10.368 and 10.8 um wide, and the band is
+101.52 um high, the planned 100 um rounded up to whole rows.
 
 .. list-table::
    :header-rows: 1
