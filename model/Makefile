@@ -18,7 +18,9 @@ DEADLOCK_pipeline := off
 
 run: $(MODELS:%=$(BUILD)/%.log)
 
-broken: $(BUILD)/message-broken.log $(BUILD)/pipeline-abort.log $(BUILD)/pipeline-transit.log
+BROKEN := message-broken message-flush pipeline-abort pipeline-transit pipeline-heads pipeline-held
+
+broken: $(BROKEN:%=$(BUILD)/%.log)
 
 # Generate and compile one verifier
 $(BUILD)/%.c: %.m
@@ -43,6 +45,14 @@ $(BUILD)/message-broken.m: message.m
 EXPECT_message-broken := descriptor acknowledged but never delivered
 DEADLOCK_message-broken := $(DEADLOCK_message)
 
+# Let a flush end in the idle state instead of the error state
+$(BUILD)/message-flush.m: message.m
+	@mkdir -p $(BUILD)
+	sed 's/  if engine\[c\].count = 0 \& engine\[c\].phase != FAILED then/  if engine[c].count = 0 then/' $< > $@
+	! cmp -s $< $@
+EXPECT_message-flush := context left the error state while its receiver waits for a flushed PSN
+DEADLOCK_message-flush := $(DEADLOCK_message)
+
 # Abort only a NACK that names rpl_active_ctx when ackdisp registers it
 $(BUILD)/pipeline-abort.m: pipeline.m
 	@mkdir -p $(BUILD)
@@ -59,11 +69,27 @@ $(BUILD)/pipeline-transit.m: pipeline.m
 EXPECT_pipeline-transit := descriptor overtaken by a younger one
 DEADLOCK_pipeline-transit := $(DEADLOCK_pipeline)
 
-$(BUILD)/pipeline-abort.c $(BUILD)/pipeline-transit.c $(BUILD)/message-broken.c: $(BUILD)/%.c: $(BUILD)/%.m
+# Decide a clear without waiting for the heads of its context in the top
+$(BUILD)/pipeline-heads.m: pipeline.m
+	@mkdir -p $(BUILD)
+	sed 's/^  heads_left := clear_state = CLEAR_WAIT \& heads_in_top(clear_ctx);$$/  heads_left := false;/' $< > $@
+	! cmp -s $< $@
+EXPECT_pipeline-heads := descriptor overtaken by a younger one
+DEADLOCK_pipeline-heads := $(DEADLOCK_pipeline)
+
+# Ignore held-back records on their way to the slice when deciding a clear
+$(BUILD)/pipeline-held.m: pipeline.m
+	@mkdir -p $(BUILD)
+	sed 's/^  return nack_in_top(c) | held(record_port, c) | held(record_in, c) |$$/  return nack_in_top(c) |/' $< > $@
+	! cmp -s $< $@
+EXPECT_pipeline-held := descriptor overtaken by a younger one
+DEADLOCK_pipeline-held := $(DEADLOCK_pipeline)
+
+$(BROKEN:%=$(BUILD)/%.c): $(BUILD)/%.c: $(BUILD)/%.m
 	rumur $(RUMUR_FLAGS) --deadlock-detection $(DEADLOCK_$*) --output $@ $<
 
 # Expect the checker to stop on the named check in a broken copy
-$(BUILD)/message-broken.log $(BUILD)/pipeline-abort.log $(BUILD)/pipeline-transit.log: $(BUILD)/%.log: $(BUILD)/% FORCE
+$(BROKEN:%=$(BUILD)/%.log): $(BUILD)/%.log: $(BUILD)/% FORCE
 	@echo "checking $* with a broken rule (limit $(LIMIT) s)"
 	timeout $(LIMIT) $< > $@ 2>&1 || true
 	@grep -E "failed|error" $@ | grep -v "^ *thread" | head -3

@@ -17,7 +17,8 @@ type
   fill_t: 0..CHANNEL;
   retry_t: 0..RETRY;
   code_t: enum { ACK, NACK_CRC, NACK_RESOURCE, RESERVED };
-  phase_t: enum { IDLE, ACTIVE, BACKOFF, FLUSHING };
+  -- FAILED is the error state after a flush
+  phase_t: enum { IDLE, ACTIVE, BACKOFF, FAILED };
   owner_t: enum { SCHEDULER, ENGINE, RETIRED, FLUSHED };
 
   entry_r: record
@@ -116,22 +117,24 @@ begin
   endif;
 end;
 
--- go idle once nothing is outstanding
+-- go idle once nothing is outstanding, but stay in the error state
 procedure settle(c: context_t);
 begin
-  if engine[c].count = 0 then
+  if engine[c].count = 0 & engine[c].phase != FAILED then
     engine[c].phase := IDLE;
     engine[c].next := engine[c].head;
     engine[c].retry := 0;
   endif;
 end;
 
--- count a replay and start it, or flush at the limit
+-- count a replay and start it, or flush into the error state at the limit
 procedure replay(c: context_t; from: count_t; phase: phase_t);
 begin
   engine[c].retry := engine[c].retry + 1;
   if engine[c].retry = RETRY then
-    engine[c].phase := FLUSHING;
+    engine[c].phase := FAILED;
+    engine[c].retry := 0;
+    engine[c].next := engine[c].head;
   else
     engine[c].phase := phase;
     engine[c].next := from;
@@ -210,6 +213,7 @@ ruleset c: context_t; e: entry_t do
   begin
     p := issued[c];
     assert engine[c].head + engine[c].count = p "new descriptor is not the tail";
+    cover "descriptor recorded in the error state" engine[c].phase = FAILED;
     store[e].valid := true;
     store[e].ctx := c;
     store[e].psn := p;
@@ -273,14 +277,35 @@ ruleset c: context_t do
 end;
 
 -- Engine returns one flushed descriptor
+-- A flush and every record that reaches a context in the error state end here.
 
 ruleset c: context_t do
   rule "flush"
-    engine[c].phase = FLUSHING & engine[c].count > 0
+    engine[c].phase = FAILED & engine[c].count > 0
   ==>
   begin
     retire_head(c, true);
     settle(c);
+  end;
+end;
+
+-- Software restarts the receiver at the scheduler's next PSN and writes RESUME
+-- It does so once every descriptor of the context has come back. Both steps are taken at once, because nothing is offered in between and the error state drops every answer meanwhile.
+
+ruleset c: context_t do
+  rule "resume"
+    engine[c].phase = FAILED & engine[c].count = 0
+  ==>
+  begin
+    cover "resume with a stale packet in the fabric" forward_fill > 0 & forward[0].ctx = c;
+    for p: psn_t do
+      if expected[c] <= p & p < issued[c] then
+        assert owner[c][p] = FLUSHED "restart skips a descriptor that was not flushed";
+      endif;
+    endfor;
+    expected[c] := issued[c];
+    engine[c].phase := IDLE;
+    engine[c].next := engine[c].head;
   end;
 end;
 
@@ -349,9 +374,10 @@ begin
   a := reverse[0];
   pop_reverse();
   c := a.ctx;
+  cover "answer dropped in the error state" engine[c].phase = FAILED;
 
-  -- Drop reserved codes and answers outside the window
-  if a.code != RESERVED &
+  -- Drop reserved codes, answers outside the window and every answer in the error state
+  if a.code != RESERVED & engine[c].phase != FAILED &
      engine[c].head <= a.psn & a.psn < engine[c].head + engine[c].count then
 
     -- Retire what the answer covers
@@ -377,7 +403,8 @@ begin
       elsif a.code = NACK_RESOURCE then
         replay(c, a.psn, BACKOFF);
       endif;
-    case FLUSHING:
+    case FAILED:
+      error "answer decoded in the error state";
     endswitch;
     settle(c);
   endif;
@@ -420,9 +447,24 @@ invariant "window matches the scheduler"
 
 -- Order and duplicates at the consumer
 
+-- A restart skips only flushed descriptors
 invariant "consumer holds a prefix"
   forall c: context_t do forall p: psn_t do
-    delivered[c][p] = (p < expected[c])
+    (delivered[c][p] -> p < expected[c]) &
+    ((p < expected[c] & !delivered[c][p]) -> owner[c][p] = FLUSHED)
+  endforall endforall;
+
+-- Error state
+
+invariant "nothing sent in the error state"
+  forall c: context_t do
+    engine[c].phase = FAILED -> engine[c].next = engine[c].head
+  endforall;
+
+-- A receiver that waits for a flushed PSN would discard everything after it
+invariant "context left the error state while its receiver waits for a flushed PSN"
+  forall c: context_t do forall p: psn_t do
+    (p = expected[c] & p < engine[c].head & owner[c][p] = FLUSHED) -> engine[c].phase = FAILED
   endforall endforall;
 
 invariant "retired only after delivery"
@@ -437,6 +479,11 @@ liveness "every descriptor delivered or flushed"
 
 cover "flush reached"
   exists c: context_t do owner[c][0] = FLUSHED endexists;
+
+cover "descriptor delivered after a resume"
+  exists c: context_t do exists p: psn_t do
+    delivered[c][p] & p > 0 & !delivered[c][p - 1]
+  endexists endexists;
 
 cover "resource backoff reached"
   exists c: context_t do engine[c].phase = BACKOFF endexists;

@@ -6,6 +6,7 @@ const
   ACK_QUEUE: 2;
   REC_QUEUE: 2;
   ABORTS: 2;
+  YIELD: 1;
   QUEUE: 1;
   RETRY: 2;
   EVENTS: 2;
@@ -21,7 +22,9 @@ type
   watch_t: 0..7;
   event_t: 0..EVENTS;
   code_t: enum { ACK, NACK_CRC, NACK_RESOURCE };
-  phase_t: enum { NORMAL, BACKOFF, PENDING, REPLAY, DRAIN, FLUSH };
+  -- FAILED is the error state that a flush enters
+  phase_t: enum { NORMAL, BACKOFF, PENDING, REPLAY, DRAIN, FAILED };
+  clear_t: enum { CLEAR_NONE, CLEAR_WAIT, CLEAR_DECIDE, CLEAR_MARKER };
 
   new_r: record
     valid: boolean;
@@ -96,9 +99,10 @@ var
   egress_fill: 0..QUEUE;
   record_port: record_r;
   credit_port: boolean;
-  clear_valid: boolean;
+  clear_state: clear_t;
   clear_ctx: ctx_t;
-  clear_reject: boolean;
+  clear_seen: boolean;
+  clear_applied: boolean;
   replay_first: boolean;
 
   -- slice A
@@ -115,6 +119,7 @@ var
   walk_active: boolean;
   walk_ctx: ctx_t;
   walk_next: cnt_t;
+  walk_reads: 0..YIELD;
   aborts: 0..ABORTS;
   read_stage: head_r;
   read_valid: boolean;
@@ -186,6 +191,38 @@ begin
          nack_pending(c);
 end;
 
+-- Held-back record of a context in a record register
+function held(r: record_r; c: ctx_t): boolean;
+begin
+  return r.valid & !r.marker & !r.sent & r.ctx = c;
+end;
+
+-- Held-back record of a context in the slice's append queue
+function held_queued(c: ctx_t): boolean;
+begin
+  return exists i: 0..REC_QUEUE-1 do i < append_fill & held(append[i], c) endexists;
+end;
+
+-- Replay head of a context in the top's capture stage or replay buffer
+function heads_in_top(c: ctx_t): boolean;
+begin
+  return (replay_out_valid & replay_out.ctx = c) |
+         exists i: 0..RPL_BUF-1 do i < replay_fill & replay_buffer[i].ctx = c endexists;
+end;
+
+-- Event that rejects a waiting clear: a NACK in flight, a held-back record on its way to the slice or a time-out set
+function clear_conflict(c: ctx_t): boolean;
+begin
+  return nack_in_top(c) | held(record_port, c) | held(record_in, c) |
+         (set_out_valid & set_out_ctx = c);
+end;
+
+-- Context of slice A other than the walked one waits for the walker
+function other_pending(c: ctx_t): boolean;
+begin
+  return exists k: ctx_t do in_slice(k) & k != c & context[k].phase = PENDING endexists;
+end;
+
 -- Context held in one of slice A's abort registers
 function aborted(c: ctx_t): boolean;
 begin
@@ -240,9 +277,10 @@ begin
   undefine record_port;
   record_port.valid := false;
   credit_port := false;
-  clear_valid := false;
+  clear_state := CLEAR_NONE;
   undefine clear_ctx;
-  clear_reject := false;
+  clear_seen := false;
+  clear_applied := false;
   replay_first := false;
   undefine record_in;
   record_in.valid := false;
@@ -258,6 +296,7 @@ begin
   walk_active := false;
   undefine walk_ctx;
   undefine walk_next;
+  undefine walk_reads;
   aborts := 0;
   undefine read_stage;
   read_valid := false;
@@ -278,24 +317,25 @@ end;
 
 -- One clock cycle. The parameters are what the environment does in it.
 --   arrive: 0 nothing, 1..3 the scheduler offers the next descriptor of X, Y or Z
---   answer: 0 nothing, 1..2 an ACK of X or Y, 3..8 a NACK of X offered on an_
+--   answer: 0 nothing, 1..2 an ACK of X or Y, 3..6 a NACK of X offered on an_ (CRC or resource, naming the receiver's expected PSN or the one before it)
 --   stall: pe_ready low in this cycle
 --   timer: 0 nothing, 1..2 time-out of X or Y, 3..4 backoff expiry of X or Y
+-- The guard tests the conditions that most often fail first, because the checker evaluates it for every parameter combination of every state.
 
-ruleset arrive: 0..3; answer: 0..8; stall: boolean; timer: 0..4 do
+ruleset arrive: 0..3; answer: 0..6; stall: boolean; timer: 0..4 do
 rule "cycle"
-  (arrive > 0 -> (!sch.valid & issued[ctx_of(arrive)] < descriptors(ctx_of(arrive)))) &
-  (answer > 0 -> (!offer.valid & !ackdisp.valid & !ackdisp2.valid)) &
-  (answer > 2 -> events < EVENTS) &
   (stall -> egress_fill > 0) &
-  (answer = 1 -> expected[X] > context[X].head) &
-  (answer = 2 -> expected[Y] > context[Y].head) &
-  (answer >= 3 & answer <= 8 -> (answer - 3) % 3 <= expected[X] & (answer - 3) % 3 + 1 >= expected[X]) &
   (timer = 1 -> (context[X].phase = NORMAL & context[X].count > 0 & context[X].sent & events < EVENTS)) &
   (timer = 2 -> (context[Y].phase = NORMAL & context[Y].count > 0 & context[Y].sent & events < EVENTS)) &
-  ((answer > 2 & (timer = 1 | timer = 2)) -> events + 2 <= EVENTS) &
   (timer = 3 -> context[X].phase = BACKOFF) &
-  (timer = 4 -> context[Y].phase = BACKOFF)
+  (timer = 4 -> context[Y].phase = BACKOFF) &
+  (answer > 0 -> (!offer.valid & !ackdisp.valid & !ackdisp2.valid)) &
+  (answer > 2 -> events < EVENTS) &
+  ((answer > 2 & (timer = 1 | timer = 2)) -> events + 2 <= EVENTS) &
+  (answer = 1 -> expected[X] > context[X].head) &
+  (answer = 2 -> expected[Y] > context[Y].head) &
+  (answer > 2 -> (answer - 3) % 2 <= expected[X]) &
+  (arrive > 0 -> (!sch.valid & issued[ctx_of(arrive)] < descriptors(ctx_of(arrive))))
 ==>
 var
   set_x, set_y, set_z: boolean;
@@ -312,7 +352,8 @@ var
   lo: cnt_t;
   c: ctx_t;
   p: cnt_t;
-  choice: 0..5;
+  choice: 0..3;
+  nack_psn: cnt_t;
   fresh: array [ctx_t] of boolean;
   abort_now: boolean;
   applied: boolean;
@@ -326,6 +367,8 @@ var
   pe_go: boolean;
   move_ingress: boolean;
   timed: boolean;
+  heads_left: boolean;
+  appended_at_tail: boolean;
 begin
   ----------------------------------------------------------------
   -- Blocked-vector sets and clears landing at the end of this cycle
@@ -334,6 +377,14 @@ begin
                   (set_out_valid & set_out_ctx = k);
     clr[k] := false;
   endfor;
+
+  -- Take the PSN of an offered NACK before this cycle's delivery moves it
+  if answer > 2 then
+    nack_psn := expected[X] - (answer - 3) % 2;
+  endif;
+
+  -- Look for heads of a waiting clear's context before the merge pops one
+  heads_left := clear_state = CLEAR_WAIT & heads_in_top(clear_ctx);
 
   ----------------------------------------------------------------
   -- Packet engine takes the egress head
@@ -373,9 +424,7 @@ begin
   credit_wait := candidate.valid & in_slice(candidate.ctx) & record_credits = 0;
   if candidate.valid then
     c := candidate.ctx;
-    if in_slice(c) & (clear_valid | record_credits = 0) then
-      cand_hold := true;
-    elsif in_slice(c) & active_out & active_ctx_out = c & !candidate.flag then
+    if in_slice(c) & (clear_state = CLEAR_DECIDE | clear_state = CLEAR_MARKER | record_credits = 0) then
       cand_hold := true;
     elsif candidate.flag then
       cand_discard := true;
@@ -408,19 +457,25 @@ begin
     endif;
   endif;
 
-  -- Send the clear marker in a cycle without a record
-  if clear_valid & !record_now.valid & record_credits > 0 then
+  -- Decide the clear a cycle after no head of its context was left in the top
+  if clear_state = CLEAR_DECIDE then
+    clear_applied := !clear_seen & !clear_conflict(clear_ctx);
+    if clear_applied then
+      clr[clear_ctx] := true;
+      watch[clear_ctx] := 0;
+    endif;
+  endif;
+
+  -- Send the marker on a record credit, slice A's candidates held meanwhile
+  if (clear_state = CLEAR_DECIDE | clear_state = CLEAR_MARKER) & record_credits > 0 then
+    assert !record_now.valid "marker meets a record";
     marker_now := true;
-    marker_applied := !clear_reject & !nack_in_top(clear_ctx);
+    marker_applied := clear_applied;
     record_now.valid := true;
     record_now.marker := true;
     record_now.sent := marker_applied;
     record_now.ctx := clear_ctx;
     undefine record_now.psn;
-    if marker_applied then
-      clr[clear_ctx] := true;
-      watch[clear_ctx] := 0;
-    endif;
   endif;
 
   -- Take a record credit for every record and marker
@@ -516,18 +571,25 @@ begin
   ----------------------------------------------------------------
   -- Clear request from the slice
   if marker_now then
-    clear_valid := false;
+    clear_state := CLEAR_NONE;
     undefine clear_ctx;
-    clear_reject := false;
+    clear_seen := false;
+    clear_applied := false;
+  elsif clear_state = CLEAR_DECIDE then
+    clear_state := CLEAR_MARKER;
+    clear_seen := false;
+  elsif clear_state = CLEAR_WAIT then
+    clear_seen := clear_seen | clear_conflict(clear_ctx);
+    if !heads_left then
+      clear_state := CLEAR_DECIDE;
+    endif;
   endif;
-  if clear_valid & nack_in_top(clear_ctx) then
-    clear_reject := true;
-  endif;
+  -- The capture cycle checks too, because a NACK leaves the slice's ack_ register in the model a cycle sooner than in the RTL.
   if clear_out_valid then
-    assert !clear_valid "second clear request outstanding";
-    clear_valid := true;
+    assert clear_state = CLEAR_NONE "second clear request outstanding";
+    clear_state := CLEAR_WAIT;
     clear_ctx := clear_out_ctx;
-    clear_reject := nack_in_top(clear_out_ctx);
+    clear_seen := clear_conflict(clear_out_ctx);
   endif;
 
   ----------------------------------------------------------------
@@ -708,8 +770,8 @@ begin
       events := events + 1;
       offer.ctx := X;
       choice := answer - 3;
-      if choice / 3 = 0 then offer.code := NACK_CRC; else offer.code := NACK_RESOURCE; endif;
-      offer.psn := choice % 3;
+      if choice / 2 = 0 then offer.code := NACK_CRC; else offer.code := NACK_RESOURCE; endif;
+      offer.psn := nack_psn;
     endif;
   endif;
 
@@ -769,8 +831,13 @@ begin
     else
       assert free_slots > 0 "record without a free entry";
       assert context[c].head + context[c].count = front.psn "record out of order";
+      appended_at_tail := walk_active & walk_ctx = c & walk_next = front.psn;
       free_slots := free_slots - 1;
       context[c].count := context[c].count + 1;
+      -- Leave a sent record behind a walker at the tail, as the RTL does
+      if appended_at_tail & front.sent then
+        walk_next := walk_next + 1;
+      endif;
       if front.sent then
         context[c].sent := true;
       elsif context[c].phase = NORMAL | (context[c].phase = PENDING & context[c].to_tail) then
@@ -797,7 +864,9 @@ begin
     if !fresh[c] then
       walk_stale[c] := false;
     endif;
-    if context[c].head <= p & p < context[c].head + context[c].count then
+    if context[c].phase = FAILED then
+      -- Drop every NACK in the error state
+    elsif context[c].head <= p & p < context[c].head + context[c].count then
       while context[c].head < p do
         gone[c][context[c].head] := true;
         context[c].head := context[c].head + 1;
@@ -808,27 +877,33 @@ begin
       if walk_active & walk_ctx = c then
         walk_active := false;
         undefine walk_next;
+        undefine walk_ctx;
+        undefine walk_reads;
         if context[c].phase = DRAIN then
           context[c].phase := REPLAY;
         endif;
       endif;
-      if context[c].phase != FLUSH then
-        context[c].retry := context[c].retry + 1;
-        if context[c].retry = RETRY then
-          context[c].phase := FLUSH;
-        elsif nack_now.code = NACK_CRC then
-          context[c].phase := PENDING;
-          context[c].from := p;
-        else
-          context[c].phase := BACKOFF;
-          context[c].from := p;
-        endif;
+      context[c].retry := context[c].retry + 1;
+      if context[c].retry = RETRY then
+        context[c].phase := FAILED;
+        undefine context[c].from;
+      elsif nack_now.code = NACK_CRC then
+        context[c].phase := PENDING;
+        context[c].from := p;
+      else
+        context[c].phase := BACKOFF;
+        context[c].from := p;
       endif;
     elsif (walk_active & walk_ctx = c) | (active_out & active_ctx_out = c) then
       -- Restart a replay that a dropped NACK has cut, because the merge may have discarded some of its heads
       walk_active := false;
       undefine walk_next;
+      undefine walk_ctx;
+      undefine walk_reads;
       context[c].phase := PENDING;
+      context[c].from := context[c].head;
+    elsif context[c].phase = PENDING & !context[c].to_tail then
+      -- Drop a parked resume point, so the replay starts at the head
       context[c].from := context[c].head;
     elsif context[c].phase = NORMAL then
       context[c].phase := PENDING;
@@ -851,7 +926,7 @@ begin
     c := queued.ctx;
     p := queued.psn;
     took_ack := true;
-    if context[c].head <= p & p < context[c].head + context[c].count then
+    if context[c].phase != FAILED & context[c].head <= p & p < context[c].head + context[c].count then
       while context[c].head <= p do
         gone[c][context[c].head] := true;
         context[c].head := context[c].head + 1;
@@ -879,18 +954,17 @@ begin
     ack_fill := ack_fill - 1;
   endif;
 
-  -- Flush one descriptor
+  -- Flush one descriptor, and stay in the error state with the bit set
   for k: ctx_t do
-    if in_slice(k) & context[k].phase = FLUSH then
+    if in_slice(k) & context[k].phase = FAILED then
       if context[k].count > 0 then
         gone[k][context[k].head] := true;
         context[k].head := context[k].head + 1;
         context[k].count := context[k].count - 1;
         freed := freed + 1;
       else
-        context[k].phase := PENDING;
         context[k].retry := 0;
-        context[k].from := context[k].head;
+        context[k].sent := false;
       endif;
     endif;
   endfor;
@@ -906,7 +980,7 @@ begin
       set_out_ctx := c;
       context[c].retry := context[c].retry + 1;
       if context[c].retry = RETRY then
-        context[c].phase := FLUSH;
+        context[c].phase := FAILED;
       else
         context[c].phase := PENDING;
         context[c].from := context[c].head;
@@ -949,8 +1023,10 @@ begin
         elsif context[k].from < context[k].head then
           walk_next := context[k].head;
         else
+          cover "walk resumes at its parked entry" context[k].from > context[k].head;
           walk_next := context[k].from;
         endif;
+        walk_reads := 0;
         undefine context[k].from;
         context[k].to_tail := false;
         context[k].phase := REPLAY;
@@ -961,9 +1037,26 @@ begin
   elsif walk_active & aborts = 0 then
     c := walk_ctx;
 
+    -- Yield after YIELD heads to another pending context once every head has left the slice
+    if walk_reads = YIELD & other_pending(c) & context[c].phase = REPLAY &
+       !nack_pending(c) & walk_next < context[c].head + context[c].count then
+      if !read_valid & !replay_out_valid & replay_credits = RPL_BUF then
+        cover "walk yields to another pending context" true;
+        walk_active := false;
+        context[c].phase := PENDING;
+        context[c].from := walk_next;
+        context[c].to_tail := false;
+        undefine walk_next;
+        undefine walk_ctx;
+        undefine walk_reads;
+      endif;
+
     -- Read the next entry of the list
-    if walk_next < context[c].head + context[c].count then
+    elsif walk_next < context[c].head + context[c].count then
       if replay_credits > 0 & !read_valid then
+        if walk_reads < YIELD then
+          walk_reads := walk_reads + 1;
+        endif;
         read_stage.ctx := c;
         read_stage.psn := walk_next;
         read_stage.stale := walk_stale[c];
@@ -974,8 +1067,9 @@ begin
       endif;
 
     -- Request the clear once past the tail
+    -- Request it only while no held-back record of the context is in the append queue
     elsif context[c].phase = REPLAY & !clear_outstanding then
-      if !nack_pending(c) then
+      if !nack_pending(c) & !held_queued(c) then
         clear_out_valid := true;
         clear_out_ctx := c;
         clear_outstanding := true;
@@ -988,6 +1082,7 @@ begin
       walk_active := false;
       undefine walk_next;
       undefine walk_ctx;
+      undefine walk_reads;
       context[c].phase := NORMAL;
       active_out := false;
       undefine active_ctx_out;
@@ -1056,12 +1151,12 @@ function at_rest(): boolean;
 begin
   return !sch.valid & !offer.valid & !ingress.valid & !candidate.valid &
          !ackdisp.valid & !ackdisp2.valid & !ack_in.valid & ack_fill = 0 &
-         !record_port.valid & !record_in.valid & !clear_valid & !clear_out_valid &
+         !record_port.valid & !record_in.valid & clear_state = CLEAR_NONE & !clear_out_valid &
          !clear_outstanding & !set_out_valid & !walk_active & aborts = 0 &
          !read_valid & !replay_out_valid & replay_fill = 0 & egress_fill = 0 &
          !active_out & abort_fill = 0 & append_fill = 0 &
          forall c: ctx_t do
-           context[c].phase = NORMAL
+           context[c].phase = NORMAL | (context[c].phase = FAILED & context[c].count = 0)
          endforall;
 end;
 
@@ -1069,13 +1164,13 @@ invariant "descriptor stranded or context left blocked at rest"
   at_rest() ->
     forall c: ctx_t do
       forall p: psn_t do p >= issued[c] | p < expected[c] | gone[c][p] endforall &
-      (blocked[c] -> (context[c].count > 0 & context[c].sent))
+      (blocked[c] -> ((context[c].count > 0 & context[c].sent) | context[c].phase = FAILED))
     endforall;
 
 -- Failing cases of the design review reached
 
 cover "R1 NACK meets a clear request"
-  clear_valid & nack_in_top(clear_ctx);
+  clear_state != CLEAR_NONE & nack_in_top(clear_ctx);
 
 cover "R2 replay heads wait behind an abort"
   abort_fill > 0 & replay_fill > 0;
@@ -1083,8 +1178,8 @@ cover "R2 replay heads wait behind an abort"
 cover "R3 waiting candidate sees a set behind a full queue"
   candidate.valid & candidate.flag & egress_fill = QUEUE;
 
-cover "R4 new candidate held at the end of a replay"
-  candidate.valid & !candidate.flag & active_out & active_ctx_out = candidate.ctx;
+cover "R4 clear request waits for heads of its context in the top"
+  clear_state = CLEAR_WAIT & heads_in_top(clear_ctx);
 
 cover "R5 held record reaches a draining context"
   record_in.valid & !record_in.marker & !record_in.sent & context[record_in.ctx].phase = DRAIN;
@@ -1109,10 +1204,24 @@ cover "replay starts while a NACK of its context is between the port and the sli
   !read_valid & !replay_out_valid & replay_credits = RPL_BUF;
 
 cover "NACK enters the slice's ack_ register as the top takes the clear request"
-  clear_valid & nack_pending(clear_ctx);
+  clear_state = CLEAR_WAIT & nack_pending(clear_ctx);
 
 cover "record or marker waits for a record credit"
-  record_credits = 0 & (clear_valid | (candidate.valid & in_slice(candidate.ctx)));
+  record_credits = 0 & (clear_state = CLEAR_MARKER | (candidate.valid & in_slice(candidate.ctx)));
 
 cover "record arrives while a marker waits for its context read"
   append_fill > 0 & append[0].marker & record_in.valid;
+
+-- Situations of the top-side clear decision and the walk yield
+
+cover "R25 new candidate of a context whose slice still drains it"
+  candidate.valid & !candidate.flag & in_slice(candidate.ctx) & context[candidate.ctx].phase = DRAIN;
+
+cover "held-back record leaves the merge while a clear of its context waits"
+  clear_state = CLEAR_WAIT & held(record_port, clear_ctx);
+
+cover "rejected marker sends the walker on"
+  record_in.valid & record_in.marker & !record_in.sent & context[record_in.ctx].phase = DRAIN;
+
+cover "record reaches a context in the error state"
+  record_in.valid & !record_in.marker & context[record_in.ctx].phase = FAILED;
