@@ -43,7 +43,12 @@ The engine follows the protocol of the specification: the window test, the
 cumulative ACK, the NACK that retires older descriptors and replays at once
 (code 1) or after a backoff (code 2), the time-out that replays from the head,
 and the flush after ``RETRY`` consecutive replays without progress, which the
-model sets to 2. Every answer is decoded by an explicit case for each engine
+model sets to 2. The flush puts the context in the error state (``FAILED`` in
+the model, because ``error`` is a Murphi keyword). In that state the engine
+sends nothing, drops every answer of the context, and flushes every descriptor
+that the scheduler hands over without sending it. Software then restarts the
+receiver at the scheduler's next PSN and writes RESUME, which returns the
+context to idle. Every answer is decoded by an explicit case for each engine
 state, and an answer that a state does not expect (one inside the window of an
 idle context, or an ACK of a descriptor that the receiver never got) is an
 error.
@@ -58,9 +63,11 @@ error.
    * - data
      - the delivered data equals what the scheduler wrote for that PSN
    * - order and duplicates
-     - the receiver holds a gap-free prefix of each context and never delivers a PSN twice
+     - the receiver delivers each PSN at most once and in order, and every PSN below its expected one that it did not deliver was flushed and skipped by a restart
    * - retire
      - a descriptor retired without error was delivered
+   * - error state
+     - a context whose receiver waits for a flushed PSN is in the error state, and nothing is sent in that state
    * - no loss
      - from every state a state is reachable in which every descriptor is retired or flushed (liveness)
    * - deadlock
@@ -72,20 +79,27 @@ To write it you had to decide what the specification leaves open at this level:
   its own replay, so the count is 1 after it.
 * A code 1 NACK during a backoff ends the backoff and replays at once, and a
   code 2 NACK restarts it.
-* A NACK that arrives during a flush only retires the older descriptors, and
-  the flush goes on. An ACK during a flush retires without error.
-* The flush walks to the tail, so a descriptor appended while it runs is
-  flushed too.
+* The error state begins when the flush is decided. An ACK or NACK that
+  arrives while the flush runs is dropped, so the flush returns every
+  descriptor with an error, also one that the receiver got.
 * A time-out may fire whenever the context has sent descriptors outstanding,
   including while their packets are still in the fabric.
+* Software restarts the receiver and writes RESUME only once every descriptor
+  of the context has come back on ``ret_``, which is when the engine's list is
+  empty. The model takes both steps in one rule, because the scheduler offers
+  nothing in between and the engine drops every answer meanwhile. Packets of
+  the context may still be in the fabric, and the receiver treats them as
+  duplicates of the new start.
 
-The model passes. Two consequences of the protocol are worth knowing when you
-read bench results. A NACK that names the PSN after the window (the receiver
-got everything and then saw a corrupted duplicate) is outside the window and
-dropped, although it acknowledges the whole window, so that context waits for
-a time-out. After a flush the receiver still expects the first flushed PSN, so
-every later descriptor of that context is flushed as well until the scheduler
-restarts the stream.
+The model passes, and reaches a descriptor recorded and flushed in the error
+state, an answer dropped in it, a resume with an old packet still in the
+fabric, and delivery after a resume. A NACK that names the PSN after the
+window (the receiver got everything and then saw a corrupted duplicate) is
+outside the window and dropped, although it acknowledges the whole window, so
+that context waits for a time-out. The error state is needed because after a
+flush the receiver still expects the first flushed PSN. An engine that simply
+went on would send descriptors that the receiver discards, and the broken copy
+``message-flush`` (see Broken rules) shows this in 158 states.
 
 Pipeline model
 --------------
@@ -98,8 +112,8 @@ descriptor offered on ``sch_``, an ACK or NACK offered on ``an_``,
 to slice A (global contexts 0 and 4, local 0 and 1) and Z to slice B (global
 context 1, local 0, the same local index as X). Slice A is modelled with its
 record, ACK, replay, abort and clear paths. Slice B only receives Z's records,
-so Z checks the slice compare of the merge's hold, the merge's competition and
-a descriptor that waits behind another slice's candidate.
+so Z checks the slice compare of the merge's marker hold, the merge's
+competition and a descriptor that waits behind another slice's candidate.
 
 .. list-table:: Pipeline registers
    :header-rows: 1
@@ -143,6 +157,28 @@ or the marker, while it has none. The slice appends a record in the cycle it
 arrives and spends one more cycle on a marker for its context-table read, so
 records behind a marker wait in the queue.
 
+The clear follows rules 4 and 5 of the specification's Blocked vector section.
+The walker requests it at the tail only while no NACK of the context is in
+the slice's ``ack_`` register and no held-back record (``rec_sent`` low) of
+the context is in the append queue. The top captures the request and holds
+it while a replay head of the context is in the slice's output register or
+the replay buffer. In the cycle after it finds none, it decides the request.
+It rejects it if, in any cycle from the capture to the decision, a NACK of
+the context was in flight, a held-back record of the context was in the
+``rec_`` port register or the slice's input register, or the slice set the
+bit. In the decision cycle and while the marker waits for a record credit,
+the merge holds slice A's candidate. The merge never holds a candidate for a
+replay. After a rejected marker the walker walks on and requests again at the
+tail, and after an applied one it ends once every replay credit is back.
+
+A walk that has read ``YIELD`` heads (1 in the model, 16 in the RTL) while
+the other context of slice A is pending stops reading. Once every replay
+credit is back it parks the context as pending with its resume point, and the
+walker starts the other context. The resumed walk starts at the parked entry,
+or at the head if ACKs retired that entry meanwhile. A NACK of a parked
+context drops the resume point. Slice A has two contexts, so one of the two
+resume slots is always free.
+
 .. list-table:: Pipeline model properties
    :header-rows: 1
 
@@ -163,7 +199,7 @@ records behind a marker wait in the queue.
    * - walker
      - the walker never points below its context's head, and a record is always appended at the tail
    * - clear protocol
-     - one clear request outstanding per slice and a marker only for a request
+     - one clear request outstanding per slice, a marker only for a request, and a marker never in the same cycle as a record of its slice
 
 .. list-table:: Situations reached (a ``cover`` in the model)
    :header-rows: 1
@@ -181,7 +217,7 @@ records behind a marker wait in the queue.
      - a waiting candidate behind a full queue sees a set
      - 6-cycle bound for new descriptors
    * - R4
-     - a new candidate held while its context is ``rpl_active_ctx``
+     - a clear request waits while heads of its context are in the top
      - order
    * - R5
      - a record with ``rec_sent`` low reaches a draining context
@@ -207,16 +243,30 @@ records behind a marker wait in the queue.
    * - credits
      - a record or marker waits for a record credit, and a record arrives while a marker waits for its context read
      - record queue overflow
+   * - R25
+     - a new candidate of a context, unblocked while its slice still drains it
+     - 9-cycle bound
+   * - rule 5
+     - a held-back record leaves the merge while the clear of its context waits, and a rejected marker sends the walker on
+     - order
+   * - R24
+     - a walk yields to the other pending context and later resumes at its parked entry
+     - walker, order
 
 You had to decide the following to write it, because the specification leaves
 it open:
 
-* Every clear request is made with the walker at the context's tail and
-  ``rpl_active`` high. This covers the end of a flush and a dropped stale
-  NACK too, so that records with ``rec_sent`` low that arrive before the
-  marker are still sent and new descriptors are held meanwhile.
-* After a rejected marker the walker stays at the tail and the slice requests
-  again once no NACK of that context is in its ``ack_`` register.
+* Every clear request is made by the walker at the context's tail. This
+  covers a dropped stale NACK too, so that records with ``rec_sent`` low that
+  arrive before the marker are still sent.
+* The top checks for a NACK in flight from the cycle in which it captures the
+  request, and the RTL from the cycle after. A NACK leaves the model's
+  ``ack_`` register a cycle sooner than the RTL's list of NACKs in flight lets
+  it go, so the model's window ends where the RTL's does.
+* The top's search for heads of the context covers the slice's output
+  register, which stands for the top's capture register of ``rpl_``.
+* A record with ``rec_sent`` high that is appended while the walker stands at
+  the tail of its context is not walked, as in the RTL.
 * A record with ``rec_sent`` low that arrives outside a replay turns a
   pending clear into a replay from the head.
 * A NACK that the slice drops as outside the window restarts the replay from
@@ -232,6 +282,9 @@ it open:
 * The 9-cycle bound is not checked for a descriptor whose slice has no free
   entry, or that waits behind a candidate of a slice without a record credit,
   because the ingress then holds it by design (see the findings).
+* A flush puts the context in the error state, in which its bit stays set,
+  records that arrive are flushed, and every ACK and NACK is dropped. RESUME
+  is not modelled here, and the message model checks it.
 
 What it leaves out, to finish within five minutes:
 
@@ -241,12 +294,21 @@ What it leaves out, to finish within five minutes:
   restarts for ever, is not found by the pipeline model. The message model
   proves its liveness property.
 * Sizes: three entries in slice A, two replay buffer slots, two ACK queue
-  slots, two record credits, an egress queue of one entry, two descriptors of
-  X and one each of Y and Z, and at most two NACKs and time-outs in all (ACKs
-  are unlimited).
+  slots, two record credits (REC_QUEUE is 16 in the RTL), an egress queue of
+  one entry, two descriptors of X and one each of Y and Z, and at most two
+  NACKs and time-outs in all (ACKs are unlimited).
+* The walk yields after one head instead of 16. A NACK of a parked context is
+  not reached, because a replay, a second pending context and that NACK take
+  three NACKs or time-outs, so the dropping of a resume slot is not checked.
+  With two contexts in slice A both resume slots are never full, so a walk
+  that cannot yield is not reached either.
+* The top captures only the clear request in a flip-flop. Replay heads,
+  sets, credits and abort answers reach the top from the slice's output
+  registers, a cycle sooner than in the RTL.
 * Both abort registers are never loaded at once. That takes a third NACK or
   time-out, so the wait of a NACK in ackdisp for a free abort register is not
-  reached.
+  reached. For the same reason no NACK and no ACK reaches a context in the
+  error state, so only records that arrive in it are checked there.
 * Offers: at most one ACK or NACK in the top's ackdisp stages at a time.
   NACKs are offered for X only, and Y gets ACKs and time-outs. A NACK names
   the receiver's expected PSN or the one before it, and an ACK names the
@@ -265,6 +327,13 @@ What it leaves out, to finish within five minutes:
 Results
 -------
 
+The runs below are one ``make model`` on two threads, on a machine that other
+jobs kept at a load of about 15 on its 15 cores. At a lower load the same
+models ran in 149 s and 204 s. The pipeline model now reaches more states than
+before the changes (3,298,731 in 239 s) and still runs faster, because its
+guard tests the conditions that most often fail first and the NACK offers
+are encoded in fewer rule parameters.
+
 .. list-table:: Model runs (two threads)
    :header-rows: 1
 
@@ -274,15 +343,15 @@ Results
      - Rules fired
      - Run time
    * - message
-     - no error, liveness proved, flush and backoff covered
-     - 1,148,089
-     - 5,523,717
-     - 61 s
+     - no error, liveness proved, flush, error state, resume and backoff covered
+     - 2,588,947
+     - 13,034,627
+     - 169 s
    * - pipeline
      - no error, every situation above covered
-     - 3,298,731
-     - 11,130,068
-     - 239 s
+     - 3,988,578
+     - 13,033,185
+     - 211 s
 
 Counterexamples
 ---------------
@@ -328,42 +397,68 @@ model took them.
      - ``invariant "new descriptor waits past the 9-cycle bound" failed``
      - Broken rule (R1): the top applied X's clear although a second NACK of X was in flight. The bit was cleared while the NACK restarted the replay, X1 was looked up unblocked and then held by the merge behind the new replay for 10 cycles.
 
+The reasons and outcomes above describe the rules at the time each
+counterexample was found, so some of them mention the merge's old hold of a
+replaying context. The error state, the top-side clear decision of rule 5 and
+the walk yield gave no counterexample of the design when the models were
+brought up to date, so they added no scenario. Their broken copies are listed
+below.
+
 Broken rules
 ------------
 
 ``make -C model broken`` builds a copy of a model with one rule broken and
 fails unless the checker stops on the named check. Each copy failed on the
-first error that the checker reached.
+first error that the checker reached. The whole target took 3 min 43 s.
 
 .. list-table:: Deliberately broken rules
    :header-rows: 1
 
-   * - Model
+   * - Copy
      - Rule broken
      - Checker's output line
      - States before the error
-   * - message
+   * - ``message-broken``
      - a NACK retires the PSN that it names as well
-     - ``Assertion failed: ../build/model2/message-broken.m:108.5-72: descriptor acknowledged but never delivered``
-     - 64 (under 1 s, 5 rules)
-   * - pipeline
+     - ``Assertion failed: ../build/model/message-broken.m:109.5-72: descriptor acknowledged but never delivered``
+     - 73 (under 1 s, 4 rules)
+   * - ``message-flush``
+     - a flush ends in the idle state instead of the error state
+     - ``invariant "context left the error state while its receiver waits for a flushed PSN" failed``
+     - 158 (under 1 s, 8 rules)
+   * - ``pipeline-abort``
      - the first form of rule 3, an abort only for a NACK that names ``rpl_active_ctx`` when ackdisp registers it
-     - ``Assertion failed: ../build/model2/pipeline-abort.m:491.7-89: replay head older than a NACK entered the queue after 6 cycles``
-     - 831,611 (42 s, 15 cycles)
-   * - pipeline
+     - ``Assertion failed: ../build/model/pipeline-abort.m:546.7-89: replay head older than a NACK entered the queue after 6 cycles``
+     - 949,460 (33 s, 12 cycles)
+   * - ``pipeline-transit``
      - a NACK counts as in transit only until it enters the slice's ``ack_`` register
-     - ``Assertion failed: ../build/model2/pipeline-transit.m:479.11-85: descriptor overtaken by a younger one``
-     - 458,639 (22 s, 11 cycles)
+     - ``Assertion failed: ../build/model/pipeline-transit.m:534.11-85: descriptor overtaken by a younger one``
+     - 326,825 (9 s, 17 cycles)
+   * - ``pipeline-heads``
+     - the top decides a clear without waiting for the heads of its context
+     - ``Assertion failed: ../build/model/pipeline-heads.m:534.11-85: descriptor overtaken by a younger one``
+     - 2,011,224 (85 s, 23 cycles)
+   * - ``pipeline-held``
+     - the top ignores held-back records on their way to the slice
+     - ``Assertion failed: ../build/model/pipeline-held.m:534.11-85: descriptor overtaken by a younger one``
+     - 41,975 (1 s, 11 cycles)
 
 The checker runs on two threads, so the first error it reaches can differ
 from run to run. In the run above, the first form of rule 3 failed as
-``backoff_end_nack.scn``. A resource NACK of X0 is offered in cycle 4 and
-``pe_ready`` is low from cycle 7. A CRC NACK of X0 follows in cycle 8 and finds
-no replay of X, and the backoff ends in cycle 10 while that NACK is in
-ackdisp's second stage. The replay reads X0 without an abort, and the head
-enters the queue when ``pe_ready`` rises, 7 cycles after the NACK. An earlier
-run failed as ``nack_during_timeout_start.scn``, with a time-out in place of
-the backoff. The short transit fails as ``nack_in_transit_replay.scn``.
+``nack_during_timeout_start.scn`` does. A time-out of X started its replay
+while a CRC NACK of X, registered before the replay began, was in ackdisp's
+second stage, so no abort was loaded and the head that the walker had read
+entered the queue more than 6 cycles after the NACK.
+
+The two rule 5 copies fail the same way. A stale CRC NACK of X blocks X, the
+slice makes X pending, and its walk requests the clear at the tail. In
+``pipeline-held`` the merge discards X0 in the cycle of the request, and the
+top applies the clear while X0's record is still in the ``rec_`` port
+register and the slice's input register. X1 is then looked up unblocked and
+enters the queue before X0's replay head. In ``pipeline-heads`` the walker
+has read X0 before it requests, the head waits in the replay buffer behind a
+stalled egress queue, and the top applies the clear at once, so X1 again
+goes first.
 
 Findings for the RTL
 --------------------
@@ -372,15 +467,19 @@ The model passes with the final rules: an abort register loaded for every
 NACK, the merge discarding that slice's heads of the context until
 ``rpl_abort_ack``, the slice answering every abort only after its walker has
 stopped and every replay credit is back, a NACK in transit until it has left
-the slice's ``ack_`` register, a rejection that holds while the marker waits,
-and records and markers on record credits.
+the slice's ``ack_`` register, the clear requested only while no held-back
+record of the context is in the slice and decided at the top once no head of
+the context is left there, records and markers on record credits, walks that
+yield to another pending context, and the error state after a flush. The
+merge no longer holds new descriptors of a replaying context, and with the
+new rule 5 the model found no descriptor that waits past the 9-cycle bound at
+the end of a replay.
 
 A candidate that waits for a record credit holds the ingress, so a new
-descriptor of another slice behind it can miss the 9-cycle bound when the
-candidate is then held by rule 5. The model stops timing such a descriptor,
-as it does for one whose slice has no free entry. With eight credits and the
-record pacing this takes a long run of records of changing contexts to one
-slice, so the bench's ``cases`` run only checks the rule 5 part of it.
+descriptor of another slice behind it waits as well. The model stops timing
+such a descriptor, as it does for one whose slice has no free entry. With
+sixteen credits this takes a long burst of records of changing contexts to
+one slice (see the specification's Record credits section).
 
 A NACK that waits in ackdisp for a free abort register loads none until it
 leaves, so the merge can still take heads of its context that were read
