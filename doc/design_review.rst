@@ -217,7 +217,7 @@ the same kind of review as the plan.
        reached the core, so every descriptor offered after it is sent.
      - ``+test=flush`` (a receiver that keeps its place after the flush,
        error returns, a NACK in the error state, RESUME and delivery from
-       the new PSN), ``+test=regs``
+       the new PSN), ``+test=regs``, message model (error state and resume)
    * - R22
      - The scheduler sends descriptors to contexts 0, 4, 8 and so on back to
        back. Each record opens another context of one slice, which takes its
@@ -250,7 +250,8 @@ the same kind of review as the plan.
        pending, and parks the context with its resume entry in one of two
        slots. A NACK of the parked context drops the slot. The NACK's replay
        now starts 64 cycles after it (172 before the change).
-     - ``+test=nack`` (walker share probe)
+     - ``+test=nack`` (walker share probe), pipeline model (a yield after
+       one head)
    * - R25
      - New descriptors arrive as a replay ends while the other slices replay.
        The clear lands before the last heads reach the merge, which then holds
@@ -262,7 +263,8 @@ the same kind of review as the plan.
        is left in the top, and rejects the clear if such a record left the
        merge meanwhile. The merge no longer holds new descriptors. The
        slowest now leaves after 4 cycles.
-     - ``+test=nack`` (replay end hold probe)
+     - ``+test=nack`` (replay end hold probe), pipeline model (top-side
+       clear decision, 9-cycle bound)
    * - R26
      - The top's IR-drop analysis loads only the egress banks as macros. The
        four slices hold 12 of the 14 SRAMs and most of the cells, yet none of
