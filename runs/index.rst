@@ -94,6 +94,16 @@ overflow and DRC are blank until the stage that measures them has run.
      - 2,244 at 20% of the first pass
      - 45,537 placed cells, 1,702 hold buffers
 
+   * - :doc:`slice-backend-3`
+     - slice
+     - detailed route, second pass (frozen RTL)
+     - +29.9
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 22,445 after the first pass
+     - 53,283 instances, 52.6% at global route
+
 .. toctree::
    :hidden:
 
@@ -102,3 +112,4 @@ overflow and DRC are blank until the stage that measures them has run.
    top-placement-2
    slice-backend-2
    top-route-1
+   slice-backend-3

@@ -6,37 +6,63 @@ and sends the copies again after a NACK or a time-out, in order per
 destination. It is built in ASAP7 at 800 MHz as four identical hardened slices
 (`rte_slice`) under one top (`rte_top`), with 14 SRAMs.
 
-![Placed top level, second top placement](runs/images/top_place_f.png)
+![Placed top level with the frozen RTL, top back end 2](runs/images/top_place_2.png)
 
-The design is **not signed off**. Both levels are placed, the slice has its
-clock tree and a global route, and the top's global route still overflows.
-Detailed routing, extraction and the full `signoff` runs are still to come.
+The design is **not signed off**. The RTL is frozen (below). Both levels are
+placed and globally routed without overflow, but neither has finished
+detailed routing: the slice's router leaves about 22,000 violations after its
+first pass and needs close to an hour a pass. There is therefore no routed
+database, GDS, extraction, timing view from a routed slice or full `signoff`
+run of either level yet.
+
+## RTL freeze
+
+The RTL is frozen at commit 4c80b0d. A later change to `rtl/` needs a reason
+from a report, a review or a failing test, named in its commit message. The
+outlines that go with the freeze come from 54% routed utilization of the slice
+and from the top floorplan script:
+
+| Level | Die | Core |
+|---|---|---|
+| `rte_slice` | 145.584 x 149.04 um (21,697.8 um2) | 143.424 x 144.72 um (20,756.3 um2) |
+| `rte_top` | 301.536 x 414.72 um (125,053.0 um2) | 301.536 x 410.4 um (123,750.4 um2) |
+
+The slice core follows from the third slice back-end run, whose cells grew
+4.6% from global placement to global routing and filled the previous
+145.152 x 146.88 um core to 52.6%. The top outline follows from the slice
+outline by the floorplan script's rules (10.368 and 10.8 um channels, a
+101.52 um band, a 93.744 um keep-out of 7.03%). Neither outline has been
+placed yet, so both are derived, not measured.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slice setup slack at SS | at least -62 ps after placement | +136.9 ps after placement, +76.1 ps after global route | slice back end 1 |
-| Slice hold slack | no violation at SS and FF | +27.2 ps (SS), +7.5 ps (FF) after global route | slice back end 1 |
-| Top setup slack at SS after placement | at least -62 ps | +103.0 ps | top placement 2 |
-| Top global route | no overflow | 127,978 in a trial first pass | top placement 2 |
+| Slice setup slack at SS | not negative at sign-off | +65.2 ps after placement, +29.9 ps after global route | slice back end 3 |
+| Slice hold slack | not negative at SS and FF | +22.7 ps (SS), +5.2 ps (FF) after global route | slice back end 3 |
+| Top setup slack at SS | not negative at sign-off | +42.1 ps after the tree, -9.3 ps on the global routes before repair | top back end 2 |
+| Slice and top global route | no overflow | 0 and 0 | slice back end 3, top back end 2 |
+| Slice detailed route | no violation | 22,445 after the first pass, still running | slice back end 3 |
 | Spread throughput | at least 744 descriptors per 1,000 cycles | 1,000 | bench run `workload` |
+| Bursts to one slice | at least 744 descriptors per 1,000 cycles | 977 | bench run `full` |
 | One destination | at least 500 descriptors per 1,000 cycles | 712 | bench run `single` |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, and 17 of 20 | `signoff run --only mutants` at commit 97b6b70 |
-| Slice cells | about 24,000 | 43,868 placed | slice back end 1 |
-| Top's own cells | about 16,000 | 45,466 placed | top placement 2 |
-| SLVT share | at most 28% | slice 18.3%, top 10.2% | slice back end 1, top placement 2 |
-| Slice utilization, routed | 54% | 56.2% after global route on a 142 um core; the core is now 145 x 147 um (53.4% for the same cells) | slice back end 1 |
-| Channels between slices | at most 12 um | 10.4 and 10.8 um | top placement 2 |
-| Monitor keep-out | about 7% of the top outline | 7.01% | top placement 2 |
+| Coverage | 90% of lines and of branches | 99.26% and 99.07% | `signoff run --only coverage` at commit 4c80b0d |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 16 of 20 | `signoff run --only mutants` at commit 4c80b0d |
+| Slice cells | about 24,000 | 50,635 synthesized, 47,911 placed | slice back end 3 |
+| Top's own cells | about 16,000 | 44,364 placed | top back end 2 |
+| SLVT share | at most 28% | slice 15.0%, top 14.9% after placement | slice back end 3, top back end 2 |
+| Slice utilization, routed | 54% | 52.6% at global route on the 145 x 147 um core | slice back end 3 |
+| Channels between slices | at most 12 um | 10.368 and 10.8 um | top back end 2 |
+| Monitor keep-out | about 7% of the top outline | 7.00% | top back end 2 |
 | Static IR drop | slice 1.0%, top 1.5% | not run | |
 | Pre-route to extracted slack | within 25 ps on 90% of 1,000 endpoints | not run | |
 
-The timing and area figures come from runs before detailed routing and rest
-in part on the SRAMs' typical-only view, so they are estimates. The bench
-figures come from the bench run at commit 97b6b70. Slice back end 1 ran on a
-synthesis of the RTL before commit c4c7715, and top placement 2 on the RTL of
-commit acdaa29. The runs table is in [runs/index.rst](runs/index.rst).
+Figures before detailed routing are estimates, and so is every figure on a
+path through an SRAM, whose view is typical only. Slice back end 3 and top
+back end 2 ran on the frozen RTL (commit 4c80b0d) with the slice on its
+previous 145.152 x 146.88 um core, and the top on views of the placed slice.
+The bench figures come from `signoff run --only bench` at commit 4c80b0d. The
+runs table is in [runs/index.rst](runs/index.rst).
 
 ## Using the repository
 
@@ -48,11 +74,12 @@ package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: bench and mutants, the slice flow through global placement, floorplan and scan targets, early sign-off of both levels, four-state simulation |
+| `make ci` | the landing checks: bench, coverage and mutants, the slice flow through global placement, floorplan and scan targets, early sign-off of both levels, four-state simulation |
 | `make place-slice`, `make place-top` | synthesis, floorplan, power grid and placement of a level |
-| `make backend-slice` | clock tree, routing, fill, GDS and views of the slice |
+| `make backend-slice`, `make backend-top` | clock tree, routing, fill, extraction, GDS and views of a level |
+| `make signoff` | both levels to GDS from a clean build, then `signoff` on each level and the project's own checks |
+| `make scan-shift-slice`, `make scan-shift-top`, `make flat-timing` | scan shift simulation of every chain, and flat timing across the hierarchy |
 | `make model` | the Murphi protocol models |
-| `signoff run signoff/rte_slice.toml` | sign-off of the slice, then `signoff/rte_top.toml` for the top |
 
 `make ci` is the test command. Build results go to `build/`, which is never
 committed.
