@@ -856,6 +856,12 @@ width is a multiple of both the site and the M4 track pitch (0.432 um) and its
 height a multiple of the row height and the track pitch (2.16 um), so that
 macros flush with its edges have their pins on track.
 
+On that core the RTL of the freeze placed at 51.0%, and the clock tree and
+repair, with each clock gate driving its own flip-flops, added only 4.6% of
+cell area up to global routing (7,366 to 7,701 um2), which gives 52.6%. The
+core at RTL freeze is therefore 143.424 x 144.72 um (20,756 um2), which the
+same cells fill to 54.0%.
+
 Descriptor bank 0 and the context table stand in a column on the east edge
 (orientation R0, pins facing west), bank 0 at the south-east corner and the
 context table above it, 126 um of the 137 um height. Bank 1 stands at the
@@ -885,15 +891,16 @@ the band is now 100 um high.
      - Die
      - Core
    * - ``rte_slice``
-     - 147.312 x 151.2 um (22,273.6 um2)
-     - 145.152 x 146.88 um (21,320.0 um2)
+     - 145.584 x 149.04 um (21,697.8 um2)
+     - 143.424 x 144.72 um (20,756.3 um2)
    * - ``rte_top``
-     - 304.992 x 419.04 um (127,803.8 um2)
-     - 304.992 x 414.72 um (126,486.3 um2)
+     - 301.536 x 414.72 um (125,053.0 um2)
+     - 301.536 x 410.4 um (123,750.4 um2)
 
-The top's keep-out is a 94.608 um square (7.00% of the outline), the
+The top's keep-out is a 93.744 um square (7.03% of the outline), the
 channels between the slices are 10.368 and 10.8 um wide, and the band is
-101.52 um high, the planned 100 um rounded up to whole rows.
+101.52 um high, the planned 100 um rounded up to whole rows. The top figures
+follow from the top floorplan script's rules for this slice outline.
 
 .. list-table::
    :header-rows: 1

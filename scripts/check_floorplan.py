@@ -141,14 +141,13 @@ def check_utilization():
     elif routed:
         result(round(utilization) == 54, "utilization", detail + ", routed slice must round to 54%")
     else:
-        # Project the routed slice by adding the spec's 16% for tree, repair
-        # and hold buffers to the cell area. The outline takes growth up to
-        # 24%, which the spec gives as 56.3%, so that is the limit.
-        projected = 100.0 * (cell_area * 1.16 + macro_area) / core_area
-        limit = (0.563 * core_area - macro_area) / 1.16 + macro_area
-        limit = 100.0 * limit / core_area
-        result(projected <= 56.3, "utilization",
-               f"{detail} before routing, limit {limit:.1f}% (with 16% more cell area {projected:.1f}% against 56.3%)")
+        # Project the routed slice with the growth that the flow settings
+        # give, measured from global placement to the routed slice
+        growth = float(settings["routed_growth"])
+        projected = 100.0 * (cell_area * growth + macro_area) / core_area
+        result(round(projected) == 54, "utilization",
+               f"{detail} before routing, {projected:.1f}% with {100 * (growth - 1):.1f}% more cell area, "
+               "routed slice must round to 54%")
 
 
 def check_keepout():

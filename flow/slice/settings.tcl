@@ -1,11 +1,12 @@
 # Slice settings
 
-# Core of 145 x 147 um, on whole rows (0.27 um) and on the M4 track grid
+# Core of 143 x 145 um, on whole rows (0.27 um) and on the M4 track grid
 # (0.048 um), so that macros flush with its edges have their pins on track.
-# On a 142 x 143 um core the clock tree and hold repair took the slice to
-# 56.2% at global route; the same cell area fills this core to 53.4%.
-set core_width 145.152
-set core_height 146.88
+# The third back-end run grew the cell area 4.5% from global placement to
+# global route and filled a 145 x 147 um core to 52.6%. The same cells fill
+# this core to 54.0%.
+set core_width 143.424
+set core_height 144.72
 set core_x 1.08
 set core_y 2.16
 
@@ -35,6 +36,10 @@ set place_density 0.62
 # Scan chains of each clock, on ports scan_in[k] and scan_out[k]
 set scan_chains {clk {0 1 2 3 4 5 6 7 8 9}}
 set scan_chain_limit 1100
+
+# Growth of the cell area from global placement to the routed slice, as the
+# third back-end run measured it (7,366 to 7,701 um2)
+set routed_growth 1.046
 
 # Scan enable tree: a buffer for each 12 um tile of loads, and one for each 4 x 4 tiles
 set scan_enable_tile 12.0
