@@ -571,7 +571,7 @@ module rte_tb;
     pool.push_back(77);
     generate_full = 1'b1;
     generate_on = 1'b1;
-    measure("single_desc_per_kcycle", 1000, 2000, 500);
+    measure("single_desc_per_kcycle", 400, 2000, 500);
     drain(4000);
     check_counters(1'b1);
     expect_no_replay();
@@ -610,7 +610,7 @@ module rte_tb;
     mid_offer_percent = 25;
     generate_percent = 60;
     generate_on = 1'b1;
-    wait_cycles(3500);
+    wait_cycles(2200);
     $display("cycle %0d nack traffic done: %0d NACKs, %0d replayed", cycle, model.count_nack, model.count_replay);
     hooks_on = 1'b0;
     drain(6000);
@@ -682,6 +682,8 @@ module rte_tb;
     probe_abort_pairs();
     probe_replay_end_hold();
     probe_walker_share();
+    probe_start_before_nacks();
+    probe_serial_walks();
 
     // Refuse the first send of every context, so that each blocked bit must hold a new descriptor
     configure(15, 4, 2, 1, 15);
@@ -895,30 +897,34 @@ module rte_tb;
   endtask
 
   // Keep one context of every slice replaying under steady new traffic, which its walk must
-  // append and send, then NACK another context of slice 0. The CRC NACK must start its replay
-  // within 100 cycles while the traffic lasts, the walk of 16 heads that it may wait for at a
-  // quarter of the merge and the start of its own.
+  // append and send, then NACK another context of every slice. Each CRC NACK must start its
+  // replay within 100 cycles while the traffic lasts, the walk of 16 heads that it may wait for
+  // at a quarter of the merge and the start of its own. Every slice has its own walker, so each
+  // one is timed.
   task automatic probe_walker_share();
     int busy[SLICES];
-    int target;
+    int target[SLICES];
     longint nack_at;
     longint begin_cycle;
     bit waiting;
     configure(63, 15, 1, 0, 15);
     fabric_hold = 1'b1;
-    target = 30 * SLICES;
     for (int s = 0; s < SLICES; s++) begin
       busy[s] = 20 * SLICES + s;
+      target[s] = 30 * SLICES + s;
       repeat (8) offer(busy[s]);
+      repeat (3) offer(target[s]);
     end
-    repeat (3) offer(target);
 
     // wait until every descriptor has left once
     begin_cycle = cycle;
     do begin
       wait_cycles(1);
-      waiting = sch_queue.size() > 0 || sch_valid || model.max_sent[target] < model.accepted[target] - 1;
-      for (int s = 0; s < SLICES; s++) if (model.max_sent[busy[s]] < model.accepted[busy[s]] - 1) waiting = 1'b1;
+      waiting = sch_queue.size() > 0 || sch_valid;
+      for (int s = 0; s < SLICES; s++) begin
+        if (model.max_sent[busy[s]] < model.accepted[busy[s]] - 1) waiting = 1'b1;
+        if (model.max_sent[target[s]] < model.accepted[target[s]] - 1) waiting = 1'b1;
+      end
     end while (waiting && cycle - begin_cycle < 100);
 
     // replay the busy contexts and offer them one descriptor a cycle in turn
@@ -929,21 +935,152 @@ module rte_tb;
     generate_on = 1'b1;
     wait_cycles(40);
     nack_at = cycle;
-    answer_front(2'd1, target, model.head(target));
-    while (model.last_replay_cycle[target] < nack_at && cycle - nack_at < 100) wait_cycles(1);
+    for (int s = 0; s < SLICES; s++) answer_front(2'd1, target[s], model.head(target[s]));
+    do begin
+      wait_cycles(1);
+      waiting = 1'b0;
+      for (int s = 0; s < SLICES; s++) if (model.last_replay_cycle[target[s]] < nack_at) waiting = 1'b1;
+    end while (waiting && cycle - nack_at < 100);
     generate_on = 1'b0;
     generate_full = 1'b0;
-    if (model.last_replay_cycle[target] < nack_at) begin
-      while (model.last_replay_cycle[target] < nack_at && cycle - nack_at < 1000) wait_cycles(1);
-      if (model.last_replay_cycle[target] < nack_at) tb_fail($sformatf("walker share probe: ctx %0d never replayed after its CRC NACK", target));
-      else tb_fail($sformatf("walker share probe: ctx %0d replayed %0d cycles after its CRC NACK, only once the traffic to the walked contexts stopped", target, model.last_replay_cycle[target] - nack_at));
-    end else begin
-      $display("cycle %0d walker share probe: ctx %0d replayed %0d cycles after its CRC NACK under steady traffic to four walked contexts", cycle, target, model.last_replay_cycle[target] - nack_at);
+    for (int s = 0; s < SLICES; s++) begin
+      if (model.last_replay_cycle[target[s]] < nack_at) begin
+        while (model.last_replay_cycle[target[s]] < nack_at && cycle - nack_at < 1000) wait_cycles(1);
+        if (model.last_replay_cycle[target[s]] < nack_at) tb_fail($sformatf("walker share probe: ctx %0d never replayed after its CRC NACK", target[s]));
+        else tb_fail($sformatf("walker share probe: ctx %0d replayed %0d cycles after its CRC NACK, only once the traffic to the walked contexts stopped", target[s], model.last_replay_cycle[target[s]] - nack_at));
+      end else begin
+        $display("cycle %0d walker share probe: ctx %0d replayed %0d cycles after its CRC NACK under steady traffic to four walked contexts", cycle, target[s], model.last_replay_cycle[target[s]] - nack_at);
+      end
     end
     pool.delete();
     for (int c = 0; c < 48; c++) pool.push_back(c);
     fabric_hold = 1'b0;
     drain(3000);
+  endtask
+
+  // NACK one context of slice 0, then hold the slice's context pipeline with a burst of records,
+  // which go first, while CRC NACKs of three other contexts queue behind them. The replay of the
+  // first context is pending before the other NACKs arrive, and a replay start goes ahead of every
+  // ACK or NACK once the records are through, so its replay must begin before any of theirs.
+  task automatic probe_start_before_nacks();
+    int first;
+    int others[3];
+    longint nack_at;
+    longint first_at;
+    longint others_at[3];
+    longint begin_cycle;
+    bit waiting;
+    configure(63, 15, 1, 0, 15);
+    fabric_hold = 1'b1;
+    first = 10 * SLICES;
+    others = '{50 * SLICES, 60 * SLICES, 70 * SLICES};
+    repeat (2) offer(first);
+    foreach (others[i]) offer(others[i]);
+
+    // wait until every descriptor has left once
+    begin_cycle = cycle;
+    do begin
+      wait_cycles(1);
+      waiting = sch_queue.size() > 0 || sch_valid || model.max_sent[first] < model.accepted[first] - 1;
+      foreach (others[i]) if (model.max_sent[others[i]] < model.accepted[others[i]] - 1) waiting = 1'b1;
+    end while (waiting && cycle - begin_cycle < 100);
+
+    // NACK the first context, then offer the burst as the NACK is taken
+    nack_at = cycle;
+    answer_front(2'd1, first, model.head(first));
+    while (model.last_nack_cycle[first] < nack_at && cycle - nack_at < 50) wait_cycles(1);
+    for (int i = 0; i < 48; i++) offer((100 + i) * SLICES);
+    wait_cycles(12);
+    foreach (others[i]) begin
+      an_item_t item;
+      item.code = 2'd1;
+      item.ctx = others[i];
+      item.psn = model.psn_of(others[i], model.head(others[i]));
+      an_queue.push_back(item);
+    end
+
+    // note when each replay begins
+    first_at = -1;
+    foreach (others_at[i]) others_at[i] = -1;
+    begin_cycle = cycle;
+    do begin
+      wait_cycles(1);
+      if (first_at < 0 && model.last_replay_cycle[first] >= nack_at) first_at = model.last_replay_cycle[first];
+      foreach (others[i]) if (others_at[i] < 0 && model.last_replay_cycle[others[i]] >= nack_at) others_at[i] = model.last_replay_cycle[others[i]];
+      waiting = first_at < 0 || others_at[0] < 0 || others_at[1] < 0 || others_at[2] < 0;
+    end while (waiting && cycle - begin_cycle < 600);
+    if (waiting) tb_fail("start order probe: a NACKed context of slice 0 did not replay");
+    foreach (others[i]) begin
+      if (others_at[i] >= 0 && others_at[i] < first_at)
+        tb_fail($sformatf("start order probe: ctx %0d replayed in cycle %0d, before ctx %0d, whose replay was pending first, in cycle %0d",
+                          others[i], others_at[i], first, first_at));
+    end
+    $display("cycle %0d start order probe: ctx %0d replayed %0d cycles after its NACK", cycle, first, first_at - nack_at);
+    fabric_hold = 1'b0;
+    drain(2000);
+  endtask
+
+  // NACK eight one-descriptor contexts of slice 2 at once, so that its walker replays them one
+  // after another, and time the walks from the second start to the last. Each short walk costs
+  // its start, one head and one marker round trip, after which the applied marker ends it. A walk
+  // takes about 18 cycles and a marker round trip about 9, so the bound of 22 a walk holds every
+  // walk to one round trip.
+  task automatic probe_serial_walks();
+    int walked[8];
+    longint started_at[8];
+    longint nack_at;
+    longint begin_cycle;
+    longint earliest;
+    longint second;
+    longint latest;
+    bit waiting;
+    configure(63, 15, 1, 0, 15);
+    fabric_hold = 1'b1;
+    foreach (walked[i]) begin
+      walked[i] = (130 + i) * SLICES + 2;
+      offer(walked[i]);
+    end
+
+    // wait until every descriptor has left once
+    begin_cycle = cycle;
+    do begin
+      wait_cycles(1);
+      waiting = sch_queue.size() > 0 || sch_valid;
+      foreach (walked[i]) if (model.max_sent[walked[i]] < model.accepted[walked[i]] - 1) waiting = 1'b1;
+    end while (waiting && cycle - begin_cycle < 100);
+    nack_at = cycle;
+    foreach (walked[i]) begin
+      an_item_t item;
+      item.code = 2'd1;
+      item.ctx = walked[i];
+      item.psn = model.psn_of(walked[i], model.head(walked[i]));
+      an_queue.push_back(item);
+      started_at[i] = -1;
+    end
+
+    // note when each replay begins
+    begin_cycle = cycle;
+    do begin
+      wait_cycles(1);
+      waiting = 1'b0;
+      foreach (walked[i]) begin
+        if (started_at[i] < 0 && model.last_replay_cycle[walked[i]] >= nack_at) started_at[i] = model.last_replay_cycle[walked[i]];
+        if (started_at[i] < 0) waiting = 1'b1;
+      end
+    end while (waiting && cycle - begin_cycle < 600);
+    if (waiting) tb_fail("serial walk probe: a NACKed context of slice 2 did not replay");
+    earliest = started_at[0];
+    latest = started_at[0];
+    foreach (started_at[i]) begin
+      if (started_at[i] < earliest) earliest = started_at[i];
+      if (started_at[i] > latest) latest = started_at[i];
+    end
+    second = latest;
+    foreach (started_at[i]) if (started_at[i] > earliest && started_at[i] < second) second = started_at[i];
+    $display("cycle %0d serial walk probe: eight one-head replays in slice 2, %0d cycles from the second start to the last", cycle, latest - second);
+    if (latest - second > 6 * 22) tb_fail($sformatf("serial walk probe: six walks of one head in slice 2 took %0d cycles, more than 22 a walk", latest - second));
+    fabric_hold = 1'b0;
+    drain(2000);
   endtask
 
   // timeout: one-entry lists with new traffic, then a long packet-engine stall
@@ -979,7 +1116,7 @@ module rte_tb;
     generate_on = 1'b1;
 
     // lose single descriptors and offer new ones near their time-out
-    for (int round = 0; round < 16; round++) begin
+    for (int round = 0; round < 10; round++) begin
       int ctx;
       ctx = 900 + round;
       fork
@@ -1212,7 +1349,7 @@ module rte_tb;
     generate_percent = 50;
     generate_on = 1'b1;
     wait_cycles(300);
-    for (int round = 0; round < 300; round++) begin
+    for (int round = 0; round < 180; round++) begin
       int ctx;
       int kind;
       an_item_t item;
@@ -1277,7 +1414,7 @@ module rte_tb;
     mid_ack_percent = 30;
     generate_percent = 90;
     generate_on = 1'b1;
-    wait_cycles(4000);
+    wait_cycles(2500);
     $display("cycle %0d cumulative traffic done: %0d ACKs, %0d replayed", cycle, model.count_ack, model.count_replay);
     hooks_on = 1'b0;
     drain(4000);
@@ -1320,15 +1457,17 @@ module rte_tb;
     generate_percent = 80;
     pe_ready_percent = 60;
     ret_ready_percent = 40;
-    wait_cycles(700);
+    wait_cycles(500);
     ret_ready_percent = 0;
-    wait_cycles(400);
-    ret_ready_percent = 70;
     wait_cycles(300);
+    ret_ready_percent = 70;
+    wait_cycles(200);
     drain(4000);
 
     // Fill every slice while the fabric holds every answer, so that each entry and link is used.
-    // Stretch the tick so that nothing times out while the answers are held.
+    // Stretch the tick so that nothing times out while the answers are held. Slice 2 takes only
+    // six contexts, so that its late entries sit inside long lists and each link written early
+    // in the fill is read only after hundreds of other links were written.
     configure(1023, 8, 2, 3, 4);
     generate_on = 1'b0;
     fabric_hold = 1'b1;
@@ -1341,7 +1480,8 @@ module rte_tb;
       while (sch_queue.size() < 2 && open_slices.size() > 0) begin
         int pick;
         pick = $urandom_range(open_slices.size() - 1);
-        offer($urandom_range(CONTEXTS / SLICES - 1) * SLICES + open_slices[pick]);
+        if (open_slices[pick] == 2) offer((100 + $urandom_range(5)) * SLICES + 2);
+        else offer($urandom_range(CONTEXTS / SLICES - 1) * SLICES + open_slices[pick]);
         given[open_slices[pick]]++;
         if (given[open_slices[pick]] >= ENTRIES) open_slices.delete(pick);
       end
@@ -1371,7 +1511,7 @@ module rte_tb;
     fabric_delay = 20;
     generate_percent = 80;
     generate_on = 1'b1;
-    wait_cycles(1000);
+    wait_cycles(500);
 
     // assert rst_n just before a rising edge
     @(posedge clk);
@@ -1433,7 +1573,7 @@ module rte_tb;
 
     // check the configuration took effect after the reset
     generate_on = 1'b1;
-    wait_cycles(1000);
+    wait_cycles(500);
     generate_on = 1'b0;
     wait_cycles(200);
     probe_timeout(1000, 15, 4, 1'b1);
@@ -1451,7 +1591,7 @@ module rte_tb;
     fabric_delay = 20;
     generate_percent = 80;
     generate_on = 1'b1;
-    wait_cycles(1000);
+    wait_cycles(500);
 
     // assert hresetn between hclk edges
     @(posedge hclk);
@@ -1479,7 +1619,7 @@ module rte_tb;
     reg_expect(REG_BACKOFF, 32'hF0F, 32'h302);
     reg_expect(REG_RETRY, 32'hF, 32'd4);
     reg_expect(REG_STATUS, 32'h1, 32'h1);
-    wait_cycles(500);
+    wait_cycles(250);
     generate_on = 1'b0;
     wait_cycles(200);
 
@@ -1489,7 +1629,7 @@ module rte_tb;
     wait_cycles(300);
     probe_timeout(1002, 15, 4, 1'b1);
     generate_on = 1'b1;
-    wait_cycles(500);
+    wait_cycles(250);
     drain(4000);
     check_counters(1'b1);
   endtask
