@@ -1457,11 +1457,11 @@ module rte_tb;
     generate_percent = 80;
     pe_ready_percent = 60;
     ret_ready_percent = 40;
-    wait_cycles(500);
+    wait_cycles(700);
     ret_ready_percent = 0;
-    wait_cycles(300);
+    wait_cycles(400);
     ret_ready_percent = 70;
-    wait_cycles(200);
+    wait_cycles(300);
     drain(4000);
 
     // Fill every slice while the fabric holds every answer, so that each entry and link is used.
