@@ -104,6 +104,16 @@ overflow and DRC are blank until the stage that measures them has run.
      - 22,445 after the first pass
      - 53,283 instances, 52.6% at global route
 
+   * - :doc:`top-backend-2`
+     - top
+     - global route, repair still running (frozen RTL, views of the placed slice)
+     - +42.1 (tree), -9.3 (routes, before repair)
+     - -18.0
+     - +8.3 (FF, tree)
+     - 0
+     -
+     - 44,364 own cells, 2,143 hold buffers
+
 .. toctree::
    :hidden:
 
@@ -113,3 +123,4 @@ overflow and DRC are blank until the stage that measures them has run.
    slice-backend-2
    top-route-1
    slice-backend-3
+   top-backend-2

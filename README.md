@@ -45,9 +45,9 @@ placed yet, so both are derived, not measured.
 | Slice detailed route | no violation | 22,445 after the first pass, still running | slice back end 3 |
 | Spread throughput | at least 744 descriptors per 1,000 cycles | 1,000 | bench run `workload` |
 | Bursts to one slice | at least 744 descriptors per 1,000 cycles | 977 | bench run `full` |
-| One destination | at least 500 descriptors per 1,000 cycles | 712 | bench run `single` |
-| Coverage | 90% of lines and of branches | 99.26% and 99.07% | `signoff run --only coverage` at commit 4c80b0d |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 16 of 20 | `signoff run --only mutants` at commit 4c80b0d |
+| One destination | at least 500 descriptors per 1,000 cycles | 724 | bench run `single` |
+| Coverage | 90% of lines and of branches | 99.26% and 99.07% | `signoff run --only coverage` at commit 4c80b0d and on the final bench |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 20 of 20 | `signoff run --only mutants` at commit 1fba929 |
 | Slice cells | about 24,000 | 50,635 synthesized, 47,911 placed | slice back end 3 |
 | Top's own cells | about 16,000 | 44,364 placed | top back end 2 |
 | SLVT share | at most 28% | slice 15.0%, top 14.9% after placement | slice back end 3, top back end 2 |
@@ -61,7 +61,7 @@ Figures before detailed routing are estimates, and so is every figure on a
 path through an SRAM, whose view is typical only. Slice back end 3 and top
 back end 2 ran on the frozen RTL (commit 4c80b0d) with the slice on its
 previous 145.152 x 146.88 um core, and the top on views of the placed slice.
-The bench figures come from `signoff run --only bench` at commit 4c80b0d. The
+The bench figures come from `signoff run --only bench` on the frozen RTL with the bench of commit 1fba929. The two mutants that survive (in `rte_merge` and `slc_record`) are thought unreachable from the ports, by an argument that has not been proved. The
 runs table is in [runs/index.rst](runs/index.rst).
 
 ## Using the repository
