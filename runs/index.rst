@@ -96,17 +96,17 @@ overflow and DRC are blank until the stage that measures them has run.
 
    * - :doc:`slice-backend-3`
      - slice
-     - detailed route, second pass (frozen RTL)
+     - detailed route, stopped in its third pass (frozen RTL)
      - +29.9
      - 0
      - +5.2 (FF)
      - 0
-     - 22,445 after the first pass
+     - 22,445 after the first pass, 3,911 after the second
      - 53,283 instances, 52.6% at global route
 
    * - :doc:`top-backend-2`
      - top
-     - global route, repair still running (frozen RTL, views of the placed slice)
+     - global route, stopped in repair (frozen RTL, views of the placed slice)
      - +42.1 (tree), -9.3 (routes, before repair)
      - -18.0
      - +8.3 (FF, tree)

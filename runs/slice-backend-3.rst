@@ -49,6 +49,10 @@ Results
      -
      -
      - 22,445 violations after 52 minutes on 10 threads
+   * - detailed route, second pass
+     -
+     -
+     - 3,911 violations after about 70 more minutes
 
 Global routing ended with M2 at 49%, M3 at 42%, M4 at 31%, M5 at 14% and
 M6 at 2% of the reserved tracks, and no overflow.
@@ -107,7 +111,14 @@ most of them still on M2::
     Short                0   1341     43    752     20    244      5
     eolKeepOut           0   7503      0    561      0    384      0
 
-The second pass reached a fifth of its work in 13 minutes. The density of the link
+The second pass took about 70 minutes and brought the count down to 3,911,
+still mostly end-of-line keep-out on M2::
+
+    [INFO DRT-0199]   Number of violations = 3911.
+    Metal Spacing        9    351      0    637      0     42      0
+    eolKeepOut           0   1683      0    125      0     62      0
+
+The density of the link
 region was therefore not the main cause. The picture of the placement shows
 the other thing that sets this block apart: global placement at a target
 density of 0.62 packs the cells into the middle and north of a core that is
@@ -133,6 +144,7 @@ What did not run
 
 The stages after global routing were run by hand from make's command lines on
 10 threads instead of the build's 4, so make will run them again. Detailed
-routing was still in its second pass when this record was written. Nothing of
+routing was in its third pass when the run had to stop, so its database was
+not written. Nothing of
 this run has been extracted, streamed or signed off, and slack on paths
 through an SRAM rests on its typical-only view and is an estimate.

@@ -75,7 +75,8 @@ and ended without overflow::
 What did not run
 ----------------
 
-Repair on the global routes was still running when this record was written,
-after more than an hour. Detailed routing, extraction, GDS and the IR
+Repair on the global routes ran for more than an hour and a half without
+finishing, and stopped with the session, so its database was not written.
+Why it takes so long is not known yet. Detailed routing, extraction, GDS and the IR
 analysis have not run. The top must be placed again on the frozen slice
 outline (145.584 x 149.04 um) and on views of the routed slice.

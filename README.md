@@ -10,8 +10,9 @@ destination. It is built in ASAP7 at 800 MHz as four identical hardened slices
 
 The design is **not signed off**. The RTL is frozen (below). Both levels are
 placed and globally routed without overflow, but neither has finished
-detailed routing: the slice's router leaves about 22,000 violations after its
-first pass and needs close to an hour a pass. There is therefore no routed
+detailed routing: the slice's router left 22,445 violations after its first
+pass and 3,911 after its second, at about an hour a pass, and was stopped in
+its third. There is therefore no routed
 database, GDS, extraction, timing view from a routed slice or full `signoff`
 run of either level yet.
 
@@ -42,11 +43,11 @@ placed yet, so both are derived, not measured.
 | Slice hold slack | not negative at SS and FF | +22.7 ps (SS), +5.2 ps (FF) after global route | slice back end 3 |
 | Top setup slack at SS | not negative at sign-off | +42.1 ps after the tree, -9.3 ps on the global routes before repair | top back end 2 |
 | Slice and top global route | no overflow | 0 and 0 | slice back end 3, top back end 2 |
-| Slice detailed route | no violation | 22,445 after the first pass, still running | slice back end 3 |
+| Slice detailed route | no violation | 22,445 after the first pass, 3,911 after the second, then stopped | slice back end 3 |
 | Spread throughput | at least 744 descriptors per 1,000 cycles | 1,000 | bench run `workload` |
 | Bursts to one slice | at least 744 descriptors per 1,000 cycles | 977 | bench run `full` |
 | One destination | at least 500 descriptors per 1,000 cycles | 724 | bench run `single` |
-| Coverage | 90% of lines and of branches | 99.26% and 99.07% | `signoff run --only coverage` at commit 4c80b0d and on the final bench |
+| Coverage | 90% of lines and of branches | 99.26% and 99.07% | `signoff run --only coverage` at commit 1fba929 |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 20 of 20 | `signoff run --only mutants` at commit 1fba929 |
 | Slice cells | about 24,000 | 50,635 synthesized, 47,911 placed | slice back end 3 |
 | Top's own cells | about 16,000 | 44,364 placed | top back end 2 |
@@ -54,6 +55,7 @@ placed yet, so both are derived, not measured.
 | Slice utilization, routed | 54% | 52.6% at global route on the 145 x 147 um core | slice back end 3 |
 | Channels between slices | at most 12 um | 10.368 and 10.8 um | top back end 2 |
 | Monitor keep-out | about 7% of the top outline | 7.00% | top back end 2 |
+| Scan shift through every chain | every chain passes | slice 10 of 10, top 50 of 50 through the slices | `make scan-shift-slice`, `make scan-shift-top` on the placed levels |
 | Static IR drop | slice 1.0%, top 1.5% | not run | |
 | Pre-route to extracted slack | within 25 ps on 90% of 1,000 endpoints | not run | |
 
