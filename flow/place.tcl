@@ -10,8 +10,8 @@ check_constraints
 set_parasitics
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
 
-# Place globally, driven by timing
-global_placement -timing_driven -density $place_density
+# Place globally, driven by timing and by the global router's congestion
+global_placement -timing_driven -routability_driven -density $place_density
 
 # Stitch the scan chains by location
 scan_stitch $scan_chains $scan_chain_limit $reports_dir/scan_chains.txt

@@ -31,7 +31,13 @@ set min_clock_layer M2
 set routing_layer_adjustments {M2 0.55 M3 0.4 M4 0.2 M5 0.15 M6 0.15}
 
 # Placement density of the standard cells
-set place_density 0.62
+#
+# The standard cells fill about 45% of the area that the macros and their
+# halos leave. At 0.62 the third back-end run packed them into the middle
+# and north of the core, left the south corners beside the banks empty, and
+# its first detailed-routing pass left 22,445 violations, most on M2. A
+# target a little above the cells' own share spreads them over the core.
+set place_density 0.52
 
 # Scan chains of each clock, on ports scan_in[k] and scan_out[k]
 set scan_chains {clk {0 1 2 3 4 5 6 7 8 9}}
