@@ -8,6 +8,23 @@ read_constraints
 set_parasitics
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
 
+# Release the port buffers that global placement had to leave in the channels
+#
+# The legalizer does not move a firm cell, so a repair that swapped a
+# channel buffer for a wider one overlapped its neighbour. Placed, they stay
+# where they are until a repair changes them, and the legalizer then moves
+# them by a few sites.
+set released 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && [string match *_channel [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+    incr released
+  }
+}
+if {$released > 0} {
+  puts "placement: released $released channel buffers to the legalizer"
+}
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design

@@ -19,7 +19,12 @@ SLICE_VIEW_DB := $(SLICE)/$(SLICE_VIEW_STAGE).odb
 SLICE_VIEW_SPEF :=
 endif
 
-TOP_ENV = $(OPENROAD_ENV) LEVEL=rte_top LEVEL_DIR=top BUILD_DIR=$(TOP) SDC=$(TOP_SDC) SLICE_VIEWS=$(abspath $(SLICE_VIEWS))
+# Threads of the top's stages, pinned apart from the slice's so that a top run
+# beside a slice run leaves the slice's stamps alone
+TOP_THREADS ?= $(THREADS)
+TOP_OPENROAD = openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
+TOP_ENV = $(OPENROAD_ENV) THREADS=$(TOP_THREADS) LEVEL=rte_top LEVEL_DIR=top BUILD_DIR=$(TOP) SDC=$(TOP_SDC) \
+  SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) SLICE_VIEW_STAGE=$(SLICE_VIEW_STAGE)
 TOP_BACKEND_SCRIPTS := flow/common.tcl flow/margins.tcl flow/backend.tcl flow/top/settings.tcl
 
 # Stages
@@ -50,7 +55,7 @@ $(TOP)/floorplan.sum: $(TOP)/synth.sum $(SLICE_VIEWS)/rte_slice.lef FORCE
 $(TOP)/floorplan.odb: $(TOP)/floorplan.sum $(TOP)/synth/rte_top.v $(SLICE_VIEWS)/rte_slice.lef
 	@mkdir -p $(TOP)/logs
 	$(TOP_ENV) NETLIST=$(TOP)/synth/rte_top.v \
-	  $(OPENROAD) flow/top/floorplan.tcl 2>&1 | tee $(TOP)/logs/floorplan.log
+	  $(TOP_OPENROAD) flow/top/floorplan.tcl 2>&1 | tee $(TOP)/logs/floorplan.log
 
 # Top power grid
 pdn-top: $(TOP)/pdn.odb
@@ -59,25 +64,25 @@ $(TOP)/pdn.sum: $(TOP)/floorplan.sum FORCE
 	$(call stamp,$(TOP)/floorplan.sum flow/common.tcl flow/top/settings.tcl flow/top/pdn.tcl,)
 
 $(TOP)/pdn.odb: $(TOP)/pdn.sum $(TOP)/floorplan.odb
-	$(TOP_ENV) $(OPENROAD) flow/top/pdn.tcl 2>&1 | tee $(TOP)/logs/pdn.log
+	$(TOP_ENV) $(TOP_OPENROAD) flow/top/pdn.tcl 2>&1 | tee $(TOP)/logs/pdn.log
 
 # Top global placement of its own logic, with scan stitching
 place-global-top: $(TOP)/place_global.odb
 
 $(TOP)/place_global.sum: $(TOP)/pdn.sum FORCE
-	$(call stamp,$(TOP)/pdn.sum flow/common.tcl flow/scan.tcl flow/margins.tcl flow/top/settings.tcl flow/place.tcl $(TOP_SDC_FILES),$(TOP_SDC_FILES) $(THREADS))
+	$(call stamp,$(TOP)/pdn.sum flow/common.tcl flow/scan.tcl flow/margins.tcl flow/top/settings.tcl flow/place.tcl $(TOP_SDC_FILES),$(TOP_SDC_FILES) $(TOP_THREADS))
 
 $(TOP)/place_global.odb: $(TOP)/place_global.sum $(TOP)/pdn.odb
-	$(TOP_ENV) $(OPENROAD) flow/place.tcl 2>&1 | tee $(TOP)/logs/place_global.log
+	$(TOP_ENV) $(TOP_OPENROAD) flow/place.tcl 2>&1 | tee $(TOP)/logs/place_global.log
 
 # Top repair and detailed placement
 place-top: $(TOP)/place.odb
 
 $(TOP)/place.sum: $(TOP)/place_global.sum FORCE
-	$(call stamp,$(TOP)/place_global.sum flow/common.tcl flow/margins.tcl flow/top/settings.tcl flow/detail_place.tcl $(TOP_SDC_FILES),$(TOP_SDC_FILES) $(THREADS))
+	$(call stamp,$(TOP)/place_global.sum flow/common.tcl flow/margins.tcl flow/top/settings.tcl flow/detail_place.tcl $(TOP_SDC_FILES),$(TOP_SDC_FILES) $(TOP_THREADS))
 
 $(TOP)/place.odb: $(TOP)/place.sum $(TOP)/place_global.odb
-	$(TOP_ENV) $(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(TOP)/logs/place.log
+	$(TOP_ENV) $(TOP_OPENROAD) flow/detail_place.tcl 2>&1 | tee $(TOP)/logs/place.log
 
 # Layout picture of the placed top
 image-top: $(TOP)/reports/place.png
@@ -88,42 +93,42 @@ $(TOP)/reports/place.png: $(TOP)/place.odb flow/top/image.py
 
 # Monitor keep-out of the placed top: no cell, no blockage missing, no wire below M6
 check-keepout-top: $(TOP)/place.odb
-	$(TOP_ENV) STAGE=place $(OPENROAD) flow/top/keepout.tcl 2>&1 | tee $(TOP)/logs/keepout.log
+	$(TOP_ENV) STAGE=place $(TOP_OPENROAD) flow/top/keepout.tcl 2>&1 | tee $(TOP)/logs/keepout.log
 
 # Utilization of the band and the channels after placement
 report-band-top: $(TOP)/place.odb
-	$(TOP_ENV) STAGE=place $(OPENROAD) flow/top/band.tcl 2>&1 | tee $(TOP)/logs/band.log
+	$(TOP_ENV) STAGE=place $(TOP_OPENROAD) flow/top/band.tcl 2>&1 | tee $(TOP)/logs/band.log
 
 # Trial global route of the placed top: overflow by layer, worst paths before and after
 route-trial-top: $(TOP)/place.odb
-	$(TOP_ENV) STAGE=place $(OPENROAD) flow/top/route_trial.tcl 2>&1 | tee $(TOP)/logs/route_trial.log
+	$(TOP_ENV) STAGE=place $(TOP_OPENROAD) flow/top/route_trial.tcl 2>&1 | tee $(TOP)/logs/route_trial.log
 
 # Top clock tree balanced against the slices, with setup and hold repair
 cts-top: $(TOP)/cts.odb
 
 $(TOP)/cts.sum: $(TOP)/place.sum FORCE
-	$(call stamp,$(TOP)/place.sum $(TOP_BACKEND_SCRIPTS) flow/cts.tcl $(TOP_SDC_FILES),$(TOP_SDC_FILES) $(THREADS))
+	$(call stamp,$(TOP)/place.sum $(TOP_BACKEND_SCRIPTS) flow/cts.tcl $(TOP_SDC_FILES),$(TOP_SDC_FILES) $(TOP_THREADS) $(SLICE_VIEW_STAGE))
 
 $(TOP)/cts.odb: $(TOP)/cts.sum $(TOP)/place.odb
-	$(TOP_ENV) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(TOP)/logs/cts.log
+	$(TOP_ENV) $(TOP_OPENROAD) flow/cts.tcl 2>&1 | tee $(TOP)/logs/cts.log
 
 # Top global routing, with repair on the routes
 grt-top: $(TOP)/grt.odb
 
 $(TOP)/grt.sum: $(TOP)/cts.sum FORCE
-	$(call stamp,$(TOP)/cts.sum $(TOP_BACKEND_SCRIPTS) flow/global_route.tcl $(TOP_SDC_FILES),$(TOP_SDC_FILES) $(THREADS))
+	$(call stamp,$(TOP)/cts.sum $(TOP_BACKEND_SCRIPTS) flow/global_route.tcl $(TOP_SDC_FILES),$(TOP_SDC_FILES) $(TOP_THREADS))
 
 $(TOP)/grt.odb: $(TOP)/grt.sum $(TOP)/cts.odb
-	$(TOP_ENV) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(TOP)/logs/grt.log
+	$(TOP_ENV) $(TOP_OPENROAD) flow/global_route.tcl 2>&1 | tee $(TOP)/logs/grt.log
 
 # Top detailed routing on M1 to M7 and fill, written to final/ before extraction
 route-top: $(TOP)/route.odb
 
 $(TOP)/route.sum: $(TOP)/grt.sum FORCE
-	$(call stamp,$(TOP)/grt.sum $(TOP_BACKEND_SCRIPTS) flow/route.tcl,$(THREADS))
+	$(call stamp,$(TOP)/grt.sum $(TOP_BACKEND_SCRIPTS) flow/route.tcl,$(TOP_THREADS))
 
 $(TOP)/route.odb: $(TOP)/route.sum $(TOP)/grt.odb
-	$(TOP_ENV) $(OPENROAD) flow/route.tcl 2>&1 | tee $(TOP)/logs/route.log
+	$(TOP_ENV) $(TOP_OPENROAD) flow/route.tcl 2>&1 | tee $(TOP)/logs/route.log
 
 # Top extraction by OpenRCX, timing on it and correlation to the global routes
 finish-top: $(TOP)/final/rte_top.spef
@@ -132,7 +137,7 @@ $(TOP)/finish.sum: $(TOP)/route.sum FORCE
 	$(call stamp,$(TOP)/route.sum $(TOP_BACKEND_SCRIPTS) flow/finish.tcl flow/kit/fit_layer_rc.py $(TOP_SDC_FILES),$(TOP_SDC_FILES))
 
 $(TOP)/final/rte_top.spef: $(TOP)/finish.sum $(TOP)/route.odb
-	$(TOP_ENV) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(TOP)/logs/finish.log
+	$(TOP_ENV) $(TOP_OPENROAD) flow/finish.tcl 2>&1 | tee $(TOP)/logs/finish.log
 	$(PYTHON) flow/kit/fit_layer_rc.py --nets $(TOP)/reports/net_rc.csv --kit-rc $(KIT_DIR)/layer_rc.tcl \
 	  --out $(TOP)/reports/layer_rc_fit.txt 2>&1 | tee $(TOP)/logs/layer_rc_fit.log
 

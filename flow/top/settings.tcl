@@ -51,16 +51,25 @@ set global_route_top_layer M8
 # Share of each layer's tracks held back from global routing
 set routing_layer_adjustments {M2 0.55 M3 0.4 M4 0.2 M5 0.15 M6 0.15 M7 0.15 M8 1.0}
 
-# Build one tree for the registers and the slices' clock pins
+# Balance the slices' clock pins against the register tree
 #
-# With the slices on a macro tree of their own, the tree builder's latency
-# balancing put 1.45 ns of delay buffers in front of the register tree
-# although the slices' pins arrived 90 ps before the registers, and setup
-# fell to -1.2 ns at SS. In one tree the slices' pins are balanced as
-# register sinks, and the tree builder ignores the views' insertion delay.
-# That is exact for the views of a placed slice, whose clock is ideal, but
-# not for a routed slice's, which must then be balanced by other means.
-set cts_options {-no_insertion_delay -delay_buffer_derate 0}
+# The views of a slice with a clock tree give its insertion delay as the clock
+# pin's clock_tree_path (291 ps at SS for the globally routed slice). The
+# tree builder puts the slices' pins on a macro tree of their own and
+# balances it against the register tree. On views of the globally routed
+# slice this reached +24.2 ps at SS after repair, with 2,319 hold buffers.
+# One tree with the slices' pins moved afterwards to the root net, 100 to
+# 214 um away, ended at -139.0 ps with 4,653 hold buffers.
+#
+# The views of a placed slice have no tree. Their clock_tree_path is the bare
+# clock net's delay (1.77 ns at SS), and balancing to it put 1.45 ns of delay
+# buffers in front of the register tree, which cost 1.2 ns of setup at SS. For
+# them the slices' pins join the register tree as plain sinks, which is exact
+# for their ideal clock.
+set cts_options {}
+if {[info exists ::env(SLICE_VIEW_STAGE)] && $::env(SLICE_VIEW_STAGE) eq "place"} {
+  set cts_options {-no_insertion_delay -delay_buffer_derate 0}
+}
 
 # Layers that the monitor keep-out closes to routing
 set keepout_layers {M1 M2 M3 M4 M5}
