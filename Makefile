@@ -13,6 +13,11 @@ export TMPDIR ?= /tmp
 
 YOSYS ?= yosys
 OPENROAD ?= openroad -no_init -no_splash -threads $(THREADS) -exit
+
+# Threads of detailed routing, which holds most of a run's time and can take
+# every core when nothing else runs; its stamps hold this count alone
+ROUTE_THREADS ?= $(THREADS)
+ROUTE_OPENROAD = openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
 PYTHON ?= python3
 
 # Sources by level
@@ -142,10 +147,10 @@ $(SLICE)/grt.odb: $(SLICE)/grt.sum $(SLICE)/cts.odb
 route-slice: $(SLICE)/route.odb
 
 $(SLICE)/route.sum: $(SLICE)/grt.sum FORCE
-	$(call stamp,$(SLICE)/grt.sum $(BACKEND_SCRIPTS) flow/route.tcl,$(THREADS))
+	$(call stamp,$(SLICE)/grt.sum $(BACKEND_SCRIPTS) flow/route.tcl,$(ROUTE_THREADS))
 
 $(SLICE)/route.odb: $(SLICE)/route.sum $(SLICE)/grt.odb
-	$(SLICE_ENV) $(OPENROAD) flow/route.tcl 2>&1 | tee $(SLICE)/logs/route.log
+	$(SLICE_ENV) THREADS=$(ROUTE_THREADS) $(ROUTE_OPENROAD) flow/route.tcl 2>&1 | tee $(SLICE)/logs/route.log
 
 # Slice extraction, timing on it and correlation to the global routes
 finish-slice: $(SLICE)/final/rte_slice.spef

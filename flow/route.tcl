@@ -12,9 +12,17 @@ if {![grt::have_routes]} {
 }
 
 # Route in detail on the global routes
+#
+# The router stops after route_end_iteration passes, or 64, and the
+# database is written with the violations that remain, which the run then
+# reports and sign-off's checks count.
+set end_iteration 64
+if {[info exists route_end_iteration]} {
+  set end_iteration $route_end_iteration
+}
 detailed_route \
   -output_drc $reports_dir/route_drc.rpt \
-  -droute_end_iter 64 \
+  -droute_end_iter $end_iteration \
   -drc_report_iter_step 4 \
   -verbose 1
 

@@ -125,10 +125,10 @@ $(TOP)/grt.odb: $(TOP)/grt.sum $(TOP)/cts.odb
 route-top: $(TOP)/route.odb
 
 $(TOP)/route.sum: $(TOP)/grt.sum FORCE
-	$(call stamp,$(TOP)/grt.sum $(TOP_BACKEND_SCRIPTS) flow/route.tcl,$(TOP_THREADS))
+	$(call stamp,$(TOP)/grt.sum $(TOP_BACKEND_SCRIPTS) flow/route.tcl,$(ROUTE_THREADS))
 
 $(TOP)/route.odb: $(TOP)/route.sum $(TOP)/grt.odb
-	$(TOP_ENV) $(TOP_OPENROAD) flow/route.tcl 2>&1 | tee $(TOP)/logs/route.log
+	$(TOP_ENV) THREADS=$(ROUTE_THREADS) $(ROUTE_OPENROAD) flow/route.tcl 2>&1 | tee $(TOP)/logs/route.log
 
 # Top extraction by OpenRCX, timing on it and correlation to the global routes
 finish-top: $(TOP)/final/rte_top.spef
