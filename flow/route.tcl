@@ -20,6 +20,12 @@ set end_iteration 64
 if {[info exists route_end_iteration]} {
   set end_iteration $route_end_iteration
 }
+
+# A trial run by hand may bound the passes further; make never sets this
+if {[info exists ::env(ROUTE_END_ITERATION)]} {
+  set end_iteration $::env(ROUTE_END_ITERATION)
+}
+puts "route: at most $end_iteration passes"
 detailed_route \
   -output_drc $reports_dir/route_drc.rpt \
   -droute_end_iter $end_iteration \
