@@ -114,6 +114,26 @@ overflow and DRC are blank until the stage that measures them has run.
      -
      - 44,364 own cells, 2,143 hold buffers
 
+   * - :doc:`slice-backend-4`
+     - slice
+     - detailed route, stopped in its fourth pass (frozen RTL, core of the freeze)
+     - +31.8
+     - 0
+     - +2.3 (FF)
+     - 0
+     - 21,750, 3,215 and 2,238 after the first three passes
+     - 50,973 cells at global route, 52.5% after placement
+
+   * - :doc:`top-backend-3`
+     - top
+     - global route, rehearsal on views of the globally routed slice
+     - +24.2 (tree), -9.3 (routes)
+     - -68.9
+     - -20.4 (SS), -16.1 (FF)
+     - 0
+     -
+     - 44,290 placed cells, 49,075 at global route
+
 .. toctree::
    :hidden:
 
@@ -124,3 +144,5 @@ overflow and DRC are blank until the stage that measures them has run.
    top-route-1
    slice-backend-3
    top-backend-2
+   slice-backend-4
+   top-backend-3
