@@ -13,9 +13,9 @@ if {![grt::have_routes]} {
 
 # Route in detail on the global routes
 #
-# The router stops after route_end_iteration passes, or 64, and the
-# database is written with the violations that remain, which the run then
-# reports and sign-off's checks count.
+# The router counts its passes from 0 and stops after pass
+# route_end_iteration, or 64; the database is then written with the
+# violations that remain, which the run reports and sign-off's checks count.
 set end_iteration 64
 if {[info exists route_end_iteration]} {
   set end_iteration $route_end_iteration
@@ -25,7 +25,7 @@ if {[info exists route_end_iteration]} {
 if {[info exists ::env(ROUTE_END_ITERATION)]} {
   set end_iteration $::env(ROUTE_END_ITERATION)
 }
-puts "route: at most $end_iteration passes"
+puts "route: last pass $end_iteration, counted from 0"
 detailed_route \
   -output_drc $reports_dir/route_drc.rpt \
   -droute_end_iter $end_iteration \

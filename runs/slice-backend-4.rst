@@ -93,16 +93,19 @@ Bounded trial on every core
 ---------------------------
 
 To reach a routed database, extraction, GDS and a first full sign-off run
-within the session, the make run was stopped in its fourth pass (1,649
+sooner, the make run was stopped in its fourth pass (1,649
 violations at 40% of it) and the route stage was started again by hand from
-the same global-route database, on 14 threads and with one pass
-(``ROUTE_END_ITERATION=1``). It was no faster: 60% of its first pass took 24
-minutes, against 23.5 minutes on 8 threads. The process then held 12.6 cores
-on average (302 minutes of processor time in 24), and the machine reported
-18% of its processor time stolen by the host. A pass costs 7.5 to 11 hours of
-processor time here, and more threads do not shorten it on this machine.
+the same global-route database, on 14 threads, meant to stop after one pass
+(``ROUTE_END_ITERATION=1``). Its first pass took 41 minutes against 59 on 8
+threads, for 8 h 5 min of processor time against 7 h 40 min, and left the
+same 21,750 violations. The machine reported 18% of its processor time
+stolen by the host while it ran. A pass costs 7.5 to 11 hours of processor
+time here.
 
-TRIAL_END
+The router counts its passes from 0 and went on to a second pass, which
+would have taken about another hour, so the trial was stopped in it and
+wrote no database either. The route stage's bound is now
+set as the last pass (5 for the slice, so six passes).
 
 What did not run
 ----------------

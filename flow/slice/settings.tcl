@@ -30,13 +30,15 @@ set min_clock_layer M2
 # Share of each layer's tracks held back from global routing
 set routing_layer_adjustments {M2 0.55 M3 0.4 M4 0.2 M5 0.15 M6 0.15}
 
-# Passes of the detailed router
+# Last pass of the detailed router
 #
-# In the fourth back-end run each of the first three passes took 59 to 86
+# In the fourth back-end run each of the first three passes took 59 to 84
 # minutes on 8 threads and left 21,750, 3,215 and 2,238 violations, and the
-# fourth left 1,649 by its middle. Six passes end within a session on
-# every core and leave the rest for an ECO pass on the routed database.
-set route_end_iteration 6
+# fourth left 1,649 by its middle. The router counts its passes from 0 and
+# stops after the one this names: a trial with 1 went on to a second pass.
+# With 5, six passes take about five hours on 14 threads and leave the rest
+# for an ECO pass on the routed database.
+set route_end_iteration 5
 
 # Placement density of the standard cells
 #

@@ -13,7 +13,7 @@ been placed and globally routed without overflow on the core of the freeze
 (slice back end 4). Its detailed routing still takes about an hour a pass: it
 left 21,750 violations after the first pass, 3,215 after the second and 2,238
 after the third. A pass costs 7.5 to 11 hours of processor time on this
-machine, and 14 threads took as long as 8 over the first 60% of a pass. It was stopped in its fourth
+machine; on 14 threads the first pass took 41 minutes against 59 on 8. It was stopped in its fourth
 pass, so no routed database was written. The route stage now stops after six
 passes and writes what it has. The top has been taken to global routing on views of
 the globally routed slice (top back end 3), as a rehearsal. There is
