@@ -34,7 +34,7 @@ set routing_layer_adjustments {M2 0.55 M3 0.4 M4 0.2 M5 0.15 M6 0.15}
 #
 # In the fourth back-end run each of the first three passes took 59 to 84
 # minutes on 8 threads and left 21,750, 3,215 and 2,238 violations, and the
-# fourth left 1,649 by its middle. The router counts its passes from 0 and
+# fourth left 1,649 at 40% of it. The router counts its passes from 0 and
 # stops after the one this names: a trial with 1 went on to a second pass.
 # With 5, six passes take about five hours on 14 threads and leave the rest
 # for an ECO pass on the routed database.
