@@ -18,6 +18,14 @@ OPENROAD ?= openroad -no_init -no_splash -threads $(THREADS) -exit
 # every core when nothing else runs; its stamps hold this count alone
 ROUTE_THREADS ?= $(THREADS)
 ROUTE_OPENROAD = openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
+
+# Last pass of detailed routing at each level, counted from 0 as the router
+# counts. In the fourth slice back end a pass took 59 to 84 minutes on 8
+# threads, and three passes left 2,238 violations for an ECO pass and
+# sign-off's drc to count; the route stage reports the figure. The bound is
+# part of the route stamps alone, so a new one redoes only that stage.
+SLICE_ROUTE_END_ITERATION ?= 2
+TOP_ROUTE_END_ITERATION ?= 2
 PYTHON ?= python3
 
 # Sources by level
@@ -147,10 +155,10 @@ $(SLICE)/grt.odb: $(SLICE)/grt.sum $(SLICE)/cts.odb
 route-slice: $(SLICE)/route.odb
 
 $(SLICE)/route.sum: $(SLICE)/grt.sum FORCE
-	$(call stamp,$(SLICE)/grt.sum $(BACKEND_SCRIPTS) flow/route.tcl,$(ROUTE_THREADS))
+	$(call stamp,$(SLICE)/grt.sum $(BACKEND_SCRIPTS) flow/route.tcl,$(ROUTE_THREADS) $(SLICE_ROUTE_END_ITERATION))
 
 $(SLICE)/route.odb: $(SLICE)/route.sum $(SLICE)/grt.odb
-	$(SLICE_ENV) THREADS=$(ROUTE_THREADS) $(ROUTE_OPENROAD) flow/route.tcl 2>&1 | tee $(SLICE)/logs/route.log
+	$(SLICE_ENV) THREADS=$(ROUTE_THREADS) ROUTE_END_ITERATION=$(SLICE_ROUTE_END_ITERATION) $(ROUTE_OPENROAD) flow/route.tcl 2>&1 | tee $(SLICE)/logs/route.log
 
 # Slice extraction, timing on it and correlation to the global routes
 finish-slice: $(SLICE)/final/rte_slice.spef

@@ -13,15 +13,11 @@ if {![grt::have_routes]} {
 
 # Route in detail on the global routes
 #
-# The router counts its passes from 0 and stops after pass
-# route_end_iteration, or 64; the database is then written with the
-# violations that remain, which the run reports and sign-off's checks count.
+# The router counts its passes from 0 and stops after the pass that make
+# gives in ROUTE_END_ITERATION, else after pass 64; the database is then
+# written with the violations that remain, which the run reports and
+# sign-off's checks count.
 set end_iteration 64
-if {[info exists route_end_iteration]} {
-  set end_iteration $route_end_iteration
-}
-
-# A trial run by hand may bound the passes further; make never sets this
 if {[info exists ::env(ROUTE_END_ITERATION)]} {
   set end_iteration $::env(ROUTE_END_ITERATION)
 }

@@ -4,9 +4,15 @@ TOP_SDC ?= constraints/rte_top.sdc
 TOP_SDC_FILES := $(TOP_SDC) $(wildcard constraints/rte_top.common.sdc)
 
 # The slice stage that the views come from: route (the routed slice and its
-# extracted parasitics) for sign-off, or place for an early top
+# extracted parasitics) for sign-off, or place or grt for an early top. Early
+# views go to a folder named by their stage, so that they never stand in for
+# the routed views that sign-off reads.
 SLICE_VIEW_STAGE ?= route
+ifeq ($(SLICE_VIEW_STAGE),route)
 SLICE_VIEWS := $(SLICE)/views
+else
+SLICE_VIEWS := $(SLICE)/views_$(SLICE_VIEW_STAGE)
+endif
 SLICE_VIEW_CORNERS := ss ff tt
 SLICE_VIEW_FILES := $(SLICE_VIEWS)/rte_slice.lef $(foreach corner,SS FF TT,$(SLICE_VIEWS)/rte_slice_$(corner).lib)
 ifeq ($(SLICE_VIEW_STAGE),route)
@@ -125,10 +131,10 @@ $(TOP)/grt.odb: $(TOP)/grt.sum $(TOP)/cts.odb
 route-top: $(TOP)/route.odb
 
 $(TOP)/route.sum: $(TOP)/grt.sum FORCE
-	$(call stamp,$(TOP)/grt.sum $(TOP_BACKEND_SCRIPTS) flow/route.tcl,$(ROUTE_THREADS))
+	$(call stamp,$(TOP)/grt.sum $(TOP_BACKEND_SCRIPTS) flow/route.tcl,$(ROUTE_THREADS) $(TOP_ROUTE_END_ITERATION))
 
 $(TOP)/route.odb: $(TOP)/route.sum $(TOP)/grt.odb
-	$(TOP_ENV) THREADS=$(ROUTE_THREADS) $(ROUTE_OPENROAD) flow/route.tcl 2>&1 | tee $(TOP)/logs/route.log
+	$(TOP_ENV) THREADS=$(ROUTE_THREADS) ROUTE_END_ITERATION=$(TOP_ROUTE_END_ITERATION) $(ROUTE_OPENROAD) flow/route.tcl 2>&1 | tee $(TOP)/logs/route.log
 
 # Top extraction by OpenRCX, timing on it and correlation to the global routes
 finish-top: $(TOP)/final/rte_top.spef

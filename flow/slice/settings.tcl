@@ -28,17 +28,15 @@ set max_clock_layer M6
 set min_clock_layer M2
 
 # Share of each layer's tracks held back from global routing
-set routing_layer_adjustments {M2 0.55 M3 0.4 M4 0.2 M5 0.15 M6 0.15}
-
-# Last pass of the detailed router
 #
-# In the fourth back-end run each of the first three passes took 59 to 84
-# minutes on 8 threads and left 21,750, 3,215 and 2,238 violations, and the
-# fourth left 1,649 at 40% of it. The router counts its passes from 0 and
-# stops after the one this names: a trial with 1 went on to a second pass.
-# With 5, six passes take about five hours on 14 threads and leave the rest
-# for an ECO pass on the routed database.
-set route_end_iteration 5
+# In the fourth back-end run global routing used 57.8% of M2 and 50.2% of M3
+# but 14.0% of M5 and 2.0% of M6, and M2 held most of the detailed router's
+# violations (7,569 of 21,750 after its first pass were end-of-line
+# keep-out). Holding back more of M2 and M3 moves wires up to the free layers.
+set routing_layer_adjustments {M2 0.65 M3 0.5 M4 0.2 M5 0.15 M6 0.15}
+
+# The detailed router's last pass is set in the Makefile, so that a new bound
+# redoes the route stage alone.
 
 # Placement density of the standard cells
 #
