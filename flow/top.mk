@@ -28,6 +28,7 @@ endif
 # Threads of the top's stages, pinned apart from the slice's so that a top run
 # beside a slice run leaves the slice's stamps alone
 TOP_THREADS ?= $(THREADS)
+TOP_ROUTE_THREADS ?= $(ROUTE_THREADS)
 TOP_OPENROAD = openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 TOP_ENV = $(OPENROAD_ENV) THREADS=$(TOP_THREADS) LEVEL=rte_top LEVEL_DIR=top BUILD_DIR=$(TOP) SDC=$(TOP_SDC) \
   SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) SLICE_VIEW_STAGE=$(SLICE_VIEW_STAGE)
@@ -131,10 +132,11 @@ $(TOP)/grt.odb: $(TOP)/grt.sum $(TOP)/cts.odb
 route-top: $(TOP)/route.odb
 
 $(TOP)/route.sum: $(TOP)/grt.sum FORCE
-	$(call stamp,$(TOP)/grt.sum $(TOP_BACKEND_SCRIPTS) flow/route.tcl,$(ROUTE_THREADS) $(TOP_ROUTE_END_ITERATION))
+	$(call stamp,$(TOP)/grt.sum $(TOP_BACKEND_SCRIPTS) flow/route.tcl,$(TOP_ROUTE_THREADS) $(TOP_ROUTE_END_ITERATION))
 
 $(TOP)/route.odb: $(TOP)/route.sum $(TOP)/grt.odb
-	$(TOP_ENV) THREADS=$(ROUTE_THREADS) ROUTE_END_ITERATION=$(TOP_ROUTE_END_ITERATION) $(ROUTE_OPENROAD) flow/route.tcl 2>&1 | tee $(TOP)/logs/route.log
+	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) ROUTE_END_ITERATION=$(TOP_ROUTE_END_ITERATION) \
+	  openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/route.tcl 2>&1 | tee $(TOP)/logs/route.log
 
 # Top extraction by OpenRCX, timing on it and correlation to the global routes
 finish-top: $(TOP)/final/rte_top.spef
