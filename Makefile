@@ -20,12 +20,14 @@ ROUTE_THREADS ?= $(THREADS)
 ROUTE_OPENROAD = openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
 
 # Last pass of detailed routing at each level, counted from 0 as the router
-# counts. In the fourth slice back end a pass took 59 to 84 minutes on 8
-# threads, and three passes left 2,238 violations for an ECO pass and
-# sign-off's drc to count; the route stage reports the figure. The bound is
-# part of the route stamps alone, so a new one redoes only that stage.
+# counts. Its first three passes reroute every net: in the fourth slice back
+# end each took 59 to 84 minutes on 8 threads and left 21,750, 3,215 and 2,238
+# violations. The top's first pass ran at about 10% in 9 minutes on 5
+# threads, so it gets one such pass; route_eco.tcl then repairs around the
+# violations alone. The bound is part of the route stamps alone, so a new one
+# redoes only that stage.
 SLICE_ROUTE_END_ITERATION ?= 2
-TOP_ROUTE_END_ITERATION ?= 2
+TOP_ROUTE_END_ITERATION ?= 0
 PYTHON ?= python3
 
 # Sources by level
