@@ -28,6 +28,11 @@ ROUTE_OPENROAD = openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
 # redoes only that stage.
 SLICE_ROUTE_END_ITERATION ?= 2
 TOP_ROUTE_END_ITERATION ?= 0
+
+# Last pass of the top's repair passes on its routed database (route_eco.tcl).
+# The router's count starts again at 0; passes 0 to 2 route only unrouted
+# nets there, and each later one reroutes the nets around the violations.
+TOP_ROUTE_ECO_END_ITERATION ?= 4
 PYTHON ?= python3
 
 # Sources by level
@@ -169,7 +174,7 @@ $(SLICE)/finish.sum: $(SLICE)/route.sum FORCE
 	$(call stamp,$(SLICE)/route.sum $(BACKEND_SCRIPTS) flow/finish.tcl flow/kit/fit_layer_rc.py $(SLICE_SDC_FILES),$(SLICE_SDC_FILES))
 
 $(SLICE)/final/rte_slice.spef: $(SLICE)/finish.sum $(SLICE)/route.odb
-	$(SLICE_ENV) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(SLICE)/logs/finish.log
+	$(SLICE_ENV) ROUTED_STAGE=route $(OPENROAD) flow/finish.tcl 2>&1 | tee $(SLICE)/logs/finish.log
 	$(PYTHON) flow/kit/fit_layer_rc.py --nets $(SLICE)/reports/net_rc.csv --kit-rc $(KIT_DIR)/layer_rc.tcl \
 	  --out $(SLICE)/reports/layer_rc_fit.txt 2>&1 | tee $(SLICE)/logs/layer_rc_fit.log
 

@@ -4,7 +4,8 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] $::env(LEVEL_DIR) settings.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 
-load_checkpoint $build_dir/route.odb
+# The routed database: route, or route_eco where a level repairs it further
+load_checkpoint $build_dir/$::env(ROUTED_STAGE).odb
 read_clocked_constraints
 set final_dir $build_dir/final
 
