@@ -32,7 +32,7 @@ TOP_ROUTE_END_ITERATION ?= 0
 # Last pass of the top's repair passes on its routed database (route_eco.tcl).
 # The router's count starts again at 0; passes 0 to 2 route only unrouted
 # nets there, and each later one reroutes the nets around the violations.
-TOP_ROUTE_ECO_END_ITERATION ?= 4
+TOP_ROUTE_ECO_END_ITERATION ?= 3
 PYTHON ?= python3
 
 # Sources by level
