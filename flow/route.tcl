@@ -51,7 +51,21 @@ if {$antenna_violations > 0} {
 puts "route: check_antennas is clean"
 
 # Fill every free site
-filler_placement $kit(fill_cells)
+#
+# The placer fills beside a cell only with a filler of the same threshold
+# implant, and stops with DPL-0050 when that flavour has none, so each filler
+# of the kit's list goes in every flavour that the libraries hold.
+set fillers {}
+foreach flavour {L R SL} {
+  foreach filler $kit(fill_cells) {
+    regsub {_[A-Z]+$} $filler "_$flavour" name
+    if {[[ord::get_db] findMaster $name] ne "NULL"} {
+      lappend fillers $name
+    }
+  }
+}
+puts "route: fillers $fillers"
+filler_placement $fillers
 connect_supplies
 set placement_messages ""
 set placement_failed [catch {tee -variable placement_messages -quiet {check_placement -verbose}} placement_error]
