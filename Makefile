@@ -22,17 +22,12 @@ ROUTE_OPENROAD = openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
 # Last pass of detailed routing at each level, counted from 0 as the router
 # counts. Its first three passes reroute every net: in the fourth slice back
 # end each took 59 to 84 minutes on 8 threads and left 21,750, 3,215 and 2,238
-# violations. The top's first pass ran at about 10% in 9 minutes on 5
-# threads, so it gets one such pass; route_eco.tcl then repairs around the
-# violations alone. The bound is part of the route stamps alone, so a new one
-# redoes only that stage.
+# violations. The top's first pass took 77 minutes on 5 threads and about an
+# hour on 8, so it gets that one pass for now. The bound is part of the route
+# stamps alone, so a new one redoes only that stage.
 SLICE_ROUTE_END_ITERATION ?= 2
 TOP_ROUTE_END_ITERATION ?= 0
 
-# Last pass of the top's repair passes on its routed database (route_eco.tcl).
-# The router's count starts again at 0; passes 0 to 2 route only unrouted
-# nets there, and each later one reroutes the nets around the violations.
-TOP_ROUTE_ECO_END_ITERATION ?= 3
 PYTHON ?= python3
 
 # Sources by level
@@ -64,7 +59,7 @@ SLICE_ENV = $(OPENROAD_ENV) LEVEL=rte_slice LEVEL_DIR=slice BUILD_DIR=$(SLICE) S
 BACKEND_SCRIPTS := flow/common.tcl flow/margins.tcl flow/backend.tcl flow/slice/settings.tcl
 
 .PHONY: all kit synth-slice floorplan-slice pdn-slice place-global-slice place-slice image-slice synth-top model ci-flow clean FORCE
-.PHONY: cts-slice grt-slice route-slice finish-slice gds-slice views-slice backend-slice
+.PHONY: cts-slice grt-slice route-slice finish-slice gds-slice views-slice image-route-slice backend-slice
 all: place-slice image-slice synth-top
 
 # Technology set-up
@@ -140,6 +135,13 @@ $(SLICE)/reports/place.png: $(SLICE)/place.odb flow/image.tcl
 	ODB=$(SLICE)/place.odb IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) flow/image.tcl 2>&1 | tee $(SLICE)/logs/image.log
 
+# Layout picture of the routed slice
+image-route-slice: $(SLICE)/reports/route.png
+
+$(SLICE)/reports/route.png: $(SLICE)/route.odb flow/image.tcl
+	ODB=$(SLICE)/route.odb IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) flow/image.tcl 2>&1 | tee $(SLICE)/logs/image_route.log
+
 # Slice clock tree, with setup and hold repair
 cts-slice: $(SLICE)/cts.odb
 
@@ -174,7 +176,7 @@ $(SLICE)/finish.sum: $(SLICE)/route.sum FORCE
 	$(call stamp,$(SLICE)/route.sum $(BACKEND_SCRIPTS) flow/finish.tcl flow/kit/fit_layer_rc.py $(SLICE_SDC_FILES),$(SLICE_SDC_FILES))
 
 $(SLICE)/final/rte_slice.spef: $(SLICE)/finish.sum $(SLICE)/route.odb
-	$(SLICE_ENV) ROUTED_STAGE=route $(OPENROAD) flow/finish.tcl 2>&1 | tee $(SLICE)/logs/finish.log
+	$(SLICE_ENV) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(SLICE)/logs/finish.log
 	$(PYTHON) flow/kit/fit_layer_rc.py --nets $(SLICE)/reports/net_rc.csv --kit-rc $(KIT_DIR)/layer_rc.tcl \
 	  --out $(SLICE)/reports/layer_rc_fit.txt 2>&1 | tee $(SLICE)/logs/layer_rc_fit.log
 
@@ -199,7 +201,7 @@ $(SLICE)/final/rte_slice.gds: $(SLICE)/gds.sum $(SLICE)/route.odb
 views-slice: slice-views
 
 # Slice back end from the placement to GDS and views
-backend-slice: finish-slice gds-slice views-slice
+backend-slice: finish-slice gds-slice views-slice image-route-slice
 
 # Top synthesis, with the slice as a black box
 synth-top: $(TOP)/synth/rte_top.v

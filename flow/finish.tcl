@@ -4,8 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] $::env(LEVEL_DIR) settings.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 
-# The routed database: route, or route_eco where a level repairs it further
-load_checkpoint $build_dir/$::env(ROUTED_STAGE).odb
+load_checkpoint $build_dir/route.odb
 read_clocked_constraints
 set final_dir $build_dir/final
 
@@ -38,22 +37,30 @@ foreach corner [lsort -unique [concat $kit(setup_corners) $kit(hold_corners)]] {
 }
 
 # Compare the global-route slack with the extracted one on the 1,000 worst endpoints
-set estimated {}
-set handle [open $reports_dir/grt_endpoints.tsv]
-while {[gets $handle line] >= 0} {
-  if {[string index $line 0] ne "#"} {
-    dict set estimated {*}[split $line \t]
+#
+# An endpoint can stand in the file once for each path group that reaches it
+# (a register's data pin under clk and under a set_max_delay from a port), so
+# each side keeps an endpoint's worst slack.
+proc read_worst_slacks {path} {
+  set slacks {}
+  set handle [open $path]
+  while {[gets $handle line] >= 0} {
+    if {[string index $line 0] eq "#"} {
+      continue
+    }
+    lassign [split $line \t] endpoint slack
+    if {![dict exists $slacks $endpoint] || $slack < [dict get $slacks $endpoint]} {
+      dict set slacks $endpoint $slack
+    }
   }
+  close $handle
+  return $slacks
 }
-close $handle
+set estimated [read_worst_slacks $reports_dir/grt_endpoints.tsv]
 set extracted {}
-set handle [open $reports_dir/rcx_endpoints.tsv]
-while {[gets $handle line] >= 0} {
-  if {[string index $line 0] ne "#"} {
-    lappend extracted [split $line \t]
-  }
+dict for {endpoint slack} [read_worst_slacks $reports_dir/rcx_endpoints.tsv] {
+  lappend extracted [list $endpoint $slack]
 }
-close $handle
 set worst [lrange [lsort -real -index 1 $extracted] 0 999]
 set within 0
 set compared 0

@@ -138,25 +138,14 @@ $(TOP)/route.odb: $(TOP)/route.sum $(TOP)/grt.odb
 	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) ROUTE_END_ITERATION=$(TOP_ROUTE_END_ITERATION) \
 	  openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/route.tcl 2>&1 | tee $(TOP)/logs/route.log
 
-# Top repair passes of the detailed router around the violations that the
-# route stage left, on its database
-route-eco-top: $(TOP)/route_eco.odb
-
-$(TOP)/route_eco.sum: $(TOP)/route.sum FORCE
-	$(call stamp,$(TOP)/route.sum $(TOP_BACKEND_SCRIPTS) flow/route_eco.tcl,$(TOP_ROUTE_THREADS) $(TOP_ROUTE_ECO_END_ITERATION))
-
-$(TOP)/route_eco.odb: $(TOP)/route_eco.sum $(TOP)/route.odb
-	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) ROUTE_ECO_END_ITERATION=$(TOP_ROUTE_ECO_END_ITERATION) \
-	  openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/route_eco.tcl 2>&1 | tee $(TOP)/logs/route_eco.log
-
 # Top extraction by OpenRCX, timing on it and correlation to the global routes
 finish-top: $(TOP)/final/rte_top.spef
 
-$(TOP)/finish.sum: $(TOP)/route_eco.sum FORCE
-	$(call stamp,$(TOP)/route_eco.sum $(TOP_BACKEND_SCRIPTS) flow/finish.tcl flow/kit/fit_layer_rc.py $(TOP_SDC_FILES),$(TOP_SDC_FILES))
+$(TOP)/finish.sum: $(TOP)/route.sum FORCE
+	$(call stamp,$(TOP)/route.sum $(TOP_BACKEND_SCRIPTS) flow/finish.tcl flow/kit/fit_layer_rc.py $(TOP_SDC_FILES),$(TOP_SDC_FILES))
 
-$(TOP)/final/rte_top.spef: $(TOP)/finish.sum $(TOP)/route_eco.odb
-	$(TOP_ENV) ROUTED_STAGE=route_eco $(TOP_OPENROAD) flow/finish.tcl 2>&1 | tee $(TOP)/logs/finish.log
+$(TOP)/final/rte_top.spef: $(TOP)/finish.sum $(TOP)/route.odb
+	$(TOP_ENV) $(TOP_OPENROAD) flow/finish.tcl 2>&1 | tee $(TOP)/logs/finish.log
 	$(PYTHON) flow/kit/fit_layer_rc.py --nets $(TOP)/reports/net_rc.csv --kit-rc $(KIT_DIR)/layer_rc.tcl \
 	  --out $(TOP)/reports/layer_rc_fit.txt 2>&1 | tee $(TOP)/logs/layer_rc_fit.log
 
@@ -168,10 +157,10 @@ gds-top: $(TOP)/final/rte_top.gds
 
 SLICE_GDS := $(SLICE)/final/rte_slice.gds
 
-$(TOP)/gds.sum: $(TOP)/route_eco.sum FORCE
-	$(call stamp,$(TOP)/route_eco.sum flow/stream.py $(wildcard $(SLICE_GDS)),$(PLATFORM_DIR) $(SLICE_GDS))
+$(TOP)/gds.sum: $(TOP)/route.sum FORCE
+	$(call stamp,$(TOP)/route.sum flow/stream.py $(wildcard $(SLICE_GDS)),$(PLATFORM_DIR) $(SLICE_GDS))
 
-$(TOP)/final/rte_top.gds: $(TOP)/gds.sum $(TOP)/route_eco.odb
+$(TOP)/final/rte_top.gds: $(TOP)/gds.sum $(TOP)/route.odb
 	@test -s $(SLICE_GDS) || { echo "gds-top: the slice GDS $(SLICE_GDS) is missing, run make gds-slice first"; exit 1; }
 	kit_files() { echo "source $(abspath $(KIT)); puts [concat $$1]" | tclsh; }; \
 	klayout -zz -r flow/stream.py \
@@ -186,7 +175,7 @@ $(TOP)/final/rte_top.gds: $(TOP)/gds.sum $(TOP)/route_eco.odb
 # Layout picture of the routed top
 image-route-top: $(TOP)/reports/route.png
 
-$(TOP)/reports/route.png: $(TOP)/route_eco.odb flow/top/image.py
+$(TOP)/reports/route.png: $(TOP)/route.odb flow/top/image.py
 	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/top/image.py -rd def_file=$(TOP)/final/rte_top.def -rd kit=$(KIT) \
 	  -rd lefs=$(SLICE_VIEWS)/rte_slice.lef -rd out=$@ 2>&1 | tee $(TOP)/logs/image_route.log
 

@@ -62,3 +62,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in at the floorplan and stitched after global placement"
+
+# credits
+[[allow]]
+what = "constant_output"
+names = ["crd_entries[1]"]
+reason = "slc_bank retires at most one entry a cycle, so the upper bit of the two-bit free-entry credit return is always 0; the port keeps the width of the top's per-slice credit inputs"
