@@ -97,6 +97,26 @@ foreach gate [$block getInsts] {
 }
 puts "clock: removed $dropped_buffers tree buffers and $dropped_loads dummy loads below the clock gates"
 
+# Keep the double-spacing rule on the clock port's own tree
+#
+# The tree builder takes each clock gate's output as the root of a tree of
+# its own, so -apply_ndr root_only gave the rule to all 512 link gates'
+# outputs too. In the fifth slice back end those outputs ran on M2 and M3 in
+# the densest part of the slice, and 478 of the 1,911 violations that the
+# detailed router left involved a clock net, most of them a gate's output.
+set cleared_rules 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  if {$gated_net ne "NULL" && [$gated_net getNonDefaultRule] ne "NULL"} {
+    $gated_net setNonDefaultRule NULL
+    incr cleared_rules
+  }
+}
+puts "clock: took the non-default rule off $cleared_rules clock gate outputs"
+
 # Tell whether a clock net comes from the clock port through tree buffers alone
 #
 # Leaves behind a link entry's clock gate also reach register clock pins, and
