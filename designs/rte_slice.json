@@ -63,7 +63,18 @@
   "seconds": 40,
   "instance": "dut.u_slice0",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=single",
+   "+test=nack",
+   "+test=timeout",
+   "+test=flush",
+   "+test=stale",
+   "+test=cumulative",
+   "+test=full",
+   "+test=reset_core",
+   "+test=reset_ahb",
+   "+test=regs",
+   "+test=cases"
   ],
   "timescale": "1ns/1ps"
  },

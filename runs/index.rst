@@ -134,6 +134,16 @@ overflow and DRC are blank until the stage that measures them has run.
      -
      - 44,290 placed cells, 49,075 at global route
 
+   * - :doc:`slice-backend-5`
+     - slice
+     - routed, extracted, streamed and signed off (SIGNOFF FAIL), frozen RTL
+     - +38.9 (routes), +51.4 (extracted)
+     - 0
+     - +5.8 (FF, routes), -0.5 (FF, extracted)
+     - 0
+     - 1,911 router violations after three passes; 76 shorts and 15 deck markers at sign-off
+     - 50,939 cells, 54.0% of the core routed
+
 .. toctree::
    :hidden:
 
@@ -145,4 +155,5 @@ overflow and DRC are blank until the stage that measures them has run.
    slice-backend-3
    top-backend-2
    slice-backend-4
+   slice-backend-5
    top-backend-3

@@ -486,3 +486,9 @@ sources.VSS = [
   ["M9", 276.000, 364.000], ["M9", 276.000, 368.000], ["M9", 284.000, 392.000], ["M9", 284.000, 396.000],
   ["M9", 284.000, 400.000], ["M9", 276.000, 392.000], ["M9", 276.000, 396.000], ["M9", 276.000, 400.000],
 ]
+
+# register bus
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the register block's widest register holds 16 bits, so write data above bit 15 is not stored, and the slave answers SEQ and NONSEQ transfers alike, so only htrans[1] is decoded"

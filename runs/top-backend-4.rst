@@ -1,0 +1,121 @@
+Top back end, fourth run
+========================
+
+This run took the top of the frozen RTL (commit 4c80b0d) on the 301.536 x
+414.72 um outline from synthesis to a routed, extracted and streamed top,
+from make up to the route (``make THREADS=8 TOP_THREADS=5 TOP_ROUTE_THREADS=8
+SLICE_VIEW_STAGE=grt route-top``), on views of the globally routed slice of
+:doc:`slice-backend-5` (``build/rte_slice/views_grt``). Each corner's view was
+written in a session of its own, from the SDC without its driving cell.
+Extraction, the GDS (with the routed slice's GDS merged in) and the picture
+ran by hand with make's commands; sign-off reads the routed slice's views.
+
+The top's detailed route ran one pass, since a pass costs about an hour here
+(77 minutes on 5 threads in a first attempt, whose fill step then stopped on
+DPL-0050 for want of RVT fillers; 49 minutes on 8 threads after the fix,
+beside the slice's route).
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at SS (ps)
+     - Hold WNS (ps)
+     - Figures
+   * - placement
+     - +26.6
+     -
+     - 44,512 cells, SLVT 14.9%
+   * - clock tree, before repair
+     - -21.3
+     - -151.6 (SS), -88.3 (FF)
+     - 1,218 tree buffers, 8,635 sinks, macro tree for the slices
+   * - clock tree, after repair
+     - +22.3
+     - -3.8 (SS), +8.0 (FF)
+     - 1,299 hold buffers
+   * - global route, before repair
+     - +9.5
+     - -22.8 (SS), -26.0 (FF)
+     - no overflow
+   * - global route, after repair
+     - +36.1
+     - -28.5 (SS), -46.4 (FF)
+     - 49,152 cells, 238 hold buffers, no overflow
+   * - detailed route, first pass
+     -
+     -
+     - 14,998 violations, 49 minutes on 8 threads (5 h 52 min of processor time)
+   * - extracted (OpenRCX), slice views from global route
+     - +50.1
+     - -13.2 (SS), -35.2 (FF)
+     - insertion delay at the top's registers 622.1 ps (SS), 375.2 ps (FF)
+
+Global routing used 32.9% of M2, 29.3% of M3, 26.9% of M4, 16.4% of M5,
+13.3% of M6 and 12.7% of M7 after the held-back share, with no overflow.
+
+The worst hold endpoint after global route (-46.4 ps at FF) is a scan input,
+``u_blocked.slice_set_ctx[4]_reg/SI``, whose capture clock passes a wire
+buffer that the tree builder's net repair put on a long leaf net (58 ps and
+63 ps on two stages); the hold repair did not reach it.
+
+Clock tree
+----------
+
+The top's registers are now clocked at up to 498 ps at SS after the tree, and
+the slices' clock pins at 187 ps, to which the views add the slice's own tree
+(about 290 ps at SS): the top's registers and the slices' registers meet
+within about 20 ps. The 805 ps of the third run's rehearsal is not seen here.
+
+Detailed route
+--------------
+
+``scripts/drc_summary.py`` on the router's report, in tiles of 37.7 x 51.8 um::
+
+    14998 violations in build/rte_top/reports/route_drc.rpt
+      Lef58EolKeepOut  M2     4065
+      Recheck          M2     3069
+      Recheck          M3     2207
+      Short            M2      855
+    by tile, north at the top:
+        411   578  2388   964   345   128     0     0
+        827  1296  2132  2386  1749   949   235    24
+         53     0     0    85     9     0     0     0
+         46     0     0    97     0     1     0     0
+         64     1     0   162    20     0    16     0
+          4     1     1     0    10     1     3    12
+          0     0     0     0     0     0     0     0
+          0     0     0     0     0     0     0     0
+
+Nearly all lie in the band of the top's own logic along the north edge,
+where its 49,000 cells stand in 101.52 um of height. In the slice the second
+and third passes took the count from 19,683 to 1,911; the top has not had
+them.
+
+.. image:: images/top_route_4.png
+   :width: 400
+
+Repair passes on the routed database
+------------------------------------
+
+A stage that ran the detailed router again on the routed top, to reach the
+router's cheaper later passes without its first three, was tried and
+removed. On a routed database the router runs its first three passes in its
+incremental mode, and the first of them had done 10% in 11 minutes on 8
+threads, as slow as a full pass, so it was stopped.
+
+Extraction and correlation
+--------------------------
+
+On the extracted routes the top reads +50.1 ps of setup at SS, and hold of
+-13.2 ps at SS and -35.2 ps at FF, on views of the globally routed slice.
+Global-route and extracted slack agree within 25 ps on 47.8% of the 1,000
+worst extracted setup endpoints, with the global route 25.3 ps pessimistic on
+average. The per-layer fit gives the kit's wire capacitance +3.6% over
+OpenRCX's on average, and its M2 and M3 resistance 30% and 12% high.
+
+Sign-off of this top, on the routed slice's views and GDS, is recorded in
+``runs/signoff.csv`` once it has run; see the README for its state.

@@ -6,19 +6,27 @@ and sends the copies again after a NACK or a time-out, in order per
 destination. It is built in ASAP7 at 800 MHz as four identical hardened slices
 (`rte_slice`) under one top (`rte_top`), with 14 SRAMs.
 
-![Placed top level with the frozen RTL on the outline of the freeze, top back end 3](runs/images/top_place_3.png)
+![Routed top level on views of the slice, top back end 4](runs/images/top_route_4.png)
 
-The design is **not signed off**. The RTL is frozen (below). The slice has
-been placed and globally routed without overflow on the core of the freeze
-(slice back end 4). Its detailed routing still takes about an hour a pass: it
-left 21,750 violations after the first pass, 3,215 after the second and 2,238
-after the third. A pass costs 7.5 to 11 hours of processor time on this
-machine; on 14 threads the first pass took 41 minutes against 59 on 8. It was stopped in its fourth
-pass, so no routed database was written. The route stage now stops after six
-passes and writes what it has. The top has been taken to global routing on views of
-the globally routed slice (top back end 3), as a rehearsal. There is
-therefore no routed database, GDS, extraction, timing view from a routed
-slice or full `signoff` run of either level yet.
+The design is **not signed off**. The RTL is frozen (below). Both levels now
+have a routed database, extraction, GDS and a full `signoff` run of the slice
+(slice back end 5, top back end 4):
+
+- The slice was routed in three passes of the detailed router, which left
+  1,911 violations (about an hour a pass on 10 threads). Its extracted setup
+  slack is +51.4 ps at SS and its hold -0.5 ps at FF on one SRAM input.
+  `signoff run signoff/rte_slice.toml` gave SIGNOFF FAIL, with 15 checks
+  passed and 12 failed; every miss stands in `signoff/pending`.
+- The top was routed in one pass on views of the globally routed slice, which
+  left 14,998 violations, most of them in the band of its own logic. Its
+  extracted setup slack is +50.1 ps at SS and its hold -35.2 ps at FF.
+  Its `signoff` run on the routed slice's views had not ended when this was
+  written.
+- The slice's route, extraction, GDS and views ran partly by hand with make's
+  commands, and the top's extraction and GDS too (see the run records), so
+  `make` will run those stages again.
+
+![Routed slice, slice back end 5](runs/images/slice_route_5.png)
 
 ## RTL freeze
 
@@ -37,38 +45,41 @@ The slice core follows from the third slice back-end run, whose cells grew
 145.152 x 146.88 um core to 52.6%. The top outline follows from the slice
 outline by the floorplan script's rules (10.368 and 10.8 um channels, a
 101.52 um band, a 93.744 um keep-out of 7.03%). Both outlines have now been
-placed (slice back end 4, top back end 3), and the slice's cells fill its
-core to 52.5% after placement; its routed utilization is not yet measured.
+placed (slice back end 4, top back end 3) and routed (slice back end 5, top
+back end 4). The routed slice fills its core to 54.0% with taps and SRAMs.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slice setup slack at SS | not negative at sign-off | +36.1 ps after placement, +54.5 ps after the tree, +31.8 ps after global route | slice back end 4 |
-| Slice hold slack | not negative at SS and FF | +13.6 ps (SS), +2.3 ps (FF) after global route | slice back end 4 |
-| Top setup slack at SS | not negative at sign-off | +24.2 ps after the tree, -9.3 ps after global route, on views of the globally routed slice | top back end 3 |
-| Slice and top global route | no overflow | 0 and 0 | slice back end 4, top back end 3 |
-| Slice detailed route | no violation | 21,750, 3,215 and 2,238 after the first three passes, then stopped in the fourth | slice back end 4 |
+| Slice setup slack at SS | not negative at sign-off | +38.9 ps after global route, +51.4 ps extracted; sign-off passes setup in every mode and corner | slice back end 5 |
+| Slice hold slack | not negative at SS and FF | +22.7 ps (SS), -0.5 ps (FF, one SRAM input, estimate) extracted and at sign-off | slice back end 5 |
+| Top setup slack at SS | not negative at sign-off | +36.1 ps after global route, +50.1 ps extracted, on views of the globally routed slice | top back end 4 |
+| Top hold slack | not negative at SS and FF | -13.2 ps (SS), -35.2 ps (FF) extracted, on views of the globally routed slice | top back end 4 |
+| Slice and top global route | no overflow | 0 and 0 | slice back end 5, top back end 4 |
+| Detailed route | no violation | slice 19,683, 2,763 and 1,911 after three passes; top 14,998 after one | slice back end 5, top back end 4 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF FAIL: 15 checks passed, 12 failed (`signoff/pending`) | slice back end 5 |
 | Spread throughput | at least 744 descriptors per 1,000 cycles | 1,000 | bench run `workload` |
 | Bursts to one slice | at least 744 descriptors per 1,000 cycles | 977 | bench run `full` |
 | One destination | at least 500 descriptors per 1,000 cycles | 724 | bench run `single` |
-| Coverage | 90% of lines and of branches | 99.26% and 99.07% | `signoff run --only coverage` at commit 1fba929 |
+| Coverage | 90% of lines and of branches | 99.26% and 99.07% at the top; 85.1% and 80.1% at the slice with one test of twelve | `signoff run --only coverage` at commit 1fba929; slice back end 5 |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 20 of 20 | `signoff run --only mutants` at commit 1fba929 |
-| Slice cells | about 24,000 | 50,635 synthesized, 48,047 placed, 50,973 after global route | slice back end 4 |
-| Top's own cells | about 16,000 | 44,290 placed, 49,075 after global route | top back end 3 |
-| SLVT share | at most 28% | slice 14.9%, top 14.9% after placement | slice back end 4, top back end 3 |
-| Slice utilization, routed | 54% | 52.5% after placement on the 143 x 145 um core | slice back end 4 |
+| Slice cells | about 24,000 | 50,635 synthesized, 48,047 placed, 50,939 routed | slice back end 5 |
+| Top's own cells | about 16,000 | 44,512 placed, 49,152 routed | top back end 4 |
+| SLVT share | at most 28% | slice 14.1% routed (`scripts/slvt_share.py`), top 14.9% after placement | slice back end 5, top back end 4 |
+| Slice utilization, routed | 54% | 54.0% of the 143 x 145 um core | slice back end 5 |
 | Channels between slices | at most 12 um | 10.368 and 10.8 um | top back end 3 |
 | Monitor keep-out | about 7% of the top outline | 7.03% | top back end 3 |
 | Scan shift through every chain | every chain passes | slice 10 of 10, top 50 of 50 through the slices | `make scan-shift-slice`, `make scan-shift-top` on the placed levels |
-| Static IR drop | slice 1.0%, top 1.5% | not run | |
-| Pre-route to extracted slack | within 25 ps on 90% of 1,000 endpoints | not run | |
+| Static IR drop | slice 1.0%, top 1.5% | slice not measured: sign-off's activity run fails on the final netlist (scan_out) | slice back end 5 |
+| Pre-route to extracted slack | within 25 ps on 90% of 1,000 endpoints | slice 74.8%, top 47.8% | slice back end 5, top back end 4 |
 
 Figures before detailed routing are estimates, and so is every figure on a
-path through an SRAM, whose view is typical only. Slice back end 4 ran on the
-frozen RTL (commit 4c80b0d) on the core of the freeze. Top back end 3 ran on
-the same RTL with views of that slice after global routing, so its timing
-will change once the slice is routed.
+path through an SRAM, whose view is typical only. Slice back end 5 ran on the
+frozen RTL (commit 4c80b0d) on the core of the freeze. Top back end 4 ran on
+the same RTL with views of that slice after global routing; its sign-off
+reads the routed slice's views, so the top's own figures above will change
+once it is rebuilt on them.
 The bench figures come from `signoff run --only bench` on the frozen RTL with the bench of commit 1fba929. The two mutants that survive (in `rte_merge` and `slc_record`) are thought unreachable from the ports, by an argument that has not been proved. The
 runs table is in [runs/index.rst](runs/index.rst).
 
