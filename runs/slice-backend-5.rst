@@ -92,7 +92,9 @@ the 512 link entries' clock gates, on M2 and M3, in the southern middle of the
 slice where the link entries sit. The tree builder takes each gate's output as
 the root of a tree of its own, and ``-apply_ndr root_only`` gave each of them
 the double-spacing rule: 516 nets of the routed slice carry one. The clock-tree
-stage now takes the rule off the gates' outputs; that change has not run yet.
+stage now takes the rule off the gates' outputs. On this run's placement that
+stage took it off 512 nets and gave the same slack; it has not been routed
+yet.
 
 .. image:: images/slice_route_5.png
    :width: 400
