@@ -88,6 +88,13 @@ load_ff = 6
 
 # reset release
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_slice0.rst_n", "u_slice1.rst_n", "u_slice2.rst_n", "u_slice3.rst_n"]
+modes = ["func"]
+reason = "each slice releases the core reset through its own two-stage synchronizer, which the slice's own sign-off checks as a reset crossing"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
@@ -102,28 +109,35 @@ reason = "test_mode hands the reset pins straight to the tester, bypassing the s
 # register-block handshakes
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.u_bus.config_request", "u_regs.u_bus.count_request"]
+from = ["u_regs.u_bus.config_request_reg", "u_regs.u_bus.count_request_reg"]
 reason = "request levels of the configuration and counter handshakes, hclk to clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.u_core.config_acknowledge", "u_regs.u_core.count_acknowledge"]
+from = ["u_regs.u_core.config_acknowledge_reg", "u_regs.u_core.count_acknowledge_reg"]
 reason = "acknowledge echoes of both handshakes, clk to hclk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset.stage2"]
+from = ["u_core_reset.stage2_reg"]
 reason = "core reset state into hclk for STATUS and the counter error response"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.u_bus.held_tick", "u_regs.u_bus.held_timeout", "u_regs.u_bus.held_backoff", "u_regs.u_bus.held_jitter", "u_regs.u_bus.held_retry", "u_regs.u_bus.count_index"]
-reason = "held in hclk until acknowledged and loaded in clk through clock gates whose enables follow from the synchronized requests"
+from = ["u_regs.u_bus.held_tick[*]_reg", "u_regs.u_bus.held_timeout[*]_reg", "u_regs.u_bus.held_backoff[*]_reg", "u_regs.u_bus.held_jitter[*]_reg", "u_regs.u_bus.held_retry[*]_reg", "u_regs.u_bus.held_resume_reg", "u_regs.u_bus.held_resume_ctx[*]_reg", "u_regs.u_bus.count_index[*]_reg"]
+reason = "held in hclk until acknowledged and loaded in clk through clock gates, or with the resume pulse's enable, that follow from the synchronized requests"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.u_core.count_value"]
+from = ["u_regs.u_core.count_value[*]_reg"]
 reason = "counter snapshot held until the next request and loaded in hclk through a clock gate on the synchronized acknowledge"
+
+# slice credits
+[[crossing]]
+scheme = "static"
+from = ["u_slice*.crd_entries"]
+to = ["crd_entries[*]_reg"]
+reason = "bit 1 of each slice's credit return is a constant 0 (the bank retires one entry a cycle), so its timing view gives that pin no arc and it reads as asynchronous; bit 0 is timed as a registered slice output"
 
 # scan
 [[inserted]]
