@@ -117,5 +117,43 @@ worst extracted setup endpoints, with the global route 25.3 ps pessimistic on
 average. The per-layer fit gives the kit's wire capacitance +3.6% over
 OpenRCX's on average, and its M2 and M3 resistance 30% and 12% high.
 
-Sign-off of this top, on the routed slice's views and GDS, is recorded in
-``runs/signoff.csv`` once it has run; see the README for its state.
+Sign-off
+--------
+
+``signoff run signoff/rte_top.toml -j 10 --record`` on this top, the routed
+slice's views and its GDS started at 22:05. When this record was written it
+had reported::
+
+    PASS  lock, size, design, equiv, placement, parasitics, corners, rtl, coverage
+    FAIL  structure    unread_input: ahb_htrans[0], ahb_hwdata[16..31]
+    FAIL  crossings    crossings named by net, which the routed netlist has renamed
+    FAIL  electrical   slew up to 0.5913 ns (at most 0.32) on 551 pins at SS,
+                       at long-wire buffers' inputs; 66 ports meet logic with no buffer
+    FAIL  slack        hold/func/SS: -0.070786 ns, u_slice3/rpl_ctx[1] to
+                       rpl_ctx[25]_reg/D, 128 of 18195 endpoints;
+                       hold/func/FF: -0.039344 ns, 37 endpoints
+
+Setup passes in every mode and corner. The hold misses run from the slices'
+outputs into the top's registers: the top was built and repaired on views of
+the slice after global route and is judged on the routed slice's views, as
+expected of a top built early. The structure and crossing misses came from the
+configuration. After the bus's unread inputs were allowed and the crossings
+were named by their registers (with entries for the slices' own reset
+synchronizers, the resume registers and the constant credit bit), ``signoff
+run --only structure,crossings`` and then ``--only crossings`` on the same
+top passed 7 of 7 and 13 of 13 items.
+
+Flat timing
+-----------
+
+``make flat-timing`` (both routed netlists, every copy's SPEF, the routed
+slice's views for the reference run) at SS::
+
+    flat_timing: 0 loaded nets without parasitics
+    flat_timing: 0 unconstrained endpoints
+    flat_timing: clock clk setup 15.7 ps hold -83.7 ps     (flat)
+    flat_timing: clock clk setup 54.1 ps hold -70.8 ps     (top on the views)
+    FAIL flat_timing: negative hold slack, worst -83.7 ps
+
+Flat setup is 38 ps worse than the views give; the path is in
+``build/checks/flat_timing/flat_ss.paths.txt`` and has not been read yet.

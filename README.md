@@ -21,7 +21,10 @@ have a routed database, extraction, GDS and a full `signoff` run of the slice
   left 14,998 violations, most of them in the band of its own logic. Its
   extracted setup slack is +50.1 ps at SS and its hold -35.2 ps at FF.
   Its `signoff` run on the routed slice's views had not ended when this was
-  written.
+  written; it had passed setup everywhere and failed hold by up to 70.8 ps
+  on paths out of the slices, since the top was built on the slice's earlier
+  views. Flat timing across both routed levels reads +15.7 ps of setup and
+  -83.7 ps of hold at SS.
 - The slice's route, extraction, GDS and views ran partly by hand with make's
   commands, and the top's extraction and GDS too (see the run records), so
   `make` will run those stages again.
@@ -73,6 +76,7 @@ back end 4). The routed slice fills its core to 54.0% with taps and SRAMs.
 | Scan shift through every chain | every chain passes | slice 10 of 10, top 50 of 50 through the slices | `make scan-shift-slice`, `make scan-shift-top` on the placed levels |
 | Static IR drop | slice 1.0%, top 1.5% | slice not measured: sign-off's activity run fails on the final netlist (scan_out) | slice back end 5 |
 | Pre-route to extracted slack | within 25 ps on 90% of 1,000 endpoints | slice 74.8%, top 47.8% | slice back end 5, top back end 4 |
+| Flat timing across the hierarchy | no negative slack | setup +15.7 ps, hold -83.7 ps at SS | `make flat-timing`, top back end 4 on slice back end 5 |
 
 Figures before detailed routing are estimates, and so is every figure on a
 path through an SRAM, whose view is typical only. Slice back end 5 ran on the
