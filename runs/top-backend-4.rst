@@ -155,5 +155,33 @@ slice's views for the reference run) at SS::
     flat_timing: clock clk setup 54.1 ps hold -70.8 ps     (top on the views)
     FAIL flat_timing: negative hold slack, worst -83.7 ps
 
-Flat setup is 38 ps worse than the views give; the path is in
-``build/checks/flat_timing/flat_ss.paths.txt`` and has not been read yet.
+At FF the flat run reads hold -53.5 ps against -39.3 ps on the views. Across
+the copies' ports the views disagree with flat timing far more than the
+issue's 25 ps, and in one direction at every copy: at SS, paths out of a
+slice have 145 to 171 ps less setup slack flat than on the views, and paths
+into a slice 75 to 108 ps more (at FF, 63 to 73 ps less and 19 to 39 ps
+more)::
+
+    path                                     flat      views difference
+    u_slice3 in setup                       337.3      248.8      +88.5
+    u_slice3 out setup                      353.9      524.5     -170.6
+    u_slice3 out hold                       -79.2      -70.8       -8.4
+
+That pattern fits a clock latency that the views' arcs leave out at the
+outputs and count at the inputs. It has not been traced yet, and until it is,
+the top's timing on the views cannot stand for the flat design. The paths are
+in ``build/checks/flat_timing/``.
+
+Sign-off, later items
+---------------------
+
+Before landing the run had also reported::
+
+    FAIL  macros       lef/rte_slice: 12 differences from the LEF that the layout was
+                       made with: the obstructions on LVTN, LVTP, RVTN, RVTP, SLVTN ...
+    FAIL  gatesim      final netlist: every test fails at the bench's check that
+                       scan_out stays low outside scan; test=timeout ends on the
+                       bench's own time limit on the synthesized and the final netlist
+
+The LEF differences are those between the abstract of the globally routed
+slice, which the top was built on, and that of the routed and filled slice.
