@@ -24,7 +24,8 @@ have a routed database, extraction, GDS and a full `signoff` run of the slice
   written; it had passed setup everywhere and failed hold by up to 70.8 ps
   on paths out of the slices, since the top was built on the slice's earlier
   views. Flat timing across both routed levels reads +15.7 ps of setup and
-  -83.7 ps of hold at SS.
+  -83.7 ps of hold at SS, and differs from the slice's views by up to 171 ps
+  at the slices' ports, which is not yet explained.
 - The slice's route, extraction, GDS and views ran partly by hand with make's
   commands, and the top's extraction and GDS too (see the run records), so
   `make` will run those stages again.
@@ -76,7 +77,7 @@ back end 4). The routed slice fills its core to 54.0% with taps and SRAMs.
 | Scan shift through every chain | every chain passes | slice 10 of 10, top 50 of 50 through the slices | `make scan-shift-slice`, `make scan-shift-top` on the placed levels |
 | Static IR drop | slice 1.0%, top 1.5% | slice not measured: sign-off's activity run fails on the final netlist (scan_out) | slice back end 5 |
 | Pre-route to extracted slack | within 25 ps on 90% of 1,000 endpoints | slice 74.8%, top 47.8% | slice back end 5, top back end 4 |
-| Flat timing across the hierarchy | no negative slack | setup +15.7 ps, hold -83.7 ps at SS | `make flat-timing`, top back end 4 on slice back end 5 |
+| Flat timing across the hierarchy | no negative slack; views within 25 ps of it | setup +15.7 ps and hold -83.7 ps at SS, hold -53.5 ps at FF; at the slices' ports flat and view timing differ by up to 171 ps | `make flat-timing`, top back end 4 on slice back end 5 |
 
 Figures before detailed routing are estimates, and so is every figure on a
 path through an SRAM, whose view is typical only. Slice back end 5 ran on the
