@@ -168,7 +168,11 @@ more)::
     u_slice3 out hold                       -79.2      -70.8       -8.4
 
 That pattern fits a clock latency that the views' arcs leave out at the
-outputs and count at the inputs. It has not been traced yet, and until it is,
+outputs and count at the inputs. The one flat path read so far (a hold path
+from ``u_slice3/u_ack.ret_desc[55]_reg`` to the top's ``retire_desc[343]_reg``)
+spends 98.3 ps between the top's last clock buffer and the slice's root
+buffer ``u_slice3/clkbuf_regs_0_clk``, on the net from the slice's clock pin
+to that buffer. It has not been traced further, and until it is,
 the top's timing on the views cannot stand for the flat design. The paths are
 in ``build/checks/flat_timing/``.
 
