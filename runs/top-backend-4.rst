@@ -189,3 +189,13 @@ Before landing the run had also reported::
 
 The LEF differences are those between the abstract of the globally routed
 slice, which the top was built on, and that of the routed and filled slice.
+
+Later still it reported::
+
+    PASS  exceptions, constrained, sdc
+    FAIL  clocks       slew/func/TT: 268.05 ps (at most 60), u_regs.u_core.cfg_resume_ctx[0]_reg/CLK;
+                       146 of 8627 pins over
+    FAIL  routing      4 of 41 items passed: the router's violations, by rule
+
+The run was still in its DRC, LVS, power, bench and mutant checks when this
+landed, so it wrote no verdict and no row of ``runs/signoff.csv``.
