@@ -62,7 +62,7 @@ SLICE_ENV = $(OPENROAD_ENV) LEVEL=rte_slice LEVEL_DIR=slice BUILD_DIR=$(SLICE) S
 BACKEND_SCRIPTS := flow/common.tcl flow/kit/layer_rc_fit.tcl flow/margins.tcl flow/backend.tcl flow/slice/settings.tcl
 
 .PHONY: all kit synth-slice floorplan-slice pdn-slice place-global-slice place-slice image-slice synth-top model ci-flow clean FORCE
-.PHONY: cts-slice grt-slice route-slice finish-slice gds-slice views-slice image-route-slice backend-slice
+.PHONY: cts-slice grt-slice route-slice eco-slice finish-slice gds-slice views-slice image-route-slice backend-slice
 all: place-slice image-slice synth-top
 
 # Technology set-up
@@ -141,8 +141,8 @@ $(SLICE)/reports/place.png: $(SLICE)/place.odb flow/image.tcl
 # Layout picture of the routed slice
 image-route-slice: $(SLICE)/reports/route.png
 
-$(SLICE)/reports/route.png: $(SLICE)/route.odb flow/image.tcl
-	ODB=$(SLICE)/route.odb IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+$(SLICE)/reports/route.png: $(SLICE)/eco.odb flow/image.tcl
+	ODB=$(SLICE)/eco.odb IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) flow/image.tcl 2>&1 | tee $(SLICE)/logs/image_route.log
 
 # Slice clock tree, with setup and hold repair
@@ -172,24 +172,37 @@ $(SLICE)/route.sum: $(SLICE)/grt.sum FORCE
 $(SLICE)/route.odb: $(SLICE)/route.sum $(SLICE)/grt.odb
 	$(SLICE_ENV) THREADS=$(ROUTE_THREADS) ROUTE_END_ITERATION=$(SLICE_ROUTE_END_ITERATION) $(ROUTE_OPENROAD) flow/route.tcl 2>&1 | tee $(SLICE)/logs/route.log
 
+# Slice repair on the extracted routes, with the touched nets routed again
+#
+# The routed checkpoint is extracted in a session of its own, since
+# extraction rewrites the routing in memory.
+eco-slice: $(SLICE)/eco.odb
+
+$(SLICE)/eco.sum: $(SLICE)/route.sum FORCE
+	$(call stamp,$(SLICE)/route.sum $(BACKEND_SCRIPTS) flow/extract.tcl flow/eco.tcl $(SLICE_SDC_FILES),$(SLICE_SDC_FILES) $(ROUTE_THREADS))
+
+$(SLICE)/eco.odb: $(SLICE)/eco.sum $(SLICE)/route.odb
+	$(SLICE_ENV) ROUTED_DB=$(SLICE)/route.odb SPEF=$(SLICE)/route.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(SLICE)/logs/eco_extract.log
+	$(SLICE_ENV) THREADS=$(ROUTE_THREADS) SPEF=$(SLICE)/route.spef $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(SLICE)/logs/eco.log
+
 # Slice extraction, timing on it and correlation to the global routes
 finish-slice: $(SLICE)/final/rte_slice.spef
 
-$(SLICE)/finish.sum: $(SLICE)/route.sum FORCE
-	$(call stamp,$(SLICE)/route.sum $(BACKEND_SCRIPTS) flow/finish.tcl flow/kit/fit_layer_rc.py $(SLICE_SDC_FILES),$(SLICE_SDC_FILES))
+$(SLICE)/finish.sum: $(SLICE)/eco.sum FORCE
+	$(call stamp,$(SLICE)/eco.sum $(BACKEND_SCRIPTS) flow/finish.tcl flow/kit/fit_layer_rc.py $(SLICE_SDC_FILES),$(SLICE_SDC_FILES))
 
-$(SLICE)/final/rte_slice.spef: $(SLICE)/finish.sum $(SLICE)/route.odb
-	$(SLICE_ENV) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(SLICE)/logs/finish.log
+$(SLICE)/final/rte_slice.spef: $(SLICE)/finish.sum $(SLICE)/eco.odb
+	$(SLICE_ENV) ROUTED_STAGE=eco $(OPENROAD) flow/finish.tcl 2>&1 | tee $(SLICE)/logs/finish.log
 	$(PYTHON) flow/kit/fit_layer_rc.py --nets $(SLICE)/reports/net_rc.csv --kit-rc $(KIT_DIR)/layer_rc.tcl flow/kit/layer_rc_fit.tcl \
 	  --out $(SLICE)/reports/layer_rc_fit.txt 2>&1 | tee $(SLICE)/logs/layer_rc_fit.log
 
 # Slice GDS, streamed by KLayout with the kit's layer map
 gds-slice: $(SLICE)/final/rte_slice.gds
 
-$(SLICE)/gds.sum: $(SLICE)/route.sum FORCE
-	$(call stamp,$(SLICE)/route.sum flow/stream.py,$(PLATFORM_DIR))
+$(SLICE)/gds.sum: $(SLICE)/eco.sum FORCE
+	$(call stamp,$(SLICE)/eco.sum flow/stream.py,$(PLATFORM_DIR))
 
-$(SLICE)/final/rte_slice.gds: $(SLICE)/gds.sum $(SLICE)/route.odb
+$(SLICE)/final/rte_slice.gds: $(SLICE)/gds.sum $(SLICE)/eco.odb
 	kit_files() { echo "source $(abspath $(KIT)); puts [concat $$1]" | tclsh; }; \
 	klayout -zz -r flow/stream.py \
 	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \

@@ -4,7 +4,12 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] $::env(LEVEL_DIR) settings.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 
-load_checkpoint $build_dir/route.odb
+# Read the routed checkpoint, or the repaired one where the level has a repair stage
+set routed_stage route
+if {[info exists ::env(ROUTED_STAGE)]} {
+  set routed_stage $::env(ROUTED_STAGE)
+}
+load_checkpoint $build_dir/$routed_stage.odb
 read_clocked_constraints
 set final_dir $build_dir/final
 
@@ -40,7 +45,9 @@ foreach corner [lsort -unique [concat $kit(setup_corners) $kit(hold_corners)]] {
 #
 # An endpoint can stand in the file once for each path group that reaches it
 # (a register's data pin under clk and under a set_max_delay from a port), so
-# each side keeps an endpoint's worst slack.
+# each side keeps an endpoint's worst slack. After a repair stage the
+# comparison takes the extracted slack from before the repair, which changed
+# the worst paths.
 proc read_worst_slacks {path} {
   set slacks {}
   set handle [open $path]
@@ -58,7 +65,11 @@ proc read_worst_slacks {path} {
 }
 set estimated [read_worst_slacks $reports_dir/grt_endpoints.tsv]
 set extracted {}
-dict for {endpoint slack} [read_worst_slacks $reports_dir/rcx_endpoints.tsv] {
+set extracted_endpoints $reports_dir/rcx_endpoints.tsv
+if {$routed_stage eq "eco"} {
+  set extracted_endpoints $reports_dir/eco_route_endpoints.tsv
+}
+dict for {endpoint slack} [read_worst_slacks $extracted_endpoints] {
   lappend extracted [list $endpoint $slack]
 }
 set worst [lrange [lsort -real -index 1 $extracted] 0 999]

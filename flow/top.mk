@@ -3,8 +3,8 @@
 TOP_SDC ?= constraints/rte_top.sdc
 TOP_SDC_FILES := $(TOP_SDC) $(wildcard constraints/rte_top.common.sdc)
 
-# The slice stage that the views come from: route (the routed slice and its
-# extracted parasitics) for sign-off, or place or grt for an early top. Early
+# The slice stage that the views come from: route (the routed slice after
+# its repair on the extracted routes, and its parasitics) for sign-off, or place or grt for an early top. Early
 # views go to a folder named by their stage, so that they never stand in for
 # the routed views that sign-off reads.
 SLICE_VIEW_STAGE ?= route
@@ -17,7 +17,7 @@ SLICE_VIEW_CORNERS := ss ff tt
 SLICE_VIEW_FILES := $(SLICE_VIEWS)/rte_slice.lef $(foreach corner,SS FF TT,$(SLICE_VIEWS)/rte_slice_$(corner).lib)
 ifeq ($(SLICE_VIEW_STAGE),route)
 SLICE_VIEW_SUM := $(SLICE)/finish.sum
-SLICE_VIEW_DB := $(SLICE)/route.odb
+SLICE_VIEW_DB := $(SLICE)/eco.odb
 SLICE_VIEW_SPEF := $(SLICE)/final/rte_slice.spef
 else
 SLICE_VIEW_SUM := $(SLICE)/$(SLICE_VIEW_STAGE).sum

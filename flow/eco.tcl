@@ -1,0 +1,443 @@
+# Repair on the extracted routes
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] $::env(LEVEL_DIR) settings.tcl]
+source [file join [file dirname [info script]] backend.tcl]
+
+load_checkpoint $build_dir/route.odb
+read_clocked_constraints
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
+set_parasitics
+set block [ord::get_db_block]
+
+# Read the extraction of the routed checkpoint at each corner
+foreach corner [lsort -unique [concat $kit(setup_corners) $kit(hold_corners)]] {
+  read_spef -corner $corner $::env(SPEF)
+}
+
+# Estimate the nets that the repairs change on Steiner trees
+#
+# Without a parasitics source the repairs fall back to wire-load models
+# (EST-0027) and see no wire on a new net. The global-routing and
+# detailed-routing sources stop repair_design with RSZ-0074, since the global
+# router holds no routes for nets that already have wires.
+est::set_parasitics_src placement
+
+# Count slew, capacitance and fanout violations
+proc count_electrical {stage} {
+  set text ""
+  tee -variable text -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  set counts {slew 0 capacitance 0 fanout 0}
+  set kind ""
+  foreach line [split $text \n] {
+    regexp {^max (slew|capacitance|fanout)} $line -> kind
+    if {[string match *VIOLATED* $line]} {
+      dict incr counts $kind
+    }
+  }
+  set line [format "%-10s violations: slew %d, capacitance %d, fanout %d" \
+    $stage [dict get $counts slew] [dict get $counts capacitance] [dict get $counts fanout]]
+  puts "electrical: $line"
+  set handle [open $::reports_dir/eco_electrical.txt a]
+  puts $handle $line
+  close $handle
+}
+
+# Report the routed checkpoint
+file delete -force $reports_dir/eco_electrical.txt
+report_corners eco_route
+count_electrical eco_route
+tee -file $reports_dir/eco_route_checks.txt -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+write_endpoint_slacks $reports_dir/eco_route_endpoints.tsv
+
+# Record each cell's footprint and place, and each net's pins
+#
+# A swap to another threshold-voltage flavour keeps the cell's outline and
+# pins, so the flavour is left out, and such a cell keeps its place and its
+# nets keep their wires. In a first run that counted it as a change, one
+# swap on the reset bound's path had two nets of 59 and 94 loads routed
+# again, and the bound came out 16 ps under its estimate.
+proc cell_state {inst} {
+  regsub {_[A-Z]+$} [[$inst getMaster] getName] "" footprint
+  return [list $footprint {*}[$inst getLocation] [$inst getOrient]]
+}
+proc net_state {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] {*}[cell_state $inst]]
+  }
+  return [lsort $pins]
+}
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+
+# Take the fillers out, so that new and larger cells find room
+remove_fillers
+set nets_before {}
+foreach net [$block getNets] {
+  dict set nets_before [$net getName] [net_state $net]
+}
+
+# Follow the repairs in the global router
+global_route -start_incremental
+
+# Repair slew, capacitance and fanout
+repair_design -slew_margin $slew_margin_percent
+
+# Find a stronger cell of the same function and threshold voltage
+proc stronger_cell {master_name} {
+  if {![regexp {^(.*)x([0-9]+)f?_(ASAP7_75t_[A-Z]+)$} $master_name -> function drive flavour]} {
+    return ""
+  }
+  set best ""
+  set best_drive 0
+  foreach cell [get_lib_cells -quiet */${function}x*_$flavour] {
+    set name [get_name $cell]
+    if {$name in $::kit(dont_use) || ![regexp "^${function}x(\[0-9\]+)f?_$flavour\$" $name -> candidate]} {
+      continue
+    }
+    if {$candidate > $drive && ($best eq "" || $candidate < $best_drive)} {
+      set best $name
+      set best_drive $candidate
+    }
+  }
+  return $best
+}
+
+# Find the tie cell at the root of a chain of buffers, if any
+proc tie_root {inst} {
+  while {1} {
+    set master [[$inst getMaster] getName]
+    if {[string match TIE* $master]} {
+      return $inst
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq "" || $input eq "NULL"} {
+      return ""
+    }
+    set driver ""
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst $driver
+  }
+}
+
+# Give each load of a constant net a tie cell of its own beside it
+#
+# Synthesis maps every constant to one tie cell, so a constant can reach SRAM
+# write-data pins and ports across the whole slice. In slice back end 8 one
+# such net of 66 SRAM pins read 758 ps of slew at SS, and splitting it under
+# two buffers still left 600 ps. A constant never switches, but the limit
+# holds on every net. A port stays on the original net.
+proc give_loads_own_ties {net tie loads} {
+  set block [ord::get_db_block]
+  set master [$tie getMaster]
+  set output ""
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      set output [$mterm getName]
+    }
+  }
+  foreach load $loads {
+    lassign $load iterm x y
+    set name eco_tie_[incr ::eco_ties]
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set tie_net [odb::dbNet_create $block ${name}_net]
+    [$inst findITerm $output] connect $tie_net
+    $iterm disconnect
+    $iterm connect $tie_net
+  }
+  puts "eco: [llength $loads] loads of [$net getName] now have ties of their own"
+
+  # Remove the driver chain that drives nothing now
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr others
+      }
+    }
+    if {$driver eq "" || $others > 0} {
+      break
+    }
+    set input ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    puts "eco: removed [$driver getName] and [$net getName], which drove nothing"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    if {$input eq "" || $input eq "NULL"} {
+      break
+    }
+    set net $input
+  }
+}
+set eco_ties 0
+
+# Split the nets that still break the slew limit on the extracted wires
+#
+# repair_design finds these nets on the extracted parasitics but rebuffers on
+# its own Steiner estimate, which reads their routed trees as fast. In slice
+# back end 7 a BUFx10 drove 54 loads over 207 um of M2 to M4 and 421 vias
+# (13.4 kOhm in all), 396 ps at SS once extracted. Each net with four loads
+# or more gets a buffer for each half of its loads, split at the median
+# across its longer side. A port net or a net with fewer loads gets a
+# stronger driver instead.
+proc split_slow_nets {} {
+  set text ""
+  tee -variable text -quiet {report_check_types -max_slew -violators}
+  set nets {}
+  foreach line [split $text \n] {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    set name [lindex $line 0]
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin ne ""} {
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    } else {
+      set net [[[ord::get_db_block] findBTerm $name] getNet]
+    }
+    if {[$net getSigType] eq "SIGNAL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  set split 0
+  set strengthened 0
+  set tied 0
+  dict for {name net} $nets {
+    if {[[ord::get_db_block] findNet $name] eq "NULL"} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set driver_inst [$driver getInst]
+    set driver_master [[$driver_inst getMaster] getName]
+    set tie [tie_root $driver_inst]
+    if {$tie ne ""} {
+      give_loads_own_ties $net $tie $loads
+      incr tied
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0 || [llength $loads] < 4} {
+      set stronger [stronger_cell $driver_master]
+      if {$stronger eq ""} {
+        puts "eco: no stronger cell for [$driver_inst getName] ($driver_master) on $name"
+        continue
+      }
+      $driver_inst swapMaster [[ord::get_db] findMaster $stronger]
+      incr strengthened
+      continue
+    }
+    set buffer $driver_master
+    if {![string match BUF* $buffer]} {
+      set buffer BUFx4_ASAP7_75t_L
+    }
+    set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+    set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+    set axis 2
+    if {[lindex $xs end] - [lindex $xs 0] > [lindex $ys end] - [lindex $ys 0]} {
+      set axis 1
+    }
+    set sorted [lsort -integer -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    set part 0
+    foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+      set pins {}
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        lassign $load iterm x y
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set x [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]]
+      set y [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]
+      # Name the buffer and its net apart: insert_buffer appends one number to
+      # both, and with equal names the SPEF's nodes of the net read as pins of
+      # the buffer, which the timer could not find (STA-1652).
+      insert_buffer -buffer_cell $buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins -location [list $x $y] \
+        -buffer_name eco_buffer_${split}_${part}_ -net_name eco_net_${split}_${part}_
+      incr part
+    }
+    incr split
+  }
+  puts "eco: split $split nets, gave $strengthened nets a stronger driver, gave the loads of $tied constant nets ties of their own"
+}
+split_slow_nets
+
+# Repair setup at the slow corner, the reset bound included, then hold at every hold corner
+#
+# Only the nets that the repairs change are estimated, and they are short,
+# so setup is repaired to a margin of 5 ps, well under the 30 ps by which
+# global route read optimistic on the 1,000 worst endpoints.
+set eco_setup_margin_ps 5
+repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -max_passes 6
+
+# Repair hold with the kit's hold buffers alone
+set other_buffers {}
+foreach cell [get_lib_cells -quiet {*/BUF* */HB*}] {
+  set name [get_name $cell]
+  if {$name ni $kit(hold_buffers) && $name ni $kit(dont_use)} {
+    lappend other_buffers $cell
+  }
+}
+set_dont_use $other_buffers
+repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations -max_buffer_percent 20
+unset_dont_use $other_buffers
+set_dont_use $kit(dont_use)
+connect_supplies
+report_corners eco_repair
+count_electrical eco_repair
+
+# Legalize the new and resized cells alone
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
+    lappend locked [list $inst [$inst getPlacementStatus]]
+    $inst setPlacementStatus LOCKED
+  }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [llength $locked]}] new or changed cells to legalize, [llength $locked] locked"
+detailed_placement
+foreach item $locked {
+  lassign $item inst status
+  $inst setPlacementStatus $status
+}
+set placement_messages ""
+set placement_failed [catch {tee -variable placement_messages -quiet {check_placement -verbose}} placement_error]
+if {$placement_failed} {
+  puts $placement_messages
+  stop "check_placement failed: $placement_error"
+}
+puts "placement: check_placement is clean"
+
+# Take the wires off every net whose pins changed or moved
+set touched 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_state $net]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+puts "eco: $touched nets to route again"
+
+# Route the touched nets globally, then in detail
+global_route -end_incremental -congestion_report_file $reports_dir/eco_congestion.rpt
+set drc_report $reports_dir/eco_drc.rpt
+if {$touched > 0} {
+  detailed_route \
+    -output_drc $drc_report \
+    -drc_report_iter_step 4 \
+    -verbose 1
+} else {
+  puts "eco: no net changed, so the routing stands"
+  set drc_report $reports_dir/route_drc.rpt
+}
+set violations 0
+set handle [open $drc_report]
+while {[gets $handle line] >= 0} {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr violations
+  }
+}
+close $handle
+puts "eco: $violations violations after detailed routing"
+if {$violations > 0} {
+  stop "the detailed router left $violations violations, see $drc_report"
+}
+
+# Check antennas
+set antenna_report $reports_dir/eco_antennas.txt
+set antenna_violations [check_antennas -report_file $antenna_report]
+if {$antenna_violations > 0} {
+  stop "$antenna_violations antenna violations, see $antenna_report"
+}
+puts "eco: check_antennas is clean"
+
+# Fill every free site in each threshold flavour, as the route stage does
+set fillers {}
+foreach flavour {L R SL} {
+  foreach filler $kit(fill_cells) {
+    regsub {_[A-Z]+$} $filler "_$flavour" name
+    if {[[ord::get_db] findMaster $name] ne "NULL"} {
+      lappend fillers $name
+    }
+  }
+}
+filler_placement $fillers
+connect_supplies
+set placement_messages ""
+set placement_failed [catch {tee -variable placement_messages -quiet {check_placement -verbose}} placement_error]
+if {$placement_failed} {
+  puts $placement_messages
+  stop "check_placement failed after fill: $placement_error"
+}
+puts "placement: check_placement is clean after fill"
+
+# Write the checkpoint and the final database before extraction, which drops the router's patches
+save_checkpoint eco
+set final_dir $build_dir/final
+file mkdir $final_dir
+write_db $final_dir/$level.odb
+write_def $final_dir/$level.def
+write_verilog $final_dir/$level.v
+puts "eco: wrote $final_dir/$level.odb and .def"
+
+# Extract the repaired routes and report them
+set rules $kit(platform)/rcx_patterns.rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rules
+write_spef $build_dir/eco.spef
+foreach corner [lsort -unique [concat $kit(setup_corners) $kit(hold_corners)]] {
+  read_spef -corner $corner $build_dir/eco.spef
+}
+report_corners eco
+count_electrical eco
+tee -file $reports_dir/eco_checks.txt -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
