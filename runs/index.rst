@@ -174,6 +174,16 @@ overflow and DRC are blank until the stage that measures them has run.
      - 0 router violations after six passes
      - 50,395 cells, 53.9% of the core routed
 
+   * - :doc:`slice-backend-8`
+     - slice
+     - routed clean, ECO, not signed off; candidate RTL and fanout limit not landed
+     - +35.4 (routes), +24.6 (extracted after ECO)
+     - 0
+     - +8.3 (FF, routes), +9.7 (FF, extracted)
+     - 0
+     - 0 router violations after seven passes
+     - 51,022 cells, 55.2% of the core routed
+
 .. toctree::
    :hidden:
 
@@ -190,3 +200,4 @@ overflow and DRC are blank until the stage that measures them has run.
    top-backend-4
    slice-backend-6
    slice-backend-7
+   slice-backend-8

@@ -25,6 +25,12 @@ routed database, extraction, GDS and a full `signoff` run with its figures in
   Slice back end 7 repeated it on tree and global-route margins taken from
   these losses: routed clean, the reset bound at -8.0 ps and the register
   paths at +28.4 ps extracted; it has not been signed off.
+- The slice flow has a scripted ECO stage after detailed routing, which
+  repairs on the OpenRCX extraction and routes the touched nets again.
+  Slice back end 8 tried it with a candidate RTL change and a fanout limit,
+  neither of which has landed: routed clean, +24.6 ps of setup at SS and
+  +9.7 ps of hold at FF once extracted after the ECO, 98.4% global-route
+  correlation, and 55.2% of the core against the 54% target.
 - The top (top back end 4, on views of the slice after global route, signed
   off on slice back end 5's views) gave SIGNOFF FAIL with 18 checks passed:
   hold -88.9 ps at SS on paths out of the slices, 677 LVS shorts and 689 DRC
@@ -73,28 +79,56 @@ are not fixed:
   cycles. On the RTL with random seeds the bench's `timeout` test failed on
   14 of 45 seeds (seeds 3, 4, 6, 8, 13, 14, 18, 19, 31, 36, 37, 38 and 40,
   the replay 77 to 92 cycles after sending against 76), and with seed 4 the
-  blocked bit came 73 cycles after the timer load. At one descriptor a cycle
-  with 1% loss, single expiries waited up to 234 cycles in a probe bench.
-  `signoff`'s bench check runs the RTL with seed 1 only, which passes; its
-  gate-level run of the synthesized top failed the same way with seed 3. Two
-  trial changes to the pick were each incomplete (one broke `reset_core`),
-  so the fix is still to be designed; it must keep the rule of the
-  specification's *Time-out* section that an ACK with progress in the cycle
-  of an expiry wins.
+  blocked bit came 73 cycles after the timer load. `signoff`'s bench check
+  runs the RTL with seed 1 only, which passes; its gate-level run failed the
+  same way with seed 3. A candidate change that takes an expiry ahead of
+  ACKs and NACKs (except one of its own context at the head of their queue)
+  was built and simulated but has not landed, because it showed three more
+  problems:
+  - The expiry then overtakes an ACK or NACK of its own context that is
+    queued behind others, so a time-out can follow an ACK that brought
+    progress (`reset_core` with seed 2: the ACK arrived at cycle 979, the
+    time-out ran at 986). The ACK queue in `slc_ack` must report whether it
+    holds the expiring context; with that added, `reset_core` passed 18 of
+    20 seeds against 20 of 20 on the committed RTL.
+  - `reset_core` runs 80% load over 256 contexts with a time-out of 48 to 64
+    cycles, far under the specification's minimum time-out, and once expiries
+    are no longer starved it records 147 to 212 time-outs.
+  - `slc_replay` drops a record that is appended in the cycle in which a
+    one-entry walk reads its last head, and then asks for the clear, so a
+    newer descriptor follows the replayed head ("skipped PSN" in
+    `reset_core` with seed 2).
+  Timed from the lost descriptor's `pe_` transfer by the blocked bit at the
+  ports, the slice's own path (timer load, expiry offer, execution and the
+  top's blocked bit) takes about 14 of the 16 cycles of the bound, so two
+  cycles of waiting for the retire pipeline reach 80 or 81 cycles against
+  80. The specification must say whether the 16 cycles count from the timer
+  load or from the `pe_` transfer before the bench can judge this.
 - **The bench's time-out probe assumes an idle replay walker.** A slice
   replays one context at a time (*Replay order*), so a probe whose expiry
   waits behind another context's walk arrives later than the probe's window
   allows even when the time-out itself is within its bound (seed 3: the
-  blocked bit 61 cycles after sending, the replay at 87).
+  blocked bit 61 cycles after sending, the replay at 87). A probe that judges
+  the blocked bit at the ports instead, by offering more descriptors of the
+  context around the bound, was written with the candidate change and has
+  not landed with it.
+- **Synthesis maps every constant to one tie cell.** In slice back end 8 one
+  constant net reached 66 SRAM write-data pins and a port buffer with 758 ps
+  of slew at SS. The `eco` stage now gives each load of such a net a tie of
+  its own; the flow does not yet split tie nets before placement.
 - **The slice's timing views are optimistic.** OpenSTA's
   `write_timing_model` sets the SDC's derates aside, and an output driven by
   an INVx1 into 20 fF of top wire read 58 ps less in the view than on the
   slice. The top SDC applies its 5% to the views; flat timing remains the
   check of the rest.
 - **Global route is optimistic on the fitted RC.** The slice's global route
-  reads 26.5 ps more slack than extraction on the mean of the 1,000 worst
-  endpoints, though the fitted layers match OpenRCX to 1.7%; the cause is
-  not found, and the tree and global-route margins now carry the loss.
+  reads 29.9 ps more slack than extraction on the mean of the 1,000 worst
+  endpoints (slice back end 7), nearly all of them on the reset bound. The
+  cause is the resistance between a driver and each load on nets of 20 loads
+  and more, which OpenRCX reads 1.27 times the estimate. Holding nets to 32
+  loads gave 98.4% within 25 ps in slice back end 8, but adds about 100 um2
+  of buffers, which takes the committed RTL's projected utilization to 54.5%
+  and over the 54% target, so the limit has not landed.
 
 ## Targets and results
 
