@@ -97,6 +97,62 @@ dict for {name origin} $slice_origins {
   place_macro -macro_name $name -location [list [to_um $x] [to_um $y]] -orientation R0
 }
 
+# Close the margins that the slice abstract leaves open below M7 along the die's edges
+#
+# The abstract obstructs the slice's core only, so strips 1.08 um wide on its
+# west and east sides and 2.05 um high at its south side stay open on M1 to
+# M6. In the fourth top back end the global router ran nets from the channel
+# to the band up the strips along the die's west edge on M3, up to 157 um,
+# and the buffers at their ends read up to 0.591 ns of slew once extracted.
+# The strips beside the channels stay open: closed too, they took a fifth of
+# the channels' tracks, and global routing went on past 17 extra passes
+# against 3 in the fourth run.
+set slice_strips 0
+foreach layer [[$db getTech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} {
+    continue
+  }
+  set covered {}
+  foreach box [$slice_master getObstructions] {
+    if {[$box getTechLayer] eq $layer} {
+      if {$covered eq ""} {
+        set covered [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } else {
+        lassign $covered x1 y1 x2 y2
+        set covered [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+          [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+      }
+    }
+  }
+  if {$covered eq ""} {
+    continue
+  }
+  lassign $covered x1 y1 x2 y2
+  set strips [list \
+    west [list 0 0 $x1 $slice_height] \
+    east [list $x2 0 $slice_width $slice_height] \
+    south [list $x1 0 $x2 $y1] \
+    north [list $x1 $y2 $x2 $slice_height]]
+  foreach name $slices {
+    lassign [[$block findInst $name] getOrigin] origin_x origin_y
+    foreach {side strip} $strips {
+      lassign $strip low_x low_y high_x high_y
+      set low_x [expr {$origin_x + $low_x}]
+      set high_x [expr {$origin_x + $high_x}]
+      set low_y [expr {$origin_y + $low_y}]
+      set high_y [expr {$origin_y + $high_y}]
+      set on_edge [dict get [dict create west [expr {$low_x == 0}] east [expr {$high_x == $die_width}] \
+        south [expr {$low_y == $south_y}] north 0] $side]
+      if {$high_x <= $low_x || $high_y <= $low_y || !$on_edge} {
+        continue
+      }
+      odb::dbObstruction_create $block $layer $low_x $low_y $high_x $high_y
+      incr slice_strips
+    }
+  }
+}
+puts "slices: closed $slice_strips open margins of the slice abstract along the die's edges to routing"
+
 # Keep the placer's logic out of the channels
 #
 # Filled with logic, the channel between u_slice2 and u_slice3 overflowed on
