@@ -229,6 +229,214 @@ foreach iterm $sram_clock_pins {
 read_clocked_constraints
 check_constraints
 estimate_parasitics -placement
+
+# Drive each hardened block's clock pin from a buffer beside it
+#
+# A block's clock pin carries its own 124 um net to its root buffers, 18 fF
+# in its view. The tree builder drove the two south slices' pins from one
+# buffer in the channel between the north slices, over about 170 um each,
+# and they read 570 ps of slew at TT against the 60 ps limit.
+set block_buffer_master [[ord::get_db] findMaster $kit(cts_root)]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $kit(macros)} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isClocked] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set box [$inst getBBox]
+    set outward [expr {round(($macro_halo + 1.0) * [$block getDbUnitsPerMicron])}]
+    set sides [list \
+      [expr {$pin_x - [$box xMin]}] [list [expr {[$box xMin] - $outward}] $pin_y] \
+      [expr {[$box xMax] - $pin_x}] [list [expr {[$box xMax] + $outward}] $pin_y] \
+      [expr {$pin_y - [$box yMin]}] [list $pin_x [expr {[$box yMin] - $outward}]] \
+      [expr {[$box yMax] - $pin_y}] [list $pin_x [expr {[$box yMax] + $outward}]]]
+    set location [lindex [lsort -integer -stride 2 -index 0 $sides] 1]
+    set name "[$inst getName]_[[$iterm getMTerm] getName]_buffer"
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    insert_buffer -buffer_cell [lindex [get_lib_cells */$kit(cts_root)] 0] -load_pins $pin \
+      -location [lmap value $location {expr {$value / double([$block getDbUnitsPerMicron])}}] \
+      -buffer_name $name -net_name ${name}_net
+    [$iterm getNet] setSigType CLOCK
+    puts [format "clock: drove %s/%s from %s at (%.1f, %.1f)" [$inst getName] [[$iterm getMTerm] getName] \
+      [[[[$iterm getNet] getFirstOutput] getInst] getName] {*}[lmap value $location {expr {$value / double([$block getDbUnitsPerMicron])}}]]
+  }
+}
+estimate_parasitics -placement
+
+# Bring the register tree and the hardened blocks' flops together
+#
+# The tree builder balances a block's clock pin against the register tree by
+# the max_clock_tree_path of the block's view, with delay buffers. In the
+# fourth top back end it put 17 of them ahead of the register tree's root and
+# up to 9 ahead of the slices: the top's registers were clocked at a mean of
+# 622 ps at SS and the slices' flops at 420 to 580 ps, and hold from the
+# slices into the top failed by 89 ps. A slice's output flops sit at the late
+# end of its tree, so each block's flops are taken as its pin's arrival plus
+# that insertion. At the slow corner, the latest group (the registers' mean,
+# or one block) loses the delay buffer nearest to it while it and every other
+# group behind that buffer lie more than half a buffer past the earliest.
+set setup_corner [lindex $kit(setup_corners) 0]
+proc view_insertion {master corner} {
+  foreach path $::kit(libs,$corner) {
+    if {[file extension $path] ne ".lib"} {
+      continue
+    }
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    if {![regexp "cell \\(\"$master\"\\)" $text]} {
+      continue
+    }
+    if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\);\s*\}\s*cell_fall\(scalar\) \{\s*values\("([0-9.]+)"\);} $text all rise fall]} {
+      stop "no max_clock_tree_path for $master in $path"
+    }
+    return [expr {($rise + $fall) / 2.0}]
+  }
+  stop "no view of $master at $corner"
+}
+proc clock_pins_below {net tree_masters} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$master in $tree_masters || [string match ICG* $master]} {
+      set output [[$inst getFirstOutput] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[clock_pins_below $output $tree_masters]
+      }
+    } elseif {[$iterm isClocked] && ![[$inst getMaster] isBlock]} {
+      lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $found
+}
+proc clock_path {iterm} {
+  set path {}
+  set net [$iterm getNet]
+  while {[$net getFirstOutput] ne "NULL"} {
+    set inst [[$net getFirstOutput] getInst]
+    lappend path $inst
+    set net [[$inst getFirstInput] getNet]
+  }
+  return $path
+}
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  while {[$net getFirstOutput] ne "NULL"} {
+    set net [[[[$net getFirstOutput] getInst] getFirstInput] getNet]
+  }
+  return $net
+}
+proc pin_arrival {iterm} {
+  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+set sinks [dict create]
+set insertions [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $kit(macros)} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isClocked] && [$iterm getNet] ne "NULL"} {
+        dict set sinks [$inst getName] $iterm
+        dict set insertions [$inst getName] [view_insertion [[$inst getMaster] getName] $setup_corner]
+      }
+    }
+  }
+}
+if {[dict size $sinks] > 0} {
+  set block_source [clock_source [lindex [dict values $sinks] 0]]
+  set tree_root ""
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_regs_* [$inst getName]] && [clock_source [$inst getFirstInput]] eq $block_source} {
+      set tree_root $inst
+    }
+  }
+  if {$tree_root eq ""} {
+    stop "found no register tree root on the blocks' clock"
+  }
+  set register_pins [clock_pins_below [[$tree_root getFirstOutput] getNet] $tree_masters]
+  dict set sinks registers [$tree_root getFirstInput]
+  set buffer_delay 0
+  dict for {name iterm} $sinks {
+    foreach inst [clock_path $iterm] {
+      if {$buffer_delay == 0 && [string match delaybuf_* [$inst getName]]} {
+        set buffer_delay [expr {[get_property [get_pins [$inst getName]/Y] arrival_max_rise] - [get_property [get_pins [$inst getName]/A] arrival_max_rise]}]
+      }
+    }
+  }
+  set removed 0
+  while {1} {
+    set arrivals [dict create]
+    dict for {name iterm} $sinks {
+      if {$name eq "registers"} {
+        set sum 0.0
+        foreach pin $register_pins {
+          set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+        }
+        dict set arrivals $name [expr {$sum / [llength $register_pins]}]
+      } else {
+        dict set arrivals $name [expr {[pin_arrival $iterm] + [dict get $insertions $name]}]
+      }
+    }
+    set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+    set line {}
+    dict for {name arrival} $arrivals {
+      lappend line [format "%s %.1f" $name $arrival]
+    }
+    puts "clock: at $setup_corner [join $line {, }] ps"
+
+    # Find the latest group whose nearest delay buffer drives only late groups
+    set nearest ""
+    foreach {name arrival} [lsort -stride 2 -index 1 -real -decreasing $arrivals] {
+      if {$arrival - $earliest <= $buffer_delay / 2.0} {
+        break
+      }
+      set candidate ""
+      foreach inst [clock_path [dict get $sinks $name]] {
+        if {[string match delaybuf_* [$inst getName]]} {
+          set candidate $inst
+          break
+        }
+      }
+      if {$candidate eq ""} {
+        continue
+      }
+      set behind_late 1
+      dict for {other iterm} $sinks {
+        if {$candidate in [clock_path $iterm] && [dict get $arrivals $other] - $earliest <= $buffer_delay / 2.0} {
+          set behind_late 0
+        }
+      }
+      if {$behind_late} {
+        set nearest $candidate
+        break
+      }
+    }
+    if {$nearest eq ""} {
+      break
+    }
+
+    # Take it off
+    set input_net [[$nearest findITerm A] getNet]
+    set output_net [[$nearest findITerm Y] getNet]
+    foreach load [$output_net getITerms] {
+      if {[$load getInst] ne $nearest} {
+        $load disconnect
+        $load connect $input_net
+      }
+    }
+    odb::dbInst_destroy $nearest
+    odb::dbNet_destroy $output_net
+    incr removed
+    estimate_parasitics -placement
+  }
+  puts "clock: took $removed delay buffers off the tree"
+}
 report_corners cts_tree
 
 # Legalize the tree buffers
