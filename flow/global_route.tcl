@@ -49,6 +49,28 @@ if {$placement_failed} {
 }
 puts "placement: check_placement is clean"
 
+# Repair once more on the rerouted nets
+#
+# Legalizing the repair moved buffers that it had put over a slice by up to
+# 74 um. In the fourth top back end the repair had left no slew violation,
+# yet seven long-wire buffers' inputs read up to 436 ps after legalization
+# against the limit of 320 ps, and hold fell from +10 to -46 ps at FF.
+estimate_parasitics -global_routing
+report_corners grt_legal
+global_route -start_incremental
+repair_design -slew_margin $slew_margin_percent
+repair_stage_timing grt
+connect_supplies
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports_dir/grt_congestion_final.rpt
+set placement_messages ""
+set placement_failed [catch {tee -variable placement_messages -quiet {check_placement -verbose}} placement_error]
+if {$placement_failed} {
+  puts $placement_messages
+  stop "check_placement failed: $placement_error"
+}
+puts "placement: check_placement is clean"
+
 # Report timing on the final routes
 estimate_parasitics -global_routing
 report_corners grt
