@@ -25,11 +25,12 @@ ROUTE_OPENROAD = openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
 # violations. Once the link clock gates' outputs lost the double-spacing rule,
 # the slice's first pass took 17 minutes on 10 threads and left 14,367, so the
 # slice gets seven passes; the later ones reroute only around violations.
-# The top's first pass took 77 minutes on 5 threads and about an hour on 8,
-# so it gets that one pass for now. The bound is part of the route stamps
-# alone, so a new one redoes only that stage.
+# The top's first pass took 77 minutes on 5 threads and about an hour on 8
+# and left 14,998 violations, about as many as the slice's first, so it gets
+# eight. The router stops early once a pass leaves none. The bound is part of
+# the route stamps alone, so a new one redoes only that stage.
 SLICE_ROUTE_END_ITERATION ?= 6
-TOP_ROUTE_END_ITERATION ?= 0
+TOP_ROUTE_END_ITERATION ?= 7
 
 PYTHON ?= python3
 
