@@ -184,6 +184,16 @@ overflow and DRC are blank until the stage that measures them has run.
      - 0 router violations after seven passes
      - 51,022 cells, 55.2% of the core routed
 
+   * - :doc:`top-backend-5`
+     - top
+     - global route on the routed slice's views; detailed route after one pass
+     - +59.6 (registers, routes), -444.1 (scan_en to scan_out, flow SDC only)
+     -
+     - +10.0 (FF, routes)
+     - 0
+     - 14,365 router violations after one pass
+     - 47,925 cells
+
 .. toctree::
    :hidden:
 
@@ -201,3 +211,4 @@ overflow and DRC are blank until the stage that measures them has run.
    slice-backend-6
    slice-backend-7
    slice-backend-8
+   top-backend-5
