@@ -1,7 +1,7 @@
 Top back end, fifth run
 =======================
 
-This run took the top of the frozen RTL from synthesis to a routed top on
+This run took the top of the frozen RTL from synthesis into detailed routing on
 the views of the routed and extracted slice of :doc:`slice-backend-7`
 (``build/rte_slice/views``, each corner written in a session of its own),
 with ``make THREADS=6 ROUTE_THREADS=8 TOP_THREADS=6 TOP_ROUTE_THREADS=6
