@@ -35,7 +35,11 @@ routed database, extraction, GDS and a full `signoff` run with its figures in
   off on slice back end 5's views) gave SIGNOFF FAIL with 18 checks passed:
   hold -88.9 ps at SS on paths out of the slices, 677 LVS shorts and 689 DRC
   markers at the router's remaining violations after one pass, slew, clock
-  slew and no gate-level activity.
+  slew and no gate-level activity. Top back end 5, on the routed views of
+  slice back end 7, balances its register tree against the slices' flops and
+  buffers each slice clock pin: at global route it meets setup on the
+  registers (+59.6 ps at SS) and hold (+10.0 ps at FF) with no overflow, and
+  its first detailed-route pass left 14,365 violations.
 - Flat timing across both routed levels fails hold (-83.7 ps at SS). Its
   difference from the views at the slices' ports is explained: port budgets
   have another reference when read flat, the views carry no derate (the top
