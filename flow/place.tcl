@@ -26,6 +26,11 @@ buffer_scan_enable scan_en $scan_enable_tile $scan_enable_group
 # dont-touch: the repairs do not remove a buffer on a port net, and hold
 # repair stopped with RSZ-3009 on a port whose only load was a dont-touch
 # buffer.
+#
+# An output port also gets a buffer of its own when its driver feeds other
+# cells. Synthesis drives rpl_ctx[k] through a buffer from blk_clr_ctx[k],
+# and in the sixth slice back end an INVx1 drove both that buffer and the
+# blk_clr_ctx[4] port wire, whose slew reached 0.376 ns against 0.32 ns.
 proc buffer_bare_ports {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster [lindex $::kit(buffer) 0]]
@@ -37,6 +42,7 @@ proc buffer_bare_ports {} {
     }
     set clocked 0
     set bare 0
+    set loads 0
     foreach iterm [$net getITerms] {
       if {[$iterm isClocked]} {
         set clocked 1
@@ -44,6 +50,12 @@ proc buffer_bare_ports {} {
       if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
         set bare 1
       }
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {[$bterm getIoType] eq "OUTPUT" && $loads > 0} {
+      set bare 1
     }
     if {$clocked || !$bare || [llength [$net getITerms]] == 0} {
       continue
