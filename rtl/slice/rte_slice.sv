@@ -138,10 +138,10 @@ module rte_slice
   logic               append_notify_sent;
   logic               marker_notify;
   logic               marker_applied;
-  logic [LCTX_W-1:0]  held_query;
-  logic               held_in_record;
-  logic               held_in_append;
-  logic               held_found;
+  logic [LCTX_W-1:0]  record_query;
+  logic               record_in_intake;
+  logic               record_in_append;
+  logic               record_found;
   logic               walk_active;
   logic [1:0]         walk_index;
   logic               walk_end;
@@ -201,8 +201,8 @@ module rte_slice
     .append_flag   (append_flag),
     .append_psn    (append_psn),
     .append_pop    (append_pop),
-    .held_query    (held_query),
-    .held_found    (held_in_record),
+    .record_query  (record_query),
+    .record_found  (record_in_intake),
     .crd_record    (crd_record)
   );
 
@@ -295,7 +295,7 @@ module rte_slice
   );
 
   // replay pick and walker
-  assign held_found = held_in_record || held_in_append;
+  assign record_found = record_in_intake || record_in_append;
 
   slc_replay u_replay (
     .clk              (clk),
@@ -323,8 +323,8 @@ module rte_slice
     .append_sent      (append_notify_sent),
     .marker_notify    (marker_notify),
     .marker_applied   (marker_applied),
-    .held_query       (held_query),
-    .held_found       (held_found),
+    .record_query     (record_query),
+    .record_found     (record_found),
     .retire_step      (retire_grant),
     .retire_index     (retire_index),
     .retire_ctx       (query_ctx[4]),
@@ -443,8 +443,8 @@ module rte_slice
     .append_notify_sent  (append_notify_sent),
     .marker_notify       (marker_notify),
     .marker_applied      (marker_applied),
-    .held_query          (held_query),
-    .held_found          (held_in_append),
+    .record_query        (record_query),
+    .record_found        (record_in_append),
     .link_next           (link_next),
     .link_write          (link_write),
     .link_write_entry    (link_write_entry),

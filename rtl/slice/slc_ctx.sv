@@ -87,8 +87,8 @@ module slc_ctx
   output logic               append_notify_sent,
   output logic               marker_notify,
   output logic               marker_applied,
-  input  logic [LCTX_W-1:0]  held_query,
-  output logic               held_found,
+  input  logic [LCTX_W-1:0]  record_query,
+  output logic               record_found,
 
   // link of the stepping walker, link write of an append
   input  logic [ENTRY_W-1:0] link_next,
@@ -542,10 +542,10 @@ module slc_ctx
   assign marker_notify = x_valid && x_kind == OP_MARKER;
   assign marker_applied = x_flag;
 
-  // find an append of a held-back record of the queried context
-  assign held_found = (g0_valid && g0_kind == OP_APPEND && !g0_flag && g0_ctx == held_query)
-                      || (g1_valid && g1_kind == OP_APPEND && !g1_flag && g1_ctx == held_query)
-                      || (x_append && !x_flag && x_ctx == held_query);
+  // find an append of a record of the queried context
+  assign record_found = (g0_valid && g0_kind == OP_APPEND && g0_ctx == record_query)
+                        || (g1_valid && g1_kind == OP_APPEND && g1_ctx == record_query)
+                        || (x_append && x_ctx == record_query);
 
   // The window check of an ACK or NACK takes a second stage: the distance
   // to the head is registered here and compared with the count taken in the

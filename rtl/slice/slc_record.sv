@@ -28,9 +28,9 @@ module slc_record
   output logic [PSN_W-1:0]   append_psn,
   input  logic               append_pop,
 
-  // held-back records of the walked context
-  input  logic [LCTX_W-1:0]  held_query,
-  output logic               held_found,
+  // records of the walked context
+  input  logic [LCTX_W-1:0]  record_query,
+  output logic               record_found,
 
   // record credits
   output logic               crd_record
@@ -63,9 +63,9 @@ module slc_record
   logic [QUEUE_W:0]   queue_count;
   logic               queue_push;
   logic [REC_QUEUE-1:0] queue_busy;
-  logic [REC_QUEUE-1:0] queue_held;
-  logic [HOLD-1:0]    hold_held;
-  logic               in_held;
+  logic [REC_QUEUE-1:0] queue_match;
+  logic [HOLD-1:0]    hold_match;
+  logic               in_match;
 
   // register the port
   always_ff @(posedge clk) begin
@@ -160,19 +160,19 @@ module slc_record
     end
   end
 
-  // find a held-back record of the queried context anywhere before the append
-  assign in_held = in_valid && !in_marker && !in_sent && in_ctx == held_query;
+  // find a record of the queried context anywhere before the append
+  assign in_match = in_valid && !in_marker && in_ctx == record_query;
 
   always_comb begin
     for (int i = 0; i < HOLD; i++) begin
-      hold_held[i] = hold_count > 2'(i) && !hold_marker[i] && !hold_sent[i] && hold_ctx[i] == held_query;
+      hold_match[i] = hold_count > 2'(i) && !hold_marker[i] && hold_ctx[i] == record_query;
     end
     for (int i = 0; i < REC_QUEUE; i++) begin
-      queue_held[i] = queue_busy[i] && !queue_marker[i] && !queue_flag[i] && queue_ctx[i] == held_query;
+      queue_match[i] = queue_busy[i] && !queue_marker[i] && queue_ctx[i] == record_query;
     end
   end
 
-  assign held_found = in_held || (|hold_held) || (|queue_held);
+  assign record_found = in_match || (|hold_match) || (|queue_match);
 
   assign append_valid = queue_count != '0;
   assign append_marker = queue_marker[queue_read];

@@ -39,9 +39,9 @@ module slc_replay
   input  logic               marker_notify,
   input  logic               marker_applied,
 
-  // held-back records of the walked context before their append
-  output logic [LCTX_W-1:0]  held_query,
-  input  logic               held_found,
+  // records of the walked context before their append
+  output logic [LCTX_W-1:0]  record_query,
+  input  logic               record_found,
 
   // retire walker on the same entry
   input  logic               retire_step,
@@ -121,6 +121,7 @@ module slc_replay
   logic                read_valid;
 
   logic [4:0]          walk_reads;
+  logic                replayed;
   logic [ENTRY_W:0]    behind;
   logic                walk_step_back;
   logic                yielding;
@@ -253,14 +254,16 @@ module slc_replay
 
   // stop on any NACK for the walked context
   assign walk_query = walk_ctx;
-  assign held_query = walk_ctx;
+  assign record_query = walk_ctx;
   assign stop = active && nack_now && nack_now_ctx == walk_ctx;
 
-  // Request the clear only while no held-back record of the context is on
-  // its way to the walker. The top decides once the merge has taken every
-  // head and rejects the request while such a record is on its way from the
+  // Request the clear only while no record of the context is on its way to
+  // the walker. The top decides once the merge has taken every head and
+  // rejects the request while a held-back record is on its way from the
   // merge, so a new descriptor sent after the clear cannot pass an older one.
-  assign request_clear = active && !draining && remaining == '0 && !walk_queued && !stop && !held_found;
+  // A record sent just before the blocked bit was set can still reach the
+  // slice after the walk has begun, and must be walked before the clear.
+  assign request_clear = active && !draining && remaining == '0 && !walk_queued && !stop && !record_found;
   assign walk_end = active && !stop && remaining == '0 && credits == 3'(RPL_BUF) && ((!draining && walk_queued) || (draining && marker_seen));
   assign walk_stop = stop;
   assign walk_active = active;
@@ -339,9 +342,12 @@ module slc_replay
       draining <= 1'b0;
       marker_seen <= 1'b0;
     end else begin
+      // Walk every record appended behind a replayed head, sent or not,
+      // because the replay restarted the stream below it. A sent record that
+      // arrives while the walk drains left after the applied clear.
       if (append_notify && remaining_step == '0) begin
         current <= append_entry;
-        remaining <= (ENTRY_W+1)'(!append_sent);
+        remaining <= (ENTRY_W+1)'(!append_sent || (replayed && !draining));
       end else begin
         current <= current_step;
         remaining <= remaining_step + (ENTRY_W+1)'(append_notify);
@@ -357,6 +363,9 @@ module slc_replay
       end
     end
   end
+
+  // a head of this walk has been read
+  assign replayed = read_grant || walk_reads != 5'd0;
 
   // Count the entries between the head and the walker. A retire of the
   // walker's own entry moves it to the new head instead.
