@@ -164,6 +164,7 @@ module rte_slice
   logic               expire_valid;
   logic [LCTX_W-1:0]  expire_ctx;
   logic               expire_pop;
+  logic               expire_queued;
   logic [3:0]         timeout_ticks;
   logic [3:0]         backoff_base;
   logic [3:0]         jitter;
@@ -263,6 +264,8 @@ module rte_slice
     .query_ctx         (query_ctx),
     .query_queued      (query_queued),
     .query_job         (query_job),
+    .expire_query      (expire_ctx),
+    .expire_queued     (expire_queued),
     .job_push          (job_push),
     .job_push_index    (job_push_index),
     .job_push_ctx      (job_push_ctx),
@@ -401,6 +404,7 @@ module rte_slice
     .start_remaining     (start_remaining),
     .expire_valid        (expire_valid),
     .expire_ctx          (expire_ctx),
+    .expire_queued       (expire_queued),
     .expire_pop          (expire_pop),
     .cfg_resume          (cfg_resume),
     .cfg_resume_ctx      (cfg_resume_ctx),

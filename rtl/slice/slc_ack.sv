@@ -34,6 +34,10 @@ module slc_ack
   output logic [4:0]         query_queued,
   output logic [1:0]         query_job,
 
+  // any ACK, NACK or retire job of the expiring context
+  input  logic [LCTX_W-1:0]  expire_query,
+  output logic               expire_queued,
+
   // retire jobs from the context pipeline
   input  logic               job_push,
   input  logic [1:0]         job_push_index,
@@ -317,6 +321,22 @@ module slc_ack
         if (job_valid[j] && (job_code[j] != CODE_ACK || job_flush[j]) && job_ctx[j] == query_ctx[q]) begin
           query_job[q] = 1'b1;
         end
+      end
+    end
+  end
+
+  // An expiry waits for every ACK and NACK of its context that reached the
+  // slice before it, so that one with progress reloads the timer first.
+  always_comb begin
+    expire_queued = in_valid && in_ctx == expire_query;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot_valid[s] && slot_ctx[s] == expire_query) begin
+        expire_queued = 1'b1;
+      end
+    end
+    for (int j = 0; j < JOBS; j++) begin
+      if (job_valid[j] && job_ctx[j] == expire_query) begin
+        expire_queued = 1'b1;
       end
     end
   end

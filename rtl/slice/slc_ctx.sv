@@ -37,6 +37,7 @@ module slc_ctx
   // timer expiry from slc_timer
   input  logic               expire_valid,
   input  logic [LCTX_W-1:0]  expire_ctx,
+  input  logic               expire_queued,
   output logic               expire_pop,
 
   // resume request from the registers
@@ -216,6 +217,12 @@ module slc_ctx
   logic               take_ack;
   logic               take_expire;
   logic               take_resume;
+  logic               expire_behind;
+  logic               expire_ready;
+  logic               expire_room;
+  logic               expire_waits;
+  logic               flush_wait;
+  logic [LCTX_W-1:0]  flush_wait_ctx;
   logic               resume_valid;
   logic [LCTX_W-1:0]  resume_ctx;
 
@@ -249,6 +256,9 @@ module slc_ctx
   logic               y_drop;
   logic               y_clear_request;
   logic               x_backoff_over;
+  logic               x_timeout_due;
+  logic               x_flush_due;
+  logic               x_give_back;
   logic               x_timeout;
   logic [4:0]         x_retry_bumped;
   logic               x_flush;
@@ -313,8 +323,24 @@ module slc_ctx
   // context is left.
   assign replay_busy = walk_active || (g0_valid && g0_kind == OP_START) || (g1_valid && g1_kind == OP_START) || (x_valid && x_kind == OP_START);
   assign take_start = g0_free && !resume_valid && !append_valid && start_valid && (retire_none || retire_one);
-  assign take_ack = g0_free && !resume_valid && !append_valid && !start_valid && ack_op_valid && (retire_none || (retire_room && ack_op_match) || (retire_one && !replay_busy));
-  assign take_expire = g0_free && !resume_valid && !append_valid && !start_valid && !take_ack && expire_valid && retire_none;
+  // An expiry goes ahead of ACKs and NACKs, except those of its own context
+  // that reached the slice before it: one of them may bring progress, which
+  // wins and reloads the timer.
+  assign expire_behind = expire_queued
+                         || (g0_valid && g0_kind == OP_ACK && g0_ctx == expire_ctx)
+                         || (g1_valid && g1_kind == OP_ACK && g1_ctx == expire_ctx)
+                         || (x_ack && x_ctx == expire_ctx)
+                         || (y_valid && y_ctx == expire_ctx);
+  assign expire_ready = expire_valid && !expire_behind;
+
+  // An expiry can turn into a flush, whose retire job needs the room that
+  // an ACK would. It is taken without that room and carries whether it had
+  // it. A flush that finds none arms the timer for one more tick instead,
+  // and the next offer of that context waits for room, with ACKs behind it.
+  assign expire_room = pipe_none && (job_count == 2'd0 || (job_count == 2'd1 && !replay_busy));
+  assign expire_waits = flush_wait && flush_wait_ctx == expire_ctx;
+  assign take_expire = g0_free && !resume_valid && !append_valid && !start_valid && expire_ready && (!expire_waits || expire_room);
+  assign take_ack = g0_free && !resume_valid && !append_valid && !start_valid && ack_op_valid && (retire_none || (retire_room && ack_op_match) || (retire_one && !replay_busy)) && !take_expire && !(expire_ready && expire_waits);
   assign ack_op_match_ctx = retire_pick_ctx;
   assign append_pop = take_append;
   assign start_pop = take_start;
@@ -341,6 +367,22 @@ module slc_ctx
   always_ff @(posedge clk) begin
     if (cfg_resume) begin
       resume_ctx <= cfg_resume_ctx;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_wait <= 1'b0;
+    end else if (x_give_back) begin
+      flush_wait <= 1'b1;
+    end else if (take_expire && expire_waits) begin
+      flush_wait <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (x_give_back) begin
+      flush_wait_ctx <= x_ctx;
     end
   end
 
@@ -373,6 +415,7 @@ module slc_ctx
     end else if (take_expire) begin
       g0_kind <= OP_EXPIRE;
       g0_ctx <= expire_ctx;
+      g0_flag <= expire_room;
     end
   end
 
@@ -578,10 +621,15 @@ module slc_ctx
 
   // time out or end a backoff
   assign x_backoff_over = x_expire && xr_backoff;
-  assign x_timeout = x_expire && !xr_backoff && !xr_error && xr_count != '0 && !xr_walk && !xr_pend;
+  assign x_timeout_due = x_expire && !xr_backoff && !xr_error && xr_count != '0 && !xr_walk && !xr_pend;
   assign x_retry_bumped = {1'b0, xr_retry} + 5'd1;
   assign x_error_flush = x_expire && xr_error && xr_count != '0;
-  assign x_flush = (x_timeout && x_retry_bumped > retry_limit) || x_error_flush;
+  assign x_flush_due = (x_timeout_due && x_retry_bumped > retry_limit) || x_error_flush;
+
+  // put off a flush taken without room
+  assign x_give_back = x_flush_due && !x_flag;
+  assign x_timeout = x_timeout_due && !x_give_back;
+  assign x_flush = x_flush_due && !x_give_back;
 
   // Leave the error state only with an empty list and no flush walk left,
   // otherwise ignore the resume.
@@ -791,12 +839,12 @@ module slc_ctx
   assign pend_set[2] = y_clear_request;
   assign pend_ctx[2] = y_ctx;
 
-  // load the timers: appends, retire ends, replay ends
+  // load the timers: appends and put-off flushes, retire ends, replay ends
   // A record in the error state arms one tick, whose expiry flushes it. The
   // arm ignores a backoff that the flush walk ending in this cycle clears.
-  assign load_valid[0] = x_append && xr_count == '0 && (xr_error || (!xr_walk && !xr_pend && !xr_backoff));
+  assign load_valid[0] = (x_append && xr_count == '0 && (xr_error || (!xr_walk && !xr_pend && !xr_backoff))) || x_give_back;
   assign load_ctx[0] = x_ctx;
-  assign load_ticks[0] = xr_error ? 4'd1 : timeout_ticks;
+  assign load_ticks[0] = (xr_error || x_give_back) ? 4'd1 : timeout_ticks;
   assign load_valid[1] = r_load;
   assign load_ctx[1] = open_ctx[retire_index];
   assign load_ticks[1] = r_ticks;
