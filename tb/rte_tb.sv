@@ -182,12 +182,13 @@ module rte_tb;
   );
 
   rte_tb_fabric u_fabric (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .pe_valid (pe_valid),
-    .pe_ready (pe_ready),
-    .pe_desc  (pe_desc),
-    .pe_ctx   (pe_ctx)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .pe_valid  (pe_valid),
+    .pe_ready  (pe_ready),
+    .pe_desc   (pe_desc),
+    .pe_ctx    (pe_ctx),
+    .pe_replay (pe_replay)
   );
 
   rte_tb_scoreboard u_scoreboard (
@@ -500,37 +501,100 @@ module rte_tb;
     reg_expect(REG_CNT_TIMEOUT, 32'hFFFF_FFFF, 32'h0);
   endtask
 
-  // Lose one packet of a context and time its replay, counting the time-out when the rest is quiet
+  // Lose every new send of a context and judge its time-out by the blocked bit at the ports.
+  // Descriptors of the context offered around the bound leave at once while the bit is clear,
+  // and are held back and leave only with the replay once it is set.
   task automatic probe_timeout(int ctx, int tick, int timeout, bit quiet);
     logic [31:0] timeouts_before;
     logic [31:0] timeouts_after;
+    logic [23:0] psns[$];
+    int targets[$];
     longint sent_at;
+    longint head_accept;
+    longint replay_at;
     longint begin_cycle;
     int low;
     int high;
+    int first_held;
+    int last_sent;
+    bit left;
 
-    // allow the time-out's own window and the walk to pe_
+    // Reading of the Latency table: the bound counts from the lost descriptor's pe_ transfer on an empty egress queue.
     low = (timeout - 1) * (tick + 1);
-    high = timeout * (tick + 1) + 16 + 12;
+    high = timeout * (tick + 1) + 16;
     if (quiet) reg_read(REG_CNT_TIMEOUT, timeouts_before);
-    lose_next[ctx] = 1'b1;
-    lost_send_cycle.delete(ctx);
+
+    // send the head that the fabric loses
+    lose_new[ctx] = 1'b1;
+    psns.push_back(next_psn[ctx][23:0]);
     offer_front(ctx);
     begin_cycle = cycle;
-    while (!lost_send_cycle.exists(ctx) && cycle - begin_cycle < 200) wait_cycles(1);
-    if (!lost_send_cycle.exists(ctx)) begin
+    while (!(model.started[ctx] && model.first_send_cycle.exists(model.key(ctx, model.seq_of(ctx, psns[0])))) && cycle - begin_cycle < 200) wait_cycles(1);
+    if (!(model.started[ctx] && model.first_send_cycle.exists(model.key(ctx, model.seq_of(ctx, psns[0]))))) begin
       tb_fail($sformatf("time-out probe on ctx %0d: descriptor never sent", ctx));
+      lose_new.delete(ctx);
       return;
     end
-    sent_at = lost_send_cycle[ctx];
-    while (model.last_replay_cycle[ctx] < sent_at && cycle - sent_at < high + 100) wait_cycles(1);
-    if (model.last_replay_cycle[ctx] < sent_at) begin
-      tb_fail($sformatf("time-out probe on ctx %0d: no replay within %0d cycles", ctx, high + 100));
-    end else if (model.last_replay_cycle[ctx] - sent_at < low || model.last_replay_cycle[ctx] - sent_at > high) begin
-      tb_fail($sformatf("time-out probe on ctx %0d: replay after %0d cycles, expected %0d to %0d", ctx, model.last_replay_cycle[ctx] - sent_at, low, high));
-    end else begin
-      $display("cycle %0d time-out probe on ctx %0d: replay after %0d cycles", cycle, ctx, model.last_replay_cycle[ctx] - sent_at);
+    sent_at = model.first_send_cycle[model.key(ctx, model.seq_of(ctx, psns[0]))];
+    head_accept = model.accept_cycle[model.key(ctx, model.seq_of(ctx, psns[0]))];
+
+    // Offer one descriptor before the lower bound and a few from just before the upper bound on,
+    // each about four cycles before it would leave pe_. Few of their records reach the slice
+    // before the expiry, where they would go ahead of it.
+    targets = '{low - 2, high - 2, high, high + 2, high + 6};
+    replay_at = -1;
+    foreach (targets[i]) begin
+      while (cycle < sent_at + targets[i] - 4) begin
+        wait_cycles(1);
+        if (replay_at < 0 && model.last_replay_cycle[ctx] >= sent_at) replay_at = model.last_replay_cycle[ctx];
+      end
+      psns.push_back(next_psn[ctx][23:0]);
+      offer_front(ctx);
     end
+
+    // wait for the replay and for every offered descriptor to leave
+    do begin
+      wait_cycles(1);
+      if (replay_at < 0 && model.last_replay_cycle[ctx] >= sent_at) replay_at = model.last_replay_cycle[ctx];
+      left = 1'b1;
+      foreach (psns[i]) begin
+        if (!model.first_send_cycle.exists(model.key(ctx, model.seq_of(ctx, psns[i])))) left = 1'b0;
+      end
+    end while ((replay_at < 0 || !left) && cycle - sent_at < high + 300);
+    lose_new.delete(ctx);
+    if (replay_at < 0) begin
+      tb_fail($sformatf("time-out probe on ctx %0d: no replay within %0d cycles of the lost send", ctx, high + 300));
+      return;
+    end
+    if (!left) begin
+      tb_fail($sformatf("time-out probe on ctx %0d: offered descriptors still not sent %0d cycles after the lost send", ctx, cycle - sent_at));
+      return;
+    end
+
+    // Judge each offered descriptor by the cycle in which it would have left pe_, as many cycles
+    // after its sch_ transfer as the lost one took. The time-out lies after the last one that left
+    // at once and no later than the first one held back or the replay, which follows the bit.
+    first_held = int'(replay_at - sent_at);
+    last_sent = -1;
+    if (first_held < low)
+      tb_fail($sformatf("time-out probe on ctx %0d: replay %0d cycles after the lost send, before the lower bound %0d", ctx, first_held, low));
+    for (int i = 1; i < psns.size(); i++) begin
+      longint key;
+      int elapsed;
+      bit held;
+      key = model.key(ctx, model.seq_of(ctx, psns[i]));
+      elapsed = int'(model.accept_cycle[key] - head_accept);
+      held = model.first_send_replay[key];
+      if (held && elapsed < low)
+        tb_fail($sformatf("time-out probe on ctx %0d: PSN %0h held back %0d cycles after the lost send, before the lower bound %0d", ctx, psns[i], elapsed, low));
+      if (!held && elapsed >= high && model.accept_cycle[key] + sent_at - head_accept < replay_at)
+        tb_fail($sformatf("time-out probe on ctx %0d: PSN %0h left %0d cycles after the lost send, not held back by the bound %0d", ctx, psns[i], elapsed, high));
+      if (held && elapsed < first_held) first_held = elapsed;
+      if (!held && elapsed > last_sent) last_sent = elapsed;
+    end
+    if (model.sends_of(ctx, model.seq_of(ctx, psns[0])) < 2) tb_fail($sformatf("time-out probe on ctx %0d: the lost descriptor was not replayed", ctx));
+    $display("cycle %0d time-out probe on ctx %0d: blocked after %0d and by %0d cycles against %0d to %0d, replay after %0d",
+             cycle, ctx, last_sent, first_held, low, high, replay_at - sent_at);
 
     // count exactly one time-out once the replay is acknowledged
     if (quiet) begin
@@ -1599,7 +1663,11 @@ module rte_tb;
     logic [31:0] data;
     bit error;
     int waits;
-    start(15, 4, 1, 1, 8);
+
+    // Keep the time-out above the specification's minimum: 3 x 200 cycles against 512, a fabric
+    // round trip of at most 40 and 16 more. Settings other than the reset values show the copy
+    // that the registers send again after the reset.
+    start(199, 4, 1, 1, 8);
     for (int c = 0; c < 256; c++) pool.push_back(c);
     fabric_delay = 20;
     generate_percent = 80;
@@ -1632,7 +1700,7 @@ module rte_tb;
     ahb_access(1'b0, REG_CNT_TIMEOUT, 3'd2, 32'h0, data, error, waits);
     if (!error) tb_fail("CNT_TIMEOUT answered OKAY during a core reset");
     reg_expect(REG_STATUS, 32'h1, 32'h0);
-    reg_expect(REG_TICK, 32'hFFFF, 32'd15);
+    reg_expect(REG_TICK, 32'hFFFF, 32'd199);
     reg_expect(REG_TIMEOUT, 32'hF, 32'd4);
     reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
     wait_cycles(20);
@@ -1669,7 +1737,7 @@ module rte_tb;
     wait_cycles(500);
     generate_on = 1'b0;
     wait_cycles(200);
-    probe_timeout(1000, 15, 4, 1'b1);
+    probe_timeout(1000, 199, 4, 1'b1);
     drain(4000);
     check_counters(1'b1);
   endtask

@@ -6,7 +6,8 @@ module rte_tb_fabric (
   input  logic        pe_valid,
   input  logic        pe_ready,
   input  logic [95:0] pe_desc,
-  input  logic [9:0]  pe_ctx
+  input  logic [9:0]  pe_ctx,
+  input  logic        pe_replay
 );
 
   import rte_tb_pkg::*;
@@ -119,6 +120,7 @@ module rte_tb_fabric (
         bit lost;
         lost = loss_percent > 0 && $urandom_range(99) < loss_percent;
         if (lose_ctx.exists(int'(pe_ctx))) lost = 1'b1;
+        if (lose_new.exists(int'(pe_ctx)) && !pe_replay) lost = 1'b1;
         if (lose_next.exists(int'(pe_ctx))) begin
           lose_next.delete(int'(pe_ctx));
           lost_send_cycle[int'(pe_ctx)] = cycle;

@@ -43,6 +43,7 @@ package rte_tb_pkg;
   bit resource_ctx[int];
   bit lose_ctx[int];
   bit lose_next[int];
+  bit lose_new[int];
   bit nack_next[int];
   bit rx_resync = 1'b1;
 
