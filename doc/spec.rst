@@ -185,6 +185,11 @@ counts the event and replays from the head.
 
 An ACK that gives progress in the cycle of an expiry wins, and the time-out
 is not taken. An ACK or NACK without progress in that cycle does not stop it.
+The slice takes an expiry ahead of queued ACKs and NACKs of other contexts,
+but after every ACK and NACK of its own context that has reached the slice,
+so an ACK with progress that arrives before the expiry is taken wins. An
+expiry that turns into a flush while the retire walker has no room for it is
+put off by one tick.
 
 Backoff with jitter
 ~~~~~~~~~~~~~~~~~~~
@@ -210,6 +215,10 @@ time-out, PSN ``p`` after a NACK) to the tail and presents each descriptor on
 the context was blocked are at the end of the list, so they go last. The top
 sends every replayed descriptor with ``pe_replay`` high. A replay that reaches
 the tail requests the clear of the blocked bit (see the blocked-vector rules).
+A descriptor that passed the merge just before the blocked bit was set can
+reach the slice after the walk has begun. The walker sends it like the
+others, and the clear is not requested while any record of the context is
+on its way through the slice.
 The slice replays one context at a time and picks the next pending context
 round-robin.
 

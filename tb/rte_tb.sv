@@ -582,19 +582,21 @@ module rte_tb;
       longint key;
       int elapsed;
       bit held;
+      bit before_replay;
       key = model.key(ctx, model.seq_of(ctx, psns[i]));
       elapsed = int'(model.accept_cycle[key] - head_accept);
       held = model.first_send_replay[key];
+      before_replay = model.accept_cycle[key] + sent_at - head_accept < replay_at;
       if (held && elapsed < low)
         tb_fail($sformatf("time-out probe on ctx %0d: PSN %0h held back %0d cycles after the lost send, before the lower bound %0d", ctx, psns[i], elapsed, low));
-      if (!held && elapsed >= high && model.accept_cycle[key] + sent_at - head_accept < replay_at)
+      if (!held && elapsed >= high && before_replay)
         tb_fail($sformatf("time-out probe on ctx %0d: PSN %0h left %0d cycles after the lost send, not held back by the bound %0d", ctx, psns[i], elapsed, high));
       if (held && elapsed < first_held) first_held = elapsed;
-      if (!held && elapsed > last_sent) last_sent = elapsed;
+      if (!held && before_replay && elapsed > last_sent) last_sent = elapsed;
     end
     if (model.sends_of(ctx, model.seq_of(ctx, psns[0])) < 2) tb_fail($sformatf("time-out probe on ctx %0d: the lost descriptor was not replayed", ctx));
-    $display("cycle %0d time-out probe on ctx %0d: blocked after %0d and by %0d cycles against %0d to %0d, replay after %0d",
-             cycle, ctx, last_sent, first_held, low, high, replay_at - sent_at);
+    $display("cycle %0d time-out probe on ctx %0d: blocked after %0d and by %0d cycles against %0d to %0d, replay after %0d%s",
+             cycle, ctx, last_sent, first_held, low, high, replay_at - sent_at, (first_held > high) ? ", no descriptor at the bound" : "");
 
     // count exactly one time-out once the replay is acknowledged
     if (quiet) begin
