@@ -72,50 +72,33 @@ back end 4). The routed slice fills its core to 53.9% with taps and SRAMs
 ## Known defects
 
 These were found by seed sweeps, probes and reasoning after the freeze and
-are not fixed:
+are open:
 
-- **A time-out can wait behind ACK traffic.** In `slc_ctx`, an expired
-  context is taken only when no ACK is taken and no retire or ACK operation is
-  in the context pipeline, so a steady stream of ACKs holds the expiry in the
-  timer. The specification's table *Accesses per operation* gives a time-out
-  expiry the second priority and an ACK the third, and the interface's
-  *Latency* table bounds a time-out by TIMEOUT x (TICK + 1) + 16 unstalled
-  cycles. On the RTL with random seeds the bench's `timeout` test failed on
-  14 of 45 seeds (seeds 3, 4, 6, 8, 13, 14, 18, 19, 31, 36, 37, 38 and 40,
-  the replay 77 to 92 cycles after sending against 76), and with seed 4 the
-  blocked bit came 73 cycles after the timer load. `signoff`'s bench check
-  runs the RTL with seed 1 only, which passes; its gate-level run failed the
-  same way with seed 3. A candidate change that takes an expiry ahead of
-  ACKs and NACKs (except one of its own context at the head of their queue)
-  was built and simulated but has not landed, because it showed three more
-  problems:
-  - The expiry then overtakes an ACK or NACK of its own context that is
-    queued behind others, so a time-out can follow an ACK that brought
-    progress (`reset_core` with seed 2: the ACK arrived at cycle 979, the
-    time-out ran at 986). The ACK queue in `slc_ack` must report whether it
-    holds the expiring context; with that added, `reset_core` passed 18 of
-    20 seeds against 20 of 20 on the committed RTL.
-  - `reset_core` runs 80% load over 256 contexts with a time-out of 48 to 64
-    cycles, far under the specification's minimum time-out, and once expiries
-    are no longer starved it records 147 to 212 time-outs.
-  - `slc_replay` drops a record that is appended in the cycle in which a
-    one-entry walk reads its last head, and then asks for the clear, so a
-    newer descriptor follows the replayed head ("skipped PSN" in
-    `reset_core` with seed 2).
-  Timed from the lost descriptor's `pe_` transfer by the blocked bit at the
-  ports, the slice's own path (timer load, expiry offer, execution and the
-  top's blocked bit) takes about 14 of the 16 cycles of the bound, so two
-  cycles of waiting for the retire pipeline reach 80 or 81 cycles against
-  80. The specification must say whether the 16 cycles count from the timer
-  load or from the `pe_` transfer before the bench can judge this.
-- **The bench's time-out probe assumes an idle replay walker.** A slice
-  replays one context at a time (*Replay order*), so a probe whose expiry
-  waits behind another context's walk arrives later than the probe's window
-  allows even when the time-out itself is within its bound (seed 3: the
-  blocked bit 61 cycles after sending, the replay at 87). A probe that judges
-  the blocked bit at the ports instead, by offering more descriptors of the
-  context around the bound, was written with the candidate change and has
-  not landed with it.
+- **The time-out bound depends on a reading of the specification.** The
+  interface's *Latency* table bounds a time-out by TIMEOUT x (TICK + 1) + 16
+  unstalled cycles after the event that loads the timer, but names no port
+  event for a first send. The bench counts from the lost descriptor's `pe_`
+  transfer on an empty egress queue to the first descriptor that the merge
+  holds back. From there the record's path to the timer takes about 8 cycles
+  and the expiry's path to the blocked bit about 10 with a context-table
+  miss, so a tick just before the timer load gives about 66 cycles against
+  64 with TICK 15 and TIMEOUT 3, as a traced run of `timeout` with seed 4
+  showed on an earlier build of this change. Counted from the timer load the
+  same path takes about 10 of the 16 cycles. Records also go ahead of an
+  expiry in the context pipeline, so a burst of records to one slice delays
+  it. The `timeout` test passed on 45 of 45 seeds after the change, against
+  32 of 45 before it (failing seeds 3, 4, 6, 8, 13, 14, 18, 19, 31, 36, 37,
+  38 and 40).
+- **An ACK still in the top can lose to an expiry.** The slice takes an
+  expiry ahead of queued ACKs and NACKs of other contexts and after those of
+  its own context, but cannot see an ACK in the two or three cycles between
+  the `an_` port and the slice, so a time-out can still follow an ACK with
+  progress by a few cycles.
+- **The first time-out probe of one slice has no descriptor at the bound.**
+  In the `timeout` test the merge holds new descriptors of a context whose
+  replay is ending, which stalls `sch_`, so the probe on context 1021 finds
+  no descriptor at the bound and only its replay, 257 cycles after the lost
+  send against 256, bounds the time-out from above.
 - **Synthesis maps every constant to one tie cell.** In slice back end 8 one
   constant net reached 66 SRAM write-data pins and a port buffer with 758 ps
   of slew at SS. The `eco` stage now gives each load of such a net a tie of
