@@ -1995,7 +1995,7 @@ module rte_tb;
       case (word)
         "sch": needed = 2;
         "an": needed = 3;
-        "pe_ready", "ret_ready", "replays", "drops": needed = 1;
+        "pe_ready", "ret_ready", "replays", "retired", "flushed", "drops": needed = 1;
         "cfg": needed = 5;
         "end": needed = 0;
         default: needed = -1;
@@ -2099,6 +2099,10 @@ module rte_tb;
         ret_ready_percent = a ? 100 : 0;
       end else if (word == "replays") begin
         if (model.count_replay != a) tb_fail($sformatf("scenario %s cycle %0d: %0d descriptors replayed, expected %0d", name, event_at[i], model.count_replay, a));
+      end else if (word == "retired") begin
+        if (model.count_retired != a) tb_fail($sformatf("scenario %s cycle %0d: %0d descriptors retired, expected %0d", name, event_at[i], model.count_retired, a));
+      end else if (word == "flushed") begin
+        if (model.count_flush != a) tb_fail($sformatf("scenario %s cycle %0d: %0d descriptors flushed, expected %0d", name, event_at[i], model.count_flush, a));
       end else if (word == "drops") begin
         fork
           check_counter(REG_CNT_DROP, "CNT_DROP", a);
