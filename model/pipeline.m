@@ -197,10 +197,10 @@ begin
   return r.valid & !r.marker & !r.sent & r.ctx = c;
 end;
 
--- Held-back record of a context in the slice's append queue
-function held_queued(c: ctx_t): boolean;
+-- Record of a context in the slice's append queue, sent or held back
+function record_queued(c: ctx_t): boolean;
 begin
-  return exists i: 0..REC_QUEUE-1 do i < append_fill & held(append[i], c) endexists;
+  return exists i: 0..REC_QUEUE-1 do i < append_fill & !append[i].marker & append[i].ctx = c endexists;
 end;
 
 -- Replay head of a context in the top's capture stage or replay buffer
@@ -834,9 +834,14 @@ begin
       appended_at_tail := walk_active & walk_ctx = c & walk_next = front.psn;
       free_slots := free_slots - 1;
       context[c].count := context[c].count + 1;
-      -- Leave a sent record behind a walker at the tail, as the RTL does
+      -- Walk a sent record appended behind a replayed head, and leave one
+      -- that reaches the tail before the first read or while the walk drains
       if appended_at_tail & front.sent then
-        walk_next := walk_next + 1;
+        if walk_reads = 0 | context[c].phase = DRAIN then
+          walk_next := walk_next + 1;
+        else
+          cover "sent record appended behind a replayed head" true;
+        endif;
       endif;
       if front.sent then
         context[c].sent := true;
@@ -1067,9 +1072,9 @@ begin
       endif;
 
     -- Request the clear once past the tail
-    -- Request it only while no held-back record of the context is in the append queue
+    -- Request it only while no record of the context is in the append queue
     elsif context[c].phase = REPLAY & !clear_outstanding then
-      if !nack_pending(c) & !held_queued(c) then
+      if !nack_pending(c) & !record_queued(c) then
         clear_out_valid := true;
         clear_out_ctx := c;
         clear_outstanding := true;
