@@ -259,10 +259,11 @@ the same kind of review as the plan.
        cycles after their transfer against the bound of 9.
      - serious
      - The walker asks for the clear only while no held-back record of the
-       context is in the slice. The top decides once no head of the context
-       is left in the top, and rejects the clear if such a record left the
-       merge meanwhile. The merge no longer holds new descriptors. The
-       slowest now leaves after 4 cycles.
+       context is in the slice (no record of it at all since R27). The top
+       decides once no head of the context is left in the top, and rejects
+       the clear if a held-back record left the merge meanwhile. The merge
+       no longer holds new descriptors. The slowest now leaves after 4
+       cycles.
      - ``+test=nack`` (replay end hold probe), pipeline model (top-side
        clear decision, 9-cycle bound)
    * - R26
@@ -277,3 +278,30 @@ the same kind of review as the plan.
      - ``signoff run signoff/rte_top.toml`` (ir), with
        ``scripts/power_sources.py --check``; not run yet, since the top is
        not routed with the final slice
+   * - R27
+     - A descriptor passes the merge just before a time-out sets its bit and
+       reaches the slice while a one-entry walk reads the head. The walker
+       skips it because it was sent, requests the clear, and the next new
+       descriptor follows the replayed head, so the replayed stream skips
+       that PSN.
+     - serious
+     - The walker also walks a sent record appended behind a replayed head,
+       and asks for the clear only while no record of the context is in the
+       slice.
+     - ``one_entry_walk_straggler.scn``; the pipeline model reaches the
+       case but cannot fail on it, because its packet engine loses nothing
+   * - R28
+     - Steady ACKs of other contexts keep the context pipeline busy, and an
+       expiry, taken only in a cycle without an ACK or retire work, waits in
+       the timer. The bench's time-out probe replayed 77 to 92 cycles after
+       the lost send against its bound of 76 on 13 of 45 seeds.
+     - serious
+     - An expiry goes ahead of ACKs and NACKs of other contexts and waits only
+       for those of its own context that reached the slice first. An expiry
+       that turns into a flush without retire room is put off by one tick,
+       and the next expiry of that context waits for room with ACKs behind
+       it.
+     - ``+test=timeout``, ``expiry_behind_own_ack.scn``,
+       ``flush_put_off.scn``, ``flush_wait_for_room.scn``; not in the
+       pipeline model, whose timer fires in any cycle and which has no
+       retire port

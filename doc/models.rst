@@ -159,8 +159,8 @@ records behind a marker wait in the queue.
 
 The clear follows rules 4 and 5 of the specification's Blocked vector section.
 The walker requests it at the tail only while no NACK of the context is in
-the slice's ``ack_`` register and no held-back record (``rec_sent`` low) of
-the context is in the append queue. The top captures the request and holds
+the slice's ``ack_`` register and no record of the context, sent or held
+back, is in the append queue. The top captures the request and holds
 it while a replay head of the context is in the slice's output register or
 the replay buffer. In the cycle after it finds none, it decides the request.
 It rejects it if, in any cycle from the capture to the decision, a NACK of
@@ -252,6 +252,9 @@ resume slots is always free.
    * - R24
      - a walk yields to the other pending context and later resumes at its parked entry
      - walker, order
+   * - R27
+     - a sent record is appended at the tail of a walk that has read a head
+     - none in this model (see below)
 
 You had to decide the following to write it, because the specification leaves
 it open:
@@ -266,7 +269,9 @@ it open:
 * The top's search for heads of the context covers the slice's output
   register, which stands for the top's capture register of ``rpl_``.
 * A record with ``rec_sent`` high that is appended while the walker stands at
-  the tail of its context is not walked, as in the RTL.
+  the tail of its context is walked if the walk has read a head and has not
+  requested the clear, because the replay restarted the stream below it.
+  Otherwise it is not walked, as in the RTL.
 * A record with ``rec_sent`` low that arrives outside a replay turns a
   pending clear into a replay from the head.
 * A NACK that the slice drops as outside the window restarts the replay from
@@ -315,7 +320,9 @@ What it leaves out, to finish within five minutes:
   receiver's last PSN and only while that PSN is in the window.
 * A time-out fires only for a context that is neither replaying nor backing
   off, and ``pe_ready`` is only taken low while the egress queue holds an
-  entry.
+  entry. It may fire in any such cycle, so the order of an expiry against the
+  ACKs and NACKs in the slice is not modelled, and neither is the flush that
+  is put off for want of retire room.
 * Bank and context-table scheduling (R7, R8) is reduced to the entry count,
   the append at the tail and the retire at the head. An ACK retires every
   entry it covers in one cycle, and the retire port with its buffer and
@@ -323,16 +330,23 @@ What it leaves out, to finish within five minutes:
   append queue a table read, only a marker does, and the ingress's record
   pacing is not modelled.
 * Slice B has no replay, ACK, abort or clear path.
+* The packet engine loses nothing that leaves the egress queue, because
+  losses belong to the message model. A walk that skips a sent
+  record therefore breaks no check here. With the earlier rule, which skips
+  every sent record appended at the walker's tail, the model also finds no
+  error in 3,988,578 states, and only the cover of that situation is not
+  hit. ``one_entry_walk_straggler.scn`` covers the rule on the RTL.
 
 Results
 -------
 
 The runs below are one ``make model`` on two threads, on a machine that other
-jobs kept at a load of about 15 on its 15 cores. At a lower load the same
-models ran in 149 s and 204 s. The pipeline model now reaches more states than
-before the changes (3,298,731 in 239 s) and still runs faster, because its
-guard tests the conditions that most often fail first and the NACK offers
-are encoded in fewer rule parameters.
+jobs kept at a load of about 10 on its 15 cores. The pipeline model reaches
+more states than before the earlier changes (3,298,731 in 239 s) and still
+runs faster, because its guard tests the conditions that most often fail
+first and the NACK offers are encoded in fewer rule parameters. Walking a
+sent record behind a replayed head and holding the clear for any record of
+the context left it at about the same size (3,988,578 states before).
 
 .. list-table:: Model runs (two threads)
    :header-rows: 1
@@ -346,12 +360,12 @@ are encoded in fewer rule parameters.
      - no error, liveness proved, flush, error state, resume and backoff covered
      - 2,588,947
      - 13,034,627
-     - 169 s
+     - 153 s
    * - pipeline
      - no error, every situation above covered
-     - 3,988,578
-     - 13,033,185
-     - 211 s
+     - 3,982,804
+     - 13,014,950
+     - 199 s
 
 Counterexamples
 ---------------
@@ -467,8 +481,8 @@ The model passes with the final rules: an abort register loaded for every
 NACK, the merge discarding that slice's heads of the context until
 ``rpl_abort_ack``, the slice answering every abort only after its walker has
 stopped and every replay credit is back, a NACK in transit until it has left
-the slice's ``ack_`` register, the clear requested only while no held-back
-record of the context is in the slice and decided at the top once no head of
+the slice's ``ack_`` register, the clear requested only while no record of
+the context is in the slice and decided at the top once no head of
 the context is left there, records and markers on record credits, walks that
 yield to another pending context, and the error state after a flush. The
 merge no longer holds new descriptors of a replaying context, and with the
