@@ -5,15 +5,21 @@ source [file join [file dirname [info script]] $::env(LEVEL_DIR) settings.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 
 load_checkpoint $build_dir/route.odb
-read_clocked_constraints
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
 set_parasitics
 set block [ord::get_db_block]
 
-# Read the extraction of the routed checkpoint at each corner
+# Read the extraction of the routed checkpoint at each corner, then the SDC
+#
+# The SDC takes its port budgets from the register nearest the mean clock
+# arrival, and picks it on the parasitics that are loaded when it is read.
+# Read before the extraction, it picked a register that the extraction
+# clocked earlier than sign-off's: in slice back end 9 the flow read +7.1 ps
+# of hold at FF and sign-off -6.1 ps, on the rec_desc inputs.
 foreach corner [lsort -unique [concat $kit(setup_corners) $kit(hold_corners)]] {
   read_spef -corner $corner $::env(SPEF)
 }
+read_clocked_constraints
 
 # Estimate the nets that the repairs change on Steiner trees
 #

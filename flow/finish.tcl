@@ -10,7 +10,6 @@ if {[info exists ::env(ROUTED_STAGE)]} {
   set routed_stage $::env(ROUTED_STAGE)
 }
 load_checkpoint $build_dir/$routed_stage.odb
-read_clocked_constraints
 set final_dir $build_dir/final
 
 # Extract with the kit's OpenRCX rules, one set for every corner
@@ -22,6 +21,9 @@ foreach corner [lsort -unique [concat $kit(setup_corners) $kit(hold_corners)]] {
   read_spef -corner $corner $final_dir/$level.spef
 }
 puts "extraction: wrote $final_dir/$level.spef"
+
+# Read the SDC on the extraction, as sign-off does, so that the port budgets count from the same register
+read_clocked_constraints
 
 # Report timing on the extracted routes
 report_corners route
