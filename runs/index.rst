@@ -194,6 +194,16 @@ overflow and DRC are blank until the stage that measures them has run.
      - 14,365 router violations after one pass
      - 47,925 cells
 
+   * - :doc:`slice-backend-9`
+     - slice
+     - routed clean, ECO, signed off: SIGNOFF FAIL (frozen RTL)
+     - +50.1 (routes), +20.9 (extracted after ECO)
+     - 0
+     - +10.0 (FF, routes), -6.1 (FF, sign-off)
+     - 0
+     - 0 router violations after five passes
+     - 50,434 cells, 53.9% of the core routed
+
 .. toctree::
    :hidden:
 
@@ -212,3 +222,4 @@ overflow and DRC are blank until the stage that measures them has run.
    slice-backend-7
    slice-backend-8
    top-backend-5
+   slice-backend-9
