@@ -440,7 +440,7 @@ if {[dict size $sinks] > 0} {
 report_corners cts_tree
 
 # Legalize the tree buffers
-detailed_placement
+detailed_placement {*}$legalize_options
 estimate_parasitics -placement
 
 # Repair setup and hold at both corners
@@ -448,7 +448,7 @@ repair_stage_timing cts
 connect_supplies
 
 # Legalize the repair
-detailed_placement
+detailed_placement {*}$legalize_options
 optimize_mirroring
 set placement_messages ""
 set placement_failed [catch {tee -variable placement_messages -quiet {check_placement -verbose}} placement_error]

@@ -31,7 +31,7 @@ repair_design -slew_margin $slew_margin_percent
 connect_supplies
 
 # Legalize
-detailed_placement
+detailed_placement {*}$legalize_options
 optimize_mirroring
 set placement_messages ""
 set placement_failed [catch {tee -variable placement_messages -quiet {check_placement -verbose}} placement_error]

@@ -39,7 +39,7 @@ connect_supplies
 
 # Legalize the repair and route the nets it moved
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}$legalize_options
 global_route -end_incremental -congestion_report_file $reports_dir/grt_congestion_repair.rpt
 set placement_messages ""
 set placement_failed [catch {tee -variable placement_messages -quiet {check_placement -verbose}} placement_error]
@@ -61,7 +61,7 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin_percent
 repair_stage_timing grt
 connect_supplies
-detailed_placement
+detailed_placement {*}$legalize_options
 global_route -end_incremental -congestion_report_file $reports_dir/grt_congestion_final.rpt
 set placement_messages ""
 set placement_failed [catch {tee -variable placement_messages -quiet {check_placement -verbose}} placement_error]

@@ -17,6 +17,9 @@ set die_height [expr {$core_height + 2 * $core_y}]
 # Macro halo, also the distance from rows to a macro
 set macro_halo 2.0
 
+# Legalizer search, the tool's default
+set legalize_options {}
+
 # Routing layers
 set min_signal_layer M2
 set max_signal_layer M6

@@ -33,6 +33,15 @@ set channel_buffer_master BUFx6f_ASAP7_75t_L
 # Macro halo, also the distance from rows to a macro
 set macro_halo 2.0
 
+# Legalizer search
+#
+# Repair puts the buffers of a long slice output along its straight route,
+# over the slices and the keep-out, and the nearest row can be the band's,
+# up to 310 um away. With the default search of 500 sites and 100 rows, a
+# BUFx16f in the keep-out 26 um from its west edge found no site and
+# legalization stopped with DPL-0036.
+set legalize_options {-max_displacement {310 410}}
+
 # Routing layers
 set min_signal_layer M2
 set max_signal_layer M7
