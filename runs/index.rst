@@ -204,6 +204,16 @@ overflow and DRC are blank until the stage that measures them has run.
      - 0 router violations after five passes
      - 50,434 cells, 53.9% of the core routed
 
+   * - :doc:`top-backend-6`
+     - top
+     - global route on slice back end 9's views; detailed route stopped in its first pass
+     - +58.2 (routes)
+     - 0
+     - +7.0 (FF, routes)
+     - 0
+     -
+     - 44,089 cells placed
+
 .. toctree::
    :hidden:
 
@@ -223,3 +233,4 @@ overflow and DRC are blank until the stage that measures them has run.
    slice-backend-8
    top-backend-5
    slice-backend-9
+   top-backend-6
