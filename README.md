@@ -8,50 +8,53 @@ destination. It is built in ASAP7 at 800 MHz as four identical hardened slices
 
 ![Routed top level on views of the slice, top back end 4](runs/images/top_route_4.png)
 
-The design is **not signed off**. The RTL is frozen (below), and a defect
-found after the freeze is open (see *Known defects*). Both levels have a
-routed database, extraction, GDS and a full `signoff` run with its figures in
-`runs/signoff.csv`:
+The design is **not signed off**. The RTL was frozen and has since changed
+once, to fix the starved time-out expiry that the bench found (see *RTL
+freeze*). Both levels have had a routed database, extraction, GDS and a full
+`signoff` run, with the figures of the latest in `runs/signoff.csv`:
 
-- Slice back end 6 routed with no router violation: six passes of the
-  detailed router in 58 minutes on 10 threads. It gates each scan chain's
-  output with `scan_en`, buffers every port that met logic, drives the link
-  entries' flops from ICGx4 clock gates and uses the pre-route RC fitted to
-  OpenRCX. Extracted, the register paths have +15.1 ps of setup at SS, hold
-  is +4.9 ps at FF, and the reset bound from `rst_n` misses by 23.6 ps.
-  `signoff` gave SIGNOFF FAIL with 16 checks passed; routing, DRC, LVS,
-  clocks, power, IR, coverage and mutants now meet their bars, and setup on
-  the reset bound, slew and one seed of the time-out test stay open.
-  Slice back end 7 repeated it on tree and global-route margins taken from
-  these losses: routed clean, the reset bound at -8.0 ps and the register
-  paths at +28.4 ps extracted; it has not been signed off.
-- The slice flow has a scripted ECO stage after detailed routing, which
-  repairs on the OpenRCX extraction and routes the touched nets again.
-  Slice back end 8 tried it with a candidate RTL change and a fanout limit,
-  neither of which has landed: routed clean, +24.6 ps of setup at SS and
-  +9.7 ps of hold at FF once extracted after the ECO, 98.4% global-route
-  correlation, and 55.2% of the core against the 54% target.
-- The top (top back end 4, on views of the slice after global route, signed
-  off on slice back end 5's views) gave SIGNOFF FAIL with 18 checks passed:
-  hold -88.9 ps at SS on paths out of the slices, 677 LVS shorts and 689 DRC
-  markers at the router's remaining violations after one pass, slew, clock
-  slew and no gate-level activity. Top back end 5, on the routed views of
-  slice back end 7, balances its register tree against the slices' flops and
-  buffers each slice clock pin: at global route it meets setup on the
-  registers (+59.6 ps at SS) and hold (+10.0 ps at FF) with no overflow, and
-  its first detailed-route pass left 14,365 violations.
+- Slice back end 9 rebuilt the frozen RTL from an empty build folder through
+  the scripted ECO stage, which repairs on the OpenRCX extraction and routes
+  the touched nets again. It routed clean in five passes (48 minutes on 8
+  threads) and fills 53.9% of the core. `signoff` gave SIGNOFF FAIL with 24
+  checks passed. Setup is met at SS (+20.9 ps, the reset bound included),
+  and so are slew, clocks, IR drop, DRC, LVS, coverage and mutants. Open
+  are the frozen RTL's `timeout` failure at gate level and 6.1 ps of hold at
+  FF on the `rec_desc` inputs, which the ECO missed because it read the SDC
+  before the extraction and so counted the port budgets from another
+  register. The ECO now reads it after the extraction.
+- Slice back end 10 builds the changed RTL with that ECO; its results and
+  sign-off are in its run record once it has finished.
+- The top (top back end 4, signed off on slice back end 5's views) gave
+  SIGNOFF FAIL with 18 checks passed: hold -88.9 ps at SS on paths out of
+  the slices, 677 LVS shorts and 689 DRC markers at the router's remaining
+  violations after one pass, slew, clock slew and no gate-level activity.
+  Top back ends 5 and 6 balance the register tree against the slices' flops
+  and buffer each slice clock pin. Top back end 6, on slice back end 9's
+  views, meets setup (+58.2 ps at SS) and hold (+7.0 ps at FF) at global
+  route with no overflow. No top has yet finished detailed routing: one
+  pass takes about an hour, and the top needs about eight.
 - Flat timing across both routed levels fails hold (-83.7 ps at SS). Its
   difference from the views at the slices' ports is explained: port budgets
   have another reference when read flat, the views carry no derate (the top
   SDC now applies its own to them), and one heavily loaded slice output
   reads 58 ps short in its view.
 
-![Routed slice, slice back end 6](runs/images/slice_route_6.png)
+![Routed slice, slice back end 9](runs/images/slice_route_9.png)
 
 ## RTL freeze
 
-The RTL is frozen at commit 4c80b0d. A later change to `rtl/` needs a reason
-from a report, a review or a failing test, named in its commit message. The
+The RTL was frozen at commit 4c80b0d. A later change to `rtl/` needs a reason
+from a report, a review or a failing test, named in its commit message. One
+such change has landed. The bench's `timeout` test failed on 13 of 45 seeds
+because ACK traffic held a time-out expiry in the timer, and the case
+`one_entry_walk_straggler` showed the replay walker skipping a record that
+arrived as a one-entry walk read its head. Commit e282ce0 gives an expiry
+the second priority of the specification's access table, behind only the
+ACKs and NACKs of its own context that reached the slice first, and commit
+e5aa366 walks such a record and holds the clear until no record of the
+context is left in the slice. The ports of `rte_slice` are unchanged, and
+the slice synthesizes to 10.8 um2 more than before. The
 outlines that go with the freeze come from 54% routed utilization of the slice
 and from the top floorplan script:
 
@@ -109,48 +112,59 @@ are open:
   slice. The top SDC applies its 5% to the views; flat timing remains the
   check of the rest.
 - **Global route is optimistic on the fitted RC.** The slice's global route
-  reads 29.9 ps more slack than extraction on the mean of the 1,000 worst
-  endpoints (slice back end 7), nearly all of them on the reset bound. The
-  cause is the resistance between a driver and each load on nets of 20 loads
-  and more, which OpenRCX reads 1.27 times the estimate. Holding nets to 32
-  loads gave 98.4% within 25 ps in slice back end 8, but adds about 100 um2
-  of buffers, which takes the committed RTL's projected utilization to 54.5%
-  and over the 54% target, so the limit has not landed.
+  reads 24.1 ps more slack than extraction on the mean of the 1,000 worst
+  endpoints, and 52.3% lie within 25 ps (slice back end 9). In slice back
+  end 7 nearly all of them were on the reset bound, and the cause was the
+  resistance between a driver and each load on nets of 20 loads and more,
+  which OpenRCX reads 1.27 times the estimate. Holding nets to 32 loads gave
+  98.4% within 25 ps in slice back end 8, but adds about 100 um2 of buffers,
+  which takes the projected utilization to 54.5% and over the 54% target,
+  so the limit has not landed.
+- **A second put-off flush overwrites the first.** `slc_ctx` keeps one
+  context that waits for retire room after its flush was put off. If a
+  second context's flush is put off before the first one's next expiry, the
+  first is taken again without that wait and can be put off again while the
+  retire port stays stalled. This is read from the RTL and has no test; the
+  two put-off cases each use one context.
+- **The top's detailed routing does not fit a working session.** Its first
+  pass took about an hour on 6 to 7 threads beside other runs, and the
+  router needed five to seven passes on the slice.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slice setup slack at SS | not negative at sign-off | registers +15.1 ps extracted and at sign-off (func); the reset bound from `rst_n`, which holds in capture and shift only, -23.6 ps | slice back end 6 |
-| Slice hold slack | not negative at SS and FF | +14.7 ps (SS); -2.5 ps (FF) at sign-off from the `cfg_resume` port, +4.9 ps in the flow's own extraction | slice back end 6 |
+| Slice setup slack at SS | not negative at sign-off | +20.9 ps at sign-off in every mode, the reset bound included | slice back end 9 |
+| Slice hold slack | not negative at SS and FF | -6.1 ps (FF) at sign-off on the `rec_desc` inputs (57 endpoints); +7.1 ps in the flow, which read the SDC before the extraction | slice back end 9 |
 | Top setup slack at SS | not negative at sign-off | +54.2 ps at sign-off on the routed slice's views | top back end 4 |
 | Top hold slack | not negative at SS and FF | -88.9 ps (SS), -48.5 ps (FF) at sign-off, on paths out of the slices | top back end 4 |
-| Slice and top global route | no overflow | 0 and 0 | slice back end 6, top back end 4 |
-| Detailed route | no violation | slice 0 after six passes; top 14,998 after one | slice back end 6, top back end 4 |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF FAIL: 16 passed; open: slack, electrical, gatesim (and eight checks failed only on stale rows of `signoff/pending`, since removed) | slice back end 6 |
+| Slice and top global route | no overflow | 0 and 0 | slice back end 9, top back end 6 |
+| Detailed route | no violation | slice 0 after five passes; top 14,998 after one | slice back end 9, top back end 4 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 passed; open: slack (hold), gatesim (`timeout` on the frozen RTL); failed: electrical, only on its stale pending row | slice back end 9 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 18 passed; failed: power, ir, drc, lvs, levels; open: gatesim, macros, routing, slack, clocks, electrical | top back end 4 |
 | Spread throughput | at least 744 descriptors per 1,000 cycles | 1,000 | bench run `workload` |
 | Bursts to one slice | at least 744 descriptors per 1,000 cycles | 977 | bench run `full` |
 | One destination | at least 500 descriptors per 1,000 cycles | 724 | bench run `single` |
-| Coverage | 90% of lines and of branches | slice 99.38% and 99.39%, top 99.26% and 99.07% | slice sign-off at commit dc75f08; top sign-off at commit 84a8f10 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 27 of 30 and 18 of 20; top 28 of 30 and 20 of 20 | the same runs |
-| Slice cells | about 24,000 | 50,632 synthesized, 48,018 placed, 50,391 routed | slice back end 6 |
+| Coverage | 90% of lines and of branches | slice 99.38% and 99.39% on the frozen RTL; 99.40% of lines after the change (`signoff --only coverage`); top 99.26% and 99.07% | slice back end 9; top sign-off at commit 84a8f10 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 27 of 30 and 18 of 20 (27 and 19 after the change); top 28 of 30 and 20 of 20 | the same runs |
+| Slice cells | about 24,000 | 50,632 synthesized, 48,027 placed, 50,434 routed | slice back end 9 |
 | Top's own cells | about 16,000 | 44,512 placed, 49,152 routed | top back end 4 |
 | SLVT share | at most 28% | slice 14.3% routed (`scripts/slvt_share.py`), top 14.9% after placement | slice back end 6, top back end 4 |
-| Slice utilization, routed | 54% | 53.9% of the 143 x 145 um core | slice back end 6 |
+| Slice utilization, routed | 54% | 53.9% of the 143 x 145 um core | slice back end 9 |
 | Channels between slices | at most 12 um | 10.368 and 10.8 um | top back end 3 |
 | Monitor keep-out | about 7% of the top outline | 7.03% | top back end 3 |
 | Scan shift through every chain | every chain passes | slice 10 of 10 on the final netlist, top 50 of 50 through the slices on the placed levels | `make scan-shift-slice` (slice back end 6), `make scan-shift-top` |
-| Clock slew | at most 60 ps | slice 44.2 ps; top 268 ps on 146 pins | slice back end 6, top back end 4 |
-| Static IR drop | slice 1.0%, top 1.5% | slice 0.52% (VDD) and 0.27% (VSS), an estimate, since the SRAMs' power rests on their typical views; top not measured, as its final netlist fails the scan_out check | slice back end 6, top back end 4 |
-| Pre-route to extracted slack | within 25 ps on 90% of 1,000 endpoints | slice 53.7% (global route 26.5 ps optimistic), top 47.8% | slice back end 6, top back end 4 |
+| Clock slew | at most 60 ps | slice 44.3 ps; top 268 ps on 146 pins | slice back end 9, top back end 4 |
+| Static IR drop | slice 1.0%, top 1.5% | slice 0.52% (VDD) and 0.28% (VSS), an estimate, since the SRAMs' power rests on their typical views; top not measured, as its final netlist fails the scan_out check | slice back end 9, top back end 4 |
+| Pre-route to extracted slack | within 25 ps on 90% of 1,000 endpoints | slice 52.3% (global route 24.1 ps optimistic), top 47.8% | slice back end 9, top back end 4 |
 | Flat timing across the hierarchy | no negative slack; views within 25 ps of it | setup +15.7 ps and hold -83.7 ps at SS, hold -53.5 ps at FF; between registers the views read 7 to 42 ps more slack, and 74 and 165 ps more on two loaded slice outputs | `make flat-timing`, top back end 4 on slice back end 5 |
 
 Figures before detailed routing are estimates, and so is every figure on a
-path through an SRAM, whose view is typical only. Slice back end 6 ran on the
-frozen RTL (commit 4c80b0d). Top back end 4 ran on the same RTL with views of
-the fifth slice after global routing and was signed off on the fifth slice's
-routed views; the top has not been rebuilt on the sixth slice. The bench
+path through an SRAM, whose view is typical only. Slice back end 9 ran on the
+frozen RTL (commit 4c80b0d), before the change of commit e282ce0. Top back
+end 4 ran on the same RTL with views of the fifth slice after global routing
+and was signed off on the fifth slice's routed views; no later top has been
+signed off. The bench
 figures come from the sign-off runs' bench check. The mutants that survive
 at the slice (three) and at the top (two) are described in the sign-off
 reports; none is thought reachable from the ports, by arguments that have
