@@ -54,9 +54,9 @@ the second priority of the specification's access table, behind only the
 ACKs and NACKs of its own context that reached the slice first, and commit
 e5aa366 walks such a record and holds the clear until no record of the
 context is left in the slice. The ports of `rte_slice` are unchanged, and
-the slice synthesizes to 10.8 um2 more than before. The
-outlines that go with the freeze come from 54% routed utilization of the slice
-and from the top floorplan script:
+the slice synthesizes to 10.8 um2 more than before. The frozen RTL is now
+that of commit e282ce0. The outlines that go with the freeze come from 54%
+routed utilization of the slice and from the top floorplan script:
 
 | Level | Die | Core |
 |---|---|---|
