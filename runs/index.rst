@@ -214,6 +214,16 @@ overflow and DRC are blank until the stage that measures them has run.
      -
      - 44,089 cells placed
 
+   * - :doc:`slice-backend-10`
+     - slice
+     - routed clean, ECO, SIGNOFF PASS (changed RTL)
+     - +52.0 (routes), +21.1 (sign-off)
+     - 0
+     - +10.0 (FF, routes), +9.9 (sign-off)
+     - 0
+     - 0 router violations after five passes
+     - 51,019 cells, 54.2% of the core routed
+
 .. toctree::
    :hidden:
 
@@ -234,3 +244,4 @@ overflow and DRC are blank until the stage that measures them has run.
    top-backend-5
    slice-backend-9
    top-backend-6
+   slice-backend-10

@@ -8,23 +8,24 @@ destination. It is built in ASAP7 at 800 MHz as four identical hardened slices
 
 ![Routed top level on views of the slice, top back end 4](runs/images/top_route_4.png)
 
-The design is **not signed off**. The RTL was frozen and has since changed
-once, to fix the starved time-out expiry that the bench found (see *RTL
-freeze*). Both levels have had a routed database, extraction, GDS and a full
-`signoff` run, with the figures of the latest in `runs/signoff.csv`:
+The design is **not signed off**: the slice is, and the top is not. The RTL
+was frozen and has since changed once, to fix the starved time-out expiry
+that the bench found (see *RTL freeze*). Both levels have had a routed
+database, extraction, GDS and a full `signoff` run, with the figures of the
+latest in `runs/signoff.csv`:
 
-- Slice back end 9 rebuilt the frozen RTL from an empty build folder through
-  the scripted ECO stage, which repairs on the OpenRCX extraction and routes
-  the touched nets again. It routed clean in five passes (48 minutes on 8
-  threads) and fills 53.9% of the core. `signoff` gave SIGNOFF FAIL with 24
-  checks passed. Setup is met at SS (+20.9 ps, the reset bound included),
-  and so are slew, clocks, IR drop, DRC, LVS, coverage and mutants. Open
-  are the frozen RTL's `timeout` failure at gate level and 6.1 ps of hold at
-  FF on the `rec_desc` inputs, which the ECO missed because it read the SDC
+- Slice back end 10, on the changed RTL, gave **SIGNOFF PASS** with 27
+  checks passed. It routed clean in five passes and went through the scripted
+  ECO stage, which repairs on the OpenRCX extraction and routes the touched
+  nets again. Setup is +21.1 ps at SS and hold +9.9 ps, with 54.2% of the core
+  filled. The only miss left on the slice is the project's correlation
+  target: 87.8% of the 1,000 worst endpoints lie within 25 ps of their
+  global-route slack, against 90%.
+- Slice back end 9 rebuilt the frozen RTL the same way and gave SIGNOFF FAIL
+  with 24 checks passed. Its netlists failed `test=timeout`, and hold missed
+  by 6.1 ps at FF on the `rec_desc` inputs, because the ECO read the SDC
   before the extraction and so counted the port budgets from another
-  register. The ECO now reads it after the extraction.
-- Slice back end 10 builds the changed RTL with that ECO; its results and
-  sign-off are in its run record once it has finished.
+  register. The ECO now reads the SDC after the extraction.
 - The top (top back end 4, signed off on slice back end 5's views) gave
   SIGNOFF FAIL with 18 checks passed: hold -88.9 ps at SS on paths out of
   the slices, 677 LVS shorts and 689 DRC markers at the router's remaining
@@ -40,7 +41,7 @@ freeze*). Both levels have had a routed database, extraction, GDS and a full
   SDC now applies its own to them), and one heavily loaded slice output
   reads 58 ps short in its view.
 
-![Routed slice, slice back end 9](runs/images/slice_route_9.png)
+![Routed slice, slice back end 10](runs/images/slice_route_10.png)
 
 ## RTL freeze
 
@@ -69,8 +70,8 @@ The slice core follows from the third slice back-end run, whose cells grew
 outline by the floorplan script's rules (10.368 and 10.8 um channels, a
 101.52 um band, a 93.744 um keep-out of 7.03%). Both outlines have now been
 placed (slice back end 4, top back end 3) and routed (slice back end 5, top
-back end 4). The routed slice fills its core to 53.9% with taps and SRAMs
-(slice back end 6).
+back end 4). The routed slice fills its core to 54.2% with taps and SRAMs
+(slice back end 10).
 
 ## Known defects
 
@@ -134,34 +135,34 @@ are open:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slice setup slack at SS | not negative at sign-off | +20.9 ps at sign-off in every mode, the reset bound included | slice back end 9 |
-| Slice hold slack | not negative at SS and FF | -6.1 ps (FF) at sign-off on the `rec_desc` inputs (57 endpoints); +7.1 ps in the flow, which read the SDC before the extraction | slice back end 9 |
+| Slice setup slack at SS | not negative at sign-off | +21.1 ps at sign-off in every mode, the reset bound included | slice back end 10 |
+| Slice hold slack | not negative at SS and FF | +9.9 ps at sign-off | slice back end 10 |
 | Top setup slack at SS | not negative at sign-off | +54.2 ps at sign-off on the routed slice's views | top back end 4 |
 | Top hold slack | not negative at SS and FF | -88.9 ps (SS), -48.5 ps (FF) at sign-off, on paths out of the slices | top back end 4 |
-| Slice and top global route | no overflow | 0 and 0 | slice back end 9, top back end 6 |
-| Detailed route | no violation | slice 0 after five passes; top 14,998 after one | slice back end 9, top back end 4 |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 passed; open: slack (hold), gatesim (`timeout` on the frozen RTL); failed: electrical, only on its stale pending row | slice back end 9 |
+| Slice and top global route | no overflow | 0 and 0 | slice back end 10, top back end 6 |
+| Detailed route | no violation | slice 0 after five passes; top 14,998 after one | slice back end 10, top back end 4 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 passed | slice back end 10 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 18 passed; failed: power, ir, drc, lvs, levels; open: gatesim, macros, routing, slack, clocks, electrical | top back end 4 |
 | Spread throughput | at least 744 descriptors per 1,000 cycles | 1,000 | bench run `workload` |
 | Bursts to one slice | at least 744 descriptors per 1,000 cycles | 977 | bench run `full` |
 | One destination | at least 500 descriptors per 1,000 cycles | 724 | bench run `single` |
-| Coverage | 90% of lines and of branches | slice 99.38% and 99.39% on the frozen RTL; 99.40% of lines after the change (`signoff --only coverage`); top 99.26% and 99.07% | slice back end 9; top sign-off at commit 84a8f10 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 27 of 30 and 18 of 20 (27 and 19 after the change); top 28 of 30 and 20 of 20 | the same runs |
-| Slice cells | about 24,000 | 50,632 synthesized, 48,027 placed, 50,434 routed | slice back end 9 |
+| Coverage | 90% of lines and of branches | slice 99.40% and 99.41%, top 99.26% and 99.07% | slice back end 10; top sign-off at commit 84a8f10 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 27 of 30 and 19 of 20; top 28 of 30 and 20 of 20 | the same runs |
+| Slice cells | about 24,000 | 50,802 synthesized, 48,433 placed, 51,019 routed | slice back end 10 |
 | Top's own cells | about 16,000 | 44,512 placed, 49,152 routed | top back end 4 |
-| SLVT share | at most 28% | slice 14.3% routed (`scripts/slvt_share.py`), top 14.9% after placement | slice back end 6, top back end 4 |
-| Slice utilization, routed | 54% | 53.9% of the 143 x 145 um core | slice back end 9 |
+| SLVT share | at most 28% | slice 12.6% routed (`scripts/slvt_share.py`), top 14.9% after placement | slice back end 10, top back end 4 |
+| Slice utilization, routed | 54% | 54.2% of the 143 x 145 um core | slice back end 10 |
 | Channels between slices | at most 12 um | 10.368 and 10.8 um | top back end 3 |
 | Monitor keep-out | about 7% of the top outline | 7.03% | top back end 3 |
-| Scan shift through every chain | every chain passes | slice 10 of 10 on the final netlist, top 50 of 50 through the slices on the placed levels | `make scan-shift-slice` (slice back end 6), `make scan-shift-top` |
-| Clock slew | at most 60 ps | slice 44.3 ps; top 268 ps on 146 pins | slice back end 9, top back end 4 |
-| Static IR drop | slice 1.0%, top 1.5% | slice 0.52% (VDD) and 0.28% (VSS), an estimate, since the SRAMs' power rests on their typical views; top not measured, as its final netlist fails the scan_out check | slice back end 9, top back end 4 |
-| Pre-route to extracted slack | within 25 ps on 90% of 1,000 endpoints | slice 52.3% (global route 24.1 ps optimistic), top 47.8% | slice back end 9, top back end 4 |
+| Scan shift through every chain | every chain passes | slice 10 of 10 on the final netlist, top 50 of 50 through the slices on the placed levels | `make scan-shift-slice` (slice back end 10), `make scan-shift-top` |
+| Clock slew | at most 60 ps | slice 48.6 ps; top 268 ps on 146 pins | slice back end 10, top back end 4 |
+| Static IR drop | slice 1.0%, top 1.5% | slice 0.51% (VDD) and 0.25% (VSS), an estimate, since the SRAMs' power rests on their typical views; top not measured, as its final netlist fails the scan_out check | slice back end 10, top back end 4 |
+| Pre-route to extracted slack | within 25 ps on 90% of 1,000 endpoints | slice 87.8% (global route 9.6 ps optimistic), top 47.8% | slice back end 10, top back end 4 |
 | Flat timing across the hierarchy | no negative slack; views within 25 ps of it | setup +15.7 ps and hold -83.7 ps at SS, hold -53.5 ps at FF; between registers the views read 7 to 42 ps more slack, and 74 and 165 ps more on two loaded slice outputs | `make flat-timing`, top back end 4 on slice back end 5 |
 
 Figures before detailed routing are estimates, and so is every figure on a
-path through an SRAM, whose view is typical only. Slice back end 9 ran on the
-frozen RTL (commit 4c80b0d), before the change of commit e282ce0. Top back
+path through an SRAM, whose view is typical only. Slice back end 10 ran on
+the RTL of commit e282ce0, and slice back end 9 on the RTL frozen before it. Top back
 end 4 ran on the same RTL with views of the fifth slice after global routing
 and was signed off on the fifth slice's routed views; no later top has been
 signed off. The bench
