@@ -224,6 +224,16 @@ overflow and DRC are blank until the stage that measures them has run.
      - 0 router violations after five passes
      - 51,019 cells, 54.2% of the core routed
 
+   * - :doc:`top-backend-7`
+     - top
+     - global route on slice back end 10's views
+     - +53.8 (routes)
+     - 0
+     - +9.0 (FF, routes)
+     - 0
+     -
+     - 44,154 cells placed
+
 .. toctree::
    :hidden:
 
@@ -245,3 +255,4 @@ overflow and DRC are blank until the stage that measures them has run.
    slice-backend-9
    top-backend-6
    slice-backend-10
+   top-backend-7

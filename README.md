@@ -30,9 +30,9 @@ latest in `runs/signoff.csv`:
   SIGNOFF FAIL with 18 checks passed: hold -88.9 ps at SS on paths out of
   the slices, 677 LVS shorts and 689 DRC markers at the router's remaining
   violations after one pass, slew, clock slew and no gate-level activity.
-  Top back ends 5 and 6 balance the register tree against the slices' flops
-  and buffer each slice clock pin. Top back end 6, on slice back end 9's
-  views, meets setup (+58.2 ps at SS) and hold (+7.0 ps at FF) at global
+  Top back ends 5 to 7 balance the register tree against the slices' flops
+  and buffer each slice clock pin. Top back end 7, on the signed-off slice's
+  views, meets setup (+53.8 ps at SS) and hold (+9.0 ps at FF) at global
   route with no overflow. No top has yet finished detailed routing: one
   pass takes about an hour, and the top needs about eight.
 - Flat timing across both routed levels fails hold (-83.7 ps at SS). Its
@@ -139,7 +139,7 @@ are open:
 | Slice hold slack | not negative at SS and FF | +9.9 ps at sign-off | slice back end 10 |
 | Top setup slack at SS | not negative at sign-off | +54.2 ps at sign-off on the routed slice's views | top back end 4 |
 | Top hold slack | not negative at SS and FF | -88.9 ps (SS), -48.5 ps (FF) at sign-off, on paths out of the slices | top back end 4 |
-| Slice and top global route | no overflow | 0 and 0 | slice back end 10, top back end 6 |
+| Slice and top global route | no overflow | 0 and 0 | slice back end 10, top back end 7 |
 | Detailed route | no violation | slice 0 after five passes; top 14,998 after one | slice back end 10, top back end 4 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 passed | slice back end 10 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 18 passed; failed: power, ir, drc, lvs, levels; open: gatesim, macros, routing, slack, clocks, electrical | top back end 4 |
