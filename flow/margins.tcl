@@ -1,22 +1,34 @@
-# Setup margins by stage
+# Setup margins by level and stage
 
 # Each stage times against the clock less its margin, which stands for the
-# slack the block loses further down the flow. Synthesis, floorplan and
-# placement keep their first guesses. The tree and global-route margins come
-# from slice back end 6, the first run on the pre-route RC fitted to OpenRCX:
-# the register paths went from +80.9 ps after the tree to +15.1 ps extracted
-# (66 ps lost), and the reset bound's worst path from +26.1 ps at global
-# route, before repair, to -23.6 ps extracted (50 ps lost), with global route
-# 26.5 ps optimistic on the mean of the 1,000 worst endpoints.
+# slack that the level lost further down the flow in the runs named below:
+# the stage's worst setup slack at SS less the extracted slack before the ECO.
+# The figure of a stage is ABC's mapped delay for synthesis, the global
+# placement before repair for the floorplan, and the stage's own report after
+# its repair for the others. doc/flow.rst keeps the table with its runs.
+#
+# Slice: back ends 9 and 10 lost 72 and 24 ps from global placement, 71 and
+# 23 ps from placement, 74 and 56 ps from the tree and 44 and 31 ps from
+# global route; each margin covers the larger loss. ABC's delay lost 258 and
+# 113 ps, but it judged back end 9 at 985 ps where placement read 1,173 ps,
+# so it is no timing of the netlist. Synthesis keeps 150 ps, which covers the
+# loss of back end 10, the one run in which the target bound ABC.
+#
+# Top: back end 4 lost 33 ps from placement to extraction and gained 2 and
+# 13 ps from the tree and global route, with the extraction taken on a route
+# that still held 14,998 violations. The tree and global route keep 20 ps
+# until a clean route gives a figure.
 set setup_margin_ps {
-  synth     150
-  floorplan 120
-  place     80
-  cts       70
-  grt       50
+  rte_slice {synth 150 floorplan 75 place 75 cts 75 grt 45}
+  rte_top   {synth 150 floorplan 35 place 35 cts 20 grt 20}
 }
 
-# Look up the margin of a stage
+# Look up the margin of a stage at the level being built
 proc margin {stage} {
-  return [dict get $::setup_margin_ps $stage]
+  if {[info exists ::env(LEVEL)]} {
+    set level $::env(LEVEL)
+  } else {
+    set level $::env(DESIGN)
+  }
+  return [dict get $::setup_margin_ps $level $stage]
 }
