@@ -84,7 +84,12 @@ if {[info exists ::env(SLICE_VIEW_STAGE)] && $::env(SLICE_VIEW_STAGE) eq "place"
 set keepout_layers {M1 M2 M3 M4 M5}
 
 # Placement density of the standard cells
-set place_density 0.60
+#
+# At 0.60 the band's logic filled 48 to 61% of each 15 um tile with 10 to 15
+# signal pins per um2, while its north strip held under 20% (top back end 7).
+# The slice, whose router clears its first pass in four more, fills 44 to 53%
+# with 9 to 13 pins per um2 at its density of 0.52. The band takes the same.
+set place_density 0.52
 
 # Scan chains of each clock, on ports scan_in[k] and scan_out[k]
 set scan_chains {clk {40 41 42 43 44 45 46 47 48} hclk {49}}
