@@ -1,6 +1,7 @@
 # Extraction of a routed checkpoint
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] $::env(LEVEL_DIR) settings.tcl]
 
 load_checkpoint $::env(ROUTED_DB)
 

@@ -36,7 +36,7 @@ TOP_BACKEND_SCRIPTS := flow/common.tcl flow/kit/layer_rc_fit.tcl flow/margins.tc
 
 # Stages
 .PHONY: slice-views floorplan-top pdn-top place-global-top place-top image-top check-keepout-top report-band-top route-trial-top
-.PHONY: cts-top grt-top route-top finish-top gds-top image-route-top check-power-sources-top backend-top
+.PHONY: cts-top grt-top route-top eco-top finish-top gds-top image-route-top check-power-sources-top backend-top
 
 # Slice abstract and timing views, one session a corner, named as sign-off reads them
 slice-views: $(SLICE_VIEWS)/rte_slice.lef
@@ -138,14 +138,25 @@ $(TOP)/route.odb: $(TOP)/route.sum $(TOP)/grt.odb
 	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) ROUTE_END_ITERATION=$(TOP_ROUTE_END_ITERATION) \
 	  openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/route.tcl 2>&1 | tee $(TOP)/logs/route.log
 
+# Top repair on the extracted routes, with the touched nets routed again
+eco-top: $(TOP)/eco.odb
+
+$(TOP)/eco.sum: $(TOP)/route.sum FORCE
+	$(call stamp,$(TOP)/route.sum $(TOP_BACKEND_SCRIPTS) flow/extract.tcl flow/eco.tcl $(TOP_SDC_FILES),$(TOP_SDC_FILES) $(TOP_ROUTE_THREADS))
+
+$(TOP)/eco.odb: $(TOP)/eco.sum $(TOP)/route.odb
+	$(TOP_ENV) ROUTED_DB=$(TOP)/route.odb SPEF=$(TOP)/route.spef $(TOP_OPENROAD) flow/extract.tcl 2>&1 | tee $(TOP)/logs/eco_extract.log
+	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) SPEF=$(TOP)/route.spef \
+	  openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/eco.tcl 2>&1 | tee $(TOP)/logs/eco.log
+
 # Top extraction by OpenRCX, timing on it and correlation to the global routes
 finish-top: $(TOP)/final/rte_top.spef
 
-$(TOP)/finish.sum: $(TOP)/route.sum FORCE
-	$(call stamp,$(TOP)/route.sum $(TOP_BACKEND_SCRIPTS) flow/finish.tcl flow/kit/fit_layer_rc.py $(TOP_SDC_FILES),$(TOP_SDC_FILES))
+$(TOP)/finish.sum: $(TOP)/eco.sum FORCE
+	$(call stamp,$(TOP)/eco.sum $(TOP_BACKEND_SCRIPTS) flow/finish.tcl flow/kit/fit_layer_rc.py $(TOP_SDC_FILES),$(TOP_SDC_FILES))
 
-$(TOP)/final/rte_top.spef: $(TOP)/finish.sum $(TOP)/route.odb
-	$(TOP_ENV) $(TOP_OPENROAD) flow/finish.tcl 2>&1 | tee $(TOP)/logs/finish.log
+$(TOP)/final/rte_top.spef: $(TOP)/finish.sum $(TOP)/eco.odb
+	$(TOP_ENV) ROUTED_STAGE=eco $(TOP_OPENROAD) flow/finish.tcl 2>&1 | tee $(TOP)/logs/finish.log
 	$(PYTHON) flow/kit/fit_layer_rc.py --nets $(TOP)/reports/net_rc.csv --kit-rc $(KIT_DIR)/layer_rc.tcl flow/kit/layer_rc_fit.tcl \
 	  --out $(TOP)/reports/layer_rc_fit.txt 2>&1 | tee $(TOP)/logs/layer_rc_fit.log
 
@@ -157,10 +168,10 @@ gds-top: $(TOP)/final/rte_top.gds
 
 SLICE_GDS := $(SLICE)/final/rte_slice.gds
 
-$(TOP)/gds.sum: $(TOP)/route.sum FORCE
-	$(call stamp,$(TOP)/route.sum flow/stream.py $(wildcard $(SLICE_GDS)),$(PLATFORM_DIR) $(SLICE_GDS))
+$(TOP)/gds.sum: $(TOP)/eco.sum FORCE
+	$(call stamp,$(TOP)/eco.sum flow/stream.py $(wildcard $(SLICE_GDS)),$(PLATFORM_DIR) $(SLICE_GDS))
 
-$(TOP)/final/rte_top.gds: $(TOP)/gds.sum $(TOP)/route.odb
+$(TOP)/final/rte_top.gds: $(TOP)/gds.sum $(TOP)/eco.odb
 	@test -s $(SLICE_GDS) || { echo "gds-top: the slice GDS $(SLICE_GDS) is missing, run make gds-slice first"; exit 1; }
 	kit_files() { echo "source $(abspath $(KIT)); puts [concat $$1]" | tclsh; }; \
 	klayout -zz -r flow/stream.py \
@@ -175,7 +186,7 @@ $(TOP)/final/rte_top.gds: $(TOP)/gds.sum $(TOP)/route.odb
 # Layout picture of the routed top
 image-route-top: $(TOP)/reports/route.png
 
-$(TOP)/reports/route.png: $(TOP)/route.odb flow/top/image.py
+$(TOP)/reports/route.png: $(TOP)/eco.odb flow/top/image.py
 	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/top/image.py -rd def_file=$(TOP)/final/rte_top.def -rd kit=$(KIT) \
 	  -rd lefs=$(SLICE_VIEWS)/rte_slice.lef -rd out=$@ 2>&1 | tee $(TOP)/logs/image_route.log
 
