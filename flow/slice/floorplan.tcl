@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] .. scan.tcl]
+source [file join [file dirname [info script]] .. pins.tcl]
 
 # Read the netlist and constraints
 read_physical
@@ -91,76 +92,12 @@ tapcell \
   -halo_width_x $macro_halo \
   -halo_width_y $macro_halo
 
-# Order the north-edge pin groups west to east by data flow
-#
-# The records, replay heads, entry credits and block requests meet the top's
-# merge and ingress at the west end of its band; the retire records, event
-# pulses and ACK/NACKs meet its retire buffers, counters and the an_ port
-# further east, and the configuration comes in between. Clock, reset and scan
-# sit in the middle.
-set pin_groups {
-  rpl_ rec_ crd_ blk_
-  clk rst_n test_mode scan_en scan_in scan_out
-  cfg_ evt_ ret_ ack_
-}
-
-# Sort the ports into their groups by name and bit
-set grouped {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getNet] ne "NULL" && [[$bterm getNet] getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$bterm getName]
-  set found ""
-  foreach prefix $pin_groups {
-    if {[string match ${prefix}* $name]} {
-      set found $prefix
-      break
-    }
-  }
-  if {$found eq ""} {
-    stop "port $name belongs to no pin group"
-  }
-  set bit 0
-  regexp {^(.*)\[([0-9]+)\]$} $name all base bit
-  set base [regsub {\[[0-9]+\]$} $name ""]
-  dict lappend grouped $found [list $base $bit $name]
-}
-
-# Spread the pins over the north edge on M5 tracks, with a gap between groups
-set track_offset 0.012
-set track_pitch 0.048
-set group_gap_tracks 8
-set pin_count 0
-foreach prefix $pin_groups {
-  if {[dict exists $grouped $prefix]} {
-    incr pin_count [llength [dict get $grouped $prefix]]
-  }
-}
-set first_track [expr {int(ceil(($core_left + 2.0 - $track_offset) / $track_pitch))}]
-set last_track [expr {int(floor(($core_right - 2.0 - $track_offset) / $track_pitch))}]
-set free_tracks [expr {$last_track - $first_track - $group_gap_tracks * ([llength $pin_groups] - 1)}]
-set pin_step [expr {$free_tracks / $pin_count}]
-if {$pin_step < 2} {
-  stop "$pin_count pins do not fit on the north edge"
-}
-set track $first_track
+# Place the pins in the order of the pin-order file
+set pin_order [read_pin_order [file join [file dirname [info script]] pin_order.txt]]
+check_pin_order $pin_order
 set order_file [open $reports_dir/pin_order.txt w]
-foreach prefix $pin_groups {
-  if {![dict exists $grouped $prefix]} {
-    continue
-  }
-  foreach item [lsort -dictionary -index 0 [lsort -integer -index 1 [dict get $grouped $prefix]]] {
-    set name [lindex $item 2]
-    set x [expr {$track_offset + $track * $track_pitch}]
-    place_pin -pin_name $name -layer M5 -location [list $x [expr {$die_height - 0.144}]] -pin_size {0.024 0.288} -force_to_die_boundary
-    puts $order_file [format "%-24s %8.3f" $name $x]
-    incr track $pin_step
-  }
-  incr track $group_gap_tracks
-}
+place_pin_side $pin_order north [expr {$core_left + 2.0}] [expr {$core_right - 2.0}] $order_file
 close $order_file
-puts "pins: $pin_count on the north edge, every $pin_step M5 tracks"
 
 # Replace flops by scan flops before the first placement
 scan_replace scan_en
