@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] .. scan.tcl]
+source [file join [file dirname [info script]] .. pins.tcl]
 
 # Read the netlist and constraints
 read_physical
@@ -366,117 +367,20 @@ foreach slice_name {u_slice0 u_slice1} {
 }
 puts "channel: $channel_buffers port buffers ($channel_buffer_master) fixed in the channel above u_slice0 and u_slice1"
 
-# Sort the ports into edge groups by name
-#
-# West, beside the banks: scheduler and packet engine. East, between the
-# keep-out and u_slice3: ACK/NACK. North, west of the keep-out: AHB-Lite,
-# then the clocks, resets, test and scan pins, then retire, which lies
-# nearest the slices' retire ports.
-set edge_groups {
-  west  {sch_ pe_}
-  east  {an_}
-  north {ahb_ hclk hresetn scan_in scan_out test_mode scan_en clk rst_n ret_}
-}
-set grouped {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  set base [regsub {\[[0-9]+\]$} $name ""]
-  set bit 0
-  regexp {\[([0-9]+)\]$} $name all bit
-  set found ""
-  dict for {edge prefixes} $edge_groups {
-    foreach prefix $prefixes {
-      if {[string match ${prefix}* $base] && ($prefix eq $base || [string index $prefix end] eq "_")} {
-        set found $prefix
-      }
-    }
-  }
-  if {$found eq ""} {
-    stop "port $name belongs to no edge group"
-  }
-  dict lappend grouped $found [list $base $bit $name]
-}
-
-# Order a group's ports by name and bit
-proc group_ports {grouped prefix} {
-  set names {}
-  if {[dict exists $grouped $prefix]} {
-    foreach item [lsort -dictionary -index 0 [lsort -integer -index 1 [dict get $grouped $prefix]]] {
-      lappend names [lindex $item 2]
-    }
-  }
-  return $names
-}
-
-# Spread ports along an edge on one layer's tracks, centred, with a gap between groups
-proc spread_pins {edge layer groups first_track last_track track_offset track_pitch max_step gap_tracks order_file} {
-  set count 0
-  foreach names $groups {
-    incr count [llength $names]
-  }
-  set free_tracks [expr {$last_track - $first_track - $gap_tracks * ([llength $groups] - 1)}]
-  set step [expr {min($max_step, $free_tracks / $count)}]
-  if {$step < 2} {
-    stop "$count pins do not fit on the $edge edge"
-  }
-  set used [expr {$step * ($count - 1) + $gap_tracks * ([llength $groups] - 1)}]
-  set track [expr {$first_track + ($last_track - $first_track - $used) / 2}]
-  set die_width [to_um $::die_width]
-  set die_height [to_um $::die_height]
-  foreach names $groups {
-    foreach name $names {
-      set position [expr {$track_offset + $track * $track_pitch}]
-      switch $edge {
-        west {
-          place_pin -pin_name $name -layer $layer -location [list 0 $position] -pin_size {0.288 0.024} -force_to_die_boundary
-        }
-        east {
-          place_pin -pin_name $name -layer $layer -location [list $die_width $position] -pin_size {0.288 0.024} -force_to_die_boundary
-        }
-        north {
-          place_pin -pin_name $name -layer $layer -location [list $position $die_height] -pin_size {0.024 0.288} -force_to_die_boundary
-        }
-      }
-      puts $order_file [format "%-6s %-20s %8.3f" $edge $name $position]
-      incr track $step
-    }
-    incr track $gap_tracks
-  }
-  puts "pins: $count on the $edge edge on $layer, every $step tracks"
-}
-
+# Place the pins in the order of the pin-order file
+set pin_order [read_pin_order [file join [file dirname [info script]] pin_order.txt]]
+check_pin_order $pin_order
 set order_file [open $reports_dir/pin_order.txt w]
 
-# Place the scheduler and packet engine pins on M4 in the band, from north to south
-set m4_offset 0.012
-set m4_pitch 0.048
-set groups {}
-foreach prefix [lreverse [dict get $edge_groups west]] {
-  lappend groups [group_ports $grouped $prefix]
-}
-spread_pins west M4 $groups \
-  [expr {int(ceil(([to_um $band_y] + $macro_halo - $m4_offset) / $m4_pitch))}] \
-  [expr {int(floor(([to_um $core_top] - $macro_halo - $m4_offset) / $m4_pitch))}] \
-  $m4_offset $m4_pitch 4 4 $order_file
+# Place the scheduler and packet engine pins in the band
+place_pin_side $pin_order west [expr {[to_um $band_y] + $macro_halo}] [expr {[to_um $core_top] - $macro_halo}] $order_file
 
-# Place the ACK/NACK pins on M4 between u_slice3 and the keep-out
-set groups [list [group_ports $grouped an_]]
-spread_pins east M4 $groups \
-  [expr {int(ceil(([to_um $band_y] + 0.3 - $m4_offset) / $m4_pitch))}] \
-  [expr {int(floor(([to_um $keepout_y] - 0.3 - $m4_offset) / $m4_pitch))}] \
-  $m4_offset $m4_pitch 4 0 $order_file
+# Place the ACK/NACK pins between u_slice3 and the keep-out
+place_pin_side $pin_order east [expr {[to_um $band_y] + 0.3}] [expr {[to_um $keepout_y] - 0.3}] $order_file
 
-# Place the north pins on M5 between the banks and the keep-out
-set m5_offset 0.012
-set m5_pitch 0.048
-set groups {}
-foreach prefix [dict get $edge_groups north] {
-  lappend groups [group_ports $grouped $prefix]
-}
-spread_pins north M5 $groups \
-  [expr {int(ceil(([to_um [expr {$east_bank_x + $bank_width}]] + $macro_halo - $m5_offset) / $m5_pitch))}] \
-  [expr {int(floor(([to_um $keepout_x] - $macro_halo - $m5_offset) / $m5_pitch))}] \
-  $m5_offset $m5_pitch 8 8 $order_file
+# Place the north pins between the banks and the keep-out
+place_pin_side $pin_order north [expr {[to_um [expr {$east_bank_x + $bank_width}]] + $macro_halo}] \
+  [expr {[to_um $keepout_x] - $macro_halo}] $order_file
 close $order_file
 
 # Replace the top's own flops by scan flops before the first placement
