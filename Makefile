@@ -95,7 +95,7 @@ $(SLICE)/synth/rte_slice.v: $(SLICE)/synth.sum $(KIT)
 floorplan-slice: $(SLICE)/floorplan.odb
 
 $(SLICE)/floorplan.sum: $(SLICE)/synth.sum FORCE
-	$(call stamp,$(SLICE)/synth.sum flow/common.tcl flow/kit/layer_rc_fit.tcl flow/scan.tcl flow/margins.tcl flow/slice/settings.tcl flow/slice/floorplan.tcl $(SLICE_SDC_FILES),$(SLICE_SDC_FILES))
+	$(call stamp,$(SLICE)/synth.sum flow/common.tcl flow/kit/layer_rc_fit.tcl flow/scan.tcl flow/margins.tcl flow/slice/settings.tcl flow/pins.tcl flow/slice/floorplan.tcl flow/slice/pin_order.txt $(SLICE_SDC_FILES),$(SLICE_SDC_FILES))
 
 $(SLICE)/floorplan.odb: $(SLICE)/floorplan.sum $(SLICE)/synth/rte_slice.v
 	@mkdir -p $(SLICE)/logs

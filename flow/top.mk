@@ -57,7 +57,7 @@ $(SLICE_VIEWS)/rte_slice.lef: $(SLICE_VIEWS)/views.sum $(SLICE_VIEW_DB) $(SLICE_
 floorplan-top: $(TOP)/floorplan.odb
 
 $(TOP)/floorplan.sum: $(TOP)/synth.sum $(SLICE_VIEWS)/rte_slice.lef FORCE
-	$(call stamp,$(TOP)/synth.sum $(SLICE_VIEW_FILES) flow/common.tcl flow/kit/layer_rc_fit.tcl flow/scan.tcl flow/margins.tcl flow/top/settings.tcl flow/top/floorplan.tcl $(TOP_SDC_FILES),$(TOP_SDC_FILES))
+	$(call stamp,$(TOP)/synth.sum $(SLICE_VIEW_FILES) flow/common.tcl flow/kit/layer_rc_fit.tcl flow/scan.tcl flow/margins.tcl flow/top/settings.tcl flow/pins.tcl flow/top/floorplan.tcl flow/top/pin_order.txt $(TOP_SDC_FILES),$(TOP_SDC_FILES))
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.sum $(TOP)/synth/rte_top.v $(SLICE_VIEWS)/rte_slice.lef
 	@mkdir -p $(TOP)/logs
