@@ -108,32 +108,72 @@ chains and the width of the scan ports.
 Pins and keep-out
 -----------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 34 14 14 38
+The pins of each level are placed from its pin-order file,
+``flow/top/pin_order.txt`` for ``rte_top`` and ``flow/slice/pin_order.txt``
+for ``rte_slice``. Each file gives the layer, pitch and alignment of every
+edge that carries pins, and the pins of each interface in order along it, so
+that you can take the order of your own wiring from it. A bus written
+``name[0:95]`` is placed from bit 0 to bit 95, south to north on the west and
+east edges and west to east on the north edge. Each pin is as wide as the
+layer's wires and 0.288 um deep. The floorplan stops when the file leaves a
+port out, names one twice or names a pin that is no port, and when an edge
+cannot hold its pins.
 
-   * - Interface
+.. list-table:: Pin groups of ``rte_top``, in order along each edge
+   :header-rows: 1
+   :widths: 46 10 12 12 20
+
+   * - Group
+     - Pins
      - Edge
      - Layer
-     - Place
-   * - ``sch_``, ``pe_``
+     - Pitch
+   * - ``pe_``
+     - 109
      - west
      - M4
-     - north 95 um of the edge
+     - 0.192 um
+   * - ``sch_``
+     - 108
+     - west
+     - M4
+     - 0.192 um
    * - ``an_``
+     - 38
      - east
      - M4
-     - between the keep-out and ``u_slice3``, from 284 to 294 um
-   * - ``ahb_``, ``ret_``
+     - 0.192 um
+   * - ``ahb_``
+     - 86
      - north
      - M5
-     - west of the keep-out
-   * - clocks, resets, test and scan
+     - 0.384 um
+   * - ``hclk``, ``hresetn``, ``scan_in``, ``scan_out``, ``test_mode``,
+       ``scan_en``, ``clk``, ``rst_n``, each a group of its own
+     - 106
      - north
      - M5
-     - west of the keep-out
+     - 0.384 um
+   * - ``ret_``
+     - 109
+     - north
+     - M5
+     - 0.384 um
 
-Pin coordinates are set by the first routed run. The chip's process and
+On each edge of the top the groups are one pitch further apart than the pins
+within a group, and the pins are centred in the free part of the edge. In the
+floorplan of the outline at RTL freeze the west pins run from 340.956 to
+382.620 um above the south edge, beside the egress banks, and the ``an_`` pins
+from 312.444 to 319.548 um, between ``u_slice3`` and the keep-out. The north
+pins run from 71.916 to 190.572 um east of the west edge, between the egress
+banks and the keep-out. Inside the block, every ``rte_slice`` pin lies on the
+slice's north edge on M5 at a pitch of 0.288 um with 0.384 um more between
+groups, from 3.084 to 134.796 um of the slice. Its groups run west to east in
+the order in which the top's wires arrive from the band (``rpl_``, ``rec_``,
+``crd_``, ``blk_``, clock, reset, test and scan, ``cfg_``, ``evt_``, ``ret_``
+and ``ack_``).
+
+The chip's process and
 thermal monitor takes a square of 85 x 85 um at the north-east corner of the
 outline. The block places no cells there and routes nothing on M1 to M5 there.
 You can route over it on M6 and above.
