@@ -79,12 +79,15 @@ proc read_pin_order {path} {
   return [dict create path $path sides $sides groups $expanded]
 }
 
-# Check that the file names every signal port of the block once, and nothing else
-proc check_pin_order {order} {
+# Check that the file names every signal port of the block once, on an edge that the floorplan fills
+proc check_pin_order {order edges} {
   set block [ord::get_db_block]
   set path [dict get $order path]
   set listed [dict create]
   foreach group [dict get $order groups] {
+    if {[dict get $group side] ni $edges} {
+      stop "$path puts group [dict get $group name] on the [dict get $group side] edge, and this level places pins only on $edges"
+    }
     foreach name [dict get $group pins] {
       if {[dict exists $listed $name]} {
         stop "$path lists $name twice"

@@ -94,7 +94,7 @@ tapcell \
 
 # Place the pins in the order of the pin-order file
 set pin_order [read_pin_order [file join [file dirname [info script]] pin_order.txt]]
-check_pin_order $pin_order
+check_pin_order $pin_order north
 set order_file [open $reports_dir/pin_order.txt w]
 place_pin_side $pin_order north [expr {$core_left + 2.0}] [expr {$core_right - 2.0}] $order_file
 close $order_file

@@ -369,7 +369,7 @@ puts "channel: $channel_buffers port buffers ($channel_buffer_master) fixed in t
 
 # Place the pins in the order of the pin-order file
 set pin_order [read_pin_order [file join [file dirname [info script]] pin_order.txt]]
-check_pin_order $pin_order
+check_pin_order $pin_order {west east north}
 set order_file [open $reports_dir/pin_order.txt w]
 
 # Place the scheduler and packet engine pins in the band
