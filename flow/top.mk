@@ -42,14 +42,14 @@ TOP_BACKEND_SCRIPTS := flow/common.tcl flow/kit/layer_rc_fit.tcl flow/margins.tc
 slice-views: $(SLICE_VIEWS)/rte_slice.lef
 
 $(SLICE_VIEWS)/views.sum: $(SLICE_VIEW_SUM) FORCE
-	$(call stamp,$(SLICE_VIEW_SUM) flow/common.tcl flow/kit/layer_rc_fit.tcl flow/slice/views.tcl $(SLICE_SDC_FILES),$(SLICE_VIEW_STAGE) $(SLICE_VIEW_CORNERS))
+	$(call stamp,$(SLICE_VIEW_SUM) flow/common.tcl flow/kit/layer_rc_fit.tcl flow/slice/settings.tcl flow/views.tcl $(SLICE_SDC_FILES),$(SLICE_VIEW_STAGE) $(SLICE_VIEW_CORNERS))
 
 $(SLICE_VIEWS)/rte_slice.lef: $(SLICE_VIEWS)/views.sum $(SLICE_VIEW_DB) $(SLICE_VIEW_SPEF)
 	@mkdir -p $(SLICE)/logs
 	for corner in $(SLICE_VIEW_CORNERS); do \
-	  $(OPENROAD_ENV) LEVEL=rte_slice BUILD_DIR=$(SLICE_VIEWS) SDC=$(SLICE_SDC) CORNER=$$corner \
-	    VIEWS_DIR=$(SLICE_VIEWS) SLICE_DB=$(SLICE_VIEW_DB) SLICE_SPEF=$(SLICE_VIEW_SPEF) \
-	    $(OPENROAD) flow/slice/views.tcl 2>&1 | tee $(SLICE)/logs/views_$$corner.log; \
+	  $(OPENROAD_ENV) LEVEL=rte_slice LEVEL_DIR=slice BUILD_DIR=$(SLICE_VIEWS) SDC=$(SLICE_SDC) CORNER=$$corner \
+	    VIEWS_DIR=$(SLICE_VIEWS) DB=$(SLICE_VIEW_DB) SPEF=$(SLICE_VIEW_SPEF) \
+	    $(OPENROAD) flow/views.tcl 2>&1 | tee $(SLICE)/logs/views_$$corner.log; \
 	done
 	@for file in $(SLICE_VIEW_FILES); do test -s $$file || { echo "missing $$file"; exit 1; }; done
 
