@@ -1,4 +1,4 @@
-# Top level: slice views, floorplan, power grid, placement, back end and pictures
+# Top level: slice views, floorplan, power grid, placement, back end, pictures and hand-off views
 
 TOP_SDC ?= constraints/rte_top.sdc
 TOP_SDC_FILES := $(TOP_SDC) $(wildcard constraints/rte_top.common.sdc)
@@ -185,3 +185,111 @@ check-power-sources-top: $(TOP)/pdn.odb
 
 # Top back end from the placement to GDS
 backend-top: finish-top gds-top image-route-top check-power-sources-top
+
+# Top abstract and timing views for the chip, one session a corner, as the slice's are written
+TOP_VIEWS := $(TOP)/views
+TOP_VIEW_CORNERS := ss ff tt
+TOP_VIEW_FILES := $(TOP_VIEWS)/rte_top.lef $(foreach corner,SS FF TT,$(TOP_VIEWS)/rte_top_$(corner).lib)
+
+.PHONY: top-views handoff handoff-slice handoff-top
+top-views: $(TOP_VIEWS)/rte_top.lef
+
+$(TOP_VIEWS)/views.sum: $(TOP)/finish.sum $(SLICE_VIEWS)/rte_slice.lef FORCE
+	$(call stamp,$(TOP)/finish.sum $(SLICE_VIEW_FILES) flow/common.tcl flow/kit/layer_rc_fit.tcl flow/top/settings.tcl flow/views.tcl $(TOP_SDC_FILES),$(TOP_VIEW_CORNERS))
+
+$(TOP_VIEWS)/rte_top.lef: $(TOP_VIEWS)/views.sum $(TOP)/route.odb $(TOP)/final/rte_top.spef
+	@mkdir -p $(TOP)/logs
+	for corner in $(TOP_VIEW_CORNERS); do \
+	  $(TOP_ENV) BUILD_DIR=$(TOP_VIEWS) CORNER=$$corner VIEWS_DIR=$(TOP_VIEWS) DB=$(TOP)/route.odb SPEF=$(TOP)/final/rte_top.spef \
+	    $(TOP_OPENROAD) flow/views.tcl 2>&1 | tee $(TOP)/logs/views_$$corner.log; \
+	done
+	@for file in $(TOP_VIEW_FILES); do test -s $$file || { echo "missing $$file"; exit 1; }; done
+
+# Hand-off views, one folder a level
+#
+# Each file in a level's folder is a hard link to the file that the flow wrote
+# and that sign-off and the level above read, so the two names hold one file
+# and the hand-off can never differ from what was signed off. The flow keeps
+# writing where it did, since moving its outputs would move every path that
+# the stages, the checks and the sign-off configurations name. The links are
+# made again on every run, because a stage can replace a file with a new one
+# whose date is older than the link's.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func capture shift
+HANDOFF_SLICE := $(HANDOFF)/rte_slice
+HANDOFF_TOP := $(HANDOFF)/rte_top
+handoff_names = $(1).gds $(1).lef $(1).v $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc) $(1).common.sdc
+HANDOFF_SLICE_FILES := $(addprefix $(HANDOFF_SLICE)/,$(call handoff_names,rte_slice))
+HANDOFF_TOP_FILES := $(addprefix $(HANDOFF_TOP)/,$(call handoff_names,rte_top))
+
+# Stop a hand-off without the routed database that its views come from
+ifneq ($(filter handoff handoff-slice handoff-top,$(MAKECMDGOALS)),)
+ifneq ($(SLICE_VIEW_STAGE),route)
+$(error handoff: the hand-off takes the views of the routed slice, so run it without SLICE_VIEW_STAGE=$(SLICE_VIEW_STAGE))
+endif
+ifeq ($(wildcard $(SLICE)/eco.odb),)
+$(error handoff: the routed slice $(SLICE)/eco.odb is missing. Build it with make backend-slice and sign it off first)
+endif
+endif
+ifneq ($(filter handoff handoff-top,$(MAKECMDGOALS)),)
+ifeq ($(wildcard $(TOP)/route.odb),)
+$(error handoff-top: the routed top $(TOP)/route.odb is missing. Build it with make backend-top and sign it off first)
+endif
+endif
+
+# Link a hand-off file to the flow's file
+define handoff_link
+	@mkdir -p $(@D)
+	ln -f $(1) $@
+endef
+
+handoff: handoff-slice handoff-top
+
+# Slice: GDS, abstract and Liberty, netlist, parasitics, and the mode SDC as sign-off reads it
+handoff-slice: $(HANDOFF_SLICE_FILES)
+	cd $(HANDOFF_SLICE) && sha256sum $(notdir $(HANDOFF_SLICE_FILES)) > SHA256SUMS
+	@echo "handoff: $(HANDOFF_SLICE) holds $(words $(HANDOFF_SLICE_FILES)) views and SHA256SUMS"
+
+$(HANDOFF_SLICE)/rte_slice.gds: $(SLICE)/final/rte_slice.gds FORCE
+	$(call handoff_link,$<)
+
+$(HANDOFF_SLICE)/rte_slice.lef: $(SLICE)/views/rte_slice.lef FORCE
+	$(call handoff_link,$<)
+
+$(HANDOFF_SLICE)/rte_slice_%.lib: $(SLICE)/views/rte_slice.lef FORCE
+	$(call handoff_link,$(SLICE)/views/rte_slice_$*.lib)
+
+$(HANDOFF_SLICE)/rte_slice.v: $(SLICE)/eco.odb FORCE
+	$(call handoff_link,$(SLICE)/final/rte_slice.v)
+
+# The kit has one OpenRCX rule set, so one extraction serves every corner
+$(HANDOFF_SLICE)/rte_slice_%.spef: $(SLICE)/final/rte_slice.spef FORCE
+	$(call handoff_link,$<)
+
+$(HANDOFF_SLICE)/%.sdc: constraints/%.sdc FORCE
+	$(call handoff_link,$<)
+
+# Top: the same views, its GDS with the slices' merged in
+handoff-top: $(HANDOFF_TOP_FILES)
+	cd $(HANDOFF_TOP) && sha256sum $(notdir $(HANDOFF_TOP_FILES)) > SHA256SUMS
+	@echo "handoff: $(HANDOFF_TOP) holds $(words $(HANDOFF_TOP_FILES)) views and SHA256SUMS"
+
+$(HANDOFF_TOP)/rte_top.gds: $(TOP)/final/rte_top.gds FORCE
+	$(call handoff_link,$<)
+
+$(HANDOFF_TOP)/rte_top.lef: $(TOP_VIEWS)/rte_top.lef FORCE
+	$(call handoff_link,$<)
+
+$(HANDOFF_TOP)/rte_top_%.lib: $(TOP_VIEWS)/rte_top.lef FORCE
+	$(call handoff_link,$(TOP_VIEWS)/rte_top_$*.lib)
+
+$(HANDOFF_TOP)/rte_top.v: $(TOP)/route.odb FORCE
+	$(call handoff_link,$(TOP)/final/rte_top.v)
+
+$(HANDOFF_TOP)/rte_top_%.spef: $(TOP)/final/rte_top.spef FORCE
+	$(call handoff_link,$<)
+
+$(HANDOFF_TOP)/%.sdc: constraints/%.sdc FORCE
+	$(call handoff_link,$<)
