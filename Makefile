@@ -231,6 +231,23 @@ $(TOP)/synth/rte_top.v: $(TOP)/synth.sum $(KIT)
 	DESIGN=rte_top BLACKBOXES=rte_slice RTL_FILES="$(TOP_RTL)" KIT=$(KIT) OUT_DIR=$(@D) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \
 	  $(YOSYS) -q -l $(TOP)/logs/synth.log -c flow/synth.tcl
 
+# Correlation tables of each level from the reports of a routed run, committed in runs/correlation
+#
+# Name the run that the reports come from, for example
+# make correlation-slice SLICE_RUN='slice back end 10'.
+CORRELATION_DIR := runs/correlation
+
+.PHONY: correlation-slice correlation-top
+correlation-slice: $(KIT)
+	@test -n "$(SLICE_RUN)" || { echo "correlation-slice: name the run of $(SLICE)/reports with SLICE_RUN"; exit 1; }
+	$(PYTHON) scripts/correlation_tables.py --title Slice --run "$(SLICE_RUN)" --reports $(SLICE)/reports \
+	  --layer-rc $(KIT_DIR)/layer_rc.tcl flow/kit/layer_rc_fit.tcl --out $(CORRELATION_DIR)/rte_slice.rst
+
+correlation-top: $(KIT)
+	@test -n "$(TOP_RUN)" || { echo "correlation-top: name the run of $(TOP)/reports with TOP_RUN"; exit 1; }
+	$(PYTHON) scripts/correlation_tables.py --title Top --run "$(TOP_RUN)" --reports $(TOP)/reports \
+	  --layer-rc $(KIT_DIR)/layer_rc.tcl flow/kit/layer_rc_fit.tcl --out $(CORRELATION_DIR)/rte_top.rst
+
 # Protocol models
 model:
 	$(MAKE) -C model run
