@@ -9,40 +9,62 @@ routed database can give are marked as set by the first routed run.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout with the installed tools.
-The slice views are built as well, because the top's sign-off uses them.
+``make handoff`` writes one folder for each level, ``build/handoff/rte_top``
+and ``build/handoff/rte_slice``. You integrate ``rte_top``. The slice folder
+is there for flat timing and simulation inside the top. Each file is a hard
+link to the file that the flow wrote and that sign-off and the top read, so
+you receive exactly what was signed off. ``SHA256SUMS`` in each folder lists
+the files with their checksums. The views of a level are built only from its
+routed database, and the target stops with a message while that database is
+missing.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 36 40
+   :widths: 36 64
 
-   * - View
+   * - File
      - Content
-     - Status
-   * - GDS
-     - full layout of ``rte_top`` with the slices
-     - set by the first routed run
-   * - LEF
-     - abstract, signal pins on the edges below, supply pins on M9
-     - outline 270 x 379 um as planned, final figure set by the first routed
-       run
-   * - Liberty
-     - timing model per corner (SS for setup, SS and FF for hold, TT for
-       power), one corner per file
-     - set by the first routed run
-   * - netlist
-     - Verilog of the routed block, scan inserted
-     - set by the first routed run
-   * - SPEF
-     - parasitics per corner from OpenRCX
-     - set by the first routed run
-   * - SDC
-     - one set per mode (func, capture, shift) with the clocks, port delays
-       and derates the block was signed off with
-     - written from the project's constraints
+   * - ``LEVEL.gds``
+     - layout, the top's with the slices' layout merged in
+   * - ``LEVEL.lef``
+     - abstract with every signal pin, and supply pins on M9 (top) or M6
+       (slice). Each layer that the level uses is obstructed over the
+       outline, except that the top leaves the monitor keep-out free on M1 to
+       M5.
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - timing model of one corner each, written in a run with only that corner
+       loaded, on the extracted parasitics
+   * - ``LEVEL.v``
+     - routed netlist with scan, fill and tap cells
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - parasitics of the routed database from OpenRCX
+   * - ``LEVEL.func.sdc``, ``LEVEL.capture.sdc``, ``LEVEL.shift.sdc``,
+       ``LEVEL.common.sdc``
+     - constraints of each mode, which source the common file
 
-Timing figures on SRAM paths rest on typical-only SRAM views with a 10% derate
-and are estimates.
+The timing models carry no derate, because OpenSTA's ``write_timing_model``
+sets the SDC's derates aside. Apply 5% to them in your own constraints, as
+the top's SDC does to the slice models. The models are written from the SDC
+without its ``set_driving_cell``, which would otherwise add the clock port's
+driver to every arc.
+
+The kit has one set of OpenRCX rules, so the three SPEF files hold the same
+extraction. The fill and tap cells in the netlist have no timing view, and a
+timer reads them as empty black boxes.
+
+The SDC files are the committed constraints that sign-off reads, not a copy
+written by OpenSTA, which would drop the comment that gives the reason for
+each exception. They count the port budgets from the mean clock arrival at
+the registers, through the ``sdc.tcl`` of the ``signoff`` command. Set the
+Tcl variable ``clock_tree_built`` to 1 before you read one on the routed
+netlist, or the budgets count from the ideal clock edge. Read the SPEF after
+the SDC. Read this way in OpenSTA, the slice folder of slice back end 10 gives
++21.1 ps of setup slack at SS and +9.9 ps of hold slack at FF in the func
+mode, the figures of its sign-off.
+
+No top has been routed to the end yet, so ``build/handoff/rte_top`` has not
+been built. Timing figures on SRAM paths rest on typical-only SRAM views with
+a 10% derate and are estimates.
 
 Clocks and resets
 -----------------
