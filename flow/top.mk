@@ -208,10 +208,10 @@ top-views: $(TOP_VIEWS)/rte_top.lef
 $(TOP_VIEWS)/views.sum: $(TOP)/finish.sum $(SLICE_VIEWS)/rte_slice.lef FORCE
 	$(call stamp,$(TOP)/finish.sum $(SLICE_VIEW_FILES) flow/common.tcl flow/kit/layer_rc_fit.tcl flow/top/settings.tcl flow/views.tcl $(TOP_SDC_FILES),$(TOP_VIEW_CORNERS))
 
-$(TOP_VIEWS)/rte_top.lef: $(TOP_VIEWS)/views.sum $(TOP)/route.odb $(TOP)/final/rte_top.spef
+$(TOP_VIEWS)/rte_top.lef: $(TOP_VIEWS)/views.sum $(TOP)/eco.odb $(TOP)/final/rte_top.spef
 	@mkdir -p $(TOP)/logs
 	for corner in $(TOP_VIEW_CORNERS); do \
-	  $(TOP_ENV) BUILD_DIR=$(TOP_VIEWS) CORNER=$$corner VIEWS_DIR=$(TOP_VIEWS) DB=$(TOP)/route.odb SPEF=$(TOP)/final/rte_top.spef \
+	  $(TOP_ENV) BUILD_DIR=$(TOP_VIEWS) CORNER=$$corner VIEWS_DIR=$(TOP_VIEWS) DB=$(TOP)/eco.odb SPEF=$(TOP)/final/rte_top.spef \
 	    $(TOP_OPENROAD) flow/views.tcl 2>&1 | tee $(TOP)/logs/views_$$corner.log; \
 	done
 	@for file in $(TOP_VIEW_FILES); do test -s $$file || { echo "missing $$file"; exit 1; }; done
@@ -245,8 +245,8 @@ $(error handoff: the routed slice $(SLICE)/eco.odb is missing. Build it with mak
 endif
 endif
 ifneq ($(filter handoff handoff-top,$(MAKECMDGOALS)),)
-ifeq ($(wildcard $(TOP)/route.odb),)
-$(error handoff-top: the routed top $(TOP)/route.odb is missing. Build it with make backend-top and sign it off first)
+ifeq ($(wildcard $(TOP)/eco.odb),)
+$(error handoff-top: the routed top $(TOP)/eco.odb is missing. Build it with make backend-top and sign it off first)
 endif
 endif
 
@@ -296,7 +296,7 @@ $(HANDOFF_TOP)/rte_top.lef: $(TOP_VIEWS)/rte_top.lef FORCE
 $(HANDOFF_TOP)/rte_top_%.lib: $(TOP_VIEWS)/rte_top.lef FORCE
 	$(call handoff_link,$(TOP_VIEWS)/rte_top_$*.lib)
 
-$(HANDOFF_TOP)/rte_top.v: $(TOP)/route.odb FORCE
+$(HANDOFF_TOP)/rte_top.v: $(TOP)/eco.odb FORCE
 	$(call handoff_link,$(TOP)/final/rte_top.v)
 
 $(HANDOFF_TOP)/rte_top_%.spef: $(TOP)/final/rte_top.spef FORCE
