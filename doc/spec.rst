@@ -875,9 +875,10 @@ Descriptor bank 0 and the context table stand in a column on the east edge
 (orientation R0, pins facing west), bank 0 at the south-east corner and the
 context table above it, 126 um of the 137 um height. Bank 1 stands at the
 south-west corner (orientation MY, pins facing east). The logic lies in the
-96 um between the columns. Every slice pin is on the north edge on M5. The 436
-signal and scan pins take 84 um at every fourth M5 track (0.192 um) and sit
-over the logic. The slice routes on M1 to M6 and carries its grid on M1 to M6,
+96 um between the columns. Every slice pin is on the north edge on M5. The 441
+signal and scan pins stand at every sixth M5 track (0.288 um), with a gap of
+0.384 um between groups, and sit over the logic. Their order is given in
+``flow/slice/pin_order.txt``. The slice routes on M1 to M6 and carries its grid on M1 to M6,
 with supply pins on M6.
 
 Top
