@@ -11,13 +11,17 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD ?= build
 export TMPDIR ?= /tmp
 
+# Wall time of each tool run, a line a stage in the build folder for the run records
+STAGE_TIMES = $(abspath $(BUILD))/stage_times.txt
+TIMED = /usr/bin/time -a -o $(STAGE_TIMES) -f "%e s $(patsubst $(BUILD)/%,%,$@)"
+
 YOSYS ?= yosys
-OPENROAD ?= openroad -no_init -no_splash -threads $(THREADS) -exit
+OPENROAD ?= $(TIMED) openroad -no_init -no_splash -threads $(THREADS) -exit
 
 # Threads of detailed routing, which holds most of a run's time and can take
 # every core when nothing else runs; its stamps hold this count alone
 ROUTE_THREADS ?= $(THREADS)
-ROUTE_OPENROAD = openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
+ROUTE_OPENROAD = $(TIMED) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
 
 # Last pass of detailed routing at each level, counted from 0 as the router
 # counts. Its first three passes reroute every net: in the fourth slice back
@@ -89,7 +93,7 @@ $(SLICE)/synth.sum: $(KIT_DIR)/kit.sum FORCE
 $(SLICE)/synth/rte_slice.v: $(SLICE)/synth.sum $(KIT)
 	@mkdir -p $(@D) $(SLICE)/logs
 	DESIGN=rte_slice RTL_FILES="$(SLICE_RTL)" KIT=$(KIT) OUT_DIR=$(@D) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \
-	  $(YOSYS) -q -l $(SLICE)/logs/synth.log -c flow/synth.tcl
+	  $(TIMED) $(YOSYS) -q -l $(SLICE)/logs/synth.log -c flow/synth.tcl
 
 # Slice floorplan, with scan replacement
 floorplan-slice: $(SLICE)/floorplan.odb
@@ -205,7 +209,7 @@ $(SLICE)/gds.sum: $(SLICE)/eco.sum FORCE
 
 $(SLICE)/final/rte_slice.gds: $(SLICE)/gds.sum $(SLICE)/eco.odb
 	kit_files() { echo "source $(abspath $(KIT)); puts [concat $$1]" | tclsh; }; \
-	klayout -zz -r flow/stream.py \
+	$(TIMED) klayout -zz -r flow/stream.py \
 	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd def_file=$(SLICE)/final/rte_slice.def \
 	  -rd design=rte_slice \
@@ -229,7 +233,7 @@ $(TOP)/synth.sum: $(KIT_DIR)/kit.sum FORCE
 $(TOP)/synth/rte_top.v: $(TOP)/synth.sum $(KIT)
 	@mkdir -p $(@D) $(TOP)/logs
 	DESIGN=rte_top BLACKBOXES=rte_slice RTL_FILES="$(TOP_RTL)" KIT=$(KIT) OUT_DIR=$(@D) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \
-	  $(YOSYS) -q -l $(TOP)/logs/synth.log -c flow/synth.tcl
+	  $(TIMED) $(YOSYS) -q -l $(TOP)/logs/synth.log -c flow/synth.tcl
 
 # Correlation tables of each level from the reports of a routed run, committed in runs/correlation
 #
@@ -271,6 +275,17 @@ ci:
 	bash scripts/ci.sh
 
 # Every level to GDS and views, then signoff on each level and the project's own checks
-.PHONY: signoff
-signoff: backend-slice backend-top
-	CORES=$(THREADS) bash scripts/signoff.sh
+#
+# The slice's sign-off runs beside the top's back end, each on its own cores:
+# SIGNOFF_JOBS for the slice's checks and TOP_THREADS or TOP_ROUTE_THREADS
+# for the top's stages, which together must not pass the machine's cores.
+SIGNOFF_JOBS ?= 4
+.PHONY: signoff signoff-slice-level
+signoff:
+	rm -f build/signoff_all/slice.result
+	$(MAKE) backend-slice
+	$(MAKE) -j 2 signoff-slice-level backend-top
+	CORES=$(THREADS) bash scripts/signoff.sh top
+
+signoff-slice-level: backend-slice
+	CORES=$(SIGNOFF_JOBS) bash scripts/signoff.sh slice

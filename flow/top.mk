@@ -29,7 +29,7 @@ endif
 # beside a slice run leaves the slice's stamps alone
 TOP_THREADS ?= $(THREADS)
 TOP_ROUTE_THREADS ?= $(ROUTE_THREADS)
-TOP_OPENROAD = openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
+TOP_OPENROAD = $(TIMED) openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 TOP_ENV = $(OPENROAD_ENV) THREADS=$(TOP_THREADS) LEVEL=rte_top LEVEL_DIR=top BUILD_DIR=$(TOP) SDC=$(TOP_SDC) \
   SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) SLICE_VIEW_STAGE=$(SLICE_VIEW_STAGE)
 TOP_BACKEND_SCRIPTS := flow/common.tcl flow/kit/layer_rc_fit.tcl flow/margins.tcl flow/backend.tcl flow/top/settings.tcl
@@ -136,7 +136,7 @@ $(TOP)/route.sum: $(TOP)/grt.sum FORCE
 
 $(TOP)/route.odb: $(TOP)/route.sum $(TOP)/grt.odb
 	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) ROUTE_END_ITERATION=$(TOP_ROUTE_END_ITERATION) \
-	  openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/route.tcl 2>&1 | tee $(TOP)/logs/route.log
+	  $(TIMED) openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/route.tcl 2>&1 | tee $(TOP)/logs/route.log
 
 # Top repair on the extracted routes, with the touched nets routed again
 eco-top: $(TOP)/eco.odb
@@ -147,7 +147,7 @@ $(TOP)/eco.sum: $(TOP)/route.sum FORCE
 $(TOP)/eco.odb: $(TOP)/eco.sum $(TOP)/route.odb
 	$(TOP_ENV) ROUTED_DB=$(TOP)/route.odb SPEF=$(TOP)/route.spef $(TOP_OPENROAD) flow/extract.tcl 2>&1 | tee $(TOP)/logs/eco_extract.log
 	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) SPEF=$(TOP)/route.spef \
-	  openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/eco.tcl 2>&1 | tee $(TOP)/logs/eco.log
+	  $(TIMED) openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/eco.tcl 2>&1 | tee $(TOP)/logs/eco.log
 
 # Top extraction by OpenRCX, timing on it and correlation to the global routes
 finish-top: $(TOP)/final/rte_top.spef
@@ -174,7 +174,7 @@ $(TOP)/gds.sum: $(TOP)/eco.sum FORCE
 $(TOP)/final/rte_top.gds: $(TOP)/gds.sum $(TOP)/eco.odb
 	@test -s $(SLICE_GDS) || { echo "gds-top: the slice GDS $(SLICE_GDS) is missing, run make gds-slice first"; exit 1; }
 	kit_files() { echo "source $(abspath $(KIT)); puts [concat $$1]" | tclsh; }; \
-	klayout -zz -r flow/stream.py \
+	$(TIMED) klayout -zz -r flow/stream.py \
 	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd def_file=$(TOP)/final/rte_top.def \
 	  -rd design=rte_top \

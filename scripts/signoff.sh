@@ -3,6 +3,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# The slice's part runs beside the top's back end; the top's part then adds
+# the slice's outcome to its own
+PART="${1:-all}"
 CORES="${CORES:-8}"
 OUT=build/signoff_all
 mkdir -p "$OUT"
@@ -63,7 +66,19 @@ level() {
 }
 
 # Sign-off of the slice first, since the top's levels check needs it
-level rte_slice
+if [ "$PART" = slice ] || [ "$PART" = all ]; then
+  level rte_slice
+  echo "$passed $failed $open_items ${failures[*]:-}" > "$OUT/slice.result"
+  [ "$PART" = slice ] && exit 0
+fi
+if [ "$PART" = top ]; then
+  if [ ! -s "$OUT/slice.result" ]; then
+    echo "signoff: no outcome of the slice's sign-off in $OUT/slice.result"
+    exit 1
+  fi
+  read -r passed failed open_items slice_failures < "$OUT/slice.result"
+  failures=(${slice_failures:-})
+fi
 level rte_top
 
 # Project checks that signoff does not make
