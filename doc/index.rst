@@ -14,4 +14,5 @@ as four hardened slices under one top.
    models
    design_review
    constraints
+   flow
    integration

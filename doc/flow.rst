@@ -1,0 +1,210 @@
+Flow set-up and cell lists
+==========================
+
+The flow reads the ASAP7 kit where it is installed
+(``$FLOW_HOME/platforms/asap7``) and copies none of its files into the
+repository. At the start of every build, ``make kit`` runs
+``flow/kit/make_kit.py``, which reads the kit's ``config.mk``, Liberty, LEF
+and ``setRC.tcl`` and writes the technology set-up, the cell lists and the
+corners to ``build/kit``. Make runs it again whenever the script or one of
+the kit files that it reads changes, so the set-up always follows the
+installed kit. Every list starts from the kit's own and only tightens it or
+removes cells from it.
+
+Set-up
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - File in ``build/kit``
+     - Content
+   * - ``kit.tcl``
+     - Paths of the technology LEF, the LVT, RVT and SLVT cell LEFs and GDS,
+       the SRAM LEFs, the placement site and the kit's track script; the
+       Liberty of each corner; the don't-use, clock-tree and hold lists; the
+       tap, tie, buffer and fill cells. Yosys and every OpenROAD stage source
+       it.
+   * - ``lib/ss``, ``lib/ff``, ``lib/tt``
+     - Uncompressed copies of the Liberty views of each corner, because ABC
+       reads no gzip. Each corner holds its own copy of the SRAMs' one
+       typical view under a library name of its own, because OpenSTA keeps
+       one library of a name across corners.
+   * - ``layer_rc.tcl``
+     - The kit's per-layer resistance and capacitance, via resistance and
+       signal-wire estimate from ``setRC.tcl``, used before routing.
+   * - ``dont_use.txt``, ``cts_cells.txt``, ``hold_cells.txt``
+     - The three lists as plain files for review.
+
+The script takes the AO, INVBUF, OA, SIMPLE and SEQ libraries in LVT, RVT
+and SLVT for each corner, 45 standard-cell views and two SRAM views a corner.
+Where the kit holds two releases of a library it takes the older one, which
+is the one that the kit's ``config.mk`` names. It stops if a view, a LEF or
+the kit's ``DONT_USE_CELLS`` is missing, or if a cell of the clock-tree or
+hold list is absent from the Liberty or on the don't-use list.
+
+Run alone, it prints what it found::
+
+    $ python3 flow/kit/make_kit.py --platform $FLOW_HOME/platforms/asap7 --out /tmp/kitcheck
+    make_kit: copied 51 Liberty views
+    make_kit: found 606 standard cells
+    make_kit: don't-use holds 276 cells
+    make_kit: wrote /tmp/kitcheck/kit.tcl
+
+Its don't-use list is the same as that of the build of slice back end 10.
+
+Corners
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Corner
+     - Liberty (process, voltage, temperature)
+     - Use
+   * - ``ss``
+     - SS, 0.63 V, 100 C
+     - synthesis, setup and hold in every OpenROAD stage, sign-off
+   * - ``ff``
+     - FF, 0.77 V, 0 C
+     - hold in every OpenROAD stage, sign-off
+   * - ``tt``
+     - TT, 0.70 V, 25 C
+     - the slice's typical timing view, power and IR drop at sign-off
+
+The voltages and temperatures in the table are those in the Liberty headers.
+``kit.tcl`` also records a voltage and temperature for each corner, which no
+stage reads; for FF it records 25 C, the value of the kit's ``config.mk``,
+while the FF Liberty is characterized at 0 C. The SRAMs have a typical view
+only, which is used at every corner with the 10% derate that the constraints
+give it.
+
+Cell lists
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 34 22
+
+   * - List
+     - The kit's
+     - The flow's
+     - Read by
+   * - don't-use
+     - ``DONT_USE_CELLS``: ``*x1p*_ASAP7*``, ``*xp*_ASAP7*``, ``SDF*``,
+       ``ICG*``, which match 243 cells
+     - the kit's patterns and five of its own, 276 cells (see below)
+     - synthesis (``dfflibmap``, ``abc``) and every OpenROAD stage
+   * - clock tree
+     - none named
+     - ``BUFx4``, ``BUFx8`` and ``BUFx12`` in LVT, root ``BUFx12f`` in LVT
+     - the clock tree stage
+   * - hold
+     - ``HOLD_BUF_CELL``: ``BUFx2`` in the kit's primary threshold (RVT
+       unless ``ASAP7_USE_VT`` says otherwise)
+     - ``BUFx2``, ``BUFx3`` and ``BUFx4`` in RVT
+     - hold repair in every stage and the ECO
+   * - fill
+     - ``FILLERxp5``, ``FILLER`` and ``DECAPx1`` to ``DECAPx10``
+     - ``FILLERxp5`` and ``FILLER`` in each of LVT, RVT and SLVT
+     - routing and the ECO
+
+The clock-tree cells are LVT, the threshold of the flip-flops, which
+synthesis maps to ``DFFHQNx1_ASAP7_75t_L``. The hold buffers are the slowest
+threshold that the kit offers. During hold repair every other buffer is
+set don't-use, so that repair can add only these three. The kit's hold cells
+(``HB1xp67`` to ``HB4xp67``) are on its own don't-use list. The tap, tie and
+synthesis buffer cells are the kit's cells in LVT (``TAPCELL_ASAP7_75t_L``,
+``TIEHIx1``, ``TIELOx1``, ``BUFx2``). No list limits the share of SLVT cells,
+which the flow measures instead: 12.6% on the routed slice (slice back end 10)
+and 15.0% on the placed top (top back end 7), against a limit of 28%.
+
+Cells excluded beyond the kit's list
+------------------------------------
+
+Each register must become a scan flip-flop, and scan replacement swaps only
+``DFFHQN`` cells, each for the ``SDFH`` of the same drive. The flow therefore
+adds to the don't-use list every flip-flop and latch that has no such twin.
+Synthesis then maps every register to ``DFFHQNx1`` and each synchronizer stage
+to ``DFFASRHQNx1``, which stays out of scan by design. The synthesized slice
+of slice back end 10 holds 9,436 ``DFFHQNx1`` and 2 ``DFFASRHQNx1`` and no
+other flip-flop, and the top of top back end 7 holds 8,613 and 14.
+
+Each cell below is excluded in all three thresholds (suffixes ``_L``, ``_R``
+and ``_SL`` of ``_ASAP7_75t``), 33 cells in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - Cell
+     - Function
+     - Reason
+   * - ``DFFHQx4``
+     - rising-edge flip-flop, Q output
+     - No scan twin: scan replacement handles only ``DFFHQN``, and every
+       ``SDFH`` has a QN output.
+   * - ``DFFLQx4``
+     - falling-edge flip-flop, Q output
+     - No scan twin in scan replacement, which handles only the rising-edge
+       ``DFFHQN``.
+   * - ``DFFLQNx1``
+     - falling-edge flip-flop, QN output
+     - as ``DFFLQx4``
+   * - ``DFFLQNx2``
+     - falling-edge flip-flop, QN output
+     - as ``DFFLQx4``
+   * - ``DFFLQNx3``
+     - falling-edge flip-flop, QN output
+     - as ``DFFLQx4``
+   * - ``DHLx1``
+     - latch, transparent while the clock is high
+     - No scan twin: the kit has no scan latch.
+   * - ``DHLx2``
+     - latch, transparent while the clock is high
+     - as ``DHLx1``
+   * - ``DHLx3``
+     - latch, transparent while the clock is high
+     - as ``DHLx1``
+   * - ``DLLx1``
+     - latch, transparent while the clock is low
+     - as ``DHLx1``
+   * - ``DLLx2``
+     - latch, transparent while the clock is low
+     - as ``DHLx1``
+   * - ``DLLx3``
+     - latch, transparent while the clock is low
+     - as ``DHLx1``
+
+Cells on the kit's list that the flow places itself
+---------------------------------------------------
+
+The kit's list holds every scan flip-flop and clock gate, so synthesis and
+repair never choose one. The flow places them by name where the design needs
+them, and the don't-use list still keeps every tool from resizing or adding
+them:
+
+- scan replacement swaps each ``DFFHQNx1`` for ``SDFHx1`` of the same
+  threshold;
+- the clock gate wrapper (``rte_clock_gate``) instantiates
+  ``ICGx1_ASAP7_75t_R``;
+- the clock tree stage swaps each clock gate with 16 flip-flops or fewer
+  behind it for ``ICGx4_ASAP7_75t_L``, which then drives them without a
+  tree, because an ``ICGx1`` gave its nine flip-flops 119 ps of clock slew
+  against the limit of 60 ps.
+
+Parasitics before routing
+-------------------------
+
+``layer_rc.tcl`` keeps the kit's per-layer values, except that clock wires
+take M5's values (19 ohm/um) instead of the kit's average over all layers
+(51 ohm/um), because the tree's long wires run on M4 to M6. Every stage then
+reads ``flow/kit/layer_rc_fit.tcl`` over it. That file is written by
+``flow/kit/fit_layer_rc.py`` from the routed and extracted slice (49,560
+signal nets of slice back end 5) and fits M2 to M6 and the signal-wire
+estimate to OpenRCX. Layers that carry less than 1% of the wire keep the
+kit's values. With the fit, 87.8% of the slice's 1,000 worst setup endpoints
+lie within 25 ps of their extracted slack (slice back end 10), against the
+90% that the specification asks for.
