@@ -2,150 +2,411 @@ Integration notes
 =================
 
 Niobrara-RTE is delivered as one hardened block, ``rte_top``, with its four
-``rte_slice`` partitions already placed inside. You integrate it as a macro
-with the views below and the connections that follow. Figures that only a
-routed database can give are marked as set by the first routed run.
+``rte_slice`` partitions placed inside it. You integrate it as a macro with
+the views below and the connections that follow. Every figure names the run
+that measured it (see the runs table). The slice is signed off (slice back
+end 10). The top is not: its last sign-off run (top back end 4) failed, and
+its latest build (top back end 7, on the signed-off slice's views) reached
+global routing. Figures on a path through an SRAM rest on the SRAMs'
+typical-only views and are estimates, and so is every power and IR figure.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout with the installed tools.
-The slice views are built as well, because the top's sign-off uses them.
+``make backend-slice`` and ``make backend-top`` build the views from a clean
+checkout with the installed tools. The slice's views are part of the hand-off,
+because the top's sign-off and timing read them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 36 40
+   :widths: 14 43 43
 
    * - View
-     - Content
-     - Status
+     - ``rte_slice``
+     - ``rte_top``
    * - GDS
-     - full layout of ``rte_top`` with the slices
-     - set by the first routed run
+     - streamed by KLayout from the final database with the kit's layer map
+     - the same, with the slice's GDS merged in
    * - LEF
-     - abstract, signal pins on the edges below, supply pins on M9
-     - outline 270 x 379 um as planned, final figure set by the first routed
-       run
+     - abstract of the final database, signal pins on the north edge on M5,
+       supply pins on M6
+     - not built
    * - Liberty
-     - timing model per corner (SS for setup, SS and FF for hold, TT for
-       power), one corner per file
-     - set by the first routed run
+     - one timing model a corner (SS, FF, TT)
+     - not built
    * - netlist
-     - Verilog of the routed block, scan inserted
-     - set by the first routed run
+     - Verilog of the final database, scan inserted
+     - the same
    * - SPEF
-     - parasitics per corner from OpenRCX
-     - set by the first routed run
+     - one extraction by OpenRCX, used at every corner, since the kit has one
+       rule set
+     - the same
    * - SDC
-     - one set per mode (func, capture, shift) with the clocks, port delays
-       and derates the block was signed off with
-     - written from the project's constraints
+     - ``constraints/rte_slice.func.sdc``, ``.capture.sdc`` and
+       ``.shift.sdc``
+     - ``constraints/rte_top.func.sdc``, ``.capture.sdc`` and ``.shift.sdc``
 
-Timing figures on SRAM paths rest on typical-only SRAM views with a 10% derate
-and are estimates.
+The SDC files are those that the block was signed off with. Each mode file
+holds the case analysis and the clock periods and reads the common file of its
+level. The port budgets call ``at_mean_arrival`` of the sign-off command's
+SDC library, so you need that library installed to read them.
 
-Clocks and resets
------------------
+``flow/slice/views.tcl`` writes the slice's views from the database after the
+ECO with its extracted parasitics, one OpenROAD session a corner. With several
+corners in one session, ``write_timing_model`` gave every view the slow
+corner's clock-to-output, which hid hold misses at the top. Each session reads
+the slice SDC without its ``set_driving_cell``, since the model writer would
+otherwise count the clock port's driver (about 25 ps) into every arc. No
+timing query comes before the model is written: after one, its arcs kept the
+SDC's 6 fF output load, 118 ps more on ``rpl_abort_ack`` at SS. The clock is
+propagated through the slice's own tree. The abstract comes from the SS
+session and obstructs every layer that the slice uses (M1 to M6 and the
+threshold implant layers) over the whole outline.
+
+What the views leave out
+------------------------
+
+- **Derates.** ``write_timing_model`` sets the SDC's derates aside, so the
+  slice's Liberty carries no on-chip variation and no 10% SRAM derate. The
+  top SDC applies its 5% to the slice views.
+- **Heavily loaded outputs.** An output driven by an ``INVx1`` into about
+  20 fF of top wire (``rpl_abort_ack``) read 58 ps less in the view than on
+  the slice alone (top back end 4 on slice back end 5's views). Flat timing
+  across both levels remains the check on this.
+- **Power.** The slice's Liberty has no power tables. The top's sign-off
+  gives each slice instance 49 mW instead (see *IR drop and power*).
+- **A constant output.** ``crd_entries[1]`` is always 0, because the bank
+  retires one entry a cycle, so the view gives that pin no arc.
+- **The top as a macro.** No LEF or Liberty of ``rte_top`` is written. You
+  need both to place and time the block in the chip.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 20 64
+   :widths: 10 14 16 16 12 32
 
-   * - Pin
-     - Provide
-     - Notes
+   * - Clock
+     - func
+     - capture, shift
+     - Setup uncertainty
+     - Hold uncertainty
+     - Drives
    * - ``clk``
      - 800 MHz
-     - 10 ns in capture and shift. Setup uncertainty 40 ps, hold 8 ps.
+     - 100 MHz
+     - 40 ps
+     - 8 ps
+     - datapath, slices, counters
    * - ``hclk``
      - 400 MHz
-     - AHB-Lite fabric clock, asynchronous to ``clk``. 10 ns in capture and
-       shift. Setup uncertainty 80 ps, hold 8 ps.
-   * - ``rst_n``
-     - active low
-     - may assert at any time, asynchronously. Synchronized inside.
-   * - ``hresetn``
-     - active low
-     - may assert at any time, asynchronously. Synchronized inside.
-   * - ``test_mode``
-     - 0 in function
-     - 1 in capture and shift, bypasses both reset synchronizers
-   * - ``scan_en``
-     - 0 in function
-     - 1 in shift, also the test enable of every clock gate
+     - 100 MHz
+     - 80 ps
+     - 8 ps
+     - AHB slave and configuration registers
 
-Each reset works alone. While ``rst_n`` is low the datapath ports refuse
-transfers and the AHB slave keeps answering. While ``hresetn`` is low the
-datapath runs on. The interface specification gives the details.
+The two clocks are asynchronous in every mode, and every crossing is a
+request and acknowledge handshake through a two-flop synchronizer. Each slice
+has its own tree from its ``clk`` pin, and the top balances its own tree
+against the slices' views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 34 26
+
+   * - Figure
+     - Value
+     - Run
+   * - slice, mean clock arrival at the registers
+     - 234.7 ps (SS), 141.8 ps (FF)
+     - slice back end 10, sign-off
+   * - slice, clock skew and clock slew
+     - 66.6 ps at SS, 48.6 ps at TT (limit 60 ps)
+     - slice back end 10, sign-off
+   * - top, ``clk`` arrival after the tree
+     - slices' registers 505 to 510 ps, top's registers 511 ps, at SS, before
+       routing
+     - top back end 7
+   * - top, insertion delay at its registers, extracted
+     - 622.1 ps (SS), 375.2 ps (FF)
+     - top back end 4
+   * - top, clock slew
+     - 268 ps at TT on 146 of 8,627 clock pins
+     - top back end 4, sign-off
+
+The top's insertion delay that you balance the chip's clock against is set
+by the first top that is routed on the signed-off slice.
+
+Resets
+------
+
+Each domain has one reset pin, active low, which asserts asynchronously and
+is released through a two-flop synchronizer in its own domain. Each slice has
+its own synchronizer on the raw ``rst_n``. ``test_mode`` bypasses every
+synchronizer. You may assert either reset alone at any time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Item
+     - ``rst_n`` alone
+     - ``hresetn`` alone
+   * - Outputs while low
+     - ``sch_ready``, ``an_ready``, ``pe_valid`` and ``ret_valid`` fall with
+       the pin, even with ``clk`` stopped.
+     - ``ahb_hreadyout`` falls with the pin, even with ``hclk`` stopped.
+   * - What is lost
+     - Outstanding descriptors, lists, error states, the blocked vector,
+       queues and counters.
+     - The configuration registers return to their reset values.
+   * - What keeps running
+     - The AHB slave. Configuration registers and ``STATUS`` answer with
+       OKAY, a counter access ends with ERROR.
+     - The datapath, on the configuration copy that ``clk`` already holds.
+   * - After the release
+     - The four outputs rise two ``clk`` edges after ``rst_n`` rises, or
+       later. Every configuration register is sent to the core again within
+       32 ``hclk`` cycles.
+     - ``ahb_hreadyout`` rises in the first cycle after the synchronized
+       reset ends. An access in the first cycle after ``hresetn`` rises sees
+       wait states, then completes.
+
+No port accepts a transfer while the logic behind it is in reset. The bench's
+``reset_core`` and ``reset_ahb`` tests reset each domain alone in mid-traffic
+and access the block in the first cycle after the release. The interface
+specification (*Resets*) gives the full behaviour.
 
 Scan
 ----
 
-The block has 40 chains, all stitched by the flow, each of at most 1,100
-flip-flops. Shift runs at 100 MHz.
+The block has 50 chains, stitched by the flow, each of at most 1,100
+flip-flops. Every flip-flop is a scan flip-flop (``SDFH``) except the
+synchronizer stages. Clock gates take ``scan_en`` on their test enable.
+Shift runs at 100 MHz, with ``test_mode`` and ``scan_en`` at 1. Each
+``scan_out`` is gated by ``scan_en`` and stays low outside shift.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 30 10 36 24
 
    * - Ports
      - Clock
      - Chains
+     - Flip-flops a chain
    * - ``scan_in[39:0]``, ``scan_out[39:0]``
      - ``clk``
-     - ten per slice, ``10s+k`` is chain ``k`` of ``u_slice<s>``
+     - ten a slice, bit ``10s+k`` is chain ``k`` of ``u_slice<s>``
+     - 943 or 944 (slice back end 10)
    * - ``scan_in[48:40]``, ``scan_out[48:40]``
      - ``clk``
-     - the top's own
+     - the top's own, nine
+     - 941 or 942 (top back end 7)
    * - ``scan_in[49]``, ``scan_out[49]``
      - ``hclk``
-     - the top's own
+     - the top's own, one
+     - 141 (top back end 7)
 
-The synchronizer stages are not on any chain. Chain lengths are set by the
-first routed run. A slice entry count above 512 raises the number of slice
-chains and the width of the scan ports.
+The tester gets 40% of the 10 ns shift period on each top scan port (4.0 ns),
+and each slice scan port has 4.8 ns. ``make scan-shift-slice`` passed all ten
+chains of the final netlist of slice back end 10 at 100 MHz.
+``make scan-shift-top`` passed all 50 chains through the slice copies on the
+placed levels of the frozen RTL (top back end 2) and has not been run on a
+later top.
 
-Pins and keep-out
------------------
+Pins
+----
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 14 14 38
+   :widths: 34 12 10 44
 
    * - Interface
      - Edge
      - Layer
      - Place
-   * - ``sch_``, ``pe_``
+   * - ``sch_``, ``pe_`` (217 pins)
      - west
      - M4
-     - north 95 um of the edge
-   * - ``an_``
+     - the band's part of the edge, beside the egress banks
+   * - ``an_`` (38 pins)
      - east
      - M4
-     - between the keep-out and ``u_slice3``, from 284 to 294 um
-   * - ``ahb_``, ``ret_``
+     - between the keep-out and ``u_slice3``
+   * - ``ret_``, ``ahb_``, clocks, resets, test and scan (301 pins)
      - north
      - M5
-     - west of the keep-out
-   * - clocks, resets, test and scan
+     - between the egress banks and the keep-out
+
+The counts and places are those of the floorplan of top back end 7, on the
+301.536 x 414.72 um outline.
+
+Monitor keep-out
+----------------
+
+The chip's process and thermal monitor takes a 93.744 um square at the
+north-east corner of the outline, from (207.792, 320.976) um, which is 7.03%
+of the outline (top back end 7). The block has no rows there, places no cell
+there, and blocks M1 to M5 over it, and its grid puts no supply shape on M1 to
+M5 there. Those layers are left to the monitor. The block's own wires and
+grid may cross the keep-out on M6 and above.
+
+Supplies and layers
+-------------------
+
+The block has one supply pair, ``VDD`` and ``VSS``. You connect it at the top's
+supply pins on M9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - ``rte_slice``
+     - ``rte_top``
+   * - signal routing
+     - M2 to M6
+     - M2 to M7, only M7 over the slices
+   * - clock routing
+     - M2 to M6
+     - M4 to M7
+   * - power grid
+     - M1 and M2 rails, M5 and M6 straps every 5.4 um
+     - M1 and M2 rails, M5 and M6 straps every 5.4 um outside the slices,
+       M7 straps every 10.8 um, M8 and M9 straps 1.6 um wide every 8 um
+   * - supply pins
+     - M6 straps
+     - M9 straps
+   * - layers over the outline left for the chip
+     - 
+     - none, since M8 and M9 carry the block's power
+
+The top's M7 straps drop onto the slices' M6 supply pins, and M8 and M9
+carry power alone.
+
+IR drop and power
+-----------------
+
+The static IR limit of 2.5% per rail is shared out between the levels,
+because the top's drop down to a slice's pins adds to the slice's own drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 30 20
+
+   * - Level
+     - Limit per rail
+     - Measured, an estimate
+     - Run
+   * - ``rte_slice``
+     - 1.0% (7.0 mV at 0.7 V)
+     - 0.51% (VDD), 0.25% (VSS)
+     - slice back end 10
+   * - ``rte_top``
+     - 1.5% (10.5 mV at 0.7 V)
+     - not measured
+     - top back end 4
+
+The top's analysis feeds each rail at bumps on M9, on a 40 um square grid
+with the two rails offset by 20 um, each bump a 16 um pad over the M9 straps
+of its rail. It gives each SRAM 2.5 mW and each slice instance 49 mW at its
+M6 supply pins, which is 41.3 mW of logic estimated without vectors on the
+placed slice at TT and the slice's three SRAMs. The routed slice drew
+28.62 mW at TT on the bench's ``workload`` test (slice back end 10, an
+estimate). The top's own drop was not measured, because its final netlist
+failed the bench's ``scan_out`` check and so gave no activity (top back
+end 4).
+
+Port budgets
+------------
+
+Every top data port is a flip-flop at the boundary. The budget is the delay
+outside the block, counted from the mean clock arrival at the block's
+registers, and applies to inputs and outputs alike with a minimum of 0.
+Every port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 6 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 22 22 22
+
+   * - Interface
+     - Clock
+     - Outside the block
+     - Left inside
+     - Edge
+   * - ``sch_``
+     - ``clk``
+     - 500 ps
+     - 750 ps
+     - west
+   * - ``pe_``
+     - ``clk``
+     - 550 ps
+     - 700 ps
+     - west
+   * - ``an_``
+     - ``clk``
+     - 625 ps
+     - 625 ps
+     - east
+   * - ``ret_``
+     - ``clk``
+     - 450 ps
+     - 800 ps
      - north
-     - M5
-     - west of the keep-out
+   * - ``ahb_``
+     - ``hclk``
+     - 1,100 ps
+     - 1,400 ps
+     - north
+   * - ``scan_``
+     - ``clk``, bit 49 ``hclk``
+     - 40% of the period
+     - 
+     - north
 
-Pin coordinates are set by the first routed run. The chip's process and
-thermal monitor takes a square of 85 x 85 um at the north-east corner of the
-outline. The block places no cells there and routes nothing on M1 to M5 there.
-You can route over it on M6 and above.
+Between the levels every slice port is a flip-flop inside the slice, and the
+top drives and captures each one with a flip-flop of its own. The slice's
+budget is 600 ps outside it on every port, which leaves 610 ps inside after
+the 40 ps uncertainty. The slice met every port budget and its port skew was
+37.1 ps at SS (slice back end 10, sign-off). The top met setup in every mode
+with +54.2 ps at SS and missed hold by 88.9 ps at SS on paths out of the
+slices (top back end 4, sign-off, on slice back end 5's views).
 
-Power
------
+Open items
+----------
 
-The block's grid reaches M9, and M8 and M9 carry only power, so you connect
-the supplies to its M9 straps and route no signal over the block on M8 or M9.
-The top's IR analysis assumes bumps of each rail on a 40 um square grid, the
-two rails offset by 20 um, each a 16 um pad over the M9 straps, 2.5 mW per
-SRAM, and 49 mW for each slice (three of the SRAMs included) drawn at its M6
-supply pins. The block's share of the 2.5% static drop per rail is
-1.5% for the top and 1.0% for each slice. The measured drop is set by the
-first routed run.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 44 22
+
+   * - Item
+     - State
+     - Run
+   * - top sign-off
+     - SIGNOFF FAIL with 18 checks passed; failed power, IR, DRC, LVS and
+       levels; open gate-level simulation, macros, routing, slack, clocks and
+       electrical
+     - top back end 4
+   * - top detailed routing
+     - 14,998 violations after one pass; a pass takes about an hour and the
+       top needs about eight. The latest top stopped at global routing with
+       +53.8 ps setup at SS and +9.0 ps hold at FF.
+     - top back end 4, top back end 7
+   * - top LEF and Liberty
+     - not built
+     -
+   * - flat timing across both levels
+     - hold -83.7 ps at SS and -53.5 ps at FF, setup +15.7 ps at SS
+     - top back end 4 on slice back end 5
+   * - top IR drop and power
+     - not measured
+     - top back end 4
+   * - pre-route to extracted slack
+     - 87.8% of the slice's and 47.8% of the top's 1,000 worst endpoints
+       within 25 ps, against 90%
+     - slice back end 10, top back end 4
+   * - SRAM timing and power
+     - typical-only views, so every SRAM-path figure is an estimate
+     -
