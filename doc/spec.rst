@@ -1032,9 +1032,21 @@ slice's measured power once its routed sign-off run exists.
 Entry count
 -----------
 
-ENTRIES is 512 for the first synthesis. The final value comes from the trial
-synthesis, which scales the slice by its ratio of placed to synthesized cells
-to bring it nearest 24,000 placed cells, within 512 to 1,024 in steps of 256.
+ENTRIES is 512. The plan set it after a trial synthesis: the slice's
+synthesized cells, scaled by the trial's ratio of placed to synthesized
+cells, were to bring it nearest 24,000 placed cells, within 512 to 1,024 in
+steps of 256. The scheme needs at least two 256x128 banks, so 512 is the
+lowest value that it allows.
+
+The trial took the full RTL at 512 entries through synthesis and placement
+(see *Trial synthesis and placement* in the runs). The first RTL synthesized
+to 60,271 cells and placed 56,559 (run A). After the RTL reductions that
+followed, the slice synthesized to 46,505 cells and placed 43,756 (run B), a
+ratio of 0.94. At the lowest value that the plan allows, the slice was thus
+1.8 times the estimate. A larger value adds a bank, link flip-flops and scan
+chains, so it can only move the slice further from 24,000. ENTRIES therefore stayed 512,
+with two descriptor banks a slice and 14 SRAMs in all. The table shows what
+the other values would have changed.
 
 .. list-table::
    :header-rows: 1
@@ -1072,7 +1084,204 @@ the fields take 61 bits and leave only three for state, so a value above 512
 also needs a wider context table or one state bit folded into another field. The bank stays 256x128, so a value above 512 adds SRAMs, needs more
 scan chains and a new slice outline, and must be recorded.
 
-The value chosen is set by the trial synthesis.
+Size
+----
+
+The plan estimated 24,000 placed cells a slice, about 8,000 of them scan
+flip-flops, and 16,000 in the top's own logic, which makes 112,000 placed
+cells for the design. The release build has not run yet, so the table gives
+the latest builds: slice back end 10, which is signed off, and top back end 7,
+on that slice's views, which reached global routing. Counts are standard cells
+without taps, fillers, SRAMs and slices.
+
+.. list-table:: Cells against the plan
+   :header-rows: 1
+   :widths: 20 12 16 14 20 18
+
+   * - Level
+     - Plan
+     - Synthesized
+     - Placed
+     - After routing
+     - Run
+   * - ``rte_slice``
+     - 24,000
+     - 50,802
+     - 48,433
+     - 51,019
+     - slice back end 10
+   * - ``rte_top``, own logic
+     - 16,000
+     - 44,995
+     - 44,154
+     - 47,941 at global route
+     - top back end 7
+   * - design, four slices and the top
+     - 112,000
+     - 248,203
+     - 237,886
+     - 252,017, the top at global route
+     - both runs
+
+The last routed top (top back end 4, on older slice views) held 49,152 own
+cells after global routing and repair. To refresh the table after a build,
+take the synthesized count from the synthesis report, the placed count from
+the placement summary and the routed count from the routing summary of each
+level.
+
+By unit
+~~~~~~~
+
+Synthesis flattens each level, so its report has no count by unit. The counts
+below come from the flow's synthesis script run with one change: the design is
+flattened and its constants are propagated across the unit boundaries, the
+cells of each unit are then moved into a module of their own, and the rest of
+the script (coarse optimization, mapping and ABC) runs on each unit alone. That gives 51,099 cells for the slice (0.6% over
+the flat synthesis) and 47,299 for the top (5.1% over). The placed column
+scales each unit's count by the level's measured ratio of placed cells to this
+total (48,433 / 51,099 for the slice, 44,154 / 47,299 for the top) and is
+rounded to tens. The runs were made on the RTL of slice back end 10 and top
+back end 7.
+
+.. list-table:: Slice units (slice back end 10)
+   :header-rows: 1
+   :widths: 14 46 12 14 14
+
+   * - Unit
+     - Main content
+     - Flip-flops
+     - Cells by unit
+     - Placed, scaled
+   * - ``slc_link``
+     - 512 x 9 next pointers, a clock gate an entry, write decode, 512-way
+       read
+     - 4,608
+     - 14,542
+     - 13,780
+   * - ``slc_timer``
+     - 256 four-bit counters, three load ports, tick, expiry search
+     - 1,468
+     - 10,635
+     - 10,080
+   * - ``slc_ctx``
+     - context-table port, three open context registers
+     - 725
+     - 5,723
+     - 5,420
+   * - ``slc_replay``
+     - 256-bit pending vector, two searches, replay walker
+     - 547
+     - 5,571
+     - 5,280
+   * - ``slc_record``
+     - two-record buffer, allocation, append
+     - 1,039
+     - 5,247
+     - 4,970
+   * - ``slc_ack``
+     - ACK and NACK queue of 8 with merging, retire walker
+     - 531
+     - 4,652
+     - 4,410
+   * - ``slc_bank``
+     - bank schedule, 512-bit free vector, four searches
+     - 554
+     - 4,457
+     - 4,220
+   * - ``rte_slice``
+     - reset synchronizer and glue
+     - 2
+     - 272
+     - 260
+   * - total
+     -
+     - 9,474
+     - 51,099
+     - 48,433
+
+.. list-table:: Top units (top back end 7)
+   :header-rows: 1
+   :widths: 14 46 12 14 14
+
+   * - Unit
+     - Main content
+     - Flip-flops
+     - Cells by unit
+     - Placed, scaled
+   * - ``rte_retire``
+     - five-entry retire buffer of each slice, round robin
+     - 2,234
+     - 12,825
+     - 11,970
+   * - ``rte_merge``
+     - five-entry replay-head buffer of each slice, one winner a cycle
+     - 2,215
+     - 12,331
+     - 11,510
+   * - ``rte_blocked``
+     - 1,024-bit blocked vector, sets and clears, lookup
+     - 1,140
+     - 8,772
+     - 8,190
+   * - ``rte_egress``
+     - head buffer, bank control
+     - 703
+     - 3,849
+     - 3,590
+   * - ``rte_ingress``
+     - port register, lookup stage, credits
+     - 597
+     - 2,982
+     - 2,780
+   * - ``rte_regs``
+     - AHB-Lite slave, registers, counters, crossings
+     - 502
+     - 2,547
+     - 2,380
+   * - ``rte_ackdisp``
+     - port register, NACK queue, abort registers
+     - 347
+     - 1,879
+     - 1,750
+   * - ``rte_top``
+     - capture flip-flops of the slice outputs, reset synchronizers, glue
+     - 889
+     - 2,114
+     - 1,970
+   * - total
+     -
+     - 8,627
+     - 47,299
+     - 44,154
+
+Why the plan was low
+~~~~~~~~~~~~~~~~~~~~
+
+The plan counted storage and allowed about two other cells for each
+flip-flop. The flip-flops came close: 9,438 in the synthesized slice against
+about 8,000. The logic around them did not. The synthesized slice holds 4.4
+other cells for each flip-flop: 512 clock gates, 8,780 buffers and inverters
+and 32,072 other cells. Two things account for most of the difference:
+
+- Logic that grows with the entry and context counts. The link table was
+  planned as its 4,608 flip-flops, and its unit holds 9,934 cells more: a
+  clock gate and a write decode for each of the 512 entries, and the 512-way
+  read of nine bits. The timers hold 9,167 cells beside their 1,468
+  flip-flops, because each of the 256 counters can be loaded from three ports
+  in one cycle and the expiry search spans all of them. The seven searches
+  over 256 bits (two in ``slc_replay``, one in ``slc_timer``, four in
+  ``slc_bank``) take about 570 cells each when synthesized alone.
+- Buffers and inverters. The slice mapped for delay at 800 MHz holds 8,780
+  of them, 17% of its cells.
+
+The plan gave the top no breakdown. The merge and the retire arbiter, with a
+five-entry buffer for each slice's replay heads and retire records, hold 4,449
+flip-flops and 25,156 cells by unit, about half of the top. The blocked vector
+takes 8,772 cells, because each of its 1,024 bits can be set by a NACK or by a
+slice and cleared by its slice in any cycle, and each clear request is
+compared with the NACKs and records still on their way to the slice. The top
+module's own 885 flip-flops are nearly all the capture flip-flops that every
+slice output got after the trial placement.
 
 SRAM timing views
 -----------------

@@ -149,7 +149,8 @@ are open:
 | Coverage | 90% of lines and of branches | slice 99.40% and 99.41%, top 99.26% and 99.07% | slice back end 10; top sign-off at commit 84a8f10 |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 27 of 30 and 19 of 20; top 28 of 30 and 20 of 20 | the same runs |
 | Slice cells | about 24,000 | 50,802 synthesized, 48,433 placed, 51,019 routed | slice back end 10 |
-| Top's own cells | about 16,000 | 44,512 placed, 49,152 routed | top back end 4 |
+| Top's own cells | about 16,000 | 44,995 synthesized, 44,154 placed, 47,941 at global route; 49,152 in the last routed top | top back end 7; top back end 4 |
+| Placed cells, four slices and the top | about 112,000 | 237,886 (4 x 48,433 + 44,154) | slice back end 10, top back end 7 |
 | SLVT share | at most 28% | slice 12.6% routed (`scripts/slvt_share.py`), top 14.9% after placement | slice back end 10, top back end 4 |
 | Slice utilization, routed | 54% | 54.2% of the 143 x 145 um core | slice back end 10 |
 | Channels between slices | at most 12 um | 10.368 and 10.8 um | top back end 3 |
