@@ -22,10 +22,10 @@ Set-up
      - Content
    * - ``kit.tcl``
      - Paths of the technology LEF, the LVT, RVT and SLVT cell LEFs and GDS,
-       the SRAM LEFs, the placement site and the kit's track script; the
-       Liberty of each corner; the don't-use, clock-tree and hold lists; the
-       tap, tie, buffer and fill cells. Yosys and every OpenROAD stage source
-       it.
+       the SRAM LEFs, the kit's track script and the Liberty of each corner,
+       with the placement site, the don't-use, clock-tree and hold lists, and
+       the tap, tie, buffer and fill cells. Yosys and every OpenROAD stage
+       source it.
    * - ``lib/ss``, ``lib/ff``, ``lib/tt``
      - Uncompressed copies of the Liberty views of each corner, because ABC
        reads no gzip. Each corner holds its own copy of the SRAMs' one
@@ -76,7 +76,7 @@ Corners
 
 The voltages and temperatures in the table are those in the Liberty headers.
 ``kit.tcl`` also records a voltage and temperature for each corner, which no
-stage reads; for FF it records 25 C, the value of the kit's ``config.mk``,
+stage reads. For FF it records 25 C, the value of the kit's ``config.mk``,
 while the FF Liberty is characterized at 0 C. The SRAMs have a typical view
 only, which is used at every corner with the 10% derate that the constraints
 give it.
@@ -182,15 +182,14 @@ Cells on the kit's list that the flow places itself
 ---------------------------------------------------
 
 The kit's list holds every scan flip-flop and clock gate, so synthesis and
-repair never choose one. The flow places them by name where the design needs
-them, and the don't-use list still keeps every tool from resizing or adding
-them:
+repair never choose one. The flow places them by name in three places, and
+the don't-use list still keeps every tool from resizing or adding them.
 
-- scan replacement swaps each ``DFFHQNx1`` for ``SDFHx1`` of the same
-  threshold;
-- the clock gate wrapper (``rte_clock_gate``) instantiates
-  ``ICGx1_ASAP7_75t_R``;
-- the clock tree stage swaps each clock gate with 16 flip-flops or fewer
+- Scan replacement swaps each ``DFFHQNx1`` for ``SDFHx1`` of the same
+  threshold.
+- The clock gate wrapper (``rte_clock_gate``) instantiates
+  ``ICGx1_ASAP7_75t_R``.
+- The clock tree stage swaps each clock gate with 16 flip-flops or fewer
   behind it for ``ICGx4_ASAP7_75t_L``, which then drives them without a
   tree, because an ``ICGx1`` gave its nine flip-flops 119 ps of clock slew
   against the limit of 60 ps.

@@ -52,15 +52,15 @@ level. The port budgets call ``at_mean_arrival`` of the sign-off command's
 SDC library, so you need that library installed to read them.
 
 ``flow/slice/views.tcl`` writes the slice's views from the database after the
-ECO with its extracted parasitics, one OpenROAD session a corner. With several
-corners in one session, ``write_timing_model`` gave every view the slow
-corner's clock-to-output, which hid hold misses at the top. Each session reads
+ECO with its extracted parasitics, in one OpenROAD run a corner. With several
+corners in one run, ``write_timing_model`` gave every view the slow
+corner's clock-to-output, which hid hold misses at the top. Each run reads
 the slice SDC without its ``set_driving_cell``, since the model writer would
 otherwise count the clock port's driver (about 25 ps) into every arc. No
 timing query comes before the model is written: after one, its arcs kept the
 SDC's 6 fF output load, 118 ps more on ``rpl_abort_ack`` at SS. The clock is
 propagated through the slice's own tree. The abstract comes from the SS
-session and obstructs every layer that the slice uses (M1 to M6 and the
+run and obstructs every layer that the slice uses (M1 to M6 and the
 threshold implant layers) over the whole outline.
 
 What the views leave out
@@ -288,7 +288,7 @@ carry power alone.
 IR drop and power
 -----------------
 
-The static IR limit of 2.5% per rail is shared out between the levels,
+The static IR limit of 2.5% per rail is split between the levels,
 because the top's drop down to a slice's pins adds to the slice's own drop.
 
 .. list-table::
@@ -385,12 +385,12 @@ Open items
      - State
      - Run
    * - top sign-off
-     - SIGNOFF FAIL with 18 checks passed; failed power, IR, DRC, LVS and
-       levels; open gate-level simulation, macros, routing, slack, clocks and
-       electrical
+     - SIGNOFF FAIL with 18 checks passed. Power, IR, DRC, LVS and levels
+       failed, and gate-level simulation, macros, routing, slack, clocks and
+       electrical stayed open.
      - top back end 4
    * - top detailed routing
-     - 14,998 violations after one pass; a pass takes about an hour and the
+     - 14,998 violations after one pass. A pass takes about an hour, and the
        top needs about eight. The latest top stopped at global routing with
        +53.8 ps setup at SS and +9.0 ps hold at FF.
      - top back end 4, top back end 7
