@@ -171,7 +171,8 @@ synchronizer. You may assert either reset alone at any time.
        32 ``hclk`` cycles.
      - ``ahb_hreadyout`` rises in the first cycle after the synchronized
        reset ends. An access in the first cycle after ``hresetn`` rises sees
-       wait states, then completes.
+       wait states, then completes. The reset values are sent to the core,
+       which then uses them too.
 
 No port accepts a transfer while the logic behind it is in reset. The bench's
 ``reset_core`` and ``reset_ahb`` tests reset each domain alone in mid-traffic
