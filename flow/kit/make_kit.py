@@ -15,11 +15,13 @@ VT_TAGS = {"LVT": "L", "RVT": "R", "SLVT": "SL"}
 FAMILIES = ["AO", "INVBUF", "OA", "SIMPLE", "SEQ"]
 MACROS = ["fakeram_256x128", "fakeram_256x64"]
 
-# Corners by role. The SRAMs have one typical view, used at every corner.
+# Corners by role, with the operating point that a corner must have where
+# the specification fixes one. The voltage and temperature come from the
+# Liberty views. The SRAMs have one typical view, used at every corner.
 CORNERS = {
-    "ss": {"process": "SS", "voltage": 0.63, "temperature": 100},
-    "ff": {"process": "FF", "voltage": 0.77, "temperature": 25},
-    "tt": {"process": "TT", "voltage": 0.70, "temperature": 25},
+    "ss": {"process": "SS", "required": (0.63, 100.0)},
+    "ff": {"process": "FF", "required": None},
+    "tt": {"process": "TT", "required": None},
 }
 
 # Flops without a scan twin, so that scan replacement can reach every register
@@ -100,6 +102,17 @@ def main():
                 if not found:
                     fail(f"no {family} {vt} {setting['process']} Liberty in {lib_dir}")
                 libs[corner].append(found[0])
+        # Read the operating point of the corner from its first view
+        text = read_text(libs[corner][0])
+        voltage = re.search(r"nom_voltage\s*:\s*([-\d.]+)", text)
+        temperature = re.search(r"nom_temperature\s*:\s*([-\d.]+)", text)
+        if not voltage or not temperature:
+            fail(f"no nominal voltage or temperature in {libs[corner][0]}")
+        setting["voltage"] = float(voltage.group(1))
+        setting["temperature"] = float(temperature.group(1))
+        if setting["required"] and (setting["voltage"], setting["temperature"]) != setting["required"]:
+            fail(f"{corner} views are at {setting['voltage']} V and {setting['temperature']} C, not {setting['required']}")
+        log(f"{corner}: {setting['voltage']} V, {setting['temperature']:g} C")
         for macro in MACROS:
             path = lib_dir / f"{macro}.lib"
             if not path.exists():
@@ -177,7 +190,7 @@ def main():
         setting = CORNERS[corner]
         lines.append(f"set kit(libs,{corner}) [list {' '.join(str(path) for path in paths)}]")
         lines.append(f"set kit(voltage,{corner}) {setting['voltage']}")
-        lines.append(f"set kit(temperature,{corner}) {setting['temperature']}")
+        lines.append(f"set kit(temperature,{corner}) {setting['temperature']:g}")
     seq_lvt = [path for path in copies["ss"] if path.name.startswith("asap7sc7p5t_SEQ_LVT")]
     lines.append(f"set kit(flop_lib) {seq_lvt[0]}")
     lines.append("")
