@@ -74,12 +74,11 @@ Corners
      - TT, 0.70 V, 25 C
      - the slice's typical timing view, power and IR drop at sign-off
 
-The voltages and temperatures in the table are those in the Liberty headers.
-``kit.tcl`` also records a voltage and temperature for each corner, which no
-stage reads. For FF it records 25 C, the value of the kit's ``config.mk``,
-while the FF Liberty is characterized at 0 C. The SRAMs have a typical view
-only, which is used at every corner with the 10% derate that the constraints
-give it.
+The script reads each corner's voltage and temperature from the nominal
+operating point of its Liberty views, and stops if the SS views are not at
+the specification's 0.63 V and 100 C. The SRAMs have a typical view only,
+which is used at every corner with the 10% derate that the constraints give
+it.
 
 Cell lists
 ----------
@@ -207,3 +206,59 @@ estimate to OpenRCX. Layers that carry less than 1% of the wire keep the
 kit's values. With the fit, 87.8% of the slice's 1,000 worst setup endpoints
 lie within 25 ps of their extracted slack (slice back end 10), against the
 90% that the specification asks for.
+
+Setup margins
+-------------
+
+Each stage before routing times against the clock less a margin, which
+stands for the slack that the level lost further down in its own runs. A
+stage's loss is its worst setup slack at SS less the extracted slack before
+the ECO, and each margin covers the larger loss of the runs named.
+``flow/margins.tcl`` holds the table, and the stages read it from there.
+Synthesis passes its margin to ABC as the delay target, the tree and global
+route repair setup to their margins, and the floorplan and placement report
+the slack that their margins leave.
+
+.. list-table:: Setup margin and loss by stage (ps)
+   :header-rows: 1
+   :widths: 16 14 28 14 28
+
+   * - Stage
+     - Slice margin
+     - Slice loss (back ends 9 and 10)
+     - Top margin
+     - Top loss (back end 4)
+   * - synthesis
+     - 150
+     - 258, 113
+     - 150
+     - not measured
+   * - floorplan
+     - 75
+     - 72, 24
+     - 35
+     - not measured
+   * - placement
+     - 75
+     - 71, 23
+     - 35
+     - 33
+   * - clock tree
+     - 75
+     - 74, 56
+     - 20
+     - -2
+   * - global route
+     - 45
+     - 44, 31
+     - 20
+     - -13
+
+The stage's figure for synthesis is ABC's mapped delay, which is no timing
+of the netlist: it read 985 ps for slice back end 9, whose placement read
+1,173 ps. Synthesis keeps 150 ps, which covers the loss of slice back end 10,
+the run in which the target bound ABC. The floorplan's figure is the slack
+after global placement, before repair, the first point at which the
+floorplan's netlist has wires. The top's losses come from a route that still
+held 14,998 violations, so its tree and global route keep 20 ps until a
+clean route gives a figure.
