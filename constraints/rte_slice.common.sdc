@@ -17,9 +17,16 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
-# Drive every input from a BUFx4 and load every output with a BUFx4 input at the end of 30 um of wire.
+# Drive every input from a BUFx4.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 6 [all_outputs]
+
+# Load each output group with its worst wire and end pin in top back end 7 after global routing.
+set_load 24 [get_ports blk_*]
+set_load 25 [get_ports crd_*]
+set_load 17 [get_ports evt_*]
+set_load 14 [get_ports -filter "direction == output" ret_*]
+set_load 16 [get_ports -filter "direction == output" rpl_*]
+set_load 25 [get_ports scan_out*]
 
 # budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl

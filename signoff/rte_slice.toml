@@ -34,6 +34,31 @@ input_ns = [0.0, 4.8]
 output_ns = [0.0, 4.8]
 optional = true
 
+# output loads of the slice SDC, from the top's wires in top back end 7
+[[timing.port]]
+name = "blk_*"
+load_ff = 24
+
+[[timing.port]]
+name = "crd_*"
+load_ff = 25
+
+[[timing.port]]
+name = "evt_*"
+load_ff = 17
+
+[[timing.port]]
+name = "ret_*"
+load_ff = 14
+
+[[timing.port]]
+name = "rpl_*"
+load_ff = 16
+
+[[timing.port]]
+name = "scan_out*"
+load_ff = 25
+
 # Every slice port is registered on both sides, and the top's wires need about
 # 360 ps in and 260 ps out of each cycle.
 [[timing.port]]
