@@ -31,18 +31,29 @@ buffer_scan_enable scan_en $scan_enable_tile $scan_enable_group
 # cells. Synthesis drives rpl_ctx[k] through a buffer from blk_clr_ctx[k],
 # and in the sixth slice back end an INVx1 drove both that buffer and the
 # blk_clr_ctx[4] port wire, whose slew reached 0.376 ns against 0.32 ns.
+#
+# A level whose settings size its output drivers gives every output port a
+# buffer of the size set for its group, at the pin. A buffer that drives
+# only the port already is resized and moved there instead.
 proc buffer_bare_ports {} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster [lindex $::kit(buffer) 0]]
+  set db [ord::get_db]
   set added {}
+  set sized {}
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
       continue
     }
+    set master [$db findMaster [lindex $::kit(buffer) 0]]
+    set output_master ""
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      set output_master [output_port_buffer [$bterm getName]]
+    }
     set clocked 0
     set bare 0
     set loads 0
+    set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isClocked]} {
         set clocked 1
@@ -52,22 +63,34 @@ proc buffer_bare_ports {} {
       }
       if {[$iterm isInputSignal]} {
         incr loads
+      } elseif {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
       }
     }
     if {[$bterm getIoType] eq "OUTPUT" && $loads > 0} {
       set bare 1
     }
-    if {$clocked || !$bare || [llength [$net getITerms]] == 0} {
+    if {$clocked || [llength [$net getITerms]] == 0} {
       continue
     }
+
+    # Resize and move a buffer that drives only this output
+    if {$output_master ne "" && $loads == 0 && $driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+      $driver swapMaster [$db findMaster $output_master]
+      place_at_pin $driver $bterm
+      lappend sized [$bterm getName]
+      continue
+    }
+    if {$output_master ne ""} {
+      set master [$db findMaster $output_master]
+    } elseif {!$bare} {
+      continue
+    }
+
+    # Split the net at the port with a new buffer
     set name "port_buffer_[regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]"
     set buffer [odb::dbInst_create $block $master $name]
-    lassign [$bterm getFirstPinLocation] found x y
-    set core [$block getCoreArea]
-    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
-    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    place_at_pin $buffer $bterm
     set inner [odb::dbNet_create $block "${name}_net"]
     foreach iterm [$net getITerms] {
       $iterm disconnect
@@ -83,6 +106,31 @@ proc buffer_bare_ports {} {
     lappend added [$bterm getName]
   }
   puts "ports: added a buffer on [llength $added] ports: [lrange $added 0 19]"
+  puts "ports: resized and moved the buffer of [llength $sized] ports: [lrange $sized 0 19]"
+}
+
+# Find the buffer that the level's settings give an output port, if any
+proc output_port_buffer {port} {
+  if {![info exists ::output_port_buffers]} {
+    return ""
+  }
+  foreach {pattern cell} $::output_port_buffers {
+    if {[string match $pattern $port]} {
+      return $cell
+    }
+  }
+  return ""
+}
+
+# Place a cell on the core edge nearest a port's pin
+proc place_at_pin {inst bterm} {
+  set master [$inst getMaster]
+  set core [[ord::get_db_block] getCoreArea]
+  lassign [$bterm getFirstPinLocation] found x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
 }
 buffer_bare_ports
 connect_supplies

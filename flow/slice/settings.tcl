@@ -61,3 +61,20 @@ set routed_growth 1.046
 # Scan enable tree: a buffer for each 12 um tile of loads, and one for each 4 x 4 tiles
 set scan_enable_tile 12.0
 set scan_enable_group 4
+
+# Buffer at each output port, by port group
+#
+# scripts/slice_port_loads.tcl chose each from the worst top wire of its
+# group in top back end 7 after global routing, with and without the top's
+# repair buffers: the weakest buffer at the pin that keeps the far-end slew
+# under 288 ps at SS. The top's wires run up to 157 um from these pins, or
+# 203 um without its repair buffers, and the south slices' long wires start
+# at the channel buffers.
+set output_port_buffers {
+  blk_* BUFx2_ASAP7_75t_L
+  crd_* BUFx2_ASAP7_75t_L
+  evt_* BUFx2_ASAP7_75t_L
+  ret_* BUFx2_ASAP7_75t_L
+  rpl_* BUFx2_ASAP7_75t_L
+  scan_out* BUFx3_ASAP7_75t_L
+}
