@@ -113,98 +113,6 @@ proc stronger_cell {master_name} {
   return $best
 }
 
-# Find the tie cell at the root of a chain of buffers, if any
-proc tie_root {inst} {
-  while {1} {
-    set master [[$inst getMaster] getName]
-    if {[string match TIE* $master]} {
-      return $inst
-    }
-    if {![string match BUF* $master]} {
-      return ""
-    }
-    set input ""
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        set input [$iterm getNet]
-      }
-    }
-    if {$input eq "" || $input eq "NULL"} {
-      return ""
-    }
-    set driver ""
-    foreach iterm [$input getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst $driver
-  }
-}
-
-# Give each load of a constant net a tie cell of its own beside it
-#
-# Synthesis maps every constant to one tie cell, so a constant can reach SRAM
-# write-data pins and ports across the whole slice. In slice back end 8 one
-# such net of 66 SRAM pins read 758 ps of slew at SS, and splitting it under
-# two buffers still left 600 ps. A constant never switches, but the limit
-# holds on every net. A port stays on the original net.
-proc give_loads_own_ties {net tie loads} {
-  set block [ord::get_db_block]
-  set master [$tie getMaster]
-  set output ""
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getIoType] eq "OUTPUT"} {
-      set output [$mterm getName]
-    }
-  }
-  foreach load $loads {
-    lassign $load iterm x y
-    set name eco_tie_[incr ::eco_ties]
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    set tie_net [odb::dbNet_create $block ${name}_net]
-    [$inst findITerm $output] connect $tie_net
-    $iterm disconnect
-    $iterm connect $tie_net
-  }
-  puts "eco: [llength $loads] loads of [$net getName] now have ties of their own"
-
-  # Remove the driver chain that drives nothing now
-  while {[llength [$net getBTerms]] == 0} {
-    set driver ""
-    set others 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } else {
-        incr others
-      }
-    }
-    if {$driver eq "" || $others > 0} {
-      break
-    }
-    set input ""
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} {
-        set input [$iterm getNet]
-      }
-    }
-    puts "eco: removed [$driver getName] and [$net getName], which drove nothing"
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    if {$input eq "" || $input eq "NULL"} {
-      break
-    }
-    set net $input
-  }
-}
-set eco_ties 0
-
 # Split the nets that still break the slew limit on the extracted wires
 #
 # repair_design finds these nets on the extracted parasitics but rebuffers on
@@ -235,7 +143,6 @@ proc split_slow_nets {} {
   }
   set split 0
   set strengthened 0
-  set tied 0
   dict for {name net} $nets {
     if {[[ord::get_db_block] findNet $name] eq "NULL"} {
       continue
@@ -255,12 +162,6 @@ proc split_slow_nets {} {
     }
     set driver_inst [$driver getInst]
     set driver_master [[$driver_inst getMaster] getName]
-    set tie [tie_root $driver_inst]
-    if {$tie ne ""} {
-      give_loads_own_ties $net $tie $loads
-      incr tied
-      continue
-    }
     if {[llength [$net getBTerms]] > 0 || [llength $loads] < 4} {
       set stronger [stronger_cell $driver_master]
       if {$stronger eq ""} {
@@ -305,7 +206,7 @@ proc split_slow_nets {} {
     }
     incr split
   }
-  puts "eco: split $split nets, gave $strengthened nets a stronger driver, gave the loads of $tied constant nets ties of their own"
+  puts "eco: split $split nets, gave $strengthened nets a stronger driver"
 }
 split_slow_nets
 

@@ -10,6 +10,15 @@ check_constraints
 set_parasitics
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
 
+# Give each load of a constant its own tie cell, which placement puts beside it
+#
+# Synthesis maps every constant to one tie cell. In slice back end 8 one
+# such net reached 66 SRAM write-data pins and read 758 ps of slew at SS.
+foreach tie [list $kit(tie_high) $kit(tie_low)] {
+  lassign $tie cell pin
+  repair_tie_fanout */$cell/$pin
+}
+
 # Place globally, driven by timing and by the global router's congestion
 global_placement -timing_driven -routability_driven -density $place_density
 
