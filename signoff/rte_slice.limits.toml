@@ -25,3 +25,8 @@ name = "clk"
 modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.040]
+
+# outline at RTL freeze: 54% routed utilization
+[[goal]]
+figure = "die_area_um2"
+max = 21700

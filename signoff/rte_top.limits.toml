@@ -75,3 +75,8 @@ min = 744
 [[goal]]
 figure = "bench_single_desc_per_kcycle"
 min = 500
+
+# outline at RTL freeze: slice array, channels, band and keep-out
+[[goal]]
+figure = "die_area_um2"
+max = 125060
