@@ -147,6 +147,8 @@ check_constraints
 
 # Report timing at the slow corner
 estimate_parasitics -placement
-puts [format "timing: WNS %.1f ps, TNS %.1f ps at ss after global placement" [worst_slack -max] [total_negative_slack -max]]
+set wns [worst_slack -max]
+puts [format "timing: WNS %.1f ps, TNS %.1f ps at ss after global placement; floorplan margin %d ps leaves WNS %.1f ps" \
+  $wns [total_negative_slack -max] [margin floorplan] [expr {$wns - [margin floorplan]}]]
 
 save_checkpoint place_global
