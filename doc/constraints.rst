@@ -78,9 +78,15 @@ slow clock-to-output delay. The clock-to-output budget of
 240 ps for the SRAMs is a planning figure for the RTL and is not a
 constraint.
 
-Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output carries
-6 fF. That load is the input of a ``BUFx4`` (0.5 fF) at the end of 30 um of
-wire at the kit's 0.17 fF/um. No maximum transition or fanout is set, so the
+Every input is driven by a ``BUFx4_ASAP7_75t_R``. Each output group carries
+the wire and pin load that its worst pin drives in the top, measured by
+``scripts/slice_port_loads.tcl`` on the global routes of top back end 7 and
+listed in ``runs/slice-port-loads.txt``: 24 fF on ``blk_``, 25 fF on ``crd_``
+and ``scan_out``, 17 fF on ``evt_``, 16 fF on ``rpl_`` and 14 fF on ``ret_``.
+A south slice's output drives only the short wire to the top's buffer in the
+channel above it, so the north slices set these figures. The placement stage
+gives every output a buffer of its group's size at its pin (``BUFx2``, and
+``BUFx3`` for ``scan_out``). No maximum transition or fanout is set, so the
 Liberty limits apply.
 
 Port budgets count from the mean clock arrival at the registers
