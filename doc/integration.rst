@@ -386,7 +386,7 @@ Port budgets
 Every top data port is a flip-flop at the boundary. The budget is the delay
 outside the block, counted from the mean clock arrival at the block's
 registers, and applies to inputs and outputs alike with a minimum of 0.
-Every input is driven by a ``BUFx4_ASAP7_75t_R``, and the loads on the slice's outputs are those that the top's wires put on them (see the constraints document).
+Every port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 6 fF.
 
 .. list-table::
    :header-rows: 1
