@@ -145,13 +145,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in at the floorplan and stitched after global placement"
 
-# Each slice draws its whole power at its M6 supply pins: 41.3 mW of logic,
-# estimated without vectors (input activity 0.1) on the placed slice at TT,
-# and its three SRAMs at 2.5 mW each. Each rail is fed at the bumps that the
-# specification states, every 40 um, through the M9 straps under each 16 um
-# pad. scripts/power_sources.py writes the points from the power grid.
+# Each slice draws its own sign-off power at its M6 supply pins: 28.62 mW at
+# TT on the workload test, its SRAMs included (slice back end 10, an estimate,
+# since the SRAMs' power rests on their typical views). Each rail is fed at
+# the bumps that the specification states, every 40 um, through the M9 straps
+# under each 16 um pad. scripts/power_sources.py writes the points from the
+# power grid.
 [power]
-macro_mw.rte_slice = 49.0
+macro_mw.rte_slice = 28.7
 sources.VDD = [
   ["M9", 24.000, 12.000], ["M9", 24.000, 16.000], ["M9", 24.000, 20.000], ["M9", 24.000, 24.000],
   ["M9", 24.000, 28.000], ["M9", 16.000, 12.000], ["M9", 16.000, 16.000], ["M9", 16.000, 20.000],
