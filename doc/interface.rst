@@ -645,9 +645,21 @@ Where requests meet
      - The ACK retires first, and the NACK is dropped as outside the window.
        The bit that the NACK set is cleared through a clear request unless
        the context is replaying or backing off.
-   * - time-out and ACK of one context in one cycle
-     - An ACK that retires at least one descriptor wins and reloads the timer.
-       An ACK without progress leaves the time-out to happen.
+   * - time-out and an ACK of one context
+     - An ACK that retires at least one descriptor wins if the slice sees it
+       before it takes the expiry. Nothing times out, and the timer is
+       loaded again. Otherwise the context times out: CNT_TIMEOUT counts
+       it, new descriptors are held back, and the context replays from its
+       head. The ACK then retires what it covers, which moves the replay to
+       the new head or ends it, and its progress clears the retry count.
+       The receiver can see descriptors that the ACK covers again, as
+       duplicates, but loses none and sees none out of order. The slice
+       sees an ACK 4 cycles after its ``an_`` transfer while no other ACK
+       or NACK waits in the top, and takes the expiry 7 to 9 cycles before
+       the cycle from which the time-out holds back descriptors (see
+       Latency). An ACK transferred 13 or more cycles before that cycle
+       therefore wins, and one transferred 10 or fewer cycles before it
+       loses. An ACK without progress does not stop the time-out.
    * - time-out and NACK of one context in one cycle
      - The NACK wins and starts its own backoff or replay. The time-out is
        not counted.

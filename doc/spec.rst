@@ -186,10 +186,15 @@ counts the event and replays from the head.
 An ACK that gives progress in the cycle of an expiry wins, and the time-out
 is not taken. An ACK or NACK without progress in that cycle does not stop it.
 The slice takes an expiry ahead of queued ACKs and NACKs of other contexts,
-but after every ACK and NACK of its own context that has reached the slice,
-so an ACK with progress that arrives before the expiry is taken wins. An
-expiry that turns into a flush while the retire walker has no room for it is
-put off by one tick.
+but after every ACK and NACK of its own context that has reached its input
+register, so an ACK with progress that arrives before the expiry is taken
+wins. An ACK spends three cycles in the top and one in that register, so
+the slice sees it four cycles after its ``an_`` transfer. It takes the
+expiry 7 to 9 cycles before the time-out holds back new descriptors (the
+expiry's own table access and one record ahead of it in the lookup stage
+give the range). An ACK with progress that loses carries out its retire
+after the time-out: it moves the replay walker to the new head or ends the
+replay, and it clears the retry count that the time-out raised.
 
 Backoff with jitter
 ~~~~~~~~~~~~~~~~~~~

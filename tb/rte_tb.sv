@@ -1995,7 +1995,7 @@ module rte_tb;
       case (word)
         "sch": needed = 2;
         "an": needed = 3;
-        "pe_ready", "ret_ready", "replays", "retired", "flushed", "drops": needed = 1;
+        "pe_ready", "ret_ready", "replays", "retired", "flushed", "drops", "timeouts": needed = 1;
         "cfg": needed = 5;
         "end": needed = 0;
         default: needed = -1;
@@ -2106,6 +2106,10 @@ module rte_tb;
       end else if (word == "drops") begin
         fork
           check_counter(REG_CNT_DROP, "CNT_DROP", a);
+        join_none
+      end else if (word == "timeouts") begin
+        fork
+          check_counter(REG_CNT_TIMEOUT, "CNT_TIMEOUT", a);
         join_none
       end else if (word == "cfg" && i > first_traffic) begin
         fork
