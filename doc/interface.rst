@@ -468,9 +468,11 @@ Latency
    * - ACK to ``ret_``
      - not bounded
      - none
-   * - time-out after the last progress or replay end, unstalled cycles
-     - 
-     - between (TIMEOUT - 1) x (TICK + 1) and TIMEOUT x (TICK + 1) + 16
+   * - ``pe_`` transfer of a context's first sent descriptor, on an empty
+       egress queue, to the first later descriptor of the context that its
+       time-out holds back, unstalled cycles
+     - (TIMEOUT - 1) x (TICK + 1) + 16 to TIMEOUT x (TICK + 1) + 17
+     - between (TIMEOUT - 1) x (TICK + 1) + 16 and TIMEOUT x (TICK + 1) + 25
    * - resource NACK to its replay, ticks
      - 
      - min(15, BACKOFF.base << exponent) plus 0 to BACKOFF.jitter, at most 15
@@ -483,6 +485,35 @@ The 9-cycle bound also holds for a descriptor that arrives as the replay of
 its context ends. Such a descriptor either finds its context still blocked,
 and is then sent by the replay with ``pe_replay`` high, or leaves with
 ``pe_replay`` low within the bound.
+
+A time-out is seen at the ports when a new descriptor of the context is held
+back although no NACK came. It leaves only with the replay, with
+``pe_replay`` high. The time-out of a first send starts with that
+descriptor's ``pe_`` transfer when it leaves an empty egress queue. Count a
+later descriptor of the context at the cycle in which it would leave
+``pe_``, four cycles after its ``sch_`` transfer. When no ACK or NACK of the
+context arrives, a descriptor counted below the lower bound leaves at once,
+and one counted at the upper bound or later is held back. Cycles in which
+the egress queue is stalled (``pe_valid`` high and ``pe_ready`` low) do not
+count, because the tick stops.
+
+The design holds the descriptor back by TIMEOUT x (TICK + 1) + 17 cycles
+when the slice has no other work, as the Typical column gives. The bound
+leaves 8 cycles for records, replay starts and expiries of other contexts
+that the slice takes ahead of the expiry, at one or two cycles each. Two
+cases exceed it. A stream of records to the slice that keeps its record
+queue from emptying holds the expiry for as long as it lasts. An expiry of
+a context of the same slice with a lower number c[9:2] that waits behind
+an ACK of its own context holds the expiry until that ACK's retire walk
+ends, which takes a cycle or more for each retired descriptor and lasts
+while ``ret_ready`` is low.
+
+On an egress queue that is not empty the time-out starts when the
+descriptor enters the queue, earlier than its ``pe_`` transfer. The
+specification gives the minimum time-out that covers the wait. After
+progress or the end of a replay, the slice loads the timer in the same way
+when the ACK's retire walk ends or the replay's applied marker arrives,
+which the ports do not show.
 
 AHB-Lite registers
 ------------------

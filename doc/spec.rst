@@ -183,6 +183,47 @@ first sent descriptor, on progress, and when a replay ends. When it expires,
 the context times out. The slice sets the blocked bit through ``blk_set``,
 counts the event and replays from the head.
 
+The time-out of a first send runs on a fixed path, which the table counts
+from the descriptor's ``pe_`` transfer on an empty egress queue (cycle 0)
+to the cycle in which a later descriptor of the context would leave ``pe_``
+but is held back instead. The merge takes the descriptor two cycles before
+its ``pe_`` transfer, and its record leaves the top in the next cycle.
+
+.. list-table:: Time-out of a first send
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Step
+     - Cycles
+   * - record in the slice's input register, record buffer, append queue,
+       lookup, table read and execution in the context pipeline
+     - 5, or 4 on a context open in a register
+   * - timer load queue, until the counter holds TIMEOUT
+     - 3
+   * - TIMEOUT ticks, until the timer flags the expiry
+     - (TIMEOUT - 1) x (TICK + 1) + 1 to TIMEOUT x (TICK + 1)
+   * - expiry offered to and taken by the context pipeline
+     - 1
+   * - lookup, table read and execution of the expiry
+     - 3, or 2 on an open context
+   * - ``blk_set`` flop, the top's capture flop, the merge's decision with
+       the set applied, and the two cycles to ``pe_``
+     - 5
+   * - total
+     - (TIMEOUT - 1) x (TICK + 1) + 16 to TIMEOUT x (TICK + 1) + 17
+
+A load in the cycle of a tick takes that tick's place, which is why the
+ticks take up to TIMEOUT x (TICK + 1) cycles. The interface bounds the
+time-out by TIMEOUT x (TICK + 1) + 25 cycles, which leaves 8 cycles for work
+that the slice's context pipeline takes ahead of the expiry. Records, replay
+starts and resumes go first, and the timer offers the expired context with
+the lowest number c[9:2] first, so each of these and each expiry of a
+lower-numbered context of the slice in the same tick costs one or two
+cycles. A stream of records that keeps the append queue from emptying holds
+the expiry for as long as it lasts. An expiry that waits behind an ACK of
+its own context also holds the expiries of every higher-numbered context of
+the slice, until that ACK's retire walk ends.
+
 An ACK that gives progress in the cycle of an expiry wins, and the time-out
 is not taken. An ACK or NACK without progress in that cycle does not stop it.
 The slice takes an expiry ahead of queued ACKs and NACKs of other contexts,
@@ -630,6 +671,11 @@ Latency bounds
      - 6 cycles
      - 3 cycles
      - 3 cycles
+   * - ``pe_`` transfer of a context's first sent descriptor to the first
+       later descriptor held back by its time-out, unstalled cycles
+     - TIMEOUT x (TICK + 1) + 25
+     - TIMEOUT x (TICK + 1) + 17
+     - 8 cycles for work ahead of the expiry in the slice
 
 For the NACK bound, count the ``an_`` transfer edge as the start of cycle 1.
 The merge sees the set by compare in cycle 2 and the bit in cycle 3, and the
@@ -653,7 +699,10 @@ can be loaded just before a tick, a time-out of TIMEOUT ticks lasts at least
     (TIMEOUT - 1) x (TICK + 1) >= 512 + fabric round trip + 16
 
 where 16 cycles are an allowance for the top and slice pipelines on both
-paths. The reset
+paths. The slice takes the expiry no earlier than 11 cycles plus
+(TIMEOUT - 1) x (TICK + 1) after the merge takes the descriptor (see
+Time-out), and it sees an ACK 4 cycles after its ``an_`` transfer, so the
+allowance leaves 21 cycles to spare. The reset
 values (TICK 255, TIMEOUT 8) give 1,792 cycles and cover a round trip of up to
 1,264 cycles (1.58 us).
 

@@ -517,11 +517,13 @@ module rte_tb;
     int high;
     int first_held;
     int last_sent;
+    bit judged_low;
+    bit judged_high;
     bit left;
 
-    // Reading of the Latency table: the bound counts from the lost descriptor's pe_ transfer on an empty egress queue.
-    low = (timeout - 1) * (tick + 1);
-    high = timeout * (tick + 1) + 16;
+    // bound the time-out from the lost descriptor's pe_ transfer
+    low = (timeout - 1) * (tick + 1) + 16;
+    high = timeout * (tick + 1) + 25;
     if (quiet) reg_read(REG_CNT_TIMEOUT, timeouts_before);
 
     // send the head that the fabric loses
@@ -538,16 +540,22 @@ module rte_tb;
     sent_at = model.first_send_cycle[model.key(ctx, model.seq_of(ctx, psns[0]))];
     head_accept = model.accept_cycle[model.key(ctx, model.seq_of(ctx, psns[0]))];
 
-    // Offer one descriptor before the lower bound and a few from just before the upper bound on,
-    // each about four cycles before it would leave pe_. Few of their records reach the slice
-    // before the expiry, where they would go ahead of it.
-    targets = '{low - 2, high - 2, high, high + 2, high + 6};
+    // Offer two descriptors just before the lower bound, one every eighth cycle up to the upper
+    // bound, and two on and after it, each in mid-cycle two cycles before its sch_ transfer.
+    // Records of those that leave before the time-out can go ahead of the expiry in the slice,
+    // by a cycle or two, which the bound's margin covers. Closer offers keep the slice's record
+    // queue busy under the other traffic and hold the expiry back.
+    targets = '{low - 2, low - 1};
+    for (int k = low + 7; k < high; k += 8) targets.push_back(k);
+    targets.push_back(high);
+    targets.push_back(high + 1);
     replay_at = -1;
     foreach (targets[i]) begin
-      while (cycle < sent_at + targets[i] - 4) begin
+      while (cycle < head_accept + targets[i] - 2) begin
         wait_cycles(1);
         if (replay_at < 0 && model.last_replay_cycle[ctx] >= sent_at) replay_at = model.last_replay_cycle[ctx];
       end
+      #(period_ns / 4.0);
       psns.push_back(next_psn[ctx][23:0]);
       offer_front(ctx);
     end
@@ -576,6 +584,8 @@ module rte_tb;
     // at once and no later than the first one held back or the replay, which follows the bit.
     first_held = int'(replay_at - sent_at);
     last_sent = -1;
+    judged_low = 1'b0;
+    judged_high = first_held <= high;
     if (first_held < low)
       tb_fail($sformatf("time-out probe on ctx %0d: replay %0d cycles after the lost send, before the lower bound %0d", ctx, first_held, low));
     for (int i = 1; i < psns.size(); i++) begin
@@ -591,12 +601,16 @@ module rte_tb;
         tb_fail($sformatf("time-out probe on ctx %0d: PSN %0h held back %0d cycles after the lost send, before the lower bound %0d", ctx, psns[i], elapsed, low));
       if (!held && elapsed >= high && before_replay)
         tb_fail($sformatf("time-out probe on ctx %0d: PSN %0h left %0d cycles after the lost send, not held back by the bound %0d", ctx, psns[i], elapsed, high));
+      if (elapsed >= low - 2 && elapsed < low) judged_low = 1'b1;
+      if (elapsed >= high && elapsed <= high + 1 && before_replay) judged_high = 1'b1;
       if (held && elapsed < first_held) first_held = elapsed;
       if (!held && before_replay && elapsed > last_sent) last_sent = elapsed;
     end
+    if (!judged_low) tb_fail($sformatf("time-out probe on ctx %0d: no offered descriptor fell in the two cycles before the lower bound %0d", ctx, low));
+    if (!judged_high) tb_fail($sformatf("time-out probe on ctx %0d: no offered descriptor fell on the upper bound %0d or a cycle later before the replay", ctx, high));
     if (model.sends_of(ctx, model.seq_of(ctx, psns[0])) < 2) tb_fail($sformatf("time-out probe on ctx %0d: the lost descriptor was not replayed", ctx));
-    $display("cycle %0d time-out probe on ctx %0d: blocked after %0d and by %0d cycles against %0d to %0d, replay after %0d%s",
-             cycle, ctx, last_sent, first_held, low, high, replay_at - sent_at, (first_held > high) ? ", no descriptor at the bound" : "");
+    $display("cycle %0d time-out probe on ctx %0d: blocked after %0d and by %0d cycles against %0d to %0d, replay after %0d",
+             cycle, ctx, last_sent, first_held, low, high, replay_at - sent_at);
 
     // count exactly one time-out once the replay is acknowledged
     if (quiet) begin
@@ -1207,8 +1221,10 @@ module rte_tb;
     int sweep[$];
     int finished;
 
-    // Time out the highest local context of each slice after reset, so that an expiry of any idle
-    // context goes first and makes it late. The first tick still comes on the reset value of TICK.
+    // Time out the highest local context of each slice after reset, the last in the timer's
+    // order. Start the probes 80 cycles apart, so that no probe's replay end holds the ingress
+    // while another offers at its bound, and up to a tick later, so that seeds cover the tick's
+    // phase. The first tick still comes on the reset value of TICK.
     start(15, 15, 1, 1, 15);
     wait_cycles(260);
     finished = 0;
@@ -1217,6 +1233,7 @@ module rte_tb;
         begin
           int probe_ctx;
           probe_ctx = CONTEXTS - SLICES + s;
+          wait_cycles(80 * (probe_ctx % SLICES) + $urandom_range(15));
           probe_timeout(probe_ctx, 15, 15, 1'b0);
           finished++;
         end
@@ -1224,7 +1241,7 @@ module rte_tb;
     end
     while (finished < SLICES) wait_cycles(1);
     configure(15, 3, 1, 1, 15);
-    for (int c = 0; c < 200; c++) pool.push_back(c);
+    for (int c = SLICES; c < 200 + SLICES; c++) pool.push_back(c);
     fabric_delay = 16;
     fabric_jitter = 4;
     loss_percent = 3;
@@ -1249,7 +1266,11 @@ module rte_tb;
       join_none
       wait_cycles(150);
     end
-    probe_timeout(1000, 15, 3, 1'b0);
+
+    // Probe local context 0 of slice 0, which the traffic leaves alone. An expiry that waits behind
+    // an ACK or NACK of its own context holds those of every higher-numbered context of its slice,
+    // so a probe on a higher context can wait for a walk of any length.
+    probe_timeout(0, 15, 3, 1'b0);
     drain(4000);
     reg_read(REG_CNT_TIMEOUT, timeouts_before);
     if (timeouts_before == 0) tb_fail("CNT_TIMEOUT stayed 0 through lost descriptors");
