@@ -302,6 +302,7 @@ the same kind of review as the plan.
        and the next expiry of that context waits for room with ACKs behind
        it.
      - ``+test=timeout``, ``expiry_behind_own_ack.scn``,
-       ``flush_put_off.scn``, ``flush_wait_for_room.scn``; not in the
-       pipeline model, whose timer fires in any cycle and which has no
+       ``ack_meets_expiry.scn``, ``flush_put_off.scn``,
+       ``flush_wait_for_room.scn``, ``flush_put_off_second.scn``; not in
+       the pipeline model, whose timer fires in any cycle and which has no
        retire port

@@ -237,6 +237,15 @@ give the range). An ACK with progress that loses carries out its retire
 after the time-out: it moves the replay walker to the new head or ends the
 replay, and it clears the retry count that the time-out raised.
 
+An expiry that turns into a flush while the retire walker has no room for it
+is put off by one tick. The slice keeps the last context put off in one
+register, and that context's next expiry waits for room with the ACKs behind
+it. A second flush put off meanwhile takes the register. The first context is
+still armed for one tick and is offered again at every tick, but is put off
+again only while no room exists, because a put-off expiry changes nothing in
+the context word. Both flushes therefore go out at the first tick that finds
+room.
+
 Backoff with jitter
 ~~~~~~~~~~~~~~~~~~~
 

@@ -78,31 +78,21 @@ back end 4). The routed slice fills its core to 54.2% with taps and SRAMs
 These were found by seed sweeps, probes and reasoning after the freeze and
 are open:
 
-- **The time-out bound depends on a reading of the specification.** The
-  interface's *Latency* table bounds a time-out by TIMEOUT x (TICK + 1) + 16
-  unstalled cycles after the event that loads the timer, but names no port
-  event for a first send. The bench counts from the lost descriptor's `pe_`
-  transfer on an empty egress queue to the first descriptor that the merge
-  holds back. From there the record's path to the timer takes about 8 cycles
-  and the expiry's path to the blocked bit about 10 with a context-table
-  miss, so a tick just before the timer load gives about 66 cycles against
-  64 with TICK 15 and TIMEOUT 3, as a traced run of `timeout` with seed 4
-  showed on an earlier build of this change. Counted from the timer load the
-  same path takes about 10 of the 16 cycles. Records also go ahead of an
-  expiry in the context pipeline, so a burst of records to one slice delays
-  it. The `timeout` test passed on 45 of 45 seeds after the change, against
-  32 of 45 before it (failing seeds 3, 4, 6, 8, 13, 14, 18, 19, 31, 36, 37,
-  38 and 40).
-- **An ACK still in the top can lose to an expiry.** The slice takes an
-  expiry ahead of queued ACKs and NACKs of other contexts and after those of
-  its own context, but cannot see an ACK in the two or three cycles between
-  the `an_` port and the slice, so a time-out can still follow an ACK with
-  progress by a few cycles.
-- **The first time-out probe of one slice has no descriptor at the bound.**
-  In the `timeout` test the merge holds new descriptors of a context whose
-  replay is ending, which stalls `sch_`, so the probe on context 1021 finds
-  no descriptor at the bound and only its replay, 257 cycles after the lost
-  send against 256, bounds the time-out from above.
+- **An expiry that waits behind its own ACK holds back the other expiries
+  of its slice.** The timer offers the expired context of a slice with the
+  lowest number c[9:2] first, and that expiry waits while an ACK or NACK of
+  its own context is in the slice. The expiries of the slice's
+  higher-numbered contexts wait with it until that ACK's retire walk ends,
+  which takes a cycle or more for each retired descriptor and lasts while
+  `ret_ready` is low. The interface's *Latency* section names the case as
+  outside its time-out bound. In `tests/cases/expiry_behind_long_ack.scn`
+  an ACK of 40 descriptors on local context 1 holds the time-out of local
+  context 2 about 60 cycles beyond that bound with `ret_ready` high, and the
+  case fails; it is not in `tests/cases/index.txt`. With seed 5 the
+  `timeout` test's probe on local context 250 of slice 0 waited 13 cycles
+  behind the expiry of local context 41, which a NACK of its own held, so
+  that probe now uses local context 0. The fix, offering the next expired
+  context meanwhile, is a change to `slc_timer`.
 - **Synthesis maps every constant to one tie cell.** In slice back end 8 one
   constant net reached 66 SRAM write-data pins and a port buffer with 758 ps
   of slew at SS. The `eco` stage now gives each load of such a net a tie of
@@ -121,12 +111,6 @@ are open:
   98.4% within 25 ps in slice back end 8, but adds about 100 um2 of buffers,
   which takes the projected utilization to 54.5% and over the 54% target,
   so the limit has not landed.
-- **A second put-off flush overwrites the first.** `slc_ctx` keeps one
-  context that waits for retire room after its flush was put off. If a
-  second context's flush is put off before the first one's next expiry, the
-  first is taken again without that wait and can be put off again while the
-  retire port stays stalled. This is read from the RTL and has no test; the
-  two put-off cases each use one context.
 - **The top's detailed routing does not fit a working session.** Its first
   pass took about an hour on 6 to 7 threads beside other runs, and the
   router needed five to seven passes on the slice.
