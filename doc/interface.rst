@@ -468,9 +468,11 @@ Latency
    * - ACK to ``ret_``
      - not bounded
      - none
-   * - time-out after the last progress or replay end, unstalled cycles
-     - 
-     - between (TIMEOUT - 1) x (TICK + 1) and TIMEOUT x (TICK + 1) + 16
+   * - ``pe_`` transfer of a context's first sent descriptor, on an empty
+       egress queue, to the first later descriptor of the context that its
+       time-out holds back, unstalled cycles
+     - (TIMEOUT - 1) x (TICK + 1) + 16 to TIMEOUT x (TICK + 1) + 17
+     - between (TIMEOUT - 1) x (TICK + 1) + 16 and TIMEOUT x (TICK + 1) + 25
    * - resource NACK to its replay, ticks
      - 
      - min(15, BACKOFF.base << exponent) plus 0 to BACKOFF.jitter, at most 15
@@ -483,6 +485,35 @@ The 9-cycle bound also holds for a descriptor that arrives as the replay of
 its context ends. Such a descriptor either finds its context still blocked,
 and is then sent by the replay with ``pe_replay`` high, or leaves with
 ``pe_replay`` low within the bound.
+
+A time-out is seen at the ports when a new descriptor of the context is held
+back although no NACK came. It leaves only with the replay, with
+``pe_replay`` high. The time-out of a first send starts with that
+descriptor's ``pe_`` transfer when it leaves an empty egress queue. Count a
+later descriptor of the context at the cycle in which it would leave
+``pe_``, four cycles after its ``sch_`` transfer. When no ACK or NACK of the
+context arrives, a descriptor counted below the lower bound leaves at once,
+and one counted at the upper bound or later is held back. Cycles in which
+the egress queue is stalled (``pe_valid`` high and ``pe_ready`` low) do not
+count, because the tick stops.
+
+The design holds the descriptor back by TIMEOUT x (TICK + 1) + 17 cycles
+when the slice has no other work, as the Typical column gives. The bound
+leaves 8 cycles for records, replay starts and expiries of other contexts
+that the slice takes ahead of the expiry, at one or two cycles each. Two
+cases exceed it. A stream of records to the slice that keeps its record
+queue from emptying holds the expiry for as long as it lasts. An expiry of
+a context of the same slice with a lower number c[9:2] that waits behind
+an ACK of its own context holds the expiry until that ACK's retire walk
+ends, which takes a cycle or more for each retired descriptor and lasts
+while ``ret_ready`` is low.
+
+On an egress queue that is not empty the time-out starts when the
+descriptor enters the queue, earlier than its ``pe_`` transfer. The
+specification gives the minimum time-out that covers the wait. After
+progress or the end of a replay, the slice loads the timer in the same way
+when the ACK's retire walk ends or the replay's applied marker arrives,
+which the ports do not show.
 
 AHB-Lite registers
 ------------------
@@ -645,9 +676,21 @@ Where requests meet
      - The ACK retires first, and the NACK is dropped as outside the window.
        The bit that the NACK set is cleared through a clear request unless
        the context is replaying or backing off.
-   * - time-out and ACK of one context in one cycle
-     - An ACK that retires at least one descriptor wins and reloads the timer.
-       An ACK without progress leaves the time-out to happen.
+   * - time-out and an ACK of one context
+     - An ACK that retires at least one descriptor wins if the slice sees it
+       before it takes the expiry. Nothing times out, and the timer is
+       loaded again. Otherwise the context times out: CNT_TIMEOUT counts
+       it, new descriptors are held back, and the context replays from its
+       head. The ACK then retires what it covers, which moves the replay to
+       the new head or ends it, and its progress clears the retry count.
+       The receiver can see descriptors that the ACK covers again, as
+       duplicates, but loses none and sees none out of order. The slice
+       sees an ACK 4 cycles after its ``an_`` transfer while no other ACK
+       or NACK waits in the top, and takes the expiry 7 to 9 cycles before
+       the cycle from which the time-out holds back descriptors (see
+       Latency). An ACK transferred 13 or more cycles before that cycle
+       therefore wins, and one transferred 10 or fewer cycles before it
+       loses. An ACK without progress does not stop the time-out.
    * - time-out and NACK of one context in one cycle
      - The NACK wins and starts its own backoff or replay. The time-out is
        not counted.

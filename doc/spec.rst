@@ -183,13 +183,68 @@ first sent descriptor, on progress, and when a replay ends. When it expires,
 the context times out. The slice sets the blocked bit through ``blk_set``,
 counts the event and replays from the head.
 
+The time-out of a first send runs on a fixed path, which the table counts
+from the descriptor's ``pe_`` transfer on an empty egress queue (cycle 0)
+to the cycle in which a later descriptor of the context would leave ``pe_``
+but is held back instead. The merge takes the descriptor two cycles before
+its ``pe_`` transfer, and its record leaves the top in the next cycle.
+
+.. list-table:: Time-out of a first send
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Step
+     - Cycles
+   * - record in the slice's input register, record buffer, append queue,
+       lookup, table read and execution in the context pipeline
+     - 5, or 4 on a context open in a register
+   * - timer load queue, until the counter holds TIMEOUT
+     - 3
+   * - TIMEOUT ticks, until the timer flags the expiry
+     - (TIMEOUT - 1) x (TICK + 1) + 1 to TIMEOUT x (TICK + 1)
+   * - expiry offered to and taken by the context pipeline
+     - 1
+   * - lookup, table read and execution of the expiry
+     - 3, or 2 on an open context
+   * - ``blk_set`` flop, the top's capture flop, the merge's decision with
+       the set applied, and the two cycles to ``pe_``
+     - 5
+   * - total
+     - (TIMEOUT - 1) x (TICK + 1) + 16 to TIMEOUT x (TICK + 1) + 17
+
+A load in the cycle of a tick takes that tick's place, which is why the
+ticks take up to TIMEOUT x (TICK + 1) cycles. The interface bounds the
+time-out by TIMEOUT x (TICK + 1) + 25 cycles, which leaves 8 cycles for work
+that the slice's context pipeline takes ahead of the expiry. Records, replay
+starts and resumes go first, and the timer offers the expired context with
+the lowest number c[9:2] first, so each of these and each expiry of a
+lower-numbered context of the slice in the same tick costs one or two
+cycles. A stream of records that keeps the append queue from emptying holds
+the expiry for as long as it lasts. An expiry that waits behind an ACK of
+its own context also holds the expiries of every higher-numbered context of
+the slice, until that ACK's retire walk ends.
+
 An ACK that gives progress in the cycle of an expiry wins, and the time-out
 is not taken. An ACK or NACK without progress in that cycle does not stop it.
 The slice takes an expiry ahead of queued ACKs and NACKs of other contexts,
-but after every ACK and NACK of its own context that has reached the slice,
-so an ACK with progress that arrives before the expiry is taken wins. An
-expiry that turns into a flush while the retire walker has no room for it is
-put off by one tick.
+but after every ACK and NACK of its own context that has reached its input
+register, so an ACK with progress that arrives before the expiry is taken
+wins. An ACK spends three cycles in the top and one in that register, so
+the slice sees it four cycles after its ``an_`` transfer. It takes the
+expiry 7 to 9 cycles before the time-out holds back new descriptors (the
+expiry's own table access and one record ahead of it in the lookup stage
+give the range). An ACK with progress that loses carries out its retire
+after the time-out: it moves the replay walker to the new head or ends the
+replay, and it clears the retry count that the time-out raised.
+
+An expiry that turns into a flush while the retire walker has no room for it
+is put off by one tick. The slice keeps the last context put off in one
+register, and that context's next expiry waits for room with the ACKs behind
+it. A second flush put off meanwhile takes the register. The first context is
+still armed for one tick and is offered again at every tick, but is put off
+again only while no room exists, because a put-off expiry changes nothing in
+the context word. Both flushes therefore go out at the first tick that finds
+room.
 
 Backoff with jitter
 ~~~~~~~~~~~~~~~~~~~
@@ -625,6 +680,11 @@ Latency bounds
      - 6 cycles
      - 3 cycles
      - 3 cycles
+   * - ``pe_`` transfer of a context's first sent descriptor to the first
+       later descriptor held back by its time-out, unstalled cycles
+     - TIMEOUT x (TICK + 1) + 25
+     - TIMEOUT x (TICK + 1) + 17
+     - 8 cycles for work ahead of the expiry in the slice
 
 For the NACK bound, count the ``an_`` transfer edge as the start of cycle 1.
 The merge sees the set by compare in cycle 2 and the bit in cycle 3, and the
@@ -648,7 +708,10 @@ can be loaded just before a tick, a time-out of TIMEOUT ticks lasts at least
     (TIMEOUT - 1) x (TICK + 1) >= 512 + fabric round trip + 16
 
 where 16 cycles are an allowance for the top and slice pipelines on both
-paths. The reset
+paths. The slice takes the expiry no earlier than 11 cycles plus
+(TIMEOUT - 1) x (TICK + 1) after the merge takes the descriptor (see
+Time-out), and it sees an ACK 4 cycles after its ``an_`` transfer, so the
+allowance leaves 21 cycles to spare. The reset
 values (TICK 255, TIMEOUT 8) give 1,792 cycles and cover a round trip of up to
 1,264 cycles (1.58 us).
 
