@@ -234,6 +234,16 @@ overflow and DRC are blank until the stage that measures them has run.
      -
      - 44,154 cells placed
 
+   * - :doc:`slice-backend-11`
+     - slice
+     - global route; detailed route stopped in its second pass
+     - +46.0 (routes)
+     - 0
+     - +10.0 (FF, routes)
+     - 0
+     - 3,474 router violations when stopped
+     - 48,677 cells placed, 52.8% of the core
+
 .. toctree::
    :hidden:
 
@@ -256,3 +266,4 @@ overflow and DRC are blank until the stage that measures them has run.
    top-backend-6
    slice-backend-10
    top-backend-7
+   slice-backend-11
