@@ -426,6 +426,17 @@ module rte_tb;
     $display("cycle %0d ctx %0d resumed at PSN %0h after %0d wait states", cycle, ctx, psn, waits);
   endtask
 
+  // Leave the error state with both ends restarted at a given PSN
+  task automatic resume_at(int ctx, logic [23:0] psn);
+    logic [31:0] data;
+    bit error;
+    int waits;
+    model.resume(ctx, psn, cycle);
+    ahb_access(1'b1, REG_RESUME, 3'd2, ctx, data, error, waits);
+    if (error) tb_fail($sformatf("RESUME write of ctx %0d got ERROR", ctx));
+    $display("cycle %0d ctx %0d resumed at PSN %0h after %0d wait states", cycle, ctx, psn, waits);
+  endtask
+
   // Reset both domains, program the registers, and release the core
   task automatic start(int tick, int timeout, int backoff, int jitter, int retry);
     rst_n = 1'b0;
@@ -1997,6 +2008,7 @@ module rte_tb;
         "an": needed = 3;
         "pe_ready", "ret_ready", "replays", "retired", "flushed", "drops": needed = 1;
         "cfg": needed = 5;
+        "resume": needed = 2;
         "end": needed = 0;
         default: needed = -1;
       endcase
@@ -2110,6 +2122,10 @@ module rte_tb;
       end else if (word == "cfg" && i > first_traffic) begin
         fork
           configure(a, b, c, d, e);
+        join_none
+      end else if (word == "resume") begin
+        fork
+          resume_at(a, b[23:0]);
         join_none
       end else if (word == "end") begin
         break;
