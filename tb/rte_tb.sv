@@ -2006,7 +2006,7 @@ module rte_tb;
       case (word)
         "sch": needed = 2;
         "an": needed = 3;
-        "pe_ready", "ret_ready", "replays", "retired", "flushed", "drops": needed = 1;
+        "pe_ready", "ret_ready", "sent", "replays", "retired", "flushed", "drops": needed = 1;
         "cfg": needed = 5;
         "resume": needed = 2;
         "end": needed = 0;
@@ -2109,6 +2109,8 @@ module rte_tb;
         pe_ready_percent = a ? 100 : 0;
       end else if (word == "ret_ready") begin
         ret_ready_percent = a ? 100 : 0;
+      end else if (word == "sent") begin
+        if (model.count_sent != a) tb_fail($sformatf("scenario %s cycle %0d: %0d descriptors sent, expected %0d", name, event_at[i], model.count_sent, a));
       end else if (word == "replays") begin
         if (model.count_replay != a) tb_fail($sformatf("scenario %s cycle %0d: %0d descriptors replayed, expected %0d", name, event_at[i], model.count_replay, a));
       end else if (word == "retired") begin
