@@ -505,3 +505,23 @@ sources.VSS = [
 what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "the register block's widest register holds 16 bits, so write data above bit 15 is not stored, and the slave answers SEQ and NONSEQ transfers alike, so only htrans[1] is decoded"
+
+# Mutant survivors
+# Two mutants of the top survive every test. Neither changes what the ports
+# show against the specification, by the arguments below, which are reasoned
+# from the RTL and not proved, so both stay listed as unproved.
+#
+# rtl/top/rte_merge.sv line 90, in slice 2's replay buffer, the context compare
+# of the second position inverted in the search for heads of a context whose
+# clear request waits. A walk starts only once every replay credit of its
+# slice is back, so the buffer holds heads of one walk at a time, and a slice
+# requests a clear only from its walker, for the context of that walk. While
+# a request waits, every head in the buffer therefore belongs to its context,
+# and a head in the second position has one of the same context in the first,
+# whose compare is intact, so the search gives the same answer.
+#
+# rtl/slice/slc_record.sv line 111, in u_slice0, an arriving record's context
+# written into slot 0 of the record buffer even when slot 0 keeps its record.
+# A record never waits in the buffer, by the argument given for the slice's
+# survivor at line 108, so slot 0 never keeps a record when another arrives,
+# and the buffer never holds two.
