@@ -127,6 +127,17 @@ are open:
   first is taken again without that wait and can be put off again while the
   retire port stays stalled. This is read from the RTL and has no test; the
   two put-off cases each use one context.
+- **A replay that waits for retire room holds the slice's time-outs.**
+  `slc_ctx` takes no expiry and no ACK while the replay pick offers a start,
+  and it takes the start only with retire room. While two retire jobs wait
+  behind a stalled `ret_` port, a context that becomes pending with no NACK
+  of its own among those jobs therefore holds every time-out of its slice
+  until the port resumes. A probe run outside the cases showed it: with ACKs
+  of contexts 200 and 204 held by the stall and context 8 pending after its
+  time-out, context 0's expiry was offered from about cycle 436 and not
+  taken before the port resumed at cycle 480, so PSN 1 of context 0, offered
+  at cycle 460 after the time-out bound, was sent as a new descriptor. The
+  probe is not among the cases, since it fails on this RTL.
 - **The top's detailed routing does not fit a working session.** Its first
   pass took about an hour on 6 to 7 threads beside other runs, and the
   router needed five to seven passes on the slice.
@@ -147,7 +158,7 @@ are open:
 | Bursts to one slice | at least 744 descriptors per 1,000 cycles | 977 | bench run `full` |
 | One destination | at least 500 descriptors per 1,000 cycles | 724 | bench run `single` |
 | Coverage | 90% of lines and of branches | slice 99.40% and 99.41%, top 99.26% and 99.07% | slice back end 10; top sign-off at commit 84a8f10 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 27 of 30 and 19 of 20; top 28 of 30 and 20 of 20 | the same runs |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30 and 20 of 20; top 28 of 30 and 20 of 20 | `signoff run --only design,bench,mutants` at commit 2aa0f9d |
 | Slice cells | about 24,000 | 50,802 synthesized, 48,433 placed, 51,019 routed | slice back end 10 |
 | Top's own cells | about 16,000 | 44,512 placed, 49,152 routed | top back end 4 |
 | SLVT share | at most 28% | slice 12.6% routed (`scripts/slvt_share.py`), top 14.9% after placement | slice back end 10, top back end 4 |
@@ -166,10 +177,11 @@ the RTL of commit e282ce0, and slice back end 9 on the RTL frozen before it. Top
 end 4 ran on the same RTL with views of the fifth slice after global routing
 and was signed off on the fifth slice's routed views; no later top has been
 signed off. The bench
-figures come from the sign-off runs' bench check. The mutants that survive
-at the slice (three) and at the top (two) are described in the sign-off
-reports; none is thought reachable from the ports, by arguments that have
-not been proved. The runs table is in [runs/index.rst](runs/index.rst).
+figures come from the sign-off runs' bench check. The two mutants that
+survive at the slice and the two at the top are described at the end of
+each level's sign-off configuration. None changes what the ports show, by
+arguments that have not been proved. The runs table is in
+[runs/index.rst](runs/index.rst).
 
 ## Using the repository
 
