@@ -426,6 +426,17 @@ module rte_tb;
     $display("cycle %0d ctx %0d resumed at PSN %0h after %0d wait states", cycle, ctx, psn, waits);
   endtask
 
+  // Leave the error state with both ends restarted at a given PSN
+  task automatic resume_at(int ctx, logic [23:0] psn);
+    logic [31:0] data;
+    bit error;
+    int waits;
+    model.resume(ctx, psn, cycle);
+    ahb_access(1'b1, REG_RESUME, 3'd2, ctx, data, error, waits);
+    if (error) tb_fail($sformatf("RESUME write of ctx %0d got ERROR", ctx));
+    $display("cycle %0d ctx %0d resumed at PSN %0h after %0d wait states", cycle, ctx, psn, waits);
+  endtask
+
   // Reset both domains, program the registers, and release the core
   task automatic start(int tick, int timeout, int backoff, int jitter, int retry);
     rst_n = 1'b0;
@@ -2016,8 +2027,9 @@ module rte_tb;
       case (word)
         "sch": needed = 2;
         "an": needed = 3;
-        "pe_ready", "ret_ready", "replays", "retired", "flushed", "drops", "timeouts": needed = 1;
+        "pe_ready", "ret_ready", "sent", "replays", "retired", "flushed", "drops", "timeouts": needed = 1;
         "cfg": needed = 5;
+        "resume": needed = 2;
         "end": needed = 0;
         default: needed = -1;
       endcase
@@ -2118,6 +2130,8 @@ module rte_tb;
         pe_ready_percent = a ? 100 : 0;
       end else if (word == "ret_ready") begin
         ret_ready_percent = a ? 100 : 0;
+      end else if (word == "sent") begin
+        if (model.count_sent != a) tb_fail($sformatf("scenario %s cycle %0d: %0d descriptors sent, expected %0d", name, event_at[i], model.count_sent, a));
       end else if (word == "replays") begin
         if (model.count_replay != a) tb_fail($sformatf("scenario %s cycle %0d: %0d descriptors replayed, expected %0d", name, event_at[i], model.count_replay, a));
       end else if (word == "retired") begin
@@ -2135,6 +2149,10 @@ module rte_tb;
       end else if (word == "cfg" && i > first_traffic) begin
         fork
           configure(a, b, c, d, e);
+        join_none
+      end else if (word == "resume") begin
+        fork
+          resume_at(a, b[23:0]);
         join_none
       end else if (word == "end") begin
         break;

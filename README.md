@@ -93,10 +93,6 @@ are open:
   behind the expiry of local context 41, which a NACK of its own held, so
   that probe now uses local context 0. The fix, offering the next expired
   context meanwhile, is a change to `slc_timer`.
-- **Synthesis maps every constant to one tie cell.** In slice back end 8 one
-  constant net reached 66 SRAM write-data pins and a port buffer with 758 ps
-  of slew at SS. The `eco` stage now gives each load of such a net a tie of
-  its own; the flow does not yet split tie nets before placement.
 - **The slice's timing views are optimistic.** OpenSTA's
   `write_timing_model` sets the SDC's derates aside, and an output driven by
   an INVx1 into 20 fF of top wire read 58 ps less in the view than on the
@@ -111,6 +107,17 @@ are open:
   98.4% within 25 ps in slice back end 8, but adds about 100 um2 of buffers,
   which takes the projected utilization to 54.5% and over the 54% target,
   so the limit has not landed.
+- **A replay that waits for retire room holds the slice's time-outs.**
+  `slc_ctx` takes no expiry and no ACK while the replay pick offers a start,
+  and it takes the start only with retire room. While two retire jobs wait
+  behind a stalled `ret_` port, a context that becomes pending with no NACK
+  of its own among those jobs therefore holds every time-out of its slice
+  until the port resumes. A probe run outside the cases showed it: with ACKs
+  of contexts 200 and 204 held by the stall and context 8 pending after its
+  time-out, context 0's expiry was offered from about cycle 436 and not
+  taken before the port resumed at cycle 480, so PSN 1 of context 0, offered
+  at cycle 460 after the time-out bound, was sent as a new descriptor. The
+  probe is not among the cases, since it fails on this RTL.
 - **The top's detailed routing does not fit a working session.** Its first
   pass took about an hour on 6 to 7 threads beside other runs, and the
   router needed five to seven passes on the slice.
@@ -131,7 +138,7 @@ are open:
 | Bursts to one slice | at least 744 descriptors per 1,000 cycles | 977 | bench run `full` |
 | One destination | at least 500 descriptors per 1,000 cycles | 724 | bench run `single` |
 | Coverage | 90% of lines and of branches | slice 99.40% and 99.41%, top 99.26% and 99.07% | slice back end 10; top sign-off at commit 84a8f10 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 27 of 30 and 19 of 20; top 28 of 30 and 20 of 20 | the same runs |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30 and 20 of 20; top 28 of 30 and 20 of 20 | `signoff run --only design,bench,mutants` at commit 2aa0f9d |
 | Slice cells | about 24,000 | 50,802 synthesized, 48,433 placed, 51,019 routed | slice back end 10 |
 | Top's own cells | about 16,000 | 44,995 synthesized, 44,154 placed, 47,941 at global route; 49,152 in the last routed top | top back end 7; top back end 4 |
 | Placed cells, four slices and the top | about 112,000 | 237,886 (4 x 48,433 + 44,154) | slice back end 10, top back end 7 |
@@ -151,10 +158,11 @@ the RTL of commit e282ce0, and slice back end 9 on the RTL frozen before it. Top
 end 4 ran on the same RTL with views of the fifth slice after global routing
 and was signed off on the fifth slice's routed views; no later top has been
 signed off. The bench
-figures come from the sign-off runs' bench check. The mutants that survive
-at the slice (three) and at the top (two) are described in the sign-off
-reports; none is thought reachable from the ports, by arguments that have
-not been proved. The runs table is in [runs/index.rst](runs/index.rst).
+figures come from the sign-off runs' bench check. The two mutants that
+survive at the slice and the two at the top are described at the end of
+each level's sign-off configuration. None changes what the ports show, by
+arguments that have not been proved. The runs table is in
+[runs/index.rst](runs/index.rst).
 
 ## Using the repository
 
