@@ -176,13 +176,18 @@ package `rumur`.
 |---|---|
 | `make ci` | the landing checks: bench, coverage and mutants, the slice flow through global placement, floorplan and scan targets, early sign-off of both levels, four-state simulation |
 | `make place-slice`, `make place-top` | synthesis, floorplan, power grid and placement of a level |
-| `make backend-slice`, `make backend-top` | clock tree, routing, fill, extraction, GDS and views of a level |
-| `make signoff` | both levels to GDS from a clean build, then `signoff` on each level and the project's own checks |
+| `make backend-slice`, `make backend-top` | clock tree, routing, fill, the ECO on the extraction, GDS and views of a level |
+| `make signoff` | both levels to GDS from a clean build, then `signoff` on each level and the project's own checks; the slice's sign-off runs on `SIGNOFF_JOBS` cores beside the top's back end |
+| `make handoff` | the hand-off views of both levels in `build/handoff/`, from their routed databases |
+| `make correlation-slice SLICE_RUN=...`, `make correlation-top TOP_RUN=...` | the correlation tables in `runs/correlation/` |
 | `make scan-shift-slice`, `make scan-shift-top`, `make flat-timing` | scan shift simulation of every chain, and flat timing across the hierarchy |
 | `make model` | the Murphi protocol models |
 
 `make ci` is the test command. Build results go to `build/`, which is never
-committed.
+committed, and every tool run adds its wall time to `build/stage_times.txt`.
+Pin the thread counts (`THREADS`, `ROUTE_THREADS`, `TOP_THREADS`,
+`TOP_ROUTE_THREADS`) so that runs repeat exactly. Run only one detailed route
+at a time: the slice's router holds about 19 GB and the top's about 20 GB.
 
 ## Contents
 
@@ -192,8 +197,8 @@ committed.
 | `tb/`, `model/ref/` | self-checking top-level bench and its reference model |
 | `model/` | Murphi models of the retry protocol and of the pipeline |
 | `constraints/` | SDC by level and mode (`func`, `capture`, `shift`) |
-| `flow/` | Yosys and OpenROAD scripts, one a stage, and the kit set-up generator |
+| `flow/` | Yosys and OpenROAD scripts, one a stage, the kit set-up generator, the setup margins and the pin-order files |
 | `signoff/`, `designs/` | sign-off configuration and locked limits, design files |
 | `scripts/` | the project's own checks |
-| `doc/` | specification, interface, design review, models, constraints, integration notes |
+| `doc/` | specification, interface, design review, models, constraints, flow set-up and cell lists, integration notes |
 | `runs/` | runs table and records |
