@@ -257,14 +257,30 @@ if {$placement_failed} {
 }
 puts "placement: check_placement is clean"
 
-# Take the wires off every net whose pins changed or moved
+# Read the nets that the route stage left with violations
+#
+# The router's last passes can leave a few violations that it no longer
+# touches (three M5 spacings to the keep-out's blockage in top back end 8),
+# so their nets are routed again here with the touched ones.
+set violating {}
+set handle [open $reports_dir/route_drc.rpt]
+while {[gets $handle line] >= 0} {
+  foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+    dict set violating [string map {\\ {}} $name] 1
+  }
+}
+close $handle
+puts "eco: [dict size $violating] nets with violations left by the route stage: [lrange [dict keys $violating] 0 9]"
+
+# Take the wires off every net whose pins changed or moved, or that holds a violation
 set touched 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   set name [$net getName]
-  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_state $net]} {
+  set plain [string map {\\ {}} $name]
+  if {![dict exists $violating $plain] && [dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_state $net]} {
     continue
   }
   set wire [$net getWire]
