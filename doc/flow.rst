@@ -227,7 +227,7 @@ the slack that their margins leave.
      - Slice margin
      - Slice loss (back ends 9 and 10)
      - Top margin
-     - Top loss (back end 4)
+     - Top loss (back end 8)
    * - synthesis
      - 150
      - 258, 113
@@ -236,29 +236,30 @@ the slack that their margins leave.
    * - floorplan
      - 75
      - 72, 24
-     - 35
-     - not measured
+     - 40
+     - 38
    * - placement
      - 75
      - 71, 23
-     - 35
-     - 33
+     - 40
+     - 40
    * - clock tree
      - 75
      - 74, 56
-     - 20
-     - -2
+     - 90
+     - 87
    * - global route
      - 45
      - 44, 31
-     - 20
-     - -13
+     - 50
+     - 46
 
 The stage's figure for synthesis is ABC's mapped delay, which is no timing
 of the netlist: it read 985 ps for slice back end 9, whose placement read
 1,173 ps. Synthesis keeps 150 ps, which covers the loss of slice back end 10,
 the run in which the target bound ABC. The floorplan's figure is the slack
 after global placement, before repair, the first point at which the
-floorplan's netlist has wires. The top's losses come from a route that still
-held 14,998 violations, so its tree and global route keep 20 ps until a
-clean route gives a figure.
+floorplan's netlist has wires. The top's losses come from top back end 8, the first
+top routed to three violations, built with margins of 35 ps before the tree
+and 20 ps after it. Top back end 4, extracted on a route that still held
+14,998 violations, had read a gain after the tree instead.

@@ -14,13 +14,13 @@
 # so it is no timing of the netlist. Synthesis keeps 150 ps, which covers the
 # loss of back end 10, the one run in which the target bound ABC.
 #
-# Top: back end 4 lost 33 ps from placement to extraction and gained 2 and
-# 13 ps from the tree and global route, with the extraction taken on a route
-# that still held 14,998 violations. The tree and global route keep 20 ps
-# until a clean route gives a figure.
+# Top: back end 8, the first top routed to three violations, lost 38 ps from
+# global placement, 40 ps from placement, 87 ps from the tree and 46 ps from
+# global route, where back end 4, extracted on a route that still held
+# 14,998 violations, had gained slack after the tree.
 set setup_margin_ps {
   rte_slice {synth 150 floorplan 75 place 75 cts 75 grt 45}
-  rte_top   {synth 150 floorplan 35 place 35 cts 20 grt 20}
+  rte_top   {synth 150 floorplan 40 place 40 cts 90 grt 50}
 }
 
 # Look up the margin of a stage at the level being built
