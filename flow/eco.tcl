@@ -272,7 +272,57 @@ while {[gets $handle line] >= 0} {
 close $handle
 puts "eco: [dict size $violating] nets with violations left by the route stage: [lrange [dict keys $violating] 0 9]"
 
-# Take the wires off every net whose pins changed or moved, or that holds a violation
+# Read the nets of every cell beside a new or changed one
+#
+# The router keeps the access points of cells that did not move, and a cell
+# legalized beside one can take them away. In top back end 8 the ECO's route
+# stopped with DRT-1231 on the scan enable pin of a flop that stood beside a
+# new buffer, on a net that the repair had not touched. Routing the
+# neighbours' nets again gives their pins new access points.
+set row_height [[lindex [$block getRows] 0] getBBox]
+set row_height [$row_height getDY]
+set neighbour_distance $row_height
+set changed_by_row {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $neighbour_distance}]
+  set y0 [expr {[$box yMin] - $neighbour_distance}]
+  set x1 [expr {[$box xMax] + $neighbour_distance}]
+  set y1 [expr {[$box yMax] + $neighbour_distance}]
+  for {set row [expr {$y0 / $row_height}]} {$row <= $y1 / $row_height} {incr row} {
+    dict lappend changed_by_row $row [list $x0 $y0 $x1 $y1]
+  }
+}
+set neighbour_nets {}
+foreach neighbour [$block getInsts] {
+  if {[[$neighbour getMaster] isBlock] || [[$neighbour getMaster] isFiller]} {
+    continue
+  }
+  set box [$neighbour getBBox]
+  set row [expr {[$box yMin] / $row_height}]
+  if {![dict exists $changed_by_row $row]} {
+    continue
+  }
+  foreach changed [dict get $changed_by_row $row] {
+    lassign $changed x0 y0 x1 y1
+    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+      foreach iterm [$neighbour getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set neighbour_nets [$net getName] 1
+        }
+      }
+      break
+    }
+  }
+}
+puts "eco: [dict size $neighbour_nets] nets on cells beside new or changed ones"
+
+# Take the wires off every net whose pins changed or moved, that holds a violation or that reaches a neighbour
 set touched 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -280,7 +330,7 @@ foreach net [$block getNets] {
   }
   set name [$net getName]
   set plain [string map {\\ {}} $name]
-  if {![dict exists $violating $plain] && [dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_state $net]} {
+  if {![dict exists $violating $plain] && ![dict exists $neighbour_nets $name] && [dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_state $net]} {
     continue
   }
   set wire [$net getWire]
@@ -295,10 +345,27 @@ puts "eco: $touched nets to route again"
 global_route -end_incremental -congestion_report_file $reports_dir/eco_congestion.rpt
 set drc_report $reports_dir/eco_drc.rpt
 if {$touched > 0} {
-  detailed_route \
-    -output_drc $drc_report \
-    -drc_report_iter_step 4 \
-    -verbose 1
+  # Route again, and take the net of a pin without access point off as well
+  #
+  # A pin that the neighbour search missed stops the router with DRT-1231;
+  # its net's wires are then taken off and the route runs once more.
+  set attempts 0
+  set route_log ""
+  while {[catch {tee -variable route_log {detailed_route -output_drc $drc_report -drc_report_iter_step 4 -verbose 1}} route_error]} {
+    incr attempts
+    if {$attempts > 3 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
+      stop "detailed_route failed: $route_error"
+    }
+    set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      stop "detailed_route failed on $pin_name, which names no connected pin: $route_error"
+    }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "eco: $pin_name had no access point, so its net is routed again"
+  }
 } else {
   puts "eco: no net changed, so the routing stands"
   set drc_report $reports_dir/route_drc.rpt
