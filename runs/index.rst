@@ -244,6 +244,16 @@ overflow and DRC are blank until the stage that measures them has run.
      - 3,474 router violations when stopped
      - 48,677 cells placed, 52.8% of the core
 
+   * - :doc:`top-backend-8`
+     - top
+     - routed to three violations on slice back end 10's views; ECO
+     - +29.3 (routes), -17.1 (extracted), +14.0 (ECO repair)
+     - -261.0 (extracted)
+     - +10.0 (FF, routes), +6.6 (FF, extracted)
+     - 0
+     - 3 router violations after seven passes
+     - 47,898 cells routed
+
 .. toctree::
    :hidden:
 
@@ -267,3 +277,4 @@ overflow and DRC are blank until the stage that measures them has run.
    slice-backend-10
    top-backend-7
    slice-backend-11
+   top-backend-8
