@@ -6,42 +6,31 @@ and sends the copies again after a NACK or a time-out, in order per
 destination. It is built in ASAP7 at 800 MHz as four identical hardened slices
 (`rte_slice`) under one top (`rte_top`), with 14 SRAMs.
 
-![Routed top level on views of the slice, top back end 4](runs/images/top_route_4.png)
+![Routed slice, slice back end 10](runs/images/slice_route_10.png)
 
 The design is **not signed off**: the slice is, and the top is not. The RTL
 was frozen and has since changed once, to fix the starved time-out expiry
-that the bench found (see *RTL freeze*). Both levels have had a routed
-database, extraction, GDS and a full `signoff` run, with the figures of the
-latest in `runs/signoff.csv`:
+that the bench found (see *RTL freeze*). Two more defects of the time-out
+path, found since, are open (see *Known defects*). The figures of every
+sign-off run are in `runs/signoff.csv`.
 
-- Slice back end 10, on the changed RTL, gave **SIGNOFF PASS** with 27
-  checks passed. It routed clean in five passes and went through the scripted
-  ECO stage, which repairs on the OpenRCX extraction and routes the touched
-  nets again. Setup is +21.1 ps at SS and hold +9.9 ps, with 54.2% of the core
-  filled. The only miss left on the slice is the project's correlation
-  target: 87.8% of the 1,000 worst endpoints lie within 25 ps of their
-  global-route slack, against 90%.
-- Slice back end 9 rebuilt the frozen RTL the same way and gave SIGNOFF FAIL
-  with 24 checks passed. Its netlists failed `test=timeout`, and hold missed
-  by 6.1 ps at FF on the `rec_desc` inputs, because the ECO read the SDC
-  before the extraction and so counted the port budgets from another
-  register. The ECO now reads the SDC after the extraction.
-- The top (top back end 4, signed off on slice back end 5's views) gave
-  SIGNOFF FAIL with 18 checks passed: hold -88.9 ps at SS on paths out of
-  the slices, 677 LVS shorts and 689 DRC markers at the router's remaining
-  violations after one pass, slew, clock slew and no gate-level activity.
-  Top back ends 5 to 7 balance the register tree against the slices' flops
-  and buffer each slice clock pin. Top back end 7, on the signed-off slice's
-  views, meets setup (+53.8 ps at SS) and hold (+9.0 ps at FF) at global
-  route with no overflow. No top has yet finished detailed routing: one
-  pass takes about an hour, and the top needs about eight.
-- Flat timing across both routed levels fails hold (-83.7 ps at SS). Its
-  difference from the views at the slices' ports is explained: port budgets
-  have another reference when read flat, the views carry no derate (the top
-  SDC now applies its own to them), and one heavily loaded slice output
-  reads 58 ps short in its view.
-
-![Routed slice, slice back end 10](runs/images/slice_route_10.png)
+- Slice back end 10 gave **SIGNOFF PASS** with 27 checks passed: setup
+  +21.1 ps at SS, hold +9.9 ps, 54.2% of the core filled. Its only miss is
+  the project's correlation target, 87.8% of the 1,000 worst endpoints within
+  25 ps of their global-route slack against 90%.
+- Slice back end 11 built the new slice boundary (each output driven by a
+  buffer at its pin and loaded with its wire in the top, one tie cell for
+  each constant load) to global route, with +46.0 ps at SS and no overflow.
+  Its detailed route was stopped to give the machine to the top's.
+- Top back end 8, on slice back end 10's views, is the first top routed
+  through: seven passes in 70 minutes on 13 threads left three M5 spacings
+  to the monitor keep-out's blockage. Extracted, it read -17.1 ps of setup
+  at SS on the egress head buffer and 581 slew violations, which the ECO
+  repair took to +14.0 ps and 47. The ECO's own route and the top's sign-off
+  had not finished when this was written. The last top sign-off is still
+  that of top back end 4 (SIGNOFF FAIL, 18 checks passed).
+- Flat timing across both routed levels was last run on top back end 4 and
+  failed hold (-83.7 ps at SS).
 
 ## RTL freeze
 
@@ -118,9 +107,11 @@ are open:
   taken before the port resumed at cycle 480, so PSN 1 of context 0, offered
   at cycle 460 after the time-out bound, was sent as a new descriptor. The
   probe is not among the cases, since it fails on this RTL.
-- **The top's detailed routing does not fit a working session.** Its first
-  pass took about an hour on 6 to 7 threads beside other runs, and the
-  router needed five to seven passes on the slice.
+- **The top's router leaves three violations.** In top back end 8 its last
+  three passes kept three M5 spacings between wires and the monitor
+  keep-out's blockage. The ECO stage now routes those nets again. Alone on 13
+  threads the route took 70 minutes; beside the slice's router both held
+  about 20 GB, and the kernel killed the top's.
 
 ## Targets and results
 
@@ -128,10 +119,10 @@ are open:
 |---|---|---|---|
 | Slice setup slack at SS | not negative at sign-off | +21.1 ps at sign-off in every mode, the reset bound included | slice back end 10 |
 | Slice hold slack | not negative at SS and FF | +9.9 ps at sign-off | slice back end 10 |
-| Top setup slack at SS | not negative at sign-off | +54.2 ps at sign-off on the routed slice's views | top back end 4 |
+| Top setup slack at SS | not negative at sign-off | +54.2 ps at sign-off on the routed slice's views (top back end 4); -17.1 ps extracted before the ECO and +14.0 ps after its repair (top back end 8) | top back ends 4 and 8 |
 | Top hold slack | not negative at SS and FF | -88.9 ps (SS), -48.5 ps (FF) at sign-off, on paths out of the slices | top back end 4 |
-| Slice and top global route | no overflow | 0 and 0 | slice back end 10, top back end 7 |
-| Detailed route | no violation | slice 0 after five passes; top 14,998 after one | slice back end 10, top back end 4 |
+| Slice and top global route | no overflow | 0 and 0 | slice back end 11, top back end 8 |
+| Detailed route | no violation | slice 0 after five passes; top 3 after seven | slice back end 10, top back end 8 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 passed | slice back end 10 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 18 passed; failed: power, ir, drc, lvs, levels; open: gatesim, macros, routing, slack, clocks, electrical | top back end 4 |
 | Spread throughput | at least 744 descriptors per 1,000 cycles | 1,000 | bench run `workload` |
