@@ -125,6 +125,8 @@ are open:
 | Detailed route | no violation | slice 0 after five passes; top 3 after seven | slice back end 10, top back end 8 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 passed | slice back end 10 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 18 passed; failed: power, ir, drc, lvs, levels; open: gatesim, macros, routing, slack, clocks, electrical | top back end 4 |
+| New descriptor, `sch_` to `pe_`, empty queue | at most 9 cycles | 4 cycles by design; the bench checks the bound on every watched descriptor and saw no miss | bench runs of the sign-off runs |
+| After a NACK, nothing of its context enters the egress queue later than | 6 cycles | 3 cycles by design; the reference model checks the bound on every NACK and saw no miss | bench runs of the sign-off runs |
 | Spread throughput | at least 744 descriptors per 1,000 cycles | 1,000 | bench run `workload` |
 | Bursts to one slice | at least 744 descriptors per 1,000 cycles | 977 | bench run `full` |
 | One destination | at least 500 descriptors per 1,000 cycles | 724 | bench run `single` |
