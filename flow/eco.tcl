@@ -279,8 +279,7 @@ puts "eco: [dict size $violating] nets with violations left by the route stage: 
 # stopped with DRT-1231 on the scan enable pin of a flop that stood beside a
 # new buffer, on a net that the repair had not touched. Routing the
 # neighbours' nets again gives their pins new access points.
-set row_height [[lindex [$block getRows] 0] getBBox]
-set row_height [$row_height getDY]
+set row_height [[[lindex [$block getRows] 0] getBBox] dy]
 set neighbour_distance $row_height
 set changed_by_row {}
 foreach inst [$block getInsts] {
