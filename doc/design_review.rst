@@ -306,3 +306,15 @@ the same kind of review as the plan.
        ``flush_wait_for_room.scn``, ``flush_put_off_second.scn``; not in
        the pipeline model, whose timer fires in any cycle and which has no
        retire port
+   * - R29
+     - Two retire jobs wait behind a stalled ``ret_`` port, and a context
+       that timed out without a NACK of its own is offered as a replay
+       start, which waits for retire room. The context pipeline took no
+       expiry and no ACK while a start was offered, so every time-out of
+       the slice waited for the port, and a descriptor offered 100 cycles
+       after its context's first send left as a new one.
+     - serious
+     - Expiries, ACKs and NACKs pass a replay start that waits for retire
+       room, each under its own retire-room rules.
+     - ``timeout_while_start_waits_for_room.scn``; not in the pipeline
+       model, which has no retire port

@@ -615,6 +615,17 @@ entries touches the table twice and a record appended during that walk is
 kept. A record never waits more than one cycle for its bank. The replay walker
 yields to records, and the retire walker yields to both.
 
+The context pipeline takes one operation a cycle, in this order: a resume,
+a record or marker, a replay start, an expiry, and an ACK or NACK. An expiry
+still waits for the ACKs and NACKs of its own context (see Time-out). A
+replay start waits while more than one retire job is queued or on its way to
+the retire walker, so that the walkers hold at most two of the three
+registers and a record always finds one. An expiry, ACK or NACK passes a
+start that waits, under the same retire-room rules as when no start is
+offered, so a start that waits behind a stalled ``ret_`` port holds back no
+expiry. ACKs of the context last taken for retire that arrive as fast as its
+retire jobs end can hold such a start for as long as they last.
+
 .. list-table:: Load per bank and table, one slice
    :header-rows: 1
    :widths: 34 22 22 22

@@ -213,6 +213,7 @@ module slc_ctx
   logic               retire_room;
   logic [LCTX_W-1:0]  retire_pick_ctx;
   logic               take_append;
+  logic               start_ready;
   logic               take_start;
   logic               take_ack;
   logic               take_expire;
@@ -320,9 +321,11 @@ module slc_ctx
   // Keep the retire jobs on one context while the replay walker runs, and on
   // two while it is idle, so that the walkers pin at most two registers and a
   // record always finds one to fill. A replay start waits until one retire
-  // context is left.
+  // context is left, and expiries, ACKs and NACKs pass it meanwhile, because
+  // the retire port can stall for any time.
   assign replay_busy = walk_active || (g0_valid && g0_kind == OP_START) || (g1_valid && g1_kind == OP_START) || (x_valid && x_kind == OP_START);
-  assign take_start = g0_free && !resume_valid && !append_valid && start_valid && (retire_none || retire_one);
+  assign start_ready = start_valid && (retire_none || retire_one);
+  assign take_start = g0_free && !resume_valid && !append_valid && start_ready;
   // An expiry goes ahead of ACKs and NACKs, except those of its own context
   // that reached the slice before it: one of them may bring progress, which
   // wins and reloads the timer.
@@ -339,8 +342,8 @@ module slc_ctx
   // and the next offer of that context waits for room, with ACKs behind it.
   assign expire_room = pipe_none && (job_count == 2'd0 || (job_count == 2'd1 && !replay_busy));
   assign expire_waits = flush_wait && flush_wait_ctx == expire_ctx;
-  assign take_expire = g0_free && !resume_valid && !append_valid && !start_valid && expire_ready && (!expire_waits || expire_room);
-  assign take_ack = g0_free && !resume_valid && !append_valid && !start_valid && ack_op_valid && (retire_none || (retire_room && ack_op_match) || (retire_one && !replay_busy)) && !take_expire && !(expire_ready && expire_waits);
+  assign take_expire = g0_free && !resume_valid && !append_valid && !start_ready && expire_ready && (!expire_waits || expire_room);
+  assign take_ack = g0_free && !resume_valid && !append_valid && !start_ready && ack_op_valid && (retire_none || (retire_room && ack_op_match) || (retire_one && !replay_busy)) && !take_expire && !(expire_ready && expire_waits);
   assign ack_op_match_ctx = retire_pick_ctx;
   assign append_pop = take_append;
   assign start_pop = take_start;
