@@ -9,15 +9,16 @@ destination. It is built in ASAP7 at 800 MHz as four identical hardened slices
 ![Routed top level on views of the slice, top back end 4](runs/images/top_route_4.png)
 
 The design is **not signed off**: the slice is, and the top is not. The RTL
-was frozen and has since changed once, to fix the starved time-out expiry
-that the bench found (see *RTL freeze*). Both levels have had a routed
-database, extraction, GDS and a full `signoff` run, with the figures of the
-latest in `runs/signoff.csv`:
+was frozen and has since changed twice, to fix the starved time-out expiry
+that the bench found and the time-outs that a replay waiting for retire room
+held (see *RTL freeze*). Both levels have had a routed database, extraction,
+GDS and a full `signoff` run, with the figures of the latest in
+`runs/signoff.csv`:
 
-- Slice back end 10, on the changed RTL, gave **SIGNOFF PASS** with 27
-  checks passed. It routed clean in five passes and went through the scripted
-  ECO stage, which repairs on the OpenRCX extraction and routes the touched
-  nets again. Setup is +21.1 ps at SS and hold +9.9 ps, with 54.2% of the core
+- Slice back end 10, on the RTL of commit e282ce0, gave **SIGNOFF PASS**
+  with 27 checks passed. It routed clean in five passes and went through
+  the scripted ECO stage, which repairs on the OpenRCX extraction and routes
+  the touched nets again. Setup is +21.1 ps at SS and hold +9.9 ps, with 54.2% of the core
   filled. The only miss left on the slice is the project's correlation
   target: 87.8% of the 1,000 worst endpoints lie within 25 ps of their
   global-route slack, against 90%.
@@ -55,9 +56,17 @@ the second priority of the specification's access table, behind only the
 ACKs and NACKs of its own context that reached the slice first, and commit
 e5aa366 walks such a record and holds the clear until no record of the
 context is left in the slice. The ports of `rte_slice` are unchanged, and
-the slice synthesizes to 10.8 um2 more than before. The frozen RTL is now
-that of commit e282ce0. The outlines that go with the freeze come from 54%
-routed utilization of the slice and from the top floorplan script:
+the slice synthesizes to 10.8 um2 more than before. A second change
+followed. The case `timeout_while_start_waits_for_room` (commit 99daf55)
+showed that a replay start waiting for retire room behind a stalled `ret_`
+port held every time-out of its slice, so a descriptor offered after its
+context's time-out bound left as a new one. Commit 6a33b55 lets expiries,
+ACKs and NACKs pass such a start. The ports are again unchanged, and the
+slice synthesizes to 51,200 cells and 10,157.7 um2 against 50,805 and
+10,145.4 um2 before. It has not yet been through the back end. The frozen
+RTL is now that of commit 6a33b55, with the failing case of commit
+99daf55. The outlines that go with the freeze come from 54% routed
+utilization of the slice and from the top floorplan script:
 
 | Level | Die | Core |
 |---|---|---|
@@ -107,17 +116,6 @@ are open:
   98.4% within 25 ps in slice back end 8, but adds about 100 um2 of buffers,
   which takes the projected utilization to 54.5% and over the 54% target,
   so the limit has not landed.
-- **A replay that waits for retire room holds the slice's time-outs.**
-  `slc_ctx` takes no expiry and no ACK while the replay pick offers a start,
-  and it takes the start only with retire room. While two retire jobs wait
-  behind a stalled `ret_` port, a context that becomes pending with no NACK
-  of its own among those jobs therefore holds every time-out of its slice
-  until the port resumes. A probe run outside the cases showed it: with ACKs
-  of contexts 200 and 204 held by the stall and context 8 pending after its
-  time-out, context 0's expiry was offered from about cycle 436 and not
-  taken before the port resumed at cycle 480, so PSN 1 of context 0, offered
-  at cycle 460 after the time-out bound, was sent as a new descriptor. The
-  probe is not among the cases, since it fails on this RTL.
 - **The top's detailed routing does not fit a working session.** Its first
   pass took about an hour on 6 to 7 threads beside other runs, and the
   router needed five to seven passes on the slice.
