@@ -9,9 +9,11 @@ destination. It is built in ASAP7 at 800 MHz as four identical hardened slices
 ![Routed slice, slice back end 10](runs/images/slice_route_10.png)
 
 The design is **not signed off**: the slice is, and the top is not. The RTL
-was frozen and has since changed once, to fix the starved time-out expiry
-that the bench found (see *RTL freeze*). Two more defects of the time-out
-path, found since, are open (see *Known defects*). The figures of every
+was frozen and has since changed twice, to fix the starved time-out expiry
+that the bench found and the time-outs that a replay waiting for retire room
+held (see *RTL freeze*). One more defect of the time-out path is open (see
+*Known defects*). Slice back end 10 ran on the RTL of commit e282ce0, before
+the second change. The figures of every
 sign-off run are in `runs/signoff.csv`.
 
 - Slice back end 10 gave **SIGNOFF PASS** with 27 checks passed: setup
@@ -44,9 +46,17 @@ the second priority of the specification's access table, behind only the
 ACKs and NACKs of its own context that reached the slice first, and commit
 e5aa366 walks such a record and holds the clear until no record of the
 context is left in the slice. The ports of `rte_slice` are unchanged, and
-the slice synthesizes to 10.8 um2 more than before. The frozen RTL is now
-that of commit e282ce0. The outlines that go with the freeze come from 54%
-routed utilization of the slice and from the top floorplan script:
+the slice synthesizes to 10.8 um2 more than before. A second change
+followed. The case `timeout_while_start_waits_for_room` (commit 99daf55)
+showed that a replay start waiting for retire room behind a stalled `ret_`
+port held every time-out of its slice, so a descriptor offered after its
+context's time-out bound left as a new one. Commit 6a33b55 lets expiries,
+ACKs and NACKs pass such a start. The ports are again unchanged, and the
+slice synthesizes to 51,200 cells and 10,157.7 um2 against 50,805 and
+10,145.4 um2 before. It has not yet been through the back end. The frozen
+RTL is now that of commit 6a33b55, with the failing case of commit
+99daf55. The outlines that go with the freeze come from 54% routed
+utilization of the slice and from the top floorplan script:
 
 | Level | Die | Core |
 |---|---|---|
@@ -96,17 +106,6 @@ are open:
   98.4% within 25 ps in slice back end 8, but adds about 100 um2 of buffers,
   which takes the projected utilization to 54.5% and over the 54% target,
   so the limit has not landed.
-- **A replay that waits for retire room holds the slice's time-outs.**
-  `slc_ctx` takes no expiry and no ACK while the replay pick offers a start,
-  and it takes the start only with retire room. While two retire jobs wait
-  behind a stalled `ret_` port, a context that becomes pending with no NACK
-  of its own among those jobs therefore holds every time-out of its slice
-  until the port resumes. A probe run outside the cases showed it: with ACKs
-  of contexts 200 and 204 held by the stall and context 8 pending after its
-  time-out, context 0's expiry was offered from about cycle 436 and not
-  taken before the port resumed at cycle 480, so PSN 1 of context 0, offered
-  at cycle 460 after the time-out bound, was sent as a new descriptor. The
-  probe is not among the cases, since it fails on this RTL.
 - **The top's router leaves three violations.** In top back end 8 its last
   three passes kept three M5 spacings between wires and the monitor
   keep-out's blockage. The ECO stage now routes those nets again. Alone on 13
