@@ -90,13 +90,19 @@ are open:
   case fails; it is not in `tests/cases/index.txt`. With seed 5 the
   `timeout` test's probe on local context 250 of slice 0 waited 13 cycles
   behind the expiry of local context 41, which a NACK of its own held, so
-  that probe now uses local context 0. The fix, offering the next expired
-  context meanwhile, is a change to `slc_timer`.
+  that probe now uses local context 0. A fix that masks the waiting context
+  and every lower one out of the timer's search passes the case, but adds
+  97 um2 to the slice (48 flops and the mask on 256 contexts), which would
+  take the routed slice from 54.2% to about 54.7% of its core, over the
+  specification's 54%. It has not landed. Handing the waiting expiry back
+  to the timer for one tick, as a put-off flush already does, would cost
+  almost nothing and has not been tried.
 - **The slice's timing views are optimistic.** OpenSTA's
-  `write_timing_model` sets the SDC's derates aside, and an output driven by
-  an INVx1 into 20 fF of top wire read 58 ps less in the view than on the
-  slice. The top SDC applies its 5% to the views; flat timing remains the
-  check of the rest.
+  `write_timing_model` sets the SDC's derates aside, and in slice back end
+  10 an output driven by an INVx1 into 20 fF of top wire read 58 ps less in
+  the view than on the slice. The top SDC applies its 5% to the views, and
+  the slice now drives each output from a buffer at its pin (slice back end
+  11); flat timing remains the check of the rest.
 - **Global route is optimistic on the fitted RC.** The slice's global route
   reads 24.1 ps more slack than extraction on the mean of the 1,000 worst
   endpoints, and 52.3% lie within 25 ps (slice back end 9). In slice back
