@@ -355,7 +355,10 @@ if {$touched > 0} {
     if {$attempts > 3 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
       stop "detailed_route failed: $route_error"
     }
-    set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+    }
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       stop "detailed_route failed on $pin_name, which names no connected pin: $route_error"
     }
