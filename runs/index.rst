@@ -246,7 +246,7 @@ overflow and DRC are blank until the stage that measures them has run.
 
    * - :doc:`top-backend-8`
      - top
-     - routed to three violations on slice back end 10's views; ECO
+     - routed to three violations on slice back end 10's views; ECO stopped in its route
      - +29.3 (routes), -17.1 (extracted), +14.0 (ECO repair)
      - -261.0 (extracted)
      - +10.0 (FF, routes), +6.6 (FF, extracted)

@@ -111,3 +111,36 @@ ended it (20.1 GB of the machine's 47 GB, with the slice's router at
 
 Its first two passes had taken 37 and 43 minutes and left the same 13,822
 and 1,356 violations. The route was started again alone.
+
+ECO
+---
+
+The ECO stage did not finish. Its first run stopped in its route with
+DRT-1231 on the scan enable pin of ``u_retire.gen_buffer[3].u_buffer.entries[333]_reg``,
+a flop beside a new buffer, on a net that the repair had not touched::
+
+    [ERROR DRT-1231] Pin u_retire.gen_buffer\[3\].u_buffer.entries\[333\]_reg/SE does not have access point
+
+The stage now routes again the nets of every cell within a row of a new or
+changed one (2,790 nets here against the repair's 429), and a pin that
+still stops the router has its net taken off and the route run once more.
+The second run's route left 12,068 and 570 violations after two passes,
+each about 25 minutes on 13 threads, since its first passes take every
+worker that holds a ripped-up net. In its third pass it stopped with
+DRT-1231 on ``u_retire.gen_buffer[0].u_buffer.entries[42]_reg/SI``, and
+the stage's retry found no pin, because it looked the name up without the
+escapes that the database keeps. That lookup is fixed in commit a873263,
+which has not run. The routed top therefore has no repaired database,
+final extraction, GDS or sign-off from this run. Taking every wire off and
+routing again on the kept guides would cost one full route (70 minutes);
+which of the two costs less is open.
+
+What was not done
+-----------------
+
+The ECO's route, the final extraction and its correlation table, GDS, the
+top's views, sign-off, flat timing, scan shift on the routed netlist and
+``scripts/check_floorplan.py`` on the routed database.
+
+.. image:: images/top_route_8.png
+   :width: 400

@@ -6,7 +6,7 @@ and sends the copies again after a NACK or a time-out, in order per
 destination. It is built in ASAP7 at 800 MHz as four identical hardened slices
 (`rte_slice`) under one top (`rte_top`), with 14 SRAMs.
 
-![Routed slice, slice back end 10](runs/images/slice_route_10.png)
+![Routed top level before its ECO, top back end 8](runs/images/top_route_8.png)
 
 The design is **not signed off**: the slice is, and the top is not. The RTL
 was frozen and has since changed twice, to fix the starved time-out expiry
@@ -28,9 +28,10 @@ sign-off run are in `runs/signoff.csv`.
   through: seven passes in 70 minutes on 13 threads left three M5 spacings
   to the monitor keep-out's blockage. Extracted, it read -17.1 ps of setup
   at SS on the egress head buffer and 581 slew violations, which the ECO
-  repair took to +14.0 ps and 47. The ECO's own route and the top's sign-off
-  had not finished when this was written. The last top sign-off is still
-  that of top back end 4 (SIGNOFF FAIL, 18 checks passed).
+  repair took to +14.0 ps and 47. The ECO's own route stopped twice on
+  DRT-1231 (a pin without access point), so this top has no repaired
+  database, GDS or sign-off. The last top sign-off is still that of top back
+  end 4 (SIGNOFF FAIL, 18 checks passed).
 - Flat timing across both routed levels was last run on top back end 4 and
   failed hold (-83.7 ps at SS).
 
