@@ -135,6 +135,25 @@ final extraction, GDS or sign-off from this run. Taking every wire off and
 routing again on the kept guides would cost one full route (70 minutes);
 which of the two costs less is open.
 
+Flat timing
+-----------
+
+``scripts/flat_timing.sh`` read the routed top before its ECO (its
+``route.spef``) with the netlist and extraction of slice back end 10 in each
+of the four copies::
+
+    flat_timing: clock clk setup -0.2 ps hold 11.2 ps
+    flat_timing: u_slice2 out setup 733.5 hold 11.2
+    FAIL flat_timing: negative setup slack, worst -0.2 ps
+    flat_timing: rte_top with rte_slice as its timing view at corner ss
+    flat_timing: clock clk setup -16.6 ps hold 23.8 ps
+
+At SS, hold across the slices' ports is now +11.2 ps flat, against -83.7 ps
+in top back end 4, since the tree brings the slices' flops and the top's
+registers within 7 ps. Setup misses by 0.2 ps flat and by 16.6 ps on the
+views, before the ECO's repair. The FF corner had not finished when this
+was written.
+
 What was not done
 -----------------
 
