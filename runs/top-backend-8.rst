@@ -151,8 +151,11 @@ of the four copies::
 At SS, hold across the slices' ports is now +11.2 ps flat, against -83.7 ps
 in top back end 4, since the tree brings the slices' flops and the top's
 registers within 7 ps. Setup misses by 0.2 ps flat and by 16.6 ps on the
-views, before the ECO's repair. The FF corner had not finished when this
-was written.
+views, before the ECO's repair. At FF hold reads +5.3 ps flat and +6.6 ps
+on the views::
+
+    path                                     flat      views difference
+    clock clk hold                            5.3        6.6       -1.3
 
 What was not done
 -----------------
