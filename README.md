@@ -32,8 +32,9 @@ sign-off run are in `runs/signoff.csv`.
   DRT-1231 (a pin without access point), so this top has no repaired
   database, GDS or sign-off. The last top sign-off is still that of top back
   end 4 (SIGNOFF FAIL, 18 checks passed).
-- Flat timing across both routed levels was last run on top back end 4 and
-  failed hold (-83.7 ps at SS).
+- Flat timing of top back end 8 before its ECO, with slice back end 10 in
+  each copy, reads hold +11.2 ps at SS and +5.3 ps at FF, where top back end
+  4 read -83.7 ps, and setup -0.2 ps at SS before the ECO's repair.
 
 ## RTL freeze
 
@@ -149,7 +150,7 @@ are open:
 | Clock slew | at most 60 ps | slice 48.6 ps; top 268 ps on 146 pins | slice back end 10, top back end 4 |
 | Static IR drop | slice 1.0%, top 1.5% | slice 0.51% (VDD) and 0.25% (VSS), an estimate, since the SRAMs' power rests on their typical views; top not measured, as its final netlist fails the scan_out check | slice back end 10, top back end 4 |
 | Pre-route to extracted slack | within 25 ps on 90% of 1,000 endpoints | slice 87.8% (global route 9.6 ps optimistic), top 47.8% | slice back end 10, top back end 4 |
-| Flat timing across the hierarchy | no negative slack; views within 25 ps of it | setup +15.7 ps and hold -83.7 ps at SS, hold -53.5 ps at FF; between registers the views read 7 to 42 ps more slack, and 74 and 165 ps more on two loaded slice outputs | `make flat-timing`, top back end 4 on slice back end 5 |
+| Flat timing across the hierarchy | no negative slack; views within 25 ps of it | before the top's ECO: setup -0.2 ps and hold +11.2 ps at SS, hold +5.3 ps at FF; the views read setup 16.4 ps worse and hold 12.6 ps better at SS | `scripts/flat_timing.sh`, top back end 8 on slice back end 10 |
 
 Figures before detailed routing are estimates, and so is every figure on a
 path through an SRAM, whose view is typical only. Slice back end 10 ran on
