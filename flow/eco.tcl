@@ -431,7 +431,19 @@ foreach neighbour [$block getInsts] {
 }
 puts "eco: [dict size $neighbour_nets] nets on cells beside new or changed ones"
 
-# Take the wires off every net whose pins changed or moved, that holds a violation or that reaches a neighbour
+# Choose the nets to route again
+#
+# With ECO_ROUTE=all, every signal and clock net loses its wires and keeps
+# its global route guide, and the router starts as the route stage did. The
+# top's ECO routed its 2,599 changed and neighbouring nets around the wires
+# of the rest, stopped on a pin without access point (DRT-1231) that no
+# changed cell stood beside, and then stalled at 2,945 to 3,968 violations
+# on M2 and M3 (top back end 9). Otherwise only the nets whose pins changed
+# or moved, that hold a violation or that reach a neighbour are routed again.
+set route_all [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "all"}]
+puts "eco: route [expr {$route_all ? "every net again" : "the touched nets again"}]"
+
+# Take the wires off the nets to route again
 set touched 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -439,7 +451,7 @@ foreach net [$block getNets] {
   }
   set name [$net getName]
   set plain [string map {\\ {}} $name]
-  if {![dict exists $violating $plain] && ![dict exists $neighbour_nets $name] && [dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_state $net]} {
+  if {!$route_all && ![dict exists $violating $plain] && ![dict exists $neighbour_nets $name] && [dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_state $net]} {
     continue
   }
   set wire [$net getWire]
@@ -454,13 +466,32 @@ puts "eco: $touched nets to route again"
 global_route -end_incremental -congestion_report_file $reports_dir/eco_congestion.rpt
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
 set drc_report $reports_dir/eco_drc.rpt
-file delete -force $drc_report
-set route_log ""
-if {$touched > 0} {
-  # Route again, and take the net of a pin without access point off as well
-  #
-  # A pin that the neighbour search missed stops the router with DRT-1231;
-  # its net's wires are then taken off and the route runs once more.
+
+# Take the wires off a net, by its name in a report or log
+proc destroy_net_wire {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  return 1
+}
+
+# Route in detail, and take the net of a pin without access point off as well
+#
+# A pin that the neighbour search missed stops the router with DRT-1231;
+# its net's wires are then taken off and the route runs once more.
+proc route_in_detail {drc_report} {
+  set block [ord::get_db_block]
+  file delete -force $drc_report
+  set route_log ""
   set attempts 0
   while {[catch {tee -variable route_log [list detailed_route -output_drc $drc_report -drc_report_iter_step 4 -verbose 1]} route_error]} {
     incr attempts
@@ -474,36 +505,71 @@ if {$touched > 0} {
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       stop "detailed_route failed on $pin_name, which names no connected pin: $route_error"
     }
-    set wire [[$iterm getNet] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+    destroy_net_wire [[$iterm getNet] getName]
     puts "eco: $pin_name had no access point, so its net is routed again"
+  }
+  return $route_log
+}
+
+# Count the router's violations in its report, else in its log, and list their nets
+#
+# In slice back end 12 the router ended its ECO route with no violation in a
+# stubborn-tiles pass and wrote no report.
+proc count_violations {drc_report route_log} {
+  set violations 0
+  set nets {}
+  if {[file exists $drc_report]} {
+    set handle [open $drc_report]
+    while {[gets $handle line] >= 0} {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr violations
+      }
+      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        dict set nets $name 1
+      }
+    }
+    close $handle
+  } else {
+    set counts [regexp -all -inline {Number of violations = ([0-9]+)} $route_log]
+    if {[llength $counts] == 0} {
+      stop "detailed_route wrote no $drc_report and logged no count of violations"
+    }
+    set violations [lindex $counts end]
+    puts "eco: no $drc_report, so the count comes from the router's last pass"
+  }
+  return [list $violations [dict keys $nets]]
+}
+
+if {$touched > 0} {
+  set route_log [route_in_detail $drc_report]
+  lassign [count_violations $drc_report $route_log] violations violating_nets
+  puts "eco: $violations violations after detailed routing"
+
+  # Route the nets of the last few violations again
+  #
+  # The router's last passes can leave a violation that it no longer
+  # touches, such as an M3 spacing to an obstruction that held through the
+  # top's route stage from pass 6 on (top back end 9). Each round takes the
+  # wires off the nets that the report names and routes them again.
+  set max_cleanup_violations 100
+  for {set round 1} {$round <= 2 && $violations > 0 && $violations <= $max_cleanup_violations} {incr round} {
+    set destroyed 0
+    foreach name $violating_nets {
+      incr destroyed [destroy_net_wire $name]
+    }
+    if {$destroyed == 0} {
+      break
+    }
+    puts "eco: cleanup round $round routes the $destroyed nets of $violations violations again"
+    file rename -force $drc_report $reports_dir/eco_drc_before_cleanup_$round.rpt
+    set route_log [route_in_detail $drc_report]
+    lassign [count_violations $drc_report $route_log] violations violating_nets
+    puts "eco: $violations violations after cleanup round $round"
   }
 } else {
   puts "eco: no net changed, so the routing stands"
   set drc_report $reports_dir/route_drc.rpt
-}
-# Count the router's violations in its report, else in its log
-#
-# In slice back end 12 the router ended its ECO route with no violation in a
-# stubborn-tiles pass and wrote no report.
-set violations 0
-if {[file exists $drc_report]} {
-  set handle [open $drc_report]
-  while {[gets $handle line] >= 0} {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr violations
-    }
-  }
-  close $handle
-} else {
-  set counts [regexp -all -inline {Number of violations = ([0-9]+)} $route_log]
-  if {[llength $counts] == 0} {
-    stop "detailed_route wrote no $drc_report and logged no count of violations"
-  }
-  set violations [lindex $counts end]
-  puts "eco: no $drc_report, so the count comes from the router's last pass"
+  lassign [count_violations $drc_report ""] violations violating_nets
 }
 puts "eco: $violations violations after detailed routing"
 if {$violations > 0} {

@@ -140,15 +140,19 @@ $(TOP)/route.odb: $(TOP)/route.sum $(TOP)/grt.odb
 	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) ROUTE_END_ITERATION=$(TOP_ROUTE_END_ITERATION) \
 	  $(TIMED) openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/route.tcl 2>&1 | tee $(TOP)/logs/route.log
 
-# Top repair on the extracted routes, with the touched nets routed again
+# Top repair on the extracted routes, with every net routed again on its guide
+#
+# The ECO's route around the untouched nets' wires stalled at 2,945 to 3,968
+# violations after a pin without access point (top back end 9).
+TOP_ECO_ROUTE = all
 eco-top: $(TOP)/eco.odb
 
 $(TOP)/eco.sum: $(TOP)/route.sum FORCE
-	$(call stamp,$(TOP)/route.sum $(TOP_BACKEND_SCRIPTS) flow/extract.tcl flow/eco.tcl $(TOP_SDC_FILES),$(TOP_SDC_FILES) $(TOP_ROUTE_THREADS))
+	$(call stamp,$(TOP)/route.sum $(TOP_BACKEND_SCRIPTS) flow/extract.tcl flow/eco.tcl $(TOP_SDC_FILES),$(TOP_SDC_FILES) $(TOP_ROUTE_THREADS) $(TOP_ECO_ROUTE))
 
 $(TOP)/eco.odb: $(TOP)/eco.sum $(TOP)/route.odb
 	$(TOP_ENV) ROUTED_DB=$(TOP)/route.odb SPEF=$(TOP)/route.spef $(TOP_OPENROAD) flow/extract.tcl 2>&1 | tee $(TOP)/logs/eco_extract.log
-	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) SPEF=$(TOP)/route.spef \
+	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) SPEF=$(TOP)/route.spef ECO_ROUTE=$(TOP_ECO_ROUTE) \
 	  $(TIMED) openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/eco.tcl 2>&1 | tee $(TOP)/logs/eco.log
 
 # Top extraction by OpenRCX, timing on it and correlation to the global routes
