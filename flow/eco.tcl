@@ -306,6 +306,129 @@ proc buffer_weak_drivers {limit_ps} {
   puts "eco: a buffer beside the driver of [llength $nets] nets over [format %.0f $threshold] ps on weak drivers"
 }
 
+# Put a buffer halfway along each long, slow net of one to three loads
+#
+# Over the slices the top routes signals on M7 alone, and the router takes
+# many crossings down the channels on M3 and M5 instead, beside dozens of
+# parallel wires. In top back end 10 such nets of 140 to 160 um, driven by
+# a BUFx8 or BUFx16f at one end of the channel, read 35 to 50 fF and 320 to
+# 425 ps at SS once extracted, where the Steiner estimate of repair_design
+# reads them at about half that, so the repair left them alone or buffered
+# them beside their driver. A stronger driver does not help a wire whose own
+# resistance sets its slew. Each such net that reads over three quarters of
+# the limit, with a load at least long_net_min_um from its driver, gets a
+# buffer at the middle of the driver and its farthest load, moved out of any
+# macro, slice or placement blockage to the nearest side, so that each half
+# of the wire carries half its resistance and capacitance. The share covers
+# the change that routing every net again brings (1.3 times on one net in
+# slice back end 12). The level turns this on with ECO_LONG_NETS=1.
+set long_net_slew_share 0.75
+set long_net_min_um 40
+proc outside_obstacles {x y obstacles margin} {
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set moved 0
+    foreach box $obstacles {
+      lassign $box x0 y0 x1 y1
+      if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
+        continue
+      }
+      # Leave by the nearest side, a margin beyond it
+      set choices [list [list [expr {$x - $x0}] [expr {$x0 - $margin}] $y] \
+        [list [expr {$x1 - $x}] [expr {$x1 + $margin}] $y] \
+        [list [expr {$y - $y0}] $x [expr {$y0 - $margin}]] \
+        [list [expr {$y1 - $y}] $x [expr {$y1 + $margin}]]]
+      lassign [lindex [lsort -integer -index 0 $choices] 0] distance x y
+      set moved 1
+    }
+    if {!$moved} {
+      return [list $x $y]
+    }
+  }
+  return [list $x $y]
+}
+proc buffer_long_nets {limit_ps} {
+  set block [ord::get_db_block]
+  set threshold [expr {$limit_ps * $::long_net_slew_share}]
+  set min_dbu [ord::microns_to_dbu $::long_net_min_um]
+  set margin [ord::microns_to_dbu 1.0]
+  set obstacles {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set die [$block getDieArea]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] == 0 || [llength $loads] >= 4} {
+      continue
+    }
+    lassign [$driver getAvgXY] found xd yd
+    set far ""
+    set far_distance 0
+    foreach load $loads {
+      lassign [$load getAvgXY] found x y
+      set distance [expr {abs($x - $xd) + abs($y - $yd)}]
+      if {$distance > $far_distance} {
+        set far_distance $distance
+        set far [list $x $y]
+      }
+    }
+    if {$far_distance < $min_dbu} {
+      continue
+    }
+    set worst 0.0
+    set pins {}
+    foreach iterm [concat [list $driver] $loads] {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+      if {$iterm ne $driver} {
+        lappend pins $pin
+      }
+    }
+    if {$worst > $threshold} {
+      lappend nets [list $driver $pins $far]
+    }
+  }
+  foreach item $nets {
+    lassign $item driver pins far
+    lassign [$driver getAvgXY] found xd yd
+    lassign $far xl yl
+    lassign [outside_obstacles [expr {($xd + $xl) / 2}] [expr {($yd + $yl) / 2}] $obstacles $margin] x y
+    set x [expr {max([$die xMin] + $margin, min([$die xMax] - $margin, $x))}]
+    set y [expr {max([$die yMin] + $margin, min([$die yMax] - $margin, $y))}]
+    set buffer [[[$driver getInst] getMaster] getName]
+    if {![string match BUF* $buffer]} {
+      set buffer BUFx8_ASAP7_75t_L
+    }
+    insert_buffer -buffer_cell $buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_long_buffer_${::long_buffers}_ -net_name eco_long_net_${::long_buffers}_
+    incr ::long_buffers
+  }
+  puts "eco: a buffer halfway along [llength $nets] nets over [format %.0f $threshold] ps and $::long_net_min_um um"
+}
+
 # Read the slew limit from the worst pin
 set text ""
 tee -variable text -quiet {report_check_types -max_slew}
@@ -314,8 +437,12 @@ if {![regexp -line {^\S+\s+([0-9.]+)\s+[0-9.]+\s+-?[0-9.]+} $text -> slew_limit_
 }
 puts "eco: slew limit $slew_limit_ps ps"
 
-# Buffer the weak drivers, repair slew, capacitance and fanout, then split what is left
+# Buffer the long nets and the weak drivers, repair slew, capacitance and fanout, then split what is left
 set ::driver_buffers 0
+set ::long_buffers 0
+if {[info exists ::env(ECO_LONG_NETS)] && $::env(ECO_LONG_NETS) eq "1"} {
+  buffer_long_nets $slew_limit_ps
+}
 buffer_weak_drivers $slew_limit_ps
 repair_design -slew_margin $slew_margin_percent
 split_slow_nets 0

@@ -145,14 +145,17 @@ $(TOP)/route.odb: $(TOP)/route.sum $(TOP)/grt.odb
 # The ECO's route around the untouched nets' wires stalled at 2,945 to 3,968
 # violations after a pin without access point (top back end 9).
 TOP_ECO_ROUTE = all
+# Buffer halfway along long, slow nets of one to three loads, which the
+# channels' M3 and M5 routes made up to 425 ps at SS (top back end 10)
+TOP_ECO_LONG_NETS = 1
 eco-top: $(TOP)/eco.odb
 
 $(TOP)/eco.sum: $(TOP)/route.sum FORCE
-	$(call stamp,$(TOP)/route.sum $(TOP_BACKEND_SCRIPTS) flow/extract.tcl flow/eco.tcl $(TOP_SDC_FILES),$(TOP_SDC_FILES) $(TOP_ROUTE_THREADS) $(TOP_ECO_ROUTE))
+	$(call stamp,$(TOP)/route.sum $(TOP_BACKEND_SCRIPTS) flow/extract.tcl flow/eco.tcl $(TOP_SDC_FILES),$(TOP_SDC_FILES) $(TOP_ROUTE_THREADS) $(TOP_ECO_ROUTE) $(TOP_ECO_LONG_NETS))
 
 $(TOP)/eco.odb: $(TOP)/eco.sum $(TOP)/route.odb
 	$(TOP_ENV) ROUTED_DB=$(TOP)/route.odb SPEF=$(TOP)/route.spef $(TOP_OPENROAD) flow/extract.tcl 2>&1 | tee $(TOP)/logs/eco_extract.log
-	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) SPEF=$(TOP)/route.spef ECO_ROUTE=$(TOP_ECO_ROUTE) \
+	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) SPEF=$(TOP)/route.spef ECO_ROUTE=$(TOP_ECO_ROUTE) ECO_LONG_NETS=$(TOP_ECO_LONG_NETS) \
 	  $(TIMED) openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/eco.tcl 2>&1 | tee $(TOP)/logs/eco.log
 
 # Top extraction by OpenRCX, timing on it and correlation to the global routes
