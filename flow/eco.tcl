@@ -429,6 +429,59 @@ proc buffer_long_nets {limit_ps} {
   puts "eco: a buffer halfway along [llength $nets] nets over [format %.0f $threshold] ps and $::long_net_min_um um"
 }
 
+# Give each register far from its clock driver a buffer of its own
+#
+# In top back end 10 the tree drove one scan flop in the channel between the
+# slice rows from a leaf buffer in the band, 158 um away, with three other
+# loads beside the driver: 30 fF of wire and 127 ps of slew at TT, against
+# the specification's 60 ps at the registers. A clock buffer beside such a
+# register ends the long wire at the buffer's input, which is no register
+# pin, and drives the register over a few microns. The timing repairs that
+# follow see the buffer's delay on that register's paths. The level turns
+# this on with ECO_LONG_NETS=1.
+set clock_sink_max_um 60
+proc buffer_far_clock_sinks {} {
+  set block [ord::get_db_block]
+  set max_dbu [ord::microns_to_dbu $::clock_sink_max_um]
+  set far {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$driver getAvgXY] found xd yd
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm getIoType] ne "INPUT" || ![$iterm isClocked] || [$master isBlock] || ![$master isSequential]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $xd) + abs($y - $yd) > $max_dbu} {
+        lappend far [list $iterm $x $y]
+      }
+    }
+  }
+  set buffer [lindex [get_lib_cells */[lindex $::kit(cts_buffers) 0]] 0]
+  foreach item $far {
+    lassign $item iterm x y
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    puts "eco: clock buffer beside [get_full_name $pin]"
+    insert_buffer -buffer_cell $buffer -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_clock_buffer_${::clock_buffers}_ -net_name eco_clock_net_${::clock_buffers}_
+    incr ::clock_buffers
+  }
+  puts "eco: a clock buffer beside [llength $far] registers over $::clock_sink_max_um um from their clock driver"
+}
+
 # Read the slew limit from the worst pin
 set text ""
 tee -variable text -quiet {report_check_types -max_slew}
@@ -440,7 +493,9 @@ puts "eco: slew limit $slew_limit_ps ps"
 # Buffer the long nets and the weak drivers, repair slew, capacitance and fanout, then split what is left
 set ::driver_buffers 0
 set ::long_buffers 0
+set ::clock_buffers 0
 if {[info exists ::env(ECO_LONG_NETS)] && $::env(ECO_LONG_NETS) eq "1"} {
+  buffer_far_clock_sinks
   buffer_long_nets $slew_limit_ps
 }
 buffer_weak_drivers $slew_limit_ps

@@ -146,7 +146,8 @@ $(TOP)/route.odb: $(TOP)/route.sum $(TOP)/grt.odb
 # violations after a pin without access point (top back end 9).
 TOP_ECO_ROUTE = all
 # Buffer halfway along long, slow nets of one to three loads, which the
-# channels' M3 and M5 routes made up to 425 ps at SS (top back end 10)
+# channels' M3 and M5 routes made up to 425 ps at SS, and a clock buffer beside
+# each register over 60 um from its clock driver (top back end 10)
 TOP_ECO_LONG_NETS = 1
 eco-top: $(TOP)/eco.odb
 
