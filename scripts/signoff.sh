@@ -7,6 +7,14 @@ cd "$(dirname "$0")/.."
 # the slice's outcome to its own
 PART="${1:-all}"
 CORES="${CORES:-8}"
+
+# Each level is judged against the release bars, under which an item on the
+# pending list fails, unless SIGNOFF_RELEASE=0 asks for a working run whose
+# listed items read as open
+RELEASE_FLAG=--release
+if [ "${SIGNOFF_RELEASE:-1}" = 0 ]; then
+  RELEASE_FLAG=
+fi
 OUT=build/signoff_all
 mkdir -p "$OUT"
 passed=0
@@ -47,7 +55,7 @@ level() {
   local log="$OUT/level_$level.log"
   echo "signoff: start level $level at $(date -u +%H:%M)"
   local start=$SECONDS
-  signoff run "signoff/$level.toml" -j "$CORES" --record --out "build/signoff/$level" > "$log" 2>&1
+  signoff run "signoff/$level.toml" -j "$CORES" --record $RELEASE_FLAG --out "build/signoff/$level" > "$log" 2>&1
   local verdict
   verdict=$(tail -n 1 "$log")
   grep -E '^(FAIL|OPEN) ' "$log" | head -n 40
