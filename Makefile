@@ -292,8 +292,8 @@ ci:
 # The slice's sign-off runs beside the top's back end, each on its own cores:
 # SIGNOFF_JOBS for the slice's checks and TOP_THREADS or TOP_ROUTE_THREADS
 # for the top's stages, which together must not pass the machine's cores.
-# Each level is judged against signoff's release bars, under which a
-# pending item fails; SIGNOFF_RELEASE=0 gives a working run instead.
+# Each level's figures go to runs/signoff.csv; SIGNOFF_RELEASE=1 judges each
+# level against signoff's release bars and that record instead.
 SIGNOFF_JOBS ?= 4
 .PHONY: signoff signoff-slice-level
 signoff:

@@ -8,12 +8,15 @@ cd "$(dirname "$0")/.."
 PART="${1:-all}"
 CORES="${CORES:-8}"
 
-# Each level is judged against the release bars, under which an item on the
-# pending list fails, unless SIGNOFF_RELEASE=0 asks for a working run whose
-# listed items read as open
-RELEASE_FLAG=--release
-if [ "${SIGNOFF_RELEASE:-1}" = 0 ]; then
-  RELEASE_FLAG=
+# A working run records each level's figures in runs/signoff.csv, and items
+# on the pending list read as open. SIGNOFF_RELEASE=1 judges each level
+# against the release bars instead, under which a listed item fails and the
+# figures are compared with that record, which signoff will not write in the
+# same run (SIGNOFF ERROR: "CI and releases compare figures with the record;
+# write it in a run of your own")
+RUN_FLAGS=--record
+if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
+  RUN_FLAGS=--release
 fi
 OUT=build/signoff_all
 mkdir -p "$OUT"
@@ -55,7 +58,7 @@ level() {
   local log="$OUT/level_$level.log"
   echo "signoff: start level $level at $(date -u +%H:%M)"
   local start=$SECONDS
-  signoff run "signoff/$level.toml" -j "$CORES" --record $RELEASE_FLAG --out "build/signoff/$level" > "$log" 2>&1
+  signoff run "signoff/$level.toml" -j "$CORES" $RUN_FLAGS --out "build/signoff/$level" > "$log" 2>&1
   local verdict
   verdict=$(tail -n 1 "$log")
   grep -E '^(FAIL|OPEN) ' "$log" | head -n 40

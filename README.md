@@ -193,7 +193,7 @@ package `rumur`.
 | `make ci` | the landing checks: bench, coverage and mutants, the slice flow through global placement, floorplan and scan targets, early sign-off of both levels, four-state simulation |
 | `make place-slice`, `make place-top` | synthesis, floorplan, power grid and placement of a level |
 | `make backend-slice`, `make backend-top` | clock tree, routing, fill, the ECO on the extraction, GDS and views of a level |
-| `make signoff` | both levels to GDS from a clean build, then `signoff` on each level and the project's own checks; the slice's sign-off runs on `SIGNOFF_JOBS` cores beside the top's back end; each level runs `signoff run --release`, or without the release bars with `SIGNOFF_RELEASE=0` |
+| `make signoff` | both levels to GDS from a clean build, then `signoff` on each level and the project's own checks; the slice's sign-off runs on `SIGNOFF_JOBS` cores beside the top's back end; each level's figures go to `runs/signoff.csv`, and `SIGNOFF_RELEASE=1` runs `signoff run --release` against that record instead |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, from their routed databases |
 | `make correlation-slice SLICE_RUN=...`, `make correlation-top TOP_RUN=...` | the correlation tables in `runs/correlation/` |
 | `make scan-shift-slice`, `make scan-shift-top`, `make flat-timing` | scan shift simulation of every chain, and flat timing across the hierarchy |
