@@ -755,6 +755,11 @@ if {$touched > 0} {
 }
 puts "eco: $violations violations after detailed routing"
 if {$violations > 0} {
+  # Keep the routed database, so that a fix of the last violations can start
+  # from it: in top back end 11 the stage stopped on one short after 75
+  # minutes and left nothing to resume from
+  write_db $build_dir/eco_unfinished.odb
+  puts "eco: wrote $build_dir/eco_unfinished.odb"
   stop "the detailed router left $violations violations, see $drc_report"
 }
 

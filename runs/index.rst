@@ -284,6 +284,36 @@ overflow and DRC are blank until the stage that measures them has run.
      - 1 router violation after eight passes
      - 49,092 cells routed, 78.7% of the core with the slices
 
+   * - :doc:`slice-backend-14`
+     - slice
+     - release build at 7cf9ae4, its ECO again at c6812ad; SIGNOFF PASS (28 passed)
+     - +29.7 (extracted, after the ECO)
+     - 0
+     - +9.1 (FF, extracted)
+     - 0
+     - 0 router violations, 0 slew violations
+     - the figures of slice back end 13
+
+   * - :doc:`top-backend-10`
+     - top
+     - build at 7cf9ae4; ECO routes every net again to 0 violations; SIGNOFF FAIL (26 passed; clocks, routing row; electrical open)
+     - +38.3 (extracted), +56.6 (after the ECO), +57.2 (sign-off)
+     - 0
+     - +8.8 (FF, after the ECO and at sign-off)
+     - 0
+     - 0 router violations after the ECO; 39 slew violations
+     - 49,092 cells routed before the ECO
+
+   * - :doc:`top-backend-11`
+     - top
+     - the build resumed at c6812ad; ECO with 179 long-net buffers and one clock buffer, route stopped on one short; release bars on both levels
+     - +38.3 (ECO repair, estimate)
+     - 0
+     - +10.0 (FF, ECO repair, estimate)
+     - 0
+     - 1 router violation after the ECO's route and two cleanup rounds
+     - no repaired database written
+
 .. toctree::
    :hidden:
 
@@ -311,3 +341,6 @@ overflow and DRC are blank until the stage that measures them has run.
    top-backend-8
    slice-backend-13
    top-backend-9
+   slice-backend-14
+   top-backend-10
+   top-backend-11

@@ -6,34 +6,39 @@ and sends the copies again after a NACK or a time-out, in order per
 destination. It is built in ASAP7 at 800 MHz as four identical hardened slices
 (`rte_slice`) under one top (`rte_top`), with 14 SRAMs.
 
-![Routed top level before its ECO, top back end 8](runs/images/top_route_8.png)
+![Routed top level after its ECO, top back end 10](runs/images/top_route_10.png)
 
-The design is **not signed off**: the slice is, and the top is not. The RTL
-was frozen and has since changed twice, to fix the starved time-out expiry
-that the bench found and the time-outs that a replay waiting for retire room
-held (see *RTL freeze*). One more defect of the time-out path is open (see
-*Known defects*). The figures of every sign-off run are in
+The design is **not signed off**: the slice is, and the top is not. The
+RTL was frozen and has since changed twice, to fix the starved time-out
+expiry that the bench found and the time-outs that a replay waiting for
+retire room held (see *RTL freeze*). One more defect of the time-out path
+is open (see *Known defects*). The figures of every sign-off run are in
 `runs/signoff.csv`.
 
 - The release build, one `make signoff` from an empty build folder at
-  commit b4103d2 on the frozen RTL of commit 6a33b55, gave the slice
-  **SIGNOFF PASS** with 28 checks passed (slice back end 13): setup +29.7 ps
-  at SS, hold +9.1 ps, 28.8 mW, 54.4% of the core filled, correlation 81.7%
-  against 90%. Its figures match slice back end 12 digit for digit, and the
-  slice took 50 minutes from synthesis to its views and 61 minutes to sign
-  off.
-- The top of the same build (top back end 9) routed to one violation in
-  eight passes in 29 minutes, and read +38.3 ps of setup at SS and +5.1 ps
-  of hold at FF on its extraction, with 37 slew violations. Its ECO's route
-  stalled at 3,968 violations, and at 2,945 after the fix of commit f5fd967,
-  both times after a stop on DRT-1231 (a pin without access point) and a
-  second call of the router. The top therefore has no repaired database,
-  GDS or sign-off from this build. The last top sign-off is still that of
-  top back end 4 (SIGNOFF FAIL, 18 checks passed).
-- Top back end 8, on slice back end 10's views, was the first top routed
-  through. Flat timing of it before its ECO, with slice back end 10 in each
-  copy, reads hold +11.2 ps at SS and +5.3 ps at FF, where top back end 4
-  read -83.7 ps, and setup -0.2 ps at SS before the ECO's repair.
+  commit 7cf9ae4, gave the slice **SIGNOFF PASS** with 28 checks passed
+  (slice back end 14), with the figures of slice back ends 12 and 13 digit
+  for digit: setup +29.7 ps at SS, hold +9.1 ps, 28.8 mW, correlation 81.7%
+  against 90%.
+- Its top (top back end 10) is the first whose ECO routed through: every
+  net routed again on its guide, to zero violations in 40 passes. Its
+  sign-off gave **SIGNOFF FAIL** with 26 checks passed, among them slack
+  (setup +57.2 ps, hold +8.8 ps), DRC, LVS, power (148.1 mW), static IR drop
+  (1.15% on VDD and 1.20% on VSS against 1.5%) and the levels check. It
+  failed on 39 data pins over the 320 ps slew limit (worst 424.6 ps), on one
+  register at 127.25 ps of clock slew against 60 ps, and on a pending row
+  for routing that no longer failed.
+- The same build, resumed at commit c6812ad (top back end 11), buffered
+  those nets and that register in its ECO, but the ECO's route kept one
+  short of 3 by 32 nm between the register tree's root net and a slice's M6
+  obstruction through two cleanup rounds, and the stage stopped without a
+  database. The top's best routed database is therefore that of top back
+  end 10.
+- Against the release bars (`signoff run --release`, top back end 11) the
+  slice gave **SIGNOFF PASS** with 29 checks passed, and the top of top back
+  end 10 **SIGNOFF FAIL** with 27 passed, failing clocks, electrical and
+  levels (the slice's sign-off of the resumed build had not run in its own
+  folder). No release has been made and `v1.0` is not tagged.
 
 ## RTL freeze
 
@@ -130,24 +135,24 @@ are open:
   98.4% within 25 ps in slice back end 8, but adds about 100 um2 of buffers,
   which takes the projected utilization to 54.5% and over the 54% target,
   so the limit has not landed.
-- **The top's router leaves three violations.** In top back end 8 its last
-  three passes kept three M5 spacings between wires and the monitor
-  keep-out's blockage. The ECO stage now routes those nets again. Alone on 13
-  threads the route took 70 minutes; beside the slice's router both held
-  about 20 GB, and the kernel killed the top's.
+- **The top's ECO route can stop on one violation.** In top back end 11
+  the ECO's route, and both of its cleanup rounds, kept one short of 3 by
+  32 nm between the register tree's root net and a slice's M6 obstruction.
+  The cleanup rounds route only the named net on its old guide. The ECO now
+  writes its database before it stops, so that a fix can start from it.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slice setup slack at SS | not negative at sign-off | +29.7 ps at sign-off in every mode, the reset bound included | slice back ends 12 and 13 |
-| Slice hold slack | not negative at SS and FF | +9.1 ps at sign-off | slice back ends 12 and 13 |
-| Top setup slack at SS | not negative at sign-off | +54.2 ps at sign-off on the routed slice's views (top back end 4); -17.1 ps extracted before the ECO and +14.0 ps after its repair (top back end 8); +38.3 ps extracted before the ECO (top back end 9) | top back ends 4, 8 and 9 |
-| Top hold slack | not negative at SS and FF | -88.9 ps (SS), -48.5 ps (FF) at sign-off, on paths out of the slices | top back end 4 |
-| Slice and top global route | no overflow | 0 and 0 | slice back end 13, top back end 9 |
-| Detailed route | no violation | slice 0 after five passes and after its ECO; top 1 after eight, and 2,945 left by the ECO's route | slice back end 13, top back end 9 |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed | slice back ends 12 and 13 (release build) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 18 passed; failed: power, ir, drc, lvs, levels; open: gatesim, macros, routing, slack, clocks, electrical | top back end 4 |
+| Slice setup slack at SS | not negative at sign-off | +29.7 ps at sign-off in every mode, the reset bound included | slice back ends 12, 13 and 14 |
+| Slice hold slack | not negative at SS and FF | +9.1 ps at sign-off | slice back ends 12, 13 and 14 |
+| Top setup slack at SS | not negative at sign-off | +57.2 ps at sign-off on the repaired, routed top; +38.3 ps extracted before its ECO | top back end 10 |
+| Top hold slack | not negative at SS and FF | +8.8 ps at sign-off | top back end 10 |
+| Slice and top global route | no overflow | 0 and 0 | slice back end 14, top back end 10 |
+| Detailed route | no violation | slice 0 after five passes and after its ECO; top 1 after eight passes and 0 after its ECO's 40; the ECO of top back end 11 left 1 short | slice back end 14, top back ends 10 and 11 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed | slice back ends 12, 13 and 14 (release build) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; failed: routing (a stale pending row), clocks; open: electrical | top back end 10 |
 | New descriptor, `sch_` to `pe_`, empty queue | at most 9 cycles | 4 cycles by design; the bench checks the bound on every watched descriptor and saw no miss | bench runs of the sign-off runs |
 | After a NACK, nothing of its context enters the egress queue later than | 6 cycles | 3 cycles by design; the reference model checks the bound on every NACK and saw no miss | bench runs of the sign-off runs |
 | Spread throughput | at least 744 descriptors per 1,000 cycles | 1,000 | bench run `workload` |
@@ -163,17 +168,16 @@ are open:
 | Channels between slices | at most 12 um | 10.368 and 10.8 um | top back end 3 |
 | Monitor keep-out | about 7% of the top outline | 7.03% | top back end 3 |
 | Scan shift through every chain | every chain passes | slice 10 of 10 on the final netlist, top 50 of 50 through the slices on the placed levels | `make scan-shift-slice` (slice back end 10), `make scan-shift-top` |
-| Clock slew | at most 60 ps | slice 48.6 ps; top 268 ps on 146 pins | slice back end 10, top back end 4 |
-| Static IR drop | slice 1.0%, top 1.5% | slice 0.51% (VDD) and 0.25% (VSS), an estimate, since the SRAMs' power rests on their typical views; top not measured, as its final netlist fails the scan_out check | slice back end 10, top back end 4 |
-| Pre-route to extracted slack | within 25 ps on 90% of 1,000 endpoints | slice 81.7% (global route 7.8 ps optimistic), top 47.8% | slice back end 13, top back end 4 |
+| Clock slew | at most 60 ps | slice 46.5 ps; top 127.25 ps on 1 of 8,627 register pins | slice back end 14 (release bars), top back end 10 |
+| Static IR drop | slice 1.0%, top 1.5%, both 2.5% | slice 0.51% (VDD) and 0.26% (VSS); top 1.15% (VDD) and 1.20% (VSS); both 1.66% (VDD) and 1.46% (VSS); estimates, since the SRAMs' power rests on their typical views and each slice's power on its Liberty view | slice back end 14 (release bars), top back end 10 |
+| Pre-route to extracted slack | within 25 ps on 90% of 1,000 endpoints | slice 81.7% (global route 7.8 ps optimistic), top 79.8% (7.0 ps optimistic) | slice back end 14, top back end 10 |
 | Flat timing across the hierarchy | no negative slack; views within 25 ps of it | before the top's ECO: setup -0.2 ps and hold +11.2 ps at SS, hold +5.3 ps at FF; the views read setup 16.4 ps worse and hold 12.6 ps better at SS | `scripts/flat_timing.sh`, top back end 8 on slice back end 10 |
 
 Figures before detailed routing are estimates, and so is every figure on a
 path through an SRAM, whose view is typical only. Slice back end 10 ran on
 the RTL of commit e282ce0, and slice back end 9 on the RTL frozen before it. Top back
-end 4 ran on the same RTL with views of the fifth slice after global routing
-and was signed off on the fifth slice's routed views; no later top has been
-signed off. The bench
+end 10 ran on the frozen RTL of commit 6a33b55 with the views of slice back
+end 14, and is the last top signed off. The bench
 figures come from the sign-off runs' bench check. The two mutants that
 survive at the slice and the two at the top are described at the end of
 each level's sign-off configuration. None changes what the ports show, by
