@@ -104,7 +104,7 @@ was written again at 01:11 by the resumed build, the slice's sign-off in
 and the slice's release run wrote to a folder of its own. Routing passed,
 now that its pending row is gone.
 
-``scripts/check_floorplan.py`` passed on both routed databases, run by hand:
+``scripts/check_floorplan.py`` passed on both routed databases, run outside make:
 the top's keep-out holds no cell and no wire shape on M1 to M5. Flat timing,
 the top's scan shift and the hand-off views were not run on this build.
 A ``make handoff-slice`` started at 02:55 began the slice's ECO again,
