@@ -75,7 +75,7 @@ the top's ECO, stopped at once::
 
 Commit 605acb2 records the figures in the working runs again and runs the
 release bars alone with ``SIGNOFF_RELEASE=1``. Each level was then run
-against the release bars by hand, on the slice of this build and on the top
+against the release bars outside make, on the slice of this build and on the top
 of :doc:`top-backend-10`, the best routed top:
 ``signoff run signoff/rte_slice.toml -j 8 --release`` and ``signoff run
 signoff/rte_top.toml -j 7 --release``, each with its own ``--out``, side by
