@@ -184,7 +184,7 @@ $(SLICE)/route.odb: $(SLICE)/route.sum $(SLICE)/grt.odb
 eco-slice: $(SLICE)/eco.odb
 
 $(SLICE)/eco.sum: $(SLICE)/route.sum FORCE
-	$(call stamp,$(SLICE)/route.sum $(BACKEND_SCRIPTS) flow/extract.tcl flow/eco.tcl $(SLICE_SDC_FILES),$(SLICE_SDC_FILES) $(ROUTE_THREADS))
+	$(call stamp,$(SLICE)/route.sum $(BACKEND_SCRIPTS) flow/extract.tcl flow/eco.tcl flow/route_cleanup.tcl $(SLICE_SDC_FILES),$(SLICE_SDC_FILES) $(ROUTE_THREADS))
 
 $(SLICE)/eco.odb: $(SLICE)/eco.sum $(SLICE)/route.odb
 	$(SLICE_ENV) ROUTED_DB=$(SLICE)/route.odb SPEF=$(SLICE)/route.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(SLICE)/logs/eco_extract.log

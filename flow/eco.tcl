@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] $::env(LEVEL_DIR) settings.tcl]
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] route_cleanup.tcl]
 
 load_checkpoint $build_dir/route.odb
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
@@ -649,79 +650,6 @@ global_route -end_incremental -congestion_report_file $reports_dir/eco_congestio
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
 set drc_report $reports_dir/eco_drc.rpt
 
-# Take the wires off a net, by its name in a report or log
-proc destroy_net_wire {name} {
-  set block [ord::get_db_block]
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    set net [$block findNet [string map {\\ {}} $name]]
-  }
-  if {$net eq "NULL"} {
-    return 0
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  return 1
-}
-
-# Route in detail, and take the net of a pin without access point off as well
-#
-# A pin that the neighbour search missed stops the router with DRT-1231;
-# its net's wires are then taken off and the route runs once more.
-proc route_in_detail {drc_report} {
-  set block [ord::get_db_block]
-  file delete -force $drc_report
-  set route_log ""
-  set attempts 0
-  while {[catch {tee -variable route_log [list detailed_route -output_drc $drc_report -drc_report_iter_step 4 -verbose 1]} route_error]} {
-    incr attempts
-    if {$attempts > 3 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
-      stop "detailed_route failed: $route_error"
-    }
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL"} {
-      set iterm [$block findITerm [string map {\\ {}} $pin_name]]
-    }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      stop "detailed_route failed on $pin_name, which names no connected pin: $route_error"
-    }
-    destroy_net_wire [[$iterm getNet] getName]
-    puts "eco: $pin_name had no access point, so its net is routed again"
-  }
-  return $route_log
-}
-
-# Count the router's violations in its report, else in its log, and list their nets
-#
-# In slice back end 12 the router ended its ECO route with no violation in a
-# stubborn-tiles pass and wrote no report.
-proc count_violations {drc_report route_log} {
-  set violations 0
-  set nets {}
-  if {[file exists $drc_report]} {
-    set handle [open $drc_report]
-    while {[gets $handle line] >= 0} {
-      if {[string match "violation type:*" [string trim $line]]} {
-        incr violations
-      }
-      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-        dict set nets $name 1
-      }
-    }
-    close $handle
-  } else {
-    set counts [regexp -all -inline {Number of violations = ([0-9]+)} $route_log]
-    if {[llength $counts] == 0} {
-      stop "detailed_route wrote no $drc_report and logged no count of violations"
-    }
-    set violations [lindex $counts end]
-    puts "eco: no $drc_report, so the count comes from the router's last pass"
-  }
-  return [list $violations [dict keys $nets]]
-}
-
 if {$touched > 0} {
   set route_log [route_in_detail $drc_report]
   lassign [count_violations $drc_report $route_log] violations violating_nets
@@ -732,22 +660,24 @@ if {$touched > 0} {
   # The router's last passes can leave a violation that it no longer
   # touches, such as an M3 spacing to an obstruction that held through the
   # top's route stage from pass 6 on (top back end 9). Each round takes the
-  # wires off the nets that the report names and routes them again.
+  # wires off the nets that the report names, holds a temporary blockage
+  # where a net met a fixed shape, and routes them again
+  # (flow/route_cleanup.tcl).
   set max_cleanup_violations 100
-  for {set round 1} {$round <= 2 && $violations > 0 && $violations <= $max_cleanup_violations} {incr round} {
-    set destroyed 0
-    foreach name $violating_nets {
-      incr destroyed [destroy_net_wire $name]
-    }
-    if {$destroyed == 0} {
+  set blockages {}
+  for {set round 1} {$round <= 3 && $violations > 0 && $violations <= $max_cleanup_violations} {incr round} {
+    lassign [prepare_cleanup_round [read_route_violations $drc_report] 500] round_nets round_blockages
+    if {[llength $round_nets] == 0} {
       break
     }
-    puts "eco: cleanup round $round routes the $destroyed nets of $violations violations again"
+    lappend blockages {*}$round_blockages
+    puts "eco: cleanup round $round routes [llength $round_nets] nets of and beside $violations violations again"
     file rename -force $drc_report $reports_dir/eco_drc_before_cleanup_$round.rpt
     set route_log [route_in_detail $drc_report]
     lassign [count_violations $drc_report $route_log] violations violating_nets
     puts "eco: $violations violations after cleanup round $round"
   }
+  finish_cleanup_round $blockages
 } else {
   puts "eco: no net changed, so the routing stands"
   set drc_report $reports_dir/route_drc.rpt

@@ -152,7 +152,7 @@ TOP_ECO_LONG_NETS = 1
 eco-top: $(TOP)/eco.odb
 
 $(TOP)/eco.sum: $(TOP)/route.sum FORCE
-	$(call stamp,$(TOP)/route.sum $(TOP_BACKEND_SCRIPTS) flow/extract.tcl flow/eco.tcl $(TOP_SDC_FILES),$(TOP_SDC_FILES) $(TOP_ROUTE_THREADS) $(TOP_ECO_ROUTE) $(TOP_ECO_LONG_NETS))
+	$(call stamp,$(TOP)/route.sum $(TOP_BACKEND_SCRIPTS) flow/extract.tcl flow/eco.tcl flow/route_cleanup.tcl $(TOP_SDC_FILES),$(TOP_SDC_FILES) $(TOP_ROUTE_THREADS) $(TOP_ECO_ROUTE) $(TOP_ECO_LONG_NETS))
 
 $(TOP)/eco.odb: $(TOP)/eco.sum $(TOP)/route.odb
 	$(TOP_ENV) ROUTED_DB=$(TOP)/route.odb SPEF=$(TOP)/route.spef $(TOP_OPENROAD) flow/extract.tcl 2>&1 | tee $(TOP)/logs/eco_extract.log

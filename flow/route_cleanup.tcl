@@ -1,0 +1,233 @@
+# Routing of the last violations that the detailed router leaves
+#
+# Sourced by the ECO stage after common.tcl. A cleanup round takes the wires
+# off the nets that the router's report names and routes them again on their
+# guides. Where a violation touches a fixed shape (a hardened block's or
+# SRAM's obstruction, or a routing blockage), the round also puts a
+# temporary routing blockage over the violation, one track wide on each
+# side, so that the router takes another track there. The blockages stay
+# through the later rounds, so that a net cannot go back to a place that
+# failed, and are removed once the last round has routed.
+#
+# In top back end 11 the register tree's root net ended a via pad 3 nm into a
+# slice's M6 obstruction at the slice's edge. Two rounds that routed the one
+# net again on the same guide put it back in the same place each time.
+
+# Violations of a router report, each as {type sources layer xmin ymin xmax ymax} in microns
+proc read_route_violations {drc_report} {
+  set violations {}
+  if {![file exists $drc_report]} {
+    return $violations
+  }
+  set handle [open $drc_report]
+  set type ""
+  set sources ""
+  while {[gets $handle line] >= 0} {
+    set line [string trim $line]
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      set sources ""
+    } elseif {[regexp {^srcs: (.*)$} $line -> sources]} {
+    } elseif {[regexp {^bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
+      lappend violations [list $type $sources $layer $x0 $y0 $x1 $y1]
+    }
+  }
+  close $handle
+  return $violations
+}
+
+# A net by its name in a router report, or NULL
+proc find_report_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  return $net
+}
+
+# Nets whose routing guides on a layer reach into a box in database units
+#
+# The detailed router keeps a net's wires inside its guides, which the
+# ECO's global route writes for every net. A guide is a whole routing cell,
+# so the nets found are those of every cell that the box touches.
+proc nets_with_guides_in {layer xmin ymin xmax ymax} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      if {[$guide getLayer] ne $layer} {
+        continue
+      }
+      set box [$guide getBox]
+      if {[$box xMin] <= $xmax && [$box xMax] >= $xmin && [$box yMin] <= $ymax && [$box yMax] >= $ymin} {
+        lappend nets $net
+        break
+      }
+    }
+  }
+  return $nets
+}
+
+# Whether a net has a pin on an instance
+proc net_reaches_instance {net inst_name} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] getName] eq $inst_name} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# One cleanup round before a detailed route; returns {nets blockages}
+#
+# The round takes the wires off every net that a violation names. Where a
+# named net met a fixed shape that is not its own pin, it adds a blockage
+# one track wide around the violation, and takes the wires off every net
+# with a guide under the blockage on that layer as well, so that no wire
+# stays under it. A round that would route more than max_nets nets again
+# does nothing.
+proc prepare_cleanup_round {violations max_nets} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$tech getDbUnitsPerMicron]
+  set nets [dict create]
+  set boxes {}
+  foreach violation $violations {
+    lassign $violation type sources layer_name x0 y0 x1 y1
+    set named {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [find_report_net $name]
+      if {$net ne "NULL"} {
+        lappend named $net
+        dict set nets [$net getName] $net
+      }
+    }
+    # Standard cells are left out: a blockage over one would take its pins' access
+    set fixed [regexp {obstruction:} $sources]
+    set own_pin 0
+    foreach {match inst_name} [regexp -all -inline {inst:(\S+)} $sources] {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+      if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+        set fixed 1
+      }
+      foreach net $named {
+        if {[net_reaches_instance $net $inst_name]} {
+          set own_pin 1
+        }
+      }
+    }
+    set layer [$tech findLayer $layer_name]
+    if {!$fixed || $own_pin || [llength $named] == 0 || $layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+      continue
+    }
+    set pitch [$layer getPitch]
+    set box [list $layer [expr {round($x0 * $dbu) - $pitch}] [expr {round($y0 * $dbu) - $pitch}] \
+      [expr {round($x1 * $dbu) + $pitch}] [expr {round($y1 * $dbu) + $pitch}]]
+    lappend boxes $box
+    foreach net [nets_with_guides_in {*}$box] {
+      dict set nets [$net getName] $net
+    }
+  }
+  if {[dict size $nets] > $max_nets} {
+    puts "cleanup: [dict size $nets] nets to route again, over the bound of $max_nets, so the round does nothing"
+    return [list {} {}]
+  }
+  set blockages {}
+  foreach box $boxes {
+    lassign $box layer xmin ymin xmax ymax
+    lappend blockages [odb::dbObstruction_create $block $layer $xmin $ymin $xmax $ymax]
+    puts "cleanup: a temporary [$layer getName] blockage over ([expr {$xmin / double($dbu)}], [expr {$ymin / double($dbu)}]) - ([expr {$xmax / double($dbu)}], [expr {$ymax / double($dbu)}])"
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return [list [dict keys $nets] $blockages]
+}
+
+# Remove the rounds' temporary blockages
+proc finish_cleanup_round {blockages} {
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+  }
+  if {[llength $blockages] > 0} {
+    puts "cleanup: removed [llength $blockages] temporary blockages"
+  }
+}
+
+# Take the wires off a net, by its name in a report or log
+proc destroy_net_wire {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  return 1
+}
+
+# Route in detail, and take the net of a pin without access point off as well
+#
+# A pin that the neighbour search missed stops the router with DRT-1231;
+# its net's wires are then taken off and the route runs once more.
+proc route_in_detail {drc_report} {
+  set block [ord::get_db_block]
+  file delete -force $drc_report
+  set route_log ""
+  set attempts 0
+  while {[catch {tee -variable route_log [list detailed_route -output_drc $drc_report -drc_report_iter_step 4 -verbose 1]} route_error]} {
+    incr attempts
+    if {$attempts > 3 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
+      stop "detailed_route failed: $route_error"
+    }
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      stop "detailed_route failed on $pin_name, which names no connected pin: $route_error"
+    }
+    destroy_net_wire [[$iterm getNet] getName]
+    puts "eco: $pin_name had no access point, so its net is routed again"
+  }
+  return $route_log
+}
+
+# Count the router's violations in its report, else in its log, and list their nets
+#
+# In slice back end 12 the router ended its ECO route with no violation in a
+# stubborn-tiles pass and wrote no report.
+proc count_violations {drc_report route_log} {
+  set violations 0
+  set nets {}
+  if {[file exists $drc_report]} {
+    set handle [open $drc_report]
+    while {[gets $handle line] >= 0} {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr violations
+      }
+      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        dict set nets $name 1
+      }
+    }
+    close $handle
+  } else {
+    set counts [regexp -all -inline {Number of violations = ([0-9]+)} $route_log]
+    if {[llength $counts] == 0} {
+      stop "detailed_route wrote no $drc_report and logged no count of violations"
+    }
+    set violations [lindex $counts end]
+    puts "eco: no $drc_report, so the count comes from the router's last pass"
+  }
+  return [list $violations [dict keys $nets]]
+}
