@@ -183,12 +183,26 @@ $(SLICE)/route.odb: $(SLICE)/route.sum $(SLICE)/grt.odb
 # extraction rewrites the routing in memory.
 eco-slice: $(SLICE)/eco.odb
 
-$(SLICE)/eco.sum: $(SLICE)/route.sum FORCE
-	$(call stamp,$(SLICE)/route.sum $(BACKEND_SCRIPTS) flow/extract.tcl flow/eco.tcl flow/route_cleanup.tcl $(SLICE_SDC_FILES),$(SLICE_SDC_FILES) $(ROUTE_THREADS))
+#
+# The ECO runs in two stages, so that a change to its cleanup, fill or
+# extraction starts from the routed database: flow/eco.tcl repairs,
+# legalizes and routes, and flow/eco_finish.tcl routes the last violations
+# again, fills and extracts.
+ECO_ROUTE_SCRIPTS := flow/extract.tcl flow/eco.tcl flow/eco_setup.tcl flow/detailed_route.tcl
+ECO_FINISH_SCRIPTS := flow/eco_finish.tcl flow/eco_setup.tcl flow/detailed_route.tcl flow/route_cleanup.tcl
 
-$(SLICE)/eco.odb: $(SLICE)/eco.sum $(SLICE)/route.odb
+$(SLICE)/eco_route.sum: $(SLICE)/route.sum FORCE
+	$(call stamp,$(SLICE)/route.sum $(BACKEND_SCRIPTS) $(ECO_ROUTE_SCRIPTS) $(SLICE_SDC_FILES),$(SLICE_SDC_FILES) $(ROUTE_THREADS))
+
+$(SLICE)/eco_routed.odb: $(SLICE)/eco_route.sum $(SLICE)/route.odb
 	$(SLICE_ENV) ROUTED_DB=$(SLICE)/route.odb SPEF=$(SLICE)/route.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(SLICE)/logs/eco_extract.log
 	$(SLICE_ENV) THREADS=$(ROUTE_THREADS) SPEF=$(SLICE)/route.spef $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(SLICE)/logs/eco.log
+
+$(SLICE)/eco.sum: $(SLICE)/eco_route.sum FORCE
+	$(call stamp,$(SLICE)/eco_route.sum $(BACKEND_SCRIPTS) $(ECO_FINISH_SCRIPTS) $(SLICE_SDC_FILES),$(SLICE_SDC_FILES) $(ROUTE_THREADS))
+
+$(SLICE)/eco.odb: $(SLICE)/eco.sum $(SLICE)/eco_routed.odb
+	$(SLICE_ENV) THREADS=$(ROUTE_THREADS) SPEF=$(SLICE)/route.spef $(ROUTE_OPENROAD) flow/eco_finish.tcl 2>&1 | tee $(SLICE)/logs/eco_finish.log
 
 # Slice extraction, timing on it and correlation to the global routes
 finish-slice: $(SLICE)/final/rte_slice.spef

@@ -1,68 +1,20 @@
-# Repair on the extracted routes
+# Repair on the extracted routes, first stage: repair, legalize and route
+#
+# The stage writes the routed database eco_routed.odb and the router's
+# count, and the second stage (flow/eco_finish.tcl) routes the last
+# violations again, fills, writes the final database and extracts it. A
+# change to the cleanup then starts from the routed database: in top back
+# end 11 the stage stopped on one short after 74 minutes and left nothing to
+# resume from.
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] $::env(LEVEL_DIR) settings.tcl]
 source [file join [file dirname [info script]] backend.tcl]
-source [file join [file dirname [info script]] route_cleanup.tcl]
+source [file join [file dirname [info script]] detailed_route.tcl]
 
-load_checkpoint $build_dir/route.odb
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
-
-# Give the top's incremental global route the layers and track shares of its global route stage
-#
-# Without them the router closed M7 over the slices and held back no M2 or
-# M3 tracks, so the top's new long-wire nets got guides on M2 to M5 through
-# full regions. The detailed router then stopped at 3,968 violations in the
-# release build's first top ECO. The slice routes globally on its signal
-# layers, and its ECO route has converged on the defaults.
-if {[info exists global_route_top_layer]} {
-  set_routing_layers -signal $min_signal_layer-$global_route_top_layer -clock $min_clock_layer-$global_route_top_layer
-  foreach {layer adjustment} $routing_layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-}
-set_parasitics
-set block [ord::get_db_block]
-
-# Read the extraction of the routed checkpoint at each corner, then the SDC
-#
-# The SDC takes its port budgets from the register nearest the mean clock
-# arrival, and picks it on the parasitics that are loaded when it is read.
-# Read before the extraction, it picked a register that the extraction
-# clocked earlier than sign-off's: in slice back end 9 the flow read +7.1 ps
-# of hold at FF and sign-off -6.1 ps, on the rec_desc inputs.
-foreach corner [lsort -unique [concat $kit(setup_corners) $kit(hold_corners)]] {
-  read_spef -corner $corner $::env(SPEF)
-}
-read_clocked_constraints
-
-# Estimate the nets that the repairs change on Steiner trees
-#
-# Without a parasitics source the repairs fall back to wire-load models
-# (EST-0027) and see no wire on a new net. The global-routing and
-# detailed-routing sources stop repair_design with RSZ-0074, since the global
-# router holds no routes for nets that already have wires.
-est::set_parasitics_src placement
-
-# Count slew, capacitance and fanout violations
-proc count_electrical {stage} {
-  set text ""
-  tee -variable text -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-  set counts {slew 0 capacitance 0 fanout 0}
-  set kind ""
-  foreach line [split $text \n] {
-    regexp {^max (slew|capacitance|fanout)} $line -> kind
-    if {[string match *VIOLATED* $line]} {
-      dict incr counts $kind
-    }
-  }
-  set line [format "%-10s violations: slew %d, capacitance %d, fanout %d" \
-    $stage [dict get $counts slew] [dict get $counts capacitance] [dict get $counts fanout]]
-  puts "electrical: $line"
-  set handle [open $::reports_dir/eco_electrical.txt a]
-  puts $handle $line
-  close $handle
-}
+# Read the routed checkpoint, its extraction and the constraints (flow/eco_setup.tcl)
+set eco_checkpoint $build_dir/route.odb
+source [file join [file dirname [info script]] eco_setup.tcl]
 
 # Report the routed checkpoint
 file delete -force $reports_dir/eco_electrical.txt
@@ -648,96 +600,23 @@ puts "eco: $touched nets to route again"
 # Route the touched nets globally, then in detail
 global_route -end_incremental -congestion_report_file $reports_dir/eco_congestion.rpt
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
-set drc_report $reports_dir/eco_drc.rpt
+set drc_report $reports_dir/eco_route_drc.rpt
 
 if {$touched > 0} {
   set route_log [route_in_detail $drc_report]
   lassign [count_violations $drc_report $route_log] violations violating_nets
-  puts "eco: $violations violations after detailed routing"
-
-  # Route the nets of the last few violations again
-  #
-  # The router's last passes can leave a violation that it no longer
-  # touches, such as an M3 spacing to an obstruction that held through the
-  # top's route stage from pass 6 on (top back end 9). Each round takes the
-  # wires off the nets that the report names, holds a temporary blockage
-  # where a net met a fixed shape, and routes them again
-  # (flow/route_cleanup.tcl).
-  set max_cleanup_violations 100
-  set blockages {}
-  for {set round 1} {$round <= 3 && $violations > 0 && $violations <= $max_cleanup_violations} {incr round} {
-    lassign [prepare_cleanup_round [read_route_violations $drc_report] 500] round_nets round_blockages
-    if {[llength $round_nets] == 0} {
-      break
-    }
-    lappend blockages {*}$round_blockages
-    puts "eco: cleanup round $round routes [llength $round_nets] nets of and beside $violations violations again"
-    file rename -force $drc_report $reports_dir/eco_drc_before_cleanup_$round.rpt
-    set route_log [route_in_detail $drc_report]
-    lassign [count_violations $drc_report $route_log] violations violating_nets
-    puts "eco: $violations violations after cleanup round $round"
-  }
-  finish_cleanup_round $blockages
 } else {
   puts "eco: no net changed, so the routing stands"
   set drc_report $reports_dir/route_drc.rpt
   lassign [count_violations $drc_report ""] violations violating_nets
 }
 puts "eco: $violations violations after detailed routing"
-if {$violations > 0} {
-  # Keep the routed database, so that a fix of the last violations can start
-  # from it: in top back end 11 the stage stopped on one short after 75
-  # minutes and left nothing to resume from
-  write_db $build_dir/eco_unfinished.odb
-  puts "eco: wrote $build_dir/eco_unfinished.odb"
-  stop "the detailed router left $violations violations, see $drc_report"
-}
 
-# Check antennas
-set antenna_report $reports_dir/eco_antennas.txt
-set antenna_violations [check_antennas -report_file $antenna_report]
-if {$antenna_violations > 0} {
-  stop "$antenna_violations antenna violations, see $antenna_report"
-}
-puts "eco: check_antennas is clean"
-
-# Fill every free site in each threshold flavour, as the route stage does
-set fillers {}
-foreach flavour {L R SL} {
-  foreach filler $kit(fill_cells) {
-    regsub {_[A-Z]+$} $filler "_$flavour" name
-    if {[[ord::get_db] findMaster $name] ne "NULL"} {
-      lappend fillers $name
-    }
-  }
-}
-filler_placement $fillers
-connect_supplies
-set placement_messages ""
-set placement_failed [catch {tee -variable placement_messages -quiet {check_placement -verbose}} placement_error]
-if {$placement_failed} {
-  puts $placement_messages
-  stop "check_placement failed after fill: $placement_error"
-}
-puts "placement: check_placement is clean after fill"
-
-# Write the checkpoint and the final database before extraction, which drops the router's patches
-save_checkpoint eco
-set final_dir $build_dir/final
-file mkdir $final_dir
-write_db $final_dir/$level.odb
-write_def $final_dir/$level.def
-write_verilog $final_dir/$level.v
-puts "eco: wrote $final_dir/$level.odb and .def"
-
-# Extract the repaired routes and report them
-set rules $kit(platform)/rcx_patterns.rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rules
-write_spef $build_dir/eco.spef
-foreach corner [lsort -unique [concat $kit(setup_corners) $kit(hold_corners)]] {
-  read_spef -corner $corner $build_dir/eco.spef
-}
-report_corners eco
-count_electrical eco
-tee -file $reports_dir/eco_checks.txt -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+# Write the routed database and the router's count for the second stage
+write_db $build_dir/eco_routed.odb
+set handle [open $build_dir/eco_routed.tcl w]
+puts $handle "# Written by flow/eco.tcl: the detailed router's count on eco_routed.odb and its report"
+puts $handle [list set eco_route_violations $violations]
+puts $handle [list set eco_route_report $drc_report]
+close $handle
+puts "eco: wrote $build_dir/eco_routed.odb"

@@ -1,17 +1,19 @@
 # Routing of the last violations that the detailed router leaves
 #
-# Sourced by the ECO stage after common.tcl. A cleanup round takes the wires
-# off the nets that the router's report names and routes them again on their
-# guides. Where a violation touches a fixed shape (a hardened block's or
-# SRAM's obstruction, or a routing blockage), the round also puts a
-# temporary routing blockage over the violation, one track wide on each
-# side, so that the router takes another track there. The blockages stay
-# through the later rounds, so that a net cannot go back to a place that
-# failed, and are removed once the last round has routed.
+# Sourced by the ECO's second stage (flow/eco_finish.tcl) after common.tcl
+# and flow/detailed_route.tcl. A cleanup round takes the wires off the nets
+# that the router's report names and routes them again on their guides, on
+# the database read again. Where a violation touches a fixed shape (a
+# hardened block's or SRAM's obstruction, or a routing blockage), the round
+# also puts a temporary routing blockage over the violation, a track and a
+# half wide on each side, so that the router takes another track there. The
+# blockages stay through the later rounds, so that a net cannot go back to a
+# place that failed, and are removed once the last round has routed.
 #
 # In top back end 11 the register tree's root net ended a via pad 3 nm into a
 # slice's M6 obstruction at the slice's edge. Two rounds that routed the one
-# net again on the same guide put it back in the same place each time.
+# net again in the ECO's own session left it in the same place each time,
+# since the router had not read the database again (flow/detailed_route.tcl).
 
 # Violations of a router report, each as {type sources layer xmin ymin xmax ymax} in microns
 proc read_route_violations {drc_report} {
@@ -84,7 +86,7 @@ proc net_reaches_instance {net inst_name} {
 #
 # The round takes the wires off every net that a violation names. Where a
 # named net met a fixed shape that is not its own pin, it adds a blockage
-# one track wide around the violation, and takes the wires off every net
+# a track and a half wide around the violation, and takes the wires off every net
 # with a guide under the blockage on that layer as well, so that no wire
 # stays under it. A round that would route more than max_nets nets again
 # does nothing.
@@ -122,9 +124,13 @@ proc prepare_cleanup_round {violations max_nets} {
     if {!$fixed || $own_pin || [llength $named] == 0 || $layer eq "NULL" || [$layer getType] ne "ROUTING"} {
       continue
     }
-    set pitch [$layer getPitch]
-    set box [list $layer [expr {round($x0 * $dbu) - $pitch}] [expr {round($y0 * $dbu) - $pitch}] \
-      [expr {round($x1 * $dbu) + $pitch}] [expr {round($y1 * $dbu) + $pitch}]]
+    # A violation's edge is the fixed shape's edge. Where the crossing layer
+    # has this layer's pitch, as M7 has M6's, a box grown by whole pitches
+    # ends where the via pad on the next track overlaps it by the same
+    # sliver; half a pitch more leaves that pad clear
+    set grow [expr {(3 * [$layer getPitch]) / 2}]
+    set box [list $layer [expr {round($x0 * $dbu) - $grow}] [expr {round($y0 * $dbu) - $grow}] \
+      [expr {round($x1 * $dbu) + $grow}] [expr {round($y1 * $dbu) + $grow}]]
     lappend boxes $box
     foreach net [nets_with_guides_in {*}$box] {
       dict set nets [$net getName] $net
@@ -157,77 +163,4 @@ proc finish_cleanup_round {blockages} {
   if {[llength $blockages] > 0} {
     puts "cleanup: removed [llength $blockages] temporary blockages"
   }
-}
-
-# Take the wires off a net, by its name in a report or log
-proc destroy_net_wire {name} {
-  set block [ord::get_db_block]
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    set net [$block findNet [string map {\\ {}} $name]]
-  }
-  if {$net eq "NULL"} {
-    return 0
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  return 1
-}
-
-# Route in detail, and take the net of a pin without access point off as well
-#
-# A pin that the neighbour search missed stops the router with DRT-1231;
-# its net's wires are then taken off and the route runs once more.
-proc route_in_detail {drc_report} {
-  set block [ord::get_db_block]
-  file delete -force $drc_report
-  set route_log ""
-  set attempts 0
-  while {[catch {tee -variable route_log [list detailed_route -output_drc $drc_report -drc_report_iter_step 4 -verbose 1]} route_error]} {
-    incr attempts
-    if {$attempts > 3 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
-      stop "detailed_route failed: $route_error"
-    }
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL"} {
-      set iterm [$block findITerm [string map {\\ {}} $pin_name]]
-    }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      stop "detailed_route failed on $pin_name, which names no connected pin: $route_error"
-    }
-    destroy_net_wire [[$iterm getNet] getName]
-    puts "eco: $pin_name had no access point, so its net is routed again"
-  }
-  return $route_log
-}
-
-# Count the router's violations in its report, else in its log, and list their nets
-#
-# In slice back end 12 the router ended its ECO route with no violation in a
-# stubborn-tiles pass and wrote no report.
-proc count_violations {drc_report route_log} {
-  set violations 0
-  set nets {}
-  if {[file exists $drc_report]} {
-    set handle [open $drc_report]
-    while {[gets $handle line] >= 0} {
-      if {[string match "violation type:*" [string trim $line]]} {
-        incr violations
-      }
-      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-        dict set nets $name 1
-      }
-    }
-    close $handle
-  } else {
-    set counts [regexp -all -inline {Number of violations = ([0-9]+)} $route_log]
-    if {[llength $counts] == 0} {
-      stop "detailed_route wrote no $drc_report and logged no count of violations"
-    }
-    set violations [lindex $counts end]
-    puts "eco: no $drc_report, so the count comes from the router's last pass"
-  }
-  return [list $violations [dict keys $nets]]
 }

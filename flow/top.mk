@@ -151,13 +151,21 @@ TOP_ECO_ROUTE = all
 TOP_ECO_LONG_NETS = 1
 eco-top: $(TOP)/eco.odb
 
-$(TOP)/eco.sum: $(TOP)/route.sum FORCE
-	$(call stamp,$(TOP)/route.sum $(TOP_BACKEND_SCRIPTS) flow/extract.tcl flow/eco.tcl flow/route_cleanup.tcl $(TOP_SDC_FILES),$(TOP_SDC_FILES) $(TOP_ROUTE_THREADS) $(TOP_ECO_ROUTE) $(TOP_ECO_LONG_NETS))
+$(TOP)/eco_route.sum: $(TOP)/route.sum FORCE
+	$(call stamp,$(TOP)/route.sum $(TOP_BACKEND_SCRIPTS) $(ECO_ROUTE_SCRIPTS) $(TOP_SDC_FILES),$(TOP_SDC_FILES) $(TOP_ROUTE_THREADS) $(TOP_ECO_ROUTE) $(TOP_ECO_LONG_NETS))
 
-$(TOP)/eco.odb: $(TOP)/eco.sum $(TOP)/route.odb
+$(TOP)/eco_routed.odb: $(TOP)/eco_route.sum $(TOP)/route.odb
 	$(TOP_ENV) ROUTED_DB=$(TOP)/route.odb SPEF=$(TOP)/route.spef $(TOP_OPENROAD) flow/extract.tcl 2>&1 | tee $(TOP)/logs/eco_extract.log
 	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) SPEF=$(TOP)/route.spef ECO_ROUTE=$(TOP_ECO_ROUTE) ECO_LONG_NETS=$(TOP_ECO_LONG_NETS) \
 	  $(TIMED) openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/eco.tcl 2>&1 | tee $(TOP)/logs/eco.log
+
+# The ECO's second stage: cleanup rounds, fill and extraction
+$(TOP)/eco.sum: $(TOP)/eco_route.sum FORCE
+	$(call stamp,$(TOP)/eco_route.sum $(TOP_BACKEND_SCRIPTS) $(ECO_FINISH_SCRIPTS) $(TOP_SDC_FILES),$(TOP_SDC_FILES) $(TOP_ROUTE_THREADS))
+
+$(TOP)/eco.odb: $(TOP)/eco.sum $(TOP)/eco_routed.odb
+	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) SPEF=$(TOP)/route.spef \
+	  $(TIMED) openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/eco_finish.tcl 2>&1 | tee $(TOP)/logs/eco_finish.log
 
 # Top extraction by OpenRCX, timing on it and correlation to the global routes
 finish-top: $(TOP)/final/rte_top.spef

@@ -1,0 +1,110 @@
+# Repair on the extracted routes, second stage: cleanup, fill and extraction
+#
+# Reads the database that the first stage (flow/eco.tcl) routed, routes the
+# nets of its last violations again (flow/route_cleanup.tcl), checks
+# antennas, fills, writes the final database and extracts it.
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] $::env(LEVEL_DIR) settings.tcl]
+source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] detailed_route.tcl]
+source [file join [file dirname [info script]] route_cleanup.tcl]
+
+# Read the routed database, the extraction of the routed checkpoint and the constraints
+set eco_checkpoint $build_dir/eco_routed.odb
+source [file join [file dirname [info script]] eco_setup.tcl]
+source $build_dir/eco_routed.tcl
+set violations $eco_route_violations
+set drc_report $eco_route_report
+puts "eco: $violations violations after the first stage's detailed routing, see $drc_report"
+
+# Route the nets of the last few violations again
+#
+# The router's last passes can leave a violation that it no longer
+# touches, such as an M3 spacing to an obstruction that held through the
+# top's route stage from pass 6 on (top back end 9). Each round takes the
+# wires off the nets that the report names, holds a temporary blockage
+# where a net met a fixed shape, and routes them again on the database read
+# again (flow/route_cleanup.tcl). A count over the bound is the route's to
+# fix, not the cleanup's.
+set max_cleanup_violations 100
+if {$violations > $max_cleanup_violations} {
+  stop "the detailed router left $violations violations, over the cleanup's bound of $max_cleanup_violations, see $drc_report"
+}
+set blockages {}
+for {set round 1} {$round <= 3 && $violations > 0} {incr round} {
+  lassign [prepare_cleanup_round [read_route_violations $drc_report] 500] round_nets round_blockages
+  if {[llength $round_nets] == 0} {
+    break
+  }
+  lappend blockages {*}$round_blockages
+  puts "eco: cleanup round $round routes [llength $round_nets] nets of and beside $violations violations again"
+  set drc_report $reports_dir/eco_cleanup_${round}_drc.rpt
+  set route_log [route_in_detail $drc_report [expr {$round > 1}]]
+  lassign [count_violations $drc_report $route_log] violations violating_nets
+  puts "eco: $violations violations after cleanup round $round"
+}
+finish_cleanup_round $blockages
+puts "eco: $violations violations after detailed routing"
+if {$violations > 0} {
+  # Keep the database that the cleanup left, to read its violations
+  write_db $build_dir/eco_unfinished.odb
+  puts "eco: wrote $build_dir/eco_unfinished.odb"
+  stop "the detailed router left $violations violations, see $drc_report"
+}
+
+# Check antennas
+set antenna_report $reports_dir/eco_antennas.txt
+set antenna_violations [check_antennas -report_file $antenna_report]
+if {$antenna_violations > 0} {
+  stop "$antenna_violations antenna violations, see $antenna_report"
+}
+puts "eco: check_antennas is clean"
+
+# Fill every free site in each threshold flavour, as the route stage does
+set fillers {}
+foreach flavour {L R SL} {
+  foreach filler $kit(fill_cells) {
+    regsub {_[A-Z]+$} $filler "_$flavour" name
+    if {[[ord::get_db] findMaster $name] ne "NULL"} {
+      lappend fillers $name
+    }
+  }
+}
+filler_placement $fillers
+connect_supplies
+set placement_messages ""
+set placement_failed [catch {tee -variable placement_messages -quiet {check_placement -verbose}} placement_error]
+if {$placement_failed} {
+  puts $placement_messages
+  stop "check_placement failed after fill: $placement_error"
+}
+puts "placement: check_placement is clean after fill"
+
+# Write the checkpoint and the final database before extraction, which drops the router's patches
+save_checkpoint eco
+set final_dir $build_dir/final
+file mkdir $final_dir
+write_db $final_dir/$level.odb
+write_def $final_dir/$level.def
+write_verilog $final_dir/$level.v
+puts "eco: wrote $final_dir/$level.odb and .def"
+
+# Extract the repaired routes and report them
+set rules $kit(platform)/rcx_patterns.rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rules
+write_spef $build_dir/eco.spef
+foreach corner [lsort -unique [concat $kit(setup_corners) $kit(hold_corners)]] {
+  read_spef -corner $corner $build_dir/eco.spef
+}
+report_corners eco
+# Keep one line for this stage in the counts that the first stage began
+set handle [open $reports_dir/eco_electrical.txt]
+set kept [lsearch -all -inline -not -regexp [split [string trimright [read $handle] \n] \n] {^eco\s}]
+close $handle
+set handle [open $reports_dir/eco_electrical.txt w]
+puts -nonewline $handle [join [lmap line $kept {string cat $line \n}] ""]
+close $handle
+count_electrical eco
+tee -file $reports_dir/eco_checks.txt -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
