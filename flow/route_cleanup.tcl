@@ -86,7 +86,8 @@ proc net_reaches_instance {net inst_name} {
 #
 # The round takes the wires off every net that a violation names. Where a
 # named net met a fixed shape that is not its own pin, it adds a blockage
-# a track and a half wide around the violation, and takes the wires off every net
+# a track and a half wide around the violation, or a strip beside a block's
+# edge where the violation is a sliver over it, and takes the wires off every net
 # with a guide under the blockage on that layer as well, so that no wire
 # stays under it. A round that would route more than max_nets nets again
 # does nothing.
@@ -109,10 +110,15 @@ proc prepare_cleanup_round {violations max_nets} {
     # Standard cells are left out: a blockage over one would take its pins' access
     set fixed [regexp {obstruction:} $sources]
     set own_pin 0
+    set block_inst NULL
     foreach {match inst_name} [regexp -all -inline {inst:(\S+)} $sources] {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
       if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
         set fixed 1
+        set block_inst $inst
       }
       foreach net $named {
         if {[net_reaches_instance $net $inst_name]} {
@@ -129,8 +135,38 @@ proc prepare_cleanup_round {violations max_nets} {
     # ends where the via pad on the next track overlaps it by the same
     # sliver; half a pitch more leaves that pad clear
     set grow [expr {(3 * [$layer getPitch]) / 2}]
-    set box [list $layer [expr {round($x0 * $dbu) - $grow}] [expr {round($y0 * $dbu) - $grow}] \
-      [expr {round($x1 * $dbu) + $grow}] [expr {round($y1 * $dbu) + $grow}]]
+    set bx0 [expr {round($x0 * $dbu)}]
+    set by0 [expr {round($y0 * $dbu)}]
+    set bx1 [expr {round($x1 * $dbu)}]
+    set by1 [expr {round($y1 * $dbu)}]
+    set box [list $layer [expr {$bx0 - $grow}] [expr {$by0 - $grow}] [expr {$bx1 + $grow}] [expr {$by1 + $grow}]]
+    # A sliver narrower than half the layer's width along a block's
+    # obstruction is a via pad or wire end that overlaps the block's edge.
+    # The router can put it back a few tracks along that edge, where the
+    # sliver recurs, so the blockage is a strip outside the edge, a track and
+    # a half wide and strip_along each way along it. In top back end 11 the
+    # root net's VIA67 stood on the first M7 track outside a slice's M6
+    # obstruction, its M6 pad 3 nm over the edge.
+    set sliver [expr {[$layer getWidth] / 2}]
+    set strip_along [expr {5 * $dbu}]
+    if {$block_inst ne "NULL"} {
+      set ibox [$block_inst getBBox]
+      set inside_x [expr {([$ibox xMin] + [$ibox xMax]) / 2}]
+      set inside_y [expr {([$ibox yMin] + [$ibox yMax]) / 2}]
+      if {$bx1 - $bx0 <= $sliver && $bx1 - $bx0 <= $by1 - $by0} {
+        if {$bx0 + $bx1 > 2 * $inside_x} {
+          set box [list $layer $bx0 [expr {$by0 - $strip_along}] [expr {$bx1 + $grow}] [expr {$by1 + $strip_along}]]
+        } else {
+          set box [list $layer [expr {$bx0 - $grow}] [expr {$by0 - $strip_along}] $bx1 [expr {$by1 + $strip_along}]]
+        }
+      } elseif {$by1 - $by0 <= $sliver} {
+        if {$by0 + $by1 > 2 * $inside_y} {
+          set box [list $layer [expr {$bx0 - $strip_along}] $by0 [expr {$bx1 + $strip_along}] [expr {$by1 + $grow}]]
+        } else {
+          set box [list $layer [expr {$bx0 - $strip_along}] [expr {$by0 - $grow}] [expr {$bx1 + $strip_along}] $by1]
+        }
+      }
+    }
     lappend boxes $box
     foreach net [nets_with_guides_in {*}$box] {
       dict set nets [$net getName] $net
