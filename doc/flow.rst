@@ -214,6 +214,55 @@ slack, but only 72.4% of the slice correlation trial's, where the values of
 slice back end 5 put 80.8%. The record "Slice correlation, cause and fix"
 gives the cause and the cross-validation.
 
+Back-end stages and restart points
+----------------------------------
+
+Each back-end stage reads the database that the one before it wrote and
+writes its own (``build/<level>/<stage>.odb``). Make runs a stage again
+when the content of one of its inputs changes: the script, the settings,
+the constraints, the thread count or the stamp of the stage before it, each
+kept as a SHA-256 sum beside the database. A change to one stage therefore
+starts from the database before it.
+
+The ECO on the extracted routes runs in two stages, so that the route of
+every net, about an hour at the top on 14 threads, is not run again for a
+change after it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Stage
+     - Work
+   * - ``eco_routed.odb`` (``flow/eco.tcl``)
+     - Reads the routed database and its extraction, buffers long and slow
+       nets, repairs slew, setup and hold, legalizes the new cells and
+       routes the changed nets again (every net at the top), then writes
+       the routed database and the router's count.
+   * - ``eco.odb`` (``flow/eco_finish.tcl``)
+     - Routes the nets of the last violations again in up to three cleanup
+       rounds (``flow/route_cleanup.tcl``), checks antennas, fills, writes
+       the final database and extracts it. It stops, and writes
+       ``eco_unfinished.odb``, if a violation is left.
+
+The detailed router keeps its own copy of the design between calls in one
+session. It follows cells and nets that are created, moved or destroyed,
+but not wires taken off a net or a new routing blockage. Before every
+detailed route after the first in a session, ``reload_router_design`` in
+``flow/detailed_route.tcl`` runs ``pin_access``, which clears that copy and
+reads the database again. On the kit's ``gcd`` routed database, a net whose
+wires were taken off and whose path was blocked on M4 came back with a
+shape inside the blockage when the router was called again without it,
+and was routed around the blockage with it.
+
+A cleanup round takes the wires off the nets that the router's report
+names. Where a named net met a block's or SRAM's obstruction or a routing
+blockage that is not its own pin, the round puts a temporary routing
+blockage a track and a half wide around the violation, or, where the
+violation is a sliver along a block's edge, a strip outside that edge,
+5 um each way along it, and routes the nets with guides under it again as
+well. The blockages are removed before fill.
+
 Setup margins
 -------------
 
