@@ -28,6 +28,15 @@ puts "eco: $violations violations after the first stage's detailed routing, see 
 # again (flow/route_cleanup.tcl). A count over the bound is the route's to
 # fix, not the cleanup's.
 set max_cleanup_violations 100
+
+# Route in detail on the signal and clock layers alone
+#
+# The set-up gives the top's global route its layers up to M8, and the
+# detailed router follows that setting. In top back end 12 the cleanup round,
+# routed without this line, took the register tree's root net onto M8 over
+# the limit of M7; the first stage resets the layers in the same way before
+# its route.
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
 if {$violations > $max_cleanup_violations} {
   stop "the detailed router left $violations violations, over the cleanup's bound of $max_cleanup_violations, see $drc_report"
 }
