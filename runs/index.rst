@@ -314,6 +314,26 @@ overflow and DRC are blank until the stage that measures them has run.
      - 1 router violation after the ECO's route and two cleanup rounds
      - no repaired database written
 
+   * - :doc:`slice-backend-15`
+     - slice
+     - empty build at 37c7fe4, ECO in two stages; SIGNOFF PASS (28 passed)
+     - +29.7 (extracted, after the ECO)
+     - 0
+     - +9.1 (FF, extracted)
+     - 0
+     - 0 router violations, 0 slew violations
+     - the figures of slice back end 14
+
+   * - :doc:`top-backend-12`
+     - top
+     - the same build; cleanup round clears the short; SIGNOFF FAIL (25 passed; routing, slack, clocks row; electrical open)
+     - +53.3 (after the ECO), +52.3 (sign-off)
+     - 0
+     - -19.2 (FF, after the ECO and at sign-off)
+     - -19.2
+     - 0 router violations after the ECO, one net on M8; 2 slew violations
+     - 7,686.5 um2 of cells
+
 .. toctree::
    :hidden:
 
@@ -342,5 +362,7 @@ overflow and DRC are blank until the stage that measures them has run.
    slice-backend-13
    top-backend-9
    slice-backend-14
+   slice-backend-15
    top-backend-10
    top-backend-11
+   top-backend-12
