@@ -6,7 +6,7 @@ and sends the copies again after a NACK or a time-out, in order per
 destination. It is built in ASAP7 at 800 MHz as four identical hardened slices
 (`rte_slice`) under one top (`rte_top`), with 14 SRAMs.
 
-![Routed top level after its ECO, top back end 10](runs/images/top_route_10.png)
+![Routed top level after its ECO, top back end 12](runs/images/top_route_12.png)
 
 The design is **not signed off**: the slice is, and the top is not. The
 RTL was frozen and has since changed twice, to fix the starved time-out
@@ -31,14 +31,22 @@ is open (see *Known defects*). The figures of every sign-off run are in
 - The same build, resumed at commit c6812ad (top back end 11), buffered
   those nets and that register in its ECO, but the ECO's route kept one
   short of 3 by 32 nm between the register tree's root net and a slice's M6
-  obstruction through two cleanup rounds, and the stage stopped without a
-  database. The top's best routed database is therefore that of top back
-  end 10.
-- Against the release bars (`signoff run --release`, top back end 11) the
-  slice gave **SIGNOFF PASS** with 29 checks passed, and the top of top back
-  end 10 **SIGNOFF FAIL** with 27 passed, failing clocks, electrical and
-  levels (the slice's sign-off of the resumed build had not run in its own
-  folder). No release has been made and `v1.0` is not tagged.
+  obstruction, and the stage stopped without a database.
+- The latest build, one `make signoff` from an empty build folder at commit
+  37c7fe4, gave the slice **SIGNOFF PASS** again with the same figures
+  (slice back end 15). Its top (top back end 12) is the first whose ECO
+  finished with the long-net and clock buffers: the ECO now runs in two
+  stages, and its cleanup round, on a router that reads the database
+  afresh, cleared the short. The top's sign-off gave **SIGNOFF FAIL** with
+  25 checks passed (setup +52.3 ps, DRC, LVS, power 148.2 mW, IR drop,
+  levels). It failed on one hold path at FF (-19.2 ps, into the scan input
+  of the register that the ECO gave its own clock buffer), on the root clock
+  net, which the cleanup round routed onto M8 (fixed in commit 9575e03, not
+  yet run), and on a pending clock row that no longer fails; two pins stay
+  over the slew limit (346.5 and 329.0 ps against 320 ps). Scan shift
+  passed at both levels, and flat timing passed at SS and missed the same
+  hold path at FF.
+- No release has been made and `v1.0` is not tagged.
 
 ## RTL freeze
 
@@ -135,11 +143,10 @@ are open:
   98.4% within 25 ps in slice back end 8, but adds about 100 um2 of buffers,
   which takes the projected utilization to 54.5% and over the 54% target,
   so the limit has not landed.
-- **The top's ECO route can stop on one violation.** In top back end 11
-  the ECO's route, and both of its cleanup rounds, kept one short of 3 by
-  32 nm between the register tree's root net and a slice's M6 obstruction.
-  The cleanup rounds route only the named net on its old guide. The ECO now
-  writes its database before it stops, so that a fix can start from it.
+- **The top's ECO repairs hold on the estimate of its new clock wires.** In
+  top back end 12 the register that the ECO gave a clock buffer of its own
+  read +10.0 ps of hold at FF on the estimate and -19.2 ps once extracted.
+  No hold repair on the extraction after the ECO's route exists yet.
 
 ## Targets and results
 
