@@ -40,26 +40,151 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock
 if {$violations > $max_cleanup_violations} {
   stop "the detailed router left $violations violations, over the cleanup's bound of $max_cleanup_violations, see $drc_report"
 }
-set blockages {}
-for {set round 1} {$round <= 3 && $violations > 0} {incr round} {
-  lassign [prepare_cleanup_round [read_route_violations $drc_report] 500] round_nets round_blockages
-  if {[llength $round_nets] == 0} {
-    break
+# Route the nets of the last violations again in up to three rounds; returns {violations report}
+proc run_cleanup_rounds {violations drc_report label} {
+  set blockages {}
+  for {set round 1} {$round <= 3 && $violations > 0} {incr round} {
+    lassign [prepare_cleanup_round [read_route_violations $drc_report] 500] round_nets round_blockages
+    if {[llength $round_nets] == 0} {
+      break
+    }
+    lappend blockages {*}$round_blockages
+    puts "eco: cleanup round $round routes [llength $round_nets] nets of and beside $violations violations again"
+    set drc_report $::reports_dir/eco_${label}cleanup_${round}_drc.rpt
+    # The router may already have run in this session, so it reads the database again
+    set route_log [route_in_detail $drc_report 1]
+    lassign [count_violations $drc_report $route_log] violations violating_nets
+    puts "eco: $violations violations after cleanup round $round"
   }
-  lappend blockages {*}$round_blockages
-  puts "eco: cleanup round $round routes [llength $round_nets] nets of and beside $violations violations again"
-  set drc_report $reports_dir/eco_cleanup_${round}_drc.rpt
-  set route_log [route_in_detail $drc_report [expr {$round > 1}]]
-  lassign [count_violations $drc_report $route_log] violations violating_nets
-  puts "eco: $violations violations after cleanup round $round"
+  finish_cleanup_round $blockages
+  puts "eco: $violations violations after detailed routing"
+  if {$violations > 0} {
+    # Keep the database that the cleanup left, to read its violations
+    write_db $::build_dir/eco_unfinished.odb
+    puts "eco: wrote $::build_dir/eco_unfinished.odb"
+    stop "the detailed router left $violations violations, see $drc_report"
+  }
+  return [list $violations $drc_report]
 }
-finish_cleanup_round $blockages
-puts "eco: $violations violations after detailed routing"
-if {$violations > 0} {
-  # Keep the database that the cleanup left, to read its violations
-  write_db $build_dir/eco_unfinished.odb
-  puts "eco: wrote $build_dir/eco_unfinished.odb"
-  stop "the detailed router left $violations violations, see $drc_report"
+lassign [run_cleanup_rounds $violations $drc_report ""] violations drc_report
+
+# Repair hold on the extraction of the routed database
+#
+# The first stage repairs hold on the extraction of the route stage, with
+# the nets that it changes estimated on Steiner trees. In top back end 12 the
+# register that it gave a clock buffer of its own read +10.0 ps of hold at FF
+# on that estimate and -19.2 ps once extracted, since the new clock wires
+# delay its clock more than the estimate says. So the routed database is
+# extracted in a session of its own (extraction rewrites the routing in
+# memory), and where a hold path misses at a hold corner, hold buffers are
+# added on that extraction, legalized alone, and their nets routed. A level
+# that meets hold on the extraction is left as it is.
+proc worst_hold_ps {} {
+  set worst 1e9
+  foreach corner $::kit(hold_corners) {
+    set slack [worst_slack -min -corner $corner]
+    if {$slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+write_db $build_dir/eco_cleaned.odb
+set ::env(ROUTED_DB) $build_dir/eco_cleaned.odb
+set ::env(SPEF) $build_dir/eco_cleaned.spef
+exec openroad -no_init -no_splash -threads [expr {max(1, [info exists ::env(THREADS)] ? $::env(THREADS) : 1)}] -exit \
+  [file join [file dirname [info script]] extract.tcl] >@ stdout 2>@ stderr
+foreach corner [lsort -unique [concat $kit(setup_corners) $kit(hold_corners)]] {
+  read_spef -corner $corner $build_dir/eco_cleaned.spef
+}
+report_corners eco_cleaned
+set worst_hold [worst_hold_ps]
+puts "eco: worst hold on the extraction of the routed database [format %.1f $worst_hold] ps"
+if {$worst_hold < 0} {
+  proc placed_state {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  proc pin_state {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }
+    return [lsort $pins]
+  }
+  set cells_before {}
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [placed_state $inst]
+  }
+  set nets_before {}
+  foreach net [$block getNets] {
+    dict set nets_before [$net getName] [pin_state $net]
+  }
+  if {[info exists global_route_top_layer]} {
+    set_routing_layers -signal $min_signal_layer-$global_route_top_layer -clock $min_clock_layer-$global_route_top_layer
+  }
+  global_route -start_incremental
+  set other_buffers {}
+  foreach cell [get_lib_cells -quiet {*/BUF* */HB*}] {
+    set name [get_name $cell]
+    if {$name ni $kit(hold_buffers) && $name ni $kit(dont_use)} {
+      lappend other_buffers $cell
+    }
+  }
+  set_dont_use $other_buffers
+  repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations -max_buffer_percent 20
+  unset_dont_use $other_buffers
+  set_dont_use $kit(dont_use)
+  connect_supplies
+  report_corners eco_hold_repair
+
+  # Legalize the new cells alone
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [placed_state $inst]} {
+      lappend locked [list $inst [$inst getPlacementStatus]]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  puts "eco: [expr {[llength [$block getInsts]] - [llength $locked]}] new or changed cells after the hold repair on the extraction"
+  detailed_placement
+  foreach item $locked {
+    lassign $item inst status
+    $inst setPlacementStatus $status
+  }
+  set placement_messages ""
+  if {[catch {tee -variable placement_messages -quiet {check_placement -verbose}} placement_error]} {
+    puts $placement_messages
+    stop "check_placement failed after the hold repair: $placement_error"
+  }
+
+  # Route the nets whose pins changed
+  set touched 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [pin_state $net]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+  puts "eco: $touched nets to route again after the hold repair"
+  global_route -end_incremental -congestion_report_file $reports_dir/eco_hold_congestion.rpt
+  set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
+  set drc_report $reports_dir/eco_hold_drc.rpt
+  set route_log [route_in_detail $drc_report 1]
+  lassign [count_violations $drc_report $route_log] violations violating_nets
+  puts "eco: $violations violations after routing the hold repair"
+  if {$violations > $max_cleanup_violations} {
+    stop "the detailed router left $violations violations after the hold repair, see $drc_report"
+  }
+  lassign [run_cleanup_rounds $violations $drc_report hold_] violations drc_report
 }
 
 # Check antennas
