@@ -334,6 +334,16 @@ overflow and DRC are blank until the stage that measures them has run.
      - 0 router violations after the ECO, one net on M8; 2 slew violations
      - 7,686.5 um2 of cells
 
+   * - :doc:`top-backend-13`
+     - top
+     - the build resumed at 96499d6; cleanup held to M7 leaves the root net's short after its first round
+     -
+     -
+     -
+     -
+     - 1 router violation after cleanup round 1
+     - no repaired database written by 13:13
+
 .. toctree::
    :hidden:
 
@@ -366,3 +376,4 @@ overflow and DRC are blank until the stage that measures them has run.
    top-backend-10
    top-backend-11
    top-backend-12
+   top-backend-13
