@@ -41,11 +41,16 @@ is open (see *Known defects*). The figures of every sign-off run are in
   25 checks passed (setup +52.3 ps, DRC, LVS, power 148.2 mW, IR drop,
   levels). It failed on one hold path at FF (-19.2 ps, into the scan input
   of the register that the ECO gave its own clock buffer), on the root clock
-  net, which the cleanup round routed onto M8 (fixed in commit 9575e03, not
-  yet run), and on a pending clock row that no longer fails; two pins stay
+  net, which the cleanup round routed onto M8, and on a pending clock row
+  that no longer fails; two pins stay
   over the slew limit (346.5 and 329.0 ps against 320 ps). Scan shift
   passed at both levels, and flat timing passed at SS and missed the same
   hold path at FF.
+- The same build, resumed at commit 96499d6 (top back end 13), held the
+  cleanup to M7 and added a hold repair on the extraction after it. Held to
+  M7, the cleanup left the root net 67 nm into the slice's obstruction after
+  its first round, since the net's guides were made on layers up to M8; the
+  run had not finished when this was written.
 - No release has been made and `v1.0` is not tagged.
 
 ## RTL freeze
