@@ -330,7 +330,7 @@ overflow and DRC are blank until the stage that measures them has run.
      - +53.3 (after the ECO), +52.3 (sign-off)
      - 0
      - -19.2 (FF, after the ECO and at sign-off)
-     - -19.2
+     - 0
      - 0 router violations after the ECO, one net on M8; 2 slew violations
      - 7,686.5 um2 of cells
 
