@@ -341,8 +341,8 @@ overflow and DRC are blank until the stage that measures them has run.
      -
      -
      -
-     - 1 router violation after cleanup round 1
-     - no repaired database written by 13:13
+     - 1 router violation after cleanup rounds 1 and 2, walking along the slice's edge
+     - no repaired database written by 13:34; the slice's sign-off again SIGNOFF PASS
 
 .. toctree::
    :hidden:

@@ -38,7 +38,11 @@ Held to M7, the cleanup no longer cleared the root net's short:
        obstruction just below the strip
    * - 2
      - (144.341, 297.952) - (144.6, 298.176)
-     - 21 violations at 90% of its first pass; still running at 13:13
+     - 1 short of the same net, 67 nm into the obstruction at (144.437,
+       297.792) - (144.504, 297.824), 256 nm further down the edge
+   * - 3
+     - (144.341, 297.696) - (144.6, 297.92)
+     - still running at 13:34, 17 violations at 70% of its first pass
 
 The root net's guides come from the ECO's incremental global route, which
 the level runs on layers up to M8 for signals and clocks, while the detailed
@@ -46,7 +50,9 @@ router may use M7 at most. In :doc:`top-backend-12` the cleanup, allowed
 M8, left the slice's edge by M8; held to M7 the net must come down to M6
 beside the slice, where its guide meets the obstruction. Routing the clock
 nets globally on M7 at most, or giving the root net a new guide on M7 in
-the cleanup, are the next candidates. The hold repair on the extraction
+the cleanup, are the next candidates. Each round's small box moved the
+short one box further along the edge, so a blockage for a wire end over a
+block's edge also needs the span of the net's guides along that edge. The hold repair on the extraction
 runs only after the cleanup, and has not yet run on the top.
 
 Stage times so far (wall seconds)::

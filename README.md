@@ -49,8 +49,10 @@ is open (see *Known defects*). The figures of every sign-off run are in
 - The same build, resumed at commit 96499d6 (top back end 13), held the
   cleanup to M7 and added a hold repair on the extraction after it. Held to
   M7, the cleanup left the root net 67 nm into the slice's obstruction after
-  its first round, since the net's guides were made on layers up to M8; the
-  run had not finished when this was written.
+  its first and second rounds, each time a little further along the slice's
+  edge, since the net's guides were made on layers up to M8; the third round
+  had not finished when this was written. The slice's sign-off of this
+  build gave SIGNOFF PASS again.
 - No release has been made and `v1.0` is not tagged.
 
 ## RTL freeze
