@@ -188,8 +188,8 @@ eco-slice: $(SLICE)/eco.odb
 # extraction starts from the routed database: flow/eco.tcl repairs,
 # legalizes and routes, and flow/eco_finish.tcl routes the last violations
 # again, fills and extracts.
-ECO_ROUTE_SCRIPTS := flow/extract.tcl flow/eco.tcl flow/eco_setup.tcl flow/detailed_route.tcl
-ECO_FINISH_SCRIPTS := flow/eco_finish.tcl flow/eco_setup.tcl flow/detailed_route.tcl flow/route_cleanup.tcl
+ECO_ROUTE_SCRIPTS := flow/extract.tcl flow/eco.tcl flow/eco_repairs.tcl flow/eco_setup.tcl flow/detailed_route.tcl
+ECO_FINISH_SCRIPTS := flow/eco_finish.tcl flow/eco_repairs.tcl flow/eco_setup.tcl flow/detailed_route.tcl flow/route_cleanup.tcl
 
 $(SLICE)/eco_route.sum: $(SLICE)/route.sum FORCE
 	$(call stamp,$(SLICE)/route.sum $(BACKEND_SCRIPTS) $(ECO_ROUTE_SCRIPTS) $(SLICE_SDC_FILES),$(SLICE_SDC_FILES) $(ROUTE_THREADS))

@@ -9,6 +9,8 @@ source [file join [file dirname [info script]] $::env(LEVEL_DIR) settings.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] detailed_route.tcl]
 source [file join [file dirname [info script]] route_cleanup.tcl]
+set eco_prefix eco_final
+source [file join [file dirname [info script]] eco_repairs.tcl]
 
 # Read the routed database, the extraction of the routed checkpoint and the constraints
 set eco_checkpoint $build_dir/eco_routed.odb
@@ -100,7 +102,29 @@ foreach corner [lsort -unique [concat $kit(setup_corners) $kit(hold_corners)]] {
 report_corners eco_cleaned
 set worst_hold [worst_hold_ps]
 puts "eco: worst hold on the extraction of the routed database [format %.1f $worst_hold] ps"
-if {$worst_hold < 0} {
+
+# Buffer the slow nets on the extraction of the routed database
+#
+# The first stage's repair_design buffers long wires on its Steiner
+# estimate. In top back end 14 two of its BUFx16f drove one load each over
+# about 180 um, and once every net had been routed again they read 346.6
+# and 329.0 ps at SS against the limit of 320 ps, with nothing after them
+# to see it. So where a pin breaks the slew limit on this extraction, each
+# long net of one to three loads over nine tenths of the limit gets a
+# buffer halfway along it, and a slow net of more loads is split, as in
+# the first stage (flow/eco_repairs.tcl); their nets are routed with the
+# hold buffers' below.
+set final_long_net_slew_share 0.9
+set text ""
+tee -variable text -quiet {report_check_types -max_slew}
+if {![regexp -line {^\S+\s+([0-9.]+)\s+[0-9.]+\s+-?[0-9.]+} $text -> slew_limit_ps]} {
+  stop "no slew limit in report_check_types: $text"
+}
+set text ""
+tee -variable text -quiet {report_check_types -max_slew -violators}
+set slew_violations [regexp -all -line {VIOLATED} $text]
+puts "eco: $slew_violations pins over the slew limit of $slew_limit_ps ps on the extraction of the routed database"
+if {$worst_hold < 0 || $slew_violations > 0} {
   proc placed_state {inst} {
     return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   }
@@ -123,6 +147,10 @@ if {$worst_hold < 0} {
     set_routing_layers -signal $min_signal_layer-$global_route_top_layer -clock $min_clock_layer-$global_route_top_layer
   }
   global_route -start_incremental
+  if {$slew_violations > 0} {
+    buffer_long_nets $slew_limit_ps $final_long_net_slew_share
+    split_slow_nets 0
+  }
   set other_buffers {}
   foreach cell [get_lib_cells -quiet {*/BUF* */HB*}] {
     set name [get_name $cell]
@@ -130,12 +158,14 @@ if {$worst_hold < 0} {
       lappend other_buffers $cell
     }
   }
-  set_dont_use $other_buffers
-  repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations -max_buffer_percent 20
-  unset_dont_use $other_buffers
-  set_dont_use $kit(dont_use)
+  if {$worst_hold < 0} {
+    set_dont_use $other_buffers
+    repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations -max_buffer_percent 20
+    unset_dont_use $other_buffers
+    set_dont_use $kit(dont_use)
+  }
   connect_supplies
-  report_corners eco_hold_repair
+  report_corners eco_extraction_repair
 
   # Legalize the new cells alone
   set locked {}
@@ -146,7 +176,7 @@ if {$worst_hold < 0} {
       $inst setPlacementStatus LOCKED
     }
   }
-  puts "eco: [expr {[llength [$block getInsts]] - [llength $locked]}] new or changed cells after the hold repair on the extraction"
+  puts "eco: [expr {[llength [$block getInsts]] - [llength $locked]}] new or changed cells after the repairs on the extraction"
   detailed_placement
   foreach item $locked {
     lassign $item inst status
@@ -155,7 +185,7 @@ if {$worst_hold < 0} {
   set placement_messages ""
   if {[catch {tee -variable placement_messages -quiet {check_placement -verbose}} placement_error]} {
     puts $placement_messages
-    stop "check_placement failed after the hold repair: $placement_error"
+    stop "check_placement failed after the repairs on the extraction: $placement_error"
   }
 
   # Route the nets whose pins changed
@@ -174,15 +204,15 @@ if {$worst_hold < 0} {
     }
     incr touched
   }
-  puts "eco: $touched nets to route again after the hold repair"
+  puts "eco: $touched nets to route again after the repairs on the extraction"
   global_route -end_incremental -congestion_report_file $reports_dir/eco_hold_congestion.rpt
   set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
   set drc_report $reports_dir/eco_hold_drc.rpt
   set route_log [route_in_detail $drc_report 1]
   lassign [count_violations $drc_report $route_log] violations violating_nets
-  puts "eco: $violations violations after routing the hold repair"
+  puts "eco: $violations violations after routing the repairs on the extraction"
   if {$violations > $max_cleanup_violations} {
-    stop "the detailed router left $violations violations after the hold repair, see $drc_report"
+    stop "the detailed router left $violations violations after the repairs on the extraction, see $drc_report"
   }
   lassign [run_cleanup_rounds $violations $drc_report hold_] violations drc_report
 }
