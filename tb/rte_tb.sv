@@ -91,6 +91,10 @@ module rte_tb;
   longint run_limit;
   string test_name;
 
+  // configuration in force
+  int tick_setting;
+  int timeout_setting;
+
   // design under test
   assign test_mode = 1'b0;
   assign scan_en = 1'b0;
@@ -420,6 +424,8 @@ module rte_tb;
     reg_write(REG_TIMEOUT, timeout);
     reg_write(REG_BACKOFF, (jitter << 8) | backoff);
     reg_write(REG_RETRY, retry);
+    tick_setting = tick;
+    timeout_setting = timeout;
     retry_setting = retry;
     model.retry_limit = retry;
   endtask
@@ -654,24 +660,63 @@ module rte_tb;
     end
   endtask
 
-  // Measure descriptors on pe_ per 1,000 cycles in a steady window
-  task automatic measure(string figure, int warm, int window, int floor_value);
-    longint first_count;
+  // Size a sustained window as ten time-outs at their upper bound, rounded up to 1,000 cycles.
+  // The tick stops while pe_ready stalls the egress queue, so fewer ready cycles stretch it.
+  function automatic int sustained_window(int ready_per_mille);
+    longint ticks;
+    longint bound;
+    ticks = (timeout_setting == 0) ? 1 : timeout_setting;
+    bound = ticks * (tick_setting + 1) + 25;
+    return int'(((10 * bound * 1000 + ready_per_mille - 1) / ready_per_mille + 999) / 1000 * 1000);
+  endfunction
+
+  // Measure every port at the wire rate, pe_ready high on 760 of every 1,000 cycles, after a
+  // warm-up and over a sustained window. The figure is the slowest port's rate. Nothing is lost,
+  // so a replay in the warm-up or the window fails it.
+  task automatic measure(string figure, int floor_value);
+    localparam int WARM = 3000;
+    localparam int WIRE_READY_PER_MILLE = 760;
+    longint first[4];
+    longint rates[4];
+    longint replays_before;
+    longint replays;
     longint rate;
-    wait_cycles(warm);
-    first_count = send_count;
+    int window;
+
+    // warm up at the wire rate
+    window = sustained_window(WIRE_READY_PER_MILLE);
+    pe_ready_per_mille = WIRE_READY_PER_MILLE;
+    replays_before = model.count_replay;
+    wait_cycles(WARM);
+
+    // count each port over the window
+    first = '{model.count_new, model.count_sent, model.count_answers, model.count_retired};
     wait_cycles(window);
-    rate = (send_count - first_count) * 1000 / window;
+    rates[0] = (model.count_new - first[0]) * 1000 / window;
+    rates[1] = (model.count_sent - first[1]) * 1000 / window;
+    rates[2] = (model.count_answers - first[2]) * 1000 / window;
+    rates[3] = (model.count_retired - first[3]) * 1000 / window;
+    replays = model.count_replay - replays_before;
+    pe_ready_per_mille = 0;
+
+    // take the slowest port as the figure
+    rate = rates[0];
+    foreach (rates[i]) if (rates[i] < rate) rate = rates[i];
+    $display("cycle %0d %s over %0d cycles after %0d of warm-up: sch_ %0d, pe_ %0d, an_ %0d, ret_ %0d per 1,000 cycles, %0d replayed",
+             cycle, figure, window, WARM, rates[0], rates[1], rates[2], rates[3], replays);
     $display("FIGURE %s %0d", figure, rate);
     if (rate < floor_value) tb_fail($sformatf("%s is %0d, below %0d", figure, rate, floor_value));
+    if (replays != 0) tb_fail($sformatf("%s: %0d descriptors replayed although nothing was lost", figure, replays));
   endtask
 
-  // Measure transfers on the four ports per 1,000 cycles over a window, each against a floor
-  task automatic measure_ports(string figure, int window, int floor_value);
+  // Measure the four ports over ten time-outs while pe_ready stays high, each against a floor
+  task automatic measure_ports(string figure, int floor_value);
     longint first_counts[4];
     longint rates[4];
     string names[4];
+    int window;
     names = '{"sch", "pe", "an", "ret"};
+    window = sustained_window(1000);
     first_counts = '{model.count_new, send_count, model.count_answers, model.count_retired};
     wait_cycles(window);
     rates[0] = (model.count_new - first_counts[0]) * 1000 / window;
@@ -680,7 +725,7 @@ module rte_tb;
     rates[3] = (model.count_retired - first_counts[3]) * 1000 / window;
     foreach (rates[i]) begin
       $display("FIGURE %s_%s_per_kcycle %0d", figure, names[i], rates[i]);
-      if (rates[i] < floor_value) tb_fail($sformatf("%s on %s_ is %0d per 1,000 cycles, below %0d", figure, names[i], rates[i], floor_value));
+      if (rates[i] < floor_value) tb_fail($sformatf("%s on %s_ is %0d per 1,000 cycles over %0d cycles, below %0d", figure, names[i], rates[i], window, floor_value));
     end
   endtask
 
@@ -690,7 +735,7 @@ module rte_tb;
     for (int c = 0; c < CONTEXTS; c++) pool.push_back(c);
     generate_full = 1'b1;
     generate_on = 1'b1;
-    measure("spread_desc_per_kcycle", 500, 2000, 744);
+    measure("spread_desc_per_kcycle", 744);
     drain(4000);
     check_counters(1'b1);
     expect_no_replay();
@@ -702,7 +747,7 @@ module rte_tb;
     pool.push_back(77);
     generate_full = 1'b1;
     generate_on = 1'b1;
-    measure("single_desc_per_kcycle", 400, 2000, 500);
+    measure("single_desc_per_kcycle", 500);
     drain(4000);
     check_counters(1'b1);
     expect_no_replay();
@@ -1807,15 +1852,17 @@ module rte_tb;
     start(255, 8, 2, 3, 4);
 
     // Offer one descriptor a cycle in bursts of up to 16 to one slice, each record opening a
-    // context, and measure the rate that the record credits leave
+    // context, so that the record credits run out. The burst_slice run measures their rate.
     if (!$value$plusargs("burst_longest=%d", burst_longest)) burst_longest = 16;
     generate_full = 1'b1;
     generate_on = 1'b1;
-    measure("burst_desc_per_kcycle", 50, 400, 744);
+    wait_cycles(450);
     burst_longest = 0;
+    drain(4000);
 
     // fill the egress queue and NACK the waiting descriptors
     for (int c = 0; c < 16; c++) pool.push_back(c);
+    generate_on = 1'b1;
     pe_ready_percent = 0;
     wait_cycles(700);
     for (int i = 0; i < recent_ctx.size(); i++) begin
@@ -2165,8 +2212,8 @@ module rte_tb;
   endtask
 
   // single_crc: one context offered a descriptor every cycle, answered 44 to 48 cycles after each
-  // pe_ transfer, then one CRC error. Over the next 20,000 cycles every port must carry at least
-  // 500 per 1,000 cycles, and the context must leave its replay within the first half.
+  // pe_ transfer, then one CRC error. Over the next ten time-outs every port must carry at least
+  // 500 per 1,000 cycles, and the context must leave its replay within 10,000 cycles.
   task automatic test_single_crc();
     int ctx;
     longint nack_at;
@@ -2178,7 +2225,7 @@ module rte_tb;
     fabric_jitter = 4;
     generate_full = 1'b1;
     generate_on = 1'b1;
-    measure_ports("single_warm", 3000, 0);
+    wait_cycles(3000);
 
     // corrupt the next descriptor that the receiver expects
     nack_at = cycle;
@@ -2187,7 +2234,7 @@ module rte_tb;
     if (model.last_nack_cycle[ctx] < nack_at) tb_fail("single_crc: no CRC NACK");
     nack_at = model.last_nack_cycle[ctx];
     window_at = cycle;
-    measure_ports("single_crc", 20000, 500);
+    measure_ports("single_crc", 500);
     $display("cycle %0d single_crc: the last replayed descriptor left %0d cycles after the CRC NACK", cycle, model.last_replay_cycle[ctx] - nack_at);
     if (model.last_replay_cycle[ctx] > window_at + 10000)
       tb_fail($sformatf("single_crc: ctx %0d still replays %0d cycles after its CRC NACK", ctx, model.last_replay_cycle[ctx] - nack_at));
@@ -2196,22 +2243,21 @@ module rte_tb;
   endtask
 
   // burst_slice: bursts of 1 to 16 descriptors to random contexts of one random slice at one
-  // offered a cycle, pe_ready on 760 of every 1,000 cycles, every descriptor answered 44 to 48
-  // cycles after its pe_ transfer. After 3,000 cycles every port must carry at least 744 per
-  // 1,000 cycles for 20,000 cycles, with no replay.
+  // offered a cycle, every descriptor answered 44 to 48 cycles after its pe_ transfer, measured
+  // as the other throughput figures are
   task automatic test_burst_slice();
     start(255, 8, 2, 3, 4);
     burst_longest = 16;
     fabric_delay = 44;
     fabric_jitter = 4;
-    pe_ready_per_mille = 760;
     generate_full = 1'b1;
     generate_on = 1'b1;
-    wait_cycles(3000);
-    measure_ports("burst_slice", 20000, 744);
+    measure("burst_desc_per_kcycle", 744);
     generate_on = 1'b0;
     burst_longest = 0;
-    drain(6000);
+
+    // Allow for the replays of a backlog, so that a low figure does not also fail the drain
+    drain(20000);
     check_counters(1'b1);
     expect_no_replay();
   endtask
