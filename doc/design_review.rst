@@ -225,12 +225,12 @@ the same kind of review as the plan.
        the two-record buffer overflows after about six records and loses the
        only copy of a sent descriptor.
      - serious
-     - The record credits of R16 already hold the burst at the top. Random
-       bursts of 1 to 16 descriptors to one slice then reached only 695 to
-       753 per 1,000 cycles, so the append queue and the credits grew to
-       sixteen (834 to 985).
-     - ``record_burst_one_slice.scn``, ``+test=full``
-       (``burst_desc_per_kcycle``)
+     - The record credits of R16 already hold the burst at the top. The
+       append queue and the credits grew to sixteen, one for each descriptor
+       of the longest burst that the specification's Record credits section
+       sizes them for.
+     - ``record_burst_one_slice.scn``, ``+test=full``, ``+test=burst_slice``
+       (``burst_desc_per_kcycle``, below 744)
    * - R23
      - An ACK empties context C while the walker replays another context of
        its slice, and NACK 8 of C is dropped. A clear requested at the drop

@@ -584,19 +584,18 @@ open, so consecutive records of one context cost no table access.
 A burst of new descriptors to changing contexts of one slice therefore passes
 the top at one a cycle until the sixteen credits are spent and at one every
 two cycles after that, and the ingress holds everything behind it meanwhile.
-The sixteen credits let random bursts of 1 to 16 descriptors to one random
-slice pass at line rate until their ACKs come back (the full run's short
-window measures 807 to 977 per 1,000 cycles over five seeds). Sustained, with
-an ACK for each descriptor, such bursts fall far below line rate. An ACK of a
-context that is not open costs the context table a read and a write, a slice
-holds the ACKs of at most two contexts in its pipeline and retire jobs at a
-time, for about six cycles each, and records go first, so the ACK queue of a
-slice that takes a burst fills. Its ACKs then wait in ``rte_ackdisp``, where
-those of other slices pass them until its three places are taken, and
-descriptors time out. Over 20,000 cycles the ``burst_slice`` run measures 227
-to 249 per 1,000 cycles on ``sch_`` and 411 to 446 on ``an_``, with time-outs
-and replays. Sustained traffic to the contexts of one slice alone is limited
-to 500 per 1,000 cycles by its context table. Line rate needs destinations
+The sixteen credits are sized for random bursts of 1 to 16 descriptors to
+one random slice at line rate. With an ACK for each descriptor such bursts
+fall far below line rate. An ACK of a context that is not open costs the
+context table a read and a write, a slice holds the ACKs of at most two
+contexts in its pipeline and retire jobs at a time, for about six cycles
+each, and records go first, so the ACK queue of a slice that takes a burst
+fills. Its ACKs then wait in ``rte_ackdisp``, where those of other slices
+pass them until its three places are taken, and descriptors time out. The
+``burst_slice`` run measures 227 to 242 per 1,000 cycles on seeds 1 to 4 (see
+Throughput), with about 10,000 descriptors replayed. Sustained traffic to the
+contexts of one slice alone is limited to 500 per 1,000 cycles by its context
+table. Line rate needs destinations
 spread over the slices.
 
 Bank and context-table access
@@ -711,10 +710,23 @@ a cycle.
 
 One context alone lives in one slice. At one descriptor every two cycles
 (500 per 1,000) its records and retires need 1.0 bank access a cycle over two
-banks, and the open registers absorb the table accesses. The bench measures
-both figures (at least 744 and at least 500), and a third one for random
-bursts to one slice (``burst_desc_per_kcycle`` in the full run, at least 744,
-see Record credits).
+banks, and the open registers absorb the table accesses.
+
+The bench measures three figures: spread destinations
+(``spread_desc_per_kcycle`` in the workload run, at least 744), one
+destination (``single_desc_per_kcycle`` in the single run, at least 500) and
+random bursts to one slice (``burst_desc_per_kcycle`` in the burst_slice run,
+at least 744, see Record credits). Each is measured at the wire rate, with
+``pe_ready`` high on 760 of every 1,000 cycles, evenly spread, one
+descriptor offered every cycle and one ACK for every descriptor. After 3,000
+cycles of warm-up the window lasts ten time-outs at their upper bound,
+TIMEOUT x (TICK + 1) + 25 cycles each. The tick stops while ``pe_ready``
+stalls the egress queue, so these cycles are counted as ready cycles, 760 of
+every 1,000, and the window is rounded up to 1,000 cycles. At the reset values
+of TICK and TIMEOUT it lasts 28,000 cycles. The ACK backlog, the time-outs that it can cause and the filling of
+the slices therefore all act within it. The figure is the lowest of the
+rates of the ``sch_``, ``pe_``, ``an_`` and ``ret_`` ports, and because
+nothing is lost, a replay in the warm-up or the window fails it.
 
 Latency bounds
 --------------
