@@ -55,14 +55,37 @@ signoff_step() {
   tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)' || return 1
 }
 
+# A bench run passes on BENCH PASS and no BENCH FAIL
+bench_run() {
+  local output
+  output=$("$@" 2>&1)
+  local status=$?
+  echo "$output"
+  [ $status -eq 0 ] || return 1
+  grep -q '^BENCH PASS$' <<< "$output" || return 1
+  ! grep -q '^BENCH FAIL' <<< "$output"
+}
+
 # Start the function checks beside the flow, on six cores beside its eight
 echo "ci: function checks of both levels in the background"
 (
   step function_top signoff_step "$OUT/function_top.out" signoff/rte_top.toml -j 6 \
     --only lock,design,bench,mutants,coverage --out "$OUT/signoff_top"
+
+  # Run the bench's burst_slice run on the bench that signoff built for the top. A missing
+  # build fails here, because the step itself stands on the pending list.
+  bench="$OUT/signoff_top/bench/obj/bench"
+  if [ -x "$bench" ]; then
+    step bench_burst_slice bench_run "$bench" +verilator+seed+1 +test=burst_slice +seed=1
+  else
+    failed=$((failed + 1))
+    failures+=(bench_burst_slice)
+    echo "ci: FAIL bench_burst_slice, no bench build at $bench"
+  fi
+
   step function_slice signoff_step "$OUT/function_slice.out" signoff/rte_slice.toml -j 6 \
     --only lock,design,bench,coverage --out "$OUT/signoff_slice"
-  echo "$passed $failed ${failures[*]:-}" > "$OUT/function.result"
+  echo "$passed $failed $open_items ${failures[*]:-}" > "$OUT/function.result"
 ) &
 function_job=$!
 
@@ -86,12 +109,14 @@ step four_state bash scripts/four_state.sh
 wait "$function_job"
 function_passed=0
 function_failed=1
+function_open=0
 function_failures=function_checks
 if [ -s "$OUT/function.result" ]; then
-  read -r function_passed function_failed function_failures < "$OUT/function.result"
+  read -r function_passed function_failed function_open function_failures < "$OUT/function.result"
 fi
 passed=$((passed + function_passed))
 failed=$((failed + function_failed))
+open_items=$((open_items + function_open))
 failures+=(${function_failures:-})
 
 echo "ci: failed steps: ${failures[*]:-none}; open items on the pending list: $open_items"
