@@ -18,7 +18,7 @@ DEADLOCK_pipeline := off
 
 run: $(MODELS:%=$(BUILD)/%.log)
 
-BROKEN := message-broken message-flush pipeline-abort pipeline-transit pipeline-heads pipeline-held
+BROKEN := message-broken message-flush pipeline-abort pipeline-transit pipeline-heads pipeline-held pipeline-hold-other
 
 broken: $(BROKEN:%=$(BUILD)/%.log)
 
@@ -84,6 +84,14 @@ $(BUILD)/pipeline-held.m: pipeline.m
 	! cmp -s $< $@
 EXPECT_pipeline-held := descriptor overtaken by a younger one
 DEADLOCK_pipeline-held := $(DEADLOCK_pipeline)
+
+# Keep holding a candidate while a descriptor of another context waits behind it
+$(BUILD)/pipeline-hold-other.m: pipeline.m
+	@mkdir -p $(BUILD)
+	sed 's/^              !(ingress.valid \& ingress.ctx != candidate.ctx);$$/              true;/' $< > $@
+	! cmp -s $< $@
+EXPECT_pipeline-hold-other := new descriptor waits past the 9-cycle bound
+DEADLOCK_pipeline-hold-other := $(DEADLOCK_pipeline)
 
 $(BROKEN:%=$(BUILD)/%.c): $(BUILD)/%.c: $(BUILD)/%.m
 	rumur $(RUMUR_FLAGS) --deadlock-detection $(DEADLOCK_$*) --output $@ $<

@@ -120,6 +120,7 @@ var
   walk_ctx: ctx_t;
   walk_next: cnt_t;
   walk_reads: 0..YIELD;
+  walk_tail: boolean;
   aborts: 0..ABORTS;
   read_stage: head_r;
   read_valid: boolean;
@@ -128,6 +129,8 @@ var
   replay_credits: 0..RPL_BUF;
   active_out: boolean;
   active_ctx_out: ctx_t;
+  hold_out: boolean;
+  hold_ctx_out: ctx_t;
   abort_ack_out: boolean;
   set_out_valid: boolean;
   set_out_ctx: ctx_t;
@@ -297,6 +300,7 @@ begin
   undefine walk_ctx;
   undefine walk_next;
   undefine walk_reads;
+  undefine walk_tail;
   aborts := 0;
   undefine read_stage;
   read_valid := false;
@@ -305,6 +309,8 @@ begin
   replay_credits := RPL_BUF;
   active_out := false;
   undefine active_ctx_out;
+  hold_out := false;
+  undefine hold_ctx_out;
   abort_ack_out := false;
   set_out_valid := false;
   undefine set_out_ctx;
@@ -345,6 +351,11 @@ var
   marker_applied: boolean;
   record_now: record_r;
   new_wins, head_wins, head_discard, cand_discard, cand_hold: boolean;
+  hold_now: boolean;
+  hold_next: boolean;
+  tail_next: boolean;
+  hold_ctx: ctx_t;
+  started: boolean;
   credit_wait: boolean;
   room: boolean;
   head: head_r;
@@ -422,9 +433,13 @@ begin
   -- Decide the new candidate
   -- A candidate of slice A waits for a record credit even when it is to be discarded, because its record still goes out.
   credit_wait := candidate.valid & in_slice(candidate.ctx) & record_credits = 0;
+
+  -- Hold a blocked candidate of the walk that rpl_hold names, unless a descriptor of another context waits behind it
+  hold_now := candidate.valid & candidate.flag & hold_out & hold_ctx_out = candidate.ctx &
+              !(ingress.valid & ingress.ctx != candidate.ctx);
   if candidate.valid then
     c := candidate.ctx;
-    if in_slice(c) & (clear_state = CLEAR_DECIDE | clear_state = CLEAR_MARKER | record_credits = 0) then
+    if hold_now | (in_slice(c) & (clear_state = CLEAR_DECIDE | clear_state = CLEAR_MARKER | record_credits = 0)) then
       cand_hold := true;
     elsif candidate.flag then
       cand_discard := true;
@@ -786,6 +801,14 @@ begin
   endfor;
 
   ----------------------------------------------------------------
+  -- Slice A: ask for the hold from the walk as it stands at the start of the cycle
+  hold_next := walk_active & (walk_tail | walk_reads = YIELD);
+  tail_next := walk_active & (walk_tail | walk_next = context[walk_ctx].head + context[walk_ctx].count);
+  if hold_next then
+    hold_ctx := walk_ctx;
+  endif;
+  started := false;
+
   -- Slice A: outputs of the previous cycle fall
   set_out_valid := false;
   undefine set_out_ctx;
@@ -1032,6 +1055,8 @@ begin
           walk_next := context[k].from;
         endif;
         walk_reads := 0;
+        walk_tail := false;
+        started := true;
         undefine context[k].from;
         context[k].to_tail := false;
         context[k].phase := REPLAY;
@@ -1112,6 +1137,19 @@ begin
   free_slots := free_slots + freed;
   entries_out := freed;
   ack_credit_out := took_ack;
+
+  -- Drive rpl_hold with the walked context, and keep whether the walk has reached its tail
+  hold_out := hold_next;
+  if hold_next then
+    hold_ctx_out := hold_ctx;
+  else
+    undefine hold_ctx_out;
+  endif;
+  if !walk_active then
+    undefine walk_tail;
+  elsif !started then
+    walk_tail := tail_next;
+  endif;
 
   -- Capture the ports
   record_in := record_port;
@@ -1230,3 +1268,17 @@ cover "rejected marker sends the walker on"
 
 cover "record reaches a context in the error state"
   record_in.valid & !record_in.marker & context[record_in.ctx].phase = FAILED;
+
+-- Situations of the hold at the end of a replay
+
+cover "clear decided while a candidate of its context is held"
+  clear_state = CLEAR_DECIDE & candidate.valid & candidate.flag & candidate.ctx = clear_ctx &
+  hold_out & hold_ctx_out = candidate.ctx;
+
+cover "descriptor of another context waits behind a candidate that the hold names"
+  candidate.valid & candidate.flag & hold_out & hold_ctx_out = candidate.ctx &
+  ingress.valid & ingress.ctx != candidate.ctx;
+
+cover "descriptor of the held context waits behind the held candidate"
+  candidate.valid & candidate.flag & hold_out & hold_ctx_out = candidate.ctx &
+  ingress.valid & ingress.ctx = candidate.ctx;
