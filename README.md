@@ -61,17 +61,20 @@ commit 6dc6615, the floorplan check projects 54.0% from global placement.
 
 These are open:
 
-- **Random bursts to one slice fall far below line rate.** Measured over
-  21,000 cycles after 3,000 of warm-up, at the wire rate (`pe_ready` high
-  on 760 of every 1,000 cycles) with one ACK per descriptor, bursts of 1 to
-  16 to one random slice reach 226 descriptors per 1,000 cycles on `ret_`
-  against 744, with about 7,700 descriptors replayed although nothing is
-  lost, and 227 to 249 in the bench's `burst_slice` run on seeds 1 to 4.
+- **Random bursts to one slice fall far below line rate.** The bench's
+  `burst_slice` run measures 227, 242, 239 and 229 descriptors per 1,000
+  cycles on `ret_` against 744 on seeds 1 to 4 (seed 1: `sch_` 231, `pe_`
+  573, `an_` 467), over 28,000 cycles at the wire rate after 3,000 of
+  warm-up, with over 10,000 descriptors replayed although nothing is lost.
   A slice holds the ACKs of at most two contexts at a time, each for about
-  six cycles, so its ACK queue fills during a burst of records. The
-  bench's `full` run measures bursts over 400 cycles after 50 of warm-up,
-  shorter than one time-out, and reads 977; its sustained form has not
-  landed, since a failing bench run stops the coverage and mutant checks.
+  six cycles, and takes records first, so its ACK queue fills during a
+  burst of records, `rte_ackdisp` then holds the `an_` port, and
+  descriptors time out. The run stands on the pending list as
+  `bench_burst_slice`. A per-slice ACK queue of 16 in `rte_ackdisp`, with
+  a fourth open context register and three retire jobs in the slice,
+  passed `burst_slice` on seeds 1 to 4 in a trial, but took the slice's
+  area up 3.1% and its projected utilization to 55.6% against 54%, so it
+  has not landed.
 - **A context fed steadily can stay in its replay when other contexts'
   descriptors are interleaved with it.** The merge holds a replaying
   context's new descriptors only while no other context's descriptor waits
@@ -117,9 +120,9 @@ These are open:
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 passed; failed: electrical (2 slew pins) | top back end 14 |
 | New descriptor, `sch_` to `pe_`, empty queue | at most 9 cycles | 4 cycles by design; the bench checks the bound on every watched descriptor and saw no miss | bench runs of the sign-off runs |
 | After a NACK, nothing of its context enters the egress queue later than | 6 cycles | 3 cycles by design; the reference model checks the bound on every NACK and saw no miss | bench runs of the sign-off runs |
-| Spread throughput | at least 744 descriptors per 1,000 cycles | 1,000 over 2,000 cycles after 500 of warm-up with `pe_ready` always high, a window shorter than one time-out; 760 on every port over 21,000 cycles at the wire rate, outside the landed bench | bench run `workload` |
-| Bursts to one slice | at least 744 descriptors per 1,000 cycles | 977 over 400 cycles after 50 of warm-up; 227 to 249 on `sch_` over 20,000 cycles at the wire rate, a miss (see *Known defects*) | bench runs `full` and `burst_slice` (seeds 1 to 4), at commit 6dc6615 |
-| One destination | at least 500 descriptors per 1,000 cycles | 724; 714 over 21,000 cycles at the wire rate, outside the landed bench | bench run `single` |
+| Spread throughput | at least 744 descriptors per 1,000 cycles | 760 on every port, 0 replayed | bench run `workload` at commit 28d8699 |
+| Bursts to one slice | at least 744 descriptors per 1,000 cycles | 227 to 242 on `ret_`, over 10,000 replayed; a miss (see *Known defects*) | bench run `burst_slice`, seeds 1 to 4, at commit 28d8699 |
+| One destination | at least 500 descriptors per 1,000 cycles | 714 on every port, 0 replayed | bench run `single` at commit 28d8699 |
 | Coverage | 90% of lines and of branches | slice 99.40% and 99.41%, top 99.26% and 99.07% | slice back end 10; top sign-off at commit 84a8f10 |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30 and 20 of 20; top 28 of 30 and 20 of 20 | `signoff run --only design,bench,mutants` at commit 2aa0f9d |
 | Slice cells | about 24,000 | 50,802 synthesized, 48,433 placed, 51,019 routed | slice back end 10 |
@@ -135,6 +138,10 @@ These are open:
 | Pre-route to extracted slack | within 25 ps on 90% of 1,000 endpoints | slice 81.8% (global route 7.8 ps optimistic), top 79.8% (7.0 ps optimistic) | slice back end 16, top back end 14 |
 | Flat timing across the hierarchy | no negative slack; views within 25 ps of it | setup +29.7 ps and hold +4.6 ps at SS, hold +3.6 ps at FF; the views read setup 21.8 ps better and hold 13.4 ps better at SS | `scripts/flat_timing.sh`, top back end 14 on slice back end 16 |
 
+The throughput figures are measured as the specification's *Throughput*
+section states: at the wire rate with one ACK per descriptor, over ten
+time-outs (28,000 cycles at the reset values) after 3,000 of warm-up, the
+slowest port giving the figure, and a replay failing the run.
 Figures before detailed routing are estimates, and so is every figure on a
 path through an SRAM, whose view is typical only. Slice back end 16 and top
 back end 14 ran on the RTL of commit 6a33b55; the coverage and mutant
