@@ -95,28 +95,40 @@ names = ["crd_entries[1]"]
 reason = "slc_bank retires at most one entry a cycle, so the upper bit of the two-bit free-entry credit return is always 0; the port keeps the width of the top's per-slice credit inputs"
 
 # Mutant survivors
-# Two mutants of the slice survive every test. Neither changes what the ports
-# show against the specification, by the arguments below, which are reasoned
-# from the RTL and not proved, so both stay listed as unproved.
+# Three mutants of the slice survive every test on the current RTL. The first
+# two cannot change any output, by the invariants below, which are reasoned
+# from the RTL and not proved. The bench reads only the ports, so neither
+# invariant is asserted. The third changes only a cycle that the specification
+# leaves free.
+#
+# rtl/slice/slc_ack.sv line 321, the context compare of retire job slot 1
+# inverted in the search for NACK and flush walks of the replay candidate. The
+# job slots fill from slot 0 and shift down as jobs end, so slot 1 holds a job
+# only while slot 0 does. The candidate's start counts only through
+# start_ready in slc_ctx, which also needs at most one retire job queued. In
+# every cycle where slot 1 holds a job, two are queued, start_ready is low
+# with or without the mutant, and no output can differ.
 #
 # rtl/slice/slc_record.sv line 108, the record buffer's shift keeping slot 0's
-# descriptor instead of taking slot 1's. It acts only when the buffer holds two
-# and pops one. A record waits in the buffer only if neither bank offers a
-# fresh free entry, which needs the free vector of the cycle before to hold no
-# entry but the one allocated in that cycle. The top sends a record only
-# against a free-entry credit, and a freed entry is back in the free vector
-# when its credit leaves the slice, so the free vector holds one entry for
-# every record between the top's ingress and its allocation. The waiting record
-# left the ingress at least three cycles earlier, so that free vector also held
-# an entry for it. A record therefore never waits, and a marker never does, so
-# the buffer never holds two. A monitor bound into slc_record, outside the
-# repository, saw at most one in each of the twelve bench runs with seed 1.
+# descriptor instead of taking slot 1's. The buffer holds two records only
+# when its head record finds no fresh bank candidate. The free vector holds
+# one entry for every record that has taken a free-entry credit and is not yet
+# allocated, because a freed entry is in the vector before its credit leaves
+# the slice. A record at the head of the buffer in cycle t was on its way in
+# cycle t-1. The bank candidates of cycle t are found from the vector of cycle
+# t-1, which held a free entry for that record, and two with a write in cycle
+# t-1, so they include one that the write did not take. Every record is therefore written in its first
+# cycle at the head, the buffer never holds two, and the shifted slot is
+# overwritten or unused.
 #
 # rtl/slice/slc_find_first.sv line 28, in bank 0's search from the bottom,
-# entries 238 and 239 found as free from entry 239 alone. The search then
-# misses entry 238 when entries 0 to 237 and 239 are in use, and the bank
-# allocates another free entry, which the specification leaves to the design.
-# Lists, descriptors and order at the ports stay the same. Only when bank 1 is
-# full and bank 0 holds entry 238 and one entry above 239 do both searches
-# offer the same entry, and the next record then waits one cycle for its bank,
-# which the specification allows.
+# entries 238 and 239 found as free from entry 239 alone. The search from the
+# top is a separate tree and still finds entry 238, so no free entry is lost.
+# The bank then allocates another free entry, which the specification leaves
+# to the design. Only when bank 1 is full and bank 0 holds no free entry but
+# 238 and one above 239 do both searches offer the same entry. A second
+# record in the next cycle then waits one cycle for its bank, which delays the
+# append, the record credit and a walker read of that bank by one cycle. The
+# slice then has no free entry, so no latency bound of the specification
+# covers the cycles that move, and no test that the specification supports
+# can tell the two apart.

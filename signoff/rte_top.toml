@@ -532,21 +532,50 @@ names = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", 
 reason = "the register block's widest register holds 16 bits, so write data above bit 15 is not stored, and the slave answers SEQ and NONSEQ transfers alike, so only htrans[1] is decoded"
 
 # Mutant survivors
-# Two mutants of the top survive every test. Neither changes what the ports
-# show against the specification, by the arguments below, which are reasoned
-# from the RTL and not proved, so both stay listed as unproved.
+# Seven mutants survive the tests that ran before the scenarios
+# one_bank_full.scn and expiry_behind_five_acks_slice1.scn, which now catch
+# two of them. Of the other five, one cannot change any output, one changes
+# only cycles that the specification leaves free, and three have no test and
+# no complete argument.
 #
-# rtl/top/rte_merge.sv line 90, in slice 2's replay buffer, the context compare
-# of the second position inverted in the search for heads of a context whose
-# clear request waits. A walk starts only once every replay credit of its
-# slice is back, so the buffer holds heads of one walk at a time, and a slice
-# requests a clear only from its walker, for the context of that walk. While
-# a request waits, every head in the buffer therefore belongs to its context,
-# and a head in the second position has one of the same context in the first,
-# whose compare is intact, so the search gives the same answer.
+# rtl/slice/slc_bank.sv line 110, in u_slice0, bank 1 taken as fresh whenever
+# its low candidate is not. one_bank_full.scn fills bank 0 with context 0 and
+# bank 1 with context 4, empties bank 0 and sends four records. Under the
+# mutant one of them overwrites an entry of context 4, so ret_ returns
+# context 4 out of order and neither context retires all that its ACK covers.
 #
-# rtl/slice/slc_record.sv line 111, in u_slice0, an arriving record's context
-# written into slot 0 of the record buffer even when slot 0 keeps its record.
-# A record never waits in the buffer, by the argument given for the slice's
-# survivor at line 108, so slot 0 never keeps a record when another arrives,
-# and the buffer never holds two.
+# rtl/slice/slc_timer.sv line 226, in u_slice1, the re-arm of a waiting expiry
+# lost. expiry_behind_five_acks_slice1.scn runs the five waiting expiries on
+# slice 1, and context 41 then does not time out by cycle 420.
+#
+# rtl/slice/slc_record.sv line 111, in u_slice0, an arriving record written
+# into slot 0 of the record buffer even when slot 0 keeps its record. The
+# buffer never holds two records, by the argument given for the slice's
+# survivor at line 108, so slot 0 never keeps a record when another arrives.
+#
+# rtl/slice/slc_bank.sv line 146, in u_slice1, the retire walker never given
+# the turn after losing a meeting, so the replay walker wins every meeting.
+# The replay walker reads at most five heads in seven cycles on its credits,
+# so the retire walker still reads in the other cycles and only retires later.
+# The specification sets no bound from ACK to ret_, and the ports show the
+# change only as later retire records and free-entry credits.
+#
+# rtl/top/rte_merge.sv line 91, in slice 2's replay buffer, the context
+# compare of the second position inverted in the search for heads of the
+# context whose clear request waits. While the request comes from the end of
+# a walk, every buffered head belongs to that walk, and the intact compare of
+# the first position gives the same answer. A slice also requests a clear when
+# it drops a stale NACK of a context that is not replaying. If two or more
+# heads of another context's walk wait in the buffer meanwhile, the mutant
+# holds that clear until they leave, and a new descriptor of the context that
+# arrives then is held back and leaves with pe_replay high. No scenario sets
+# this up yet.
+#
+# rtl/slice/slc_timer.sv line 221, in u_slice3, a waiting expiry parked only
+# when two park slots are free. With one slot left, the expiry is armed again
+# for one tick instead, and the contexts above it are still offered. Its own
+# expiry can then come up to one tick later than from the park slot, which
+# can matter only when its ACK brings no progress. No scenario sets this up.
+#
+# In u_slice3's timer, bit 1 of a four-bit AND in the logic of the park_room
+# flags inverted. The mutant names no line of the RTL and is not analysed.
