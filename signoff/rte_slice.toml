@@ -117,8 +117,8 @@ reason = "slc_bank retires at most one entry a cycle, so the upper bit of the tw
 # the slice. A record at the head of the buffer in cycle t was on its way in
 # cycle t-1. The bank candidates of cycle t are found from the vector of cycle
 # t-1, which held a free entry for that record, and two with a write in cycle
-# t-1, so they include one that the write did not take. Every record is therefore written in its first
-# cycle at the head, the buffer never holds two, and the shifted slot is
+# t-1, so they include one that the write did not take. Every record is
+# therefore written in its first cycle at the head, the buffer never holds two, and the shifted slot is
 # overwritten or unused.
 #
 # rtl/slice/slc_find_first.sv line 28, in bank 0's search from the bottom,

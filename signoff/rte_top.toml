@@ -532,11 +532,10 @@ names = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", 
 reason = "the register block's widest register holds 16 bits, so write data above bit 15 is not stored, and the slave answers SEQ and NONSEQ transfers alike, so only htrans[1] is decoded"
 
 # Mutant survivors
-# Seven mutants survive the tests that ran before the scenarios
-# one_bank_full.scn and expiry_behind_five_acks_slice1.scn, which now catch
-# two of them. Of the other five, one cannot change any output, one changes
-# only cycles that the specification leaves free, and three have no test and
-# no complete argument.
+# The scenarios one_bank_full.scn and expiry_behind_five_acks_slice1.scn
+# catch the first two mutants below. The other five survive every test: one
+# cannot change any output, one changes only cycles that the specification
+# leaves free, and three have no test and no complete argument.
 #
 # rtl/slice/slc_bank.sv line 110, in u_slice0, bank 1 taken as fresh whenever
 # its low candidate is not. one_bank_full.scn fills bank 0 with context 0 and
