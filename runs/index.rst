@@ -364,6 +364,16 @@ overflow and DRC are blank until the stage that measures them has run.
      - 0 router violations after the ECO; 2 slew violations
      - 7,688.1 um2 of cells; flat timing passes
 
+   * - :doc:`slice-backend-17`
+     - slice
+     - empty build at ba13942 (RTL of 23377a3) on a new machine; SIGNOFF PASS (28 passed)
+     - +12.8 (extracted, after the ECO)
+     - 0
+     - +6.3 (FF, sign-off)
+     - 0
+     - 0 router violations, 0 slew violations
+     - 49,775 cells routed, 53.9% of the core; 7,628.1 um2 of cells
+
 .. toctree::
    :hidden:
 
@@ -399,3 +409,4 @@ overflow and DRC are blank until the stage that measures them has run.
    top-backend-13
    slice-backend-16
    top-backend-14
+   slice-backend-17
