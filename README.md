@@ -110,13 +110,13 @@ These are open:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slice setup slack at SS | not negative at sign-off | +29.7 ps at sign-off in every mode, the reset bound included | slice back end 16 |
-| Slice hold slack | not negative at SS and FF | +9.1 ps at sign-off | slice back end 16 |
+| Slice setup slack at SS | not negative at sign-off | +12.8 ps at sign-off in every mode, the reset bound included | slice back end 17 |
+| Slice hold slack | not negative at SS and FF | +6.3 ps at sign-off | slice back end 17 |
 | Top setup slack at SS | not negative at sign-off | +51.4 ps at sign-off on the repaired, routed top; +38.3 ps extracted before its ECO | top back end 14 |
 | Top hold slack | not negative at SS and FF | +10.0 ps at sign-off | top back end 14 |
 | Slice and top global route | no overflow | 0 and 0 | slice back end 16, top back end 14 |
 | Detailed route | no violation | slice 0 after five passes and after its ECO; top 1 after eight passes, 1 after the ECO's route of every net and 0 after one cleanup round | slice back end 16, top back end 14 |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed | slice back end 16 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed | slice back end 17 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 passed; failed: electrical (2 slew pins) | top back end 14 |
 | New descriptor, `sch_` to `pe_`, empty queue | at most 9 cycles | 4 cycles by design; the bench checks the bound on every watched descriptor and saw no miss | bench runs of the sign-off runs |
 | After a NACK, nothing of its context enters the egress queue later than | 6 cycles | 3 cycles by design; the reference model checks the bound on every NACK and saw no miss | bench runs of the sign-off runs |
@@ -129,7 +129,7 @@ These are open:
 | Top's own cells | about 16,000 | 44,995 synthesized, 44,154 placed, 47,941 at global route; 49,152 in the last routed top | top back end 7; top back end 4 |
 | Placed cells, four slices and the top | about 112,000 | 237,886 (4 x 48,433 + 44,154) | slice back end 10, top back end 7 |
 | SLVT share | at most 28% | slice 12.6% routed (`scripts/slvt_share.py`), top 14.9% after placement | slice back end 10, top back end 4 |
-| Slice utilization, routed | 54% | 54.4% of the 143 x 145 um core; 54.0% projected from global placement at commit 6dc6615 | slice back end 16; `make ci` |
+| Slice utilization, routed | 54% | 53.9% of the 143 x 145 um core | slice back end 17 |
 | Channels between slices | at most 12 um | 10.368 and 10.8 um | top back end 3 |
 | Monitor keep-out | about 7% of the top outline | 7.03% | top back end 3 |
 | Scan shift through every chain | every chain passes | slice 10 of 10 and top 50 of 50 through the slices, on the final netlists | `make scan-shift-slice`, `make scan-shift-top` (slice back end 16, top back end 14) |
