@@ -26,9 +26,10 @@ seven passes (49,775 cells, 53.9% of the core). The ECO's first stage read
 on the extraction of the route, buffered 21 nets beside their weak drivers
 and split 5, and routed the 1,761 nets on and beside its 160 new or changed
 cells again: 4,787 violations down to 0 in six passes. Its second stage
-read +12.8 ps of setup at SS, +6.2 ps of hold at FF and no slew violation
-on the extraction after that route, so the slew repair of commit ba13942
-had nothing to buffer. A hold repair then left +5.7 ps at FF, and
+read +12.8 ps of setup at SS, +6.2 ps of hold at FF and 4 pins over the
+slew limit on the extraction after that route; the slew repair of commit
+ba13942 buffered 2 nets halfway and routed 4 nets again with no violation.
+The final extraction read +5.7 ps of hold at FF and no slew violation, and
 ``check_antennas`` was clean::
 
     timing: eco_extraction_repair ss  setup WNS     12.8 ps TNS        0.0 ps  hold WNS    24.9 ps TNS      0.0 ps
