@@ -374,6 +374,16 @@ overflow and DRC are blank until the stage that measures them has run.
      - 0 router violations, 0 slew violations
      - 49,775 cells routed, 53.9% of the core; 7,628.1 um2 of cells
 
+   * - :doc:`top-backend-15`
+     - top
+     - the same build; SIGNOFF OPEN (28 passed; electrical: 1 slew pin on the pending list)
+     - +27.0 (sign-off)
+     - 0
+     - +4.9 (FF, sign-off)
+     - 0
+     - 0 router violations after the ECO; 1 slew violation (357.3 ps at SS)
+     - 7,600.4 um2 of cells; 149.2 mW
+
 .. toctree::
    :hidden:
 
@@ -410,3 +420,4 @@ overflow and DRC are blank until the stage that measures them has run.
    slice-backend-16
    top-backend-14
    slice-backend-17
+   top-backend-15

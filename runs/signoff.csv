@@ -15,19 +15,18 @@ rte_slice,setup_slack_ns,0.012759
 rte_slice,synth_cells,49349
 rte_slice,timed_endpoints,60056
 rte_slice,wire_length_um,360520
-rte_top,bench_burst_desc_per_kcycle,977
-rte_top,bench_single_desc_per_kcycle,724
-rte_top,bench_spread_desc_per_kcycle,1000
-rte_top,cell_area_um2,7688.12
+rte_top,bench_single_desc_per_kcycle,714
+rte_top,bench_spread_desc_per_kcycle,760
+rte_top,cell_area_um2,7600.39
 rte_top,core_area_um2,123750
 rte_top,die_area_um2,125053
-rte_top,excepted_endpoints,7596
+rte_top,excepted_endpoints,7668
 rte_top,exceptions,14
-rte_top,hold_slack_ns,0.009964
+rte_top,hold_slack_ns,0.004883
 rte_top,max_delays_ns,3.75
 rte_top,period_ns,1.25
-rte_top,power_mw,148.157
-rte_top,setup_slack_ns,0.05143
-rte_top,synth_cells,44995
-rte_top,timed_endpoints,55542
-rte_top,wire_length_um,586089
+rte_top,power_mw,149.215
+rte_top,setup_slack_ns,0.026966
+rte_top,synth_cells,45933
+rte_top,timed_endpoints,55650
+rte_top,wire_length_um,579896
