@@ -91,49 +91,65 @@ proc worst_hold_ps {} {
   }
   return $worst
 }
-write_db $build_dir/eco_cleaned.odb
-set ::env(ROUTED_DB) $build_dir/eco_cleaned.odb
-set ::env(SPEF) $build_dir/eco_cleaned.spef
-exec openroad -no_init -no_splash -threads [expr {max(1, [info exists ::env(THREADS)] ? $::env(THREADS) : 1)}] -exit \
-  [file join [file dirname [info script]] extract.tcl] >@ stdout 2>@ stderr
-foreach corner [lsort -unique [concat $kit(setup_corners) $kit(hold_corners)]] {
-  read_spef -corner $corner $build_dir/eco_cleaned.spef
-}
-report_corners eco_cleaned
-set worst_hold [worst_hold_ps]
-puts "eco: worst hold on the extraction of the routed database [format %.1f $worst_hold] ps"
-
-# Buffer the slow nets on the extraction of the routed database
+# Repair rounds on the extraction of the routed database
 #
-# The first stage's repair_design buffers long wires on its Steiner
-# estimate. In top back end 14 two of its BUFx16f drove one load each over
-# about 180 um, and once every net had been routed again they read 346.6
-# and 329.0 ps at SS against the limit of 320 ps, with nothing after them
-# to see it. So where a pin breaks the slew limit on this extraction, each
-# long net of one to three loads over nine tenths of the limit gets a
-# buffer halfway along it, and a slow net of more loads is split, as in
-# the first stage (flow/eco_repairs.tcl); their nets are routed with the
-# hold buffers' below.
-set final_long_net_slew_share 0.9
-set text ""
-tee -variable text -quiet {report_check_types -max_slew}
-if {![regexp -line {^\S+\s+([0-9.]+)\s+[0-9.]+\s+-?[0-9.]+} $text -> slew_limit_ps]} {
-  stop "no slew limit in report_check_types: $text"
+# Each round extracts the routed database in a session of its own, and
+# ends when the extraction shows no hold miss and no pin over the slew
+# limit. The route of one round's repairs can lengthen other nets: in top
+# back end 15 the route of the 7 nets that the first round buffered moved
+# net3774, whose wire capacitance rose from 24.9 to 34.3 fF, and its far
+# load then read 357.3 ps at SS against the limit of 320 ps on the final
+# extraction. A round whose extraction is clean ends the loop, and after
+# the last round the extraction goes to sign-off as it is.
+set max_repair_rounds 3
+proc placed_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
-set text ""
-tee -variable text -quiet {report_check_types -max_slew -violators}
-set slew_violations [regexp -all -line {VIOLATED} $text]
-puts "eco: $slew_violations pins over the slew limit of $slew_limit_ps ps on the extraction of the routed database"
-if {$worst_hold < 0 || $slew_violations > 0} {
-  proc placed_state {inst} {
-    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+proc pin_state {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
   }
-  proc pin_state {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-    }
-    return [lsort $pins]
+  return [lsort $pins]
+}
+for {set repair_round 1} {1} {incr repair_round} {
+  set suffix [expr {$repair_round == 1 ? "" : "_$repair_round"}]
+  write_db $build_dir/eco_cleaned$suffix.odb
+  set ::env(ROUTED_DB) $build_dir/eco_cleaned$suffix.odb
+  set ::env(SPEF) $build_dir/eco_cleaned$suffix.spef
+  exec openroad -no_init -no_splash -threads [expr {max(1, [info exists ::env(THREADS)] ? $::env(THREADS) : 1)}] -exit \
+    [file join [file dirname [info script]] extract.tcl] >@ stdout 2>@ stderr
+  foreach corner [lsort -unique [concat $kit(setup_corners) $kit(hold_corners)]] {
+    read_spef -corner $corner $build_dir/eco_cleaned$suffix.spef
+  }
+  report_corners eco_cleaned$suffix
+  set worst_hold [worst_hold_ps]
+  puts "eco: worst hold on the extraction of the routed database [format %.1f $worst_hold] ps"
+
+  # Buffer the slow nets on the extraction of the routed database
+  #
+  # The first stage's repair_design buffers long wires on its Steiner
+  # estimate. In top back end 14 two of its BUFx16f drove one load each over
+  # about 180 um, and once every net had been routed again they read 346.6
+  # and 329.0 ps at SS against the limit of 320 ps, with nothing after them
+  # to see it. So where a pin breaks the slew limit on this extraction, each
+  # long net of one to three loads over nine tenths of the limit gets a
+  # buffer halfway along it, and a slow net of more loads is split, as in
+  # the first stage (flow/eco_repairs.tcl); their nets are routed with the
+  # hold buffers' below.
+  set final_long_net_slew_share 0.9
+  set text ""
+  tee -variable text -quiet {report_check_types -max_slew}
+  if {![regexp -line {^\S+\s+([0-9.]+)\s+[0-9.]+\s+-?[0-9.]+} $text -> slew_limit_ps]} {
+    stop "no slew limit in report_check_types: $text"
+  }
+  set text ""
+  tee -variable text -quiet {report_check_types -max_slew -violators}
+  set slew_violations [regexp -all -line {VIOLATED} $text]
+  puts "eco: $slew_violations pins over the slew limit of $slew_limit_ps ps on the extraction of the routed database"
+  if {$worst_hold >= 0 && $slew_violations == 0} {
+    puts "eco: no hold miss and no slew violation on the extraction of repair round $repair_round"
+    break
   }
   set cells_before {}
   foreach inst [$block getInsts] {
@@ -165,7 +181,7 @@ if {$worst_hold < 0 || $slew_violations > 0} {
     set_dont_use $kit(dont_use)
   }
   connect_supplies
-  report_corners eco_extraction_repair
+  report_corners eco_extraction_repair$suffix
 
   # Legalize the new cells alone
   set locked {}
@@ -205,16 +221,20 @@ if {$worst_hold < 0 || $slew_violations > 0} {
     incr touched
   }
   puts "eco: $touched nets to route again after the repairs on the extraction"
-  global_route -end_incremental -congestion_report_file $reports_dir/eco_hold_congestion.rpt
+  global_route -end_incremental -congestion_report_file $reports_dir/eco_hold${suffix}_congestion.rpt
   set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
-  set drc_report $reports_dir/eco_hold_drc.rpt
+  set drc_report $reports_dir/eco_hold${suffix}_drc.rpt
   set route_log [route_in_detail $drc_report 1]
   lassign [count_violations $drc_report $route_log] violations violating_nets
   puts "eco: $violations violations after routing the repairs on the extraction"
   if {$violations > $max_cleanup_violations} {
     stop "the detailed router left $violations violations after the repairs on the extraction, see $drc_report"
   }
-  lassign [run_cleanup_rounds $violations $drc_report hold_] violations drc_report
+  lassign [run_cleanup_rounds $violations $drc_report hold${suffix}_] violations drc_report
+  if {$repair_round >= $max_repair_rounds} {
+    puts "eco: the last of $max_repair_rounds repair rounds on the extraction has run"
+    break
+  }
 }
 
 # Check antennas
