@@ -6,17 +6,21 @@ and sends the copies again after a NACK or a time-out, in order per
 destination. It is built in ASAP7 at 800 MHz as four identical hardened slices
 (`rte_slice`) under one top (`rte_top`), with 14 SRAMs.
 
-![Routed top level after its ECO, top back end 12](runs/images/top_route_12.png)
+![Routed top level after its ECO, top back end 15](runs/images/top_route_15.png)
 
-The design is **not signed off**. The last layout of both levels is that of
-the RTL of commit 6a33b55, built by one `make signoff` from an empty build
-folder (slice back end 16, top back end 14). The RTL has changed since (see
-*RTL freeze*), and neither level has been through the back end on it.
+The design is **not signed off**: the slice is, the top is open on one pin.
+The last layout of both levels is that of the RTL of commit 23377a3, built
+from an empty build folder at commit ba13942 (slice back end 17, top back
+end 15).
 
 | Level | Last layout | Sign-off |
 |---|---|---|
-| `rte_slice` | slice back end 16 | **SIGNOFF PASS**, 28 checks passed: setup +29.7 ps at SS, hold +9.1 ps, 28.8 mW |
-| `rte_top` | top back end 14 | SIGNOFF FAIL, 28 checks passed: setup +51.4 ps at SS, hold +10.0 ps, 148.2 mW; failed on 2 pins over the 320 ps slew limit (346.6 and 329.0 ps at SS) |
+| `rte_slice` | slice back end 17 | **SIGNOFF PASS**, 28 checks passed: setup +12.8 ps at SS, hold +6.3 ps, 28.7 mW |
+| `rte_top` | top back end 15 | SIGNOFF OPEN, 28 checks passed: setup +27.0 ps at SS, hold +4.9 ps, 149.2 mW; open on 1 pin over the 320 ps slew limit (357.3 ps at SS), on the pending list |
+
+The flow of commit a4e1f17 and later repeats the ECO's repairs on the
+routed extraction until it is clean; it has not yet been through a full
+sign-off of the top.
 
 No release has been made and `v1.0` is not tagged. The figures of every
 sign-off run are in `runs/signoff.csv`.
@@ -54,8 +58,7 @@ The slice core follows from the third slice back-end run, whose cells grew
 145.152 x 146.88 um core to 52.6%. The top outline follows from the slice
 outline by the floorplan script's rules (10.368 and 10.8 um channels, a
 101.52 um band, a 93.744 um keep-out of 7.03%). The routed slice fills its
-core to 54.4% with taps and SRAMs (slice back end 16). On the RTL of
-commit 6dc6615, the floorplan check projects 54.0% from global placement.
+core to 53.9% with taps and SRAMs (slice back end 17).
 
 ## Known defects
 
@@ -96,15 +99,22 @@ These are open:
   the view than on the slice. The top SDC applies its 5% to the views, and
   the slice drives each output from a buffer at its pin (slice back end
   11); flat timing remains the check of the rest.
-- **Global route is optimistic on the fitted RC.** The slice's global route
-  reads 7.8 ps more slack than extraction on the mean of the 1,000 worst
-  endpoints, and 81.8% lie within 25 ps against 90% (slice back end 16). In
-  slice back end 7 nearly all misses were on the reset bound, where OpenRCX
-  reads the resistance between a driver and each load on nets of 20 loads
-  and more 1.27 times the estimate. Holding nets to 32 loads gave 98.4%
-  within 25 ps in slice back end 8, but adds about 100 um2 of buffers,
-  which would take the routed slice over the 54% target, so the limit has
-  not landed.
+- **Global route is optimistic at the top.** The top's global route reads
+  7.6 ps more slack than extraction on the mean of the 1,000 worst
+  endpoints, and 80.9% lie within 25 ps against 90% (top back end 15); the
+  long crossings down the channels are the likely cause, and no fit has
+  been tried at the top. The slice passes (95.0%, slice back end 17).
+- **The top's ECO leaves one pin over the slew limit.** In top back end 15
+  the route of the ECO's last buffers lengthened another net, whose far
+  load reads 357.3 ps at SS against 320 ps; it stands on the pending list.
+  The flow now repeats the repair until the extraction is clean.
+- **Mutant survivors.** Three mutants of the slice and four of the top
+  survive every test; the end of each level's sign-off configuration gives
+  each one's argument or states that it has none. Two of the slice's are
+  argued not to change any output and one to change only cycles that the
+  specification leaves free, none of them proved; at the top, the ones in
+  `rte_merge` line 91, `slc_timer` line 221 and the `park_room` flags have
+  no test and no complete argument.
 
 ## Targets and results
 
@@ -112,19 +122,19 @@ These are open:
 |---|---|---|---|
 | Slice setup slack at SS | not negative at sign-off | +12.8 ps at sign-off in every mode, the reset bound included | slice back end 17 |
 | Slice hold slack | not negative at SS and FF | +6.3 ps at sign-off | slice back end 17 |
-| Top setup slack at SS | not negative at sign-off | +51.4 ps at sign-off on the repaired, routed top; +38.3 ps extracted before its ECO | top back end 14 |
-| Top hold slack | not negative at SS and FF | +10.0 ps at sign-off | top back end 14 |
-| Slice and top global route | no overflow | 0 and 0 | slice back end 16, top back end 14 |
-| Detailed route | no violation | slice 0 after five passes and after its ECO; top 1 after eight passes, 1 after the ECO's route of every net and 0 after one cleanup round | slice back end 16, top back end 14 |
+| Top setup slack at SS | not negative at sign-off | +27.0 ps at sign-off on the repaired, routed top | top back end 15 |
+| Top hold slack | not negative at SS and FF | +4.9 ps at sign-off | top back end 15 |
+| Slice and top global route | no overflow | 0 and 0 | slice back end 17, top back end 15 |
+| Detailed route | no violation | slice 1 after seven passes and 0 after its ECO; top 6 after eight passes and 0 after the ECO's route of every net | slice back end 17, top back end 15 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed | slice back end 17 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 passed; failed: electrical (2 slew pins) | top back end 14 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 passed; open: electrical (1 slew pin, on the pending list) | top back end 15 |
 | New descriptor, `sch_` to `pe_`, empty queue | at most 9 cycles | 4 cycles by design; the bench checks the bound on every watched descriptor and saw no miss | bench runs of the sign-off runs |
 | After a NACK, nothing of its context enters the egress queue later than | 6 cycles | 3 cycles by design; the reference model checks the bound on every NACK and saw no miss | bench runs of the sign-off runs |
 | Spread throughput | at least 744 descriptors per 1,000 cycles | 760 on every port, 0 replayed | bench run `workload` at commit 28d8699 |
 | Bursts to one slice | at least 744 descriptors per 1,000 cycles | 227 to 242 on `ret_`, over 10,000 replayed; a miss (see *Known defects*) | bench run `burst_slice`, seeds 1 to 4, at commit 28d8699 |
 | One destination | at least 500 descriptors per 1,000 cycles | 714 on every port, 0 replayed | bench run `single` at commit 28d8699 |
 | Coverage | 90% of lines and of branches | slice 99.40% and 99.41%, top 99.26% and 99.07% | slice back end 10; top sign-off at commit 84a8f10 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30 and 20 of 20; top 28 of 30 and 20 of 20 | `signoff run --only design,bench,mutants` at commit 2aa0f9d |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30 and 19 of 20; top 27 of 30 and 18 of 20 | slice back end 17 (bench of ba13942), top back end 15 (bench of b8de790) |
 | Slice cells | about 24,000 | 50,802 synthesized, 48,433 placed, 51,019 routed | slice back end 10 |
 | Top's own cells | about 16,000 | 44,995 synthesized, 44,154 placed, 47,941 at global route; 49,152 in the last routed top | top back end 7; top back end 4 |
 | Placed cells, four slices and the top | about 112,000 | 237,886 (4 x 48,433 + 44,154) | slice back end 10, top back end 7 |
@@ -133,9 +143,9 @@ These are open:
 | Channels between slices | at most 12 um | 10.368 and 10.8 um | top back end 3 |
 | Monitor keep-out | about 7% of the top outline | 7.03% | top back end 3 |
 | Scan shift through every chain | every chain passes | slice 10 of 10 and top 50 of 50 through the slices, on the final netlists | `make scan-shift-slice`, `make scan-shift-top` (slice back end 16, top back end 14) |
-| Clock slew | at most 60 ps | slice 46.5 ps; top 42.7 ps at TT, 0 of 8,627 register pins over | slice back end 14 (release bars), top back end 14 |
-| Static IR drop | slice 1.0%, top 1.5%, both 2.5% | slice 0.51% (VDD) and 0.26% (VSS); top 1.15% (VDD) and 1.20% (VSS); both 1.66% (VDD) and 1.46% (VSS); estimates, since the SRAMs' power rests on their typical views and each slice's power on its Liberty view | slice back end 14 (release bars), top back end 14 |
-| Pre-route to extracted slack | within 25 ps on 90% of 1,000 endpoints | slice 81.8% (global route 7.8 ps optimistic), top 79.8% (7.0 ps optimistic) | slice back end 16, top back end 14 |
+| Clock slew | at most 60 ps | slice 43.1 ps; top 49.3 ps at TT, 0 of 8,645 pins over | slice back end 17, top back end 15 |
+| Static IR drop | slice 1.0%, top 1.5%, both 2.5% | slice 0.74% (VDD) and 0.26% (VSS); top 1.15% (VDD) and 1.20% (VSS); estimates, since the SRAMs' power rests on their typical views and each slice's power on its Liberty view; the sum of both has not been judged on this layout | slice back end 17, top back end 15 |
+| Pre-route to extracted slack | within 25 ps on 90% of 1,000 endpoints | slice 95.0% (global route 2.0 ps pessimistic on the mean), top 80.9% (7.6 ps optimistic), on the flow's extractions | slice back end 17, top back end 15 |
 | Flat timing across the hierarchy | no negative slack; views within 25 ps of it | setup +29.7 ps and hold +4.6 ps at SS, hold +3.6 ps at FF; the views read setup 21.8 ps better and hold 13.4 ps better at SS | `scripts/flat_timing.sh`, top back end 14 on slice back end 16 |
 
 The throughput figures are measured as the specification's *Throughput*
@@ -143,13 +153,12 @@ section states: at the wire rate with one ACK per descriptor, over ten
 time-outs (28,000 cycles at the reset values) after 3,000 of warm-up, the
 slowest port giving the figure, and a replay failing the run.
 Figures before detailed routing are estimates, and so is every figure on a
-path through an SRAM, whose view is typical only. Slice back end 16 and top
-back end 14 ran on the RTL of commit 6a33b55; the coverage and mutant
-figures come from earlier RTL as their runs name. The bench figures come
-from the sign-off runs' bench check. The two mutants that survive at the
-slice and the two at the top are described at the end of each level's
-sign-off configuration. None changes what the ports show, by arguments that
-have not been proved. The runs table is in [runs/index.rst](runs/index.rst).
+path through an SRAM, whose view is typical only. Slice back end 17 and top
+back end 15 ran on the RTL of commit 23377a3; figures whose run names an
+earlier back end come from earlier RTL. The slice's sign-off ran the bench
+of commit ba13942, whose throughput windows were shorter than one time-out;
+the throughput rows give the bench of commit 28d8699 and later. The runs
+table is in [runs/index.rst](runs/index.rst).
 
 ## Using the repository
 
