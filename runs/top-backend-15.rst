@@ -110,8 +110,22 @@ logic. Its survivors are those described at the end of
     note: survivor 28 (all): rtl/slice/slc_record.sv:111: 'hold_count == 2'd1 && hold_pop' stuck at 1, in the logic of u_slice0.u_record.hold_ctx
     note: survivor 91 (control): rtl/slice/slc_timer.sv:221: u_slice3.u_ctx.put_off_valid stuck at 1 as the condition of 'put_off_valid ? park_two_free : park_free', in the logic of u_slice3.u_timer.park_offer
 
-``four_state`` (38 s) and ``scan_shift_slice`` (102 s) passed; the
-project's other checks were still running when this record was written.
+``four_state`` (38 s), ``scan_shift_slice`` (102 s), ``scan_shift_top``
+(569 s, 50 chains), ``correlation_slice`` (95.0%), ``slvt_slice``,
+``slvt_top``, ``floorplan_slice`` and ``floorplan_top`` passed.
+``correlation_top`` read 80.9% (open on the pending list). ``flat_timing``
+failed (1,264 s) on hold, which no pending row named then::
+
+    flat_timing: clock clk setup 12.8 ps hold -0.6 ps     (flat, SS)
+    flat_timing: clock clk setup 27.5 ps hold 15.2 ps     (views, SS)
+    flat_timing: clock clk setup 234.0 ps hold -0.2 ps    (flat, FF)
+    flat_timing: clock clk setup 241.0 ps hold 4.9 ps     (views, FF)
+
+At SS the path runs from the ``an_code[1]`` input to
+``u_ackdisp.port_code[1]_reg``, at FF from ``u_slice2/u_ack.ret_ctx[1]_reg``
+to ``retire_ctx[17]_reg``; the top's hold repair reads the slice's views,
+and the flat netlist reads these paths 5 to 16 ps worse. The miss now
+stands on the pending list as ``flat_timing``.
 
 Stage times
 -----------
