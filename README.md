@@ -108,6 +108,12 @@ These are open:
   the route of the ECO's last buffers lengthened another net, whose far
   load reads 357.3 ps at SS against 320 ps; it stands on the pending list.
   The flow now repeats the repair until the extraction is clean.
+- **Flat timing misses hold at the top by under 1 ps.** Across the
+  hierarchy, hold reads -0.6 ps at SS (the `an_code[1]` input to
+  `u_ackdisp.port_code[1]_reg`) and -0.2 ps at FF (a slice's `ret_ctx`
+  output to `retire_ctx[17]_reg`) in top back end 15, while the top's
+  timing on the slice's views reads +15.2 and +4.9 ps. The top's hold
+  repair reads the views and keeps no margin for the difference.
 - **Mutant survivors.** Three mutants of the slice and four of the top
   survive every test; the end of each level's sign-off configuration gives
   each one's argument or states that it has none. Two of the slice's are
@@ -142,11 +148,11 @@ These are open:
 | Slice utilization, routed | 54% | 53.9% of the 143 x 145 um core | slice back end 17 |
 | Channels between slices | at most 12 um | 10.368 and 10.8 um | top back end 3 |
 | Monitor keep-out | about 7% of the top outline | 7.03% | top back end 3 |
-| Scan shift through every chain | every chain passes | slice 10 of 10 and top 50 of 50 through the slices, on the final netlists | `make scan-shift-slice`, `make scan-shift-top` (slice back end 16, top back end 14) |
+| Scan shift through every chain | every chain passes | slice 10 of 10 and top 50 of 50 through the slices, on the final netlists | `make scan-shift-slice`, `make scan-shift-top` (slice back end 17, top back end 15) |
 | Clock slew | at most 60 ps | slice 43.1 ps; top 49.3 ps at TT, 0 of 8,645 pins over | slice back end 17, top back end 15 |
 | Static IR drop | slice 1.0%, top 1.5%, both 2.5% | slice 0.74% (VDD) and 0.26% (VSS); top 1.15% (VDD) and 1.20% (VSS); estimates, since the SRAMs' power rests on their typical views and each slice's power on its Liberty view; the sum of both has not been judged on this layout | slice back end 17, top back end 15 |
 | Pre-route to extracted slack | within 25 ps on 90% of 1,000 endpoints | slice 95.0% (global route 2.0 ps pessimistic on the mean), top 80.9% (7.6 ps optimistic), on the flow's extractions | slice back end 17, top back end 15 |
-| Flat timing across the hierarchy | no negative slack; views within 25 ps of it | setup +29.7 ps and hold +4.6 ps at SS, hold +3.6 ps at FF; the views read setup 21.8 ps better and hold 13.4 ps better at SS | `scripts/flat_timing.sh`, top back end 14 on slice back end 16 |
+| Flat timing across the hierarchy | no negative slack; views within 25 ps of it | setup +12.8 ps and hold -0.6 ps at SS, hold -0.2 ps at FF, a miss on the pending list; the views read setup 14.7 ps better and hold 15.8 ps better at SS | `scripts/flat_timing.sh`, top back end 15 on slice back end 17 |
 
 The throughput figures are measured as the specification's *Throughput*
 section states: at the wire rate with one ACK per descriptor, over ten
