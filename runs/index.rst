@@ -384,6 +384,16 @@ overflow and DRC are blank until the stage that measures them has run.
      - 0 router violations after the ECO; 1 slew violation (357.3 ps at SS)
      - 7,600.4 um2 of cells; 149.2 mW
 
+   * - :doc:`top-backend-16`
+     - top
+     - ECO second stage again with repeated repair rounds, in a copy of the build; SIGNOFF FAIL (28 passed; levels: no slice sign-off in that folder)
+     - +27.5 (sign-off)
+     - 0
+     - +4.9 (FF, sign-off)
+     - 0
+     - 0 router violations; 0 slew violations
+     - 7,600.5 um2 of cells; 149.2 mW
+
 .. toctree::
    :hidden:
 
@@ -421,3 +431,4 @@ overflow and DRC are blank until the stage that measures them has run.
    top-backend-14
    slice-backend-17
    top-backend-15
+   top-backend-16

@@ -19,8 +19,12 @@ end 15).
 | `rte_top` | top back end 15 | SIGNOFF OPEN, 28 checks passed: setup +27.0 ps at SS, hold +4.9 ps, 149.2 mW; open on 1 pin over the 320 ps slew limit (357.3 ps at SS), on the pending list |
 
 The flow of commit a4e1f17 and later repeats the ECO's repairs on the
-routed extraction until it is clean; it has not yet been through a full
-sign-off of the top.
+routed extraction until it is clean. Rerun in a copy of that build folder
+(top back end 16), it left no pin over the slew limit, and the top's
+sign-off there passed 28 checks and failed only `levels`, since that folder
+held no sign-off run of the slice (whose files were byte for byte those of
+slice back end 17). A `make signoff` from an empty build folder has not run
+on it.
 
 No release has been made and `v1.0` is not tagged. The figures of every
 sign-off run are in `runs/signoff.csv`.
@@ -104,10 +108,11 @@ These are open:
   endpoints, and 80.9% lie within 25 ps against 90% (top back end 15); the
   long crossings down the channels are the likely cause, and no fit has
   been tried at the top. The slice passes (95.0%, slice back end 17).
-- **The top's ECO leaves one pin over the slew limit.** In top back end 15
-  the route of the ECO's last buffers lengthened another net, whose far
-  load reads 357.3 ps at SS against 320 ps; it stands on the pending list.
-  The flow now repeats the repair until the extraction is clean.
+- **The top's last signed-off layout has one pin over the slew limit.** In
+  top back end 15 the route of the ECO's last buffers lengthened another
+  net, whose far load reads 357.3 ps at SS against 320 ps. The flow now
+  repeats the repair until the extraction is clean, which left no pin over
+  in top back end 16.
 - **Flat timing misses hold at the top by under 1 ps.** Across the
   hierarchy, hold reads -0.6 ps at SS (the `an_code[1]` input to
   `u_ackdisp.port_code[1]_reg`) and -0.2 ps at FF (a slice's `ret_ctx`
