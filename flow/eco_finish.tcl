@@ -94,7 +94,8 @@ proc worst_hold_ps {} {
 # Repair rounds on the extraction of the routed database
 #
 # Each round extracts the routed database in a session of its own, and
-# ends when the extraction shows no hold miss and no pin over the slew
+# ends when the extraction shows hold at or above the level's floor
+# (eco_hold_floor_ps in its settings, else 0) and no pin over the slew
 # limit. The route of one round's repairs can lengthen other nets: in top
 # back end 15 the route of the 7 nets that the first round buffered moved
 # net3774, whose wire capacitance rose from 24.9 to 34.3 fF, and its far
@@ -102,6 +103,9 @@ proc worst_hold_ps {} {
 # extraction. A round whose extraction is clean ends the loop, and after
 # the last round the extraction goes to sign-off as it is.
 set max_repair_rounds 3
+if {![info exists eco_hold_floor_ps]} {
+  set eco_hold_floor_ps 0
+}
 proc placed_state {inst} {
   return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
@@ -147,8 +151,8 @@ for {set repair_round 1} {1} {incr repair_round} {
   tee -variable text -quiet {report_check_types -max_slew -violators}
   set slew_violations [regexp -all -line {VIOLATED} $text]
   puts "eco: $slew_violations pins over the slew limit of $slew_limit_ps ps on the extraction of the routed database"
-  if {$worst_hold >= 0 && $slew_violations == 0} {
-    puts "eco: no hold miss and no slew violation on the extraction of repair round $repair_round"
+  if {$worst_hold >= $eco_hold_floor_ps && $slew_violations == 0} {
+    puts "eco: hold at or above the floor of $eco_hold_floor_ps ps and no slew violation on the extraction of repair round $repair_round"
     break
   }
   set cells_before {}
@@ -174,7 +178,7 @@ for {set repair_round 1} {1} {incr repair_round} {
       lappend other_buffers $cell
     }
   }
-  if {$worst_hold < 0} {
+  if {$worst_hold < $eco_hold_floor_ps} {
     set_dont_use $other_buffers
     repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations -max_buffer_percent 20
     unset_dont_use $other_buffers

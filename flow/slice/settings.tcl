@@ -50,6 +50,15 @@ set routing_layer_adjustments {M2 0.65 M3 0.5 M4 0.2 M5 0.15 M6 0.15}
 # target a little above the cells' own share spreads them over the core.
 set place_density 0.52
 
+# Hold that the slice keeps on its final extraction, in ps
+#
+# Flat timing of top back end 15 read hold inside slice 2 at FF 0.2 ps
+# short, from u_ack.ret_ctx[1]_reg to retire_ctx[17]_reg, where slice back
+# end 17 alone read no worse than +5.7 ps; flat timing reads hold inside a
+# block a few ps worse than the block alone. So the ECO's repair rounds
+# continue until the slice's worst hold reaches this floor, not 0.
+set eco_hold_floor_ps 8
+
 # Scan chains of each clock, on ports scan_in[k] and scan_out[k]
 set scan_chains {clk {0 1 2 3 4 5 6 7 8 9}}
 set scan_chain_limit 1100
