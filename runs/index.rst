@@ -394,6 +394,26 @@ overflow and DRC are blank until the stage that measures them has run.
      - 0 router violations; 0 slew violations
      - 7,600.5 um2 of cells; 149.2 mW
 
+   * - :doc:`slice-backend-18`
+     - slice
+     - empty build at e8844df (RTL of 23377a3) on a new machine; the ECO's repair rounds hold 8 ps of hold; SIGNOFF PASS (28 passed)
+     - +12.6 (sign-off)
+     - 0
+     - +10.0 (FF, sign-off)
+     - 0
+     - 0 router violations, 0 slew violations
+     - 49,775 cells routed, 53.9% of the core; 7,629.0 um2 of cells; 28.8 mW
+
+   * - :doc:`top-backend-17`
+     - top
+     - the same build, on slice back end 18; ECO with two repair rounds; not signed off yet; flat timing fails hold by 2.9 ps at SS
+     - +21.7 (extracted, after the ECO)
+     - 0
+     - +8.1 (FF, extracted)
+     - 0
+     - 0 router violations, 0 slew violations
+     - 49,386 cells, 78.6% of the core with the slices; correlation 98.5%
+
 .. toctree::
    :hidden:
 
@@ -432,3 +452,5 @@ overflow and DRC are blank until the stage that measures them has run.
    slice-backend-17
    top-backend-15
    top-backend-16
+   slice-backend-18
+   top-backend-17

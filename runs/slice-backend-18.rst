@@ -59,9 +59,21 @@ Sign-off
 ``scripts/signoff.sh slice`` ran ``signoff run signoff/rte_slice.toml -j 4
 --record`` beside the top's back end. Its first run was killed by the
 kernel's out-of-memory killer after 7,503 s, with 9 checks passed, when a
-formal run of 15 GB started beside the top's detailed route (21 GB); it ran
-again from 00:38 beside the top's ECO. At the time of this record that run
-had passed 18 of its checks, none failed, and was still running.
+formal run of 15 GB started beside the top's detailed route (21 GB). It ran
+again from 00:38 beside the top's ECO and passed in 9,133 s::
+
+    SIGNOFF PASS rte_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: bench_spread_desc_per_kcycle=760 bench_single_desc_per_kcycle=714 synth_cells=49349
+      die_area_um2=21698 core_area_um2=20756 cell_area_um2=7629 wire_length_um=3.6056e+05
+      power_mw=28.842 period_ns=1.25 setup_slack_ns=0.012636 hold_slack_ns=0.010019
+
+Sign-off read hold +10.0 ps, against +6.3 ps in slice back end 17, and
+setup +12.6 ps, against +12.8 ps. The mutants check drew the same 30
+mutants as before and caught 28, and 19 of 20 in control logic; its three
+survivors are those of slice back end 17, described at the end of
+``signoff/rte_slice.toml``. The bench's runs took 61 s in all, over the
+40 s that the design file names. The project's own checks of the slice
+read SLVT 10.6% on the final netlist and correlation 95.0% (both pass).
 
 Stage times
 -----------
