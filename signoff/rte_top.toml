@@ -532,10 +532,11 @@ names = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", 
 reason = "the register block's widest register holds 16 bits, so write data above bit 15 is not stored, and the slave answers SEQ and NONSEQ transfers alike, so only htrans[1] is decoded"
 
 # Mutant survivors
-# The scenarios one_bank_full.scn and expiry_behind_five_acks_slice1.scn
-# catch the first two mutants below. The other five survive every test: one
-# cannot change any output, one changes only cycles that the specification
-# leaves free, and three have no test and no complete argument.
+# The scenarios one_bank_full.scn, expiry_behind_five_acks_slice1.scn,
+# expiry_behind_duplicate_ack_last_slot.scn and
+# expiry_behind_duplicate_ack_no_room.scn catch the first four mutants below.
+# The other three survive every test: two cannot change any output, and one
+# changes only cycles that the specification leaves free.
 #
 # rtl/slice/slc_bank.sv line 110, in u_slice0, bank 1 taken as fresh whenever
 # its low candidate is not. one_bank_full.scn fills bank 0 with context 0 and
@@ -546,6 +547,27 @@ reason = "the register block's widest register holds 16 bits, so write data abov
 # rtl/slice/slc_timer.sv line 226, in u_slice1, the re-arm of a waiting expiry
 # lost. expiry_behind_five_acks_slice1.scn runs the five waiting expiries on
 # slice 1, and context 41 then does not time out by cycle 420.
+#
+# rtl/slice/slc_timer.sv line 221, in u_slice3, a waiting expiry parked only
+# when two park slots are free. expiry_behind_duplicate_ack_last_slot.scn
+# parks the expiries of contexts 7, 11 and 15 of slice 3 behind a retire walk
+# stopped on the stalled ret_ port and behind queued ACKs, and offers the
+# expiry of context 19 while its duplicate ACK is still in the context
+# pipeline. Under the mutant that expiry is armed again for one tick instead
+# of taking the fourth slot, so it comes at the next tick. PSN 2 of context
+# 19, offered at the time-out bound, then leaves as new, and 13 descriptors
+# instead of 12 have been sent by cycle 440.
+#
+# In u_slice3's timer, bit 1 of the four-bit AND that keeps the other slots'
+# park_room flags when an expiry is parked (park_room & ~(1 << park_slot))
+# inverted. An expiry parked in slot 1 is then flagged like a flush put off
+# for retire room, and a park in any other slot inverts the flag of slot 1.
+# expiry_behind_duplicate_ack_no_room.scn parks three expiries of slice 3,
+# the third, of context 15, in slot 1 behind its duplicate ACK. Once that ACK
+# has been dropped and the ACK of context 11 has taken the retire walker's
+# last room, the mutant holds the expiry until ret_ready rises. PSN 2 of
+# context 15, offered at the time-out bound, then leaves as new, and 12
+# descriptors instead of 11 have been sent by cycle 440.
 #
 # rtl/slice/slc_record.sv line 111, in u_slice0, an arriving record written
 # into slot 0 of the record buffer even when slot 0 keeps its record. The
@@ -561,20 +583,14 @@ reason = "the register block's widest register holds 16 bits, so write data abov
 #
 # rtl/top/rte_merge.sv line 91, in slice 2's replay buffer, the context
 # compare of the second position inverted in the search for heads of the
-# context whose clear request waits. While the request comes from the end of
-# a walk, every buffered head belongs to that walk, and the intact compare of
-# the first position gives the same answer. A slice also requests a clear when
-# it drops a stale NACK of a context that is not replaying. If two or more
-# heads of another context's walk wait in the buffer meanwhile, the mutant
-# holds that clear until they leave, and a new descriptor of the context that
-# arrives then is held back and leaves with pe_replay high. No scenario sets
-# this up yet.
-#
-# rtl/slice/slc_timer.sv line 221, in u_slice3, a waiting expiry parked only
-# when two park slots are free. With one slot left, the expiry is armed again
-# for one tick instead, and the contexts above it are still offered. Its own
-# expiry can then come up to one tick later than from the park slot, which
-# can matter only when its ACK brings no progress. No scenario sets this up.
-#
-# In u_slice3's timer, bit 1 of a four-bit AND in the logic of the park_room
-# flags inverted. The mutant names no line of the RTL and is not analysed.
+# context whose clear request waits. The search is read only while a request
+# of slice 2 waits in rte_blocked (request_valid or waiting). Every request
+# comes from the slice's replay walker and names the walked context, also
+# after a dropped NACK, which only makes its context pending. A walk starts
+# only once every replay credit of the last walk is back, so no head of
+# another context is left in the top, and no walk starts between a request
+# and its marker, which the top sends after the decision that ends the wait.
+# While a request waits, every buffered head of the slice therefore belongs
+# to the requested context. The buffer fills from position 0, so position 1
+# holds a head only when position 0 does, and the intact compare of position
+# 0 then gives the same answer.
