@@ -593,4 +593,5 @@ reason = "the register block's widest register holds 16 bits, so write data abov
 # While a request waits, every buffered head of the slice therefore belongs
 # to the requested context. The buffer fills from position 0, so position 1
 # holds a head only when position 0 does, and the intact compare of position
-# 0 then gives the same answer.
+# 0 then gives the same answer. The argument is reasoned from the RTL and is
+# not proved.
