@@ -83,3 +83,37 @@ flat-timing-bad-input: $(KIT)
 	grep -q '^FAIL flat_timing: negative setup slack' $(CHECKS)/flat_timing_case.log
 	grep -q "^FAIL flat_timing: cannot read '' for read_liberty$$" $(CHECKS)/flat_timing_case.log
 	@echo "PASS flat-timing-bad-input: missing SPEF, the unconstrained output, negative slack and the unread view each failed"
+
+# Formal proofs behind the slice's mutant survivors. Each mutant is a patch
+# that make applies to a copy of the slice RTL, and every task must end as
+# its .sby file expects: PASS for a proof, FAIL for a variant it must catch.
+FORMAL := $(abspath $(BUILD))/formal
+FORMAL_CHECKS := record_hold bank_grant ack_query
+FORMAL_JOBS ?= 2
+
+.PHONY: formal-slice
+
+formal-slice:
+	@rm -rf $(FORMAL)
+	@mkdir -p $(FORMAL)/mutants
+	@for patch in tests/formal/mutants/*.patch; do \
+	  name=$$(basename $$patch .patch); \
+	  echo "formal-slice: mutant $$name"; \
+	  mkdir -p $(FORMAL)/mutants/$$name/rtl; \
+	  cp -r rtl/slice $(FORMAL)/mutants/$$name/rtl/; \
+	  patch -p1 -s -d $(FORMAL)/mutants/$$name < $$patch || exit 1; \
+	done
+	@for check in $(FORMAL_CHECKS); do \
+	  echo "formal-slice: start $$check"; \
+	  start=$$(date +%s); \
+	  status=0; \
+	  (cd tests/formal && FORMAL_MUTANTS=$(FORMAL)/mutants \
+	    sby -f -j $(FORMAL_JOBS) --prefix $(FORMAL)/$$check $$check.sby) > $(FORMAL)/$$check.log 2>&1 || status=$$?; \
+	  grep -E '\] DONE \(' $(FORMAL)/$$check.log | sed 's|.*/formal/||' || true; \
+	  if [ $$status -ne 0 ]; then \
+	    echo "FAIL formal-slice: $$check, see $(FORMAL)/$$check.log"; \
+	    exit 1; \
+	  fi; \
+	  echo "formal-slice: $$check done in $$(( $$(date +%s) - start )) s"; \
+	done
+	@echo "PASS formal-slice: every proof holds and every wrong variant fails"
