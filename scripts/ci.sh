@@ -105,6 +105,9 @@ step early_top signoff_step "$OUT/early_top.out" signoff/rte_top.toml \
 # Four-state reset behaviour of the top
 step four_state bash scripts/four_state.sh
 
+# Formal proofs behind the slice's mutant survivors, on two cores
+step formal_slice make formal-slice
+
 # Collect the function checks
 wait "$function_job"
 function_passed=0
