@@ -95,40 +95,45 @@ names = ["crd_entries[1]"]
 reason = "slc_bank retires at most one entry a cycle, so the upper bit of the two-bit free-entry credit return is always 0; the port keeps the width of the top's per-slice credit inputs"
 
 # Mutant survivors
-# Three mutants of the slice survive every test on the current RTL. The first
-# two cannot change any output, by the invariants below, which are reasoned
-# from the RTL and not proved. The bench reads only the ports, so neither
-# invariant is asserted. The third changes only a cycle that the specification
-# leaves free.
-#
-# rtl/slice/slc_ack.sv line 321, the context compare of retire job slot 1
-# inverted in the search for NACK and flush walks of the replay candidate. The
-# job slots fill from slot 0 and shift down as jobs end, so slot 1 holds a job
-# only while slot 0 does. The candidate's start counts only through
-# start_ready in slc_ctx, which also needs at most one retire job queued. In
-# every cycle where slot 1 holds a job, two are queued, start_ready is low
-# with or without the mutant, and no output can differ.
+# Three mutants of the slice survive every bench run. make formal-slice checks
+# them with SymbiYosys on patched copies of the RTL (tests/formal/mutants),
+# proves by k-induction from reset, and fails when a proof does not pass or a
+# wrong variant is not caught. It takes about 3.5 minutes on two cores and
+# runs in CI.
 #
 # rtl/slice/slc_record.sv line 108, the record buffer's shift keeping slot 0's
-# descriptor instead of taking slot 1's. The buffer holds two records only
-# when its head record finds no fresh bank candidate. The free vector holds
-# one entry for every record that has taken a free-entry credit and is not yet
-# allocated, because a freed entry is in the vector before its credit leaves
-# the slice. A record at the head of the buffer in cycle t was on its way in
-# cycle t-1. The bank candidates of cycle t are found from the vector of cycle
-# t-1, which held a free entry for that record, and two with a write in cycle
-# t-1, so they include one that the write did not take. Every record is
-# therefore written in its first cycle at the head, the buffer never holds two, and the shifted slot is
-# overwritten or unused.
+# descriptor instead of taking slot 1's, changes nothing that a user reads.
+# tests/formal/record_hold.sby proves the intact and the mutated slc_record
+# equal on write_request, record_found, crd_record and append_valid, on
+# write_desc with a request and on the append fields with append_valid,
+# given a bank grant for every request, appends popped only when offered and
+# the top's REC_QUEUE record credits. Without the grant it finds the lost
+# descriptor. tests/formal/bank_grant.sby proves that grant for slc_record and
+# slc_bank under the top's free-entry credits, returned after any delay: the
+# free vector holds an entry for every credit that the top holds, gets back
+# or has spent on a record not yet written, so the buffer never holds two. It
+# assumes that the retire walker frees only entries that are allocated, which
+# the lists of slc_ctx and slc_link keep but no check proves.
 #
-# rtl/slice/slc_find_first.sv line 28, in bank 0's search from the bottom,
-# entries 238 and 239 found as free from entry 239 alone. The search from the
-# top is a separate tree and still finds entry 238, so no free entry is lost.
-# The bank then allocates another free entry, which the specification leaves
-# to the design. Only when bank 1 is full and bank 0 holds no free entry but
-# 238 and one above 239 do both searches offer the same entry. A second
-# record in the next cycle then waits one cycle for its bank, which delays the
-# append, the record credit and a walker read of that bank by one cycle. The
-# slice then has no free entry, so no latency bound of the specification
-# covers the cycles that move, and no test that the specification supports
-# can tell the two apart.
+# rtl/slice/slc_ack.sv line 321, the compare of retire job slot 1 with the
+# replay candidate inverted, changes nothing either. tests/formal/ack_query.sby
+# proves every register and output of the two slc_ack copies equal, except the
+# candidate's answer while two or three retire jobs are queued, because slot 1
+# holds a job only while slot 0 does. slc_ctx reads that answer only through
+# start_ready, which also needs retire_none or retire_one, so at most one job.
+# The same check catches the slot 0 compare inverted.
+#
+# rtl/slice/slc_find_first.sv line 28, entry 238 hidden from bank 0's search
+# from the bottom while entry 239 is taken, does change outputs.
+# tests/formal/bank_grant.sby shows it: with bank 1 full and bank 0 free only
+# at 238 and one entry above 239, both searches offer that entry, and the
+# second of two back-to-back records waits one cycle for its bank. Its append,
+# its record credit and a walker read of that bank then come one cycle later.
+# The specification lets a record wait one cycle for its bank (Bank and
+# context-table access) and leaves the choice of entry to the design. No port
+# bound covers the moved cycles except the time-out of a first send, which can
+# grow by one cycle within the 8 cycles that its interface bound leaves for
+# other work. A second wait
+# while the buffer holds two would need a record or marker on rec_ in every
+# cycle between the two waits at a full slice, which the top does not send,
+# but no check proves that.
