@@ -133,7 +133,6 @@ reason = "slc_bank retires at most one entry a cycle, so the upper bit of the tw
 # context-table access) and leaves the choice of entry to the design. No port
 # bound covers the moved cycles except the time-out of a first send, which can
 # grow by one cycle within the 8 cycles that its interface bound leaves for
-# other work. A second wait
-# while the buffer holds two would need a record or marker on rec_ in every
-# cycle between the two waits at a full slice, which the top does not send,
-# but no check proves that.
+# other work. A second wait while the buffer holds two would need a record or
+# marker on rec_ in every cycle between the two waits at a full slice, which
+# the top does not send, but no check proves that.
