@@ -571,8 +571,9 @@ reason = "the register block's widest register holds 16 bits, so write data abov
 #
 # rtl/slice/slc_record.sv line 111, in u_slice0, an arriving record written
 # into slot 0 of the record buffer even when slot 0 keeps its record. The
-# buffer never holds two records, by the argument given for the slice's
-# survivor at line 108, so slot 0 never keeps a record when another arrives.
+# buffer never holds two records, which tests/formal/bank_grant.sby proves
+# (make formal-slice) under its assumption that the retire walker frees only
+# allocated entries, so slot 0 never keeps a record when another arrives.
 #
 # rtl/slice/slc_bank.sv line 146, in u_slice1, the retire walker never given
 # the turn after losing a meeting, so the replay walker wins every meeting.

@@ -119,13 +119,18 @@ These are open:
   output to `retire_ctx[17]_reg`) in top back end 15, while the top's
   timing on the slice's views reads +15.2 and +4.9 ps. The top's hold
   repair reads the views and keeps no margin for the difference.
-- **Mutant survivors.** Three mutants of the slice and four of the top
-  survive every test; the end of each level's sign-off configuration gives
-  each one's argument or states that it has none. Two of the slice's are
-  argued not to change any output and one to change only cycles that the
-  specification leaves free, none of them proved; at the top, the ones in
-  `rte_merge` line 91, `slc_timer` line 221 and the `park_room` flags have
-  no test and no complete argument.
+- **Mutant survivors.** Three mutants of the slice and three of the top
+  survive every bench run; the end of each level's sign-off configuration
+  gives each one's argument. Of the slice's, `make formal-slice` proves two
+  (`slc_record` line 108 and `slc_ack` line 321) unable to change any output
+  that a user reads, under assumptions that it states; the third
+  (`slc_find_first` line 28) makes a record wait one cycle for its bank,
+  which the specification allows, and has no test. Of the top's, two change
+  no output: `slc_record` line 111 by the same proof that the record buffer
+  never holds two records, and `rte_merge` line 91 by an argument from the
+  RTL that is not proved; one (`slc_bank` line 146) changes only cycles that
+  the specification leaves free. The proofs assume that the retire walker
+  frees only allocated entries, which no check proves.
 
 ## Targets and results
 
@@ -177,17 +182,18 @@ You need the tools installed on the build machine: Yosys (with `read_slang`),
 OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, the ASAP7 platform
 of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, and the `signoff`
 command, which is the project's sign-off. `make model` also needs the Debian
-package `rumur`.
+package `rumur`, and `make formal-slice` SymbiYosys with Yices and `patch`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: bench, coverage and mutants, the slice flow through global placement, floorplan and scan targets, early sign-off of both levels, four-state simulation |
+| `make ci` | the landing checks: bench, coverage and mutants, the slice flow through global placement, floorplan and scan targets, early sign-off of both levels, four-state simulation, the slice's formal proofs |
 | `make place-slice`, `make place-top` | synthesis, floorplan, power grid and placement of a level |
 | `make backend-slice`, `make backend-top` | clock tree, routing, fill, the ECO on the extraction, GDS and views of a level |
 | `make signoff` | both levels to GDS from a clean build, then `signoff` on each level and the project's own checks; the slice's sign-off runs on `SIGNOFF_JOBS` cores beside the top's back end; each level's figures go to `runs/signoff.csv`, and `SIGNOFF_RELEASE=1` runs `signoff run --release` against that record instead |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, from their routed databases |
 | `make correlation-slice SLICE_RUN=...`, `make correlation-top TOP_RUN=...` | the correlation tables in `runs/correlation/` |
 | `make scan-shift-slice`, `make scan-shift-top`, `make flat-timing` | scan shift simulation of every chain, and flat timing across the hierarchy |
+| `make formal-slice` | the formal proofs behind the slice's mutant survivors (SymbiYosys, about 3 minutes on two cores) |
 | `make model` | the Murphi protocol models |
 
 `make ci` is the test command. Build results go to `build/`, which is never
