@@ -6,25 +6,19 @@ and sends the copies again after a NACK or a time-out, in order per
 destination. It is built in ASAP7 at 800 MHz as four identical hardened slices
 (`rte_slice`) under one top (`rte_top`), with 14 SRAMs.
 
-![Routed top level after its ECO, top back end 15](runs/images/top_route_15.png)
+![Routed top level after its ECO, top back end 17](runs/images/top_route_17.png)
 
-The design is **not signed off**: the slice is, the top is open on one pin.
-The last layout of both levels is that of the RTL of commit 23377a3, built
-from an empty build folder at commit ba13942 (slice back end 17, top back
-end 15).
+The design is **not signed off**: the slice is, the top has not been signed
+off on the current flow. The last layout of both levels is that of the RTL
+of commit 23377a3, built from an empty build folder at commit e8844df
+(slice back end 18, top back end 17). Top back end 15, the last top that
+ran its sign-off, stands on slice back end 17, built at commit ba13942.
 
 | Level | Last layout | Sign-off |
 |---|---|---|
-| `rte_slice` | slice back end 17 | **SIGNOFF PASS**, 28 checks passed: setup +12.8 ps at SS, hold +6.3 ps, 28.7 mW |
-| `rte_top` | top back end 15 | SIGNOFF OPEN, 28 checks passed: setup +27.0 ps at SS, hold +4.9 ps, 149.2 mW; open on 1 pin over the 320 ps slew limit (357.3 ps at SS), on the pending list |
-
-The flow of commit a4e1f17 and later repeats the ECO's repairs on the
-routed extraction until it is clean. Rerun in a copy of that build folder
-(top back end 16), it left no pin over the slew limit, and the top's
-sign-off there passed 28 checks and failed only `levels`, since that folder
-held no sign-off run of the slice (whose files were byte for byte those of
-slice back end 17). A `make signoff` from an empty build folder has not run
-on it.
+| `rte_slice` | slice back end 18 | **SIGNOFF PASS**, 28 checks passed: setup +12.6 ps at SS, hold +10.0 ps, 28.8 mW |
+| `rte_top` | top back end 17 | not run; the flow's final extraction reads setup +21.7 ps at SS, hold +8.1 ps at FF and no pin over the slew limit, and flat timing fails hold by 2.9 ps at SS (see *Known defects*) |
+| `rte_top` | top back end 15 (on slice back end 17) | SIGNOFF OPEN, 28 checks passed: setup +27.0 ps at SS, hold +4.9 ps, 149.2 mW; open on 1 pin over the 320 ps slew limit (357.3 ps at SS); top back ends 16 and 17, on the flow's repeated repair rounds, end with no pin over it |
 
 No release has been made and `v1.0` is not tagged. The figures of every
 sign-off run are in `runs/signoff.csv`.
@@ -62,7 +56,7 @@ The slice core follows from the third slice back-end run, whose cells grew
 145.152 x 146.88 um core to 52.6%. The top outline follows from the slice
 outline by the floorplan script's rules (10.368 and 10.8 um channels, a
 101.52 um band, a 93.744 um keep-out of 7.03%). The routed slice fills its
-core to 53.9% with taps and SRAMs (slice back end 17).
+core to 53.9% with taps and SRAMs (slice back ends 17 and 18).
 
 ## Known defects
 
@@ -103,22 +97,22 @@ These are open:
   the view than on the slice. The top SDC applies its 5% to the views, and
   the slice drives each output from a buffer at its pin (slice back end
   11); flat timing remains the check of the rest.
-- **Global route is optimistic at the top.** The top's global route reads
-  7.6 ps more slack than extraction on the mean of the 1,000 worst
-  endpoints, and 80.9% lie within 25 ps against 90% (top back end 15); the
-  long crossings down the channels are the likely cause, and no fit has
-  been tried at the top. The slice passes (95.0%, slice back end 17).
-- **The top's last signed-off layout has one pin over the slew limit.** In
-  top back end 15 the route of the ECO's last buffers lengthened another
-  net, whose far load reads 357.3 ps at SS against 320 ps. The flow now
-  repeats the repair until the extraction is clean, which left no pin over
-  in top back end 16.
-- **Flat timing misses hold at the top by under 1 ps.** Across the
-  hierarchy, hold reads -0.6 ps at SS (the `an_code[1]` input to
-  `u_ackdisp.port_code[1]_reg`) and -0.2 ps at FF (a slice's `ret_ctx`
-  output to `retire_ctx[17]_reg`) in top back end 15, while the top's
-  timing on the slice's views reads +15.2 and +4.9 ps. The top's hold
-  repair reads the views and keeps no margin for the difference.
+- **Global route was optimistic at the top in top back end 15.** There
+  80.9% of the 1,000 worst setup endpoints lay within 25 ps of extraction
+  against 90%, global route 7.6 ps optimistic on the mean. Top back end 17
+  reads 98.5% and 1.2 ps pessimistic; the two runs have not been compared
+  endpoint by endpoint, so the cause of the change is not known. The slice
+  passes (95.0%, slice back end 18).
+- **Flat timing misses hold at the top's inputs.** Across the hierarchy,
+  hold reads -2.9 ps at SS from the `an_code[1]` input to
+  `u_ackdisp.port_code[1]_reg` (top back end 17 on slice back end 18;
+  -0.6 ps in top back end 15), while the top's timing on the slice's views
+  reads +17.1 ps. The SDC refers the port budgets to the register whose
+  clock arrival lies nearest the mean over the registers; read flat, that
+  mean includes the slices' registers, and the reference register's clock
+  arrives 32 ps earlier at SS (407.2 against 439.6 ps, early), which takes
+  those 32 ps from the hold slack of every input path. The top's flow and
+  sign-off refer the budgets to the top's own registers.
 - **Mutant survivors.** Three mutants of the slice and three of the top
   survive every bench run; the end of each level's sign-off configuration
   gives each one's argument. Of the slice's, `make formal-slice` proves two
@@ -136,13 +130,13 @@ These are open:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slice setup slack at SS | not negative at sign-off | +12.8 ps at sign-off in every mode, the reset bound included | slice back end 17 |
-| Slice hold slack | not negative at SS and FF | +6.3 ps at sign-off | slice back end 17 |
+| Slice setup slack at SS | not negative at sign-off | +12.6 ps at sign-off in every mode, the reset bound included | slice back end 18 |
+| Slice hold slack | not negative at SS and FF | +10.0 ps at sign-off | slice back end 18 |
 | Top setup slack at SS | not negative at sign-off | +27.0 ps at sign-off on the repaired, routed top | top back end 15 |
 | Top hold slack | not negative at SS and FF | +4.9 ps at sign-off | top back end 15 |
 | Slice and top global route | no overflow | 0 and 0 | slice back end 17, top back end 15 |
 | Detailed route | no violation | slice 1 after seven passes and 0 after its ECO; top 6 after eight passes and 0 after the ECO's route of every net | slice back end 17, top back end 15 |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed | slice back end 17 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed | slice back end 18 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 passed; open: electrical (1 slew pin, on the pending list) | top back end 15 |
 | New descriptor, `sch_` to `pe_`, empty queue | at most 9 cycles | 4 cycles by design; the bench checks the bound on every watched descriptor and saw no miss | bench runs of the sign-off runs |
 | After a NACK, nothing of its context enters the egress queue later than | 6 cycles | 3 cycles by design; the reference model checks the bound on every NACK and saw no miss | bench runs of the sign-off runs |
@@ -155,13 +149,13 @@ These are open:
 | Top's own cells | about 16,000 | 44,995 synthesized, 44,154 placed, 47,941 at global route; 49,152 in the last routed top | top back end 7; top back end 4 |
 | Placed cells, four slices and the top | about 112,000 | 237,886 (4 x 48,433 + 44,154) | slice back end 10, top back end 7 |
 | SLVT share | at most 28% | slice 12.6% routed (`scripts/slvt_share.py`), top 14.9% after placement | slice back end 10, top back end 4 |
-| Slice utilization, routed | 54% | 53.9% of the 143 x 145 um core | slice back end 17 |
+| Slice utilization, routed | 54% | 53.9% of the 143 x 145 um core | slice back end 18 |
 | Channels between slices | at most 12 um | 10.368 and 10.8 um | top back end 3 |
 | Monitor keep-out | about 7% of the top outline | 7.03% | top back end 3 |
 | Scan shift through every chain | every chain passes | slice 10 of 10 and top 50 of 50 through the slices, on the final netlists | `make scan-shift-slice`, `make scan-shift-top` (slice back end 17, top back end 15) |
 | Clock slew | at most 60 ps | slice 43.1 ps; top 49.3 ps at TT, 0 of 8,645 pins over | slice back end 17, top back end 15 |
 | Static IR drop | slice 1.0%, top 1.5%, both 2.5% | slice 0.74% (VDD) and 0.26% (VSS); top 1.15% (VDD) and 1.20% (VSS); estimates, since the SRAMs' power rests on their typical views and each slice's power on its Liberty view; the sum of both has not been judged on this layout | slice back end 17, top back end 15 |
-| Pre-route to extracted slack | within 25 ps on 90% of 1,000 endpoints | slice 95.0% (global route 2.0 ps pessimistic on the mean), top 80.9% (7.6 ps optimistic), on the flow's extractions | slice back end 17, top back end 15 |
+| Pre-route to extracted slack | within 25 ps on 90% of 1,000 endpoints | slice 95.0% (global route 2.0 ps pessimistic on the mean), top 98.5% (1.2 ps pessimistic; 80.9% in top back end 15), on the flow's extractions | slice back end 18, top back end 17 |
 | Flat timing across the hierarchy | no negative slack; views within 25 ps of it | setup +12.8 ps and hold -0.6 ps at SS, hold -0.2 ps at FF, a miss on the pending list; the views read setup 14.7 ps better and hold 15.8 ps better at SS | `scripts/flat_timing.sh`, top back end 15 on slice back end 17 |
 
 The throughput figures are measured as the specification's *Throughput*
