@@ -69,6 +69,29 @@ The clock tree's insertion was 286.9 ps at FF and 471.5 ps at SS on the
 mean at the registers. ``scripts/slvt_share.py`` read 13.1% SLVT on the
 final netlist.
 
+Flat timing
+-----------
+
+``make flat-timing CHECK_THREADS=4`` on top back end 17 and slice back end
+18 failed on hold at SS::
+
+    flat_timing: clock clk setup 12.6 ps hold -2.9 ps     (flat, SS)
+    flat_timing: clock clk setup 25.8 ps hold 17.1 ps     (views, SS)
+    flat_timing: clock clk setup 246.4 ps hold 0.7 ps     (flat, FF)
+    flat_timing: clock clk setup 246.0 ps hold 8.1 ps     (views, FF)
+    FAIL flat_timing: negative hold slack, worst -2.9 ps
+
+The SS path runs from the ``an_code[1]`` input to
+``u_ackdisp.port_code[1]_reg``, and its input delay starts at 407.2 ps,
+the early clock arrival of the reference register that ``at_mean_arrival``
+chose; in the views run the reference arrives at 439.6 ps (early) and
+503.2 ps (late), against 407.2 and 471.6 ps flat. Read flat, the mean
+arrival covers the slices' registers too, so the reference moves 32 ps
+earlier and every input path loses 32 ps of hold. At FF the crossing from
+slice 2's ``u_ack.ret_ctx`` registers to the top's ``retire_ctx``
+registers, 0.2 ps short in top back end 15, reads +0.7 ps. The miss stays
+on the pending list as ``flat_timing``.
+
 Stage times
 -----------
 

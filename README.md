@@ -156,7 +156,7 @@ These are open:
 | Clock slew | at most 60 ps | slice 43.1 ps; top 49.3 ps at TT, 0 of 8,645 pins over | slice back end 17, top back end 15 |
 | Static IR drop | slice 1.0%, top 1.5%, both 2.5% | slice 0.74% (VDD) and 0.26% (VSS); top 1.15% (VDD) and 1.20% (VSS); estimates, since the SRAMs' power rests on their typical views and each slice's power on its Liberty view; the sum of both has not been judged on this layout | slice back end 17, top back end 15 |
 | Pre-route to extracted slack | within 25 ps on 90% of 1,000 endpoints | slice 95.0% (global route 2.0 ps pessimistic on the mean), top 98.5% (1.2 ps pessimistic; 80.9% in top back end 15), on the flow's extractions | slice back end 18, top back end 17 |
-| Flat timing across the hierarchy | no negative slack; views within 25 ps of it | setup +12.8 ps and hold -0.6 ps at SS, hold -0.2 ps at FF, a miss on the pending list; the views read setup 14.7 ps better and hold 15.8 ps better at SS | `scripts/flat_timing.sh`, top back end 15 on slice back end 17 |
+| Flat timing across the hierarchy | no negative slack; views within 25 ps of it | setup +12.6 ps and hold -2.9 ps at SS, hold +0.7 ps at FF, a miss on the pending list (see *Known defects*); the views read setup 13.2 ps better and hold 20.0 ps better at SS | `scripts/flat_timing.sh`, top back end 17 on slice back end 18 |
 
 The throughput figures are measured as the specification's *Throughput*
 section states: at the wire rate with one ACK per descriptor, over ten
