@@ -144,7 +144,7 @@ These are open:
 | Bursts to one slice | at least 744 descriptors per 1,000 cycles | 227 to 242 on `ret_`, over 10,000 replayed; a miss (see *Known defects*) | bench run `burst_slice`, seeds 1 to 4, at commit 28d8699 |
 | One destination | at least 500 descriptors per 1,000 cycles | 714 on every port, 0 replayed | bench run `single` at commit 28d8699 |
 | Coverage | 90% of lines and of branches | slice 99.40% and 99.41%, top 99.26% and 99.07% | slice back end 10; top sign-off at commit 84a8f10 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30 and 19 of 20; top 27 of 30 and 18 of 20 | slice back end 17 (bench of ba13942), top back end 15 (bench of b8de790) |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30 and 19 of 20; top 28 of 30 and 19 of 20 | slice back end 18 (bench of e8844df); top: the CI run of commit 36408c4 |
 | Slice cells | about 24,000 | 50,802 synthesized, 48,433 placed, 51,019 routed | slice back end 10 |
 | Top's own cells | about 16,000 | 44,995 synthesized, 44,154 placed, 47,941 at global route; 49,152 in the last routed top | top back end 7; top back end 4 |
 | Placed cells, four slices and the top | about 112,000 | 237,886 (4 x 48,433 + 44,154) | slice back end 10, top back end 7 |
