@@ -36,7 +36,7 @@ TOP_BACKEND_SCRIPTS := flow/common.tcl flow/kit/layer_rc_fit.tcl flow/margins.tc
 
 # Stages
 .PHONY: slice-views floorplan-top pdn-top place-global-top place-top image-top check-keepout-top report-band-top route-trial-top
-.PHONY: cts-top grt-top route-top eco-top finish-top gds-top image-route-top check-power-sources-top backend-top
+.PHONY: cts-top grt-top route-top eco-top port-eco-top finish-top gds-top image-route-top check-power-sources-top backend-top
 
 # Slice abstract and timing views, one session a corner, named as sign-off reads them
 slice-views: $(SLICE_VIEWS)/rte_slice.lef
@@ -167,14 +167,26 @@ $(TOP)/eco.odb: $(TOP)/eco.sum $(TOP)/eco_routed.odb
 	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) SPEF=$(TOP)/route.spef \
 	  $(TIMED) openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/eco_finish.tcl 2>&1 | tee $(TOP)/logs/eco_finish.log
 
+# Top ECO on the repaired database: hold margin on the paths from the clk
+# inputs, which flat timing reads against an earlier reference register
+# (flow/top/port_eco.tcl)
+port-eco-top: $(TOP)/port_eco.odb
+
+$(TOP)/port_eco.sum: $(TOP)/eco.sum FORCE
+	$(call stamp,$(TOP)/eco.sum $(TOP_BACKEND_SCRIPTS) flow/top/port_eco.tcl flow/eco_setup.tcl flow/detailed_route.tcl flow/route_cleanup.tcl $(TOP_SDC_FILES),$(TOP_SDC_FILES) $(TOP_ROUTE_THREADS))
+
+$(TOP)/port_eco.odb: $(TOP)/port_eco.sum $(TOP)/eco.odb
+	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) SPEF=$(TOP)/eco.spef \
+	  $(TIMED) openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/top/port_eco.tcl 2>&1 | tee $(TOP)/logs/port_eco.log
+
 # Top extraction by OpenRCX, timing on it and correlation to the global routes
 finish-top: $(TOP)/final/rte_top.spef
 
-$(TOP)/finish.sum: $(TOP)/eco.sum FORCE
-	$(call stamp,$(TOP)/eco.sum $(TOP_BACKEND_SCRIPTS) flow/finish.tcl flow/kit/fit_layer_rc.py $(TOP_SDC_FILES),$(TOP_SDC_FILES))
+$(TOP)/finish.sum: $(TOP)/port_eco.sum FORCE
+	$(call stamp,$(TOP)/port_eco.sum $(TOP_BACKEND_SCRIPTS) flow/finish.tcl flow/kit/fit_layer_rc.py $(TOP_SDC_FILES),$(TOP_SDC_FILES))
 
-$(TOP)/final/rte_top.spef: $(TOP)/finish.sum $(TOP)/eco.odb
-	$(TOP_ENV) ROUTED_STAGE=eco $(TOP_OPENROAD) flow/finish.tcl 2>&1 | tee $(TOP)/logs/finish.log
+$(TOP)/final/rte_top.spef: $(TOP)/finish.sum $(TOP)/port_eco.odb
+	$(TOP_ENV) ROUTED_STAGE=port_eco $(TOP_OPENROAD) flow/finish.tcl 2>&1 | tee $(TOP)/logs/finish.log
 	$(PYTHON) flow/kit/fit_layer_rc.py --nets $(TOP)/reports/net_rc.csv --kit-rc $(KIT_DIR)/layer_rc.tcl flow/kit/layer_rc_fit.tcl \
 	  --out $(TOP)/reports/layer_rc_fit.txt 2>&1 | tee $(TOP)/logs/layer_rc_fit.log
 
@@ -186,10 +198,10 @@ gds-top: $(TOP)/final/rte_top.gds
 
 SLICE_GDS := $(SLICE)/final/rte_slice.gds
 
-$(TOP)/gds.sum: $(TOP)/eco.sum FORCE
-	$(call stamp,$(TOP)/eco.sum flow/stream.py $(wildcard $(SLICE_GDS)),$(PLATFORM_DIR) $(SLICE_GDS))
+$(TOP)/gds.sum: $(TOP)/port_eco.sum FORCE
+	$(call stamp,$(TOP)/port_eco.sum flow/stream.py $(wildcard $(SLICE_GDS)),$(PLATFORM_DIR) $(SLICE_GDS))
 
-$(TOP)/final/rte_top.gds: $(TOP)/gds.sum $(TOP)/eco.odb
+$(TOP)/final/rte_top.gds: $(TOP)/gds.sum $(TOP)/port_eco.odb
 	@test -s $(SLICE_GDS) || { echo "gds-top: the slice GDS $(SLICE_GDS) is missing, run make gds-slice first"; exit 1; }
 	kit_files() { echo "source $(abspath $(KIT)); puts [concat $$1]" | tclsh; }; \
 	$(TIMED) klayout -zz -r flow/stream.py \
@@ -204,7 +216,7 @@ $(TOP)/final/rte_top.gds: $(TOP)/gds.sum $(TOP)/eco.odb
 # Layout picture of the routed top
 image-route-top: $(TOP)/reports/route.png
 
-$(TOP)/reports/route.png: $(TOP)/eco.odb flow/top/image.py
+$(TOP)/reports/route.png: $(TOP)/port_eco.odb flow/top/image.py
 	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/top/image.py -rd def_file=$(TOP)/final/rte_top.def -rd kit=$(KIT) \
 	  -rd lefs=$(SLICE_VIEWS)/rte_slice.lef -rd out=$@ 2>&1 | tee $(TOP)/logs/image_route.log
 
@@ -226,10 +238,10 @@ top-views: $(TOP_VIEWS)/rte_top.lef
 $(TOP_VIEWS)/views.sum: $(TOP)/finish.sum $(SLICE_VIEWS)/rte_slice.lef FORCE
 	$(call stamp,$(TOP)/finish.sum $(SLICE_VIEW_FILES) flow/common.tcl flow/kit/layer_rc_fit.tcl flow/top/settings.tcl flow/views.tcl $(TOP_SDC_FILES),$(TOP_VIEW_CORNERS))
 
-$(TOP_VIEWS)/rte_top.lef: $(TOP_VIEWS)/views.sum $(TOP)/eco.odb $(TOP)/final/rte_top.spef
+$(TOP_VIEWS)/rte_top.lef: $(TOP_VIEWS)/views.sum $(TOP)/port_eco.odb $(TOP)/final/rte_top.spef
 	@mkdir -p $(TOP)/logs
 	for corner in $(TOP_VIEW_CORNERS); do \
-	  $(TOP_ENV) BUILD_DIR=$(TOP_VIEWS) CORNER=$$corner VIEWS_DIR=$(TOP_VIEWS) DB=$(TOP)/eco.odb SPEF=$(TOP)/final/rte_top.spef \
+	  $(TOP_ENV) BUILD_DIR=$(TOP_VIEWS) CORNER=$$corner VIEWS_DIR=$(TOP_VIEWS) DB=$(TOP)/port_eco.odb SPEF=$(TOP)/final/rte_top.spef \
 	    $(TOP_OPENROAD) flow/views.tcl 2>&1 | tee $(TOP)/logs/views_$$corner.log; \
 	done
 	@for file in $(TOP_VIEW_FILES); do test -s $$file || { echo "missing $$file"; exit 1; }; done
@@ -263,8 +275,8 @@ $(error handoff: the routed slice $(SLICE)/eco.odb is missing. Build it with mak
 endif
 endif
 ifneq ($(filter handoff handoff-top,$(MAKECMDGOALS)),)
-ifeq ($(wildcard $(TOP)/eco.odb),)
-$(error handoff-top: the routed top $(TOP)/eco.odb is missing. Build it with make backend-top and sign it off first)
+ifeq ($(wildcard $(TOP)/port_eco.odb),)
+$(error handoff-top: the routed top $(TOP)/port_eco.odb is missing. Build it with make backend-top and sign it off first)
 endif
 endif
 
@@ -314,7 +326,7 @@ $(HANDOFF_TOP)/rte_top.lef: $(TOP_VIEWS)/rte_top.lef FORCE
 $(HANDOFF_TOP)/rte_top_%.lib: $(TOP_VIEWS)/rte_top.lef FORCE
 	$(call handoff_link,$(TOP_VIEWS)/rte_top_$*.lib)
 
-$(HANDOFF_TOP)/rte_top.v: $(TOP)/eco.odb FORCE
+$(HANDOFF_TOP)/rte_top.v: $(TOP)/port_eco.odb FORCE
 	$(call handoff_link,$(TOP)/final/rte_top.v)
 
 $(HANDOFF_TOP)/rte_top_%.spef: $(TOP)/final/rte_top.spef FORCE
