@@ -49,7 +49,8 @@ foreach corner [lsort -unique [concat $kit(setup_corners) $kit(hold_corners)]] {
 # (a register's data pin under clk and under a set_max_delay from a port), so
 # each side keeps an endpoint's worst slack. After a repair stage the
 # comparison takes the extracted slack from before the repair, which changed
-# the worst paths.
+# the worst paths: the repair on the extracted routes and, at the top, the
+# hold margin on the clk inputs' paths that follows it.
 proc read_worst_slacks {path} {
   set slacks {}
   set handle [open $path]
@@ -68,7 +69,7 @@ proc read_worst_slacks {path} {
 set estimated [read_worst_slacks $reports_dir/grt_endpoints.tsv]
 set extracted {}
 set extracted_endpoints $reports_dir/rcx_endpoints.tsv
-if {$routed_stage eq "eco"} {
+if {$routed_stage in {eco port_eco}} {
   set extracted_endpoints $reports_dir/eco_route_endpoints.tsv
 }
 dict for {endpoint slack} [read_worst_slacks $extracted_endpoints] {
