@@ -414,6 +414,16 @@ overflow and DRC are blank until the stage that measures them has run.
      - 0 router violations, 0 slew violations
      - 49,386 cells, 78.6% of the core with the slices; correlation 98.5%
 
+   * - :doc:`top-port-eco-17`
+     - top
+     - top back end 17 with the stage ``port_eco`` (commit 35af3fe): 2 hold buffers on the ``clk`` inputs' paths; SIGNOFF PASS (29 passed); flat timing passes
+     - +25.4 (sign-off)
+     - 0
+     - +8.1 (FF, sign-off)
+     - 0
+     - 0 router violations
+     - top back end 17's cells and 2 hold buffers; 7,572.2 um2 of the top's own cells at sign-off; 149.1 mW
+
 .. toctree::
    :hidden:
 
@@ -454,3 +464,4 @@ overflow and DRC are blank until the stage that measures them has run.
    top-backend-16
    slice-backend-18
    top-backend-17
+   top-port-eco-17

@@ -6,19 +6,19 @@ and sends the copies again after a NACK or a time-out, in order per
 destination. It is built in ASAP7 at 800 MHz as four identical hardened slices
 (`rte_slice`) under one top (`rte_top`), with 14 SRAMs.
 
-![Routed top level after its ECO, top back end 17](runs/images/top_route_17.png)
+![Routed top level after its ECOs, top back end 17](runs/images/top_route_17.png)
 
-The design is **not signed off**: the slice is, the top has not been signed
-off on the current flow. The last layout of both levels is that of the RTL
-of commit 23377a3, built from an empty build folder at commit e8844df
-(slice back end 18, top back end 17). Top back end 15, the last top that
-ran its sign-off, stands on slice back end 17, built at commit ba13942.
+Both levels are signed off (**SIGNOFF PASS**) on the layout of the RTL of
+commit 23377a3: slice back end 18, built from an empty build folder at
+commit e8844df, and top back end 17 on it, with the hold ECO on the
+top's `clk` inputs of commit 35af3fe. The design still has a known
+defect: bursts to one slice fall short of line rate (see *Known defects*),
+and that check stands on the pending list.
 
 | Level | Last layout | Sign-off |
 |---|---|---|
 | `rte_slice` | slice back end 18 | **SIGNOFF PASS**, 28 checks passed: setup +12.6 ps at SS, hold +10.0 ps, 28.8 mW |
-| `rte_top` | top back end 17 | not run; the flow's final extraction reads setup +21.7 ps at SS, hold +8.1 ps at FF and no pin over the slew limit, and flat timing fails hold by 2.9 ps at SS (see *Known defects*) |
-| `rte_top` | top back end 15 (on slice back end 17) | SIGNOFF OPEN, 28 checks passed: setup +27.0 ps at SS, hold +4.9 ps, 149.2 mW; open on 1 pin over the 320 ps slew limit (357.3 ps at SS); top back ends 16 and 17, on the flow's repeated repair rounds, end with no pin over it |
+| `rte_top` | top back end 17 with the `port_eco` stage, on slice back end 18 | **SIGNOFF PASS**, 29 checks passed: setup +25.4 ps at SS, hold +8.1 ps, 149.1 mW |
 
 No release has been made and `v1.0` is not tagged. The figures of every
 sign-off run are in `runs/signoff.csv`.
@@ -103,16 +103,6 @@ These are open:
   reads 98.5% and 1.2 ps pessimistic; the two runs have not been compared
   endpoint by endpoint, so the cause of the change is not known. The slice
   passes (95.0%, slice back end 18).
-- **Flat timing misses hold at the top's inputs.** Across the hierarchy,
-  hold reads -2.9 ps at SS from the `an_code[1]` input to
-  `u_ackdisp.port_code[1]_reg` (top back end 17 on slice back end 18;
-  -0.6 ps in top back end 15), while the top's timing on the slice's views
-  reads +17.1 ps. The SDC refers the port budgets to the register whose
-  clock arrival lies nearest the mean over the registers; read flat, that
-  mean includes the slices' registers, and the reference register's clock
-  arrives 32 ps earlier at SS (407.2 against 439.6 ps, early), which takes
-  those 32 ps from the hold slack of every input path. The top's flow and
-  sign-off refer the budgets to the top's own registers.
 - **Mutant survivors.** Three mutants of the slice and three of the top
   survive every bench run; the end of each level's sign-off configuration
   gives each one's argument. Of the slice's, `make formal-slice` proves two
@@ -132,12 +122,12 @@ These are open:
 |---|---|---|---|
 | Slice setup slack at SS | not negative at sign-off | +12.6 ps at sign-off in every mode, the reset bound included | slice back end 18 |
 | Slice hold slack | not negative at SS and FF | +10.0 ps at sign-off | slice back end 18 |
-| Top setup slack at SS | not negative at sign-off | +27.0 ps at sign-off on the repaired, routed top | top back end 15 |
-| Top hold slack | not negative at SS and FF | +4.9 ps at sign-off | top back end 15 |
+| Top setup slack at SS | not negative at sign-off | +25.4 ps at sign-off on the repaired, routed top | top back end 17 with `port_eco` |
+| Top hold slack | not negative at SS and FF | +8.1 ps at sign-off | top back end 17 with `port_eco` |
 | Slice and top global route | no overflow | 0 and 0 | slice back end 17, top back end 15 |
 | Detailed route | no violation | slice 1 after seven passes and 0 after its ECO; top 6 after eight passes and 0 after the ECO's route of every net | slice back end 17, top back end 15 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed | slice back end 18 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 passed; open: electrical (1 slew pin, on the pending list) | top back end 15 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 passed | top back end 17 with `port_eco` |
 | New descriptor, `sch_` to `pe_`, empty queue | at most 9 cycles | 4 cycles by design; the bench checks the bound on every watched descriptor and saw no miss | bench runs of the sign-off runs |
 | After a NACK, nothing of its context enters the egress queue later than | 6 cycles | 3 cycles by design; the reference model checks the bound on every NACK and saw no miss | bench runs of the sign-off runs |
 | Spread throughput | at least 744 descriptors per 1,000 cycles | 760 on every port, 0 replayed | bench run `workload` at commit 28d8699 |
@@ -156,7 +146,7 @@ These are open:
 | Clock slew | at most 60 ps | slice 43.1 ps; top 49.3 ps at TT, 0 of 8,645 pins over | slice back end 17, top back end 15 |
 | Static IR drop | slice 1.0%, top 1.5%, both 2.5% | slice 0.74% (VDD) and 0.26% (VSS); top 1.15% (VDD) and 1.20% (VSS); estimates, since the SRAMs' power rests on their typical views and each slice's power on its Liberty view; the sum of both has not been judged on this layout | slice back end 17, top back end 15 |
 | Pre-route to extracted slack | within 25 ps on 90% of 1,000 endpoints | slice 95.0% (global route 2.0 ps pessimistic on the mean), top 98.5% (1.2 ps pessimistic; 80.9% in top back end 15), on the flow's extractions | slice back end 18, top back end 17 |
-| Flat timing across the hierarchy | no negative slack; views within 25 ps of it | setup +12.6 ps and hold -2.9 ps at SS, hold +0.7 ps at FF, a miss on the pending list (see *Known defects*); the views read setup 13.2 ps better and hold 20.0 ps better at SS | `scripts/flat_timing.sh`, top back end 17 on slice back end 18 |
+| Flat timing across the hierarchy | no negative slack; views within 25 ps of it | setup +12.6 ps and hold +3.8 ps at SS, hold +1.4 ps at FF; the views read each clock's worst setup 12.9 ps better and hold 14.1 ps better at SS, and paths from the top's registers into the slices up to 57.0 ps better in setup where both read over 500 ps | `scripts/flat_timing.sh`, top back end 17 with `port_eco` on slice back end 18 |
 
 The throughput figures are measured as the specification's *Throughput*
 section states: at the wire rate with one ACK per descriptor, over ten
