@@ -230,7 +230,7 @@ the same kind of review as the plan.
        of the longest burst that the specification's Record credits section
        sizes them for.
      - ``record_burst_one_slice.scn``, ``+test=full``, ``+test=burst_slice``
-       (``burst_desc_per_kcycle``, below 744)
+       (``burst_desc_per_kcycle``)
    * - R23
      - An ACK empties context C while the walker replays another context of
        its slice, and NACK 8 of C is dropped. A clear requested at the drop
@@ -320,5 +320,6 @@ the same kind of review as the plan.
      - serious
      - Expiries, ACKs and NACKs pass a replay start that waits for retire
        room, each under its own retire-room rules.
-     - ``timeout_while_start_waits_for_room.scn``; not in the pipeline
+     - ``timeout_while_start_waits_for_room.scn``,
+       ``timeout_beside_three_stalled_walks.scn``; not in the pipeline
        model, which has no retire port

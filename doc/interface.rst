@@ -412,10 +412,11 @@ its valid outputs do not depend on ``pe_ready`` or ``ret_ready`` within a
 cycle. The only exception to the holding rule is a core reset, which drops
 ``pe_valid`` and ``ret_valid`` at once.
 
-``an_ready`` falls while the ACK register and the places behind it hold only
-ACKs and NACKs whose slices have no ACK credit, NACKs whose slices have both
-abort registers loaded, and those that wait behind them in the order of their
-slices. Those of another slice pass them.
+``an_ready`` falls while the ACK register and the 47 places behind it are
+full, or while they hold three NACKs. They fill only with ACKs and NACKs whose
+slices have no ACK credit, NACKs whose slices have both abort registers
+loaded, and those that wait behind them in the order of their slices. Those
+of another slice pass them.
 ``sch_ready`` falls when the ingress's two-entry port register is full. That
 happens while the descriptor at its head waits for a free-entry credit of its
 slice, or while the descriptor ahead of it waits at the merge for a record

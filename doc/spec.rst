@@ -554,7 +554,9 @@ beyond a slice's free entries are taken. A candidate that waits at the merge,
 for a record credit, for room in a full egress queue or at the end of its
 context's replay, holds the ingress in the same way. ``rte_ackdisp`` holds an
 ACK or NACK whose slice has no ACK credit, and every later one of that slice
-behind it, while those of other slices pass it. Code 3 never reaches a slice
+behind it, while those of other slices pass it. It holds up to ACK_WAIT (47)
+of them, at most three of them NACKs, whose contexts the merge and the
+blocked vector compare. Code 3 never reaches a slice
 and takes no credit. Every credit comes back one cycle later than the slice's
 pulse because of the top's capture flop, which delays a return and never lets
 a buffer overflow. A replay or retire credit is free again seven cycles after
@@ -585,15 +587,21 @@ A burst of new descriptors to changing contexts of one slice therefore passes
 the top at one a cycle until the sixteen credits are spent and at one every
 two cycles after that, and the ingress holds everything behind it meanwhile.
 The sixteen credits are sized for random bursts of 1 to 16 descriptors to
-one random slice at line rate. With an ACK for each descriptor such bursts
-fall far below line rate. An ACK of a context that is not open costs the
-context table a read and a write, a slice holds the ACKs of at most two
-contexts in its pipeline and retire jobs at a time, for about six cycles
-each, and records go first, so the ACK queue of a slice that takes a burst
-fills. Its ACKs then wait in ``rte_ackdisp``, where those of other slices
-pass them until its three places are taken, and descriptors time out. The
-``burst_slice`` run measures 227 to 242 per 1,000 cycles on seeds 1 to 4 (see
-Throughput), with about 10,000 descriptors replayed. Sustained traffic to the
+one random slice at line rate. The ACKs of such bursts then reach one slice
+at the wire rate, each of a context that is not open and so costing the
+context table a read and a write, while the records of later bursts go
+first. A slice takes the ACKs of at most two contexts into its pipeline and
+retire jobs at a time, and counts one as gone a cycle or two before its
+register is free (see Bank and context-table access), so that the table,
+which takes at most one such ACK every two cycles, stays busy. The ACKs that
+the slice cannot take yet wait in its queue of eight and then in
+``rte_ackdisp``, whose 47 places let those of other slices pass. The
+``burst_slice`` run measures 753 to 760 per 1,000 cycles on seeds 1 to 4 (see
+Throughput), with no replay. With 3, 15 or 31 places in ``rte_ackdisp``, the
+backlog of one slice holds the ``an_`` port for all four, descriptors time
+out, and seed 1 measures 243, 407 and 509. With 63 places but ACKs counted
+only once their walks have ended, the slices fall behind and it measures 448.
+Sustained traffic to the
 contexts of one slice alone is limited to 500 per 1,000 cycles by its context
 table. Line rate needs destinations
 spread over the slices.
@@ -664,7 +672,14 @@ start that a record kept out goes ahead of the next record, so a stream of
 records holds no start. An expiry still waits for the ACKs and NACKs of its
 own context (see Time-out). A replay start waits while more than one retire
 job is queued or on its way to the retire walker, so that the walkers hold at
-most two of the three registers and a record always finds one. An expiry, ACK
+most two of the three registers and a record always finds one. An ACK is
+taken likewise, but it counts a retire context as gone when that walk ends in
+the same cycle, or when its ACK is in the window stage, retires one
+descriptor and walks in the next cycle with a retire credit. The new ACK
+fills a register a cycle after it is taken, so in the second case it fills
+the spare register for one cycle while the other walk still holds its own,
+and a record in the lookup stage behind it waits a cycle longer only if a
+record write delays that walk's bank read. An expiry, ACK
 or NACK passes a start that waits, under the same retire-room rules as when no
 start is offered, so a start that waits behind a stalled ``ret_`` port holds
 back no expiry. ACKs of the context of the last retire job queued, which join

@@ -111,6 +111,7 @@ module rte_slice
   logic [PSN_W-1:0]   retire_head_psn;
   logic [ENTRY_W:0]   retire_count;
   logic               retire_chain;
+  logic               retire_credit;
   logic               retire_block;
   logic               retire_error;
   logic [ENTRY_W-1:0] retire_new_head;
@@ -304,6 +305,7 @@ module rte_slice
     .ret_desc          (ret_desc),
     .ret_error         (ret_error),
     .ret_credit        (ret_credit),
+    .ret_room          (retire_credit),
     .evt_flush         (evt_flush)
   );
 
@@ -448,6 +450,7 @@ module rte_slice
     .retire_queued       (query_queued[4]),
     .retire_error        (retire_error),
     .retire_chain        (retire_chain),
+    .retire_credit       (retire_credit),
     .retire_head         (retire_head),
     .retire_head_psn     (retire_head_psn),
     .retire_count        (retire_count),

@@ -73,6 +73,7 @@ module slc_ack
   output logic [DESC_W-1:0]  ret_desc,
   output logic               ret_error,
   input  logic               ret_credit,
+  output logic               ret_room,
   output logic               evt_flush
 );
 
@@ -430,6 +431,8 @@ module slc_ack
       credits <= credits - 3'(read_grant) + 3'(credit_in);
     end
   end
+
+  assign ret_room = credits != 3'd0;
 
   // carry the job beside the bank read
   always_ff @(posedge clk) begin

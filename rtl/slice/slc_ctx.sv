@@ -68,6 +68,7 @@ module slc_ctx
   input  logic               retire_stale,
   output logic [LCTX_W-1:0]  retire_ctx,
   input  logic               retire_queued,
+  input  logic               retire_credit,
   output logic               retire_error,
   output logic               retire_chain,
   output logic [ENTRY_W-1:0] retire_head,
@@ -216,6 +217,8 @@ module slc_ctx
   logic               retire_none;
   logic               retire_one;
   logic               retire_room;
+  logic               walk_leaves;
+  logic               window_leaves;
   logic [LCTX_W-1:0]  retire_pick_ctx;
   logic [1:0]         retire_pick_index;
   logic               retire_pick_held;
@@ -319,6 +322,14 @@ module slc_ctx
   assign retire_none = job_count == 2'd0 && pipe_none;
   assign retire_one = (job_count == 2'd0 && pipe_one) || (job_count == 2'd1 && pipe_none);
   assign retire_room = retire_none || retire_one || (job_count == 2'd0 && pipe_two) || (job_count == 2'd1 && pipe_one) || (job_count == 2'd2 && pipe_none);
+
+  // Count a retire context as gone when its walk ends now, or when its ACK
+  // is in the window stage, retires one descriptor and walks next with a
+  // retire credit in hand. An ACK taken now fills a register a cycle later,
+  // and in the second case the spare one, a cycle before that walk frees its
+  // own, so the next record still finds one unless a record delays the read.
+  assign walk_leaves = retire_end && !retire_chain;
+  assign window_leaves = y_valid && y_code == CODE_ACK && (y_distance == '0 || y_count == COUNT_W'(1)) && job_count == 2'd0 && retire_credit;
   // A resume goes ahead of every record, so that each record that reaches
   // the slice after it finds the context out of the error state.
   assign take_resume = g0_free && resume_valid;
@@ -362,7 +373,7 @@ module slc_ctx
   // timer for one more tick instead.
   assign expire_room = pipe_none && (job_count == 2'd0 || (job_count == 2'd1 && !replay_busy));
   assign take_expire = g0_free && !resume_valid && !append_valid && !start_ready && expire_ready && (!expire_waits || expire_room);
-  assign take_ack = g0_free && !resume_valid && !append_valid && !start_ready && ack_op_valid && (retire_none || (retire_room && ack_op_match && retire_pick_held) || (retire_one && !replay_busy)) && !take_expire && !(expire_ready && expire_waits);
+  assign take_ack = g0_free && !resume_valid && !append_valid && !start_ready && ack_op_valid && (retire_none || (retire_room && ack_op_match && retire_pick_held) || (!replay_busy && (retire_one || (retire_room && (walk_leaves || window_leaves))))) && !take_expire && !(expire_ready && expire_waits);
   assign ack_op_match_ctx = retire_pick_ctx;
   assign append_pop = take_append;
   assign start_pop = take_start;

@@ -4,7 +4,8 @@ module rte_ackdisp
   import rte_pkg::*;
 #(
   parameter int INFLIGHT = 8,
-  parameter int WAITING = 4
+  parameter int WAITING = 4,
+  parameter int QUEUE = 47
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
@@ -46,10 +47,12 @@ module rte_ackdisp
   output logic                            evt_drop
 );
 
-  localparam int QUEUE = WAITING - 1;
+  localparam int NACK_SLOTS = WAITING - 1;
   localparam int ITEM_W = 1 + 2 + PSN_W + CTX_W;
   localparam int CREDIT_W = $clog2(ACK_QUEUE + 1);
   localparam int COUNT_W = $clog2(QUEUE + 1);
+  localparam int NACK_W = $clog2(NACK_SLOTS + 1);
+  localparam int SLOT_W = $clog2(NACK_SLOTS);
 
   logic                   port_valid;
   logic [1:0]             port_code;
@@ -73,9 +76,11 @@ module rte_ackdisp
   logic                   queue_pop;
   logic [QUEUE-1:0]       queue_valid;
   logic [QUEUE-1:0][ITEM_W-1:0] queue_entries;
+  logic [QUEUE-1:0][SLOT_W-1:0] queue_slot;
   logic [ITEM_W-1:0]      head_item;
   logic                   head_leave;
   logic [QUEUE-1:0][1:0]  queue_slice;
+  logic [QUEUE-1:0]       queue_ahead;
   logic [QUEUE-1:0]       queue_go;
   logic [QUEUE-1:0]       queue_same;
   logic [QUEUE-1:0]       queue_kept;
@@ -87,11 +92,22 @@ module rte_ackdisp
 
   logic [COUNT_W-1:0]     held;
   logic [COUNT_W-1:0]     held_next;
+  logic [NACK_W-1:0]      nacks_held;
+  logic [NACK_W-1:0]      nacks_held_next;
   logic                   accept;
   logic                   dispatch;
   logic [ITEM_W-1:0]      dispatch_item;
   logic [1:0]             dispatch_slice;
   logic                   dispatch_load;
+  logic                   dispatch_nack;
+
+  logic [NACK_SLOTS-1:0]              slot_valid;
+  logic [NACK_SLOTS-1:0]              slot_loaded;
+  logic [NACK_SLOTS-1:0][CTX_W-1:0]   slot_ctx;
+  logic [SLOT_W-1:0]                  free_slot;
+  logic                               slot_take;
+  logic                               slot_free;
+  logic [SLOT_W-1:0]                  freed_slot;
 
   logic [SLICES-1:0][CREDIT_W-1:0] ack_credits;
   logic [SLICES-1:0]               has_credit;
@@ -215,19 +231,20 @@ module rte_ackdisp
     assign queue_slice[i] = queue_entries[i][1:0];
   end
 
-  for (genvar i = 0; i < QUEUE; i++) begin : gen_pick
-    logic ahead;
-
-    always_comb begin
-      ahead = 1'b0;
-      for (int j = 0; j < i; j++) begin
-        if (queue_valid[j] && queue_slice[j] == queue_slice[i]) begin
-          ahead = 1'b1;
-        end
+  // mark every item behind an older one of its slice
+  always_comb begin
+    logic [SLICES-1:0] seen;
+    seen = '0;
+    for (int i = 0; i < QUEUE; i++) begin
+      queue_ahead[i] = seen[queue_slice[i]];
+      if (queue_valid[i]) begin
+        seen[queue_slice[i]] = 1'b1;
       end
     end
+  end
 
-    assign queue_go[i] = queue_valid[i] & !ahead & has_credit[queue_slice[i]]
+  for (genvar i = 0; i < QUEUE; i++) begin : gen_pick
+    assign queue_go[i] = queue_valid[i] & !queue_ahead[i] & has_credit[queue_slice[i]]
                          & (!(|queue_entries[i][ITEM_W-2:ITEM_W-3]) | queue_entries[i][ITEM_W-1] | !abort_full[queue_slice[i]]);
     assign queue_same[i] = queue_valid[i] & (queue_slice[i] == stage_ctx[1:0]);
   end
@@ -273,8 +290,49 @@ module rte_ackdisp
     for (int i = 0; i < QUEUE; i++) begin
       if (queue_push && COUNT_W'(i) == queue_count) begin
         queue_entries[i] <= {stage_loaded, stage_code, stage_psn, stage_ctx};
+        queue_slot[i] <= free_slot;
       end else if (queue_pop && COUNT_W'(i) >= pick_index && i < QUEUE - 1) begin
         queue_entries[i] <= queue_entries[(i + 1) % QUEUE];
+        queue_slot[i] <= queue_slot[(i + 1) % QUEUE];
+      end
+    end
+  end
+
+  // Keep the context of every queued NACK in one of a few slots, which the
+  // merge and the blocked vector compare, so that their compares do not
+  // grow with the queue.
+  always_comb begin
+    free_slot = '0;
+    for (int k = NACK_SLOTS - 1; k >= 0; k--) begin
+      if (!slot_valid[k]) begin
+        free_slot = SLOT_W'(k);
+      end
+    end
+  end
+
+  assign slot_take = queue_push & stage_nack;
+  assign slot_free = head_leave & (|head_item[ITEM_W-2:ITEM_W-3]);
+  assign freed_slot = queue_slot[pick_index];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid <= '0;
+    end else begin
+      for (int k = 0; k < NACK_SLOTS; k++) begin
+        if (slot_take && free_slot == SLOT_W'(k)) begin
+          slot_valid[k] <= 1'b1;
+        end else if (slot_free && freed_slot == SLOT_W'(k)) begin
+          slot_valid[k] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < NACK_SLOTS; k++) begin
+      if (slot_take && free_slot == SLOT_W'(k)) begin
+        slot_loaded[k] <= stage_loaded;
+        slot_ctx[k] <= stage_ctx;
       end
     end
   end
@@ -282,19 +340,24 @@ module rte_ackdisp
   assign dispatch = head_leave | stage_direct;
   assign dispatch_item = head_leave ? head_item : {stage_loaded, stage_code, stage_psn, stage_ctx};
   assign dispatch_slice = dispatch_item[1:0];
-  assign dispatch_load = dispatch & (|dispatch_item[ITEM_W-2:ITEM_W-3]) & !dispatch_item[ITEM_W-1];
+  assign dispatch_nack = dispatch & (|dispatch_item[ITEM_W-2:ITEM_W-3]);
+  assign dispatch_load = dispatch_nack & !dispatch_item[ITEM_W-1];
 
   // Offer ready only while the queue has room for everything past the
-  // port, so that the first two stages never stall.
+  // port, so that the first two stages never stall, and while the NACK
+  // slots have room for every NACK past the port.
   assign held_next = held + COUNT_W'(accept) - COUNT_W'(dispatch) - COUNT_W'(port_valid & port_reserved);
+  assign nacks_held_next = nacks_held + NACK_W'(accept && (an_code == CODE_NACK_CRC || an_code == CODE_NACK_RESOURCE)) - NACK_W'(dispatch_nack);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held <= '0;
+      nacks_held <= '0;
       an_ready_q <= 1'b0;
     end else begin
       held <= held_next;
-      an_ready_q <= held_next < COUNT_W'(QUEUE);
+      nacks_held <= nacks_held_next;
+      an_ready_q <= held_next < COUNT_W'(QUEUE) && nacks_held_next < NACK_W'(NACK_SLOTS);
     end
   end
 
@@ -344,7 +407,7 @@ module rte_ackdisp
       sent_nack <= 1'b0;
       delayed_nack <= '0;
     end else begin
-      sent_nack <= dispatch & (|dispatch_item[ITEM_W-2:ITEM_W-3]);
+      sent_nack <= dispatch_nack;
       delayed_nack <= {delayed_nack[0], sent_nack};
     end
   end
@@ -357,9 +420,9 @@ module rte_ackdisp
   // discards their heads from the second cycle on as a register would.
   assign waiting_valid[0] = stage_valid & stage_nack & !stage_loaded;
   assign waiting_ctx[0] = stage_ctx;
-  for (genvar i = 0; i < QUEUE; i++) begin : gen_waiting
-    assign waiting_valid[1+i] = queue_valid[i] & (|queue_entries[i][ITEM_W-2:ITEM_W-3]) & !queue_entries[i][ITEM_W-1];
-    assign waiting_ctx[1+i] = queue_entries[i][CTX_W-1:0];
+  for (genvar k = 0; k < NACK_SLOTS; k++) begin : gen_waiting
+    assign waiting_valid[1+k] = slot_valid[k] & !slot_loaded[k];
+    assign waiting_ctx[1+k] = slot_ctx[k];
   end
 
   // list the NACKs in flight, the reserved code never passes the port
@@ -367,15 +430,15 @@ module rte_ackdisp
   assign inflight_ctx[0] = port_ctx;
   assign inflight_valid[1] = nack_set_valid;
   assign inflight_ctx[1] = stage_ctx;
-  for (genvar i = 0; i < QUEUE; i++) begin : gen_queued
-    assign inflight_valid[2+i] = queue_valid[i] & (|queue_entries[i][ITEM_W-2:ITEM_W-3]);
-    assign inflight_ctx[2+i] = queue_entries[i][CTX_W-1:0];
+  for (genvar k = 0; k < NACK_SLOTS; k++) begin : gen_queued
+    assign inflight_valid[2+k] = slot_valid[k];
+    assign inflight_ctx[2+k] = slot_ctx[k];
   end
-  assign inflight_valid[QUEUE+2] = sent_nack;
-  assign inflight_ctx[QUEUE+2] = sent_ctx;
-  assign inflight_valid[QUEUE+3] = delayed_nack[0];
-  assign inflight_ctx[QUEUE+3] = delayed_ctx[0];
-  assign inflight_valid[QUEUE+4] = delayed_nack[1];
-  assign inflight_ctx[QUEUE+4] = delayed_ctx[1];
+  assign inflight_valid[NACK_SLOTS+2] = sent_nack;
+  assign inflight_ctx[NACK_SLOTS+2] = sent_ctx;
+  assign inflight_valid[NACK_SLOTS+3] = delayed_nack[0];
+  assign inflight_ctx[NACK_SLOTS+3] = delayed_ctx[0];
+  assign inflight_valid[NACK_SLOTS+4] = delayed_nack[1];
+  assign inflight_ctx[NACK_SLOTS+4] = delayed_ctx[1];
 
 endmodule

@@ -56,6 +56,7 @@ module rte_top
 
   localparam int INFLIGHT = 8;
   localparam int WAITING = 4;
+  localparam int ACK_WAIT = 47;
   localparam int TOP_CHAIN = SLICES * SLICE_CHAINS;
 
   // The synchronized resets also clear the synchronizers in the register
@@ -320,7 +321,8 @@ module rte_top
 
   rte_ackdisp #(
     .INFLIGHT (INFLIGHT),
-    .WAITING  (WAITING)
+    .WAITING  (WAITING),
+    .QUEUE    (ACK_WAIT)
   ) u_ackdisp (
     .clk            (clk),
     .rst_n          (core_rst_n),
