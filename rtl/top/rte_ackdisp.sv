@@ -9,6 +9,7 @@ module rte_ackdisp
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            scan_en,
 
   // ACK/NACK port
   input  logic                            an_valid,
@@ -51,6 +52,8 @@ module rte_ackdisp
   localparam int ITEM_W = 1 + 2 + PSN_W + CTX_W;
   localparam int CREDIT_W = $clog2(ACK_QUEUE + 1);
   localparam int COUNT_W = $clog2(QUEUE + 1);
+  localparam int ROW_W = $clog2(QUEUE);
+  localparam int DATA_W = PSN_W + LCTX_W;
   localparam int NACK_W = $clog2(NACK_SLOTS + 1);
   localparam int SLOT_W = $clog2(NACK_SLOTS);
 
@@ -72,23 +75,31 @@ module rte_ackdisp
   logic                   stage_direct;
   logic                   stage_queued;
 
+  logic [1:0]             stage_slice;
   logic                   queue_push;
-  logic                   queue_pop;
-  logic [QUEUE-1:0]       queue_valid;
-  logic [QUEUE-1:0][ITEM_W-1:0] queue_entries;
-  logic [QUEUE-1:0][SLOT_W-1:0] queue_slot;
   logic [ITEM_W-1:0]      head_item;
   logic                   head_leave;
-  logic [QUEUE-1:0][1:0]  queue_slice;
-  logic [QUEUE-1:0]       queue_ahead;
-  logic [QUEUE-1:0]       queue_go;
-  logic [QUEUE-1:0]       queue_same;
-  logic [QUEUE-1:0]       queue_kept;
-  logic [COUNT_W-1:0]      pick_index;
-  logic [COUNT_W-1:0]      queue_count;
+  logic [SLICES-1:0]      head_nack;
+  logic [SLICES-1:0]      head_loaded;
+  logic [SLICES-1:0][1:0] head_code;
+  logic [SLICES-1:0]      list_go;
+  logic [1:0]             pick_slice;
+  logic [1:0]             last_slice;
+  logic [ROW_W-1:0]       pick_row;
   logic                   stage_go;
   logic [SLICES-1:0]      unloaded;
   logic [SLICES-1:0]      abort_full;
+
+  logic [QUEUE-1:0]               row_free;
+  logic [ROW_W-1:0]               free_row;
+  logic [QUEUE-1:0][DATA_W-1:0]   row_data;
+  logic [QUEUE-1:0][ROW_W-1:0]    row_next;
+  logic [SLICES-1:0]              list_busy;
+  logic [SLICES-1:0][ROW_W-1:0]   list_head;
+  logic [SLICES-1:0][ROW_W-1:0]   list_tail;
+  logic [SLICES-1:0]              list_link;
+  logic                           link_valid;
+  logic [ROW_W-1:0]               link_row;
 
   logic [COUNT_W-1:0]     held;
   logic [COUNT_W-1:0]     held_next;
@@ -103,11 +114,11 @@ module rte_ackdisp
 
   logic [NACK_SLOTS-1:0]              slot_valid;
   logic [NACK_SLOTS-1:0]              slot_loaded;
+  logic [NACK_SLOTS-1:0][1:0]         slot_code;
   logic [NACK_SLOTS-1:0][CTX_W-1:0]   slot_ctx;
+  logic [NACK_SLOTS-1:0][ROW_W-1:0]   slot_row;
   logic [SLOT_W-1:0]                  free_slot;
   logic                               slot_take;
-  logic                               slot_free;
-  logic [SLOT_W-1:0]                  freed_slot;
 
   logic [SLICES-1:0][CREDIT_W-1:0] ack_credits;
   logic [SLICES-1:0]               has_credit;
@@ -222,85 +233,154 @@ module rte_ackdisp
   assign nack_set_valid = stage_valid & stage_nack;
   assign nack_set_ctx = stage_ctx;
 
-  // Dispatch the oldest waiting item whose slice has an ACK credit and that
-  // no older item of its slice waits ahead of, so that a slice whose ACK
-  // queue is full holds back only its own items. A NACK that still has to
-  // load an abort register also waits for a free one. The stage goes
-  // straight out when nothing of its slice waits and no queued item goes.
-  for (genvar i = 0; i < QUEUE; i++) begin : gen_slice
-    assign queue_slice[i] = queue_entries[i][1:0];
-  end
+  // Keep the waiting items of each slice as a list through one shared set
+  // of rows, so that a slice whose ACK queue is full holds back only its
+  // own items and one slice's backlog can take every row. A NACK that
+  // still has to load an abort register also waits for a free one. The
+  // stage goes straight out when nothing of its slice waits and no queued
+  // item goes.
+  assign stage_slice = stage_ctx[1:0];
 
-  // mark every item behind an older one of its slice
-  always_comb begin
-    logic [SLICES-1:0] seen;
-    seen = '0;
-    for (int i = 0; i < QUEUE; i++) begin
-      queue_ahead[i] = seen[queue_slice[i]];
-      if (queue_valid[i]) begin
-        seen[queue_slice[i]] = 1'b1;
+  // find each list head's NACK slot
+  for (genvar s = 0; s < SLICES; s++) begin : gen_head
+    always_comb begin
+      head_nack[s] = 1'b0;
+      head_loaded[s] = 1'b0;
+      head_code[s] = CODE_ACK;
+      for (int k = 0; k < NACK_SLOTS; k++) begin
+        if (slot_valid[k] && slot_row[k] == list_head[s]) begin
+          head_nack[s] = 1'b1;
+          head_loaded[s] = slot_loaded[k];
+          head_code[s] = slot_code[k];
+        end
       end
     end
+
+    assign list_go[s] = list_busy[s] & has_credit[s] & (!head_nack[s] | head_loaded[s] | !abort_full[s]);
   end
 
-  for (genvar i = 0; i < QUEUE; i++) begin : gen_pick
-    assign queue_go[i] = queue_valid[i] & !queue_ahead[i] & has_credit[queue_slice[i]]
-                         & (!(|queue_entries[i][ITEM_W-2:ITEM_W-3]) | queue_entries[i][ITEM_W-1] | !abort_full[queue_slice[i]]);
-    assign queue_same[i] = queue_valid[i] & (queue_slice[i] == stage_ctx[1:0]);
-  end
-
+  // take the slices in turn
   always_comb begin
-    pick_index = '0;
-    for (int i = QUEUE - 1; i >= 0; i--) begin
-      if (queue_go[i]) begin
-        pick_index = COUNT_W'(i);
+    pick_slice = '0;
+    for (int k = SLICES; k >= 1; k--) begin
+      if (list_go[2'(last_slice + 2'(k))]) begin
+        pick_slice = 2'(last_slice + 2'(k));
       end
-    end
-  end
-
-  assign head_leave = |queue_go;
-  assign head_item = queue_entries[pick_index];
-  assign stage_go = !stage_nack | stage_loaded | !abort_full[stage_ctx[1:0]];
-  assign stage_direct = stage_valid & !head_leave & !(|queue_same) & has_credit[stage_ctx[1:0]] & stage_go;
-  assign stage_queued = stage_valid & !stage_direct;
-  assign queue_push = stage_queued;
-  assign queue_pop = head_leave;
-
-  // take out the picked item and append the stage behind the rest
-  assign queue_kept = queue_pop ? (queue_valid & ~(QUEUE'(1) << pick_index)) : queue_valid;
-
-  always_comb begin
-    queue_count = '0;
-    for (int i = 0; i < QUEUE; i++) begin
-      queue_count = queue_count + COUNT_W'(queue_kept[i]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_valid <= '0;
-    end else begin
-      for (int i = 0; i < QUEUE; i++) begin
-        queue_valid[i] <= (COUNT_W'(i) < queue_count) || (queue_push && COUNT_W'(i) == queue_count);
+      last_slice <= '0;
+    end else if (head_leave) begin
+      last_slice <= pick_slice;
+    end
+  end
+
+  assign head_leave = |list_go;
+  assign pick_row = list_head[pick_slice];
+  assign head_item = {head_loaded[pick_slice], head_code[pick_slice], row_data[pick_row], pick_slice};
+  assign stage_go = !stage_nack | stage_loaded | !abort_full[stage_slice];
+  assign stage_direct = stage_valid & !head_leave & !list_busy[stage_slice] & has_credit[stage_slice] & stage_go;
+  assign stage_queued = stage_valid & !stage_direct;
+  assign queue_push = stage_queued;
+
+  // take the first free row
+  always_comb begin
+    free_row = '0;
+    for (int r = QUEUE - 1; r >= 0; r--) begin
+      if (row_free[r]) begin
+        free_row = ROW_W'(r);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < QUEUE; i++) begin
-      if (queue_push && COUNT_W'(i) == queue_count) begin
-        queue_entries[i] <= {stage_loaded, stage_code, stage_psn, stage_ctx};
-        queue_slot[i] <= free_slot;
-      end else if (queue_pop && COUNT_W'(i) >= pick_index && i < QUEUE - 1) begin
-        queue_entries[i] <= queue_entries[(i + 1) % QUEUE];
-        queue_slot[i] <= queue_slot[(i + 1) % QUEUE];
+    if (!rst_n) begin
+      row_free <= '1;
+    end else begin
+      for (int r = 0; r < QUEUE; r++) begin
+        if (queue_push && free_row == ROW_W'(r)) begin
+          row_free[r] <= 1'b0;
+        end else if (head_leave && pick_row == ROW_W'(r)) begin
+          row_free[r] <= 1'b1;
+        end
       end
     end
   end
 
-  // Keep the context of every queued NACK in one of a few slots, which the
-  // merge and the blocked vector compare, so that their compares do not
-  // grow with the queue.
+  // Link the new row behind the tail of its slice, unless that tail leaves
+  // in the same cycle as the last of its list.
+  for (genvar s = 0; s < SLICES; s++) begin : gen_list
+    logic push;
+    logic pop;
+    logic empties;
+
+    assign push = queue_push & (stage_slice == 2'(s));
+    assign pop = head_leave & (pick_slice == 2'(s));
+    assign empties = pop & (list_head[s] == list_tail[s]);
+    assign list_link[s] = push & list_busy[s] & !empties;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        list_busy[s] <= 1'b0;
+      end else begin
+        list_busy[s] <= (list_busy[s] & !empties) | push;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (push & (!list_busy[s] | empties)) begin
+        list_head[s] <= free_row;
+      end else if (pop) begin
+        list_head[s] <= row_next[pick_row];
+      end
+      if (push) begin
+        list_tail[s] <= free_row;
+      end
+    end
+  end
+
+  assign link_valid = |list_link;
+  assign link_row = list_tail[stage_slice];
+
+  // Gate the clock of each row instead of holding it with a multiplexer.
+  for (genvar r = 0; r < QUEUE; r++) begin : gen_row
+    logic              data_clock;
+    logic              next_clock;
+    logic [DATA_W-1:0] stored_data;
+    logic [ROW_W-1:0]  stored_next;
+
+    rte_clock_gate u_data_gate (
+      .clk     (clk),
+      .enable  (queue_push && free_row == ROW_W'(r)),
+      .scan_en (scan_en),
+      .gclk    (data_clock)
+    );
+
+    always_ff @(posedge data_clock) begin
+      stored_data <= {stage_psn, stage_ctx[CTX_W-1:2]};
+    end
+
+    assign row_data[r] = stored_data;
+
+    rte_clock_gate u_next_gate (
+      .clk     (clk),
+      .enable  (link_valid && link_row == ROW_W'(r)),
+      .scan_en (scan_en),
+      .gclk    (next_clock)
+    );
+
+    always_ff @(posedge next_clock) begin
+      stored_next <= free_row;
+    end
+
+    assign row_next[r] = stored_next;
+  end
+
+  // Keep the context and row of every queued NACK in one of a few slots,
+  // which the merge and the blocked vector compare, so that their compares
+  // do not grow with the queue.
   always_comb begin
     free_slot = '0;
     for (int k = NACK_SLOTS - 1; k >= 0; k--) begin
@@ -311,8 +391,6 @@ module rte_ackdisp
   end
 
   assign slot_take = queue_push & stage_nack;
-  assign slot_free = head_leave & (|head_item[ITEM_W-2:ITEM_W-3]);
-  assign freed_slot = queue_slot[pick_index];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -321,7 +399,7 @@ module rte_ackdisp
       for (int k = 0; k < NACK_SLOTS; k++) begin
         if (slot_take && free_slot == SLOT_W'(k)) begin
           slot_valid[k] <= 1'b1;
-        end else if (slot_free && freed_slot == SLOT_W'(k)) begin
+        end else if (head_leave && slot_row[k] == pick_row) begin
           slot_valid[k] <= 1'b0;
         end
       end
@@ -332,7 +410,9 @@ module rte_ackdisp
     for (int k = 0; k < NACK_SLOTS; k++) begin
       if (slot_take && free_slot == SLOT_W'(k)) begin
         slot_loaded[k] <= stage_loaded;
+        slot_code[k] <= stage_code;
         slot_ctx[k] <= stage_ctx;
+        slot_row[k] <= free_row;
       end
     end
   end

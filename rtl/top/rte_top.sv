@@ -326,6 +326,7 @@ module rte_top
   ) u_ackdisp (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .an_valid       (an_valid),
     .an_ready_q     (an_ready_q),
     .an_code        (an_code),
