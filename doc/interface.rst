@@ -412,7 +412,7 @@ its valid outputs do not depend on ``pe_ready`` or ``ret_ready`` within a
 cycle. The only exception to the holding rule is a core reset, which drops
 ``pe_valid`` and ``ret_valid`` at once.
 
-``an_ready`` falls while the ACK register and the 47 places behind it are
+``an_ready`` falls while the ACK register and the 39 places behind it are
 full, or while they hold three NACKs. They fill only with ACKs and NACKs whose
 slices have no ACK credit, NACKs whose slices have both abort registers
 loaded, and those that wait behind them in the order of their slices. Those

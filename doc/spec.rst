@@ -554,9 +554,11 @@ beyond a slice's free entries are taken. A candidate that waits at the merge,
 for a record credit, for room in a full egress queue or at the end of its
 context's replay, holds the ingress in the same way. ``rte_ackdisp`` holds an
 ACK or NACK whose slice has no ACK credit, and every later one of that slice
-behind it, while those of other slices pass it. It holds up to ACK_WAIT (47)
+behind it, while those of other slices pass it. It holds up to ACK_WAIT (39)
 of them, at most three of them NACKs, whose contexts the merge and the
-blocked vector compare. Code 3 never reaches a slice
+blocked vector compare. The waiting items of each slice form a list through
+one shared set of rows, so one slice's backlog can take every row, and the
+heads of the four lists are sent in turn. Code 3 never reaches a slice
 and takes no credit. Every credit comes back one cycle later than the slice's
 pulse because of the top's capture flop, which delays a return and never lets
 a buffer overflow. A replay or retire credit is free again seven cycles after
@@ -595,12 +597,12 @@ retire jobs at a time, and counts one as gone a cycle or two before its
 register is free (see Bank and context-table access), so that the table,
 which takes at most one such ACK every two cycles, stays busy. The ACKs that
 the slice cannot take yet wait in its queue of eight and then in
-``rte_ackdisp``, whose 47 places let those of other slices pass. The
-``burst_slice`` run measures 753 to 760 per 1,000 cycles on seeds 1 to 4 (see
-Throughput), with no replay. With 3, 15 or 31 places in ``rte_ackdisp``, the
-backlog of one slice holds the ``an_`` port for all four, descriptors time
-out, and seed 1 measures 243, 407 and 509. With 63 places but ACKs counted
-only once their walks have ended, the slices fall behind and it measures 448.
+``rte_ackdisp``, whose 39 rows let those of other slices pass. The
+``burst_slice`` run measures 753 to 760 per 1,000 cycles on seeds 1 to 8 (see
+Throughput), with no replay. When one slice's backlog fills the rows,
+``an_ready`` falls and the ACKs of every slice wait. With 31 rows,
+``an_ready`` is low on a quarter of the cycles of seed 1, and seeds 3 and 4
+measure 741 and 734.
 Sustained traffic to the
 contexts of one slice alone is limited to 500 per 1,000 cycles by its context
 table. Line rate needs destinations

@@ -5,7 +5,7 @@ module rte_ackdisp
 #(
   parameter int INFLIGHT = 8,
   parameter int WAITING = 4,
-  parameter int QUEUE = 47
+  parameter int QUEUE = 39
 ) (
   input  logic                            clk,
   input  logic                            rst_n,

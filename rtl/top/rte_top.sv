@@ -56,7 +56,7 @@ module rte_top
 
   localparam int INFLIGHT = 8;
   localparam int WAITING = 4;
-  localparam int ACK_WAIT = 47;
+  localparam int ACK_WAIT = 39;
   localparam int TOP_CHAIN = SLICES * SLICE_CHAINS;
 
   // The synchronized resets also clear the synchronizers in the register
