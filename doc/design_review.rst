@@ -321,5 +321,7 @@ the same kind of review as the plan.
      - Expiries, ACKs and NACKs pass a replay start that waits for retire
        room, each under its own retire-room rules.
      - ``timeout_while_start_waits_for_room.scn``,
-       ``timeout_beside_three_stalled_walks.scn``; not in the pipeline
+       ``timeout_beside_three_stalled_walks.scn``,
+       ``ack_beside_spent_retire_credits.scn``,
+       ``ack_behind_walk_short_of_credits.scn``; not in the pipeline
        model, which has no retire port
