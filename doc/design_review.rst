@@ -323,5 +323,6 @@ the same kind of review as the plan.
      - ``timeout_while_start_waits_for_room.scn``,
        ``timeout_beside_three_stalled_walks.scn``,
        ``ack_beside_spent_retire_credits.scn``,
-       ``ack_behind_walk_short_of_credits.scn``; not in the pipeline
+       ``ack_behind_walk_short_of_credits.scn``,
+       ``timeout_beside_replay_and_stalled_walks.scn``; not in the pipeline
        model, which has no retire port
