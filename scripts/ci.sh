@@ -73,7 +73,7 @@ echo "ci: function checks of both levels in the background"
     --only lock,design,bench,mutants,coverage --out "$OUT/signoff_top"
 
   # Run the bench's burst_slice run on the bench that signoff built for the top. A missing
-  # build fails here, because the step itself stands on the pending list.
+  # build fails here, since the step cannot run.
   bench="$OUT/signoff_top/bench/obj/bench"
   if [ -x "$bench" ]; then
     step bench_burst_slice bench_run "$bench" +verilator+seed+1 +test=burst_slice +seed=1

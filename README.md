@@ -8,12 +8,13 @@ destination. It is built in ASAP7 at 800 MHz as four identical hardened slices
 
 ![Routed top level after its ECOs, top back end 17](runs/images/top_route_17.png)
 
-Both levels are signed off (**SIGNOFF PASS**) on the layout of the RTL of
-commit 23377a3: slice back end 18, built from an empty build folder at
-commit e8844df, and top back end 17 on it, with the hold ECO on the
-top's `clk` inputs of commit 35af3fe. The design still has a known
-defect: bursts to one slice fall short of line rate (see *Known defects*),
-and that check stands on the pending list.
+The RTL on main mends the frozen design's shortfall on bursts to one slice
+(see *RTL freeze*) and has **not been laid out**. The
+last layouts, both signed off (**SIGNOFF PASS**), are of the RTL of commit
+23377a3, before that mend: slice back end 18, built from an empty build
+folder at commit e8844df, and top back end 17 on it, with the hold ECO on
+the top's `clk` inputs of commit 35af3fe. Every layout figure below comes
+from those runs.
 
 | Level | Last layout | Sign-off |
 |---|---|---|
@@ -38,11 +39,15 @@ These changes have landed:
 | 2ffea08, 27e4617 | `expiry_behind_long_ack`, `expiry_behind_five_acks`, `flush_put_off_four` | The timer parks an expiry that waits for its own ACK or NACK, and every flush put off for retire room, in four slots. |
 | 9797c9c, a97708d, f71f666 | `nack` test's probes of a CRC NACK beside an acknowledged walk and beside full resume slots, `single_crc` | The retire walker takes turns with the replay walker for the link port and a bank, and a walk with both resume slots taken yields. Once a walk has reached its tail or sent 16 heads, the merge holds new descriptors of that context (new slice output `rpl_hold`), so that the replay ends under steady traffic. |
 | 23377a3 | `nack_behind_full_slice` | `rte_ackdisp` sends the oldest waiting ACK or NACK whose slice has a credit. |
+| 742fb0d, 27d9801, 8414365 | bench run `burst_slice`; `timeout_beside_three_stalled_walks`, `ack_beside_spent_retire_credits`, `ack_behind_walk_short_of_credits`, `timeout_beside_replay_and_stalled_walks` catch unsafe variants of the rule | A slice takes an ACK beside a retire walk that ends in that cycle, or beside a one-descriptor ACK that walks next with a retire credit (new `slc_ack` output `ret_room`). `rte_ackdisp` keeps waiting ACKs and NACKs as a list for each slice through 39 shared clock-gated rows, takes the slices in turn, and keeps queued NACKs in its three slots. |
 
 The slice has one new output, `rpl_hold`. At synthesis the slice has 49,352
 cells and 10,085.8 um2 (51,200 and 10,157.7 um2 at commit 6a33b55), and the
 top's own logic 46,391 cells and 8,820.6 um2 (44,995 cells at commit
-6a33b55). The
+6a33b55). With the mend of bursts to one slice (RTL of commit 8414365)
+synthesis gives the slice 49,409 cells and 10,151.4 um2 and the top's own
+logic 49,764 cells and 9,497.7 um2, `rte_ackdisp` 1,036.3 um2 of it; the
+78 clock gates of its rows are not in that area. The
 outlines that go with the freeze come from 54% routed utilization of the
 slice and from the top floorplan script:
 
@@ -62,20 +67,6 @@ core to 53.9% with taps and SRAMs (slice back ends 17 and 18).
 
 These are open:
 
-- **Random bursts to one slice fall far below line rate.** The bench's
-  `burst_slice` run measures 227, 242, 239 and 229 descriptors per 1,000
-  cycles on `ret_` against 744 on seeds 1 to 4 (seed 1: `sch_` 231, `pe_`
-  573, `an_` 467), over 28,000 cycles at the wire rate after 3,000 of
-  warm-up, with over 10,000 descriptors replayed although nothing is lost.
-  A slice holds the ACKs of at most two contexts at a time, each for about
-  six cycles, and takes records first, so its ACK queue fills during a
-  burst of records, `rte_ackdisp` then holds the `an_` port, and
-  descriptors time out. The run stands on the pending list as
-  `bench_burst_slice`. A per-slice ACK queue of 16 in `rte_ackdisp`, with
-  a fourth open context register and three retire jobs in the slice,
-  passed `burst_slice` on seeds 1 to 4 in a trial, but took the slice's
-  area up 3.1% and its projected utilization to 55.6% against 54%, so it
-  has not landed.
 - **A context fed steadily can stay in its replay when other contexts'
   descriptors are interleaved with it.** The merge holds a replaying
   context's new descriptors only while no other context's descriptor waits
@@ -131,7 +122,7 @@ These are open:
 | New descriptor, `sch_` to `pe_`, empty queue | at most 9 cycles | 4 cycles by design; the bench checks the bound on every watched descriptor and saw no miss | bench runs of the sign-off runs |
 | After a NACK, nothing of its context enters the egress queue later than | 6 cycles | 3 cycles by design; the reference model checks the bound on every NACK and saw no miss | bench runs of the sign-off runs |
 | Spread throughput | at least 744 descriptors per 1,000 cycles | 760 on every port, 0 replayed | bench run `workload` at commit 28d8699 |
-| Bursts to one slice | at least 744 descriptors per 1,000 cycles | 227 to 242 on `ret_`, over 10,000 replayed; a miss (see *Known defects*) | bench run `burst_slice`, seeds 1 to 4, at commit 28d8699 |
+| Bursts to one slice | at least 744 descriptors per 1,000 cycles | 753 to 760 on every port on seeds 1 to 8, 0 replayed; 227 to 242 before the mend | bench run `burst_slice` at commit c2acc6b (RTL only; not laid out) |
 | One destination | at least 500 descriptors per 1,000 cycles | 714 on every port, 0 replayed | bench run `single` at commit 28d8699 |
 | Coverage | 90% of lines and of branches | slice 99.40% and 99.41%, top 99.26% and 99.07% | slice back end 10; top sign-off at commit 84a8f10 |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30 and 19 of 20; top 28 of 30 and 19 of 20 | slice back end 18 (bench of e8844df); top: the CI run of commit 36408c4 |
