@@ -71,10 +71,10 @@ set_input_delay {*}$fabric -min 0 [get_ports -filter "direction == input" ahb_*]
 set_output_delay {*}$fabric -max 1100 [get_ports -filter "direction == output" ahb_*]
 set_output_delay {*}$fabric -min 0 [get_ports -filter "direction == output" ahb_*]
 
-# Give the tester 40% of the cycle on each scan port. Chains 0 to 48 shift on clk and chain 49 on hclk.
+# Give the tester 40% of the cycle on each scan port. Chains 0 to 49 shift on clk and chain 50 on hclk.
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 49} {incr chain} {
+for {set chain 0} {$chain < 50} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -82,10 +82,10 @@ set_input_delay {*}$core -max [expr {0.4 * $clk_period}] [get_ports $core_scan_i
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core -max [expr {0.4 * $clk_period}] [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$fabric -max [expr {0.4 * $hclk_period}] [get_ports {scan_in[49]}]
-set_input_delay {*}$fabric -min 0 [get_ports {scan_in[49]}]
-set_output_delay {*}$fabric -max [expr {0.4 * $hclk_period}] [get_ports {scan_out[49]}]
-set_output_delay {*}$fabric -min 0 [get_ports {scan_out[49]}]
+set_input_delay {*}$fabric -max [expr {0.4 * $hclk_period}] [get_ports {scan_in[50]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[50]}]
+set_output_delay {*}$fabric -max [expr {0.4 * $hclk_period}] [get_ports {scan_out[50]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[50]}]
 
 # The clocks are asynchronous. Bound each crossing to one core cycle, the shorter period, so that a held
 # configuration word or counter value settles before its toggle clears the two-flop synchronizer, and

@@ -128,11 +128,11 @@ alike, with a minimum of 0.
      - ``hclk``
      - 1,100 ps
      -
-   * - ``scan_in[48:0]``, ``scan_out[48:0]``
+   * - ``scan_in[49:0]``, ``scan_out[49:0]``
      - ``clk``
      - 40% of the period
      - 500 ps in the flow, 4,000 ps in capture and shift
-   * - ``scan_in[49]``, ``scan_out[49]``
+   * - ``scan_in[50]``, ``scan_out[50]``
      - ``hclk``
      - 40% of the period
      - the ``hclk`` chain

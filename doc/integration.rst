@@ -213,7 +213,7 @@ specification (*Resets*) gives the full behaviour.
 Scan
 ----
 
-The block has 50 chains, stitched by the flow, each of at most 1,100
+The block has 51 chains, stitched by the flow, each of at most 1,100
 flip-flops. Every flip-flop is a scan flip-flop (``SDFH``) except the
 synchronizer stages. Clock gates take ``scan_en`` on their test enable.
 Shift runs at 100 MHz, with ``test_mode`` and ``scan_en`` at 1. Each
@@ -231,11 +231,11 @@ Shift runs at 100 MHz, with ``test_mode`` and ``scan_en`` at 1. Each
      - ``clk``
      - ten a slice, bit ``10s+k`` is chain ``k`` of ``u_slice<s>``
      - 943 or 944 (slice back end 10)
-   * - ``scan_in[48:40]``, ``scan_out[48:40]``
+   * - ``scan_in[49:40]``, ``scan_out[49:40]``
      - ``clk``
-     - the top's own, nine
-     - 941 or 942 (top back end 7)
-   * - ``scan_in[49]``, ``scan_out[49]``
+     - the top's own, ten
+     - not yet laid out; nine chains of 941 or 942 in top back end 7
+   * - ``scan_in[50]``, ``scan_out[50]``
      - ``hclk``
      - the top's own, one
      - 141 (top back end 7)
@@ -243,8 +243,11 @@ Shift runs at 100 MHz, with ``test_mode`` and ``scan_en`` at 1. Each
 The tester gets 40% of the 10 ns shift period on each top scan port (4.0 ns),
 and each slice scan port has 4.8 ns. ``make scan-shift-slice`` passed all ten
 chains of the final netlist of slice back end 15, and ``make scan-shift-top``
-passed all 50 chains through the slice copies on the final netlists of top
-back end 12 and slice back end 15.
+passed all 50 chains that the block then had through the slice copies on
+the final netlists of top back end 12 and slice back end 15. The top's
+tenth ``clk`` chain came with the 39 rows of ACK dispatch, which took its
+own ``clk`` flip-flops to 10,007 at global placement, over nine chains of
+1,100.
 
 Pins
 ----

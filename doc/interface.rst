@@ -58,13 +58,13 @@ it.
      - 1 in shift
    * - ``scan_in``
      - in
-     - 50
-     - ``clk``, bit 49 ``hclk``
-     - chain inputs, ``10s+k`` feeds chain ``k`` of ``u_slice<s>``, 40 to 48
-       the top's ``clk`` chains, 49 its ``hclk`` chain
+     - 51
+     - ``clk``, bit 50 ``hclk``
+     - chain inputs, ``10s+k`` feeds chain ``k`` of ``u_slice<s>``, 40 to 49
+       the top's ``clk`` chains, 50 its ``hclk`` chain
    * - ``scan_out``
      - out
-     - 50
+     - 51
      - as ``scan_in``
      - chain outputs, same numbering
    * - ``sch_valid``

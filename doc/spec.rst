@@ -948,12 +948,13 @@ No chain ends on a synchronizer's first stage.
      - ``scan_in[10s+9:10s]``
      - 8,981, about 900 a chain
    * - top, ``clk``
-     - 9
-     - ``scan_in[48:40]``
-     - 8,821, about 980 a chain
+     - 10
+     - ``scan_in[49:40]``
+     - 8,821 in the trial, about 980 a chain on nine chains; 10,007 with the
+       39 rows of ACK dispatch, about 1,000 a chain
    * - top, ``hclk``
      - 1
-     - ``scan_in[49]``
+     - ``scan_in[50]``
      - 116
 
 Scan output ``k`` of each group is on the same index of ``scan_out``. In the

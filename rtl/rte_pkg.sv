@@ -23,7 +23,7 @@ package rte_pkg;
 
   // scan chains
   localparam int SLICE_CHAINS = 10;
-  localparam int TOP_CLK_CHAINS = 9;
+  localparam int TOP_CLK_CHAINS = 10;
   localparam int TOP_HCLK_CHAINS = 1;
   localparam int SCAN_W = SLICES * SLICE_CHAINS + TOP_CLK_CHAINS + TOP_HCLK_CHAINS;
 

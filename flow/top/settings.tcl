@@ -92,7 +92,7 @@ set keepout_layers {M1 M2 M3 M4 M5}
 set place_density 0.52
 
 # Scan chains of each clock, on ports scan_in[k] and scan_out[k]
-set scan_chains {clk {40 41 42 43 44 45 46 47 48} hclk {49}}
+set scan_chains {clk {40 41 42 43 44 45 46 47 48 49} hclk {50}}
 set scan_chain_limit 1100
 
 # Scan enable tree: a buffer for each 12 um tile of loads, and one for each 4 x 4 tiles
