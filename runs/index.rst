@@ -424,6 +424,16 @@ overflow and DRC are blank until the stage that measures them has run.
      - 0 router violations
      - top back end 17's cells and 2 hold buffers; 7,572.2 um2 of the top's own cells at sign-off; 149.1 mW
 
+   * - :doc:`top-trial-18`
+     - top
+     - placement trials of the RTL that mends bursts to one slice, on the placed slice's views: the first stopped in scan stitching (10,007 flip-flops over nine chains of 1,100), the second, with a tenth chain (commit a9a4e91), placed clean
+     - -311.2 (placement, scan inputs to the slices against the early views' 667 ps)
+     - -7,838.2
+     -
+     -
+     -
+     - 49,449 cells, band 48.5%
+
 .. toctree::
    :hidden:
 
@@ -465,3 +475,4 @@ overflow and DRC are blank until the stage that measures them has run.
    slice-backend-18
    top-backend-17
    top-port-eco-17
+   top-trial-18
