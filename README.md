@@ -40,6 +40,7 @@ These changes have landed:
 | 9797c9c, a97708d, f71f666 | `nack` test's probes of a CRC NACK beside an acknowledged walk and beside full resume slots, `single_crc` | The retire walker takes turns with the replay walker for the link port and a bank, and a walk with both resume slots taken yields. Once a walk has reached its tail or sent 16 heads, the merge holds new descriptors of that context (new slice output `rpl_hold`), so that the replay ends under steady traffic. |
 | 23377a3 | `nack_behind_full_slice` | `rte_ackdisp` sends the oldest waiting ACK or NACK whose slice has a credit. |
 | 742fb0d, 27d9801, 8414365 | bench run `burst_slice`; `timeout_beside_three_stalled_walks`, `ack_beside_spent_retire_credits`, `ack_behind_walk_short_of_credits`, `timeout_beside_replay_and_stalled_walks` catch unsafe variants of the rule | A slice takes an ACK beside a retire walk that ends in that cycle, or beside a one-descriptor ACK that walks next with a retire credit (new `slc_ack` output `ret_room`). `rte_ackdisp` keeps waiting ACKs and NACKs as a list for each slice through 39 shared clock-gated rows, takes the slices in turn, and keeps queued NACKs in its three slots. |
+| a9a4e91 | top placement trial of the mend: `10007 flops on clk exceed 9 chains of 1100` | The top has ten `clk` scan chains and one `hclk` chain; `scan_in` and `scan_out` are 51 bits wide, the `hclk` chain on bit 50. |
 
 The slice has one new output, `rpl_hold`. At synthesis the slice has 49,352
 cells and 10,085.8 um2 (51,200 and 10,157.7 um2 at commit 6a33b55), and the
