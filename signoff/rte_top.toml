@@ -532,42 +532,42 @@ names = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", 
 reason = "the register block's widest register holds 16 bits, so write data above bit 15 is not stored, and the slave answers SEQ and NONSEQ transfers alike, so only htrans[1] is decoded"
 
 # Mutant survivors
-# The scenarios one_bank_full.scn, expiry_behind_five_acks_slice1.scn,
-# expiry_behind_duplicate_ack_last_slot.scn and
-# expiry_behind_duplicate_ack_no_room.scn catch the first four mutants below.
-# The other three survive every test: two cannot change any output, and one
-# changes only cycles that the specification leaves free.
+# The scenarios third_nack_waits_for_abort.scn, flush_put_off_second_slice3.scn,
+# expiry_behind_five_acks_slice2.scn and timeout_to_flush_slice2.scn catch
+# the first four mutants below. The other three survive every test: two
+# cannot change any output, and one changes only cycles that the
+# specification leaves free.
 #
-# rtl/slice/slc_bank.sv line 110, in u_slice0, bank 1 taken as fresh whenever
-# its low candidate is not. one_bank_full.scn fills bank 0 with context 0 and
-# bank 1 with context 4, empties bank 0 and sends four records. Under the
-# mutant one of them overwrites an entry of context 4, so ret_ returns
-# context 4 out of order and neither context retires all that its ACK covers.
+# rtl/top/rte_ackdisp.sv line 411, the third NACK slot marked as holding a
+# NACK that has loaded its abort register, whether it has or not.
+# third_nack_waits_for_abort.scn queues a NACK of context 5 in that slot
+# while both abort registers of slice 1 hold earlier NACKs and the slice
+# replays context 5. Under the mutant the merge stops discarding the heads
+# of that replay once the NACK leaves the second stage, and PSN 3 of context
+# 5 enters the egress queue more than 6 cycles after the NACK.
 #
-# rtl/slice/slc_timer.sv line 226, in u_slice1, the re-arm of a waiting expiry
-# lost. expiry_behind_five_acks_slice1.scn runs the five waiting expiries on
-# slice 1, and context 41 then does not time out by cycle 420.
+# rtl/slice/slc_ctx.sv line 474, in u_slice3, register 0 picked for a miss
+# when register 1 is the only spare one and was used last, although a
+# walker, a retire job or the pipeline holds register 0.
+# flush_put_off_second_slice3.scn runs the put-off flushes of
+# flush_put_off_second.scn on slice 3. Under the mutant a miss takes a held
+# register, ret_ returns PSN 0 of context 47 with other data, and 2 of the 4
+# flushed descriptors have left by cycle 640.
 #
-# rtl/slice/slc_timer.sv line 221, in u_slice3, a waiting expiry parked only
-# when two park slots are free. expiry_behind_duplicate_ack_last_slot.scn
-# parks the expiries of contexts 7, 11 and 15 of slice 3 behind a retire walk
-# stopped on the stalled ret_ port and behind queued ACKs, and offers the
-# expiry of context 19 while its duplicate ACK is still in the context
-# pipeline. Under the mutant that expiry is armed again for one tick instead
-# of taking the fourth slot, so it comes at the next tick. PSN 2 of context
-# 19, offered at the time-out bound, then leaves as new, and 13 descriptors
-# instead of 12 have been sent by cycle 440.
+# rtl/slice/slc_ctx.sv line 358, in u_slice2, an expiry no longer held back
+# by an ACK or NACK of its own context in slc_ack or in the first two stages
+# of the context pipeline. expiry_behind_five_acks_slice2.scn runs the five
+# waiting expiries on slice 2, whose ACKs carry progress and reach the slice
+# before the expiries. Under the mutant those five contexts time out too,
+# and CNT_TIMEOUT reads 6 instead of 1.
 #
-# In u_slice3's timer, bit 1 of the four-bit AND that keeps the other slots'
-# park_room flags when an expiry is parked (park_room & ~(1 << park_slot))
-# inverted. An expiry parked in slot 1 is then flagged like a flush put off
-# for retire room, and a park in any other slot inverts the flag of slot 1.
-# expiry_behind_duplicate_ack_no_room.scn parks three expiries of slice 3,
-# the third, of context 15, in slot 1 behind its duplicate ACK. Once that ACK
-# has been dropped and the ACK of context 11 has taken the retire walker's
-# last room, the mutant holds the expiry until ret_ready rises. PSN 2 of
-# context 15, offered at the time-out bound, then leaves as new, and 12
-# descriptors instead of 11 have been sent by cycle 440.
+# rtl/slice/slc_timer.sv line 195, in u_slice2, the tick inverted in the
+# count-down of the timer of local context 89, which then counts down
+# between ticks and expires only when a tick finds it at 1.
+# timeout_to_flush_slice2.scn leaves context 358 (local context 89 of slice
+# 2) unanswered with TICK 3, TIMEOUT 4 and RETRY 2. Under the mutant its
+# second time-out never comes, so it has replayed once instead of twice by
+# cycle 410 and is never flushed.
 #
 # rtl/slice/slc_record.sv line 111, in u_slice0, an arriving record written
 # into slot 0 of the record buffer even when slot 0 keeps its record. The
