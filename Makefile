@@ -67,7 +67,7 @@ SLICE_ENV = $(OPENROAD_ENV) LEVEL=rte_slice LEVEL_DIR=slice BUILD_DIR=$(SLICE) S
 BACKEND_SCRIPTS := flow/common.tcl flow/kit/layer_rc_fit.tcl flow/margins.tcl flow/backend.tcl flow/slice/settings.tcl
 
 .PHONY: all kit synth-slice floorplan-slice pdn-slice place-global-slice place-slice image-slice synth-top model ci-flow clean FORCE
-.PHONY: cts-slice grt-slice route-slice eco-slice finish-slice gds-slice views-slice image-route-slice backend-slice
+.PHONY: cts-slice grt-slice route-slice eco-slice port-eco-slice finish-slice gds-slice views-slice image-route-slice backend-slice
 all: place-slice image-slice synth-top
 
 # Technology set-up
@@ -146,8 +146,8 @@ $(SLICE)/reports/place.png: $(SLICE)/place.odb flow/image.tcl
 # Layout picture of the routed slice
 image-route-slice: $(SLICE)/reports/route.png
 
-$(SLICE)/reports/route.png: $(SLICE)/eco.odb flow/image.tcl
-	ODB=$(SLICE)/eco.odb IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+$(SLICE)/reports/route.png: $(SLICE)/port_eco.odb flow/image.tcl
+	ODB=$(SLICE)/port_eco.odb IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) flow/image.tcl 2>&1 | tee $(SLICE)/logs/image_route.log
 
 # Slice clock tree, with setup and hold repair
@@ -204,24 +204,35 @@ $(SLICE)/eco.sum: $(SLICE)/eco_route.sum FORCE
 $(SLICE)/eco.odb: $(SLICE)/eco.sum $(SLICE)/eco_routed.odb
 	$(SLICE_ENV) THREADS=$(ROUTE_THREADS) SPEF=$(SLICE)/route.spef $(ROUTE_OPENROAD) flow/eco_finish.tcl 2>&1 | tee $(SLICE)/logs/eco_finish.log
 
+# Slice ECO on the repaired database: hold against the port budgets' reference
+# register as sign-off picks it on the final extraction (flow/port_eco.tcl)
+PORT_ECO_SCRIPTS := flow/port_eco.tcl flow/eco_setup.tcl flow/detailed_route.tcl flow/route_cleanup.tcl
+port-eco-slice: $(SLICE)/port_eco.odb
+
+$(SLICE)/port_eco.sum: $(SLICE)/eco.sum FORCE
+	$(call stamp,$(SLICE)/eco.sum $(BACKEND_SCRIPTS) $(PORT_ECO_SCRIPTS) $(SLICE_SDC_FILES),$(SLICE_SDC_FILES) $(ROUTE_THREADS))
+
+$(SLICE)/port_eco.odb: $(SLICE)/port_eco.sum $(SLICE)/eco.odb
+	$(SLICE_ENV) THREADS=$(ROUTE_THREADS) SPEF=$(SLICE)/eco.spef $(ROUTE_OPENROAD) flow/port_eco.tcl 2>&1 | tee $(SLICE)/logs/port_eco.log
+
 # Slice extraction, timing on it and correlation to the global routes
 finish-slice: $(SLICE)/final/rte_slice.spef
 
-$(SLICE)/finish.sum: $(SLICE)/eco.sum FORCE
-	$(call stamp,$(SLICE)/eco.sum $(BACKEND_SCRIPTS) flow/finish.tcl flow/kit/fit_layer_rc.py $(SLICE_SDC_FILES),$(SLICE_SDC_FILES))
+$(SLICE)/finish.sum: $(SLICE)/port_eco.sum FORCE
+	$(call stamp,$(SLICE)/port_eco.sum $(BACKEND_SCRIPTS) flow/finish.tcl flow/kit/fit_layer_rc.py $(SLICE_SDC_FILES),$(SLICE_SDC_FILES))
 
-$(SLICE)/final/rte_slice.spef: $(SLICE)/finish.sum $(SLICE)/eco.odb
-	$(SLICE_ENV) ROUTED_STAGE=eco $(OPENROAD) flow/finish.tcl 2>&1 | tee $(SLICE)/logs/finish.log
+$(SLICE)/final/rte_slice.spef: $(SLICE)/finish.sum $(SLICE)/port_eco.odb
+	$(SLICE_ENV) ROUTED_STAGE=port_eco $(OPENROAD) flow/finish.tcl 2>&1 | tee $(SLICE)/logs/finish.log
 	$(PYTHON) flow/kit/fit_layer_rc.py --nets $(SLICE)/reports/net_rc.csv --kit-rc $(KIT_DIR)/layer_rc.tcl flow/kit/layer_rc_fit.tcl \
 	  --out $(SLICE)/reports/layer_rc_fit.txt 2>&1 | tee $(SLICE)/logs/layer_rc_fit.log
 
 # Slice GDS, streamed by KLayout with the kit's layer map
 gds-slice: $(SLICE)/final/rte_slice.gds
 
-$(SLICE)/gds.sum: $(SLICE)/eco.sum FORCE
-	$(call stamp,$(SLICE)/eco.sum flow/stream.py,$(PLATFORM_DIR))
+$(SLICE)/gds.sum: $(SLICE)/port_eco.sum FORCE
+	$(call stamp,$(SLICE)/port_eco.sum flow/stream.py,$(PLATFORM_DIR))
 
-$(SLICE)/final/rte_slice.gds: $(SLICE)/gds.sum $(SLICE)/eco.odb
+$(SLICE)/final/rte_slice.gds: $(SLICE)/gds.sum $(SLICE)/port_eco.odb
 	kit_files() { echo "source $(abspath $(KIT)); puts [concat $$1]" | tclsh; }; \
 	$(TIMED) klayout -zz -r flow/stream.py \
 	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \

@@ -224,9 +224,9 @@ the constraints, the thread count or the stamp of the stage before it, each
 kept as a SHA-256 sum beside the database. A change to one stage therefore
 starts from the database before it.
 
-The ECO on the extracted routes runs in two stages, and at the top a
-third, so that the route of every net, about an hour at the top on 14
-threads, is not run again for a change after it:
+The ECO on the extracted routes runs in three stages, so that the route
+of every net, about an hour at the top on 14 threads, is not run again for
+a change after it:
 
 .. list-table::
    :header-rows: 1
@@ -244,14 +244,21 @@ threads, is not run again for a change after it:
        rounds (``flow/route_cleanup.tcl``), checks antennas, fills, writes
        the final database and extracts it. It stops, and writes
        ``eco_unfinished.odb``, if a violation is left.
-   * - ``port_eco.odb`` (``flow/top/port_eco.tcl``), top only
-     - Reads ``eco.odb`` and its extraction at SS alone, lowers the
-       minimum input delay of the ``clk`` inputs by 41 ps for the repair,
-       adds hold buffers where a path from them then misses, legalizes and
-       routes them, fills again, writes the final database and extracts
-       it. The margin stands for the reference register of the port
-       budgets, which flat timing picks 32.4 ps earlier at SS than the
-       top's timing on the slice views (top back end 17), and 8 ps more.
+   * - ``port_eco.odb`` (``flow/port_eco.tcl``)
+     - Reads ``eco.odb`` and its extraction in a session of its own, the
+       extraction before the SDC as sign-off reads them, so that the port
+       budgets count from the reference register that sign-off picks.
+       Lowers the minimum input delay of the level's ``clk`` inputs by its
+       port margin, adds hold buffers where a path then misses the level's
+       floor at its corners, legalizes and routes them, fills again, writes
+       the final database and extracts it. Slice: no margin, a floor of 8 ps
+       at SS and FF (the repair rounds pick the reference on the route
+       stage's extraction, and in slice back end 19 the finish stage's
+       reading, made as sign-off makes it, picked a gated register clocked
+       44.5 ps before the input registers at FF). Top: 41 ps at SS
+       alone, for the reference register that flat timing picks 32.4 ps
+       earlier at SS than the top's timing on the slice views (top back end
+       17), and 8 ps more.
 
 The detailed router keeps its own copy of the design between calls in one
 session. It follows cells and nets that are created, moved or destroyed,

@@ -1,49 +1,58 @@
-# ECO on the routed top: hold margin on the paths from the clk inputs
+# ECO on the repaired database: hold on the budgets that sign-off reads
 #
 # The SDC counts each port budget from the register nearest the mean clock
-# arrival at the registers. The top's own timing reads the slices as
-# views, so that mean counts the top's registers alone. Read flat, it counts
-# every slice register as well. In top back end 17 on slice back end 18 the
-# flat reading picked a register clocked 32.4 ps earlier at SS (407.2
-# against 439.6 ps, early) and 2.8 ps earlier at FF (265.2 against 268.0
-# ps), and every input path lost that much hold: flat timing read -2.9 ps
-# at SS from an_code[1], where the top's timing read +29.5 ps on that path.
+# arrival at the registers (at_mean_arrival), and picks that register on
+# the parasitics loaded when it is read. Two readings differ from the one
+# that the ECO's repair rounds (flow/eco_finish.tcl) repair against, which
+# picked it on the route stage's extraction:
 #
-# This stage reads the repaired database (eco.odb) with its extraction at
-# the slow corner alone, lowers the minimum input delay of the clk inputs
-# by port_hold_margin_ps for the repair, and adds hold buffers where a path
-# from those inputs then misses hold. At FF the offset is small enough that
-# flat timing read +7.9 ps on those paths, and a margin there would buffer
-# some 200 paths that need none. The new cells are legalized alone, their
-# nets routed, the free sites filled again and the database extracted. The
-# SDC's own input delays are set back before the last reports, and the
-# next stage (flow/finish.tcl) times every corner on the SDC as sign-off
-# reads it. A database that meets the margin already passes through
-# unchanged.
-
-source [file join [file dirname [info script]] .. common.tcl]
-source [file join [file dirname [info script]] settings.tcl]
-source [file join [file dirname [info script]] .. backend.tcl]
-source [file join [file dirname [info script]] .. detailed_route.tcl]
-source [file join [file dirname [info script]] .. route_cleanup.tcl]
-
-# Margin on the clk inputs' hold at SS, in ps
+# - Sign-off and the finish stage read the SDC after the final extraction.
+#   In slice back end 19 that picked u_link.g_entry[100].stored[1]_reg,
+#   behind a clock gate and clocked 44.5 ps before the input registers at
+#   FF, and the finish stage read -4.5 ps of hold at FF from rec_desc[19],
+#   where the repair rounds had stopped at their floor of 8 ps.
+# - Flat timing counts the slices' registers in the top's mean. In top back
+#   end 17 on slice back end 18 it picked a register clocked 32.4 ps earlier
+#   at SS (407.2 against 439.6 ps, early) and 2.8 ps earlier at FF, and read
+#   -2.9 ps of hold at SS from an_code[1], where the top's timing read +29.5
+#   ps on that path.
 #
-# The offset between the two reference registers at SS in top back end 17
-# (32.4 ps), and the 8 ps that the slice's ECO keeps over its own hold.
-set port_hold_margin_ps 41
+# This stage reads the repaired database (eco.odb) in a session of its own,
+# with its extraction read before the SDC, as sign-off reads them. It lowers
+# the minimum input delay of the level's clk inputs by its port margin, and
+# adds hold buffers where a path then misses hold by the level's floor at
+# its corners. The new cells are legalized alone, their nets routed, the
+# free sites filled again and the database extracted. The SDC's own input
+# delays are set back before the last reports, and the next stage
+# (flow/finish.tcl) times every corner on the SDC as sign-off reads it. A
+# database that meets them already passes through unchanged.
 
-# Time the slow corner alone, for setup and hold
-set repair_corner [lindex $kit(setup_corners) 0]
-set kit(setup_corners) [list $repair_corner]
-set kit(hold_corners) [list $repair_corner]
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] $::env(LEVEL_DIR) settings.tcl]
+source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] detailed_route.tcl]
+source [file join [file dirname [info script]] route_cleanup.tcl]
 
-# The clk inputs, as the SDC gives them their budgets
-set port_patterns {sch_* pe_ready an_* ret_ready}
+# Each level's clk inputs, port margin, hold floor and corners, in ps
+#
+# Slice: no port margin, and the 8 ps floor of its repair rounds at both
+# hold corners, on the reference that sign-off picks. Top: 41 ps on the
+# inputs at SS alone, the SS offset of flat timing's reference (32.4 ps) and
+# 8 ps; at FF flat timing read +7.9 ps on those paths, and a margin there
+# would buffer some 200 paths that need none.
+set port_eco_levels {
+  rte_slice {patterns {rec_* ack_* rpl_credit ret_credit cfg_*} margin 0 floor 8 corners {ss ff}}
+  rte_top   {patterns {sch_* pe_ready an_* ret_ready} margin 41 floor 0 corners {ss}}
+}
+set port_patterns [dict get $port_eco_levels $level patterns]
+set port_hold_margin_ps [dict get $port_eco_levels $level margin]
+set port_hold_floor_ps [dict get $port_eco_levels $level floor]
+set kit(setup_corners) [list [lindex $kit(setup_corners) 0]]
+set kit(hold_corners) [dict get $port_eco_levels $level corners]
 
 # Read the repaired database, its extraction and the SDC (flow/eco_setup.tcl)
 set eco_checkpoint $build_dir/eco.odb
-source [file join [file dirname [info script]] .. eco_setup.tcl]
+source [file join [file dirname [info script]] eco_setup.tcl]
 set ports [get_ports -filter "direction == input" $port_patterns]
 if {[llength $ports] == 0} {
   stop "no clk input matches $port_patterns"
@@ -71,12 +80,22 @@ proc set_port_min_delay {ports reference delay} {
   set_input_delay {*}$reference -min $delay $ports
 }
 
-puts "port_eco: worst hold from the clk inputs [format %.1f [worst_port_hold $ports]] ps on the SDC at $repair_corner"
+# Give the worst hold slack of every endpoint at the stage's corners, in ps
+proc worst_hold {} {
+  set worst 1e9
+  foreach corner $::kit(hold_corners) {
+    set worst [expr {min($worst, [worst_slack -min -corner $corner])}]
+  }
+  return $worst
+}
+
+puts "port_eco: worst hold from the clk inputs [format %.1f [worst_port_hold $ports]] ps on the SDC at $kit(hold_corners)"
 set_port_min_delay $ports $reference [expr {-$port_hold_margin_ps}]
 set worst [worst_port_hold $ports]
-puts "port_eco: worst hold from the clk inputs [format %.1f $worst] ps with the margin of $port_hold_margin_ps ps"
+set worst_all [worst_hold]
+puts "port_eco: worst hold from the clk inputs [format %.1f $worst] ps with the margin of $port_hold_margin_ps ps, of every endpoint [format %.1f $worst_all] ps, floor $port_hold_floor_ps ps"
 
-if {$worst < 0} {
+if {$worst < $port_hold_floor_ps || $worst_all < $port_hold_floor_ps} {
   # Repair hold with the kit's hold buffers alone, keeping setup
   remove_fillers
   set cells_before {}
@@ -100,7 +119,7 @@ if {$worst < 0} {
     }
   }
   set_dont_use $others
-  repair_timing -hold -hold_margin 0 -max_buffer_percent 5
+  repair_timing -hold -hold_margin $port_hold_floor_ps -max_buffer_percent 5
   unset_dont_use $others
   set_dont_use $kit(dont_use)
   connect_supplies
@@ -198,7 +217,7 @@ if {$worst < 0} {
   }
   puts "port_eco: placement and antennas are clean"
 } else {
-  puts "port_eco: the clk inputs meet the margin, so the database is left as it is"
+  puts "port_eco: hold meets the margin and the floor, so the database is left as it is"
 }
 
 # Write the stage's database and the final database before extraction
@@ -219,6 +238,6 @@ foreach corner [lsort -unique [concat $kit(setup_corners) $kit(hold_corners)]] {
 }
 set_port_min_delay $ports $reference 0
 report_corners port_eco
-puts "port_eco: worst hold from the clk inputs [format %.1f [worst_port_hold $ports]] ps on the SDC, extracted"
+puts "port_eco: worst hold from the clk inputs [format %.1f [worst_port_hold $ports]] ps on the SDC, extracted, of every endpoint [format %.1f [worst_hold]] ps"
 set_port_min_delay $ports $reference [expr {-$port_hold_margin_ps}]
 puts "port_eco: worst hold from the clk inputs [format %.1f [worst_port_hold $ports]] ps with the margin of $port_hold_margin_ps ps, extracted"

@@ -17,7 +17,7 @@ SLICE_VIEW_CORNERS := ss ff tt
 SLICE_VIEW_FILES := $(SLICE_VIEWS)/rte_slice.lef $(foreach corner,SS FF TT,$(SLICE_VIEWS)/rte_slice_$(corner).lib)
 ifeq ($(SLICE_VIEW_STAGE),route)
 SLICE_VIEW_SUM := $(SLICE)/finish.sum
-SLICE_VIEW_DB := $(SLICE)/eco.odb
+SLICE_VIEW_DB := $(SLICE)/port_eco.odb
 SLICE_VIEW_SPEF := $(SLICE)/final/rte_slice.spef
 else
 SLICE_VIEW_SUM := $(SLICE)/$(SLICE_VIEW_STAGE).sum
@@ -169,15 +169,15 @@ $(TOP)/eco.odb: $(TOP)/eco.sum $(TOP)/eco_routed.odb
 
 # Top ECO on the repaired database: hold margin on the paths from the clk
 # inputs, which flat timing reads against an earlier reference register
-# (flow/top/port_eco.tcl)
+# (flow/port_eco.tcl)
 port-eco-top: $(TOP)/port_eco.odb
 
 $(TOP)/port_eco.sum: $(TOP)/eco.sum FORCE
-	$(call stamp,$(TOP)/eco.sum $(TOP_BACKEND_SCRIPTS) flow/top/port_eco.tcl flow/eco_setup.tcl flow/detailed_route.tcl flow/route_cleanup.tcl $(TOP_SDC_FILES),$(TOP_SDC_FILES) $(TOP_ROUTE_THREADS))
+	$(call stamp,$(TOP)/eco.sum $(TOP_BACKEND_SCRIPTS) $(PORT_ECO_SCRIPTS) $(TOP_SDC_FILES),$(TOP_SDC_FILES) $(TOP_ROUTE_THREADS))
 
 $(TOP)/port_eco.odb: $(TOP)/port_eco.sum $(TOP)/eco.odb
 	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) SPEF=$(TOP)/eco.spef \
-	  $(TIMED) openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/top/port_eco.tcl 2>&1 | tee $(TOP)/logs/port_eco.log
+	  $(TIMED) openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/port_eco.tcl 2>&1 | tee $(TOP)/logs/port_eco.log
 
 # Top extraction by OpenRCX, timing on it and correlation to the global routes
 finish-top: $(TOP)/final/rte_top.spef
@@ -270,8 +270,8 @@ ifneq ($(filter handoff handoff-slice handoff-top,$(MAKECMDGOALS)),)
 ifneq ($(SLICE_VIEW_STAGE),route)
 $(error handoff: the hand-off takes the views of the routed slice, so run it without SLICE_VIEW_STAGE=$(SLICE_VIEW_STAGE))
 endif
-ifeq ($(wildcard $(SLICE)/eco.odb),)
-$(error handoff: the routed slice $(SLICE)/eco.odb is missing. Build it with make backend-slice and sign it off first)
+ifeq ($(wildcard $(SLICE)/port_eco.odb),)
+$(error handoff: the routed slice $(SLICE)/port_eco.odb is missing. Build it with make backend-slice and sign it off first)
 endif
 endif
 ifneq ($(filter handoff handoff-top,$(MAKECMDGOALS)),)
@@ -302,7 +302,7 @@ $(HANDOFF_SLICE)/rte_slice.lef: $(SLICE)/views/rte_slice.lef FORCE
 $(HANDOFF_SLICE)/rte_slice_%.lib: $(SLICE)/views/rte_slice.lef FORCE
 	$(call handoff_link,$(SLICE)/views/rte_slice_$*.lib)
 
-$(HANDOFF_SLICE)/rte_slice.v: $(SLICE)/eco.odb FORCE
+$(HANDOFF_SLICE)/rte_slice.v: $(SLICE)/port_eco.odb FORCE
 	$(call handoff_link,$(SLICE)/final/rte_slice.v)
 
 # The kit has one OpenRCX rule set, so one extraction serves every corner
