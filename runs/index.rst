@@ -434,6 +434,16 @@ overflow and DRC are blank until the stage that measures them has run.
      -
      - 49,449 cells, band 48.5%
 
+   * - :doc:`slice-backend-19`
+     - slice
+     - the burst mend (RTL of 8414365, package of a9a4e91), empty build folder; new stage ``port_eco`` (9ee094b) repairs hold against sign-off's reference register; not signed off: utilization 54.6% and correlation 88.3%
+     - +47.1 (extracted)
+     - 0
+     - +7.7 (FF, extracted)
+     - 0
+     - 0 router violations
+     - 50,132 cells routed, 54.6% of the core
+
 .. toctree::
    :hidden:
 
@@ -476,3 +486,4 @@ overflow and DRC are blank until the stage that measures them has run.
    top-backend-17
    top-port-eco-17
    top-trial-18
+   slice-backend-19

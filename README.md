@@ -9,12 +9,14 @@ destination. It is built in ASAP7 at 800 MHz as four identical hardened slices
 ![Routed top level after its ECOs, top back end 17](runs/images/top_route_17.png)
 
 The RTL on main mends the frozen design's shortfall on bursts to one slice
-(see *RTL freeze*) and has **not been laid out**. The
-last layouts, both signed off (**SIGNOFF PASS**), are of the RTL of commit
-23377a3, before that mend: slice back end 18, built from an empty build
-folder at commit e8844df, and top back end 17 on it, with the hold ECO on
-the top's `clk` inputs of commit 35af3fe. Every layout figure below comes
-from those runs.
+(see *RTL freeze*) and is **not signed off**. Its first slice layout
+(slice back end 19) routes clean and meets timing, but fills its core to
+54.6% against 54% (see *Known defects*); the top has not been laid out on
+it. The last layouts that are signed off (**SIGNOFF PASS**) are of the
+RTL of commit 23377a3, before the mend: slice back end 18, built from an
+empty build folder at commit e8844df, and top back end 17 on it, with the
+hold ECO on the top's `clk` inputs of commit 35af3fe. Every layout figure
+below comes from those runs unless it names another.
 
 | Level | Last layout | Sign-off |
 |---|---|---|
@@ -68,6 +70,15 @@ core to 53.9% with taps and SRAMs (slice back ends 17 and 18).
 
 These are open:
 
+- **The mended RTL overfills the slice.** Slice back end 19, the first
+  layout of the RTL that mends bursts to one slice, fills its core to
+  54.6% (cells and taps 7,813 um2, SRAMs 3,511 um2, core 20,756 um2)
+  against 54%: 54.5% after its ECO and 54.6% with the 181 hold buffers of
+  its `port_eco` stage. The mend adds 0.65% of synthesized cell area.
+  The same run puts 88.3% of its 1,000 worst setup endpoints within 25 ps
+  of extraction, against 90% (slice back end 18: 95.0%). Setup (+47.1 ps
+  at SS), hold (+7.7 ps at FF) and routing (0 violations) pass on the
+  flow's final extraction; the slice's sign-off has not run in full.
 - **A context fed steadily can stay in its replay when other contexts'
   descriptors are interleaved with it.** The merge holds a replaying
   context's new descriptors only while no other context's descriptor waits
@@ -136,7 +147,7 @@ These are open:
 | Top's own cells | about 16,000 | 44,995 synthesized, 44,154 placed, 47,941 at global route; 49,152 in the last routed top | top back end 7; top back end 4 |
 | Placed cells, four slices and the top | about 112,000 | 237,886 (4 x 48,433 + 44,154) | slice back end 10, top back end 7 |
 | SLVT share | at most 28% | slice 12.6% routed (`scripts/slvt_share.py`), top 14.9% after placement | slice back end 10, top back end 4 |
-| Slice utilization, routed | 54% | 53.9% of the 143 x 145 um core | slice back end 18 |
+| Slice utilization, routed | 54% | 53.9% of the 143 x 145 um core; 54.6% on the mended RTL, a miss (see *Known defects*) | slice back end 18; slice back end 19 |
 | Channels between slices | at most 12 um | 10.368 and 10.8 um | top back end 3 |
 | Monitor keep-out | about 7% of the top outline | 7.03% | top back end 3 |
 | Scan shift through every chain | every chain passes | slice 10 of 10 and top 50 of 50 through the slices, on the final netlists | `make scan-shift-slice`, `make scan-shift-top` (slice back end 17, top back end 15) |
