@@ -4,11 +4,12 @@ Integration notes
 Niobrara-RTE is delivered as one hardened block, ``rte_top``, with its four
 ``rte_slice`` partitions placed inside it. You integrate it as a macro with
 the views below and the connections that follow. Every figure names the run
-that measured it (see the runs table). The slice is signed off (slice back
-end 15). The top is not: its latest sign-off (top back end 12) failed on one
-hold path at FF and on its root clock net, which the ECO's cleanup routed
-onto M8. Figures on a path through an SRAM rest on the SRAMs' typical-only
-views and are estimates, and so is every power and IR figure.
+that measured it (see the runs table). Both levels are signed off
+(SIGNOFF PASS) on the RTL of commit 23377a3: the slice in slice back end 18,
+and the top in top back end 17 with its ``port_eco`` stage, on slice back
+end 18's views. The RTL on the main branch mends further defects and is not
+laid out yet. Figures on a path through an SRAM rest on the SRAMs'
+typical-only views and are estimates, and so is every power and IR figure.
 
 Hand-off views
 --------------
@@ -67,7 +68,7 @@ the SDC. Read this way in OpenSTA, the slice folder of slice back end 10 gives
 mode, the figures of its sign-off.
 
 No run has built ``build/handoff/rte_top`` yet, because ``make signoff``
-does not write the top's views and no top is signed off. Timing figures on
+does not write the top's views. Timing figures on
 SRAM paths rest on typical-only SRAM views with a 10% derate and are
 estimates.
 
@@ -139,28 +140,27 @@ against the slices' views.
    * - Figure
      - Value
      - Run
-   * - slice, mean clock arrival at the registers
-     - 234.7 ps (SS), 141.8 ps (FF)
-     - slice back end 10, sign-off
+   * - slice, mean clock arrival at the port registers
+     - 234.0 ps (SS), 141.5 ps (FF)
+     - slice back end 18, sign-off
    * - slice, clock slew
-     - 46.5 ps (limit 60 ps)
-     - slice back end 14, release bars
-   * - slice, clock skew
-     - not recorded by a later run, the clocks check passed
-     - slice back end 15, sign-off
-   * - top, ``clk`` arrival after the tree
-     - slices' registers 505 to 510 ps, top's registers 511 ps, at SS, before
-       routing
-     - top back end 7
-   * - top, insertion delay at its registers, extracted
-     - 622.1 ps (SS), 375.2 ps (FF)
-     - top back end 4
+     - 43.1 ps at TT (limit 60 ps), 0 of 9,487 pins over
+     - slice back end 18, sign-off
+   * - slice, port skew
+     - 42.5 ps at SS (limit 62.5 ps), 0 of 410 port registers over
+     - slice back end 18, sign-off
+   * - top, mean ``clk`` arrival at its port registers, extracted
+     - 470.9 ps (SS), 352.2 ps (TT), 286.3 ps (FF)
+     - top back end 17 with ``port_eco``, sign-off
+   * - top, ``clk`` port skew
+     - 41.5 ps at SS (limit 62.5 ps), 0 of 2,943 port registers over
+     - top back end 17 with ``port_eco``, sign-off
    * - top, clock slew
-     - within 60 ps at every register, no figure recorded
-     - top back end 12, sign-off
+     - 46.8 ps at TT (limit 60 ps), 0 of 8,645 pins over
+     - top back end 17 with ``port_eco``, sign-off
 
-The top's insertion delay that you balance the chip's clock against is set
-by the first top that is routed on the signed-off slice.
+Balance the chip's clock against the top's arrival at its port registers
+above.
 
 Resets
 ------
@@ -230,21 +230,22 @@ Shift runs at 100 MHz, with ``test_mode`` and ``scan_en`` at 1. Each
    * - ``scan_in[39:0]``, ``scan_out[39:0]``
      - ``clk``
      - ten a slice, bit ``10s+k`` is chain ``k`` of ``u_slice<s>``
-     - 943 or 944 (slice back end 10)
+     - 948 or 949 (slice back end 18)
    * - ``scan_in[49:40]``, ``scan_out[49:40]``
      - ``clk``
      - the top's own, ten
-     - not yet laid out; nine chains of 941 or 942 in top back end 7
+     - not yet laid out; nine chains of 942 or 943 in top back end 17
    * - ``scan_in[50]``, ``scan_out[50]``
      - ``hclk``
      - the top's own, one
-     - 141 (top back end 7)
+     - 149 (top back end 17, where it was bit 49)
 
 The tester gets 40% of the 10 ns shift period on each top scan port (4.0 ns),
 and each slice scan port has 4.8 ns. ``make scan-shift-slice`` passed all ten
-chains of the final netlist of slice back end 15, and ``make scan-shift-top``
+chains of the final netlist of slice back end 18, and ``make scan-shift-top``
 passed all 50 chains that the block then had through the slice copies on
-the final netlists of top back end 12 and slice back end 15. The top's
+the final netlists of top back end 17 with ``port_eco`` and slice back end
+18. The top's
 tenth ``clk`` chain came with the 39 rows of ACK dispatch, which took its
 own ``clk`` flip-flops to 10,007 at global placement, over nine chains of
 1,100.
@@ -377,25 +378,25 @@ because the top's drop down to a slice's pins adds to the slice's own drop.
      - Run
    * - ``rte_slice``
      - 1.0% (7.0 mV at 0.7 V)
-     - 0.51% (VDD), 0.26% (VSS)
-     - slice back end 14, release bars
+     - 0.75% (VDD), 0.26% (VSS)
+     - slice back end 18, sign-off
    * - ``rte_top``
      - 1.5% (10.5 mV at 0.7 V)
      - 1.15% (VDD), 1.20% (VSS)
-     - top back end 10
+     - top back end 17 with ``port_eco``, sign-off
    * - both, added
      - 2.5%
-     - 1.66% (VDD), 1.46% (VSS)
-     - slice back end 14, top back end 10
+     - 1.90% (VDD), 1.46% (VSS)
+     - the two rows above
 
 The top's analysis feeds each rail at bumps on M9, on a 40 um square grid
 with the two rails offset by 20 um, each bump a 16 um pad over the M9 straps
 of its rail. It gives each SRAM 2.5 mW and each slice instance 28.7 mW at
 its M6 supply pins, which is the routed slice's power at TT on the bench's
 ``workload`` test in slice back end 10 (28.62 mW), rounded up. The
-signed-off slice of slice back end 15 reads 28.8 mW in its own sign-off.
-The top's sign-off of top back end 12 read 148.2 mW and passed the IR check
-on the same load, and its record gives no drop figure.
+signed-off slice of slice back end 18 reads 28.8 mW in its own sign-off.
+The top's sign-off of top back end 17 with ``port_eco`` read 149.1 mW on the
+same load.
 
 Port budgets
 ------------
@@ -440,7 +441,7 @@ Every port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 6 fF.
      - 1,400 ps
      - north
    * - ``scan_``
-     - ``clk``, bit 49 ``hclk``
+     - ``clk``, bit 50 ``hclk``
      - 40% of the period
      - 
      - north
@@ -448,10 +449,11 @@ Every port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 6 fF.
 Between the levels every slice port is a flip-flop inside the slice, and the
 top drives and captures each one with a flip-flop of its own. The slice's
 budget is 600 ps outside it on every port, which leaves 610 ps inside after
-the 40 ps uncertainty. The slice met every port budget and its port skew was
-37.1 ps at SS (slice back end 10, sign-off). The top met setup in every mode
-with +54.2 ps at SS and missed hold by 88.9 ps at SS on paths out of the
-slices (top back end 4, sign-off, on slice back end 5's views).
+the 40 ps uncertainty. The slice met every port budget, with +12.6 ps of
+setup at SS and +10.0 ps of hold, and its port skew was 42.5 ps at SS (slice
+back end 18, sign-off). The top met setup with +25.4 ps at SS and hold with
++8.1 ps (top back end 17 with ``port_eco``, sign-off, on slice back end 18's
+views).
 
 Open items
 ----------
@@ -463,28 +465,26 @@ Open items
    * - Item
      - State
      - Run
-   * - top sign-off
-     - SIGNOFF FAIL with 25 checks passed. Routing (the root clock net on
-       M8), slack (hold -19.2 ps at FF on one path) and a stale pending row
-       for clocks failed, and electrical (two pins over the slew limit)
-       stayed open.
-     - top back end 12
+   * - layout of the RTL on the main branch
+     - Neither level is laid out and signed off on it yet. The last
+       sign-offs (SIGNOFF PASS, 28 checks for the slice and 29 for the top)
+       are of the RTL of commit 23377a3.
+     - slice back end 18, top back end 17 with ``port_eco``
    * - top routing held to M7
-     - After two cleanup rounds the root clock net still ends 67 nm inside
-       a slice's obstruction on M6.
-     - top back end 13
+     - Done: no net above M7, and no routing violation, at sign-off
+     - top back end 17 with ``port_eco``
    * - top LEF and Liberty
      - ``make handoff`` writes them from the routed top, and no run has
        built them yet
      -
    * - flat timing across both levels
-     - setup +29.7 ps and hold +3.6 ps at SS, hold -19.2 ps at FF on the
-       top's failing path
-     - top back end 12 on slice back end 15
+     - Passes: setup +12.6 ps and hold +3.8 ps at SS, hold +1.4 ps at FF.
+       The views read hold 14.1 ps better at SS than flat timing.
+     - top back end 17 with ``port_eco`` on slice back end 18
    * - pre-route to extracted slack
-     - 81.7% of the slice's and 79.8% of the top's 1,000 worst endpoints
-       within 25 ps, against 90%
-     - slice back end 15, top back end 12
+     - Passes: 95.0% of the slice's and 98.5% of the top's 1,000 worst
+       endpoints within 25 ps, against 90%
+     - slice back end 18, top back end 17
    * - SRAM timing and power
      - typical-only views, so every SRAM-path figure is an estimate
      -

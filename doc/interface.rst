@@ -654,12 +654,15 @@ checks it as a range. Counters are 32 bits and wrap.
    * - Access
      - Response
    * - read or write of ID, TICK, TIMEOUT, BACKOFF, RETRY
-     - OKAY, no wait state. A write to ID is ignored.
+     - OKAY, no wait state, or up to two for an access presented in the
+       first two cycles after ``hresetn`` rises (see Resets). A write to ID
+       is ignored.
    * - read or write of STATUS
      - OKAY, never ERROR. Up to four wait states in the first cycles after
        ``hresetn``. A write is ignored.
    * - read of RESUME
-     - OKAY, no wait state
+     - OKAY, no wait state, or up to two for an access presented in the
+       first two cycles after ``hresetn`` rises (see Resets)
    * - write of RESUME, core domain running
      - OKAY after wait states, about six and at most 16, which end once the
        core has taken the resume

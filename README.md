@@ -150,9 +150,9 @@ These are open:
 | Slice utilization, routed | 54% | 53.9% of the 143 x 145 um core; 54.6% on the mended RTL, a miss (see *Known defects*) | slice back end 18; slice back end 19 |
 | Channels between slices | at most 12 um | 10.368 and 10.8 um | top back end 3 |
 | Monitor keep-out | about 7% of the top outline | 7.03% | top back end 3 |
-| Scan shift through every chain | every chain passes | slice 10 of 10 and top 50 of 50 through the slices, on the final netlists | `make scan-shift-slice`, `make scan-shift-top` (slice back end 17, top back end 15) |
-| Clock slew | at most 60 ps | slice 43.1 ps; top 49.3 ps at TT, 0 of 8,645 pins over | slice back end 17, top back end 15 |
-| Static IR drop | slice 1.0%, top 1.5%, both 2.5% | slice 0.74% (VDD) and 0.26% (VSS); top 1.15% (VDD) and 1.20% (VSS); estimates, since the SRAMs' power rests on their typical views and each slice's power on its Liberty view; the sum of both has not been judged on this layout | slice back end 17, top back end 15 |
+| Scan shift through every chain | every chain passes | slice 10 of 10 and top 50 of 50 through the slices, on the final netlists | `make scan-shift-slice`, `make scan-shift-top` (slice back end 18, top back end 17 with `port_eco`) |
+| Clock slew | at most 60 ps | slice 43.1 ps at TT, 0 of 9,487 pins over; top 46.8 ps at TT, 0 of 8,645 pins over | slice back end 18, top back end 17 with `port_eco` (sign-off) |
+| Static IR drop | slice 1.0%, top 1.5%, both 2.5% | slice 0.75% (VDD) and 0.26% (VSS); top 1.15% (VDD) and 1.20% (VSS); added, 1.90% and 1.46%; estimates, since the SRAMs' power rests on their typical views and each slice's power on its sign-off figure | slice back end 18, top back end 17 with `port_eco` (sign-off) |
 | Pre-route to extracted slack | within 25 ps on 90% of 1,000 endpoints | slice 95.0% (global route 2.0 ps pessimistic on the mean), top 98.5% (1.2 ps pessimistic; 80.9% in top back end 15), on the flow's extractions | slice back end 18, top back end 17 |
 | Flat timing across the hierarchy | no negative slack; views within 25 ps of it | setup +12.6 ps and hold +3.8 ps at SS, hold +1.4 ps at FF; the views read each clock's worst setup 12.9 ps better and hold 14.1 ps better at SS, and paths from the top's registers into the slices up to 57.0 ps better in setup where both read over 500 ps | `scripts/flat_timing.sh`, top back end 17 with `port_eco` on slice back end 18 |
 
