@@ -1027,6 +1027,11 @@ cell area up to global routing (7,366 to 7,701 um2), which gives 52.6%. The
 core at RTL freeze is therefore 143.424 x 144.72 um (20,756 um2), which the
 same cells fill to 54.0%.
 
+The mends since the freeze added cell area: slice back end 19 filled that
+core to 54.6%. The core is now 145.152 x 144.72 um (21,006 um2) in the same
+die, 0.216 um from its west and east edges, which carry no pins; those cells
+fill it to 53.9%.
+
 Descriptor bank 0 and the context table stand in a column on the east edge
 (orientation R0, pins facing west), bank 0 at the south-east corner and the
 context table above it, 126 um of the 137 um height. Bank 1 stands at the
@@ -1058,7 +1063,8 @@ the band is now 100 um high.
      - Core
    * - ``rte_slice``
      - 145.584 x 149.04 um (21,697.8 um2)
-     - 143.424 x 144.72 um (20,756.3 um2)
+     - 143.424 x 144.72 um (20,756.3 um2); 145.152 x 144.72 um
+       (21,006.4 um2) since the mends
    * - ``rte_top``
      - 301.536 x 414.72 um (125,053.0 um2)
      - 301.536 x 410.4 um (123,750.4 um2)

@@ -1,16 +1,21 @@
 # Slice settings
 
-# Core of 143 x 145 um, on whole rows (0.27 um) and on the M4 track grid
+# Core of 145 x 145 um, on whole rows (0.27 um) and on the M4 track grid
 # (0.048 um), so that macros flush with its edges have their pins on track.
 # The third back-end run grew the cell area 4.5% from global placement to
-# global route and filled a 145 x 147 um core to 52.6%. The same cells fill
-# this core to 54.0%.
-set core_width 143.424
+# global route and filled a 145 x 147 um core to 52.6%; a 143.424 um wide
+# core of the same height then held the RTL of the freeze at 53.9% routed.
+# Slice back end 19 filled that core to 54.6% with the RTL that mends bursts
+# to one slice, 7,813 um2 of cells and taps and 3,511 um2 of SRAM, which fill
+# this core, 1.728 um wider within the same outline, to 53.9%.
+set core_width 145.152
 set core_height 144.72
-set core_x 1.08
+set core_x 0.216
 set core_y 2.16
 
-# Keep a margin between the core and the die edge so that the pins stay clear of the M5 straps
+# Keep a margin between the core and the north and south die edges so that
+# the pins stay clear of the M5 straps. The west and east edges carry no
+# pins, and the top keeps its rows 2 um from the slice.
 set die_width [expr {$core_width + 2 * $core_x}]
 set die_height [expr {$core_height + 2 * $core_y}]
 
@@ -52,10 +57,11 @@ set place_density 0.52
 
 # Hold that the slice keeps on its final extraction, in ps
 #
-# Flat timing of top back end 15 read hold inside slice 2 at FF 0.2 ps
-# short, from u_ack.ret_ctx[1]_reg to retire_ctx[17]_reg, where slice back
-# end 17 alone read no worse than +5.7 ps; flat timing reads hold inside a
-# block a few ps worse than the block alone. So the ECO's repair rounds
+# Flat timing of top back end 15 read hold at FF 0.2 ps short on the
+# crossing from slice 2 to the top, from u_ack.ret_ctx[1]_reg to
+# retire_ctx[17]_reg, where slice back end 17 alone read no worse than
+# +5.7 ps; flat timing reads hold across a block's edge a few ps worse than
+# the block alone. So the ECO's repair rounds
 # continue until the slice's worst hold reaches this floor, not 0.
 set eco_hold_floor_ps 8
 
