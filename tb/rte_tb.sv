@@ -282,6 +282,24 @@ module rte_tb;
     if (pe_valid && pe_ready && pe_replay) replay_sends[int'(pe_ctx)]++;
   end
 
+  // Watch the ports for the checks of the scenarios
+  int sch_wait_ctx = -1;
+  int sch_wait_limit;
+  int sch_wait_cycles;
+  int sch_wait_longest;
+  bit pe_seen[CONTEXTS];
+  bit pe_last_replay[CONTEXTS];
+
+  always @(posedge clk) begin
+    if (pe_valid && pe_ready) begin
+      pe_seen[int'(pe_ctx)] = 1'b1;
+      pe_last_replay[int'(pe_ctx)] = pe_replay;
+    end
+    if (rst_n && sch_valid && !sch_ready && int'(sch_ctx) == sch_wait_ctx) sch_wait_cycles++;
+    else sch_wait_cycles = 0;
+    if (sch_wait_cycles > sch_wait_longest) sch_wait_longest = sch_wait_cycles;
+  end
+
   // offer traffic
   function automatic logic [95:0] make_desc(int ctx);
     logic [95:0] desc;
@@ -2668,6 +2686,17 @@ module rte_tb;
     check_counter(REG_CNT_SENT, "CNT_SENT", model.count_sent);
   endtask
 
+  // Count pe_ transfers over a window of a scenario, which must close before its end
+  task automatic check_pe_rate(string name, int window, int floor_value);
+    longint first_count;
+    longint rate;
+    first_count = send_count;
+    wait_cycles(window);
+    rate = (send_count - first_count) * 1000 / window;
+    $display("cycle %0d scenario %s: pe_ carried %0d per 1,000 cycles over %0d cycles", cycle, name, rate, window);
+    if (rate < floor_value) tb_fail($sformatf("scenario %s: pe_ carried %0d per 1,000 cycles over %0d cycles, below %0d", name, rate, window, floor_value));
+  endtask
+
   // cases: play every scenario listed in tests/cases/index.txt
   task automatic play_scenario(string name, output bit passed);
     int file;
@@ -2738,8 +2767,9 @@ module rte_tb;
         "sch": needed = 2;
         "an": needed = 3;
         "pe_ready", "ret_ready", "sent", "replays", "retired", "flushed", "drops", "timeouts": needed = 1;
-        "cfg": needed = 5;
-        "resume": needed = 2;
+        "crc", "replay_ended": needed = 1;
+        "cfg", "offer": needed = 5;
+        "resume", "fabric", "sch_wait", "pe_rate": needed = 2;
         "end": needed = 0;
         default: needed = -1;
       endcase
@@ -2754,7 +2784,7 @@ module rte_tb;
       if (at < last_at) tb_fail($sformatf("scenario %s line %0d: cycle %0d comes after cycle %0d", name, line_number, at, last_at));
       last_at = at;
       args = '{a, b, c, d, e};
-      if (first_traffic < 0 && (word == "sch" || word == "an")) first_traffic = event_at.size();
+      if (first_traffic < 0 && (word == "sch" || word == "an" || word == "offer")) first_traffic = event_at.size();
       event_at.push_back(at);
       event_word.push_back(word);
       event_args.push_back(args);
@@ -2782,6 +2812,11 @@ module rte_tb;
     model.reset();
     pe_ready_percent = 100;
     ret_ready_percent = 100;
+    sch_wait_ctx = -1;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      next_psn[c] = 0;
+      pe_seen[c] = 1'b0;
+    end
     repeat (8) @(posedge hclk);
     #0.3;
     hresetn = 1'b1;
@@ -2828,7 +2863,33 @@ module rte_tb;
         item.desc = {$urandom(), $urandom(), $urandom()};
         item.desc[23:0] = b[23:0];
         sch_queue.push_back(item);
+        next_psn[a] = b + 1;
         offered_sch++;
+      end else if (word == "offer") begin
+        // offer b descriptors of context a, then d of context c, e times over, with the next PSNs
+        for (int round = 0; round < e; round++) begin
+          for (int k = 0; k < b + d; k++) begin
+            offer(k < b ? a : c);
+            offered_sch++;
+          end
+        end
+      end else if (word == "fabric") begin
+        fabric_delay = a;
+        fabric_jitter = b;
+        fabric_enable = 1'b1;
+      end else if (word == "crc") begin
+        crc_next[a] = 1'b1;
+      end else if (word == "sch_wait") begin
+        sch_wait_ctx = a;
+        sch_wait_limit = b;
+        sch_wait_longest = 0;
+      end else if (word == "replay_ended") begin
+        if (!pe_seen[a] || pe_last_replay[a])
+          tb_fail($sformatf("scenario %s cycle %0d: ctx %0d has %s", name, event_at[i], a, pe_seen[a] ? "not left its replay" : "sent nothing"));
+      end else if (word == "pe_rate") begin
+        fork
+          check_pe_rate(name, a, b);
+        join_none
       end else if (word == "an") begin
         an_item_t item;
         item.code = a[1:0];
@@ -2869,6 +2930,14 @@ module rte_tb;
       end
     end
     while (cycle < base_cycle + end_cycle) @(posedge clk);
+
+    // judge the longest wait on sch_ of the watched context
+    if (sch_wait_ctx >= 0) begin
+      $display("cycle %0d scenario %s: ctx %0d waited at most %0d cycles on sch_ with sch_ready low", cycle, name, sch_wait_ctx, sch_wait_longest);
+      if (sch_wait_longest > sch_wait_limit)
+        tb_fail($sformatf("scenario %s: a descriptor of ctx %0d waited %0d cycles on sch_ with sch_ready low, more than %0d", name, sch_wait_ctx, sch_wait_longest, sch_wait_limit));
+      sch_wait_ctx = -1;
+    end
 
     // check that everything offered was taken and sent, and everything acknowledged retired
     if (sch_queue.size() > 0 || sch_valid) tb_fail($sformatf("scenario %s: %0d descriptors still offered at the end", name, sch_queue.size() + sch_valid));
