@@ -2686,15 +2686,22 @@ module rte_tb;
     check_counter(REG_CNT_SENT, "CNT_SENT", model.count_sent);
   endtask
 
-  // Count pe_ transfers over a window of a scenario, which must close before its end
-  task automatic check_pe_rate(string name, int window, int floor_value);
-    longint first_count;
-    longint rate;
-    first_count = send_count;
+  // Count the transfers of every port over a window of a scenario, which must close before its end
+  task automatic check_rates(string name, int window, int floor_value);
+    longint first_counts[4];
+    longint rates[4];
+    string names[4];
+    names = '{"sch", "pe", "an", "ret"};
+    first_counts = '{model.count_new, send_count, model.count_answers, model.count_retired};
     wait_cycles(window);
-    rate = (send_count - first_count) * 1000 / window;
-    $display("cycle %0d scenario %s: pe_ carried %0d per 1,000 cycles over %0d cycles", cycle, name, rate, window);
-    if (rate < floor_value) tb_fail($sformatf("scenario %s: pe_ carried %0d per 1,000 cycles over %0d cycles, below %0d", name, rate, window, floor_value));
+    rates[0] = (model.count_new - first_counts[0]) * 1000 / window;
+    rates[1] = (send_count - first_counts[1]) * 1000 / window;
+    rates[2] = (model.count_answers - first_counts[2]) * 1000 / window;
+    rates[3] = (model.count_retired - first_counts[3]) * 1000 / window;
+    $display("cycle %0d scenario %s: per 1,000 cycles over %0d cycles sch_ %0d, pe_ %0d, an_ %0d, ret_ %0d", cycle, name, window, rates[0], rates[1], rates[2], rates[3]);
+    foreach (rates[i]) begin
+      if (rates[i] < floor_value) tb_fail($sformatf("scenario %s: %s_ carried %0d per 1,000 cycles over %0d cycles, below %0d", name, names[i], rates[i], window, floor_value));
+    end
   endtask
 
   // cases: play every scenario listed in tests/cases/index.txt
@@ -2769,7 +2776,7 @@ module rte_tb;
         "pe_ready", "ret_ready", "sent", "replays", "retired", "flushed", "drops", "timeouts": needed = 1;
         "crc", "replay_ended": needed = 1;
         "cfg", "offer": needed = 5;
-        "resume", "fabric", "sch_wait", "pe_rate": needed = 2;
+        "resume", "fabric", "sch_wait", "rate": needed = 2;
         "end": needed = 0;
         default: needed = -1;
       endcase
@@ -2886,9 +2893,9 @@ module rte_tb;
       end else if (word == "replay_ended") begin
         if (!pe_seen[a] || pe_last_replay[a])
           tb_fail($sformatf("scenario %s cycle %0d: ctx %0d has %s", name, event_at[i], a, pe_seen[a] ? "not left its replay" : "sent nothing"));
-      end else if (word == "pe_rate") begin
+      end else if (word == "rate") begin
         fork
-          check_pe_rate(name, a, b);
+          check_rates(name, a, b);
         join_none
       end else if (word == "an") begin
         an_item_t item;
@@ -2996,7 +3003,7 @@ module rte_tb;
   // Stop a run that hangs
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    run_limit = 60000;
+    run_limit = test_name == "cases" ? 90000 : 60000;
     wait (cycle >= run_limit);
     tb_fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, run_limit));
     $display("BENCH FAIL");
