@@ -421,8 +421,10 @@ of another slice pass them.
 happens while the descriptor at its head waits for a free-entry credit of its
 slice, or while the descriptor ahead of it waits at the merge for a record
 credit or a marker of its slice, for a replay head that wins the cycle, or for
-room in a full egress queue, or while it is held at the end of its context's
-replay (see Latency).
+room in a full egress queue, or while it is held during its context's replay
+(see Latency). While a replay holds the new descriptors of its context,
+``sch_ready`` also falls in the cycle after one of them is taken, and stays
+low while it is held.
 
 Order and loss
 --------------
@@ -505,11 +507,16 @@ edge.
 The 9-cycle bound also holds for a descriptor that arrives as the replay of
 its context ends. Such a descriptor either finds its context still blocked,
 and then leaves with ``pe_replay`` high, or leaves with ``pe_replay`` low
-within the bound. A blocked descriptor leaves with the replay, or, when
-nothing of another context follows it on ``sch_``, waits at the merge until
-the replay has ended and leaves as its last. Descriptors of its context that
-wait behind it in the ingress leave the same way, so a context that gets a
-descriptor every cycle still leaves its replay.
+within the bound. A blocked descriptor leaves with the replay, or, when it
+arrives as the replay reaches its end, waits at the merge until the replay has
+ended and leaves as its last. Descriptors of its context that wait behind it
+in the ingress leave the same way. Once the replay has sent 16 descriptors, a
+new descriptor of its context also waits at the merge until two more replayed
+descriptors of its slice have entered the egress queue, and ``sch_ready``
+stays low meanwhile. A descriptor of another context therefore waits on
+``sch_`` only for those, never for the rest of the replay, and a context that
+gets a descriptor every cycle, or every other cycle between descriptors of
+other contexts, still leaves its replay.
 
 A time-out is seen at the ports when a new descriptor of the context is held
 back although no NACK came. It leaves only with the replay, with

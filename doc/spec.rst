@@ -304,17 +304,29 @@ replaying context in every slice, 40 to 60 beside a walk whose context is
 also acknowledged, and 30 with both slots taken).
 
 The same traffic keeps records of the context on their way through the slice,
-so the walk would never ask for its clear. Once a walk has caught up with its
-tail or presented 16 heads, the slice raises ``rpl_hold``, and the merge then
-holds a new descriptor of the walked context, which ``rpl_ctx`` names,
-instead of holding it back, as long as no descriptor of another context waits
-behind it in the ingress's port register. The walk meets no new appends,
-reaches its tail and asks for its clear. The held descriptor, and those of
-its context that waited behind it in the port register, leave with
-``pe_replay`` high as the last of the replay once the clear is applied. A
-context fed a descriptor every cycle thus leaves its replay (the
-``single_crc`` run measures about 1,700 cycles after a CRC error, most of it
-the retire walk of the NACK).
+so the walk would never ask for its clear. The walk can also fail to gain on
+its appends at all, because each replayed descriptor that is acknowledged
+frees an entry for the next new one. Once a walk has caught up with its tail
+or presented 16 heads, the slice raises ``rpl_hold``, and the merge then holds
+a new descriptor of the walked context, which ``rpl_ctx`` names, until it has
+taken two more replay heads of that slice since the last descriptor of the
+context was held back. Only then is the descriptor held back and appended, so
+the walk gains at least one head on every append and reaches its tail under
+any mix of traffic. At the tail no more heads come, so the held descriptor
+waits for the clear. It leaves with ``pe_replay`` high as the last of the
+replay once the clear is applied, and so do those of its context that waited
+behind it in the ingress's port register.
+
+While a held descriptor waits at the merge, or a descriptor of the walked
+context waits in the port register, the ingress takes nothing more on
+``sch_``. A descriptor of another context therefore waits on ``sch_``, before
+its latency starts, for two replay heads at each held descriptor ahead of it,
+or at the tail for the clear, and never for the rest of a long replay. A
+descriptor of another context that is already in the port register ends the
+hold at once, so that the hold never adds to its latency. A context fed a
+descriptor every cycle thus leaves its replay (the ``single_crc`` run
+measures about 2,900 cycles after a CRC error), and so does one fed every
+other cycle between descriptors of another context.
 
 On the egress port a descriptor never overtakes an older one of its context,
 and a descriptor is never lost. The stream restarts at a lower PSN only where a
@@ -549,8 +561,10 @@ credits, returned one pulse per unit.
 
 The ingress takes descriptors into a two-entry port register. The descriptor
 at its head waits there while its slice has no free-entry credit, and
-``sch_ready`` falls only when both entries are full, so up to two descriptors
-beyond a slice's free entries are taken. A candidate that waits at the merge,
+``sch_ready`` falls when both entries are full, so up to two descriptors
+beyond a slice's free entries are taken. It also falls while a descriptor of a
+walked context that its slice holds is in the port register or held at the
+merge (see Replay order). A candidate that waits at the merge,
 for a record credit, for room in a full egress queue or at the end of its
 context's replay, holds the ingress in the same way. ``rte_ackdisp`` holds an
 ACK or NACK whose slice has no ACK credit, and every later one of that slice

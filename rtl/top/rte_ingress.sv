@@ -23,9 +23,11 @@ module rte_ingress
   input  logic [SLICES-1:0][LCTX_W-1:0]  clear_ctx,
   input  logic [SLICES-1:0]              clear_applied,
 
-  // walked context of each slice, and whether its new descriptors wait
+  // walked context of each slice, whether its new descriptors wait, and
+  // the replay heads that the merge took from each slice
   input  logic [SLICES-1:0]              replay_hold,
   input  logic [SLICES-1:0][LCTX_W-1:0]  replay_ctx,
+  input  logic [SLICES-1:0]              replay_taken,
 
   // new candidate to the merge
   output logic                           new_valid,
@@ -57,6 +59,7 @@ module rte_ingress
   localparam int PORT_W = DESC_W + CTX_W;
   localparam int CREDIT_W = $clog2(ENTRIES + 1);
   localparam int RECORD_W = $clog2(REC_QUEUE + 1);
+  localparam int HOLD_HEADS = 2;
 
   logic                   port_push;
   logic                   port_pop;
@@ -94,6 +97,11 @@ module rte_ingress
   logic [SLICES-1:0]               hold_match;
   logic                            hold_other;
   logic                            hold_now;
+  logic [SLICES-1:0][1:0]          heads_taken;
+  logic [SLICES-1:0]               paced;
+  logic [1:0]                      entry_held;
+  logic                            push_held;
+  logic                            stop_next;
   logic [1:0]                      port_held;
   logic                            lookup_held;
 
@@ -126,7 +134,7 @@ module rte_ingress
     if (!rst_n) begin
       sch_ready_q <= 1'b0;
     end else begin
-      sch_ready_q <= !port_full_next;
+      sch_ready_q <= !port_full_next & !stop_next;
     end
   end
 
@@ -216,18 +224,45 @@ module rte_ingress
     end
   end
 
-  // Hold a blocked candidate at the merge, instead of holding it back,
-  // while its slice asks for it, until the clear at the end of the replay
-  // lets it through. The walk then meets no new appends, so a context that
-  // gets steady traffic still leaves its replay. A candidate of another
-  // context in the port register ends the hold, so that the hold never
-  // delays other traffic.
+  // Hold a blocked candidate of a walked context at the merge while its
+  // slice asks for it, until the merge has taken HOLD_HEADS replay heads of
+  // that slice since the context's last descriptor was held back, or until
+  // the clear at the end of the replay lets it through. The walk then meets
+  // at most one append for every HOLD_HEADS heads, so it reaches its tail
+  // under any traffic, and at the tail the candidate waits for the clear.
+  // A candidate of another context in the port register ends the hold, so
+  // that the hold never stretches a new descriptor's latency.
   for (genvar s = 0; s < SLICES; s++) begin : gen_hold
     assign hold_match[s] = replay_hold[s] & (replay_ctx[s] == lookup_ctx_q[CTX_W-1:2]);
+    assign paced[s] = heads_taken[s] == 2'(HOLD_HEADS);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        heads_taken[s] <= '0;
+      end else if (new_discarded & (lookup_slice == s) & hold_match[s]) begin
+        heads_taken[s] <= {1'b0, replay_taken[s]};
+      end else if (replay_taken[s] & !paced[s]) begin
+        heads_taken[s] <= heads_taken[s] + 1'b1;
+      end
+    end
   end
 
   assign hold_other = (port_valid[0] & (port_entries[0][CTX_W-1:0] != lookup_ctx_q)) | (port_valid[1] & (port_entries[1][CTX_W-1:0] != lookup_ctx_q));
-  assign hold_now = lookup_valid & lookup_flag & hold_match[lookup_slice] & !hold_other;
+  assign hold_now = lookup_valid & lookup_flag & hold_match[lookup_slice] & !hold_other & !paced[lookup_slice];
+
+  // Take nothing more on sch_ while a descriptor of a walked context that
+  // its slice asks to hold is in the port register, or arrives, or is held.
+  // Other traffic then waits on sch_, before its latency starts, and never
+  // enters the port register behind a held candidate.
+  for (genvar i = 0; i < 2; i++) begin : gen_entry
+    logic [1:0] entry_slice;
+
+    assign entry_slice = port_entries[i][1:0];
+    assign entry_held[i] = port_valid[i] & replay_hold[entry_slice] & (replay_ctx[entry_slice] == port_entries[i][CTX_W-1:2]);
+  end
+
+  assign push_held = port_push & replay_hold[sch_ctx[1:0]] & (replay_ctx[sch_ctx[1:0]] == sch_ctx[CTX_W-1:2]);
+  assign stop_next = push_held | (|entry_held) | hold_now;
 
   // Mark a held candidate and the descriptors that wait behind it in the
   // port register. They leave with the replay flag, as the last of the

@@ -274,6 +274,7 @@ module rte_top
     .clear_applied   (clear_applied),
     .replay_hold     (replay_hold),
     .replay_ctx      (rpl_ctx),
+    .replay_taken    (rpl_credit),
     .new_valid       (new_valid),
     .new_blocked     (new_blocked),
     .new_desc        (new_desc),
