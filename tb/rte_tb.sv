@@ -282,8 +282,9 @@ module rte_tb;
     if (pe_valid && pe_ready && pe_replay) replay_sends[int'(pe_ctx)]++;
   end
 
-  // Watch the ports for the checks of the scenarios
-  int sch_wait_ctx = -1;
+  // Watch the ports for the checks of the scenarios, a watched context of -1 meaning any
+  bit sch_wait_on;
+  int sch_wait_ctx;
   int sch_wait_limit;
   int sch_wait_cycles;
   int sch_wait_longest;
@@ -295,7 +296,7 @@ module rte_tb;
       pe_seen[int'(pe_ctx)] = 1'b1;
       pe_last_replay[int'(pe_ctx)] = pe_replay;
     end
-    if (rst_n && sch_valid && !sch_ready && int'(sch_ctx) == sch_wait_ctx) sch_wait_cycles++;
+    if (rst_n && sch_valid && !sch_ready && (sch_wait_ctx < 0 || int'(sch_ctx) == sch_wait_ctx)) sch_wait_cycles++;
     else sch_wait_cycles = 0;
     if (sch_wait_cycles > sch_wait_longest) sch_wait_longest = sch_wait_cycles;
   end
@@ -2819,7 +2820,7 @@ module rte_tb;
     model.reset();
     pe_ready_percent = 100;
     ret_ready_percent = 100;
-    sch_wait_ctx = -1;
+    sch_wait_on = 1'b0;
     for (int c = 0; c < CONTEXTS; c++) begin
       next_psn[c] = 0;
       pe_seen[c] = 1'b0;
@@ -2887,6 +2888,7 @@ module rte_tb;
       end else if (word == "crc") begin
         crc_next[a] = 1'b1;
       end else if (word == "sch_wait") begin
+        sch_wait_on = 1'b1;
         sch_wait_ctx = a;
         sch_wait_limit = b;
         sch_wait_longest = 0;
@@ -2939,11 +2941,13 @@ module rte_tb;
     while (cycle < base_cycle + end_cycle) @(posedge clk);
 
     // judge the longest wait on sch_ of the watched context
-    if (sch_wait_ctx >= 0) begin
-      $display("cycle %0d scenario %s: ctx %0d waited at most %0d cycles on sch_ with sch_ready low", cycle, name, sch_wait_ctx, sch_wait_longest);
+    if (sch_wait_on) begin
+      $display("cycle %0d scenario %s: %s waited at most %0d cycles on sch_ with sch_ready low", cycle, name,
+               sch_wait_ctx < 0 ? "a descriptor" : $sformatf("ctx %0d", sch_wait_ctx), sch_wait_longest);
       if (sch_wait_longest > sch_wait_limit)
-        tb_fail($sformatf("scenario %s: a descriptor of ctx %0d waited %0d cycles on sch_ with sch_ready low, more than %0d", name, sch_wait_ctx, sch_wait_longest, sch_wait_limit));
-      sch_wait_ctx = -1;
+        tb_fail($sformatf("scenario %s: a descriptor of %s waited %0d cycles on sch_ with sch_ready low, more than %0d", name,
+                          sch_wait_ctx < 0 ? "any context" : $sformatf("ctx %0d", sch_wait_ctx), sch_wait_longest, sch_wait_limit));
+      sch_wait_on = 1'b0;
     end
 
     // check that everything offered was taken and sent, and everything acknowledged retired
