@@ -304,9 +304,9 @@ replaying context in every slice, 40 to 60 beside a walk whose context is
 also acknowledged, and 30 with both slots taken).
 
 The same traffic keeps records of the context on their way through the slice,
-so the walk would never ask for its clear. The walk can also fail to gain on
-its appends at all, because each replayed descriptor that is acknowledged
-frees an entry for the next new one. Once a walk has caught up with its tail
+so the walk would never ask for its clear. When descriptors of other
+contexts come in between, the held-back ones can also arrive exactly as fast
+as the walk reads, and the walk then never reaches its tail at all. Once a walk has caught up with its tail
 or presented 16 heads, the slice raises ``rpl_hold``, and the merge then holds
 a new descriptor of the walked context, which ``rpl_ctx`` names, until it has
 taken two more replay heads of that slice since the last descriptor of the
@@ -565,8 +565,8 @@ at its head waits there while its slice has no free-entry credit, and
 beyond a slice's free entries are taken. It also falls while a descriptor of a
 walked context that its slice holds is in the port register or held at the
 merge (see Replay order). A candidate that waits at the merge,
-for a record credit, for room in a full egress queue or at the end of its
-context's replay, holds the ingress in the same way. ``rte_ackdisp`` holds an
+for a record credit, for room in a full egress queue or during its context's
+replay, holds the ingress in the same way. ``rte_ackdisp`` holds an
 ACK or NACK whose slice has no ACK credit, and every later one of that slice
 behind it, while those of other slices pass it. It holds up to ACK_WAIT (39)
 of them, at most three of them NACKs, whose contexts the merge and the
