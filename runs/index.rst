@@ -444,6 +444,16 @@ overflow and DRC are blank until the stage that measures them has run.
      - 0 router violations
      - 50,132 cells routed, 54.6% of the core
 
+   * - :doc:`slice-trial-20`
+     - slice
+     - the wider core (commit f9e2a6e) on slice back end 19's netlist, stopped at the extraction before the ECO: routes clean at 53.9%
+     - +12.4 (route, extracted)
+     - 0
+     - +4.7 (FF, extracted)
+     - 0
+     - 0 router violations
+     - 50,265 cells routed, 53.9% of the core
+
 .. toctree::
    :hidden:
 
@@ -487,3 +497,4 @@ overflow and DRC are blank until the stage that measures them has run.
    top-port-eco-17
    top-trial-18
    slice-backend-19
+   slice-trial-20
