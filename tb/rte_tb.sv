@@ -2668,6 +2668,34 @@ module rte_tb;
     check_counter(REG_CNT_SENT, "CNT_SENT", model.count_sent);
   endtask
 
+  // Judge the time-out of a context's first send as the Latency section counts it: each later
+  // descriptor is counted as many cycles after its sch_ transfer as the first one took to leave
+  // pe_, and the first one that did not leave at once must be counted by the bound. A held one
+  // leaves with the replay, or never when an ACK retires it first.
+  task automatic check_hold(string name, longint at, int ctx, int bound);
+    longint sent_at;
+    longint head_accept;
+    longint first_held;
+    if (!model.started[ctx] || !model.first_send_cycle.exists(model.key(ctx, 0))) begin
+      tb_fail($sformatf("scenario %s cycle %0d: ctx %0d has sent nothing", name, at, ctx));
+      return;
+    end
+    sent_at = model.first_send_cycle[model.key(ctx, 0)];
+    head_accept = model.accept_cycle[model.key(ctx, 0)];
+    first_held = -1;
+    for (int seq = 1; seq < model.accepted[ctx] && first_held < 0; seq++) begin
+      longint key;
+      key = model.key(ctx, seq);
+      if (!model.first_send_cycle.exists(key) || model.first_send_replay[key]) first_held = model.accept_cycle[key] - head_accept;
+    end
+    if (first_held < 0)
+      tb_fail($sformatf("scenario %s cycle %0d: no descriptor of ctx %0d held back after its first send in bench cycle %0d", name, at, ctx, sent_at));
+    else if (first_held > bound)
+      tb_fail($sformatf("scenario %s cycle %0d: first descriptor of ctx %0d held back counted %0d cycles after its first send, beyond %0d", name, at, ctx, first_held, bound));
+    else
+      $display("cycle %0d scenario %s: first descriptor of ctx %0d held back counted %0d cycles after its first send, bound %0d", cycle, name, ctx, first_held, bound);
+  endtask
+
   // cases: play every scenario listed in tests/cases/index.txt
   task automatic play_scenario(string name, output bit passed);
     int file;
@@ -2737,7 +2765,8 @@ module rte_tb;
       case (word)
         "sch": needed = 2;
         "an": needed = 3;
-        "pe_ready", "ret_ready", "sent", "replays", "retired", "flushed", "drops", "timeouts": needed = 1;
+        "pe_ready", "ret_ready", "sent", "replays", "retired", "flushed", "drops", "timeouts", "ret_within": needed = 1;
+        "hold": needed = 2;
         "cfg": needed = 5;
         "resume": needed = 2;
         "end": needed = 0;
@@ -2782,6 +2811,7 @@ module rte_tb;
     model.reset();
     pe_ready_percent = 100;
     ret_ready_percent = 100;
+    ret_bound = 0;
     repeat (8) @(posedge hclk);
     #0.3;
     hresetn = 1'b1;
@@ -2864,11 +2894,16 @@ module rte_tb;
         fork
           resume_at(a, b[23:0]);
         join_none
+      end else if (word == "ret_within") begin
+        ret_bound = a;
+      end else if (word == "hold") begin
+        check_hold(name, event_at[i], a, b);
       end else if (word == "end") begin
         break;
       end
     end
     while (cycle < base_cycle + end_cycle) @(posedge clk);
+    ret_bound = 0;
 
     // check that everything offered was taken and sent, and everything acknowledged retired
     if (sch_queue.size() > 0 || sch_valid) tb_fail($sformatf("scenario %s: %0d descriptors still offered at the end", name, sch_queue.size() + sch_valid));

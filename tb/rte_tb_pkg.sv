@@ -60,6 +60,9 @@ package rte_tb_pkg;
   longint send_count;
   longint lost_send_cycle[int];
 
+  // bound on the cycles from a descriptor's sch_ transfer to its ret_ transfer, 0 when off
+  int ret_bound;
+
   // clock count and model
   longint cycle;
   rte_ref_model model;

@@ -102,6 +102,14 @@ module rte_tb_scoreboard (
         end
       end
 
+      // bound each return from its sch_ transfer on request
+      if (ret_valid && ret_ready && ret_bound > 0) begin
+        longint key;
+        key = model.key(int'(ret_ctx), model.seq_of(int'(ret_ctx), ret_desc[23:0]));
+        if (model.accept_cycle.exists(key) && cycle - model.accept_cycle[key] > ret_bound)
+          tb_fail($sformatf("ret_ ctx %0d PSN %0h came back %0d cycles after its sch_ transfer, beyond %0d", ret_ctx, ret_desc[23:0], cycle - model.accept_cycle[key], ret_bound));
+      end
+
       // follow the retire port, then the answers
       if (ret_valid && ret_ready) model.retire(int'(ret_ctx), ret_desc, ret_error, cycle);
       if (an_valid && an_ready) model.answer(an_code, int'(an_ctx), an_psn, cycle);
