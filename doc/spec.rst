@@ -85,7 +85,8 @@ in order again.
        walker, two resume slots
    * - ``slc_timer``
      - one 4-bit down-counter per context for time-out and backoff, 16-bit
-       LFSR for jitter, four park slots for expiries that wait
+       LFSR for jitter, parking of waiting expiries in the counters, one
+       register for a flush put off for retire room
    * - ``slc_ctx``
      - context table port with three open context registers
    * - ``slc_bank``
@@ -220,9 +221,11 @@ starts and resumes go first, and the timer offers the expired context with
 the lowest number c[9:2] first, so each of these and each expiry of a
 lower-numbered context of the slice in the same tick costs one or two
 cycles. An expiry of a lower-numbered context that waits for an ACK or NACK
-of its own context costs as much, because the timer parks it and offers the
-next one (see below). A stream of records that keeps the append queue from
-emptying holds the expiry for as long as it lasts.
+of its own context costs as much in the tick in which it expires, because the
+timer parks it and offers the next one (see below). A parked expiry costs
+one or two cycles more only when it is already offered as the tick comes. A
+stream of records that keeps the append queue from emptying holds the expiry
+for as long as it lasts.
 
 An ACK that gives progress in the cycle of an expiry wins, and the time-out
 is not taken. An ACK without progress in that cycle does not stop it.
@@ -238,22 +241,24 @@ after the time-out: it moves the replay walker to the new head or ends the
 replay, and it clears the retry count that the time-out raised.
 
 An expiry that the timer offers while an ACK or NACK of its own context is
-still in the slice is parked, so that it holds back no other expiry. The
-timer has four park slots. It moves the waiting expiry out of its search into
-a free slot and offers the next expired context. While its search finds
-nothing, it offers the parked expiries in turn and passes over one that still
-waits. A load of a parked context's timer, such as the reload by an ACK with
-progress, empties the slot, because the load replaces the expiry. With every
-slot taken, the waiting expiry is armed again for one tick instead, and then
-costs the expiries behind it one or two cycles at each tick while it waits.
+still in the slice is parked, so that it holds back no other expiry. Any
+number of contexts can be parked, because a parked expiry is a code in the
+context's own counter, which stops counting while it is expired. After each
+tick the timer first offers the new expiries, lowest number first. Once none
+is left, it offers the parked expiries in rounds, each once per round and
+lowest number first, and passes over one that still waits until the next
+round. A load of a parked context's timer, such as the reload by an ACK
+with progress, ends its parking, because the load replaces the expiry.
 
 An expiry that turns into a flush while the retire walker has no room for it
-is put off. The timer parks the context, and a put-off takes a free slot
-ahead of a waiting expiry. The timer's next offer of that context waits for
-room with the ACKs and NACKs behind it, so put-off flushes go out one after
-another as room appears, without waiting for a tick. A record that reaches a
-parked context meanwhile is flushed with it. With every slot taken, a flush
-is put off by one tick instead.
+is put off. The timer keeps the context in its room register and offers it
+after the new expiries and ahead of the parked ones, and that offer waits
+for room with the ACKs and NACKs behind it. A put-off that finds the
+register taken is parked like a waiting expiry. When it is offered, it
+flushes if room has appeared and is otherwise put off again, into the
+register once that is free. Put-off flushes go out one after another as
+room appears, without waiting for a tick. A record that reaches a put-off
+context meanwhile is flushed with it.
 
 Backoff with jitter
 ~~~~~~~~~~~~~~~~~~~

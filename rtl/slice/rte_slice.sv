@@ -170,9 +170,7 @@ module rte_slice
   logic               expire_pop;
   logic               expire_waits;
   logic               expire_park;
-  logic               park_free;
-  logic               put_off_valid;
-  logic [LCTX_W-1:0]  put_off_ctx;
+  logic               load_put_off;
   logic               expire_queued;
   logic [3:0]         timeout_ticks;
   logic [3:0]         backoff_base;
@@ -385,14 +383,12 @@ module rte_slice
     .load_valid    (load_valid),
     .load_ctx      (load_ctx),
     .load_ticks    (load_ticks),
+    .load_put_off  (load_put_off),
     .expire_valid  (expire_valid),
     .expire_ctx    (expire_ctx),
     .expire_waits  (expire_waits),
     .expire_pop    (expire_pop),
-    .expire_park   (expire_park),
-    .park_free     (park_free),
-    .put_off_valid (put_off_valid),
-    .put_off_ctx   (put_off_ctx)
+    .expire_park   (expire_park)
   );
 
   // context table
@@ -427,9 +423,6 @@ module rte_slice
     .expire_waits        (expire_waits),
     .expire_pop          (expire_pop),
     .expire_park         (expire_park),
-    .park_free           (park_free),
-    .put_off_valid       (put_off_valid),
-    .put_off_ctx         (put_off_ctx),
     .cfg_resume          (cfg_resume),
     .cfg_resume_ctx      (cfg_resume_ctx),
     .exec_ctx            (exec_ctx),
@@ -483,6 +476,7 @@ module rte_slice
     .load_valid          (load_valid),
     .load_ctx            (load_ctx),
     .load_ticks          (load_ticks),
+    .load_put_off        (load_put_off),
     .timeout_ticks       (timeout_ticks),
     .backoff_base        (backoff_base),
     .jitter              (jitter),

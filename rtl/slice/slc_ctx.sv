@@ -41,9 +41,6 @@ module slc_ctx
   input  logic               expire_waits,
   output logic               expire_pop,
   output logic               expire_park,
-  input  logic               park_free,
-  output logic               put_off_valid,
-  output logic [LCTX_W-1:0]  put_off_ctx,
 
   // resume request from the registers
   input  logic               cfg_resume,
@@ -111,6 +108,7 @@ module slc_ctx
   output logic [2:0]         load_valid,
   output logic [LCTX_W-1:0]  load_ctx [3],
   output logic [3:0]         load_ticks [3],
+  output logic               load_put_off,
 
   // configuration
   input  logic [3:0]         timeout_ticks,
@@ -368,9 +366,8 @@ module slc_ctx
 
   // An expiry can turn into a flush, whose retire job needs the room that
   // an ACK would. It is taken without that room and carries whether it had
-  // it. A flush that finds none is parked in the timer, whose next offer of
-  // it waits for room with ACKs behind it. With every slot taken it arms the
-  // timer for one more tick instead.
+  // it. A flush that finds none is put off to the timer, whose room
+  // register offers it again and waits for room with ACKs behind it.
   assign expire_room = pipe_none && (job_count == 2'd0 || (job_count == 2'd1 && !replay_busy));
   assign take_expire = g0_free && !resume_valid && !append_valid && !start_ready && expire_ready && (!expire_waits || expire_room);
   assign take_ack = g0_free && !resume_valid && !append_valid && !start_ready && ack_op_valid && (retire_none || (retire_room && ack_op_match && retire_pick_held) || (!replay_busy && (retire_one || (retire_room && (walk_leaves || window_leaves))))) && !take_expire && !(expire_ready && expire_waits);
@@ -648,8 +645,6 @@ module slc_ctx
 
   // put off a flush taken without room
   assign x_give_back = x_flush_due && !x_flag;
-  assign put_off_valid = x_give_back && park_free;
-  assign put_off_ctx = x_ctx;
   assign x_timeout = x_timeout_due && !x_give_back;
   assign x_flush = x_flush_due && !x_give_back;
 
@@ -864,9 +859,10 @@ module slc_ctx
   // load the timers: appends and put-off flushes, retire ends, replay ends
   // A record in the error state arms one tick, whose expiry flushes it. The
   // arm ignores a backoff that the flush walk ending in this cycle clears.
-  assign load_valid[0] = (x_append && xr_count == '0 && (xr_error || (!xr_walk && !xr_pend && !xr_backoff))) || (x_give_back && !park_free);
+  assign load_valid[0] = (x_append && xr_count == '0 && (xr_error || (!xr_walk && !xr_pend && !xr_backoff))) || x_give_back;
   assign load_ctx[0] = x_ctx;
-  assign load_ticks[0] = (xr_error || x_give_back) ? 4'd1 : timeout_ticks;
+  assign load_ticks[0] = xr_error ? 4'd1 : timeout_ticks;
+  assign load_put_off = x_give_back;
   assign load_valid[1] = r_load;
   assign load_ctx[1] = open_ctx[retire_index];
   assign load_ticks[1] = r_ticks;

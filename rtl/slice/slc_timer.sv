@@ -19,36 +19,38 @@ module slc_timer
   output logic [3:0]         jitter,
   output logic [4:0]         retry_limit,
 
-  // arm or stop a timer, three writers a cycle
+  // arm or stop a timer, three writers a cycle; writer 0 can put a flush off
   input  logic [2:0]         load_valid,
   input  logic [LCTX_W-1:0]  load_ctx [3],
   input  logic [3:0]         load_ticks [3],
+  input  logic               load_put_off,
 
   // expiries toward the context pipeline
   output logic               expire_valid,
   output logic [LCTX_W-1:0]  expire_ctx,
   output logic               expire_waits,
   input  logic               expire_pop,
-  input  logic               expire_park,
-
-  // flushes put off for retire room
-  output logic               park_free,
-  input  logic               put_off_valid,
-  input  logic [LCTX_W-1:0]  put_off_ctx
+  input  logic               expire_park
 );
 
   localparam int CONTEXTS = 256;
   localparam int LOADS = 8;
   localparam int LOAD_W = $clog2(LOADS);
-  localparam int PARKS = 4;
-  localparam int PARK_W = $clog2(PARKS);
+
+  // An expired timer holds zero until its expiry is taken or parked. A
+  // parked one holds 010P and is offered in the current round while P
+  // differs from the round's parity. A round ends when no parked expiry is
+  // left to offer.
+  localparam logic [2:0] PARKED = 3'b010;
 
   logic               tick;
   logic [2:0]         load_q;
   logic [LCTX_W-1:0]  load_ctx_q [3];
   logic [3:0]         load_ticks_q [3];
+  logic               put_off_q;
   logic [LCTX_W-1:0]  queue_ctx [LOADS];
   logic [3:0]         queue_ticks [LOADS];
+  logic [LOADS-1:0]   queue_put_off;
   logic [LOAD_W-1:0]  queue_read;
   logic [LOAD_W-1:0]  queue_write;
   logic [LOAD_W:0]    queue_count;
@@ -58,6 +60,7 @@ module slc_timer
   logic               apply_queued;
   logic [LCTX_W-1:0]  apply_ctx;
   logic [3:0]         apply_ticks;
+  logic               apply_expired;
   logic [LOADS-1:0]   queue_valid;
   logic               candidate_loaded;
   logic               candidate_rewritten;
@@ -67,28 +70,29 @@ module slc_timer
   logic [15:0]        lfsr;
   logic [3:0]         counter [CONTEXTS];
   logic [CONTEXTS-1:0] expired;
+  logic [CONTEXTS-1:0] search;
   logic [CONTEXTS-1:0] loaded;
   logic [CONTEXTS-1:0] pop_hit;
   logic               first_found;
   logic [7:0]         first_index;
+  logic               search_new;
+  logic               parity;
+  logic               room_take;
+  logic               room_valid;
+  logic               room_passed;
+  logic [LCTX_W-1:0]  room_ctx;
+  logic               room_select;
+  logic [LCTX_W-1:0]  next_ctx;
   logic               candidate_valid;
   logic [LCTX_W-1:0]  candidate_ctx;
   logic               candidate_stale;
   logic               candidate_parked;
-  logic [PARK_W-1:0]  candidate_slot;
-  logic [PARKS-1:0]   park_valid;
-  logic [LCTX_W-1:0]  park_ctx [PARKS];
-  logic [PARKS-1:0]   park_room;
-  logic [PARKS-1:0]   park_cleared;
-  logic               park_two_free;
-  logic [PARK_W-1:0]  park_slot;
-  logic [PARK_W-1:0]  put_off_slot;
-  logic               park_offer;
-  logic               park_rearm;
-  logic               rearm_q;
-  logic [LCTX_W-1:0]  rearm_ctx_q;
-  logic               park_stay;
-  logic [PARK_W-1:0]  park_next;
+  logic               candidate_room;
+  logic               candidate_done;
+  logic               round_end;
+  logic               park_q;
+  logic [LCTX_W-1:0]  park_ctx_q;
+  logic [3:0]         park_code_q;
 
   // register the configuration port
   always_ff @(posedge clk) begin
@@ -135,6 +139,7 @@ module slc_timer
       load_ctx_q[p] <= load_ctx[p];
       load_ticks_q[p] <= load_ticks[p];
     end
+    put_off_q <= load_put_off;
   end
 
   // Queue the loads so that the counters need one write port. Writer 0 is
@@ -151,17 +156,33 @@ module slc_timer
       if (load_q[p]) begin
         queue_ctx[push_slot[p]] <= load_ctx_q[p];
         queue_ticks[push_slot[p]] <= load_ticks_q[p];
+        queue_put_off[push_slot[p]] <= p == 0 && put_off_q;
       end
     end
   end
 
-  // An idle queue lends its port to a re-arm of a waiting expiry, which is
-  // dropped when the queue is busy. A load that the pipeline sends later
-  // is applied after it and wins.
-  assign apply_queued = queue_count != '0;
-  assign apply = apply_queued || rearm_q;
-  assign apply_ctx = apply_queued ? queue_ctx[queue_read] : rearm_ctx_q;
-  assign apply_ticks = apply_queued ? queue_ticks[queue_read] : 4'd1;
+  // The offer that parks, passes or takes a parked expiry takes its context
+  // out of the search, and its code is written in the next cycle, ahead of
+  // the queue. A load that the pipeline sends later is applied after it and
+  // wins. A put-off comes through the queue and waits for retire room in the
+  // room register, or is parked like a waiting expiry while that is taken.
+  assign apply_queued = queue_count != '0 && !park_q;
+  assign apply = apply_queued || park_q;
+  assign apply_ctx = park_q ? park_ctx_q : queue_ctx[queue_read];
+  assign room_take = apply_queued && queue_put_off[queue_read] && !room_valid;
+
+  always_comb begin
+    if (park_q) begin
+      apply_ticks = park_code_q;
+      apply_expired = park_code_q != 4'd0;
+    end else if (queue_put_off[queue_read]) begin
+      apply_ticks = room_take ? 4'd0 : {PARKED, !parity};
+      apply_expired = !room_take;
+    end else begin
+      apply_ticks = queue_ticks[queue_read];
+      apply_expired = 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -175,13 +196,13 @@ module slc_timer
     end
   end
 
-  // decode the applied load and the expiry taken or parked from the search
+  // decode the applied load and the offered expiry that leaves the search
   always_comb begin
     loaded = apply ? (CONTEXTS'(1) << apply_ctx) : '0;
-    pop_hit = ((expire_pop && !candidate_parked) || park_offer) ? (CONTEXTS'(1) << candidate_ctx) : '0;
+    pop_hit = (candidate_done && !candidate_room) ? (CONTEXTS'(1) << candidate_ctx) : '0;
   end
 
-  // count down on the tick
+  // count down on the tick while not expired
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int c = 0; c < CONTEXTS; c++) begin
@@ -192,10 +213,12 @@ module slc_timer
       for (int c = 0; c < CONTEXTS; c++) begin
         if (loaded[c]) begin
           counter[c] <= apply_ticks;
-        end else if (tick && counter[c] != 4'd0) begin
+        end else if (counter[c] != 4'd0 && tick && !expired[c]) begin
           counter[c] <= counter[c] - 4'd1;
         end
-        if (loaded[c] || pop_hit[c]) begin
+        if (loaded[c]) begin
+          expired[c] <= apply_expired;
+        end else if (pop_hit[c]) begin
           expired[c] <= 1'b0;
         end else if (tick && counter[c] == 4'd1) begin
           expired[c] <= 1'b1;
@@ -204,121 +227,104 @@ module slc_timer
     end
   end
 
-  // offer the lowest expired context
+  // Search the new expiries after a tick until none is left, then the
+  // parked ones that the current round still offers. A new expiry comes
+  // only with a tick, so none is left when the parked ones are searched.
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      search[c] = expired[c] && (search_new ? !counter[c][2] : counter[c][0] ^ parity);
+    end
+  end
+
   slc_find_first u_find (
-    .map   (expired),
+    .map   (search),
     .found (first_found),
     .index (first_index)
   );
 
-  // An expiry that waits for an ACK or NACK of its own context leaves the
-  // search for a park slot, so that the expired contexts above it are offered,
-  // and so does a flush put off for retire room, which then waits for room.
-  // The slots are offered in turn while the search finds nothing. A load of a
-  // parked context empties its slot, because the load replaces the expiry.
-  // A put-off goes first. With no slot left for it, a waiting expiry is armed
-  // again for one tick instead.
-  assign park_offer = expire_park && !candidate_parked && (put_off_valid ? park_two_free : park_free);
-  assign park_rearm = expire_park && !candidate_parked && !park_offer;
+  assign round_end = !search_new && !first_found;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rearm_q <= 1'b0;
+      search_new <= 1'b0;
+      parity <= 1'b0;
     end else begin
-      rearm_q <= park_rearm;
+      search_new <= tick || (search_new && first_found);
+      parity <= parity ^ round_end;
+    end
+  end
+
+  // Keep one put-off in the room register until it is taken or a load of
+  // its context replaces it. It goes ahead of the parked expiries, unless
+  // it was passed over in the current round.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room_valid <= 1'b0;
+    end else if (room_take) begin
+      room_valid <= 1'b1;
+    end else if ((expire_pop && candidate_room) || (apply && apply_ctx == room_ctx)) begin
+      room_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    rearm_ctx_q <= candidate_ctx;
-  end
-
-  always_comb begin
-    for (int k = 0; k < PARKS; k++) begin
-      park_cleared[k] = (expire_pop && candidate_parked && candidate_slot == PARK_W'(k)) || (apply && apply_ctx == park_ctx[k]);
+    if (room_take) begin
+      room_ctx <= apply_ctx;
+    end
+    if (room_take || round_end) begin
+      room_passed <= 1'b0;
+    end else if (expire_park && candidate_room) begin
+      room_passed <= 1'b1;
     end
   end
 
-  // park a put-off in the lowest free slot, a waiting expiry in the highest
-  assign park_free = !(&park_valid);
+  assign room_select = !search_new && room_valid && !room_passed;
+  assign next_ctx = room_select ? room_ctx : first_index;
 
-  always_comb begin
-    park_two_free = 1'b0;
-    put_off_slot = '0;
-    park_slot = '0;
-    for (int k = PARKS - 1; k >= 0; k--) begin
-      if (!park_valid[k]) begin
-        put_off_slot = PARK_W'(k);
-      end
-    end
-    for (int k = 0; k < PARKS; k++) begin
-      if (!park_valid[k]) begin
-        park_two_free = park_two_free || PARK_W'(k) != put_off_slot;
-        park_slot = PARK_W'(k);
-      end
-    end
-  end
+  // An expiry that waits for an ACK or NACK of its own context is parked,
+  // so that it holds back no other expiry. A parked expiry that still waits
+  // is passed over until the round ends, and one that is taken stops its
+  // timer. The offer of the room register waits for retire room, with the
+  // ACKs and NACKs behind it.
+  assign candidate_done = expire_pop || expire_park;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      park_valid <= '0;
+      park_q <= 1'b0;
     end else begin
-      for (int k = 0; k < PARKS; k++) begin
-        park_valid[k] <= (park_valid[k] && !park_cleared[k]) || (park_offer && park_slot == PARK_W'(k)) || (put_off_valid && put_off_slot == PARK_W'(k));
-      end
+      park_q <= (expire_park || (expire_pop && candidate_parked)) && !candidate_room;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (park_offer) begin
-      park_ctx[park_slot] <= candidate_ctx;
-      park_room[park_slot] <= 1'b0;
-    end
-    if (put_off_valid) begin
-      park_ctx[put_off_slot] <= put_off_ctx;
-      park_room[put_off_slot] <= 1'b1;
-    end
-  end
-
-  // offer a parked slot again until it is taken or passed, then the next one
-  assign park_stay = candidate_valid && candidate_parked && !expire_pop && !expire_park && park_valid[candidate_slot];
-
-  always_comb begin
-    park_next = candidate_slot;
-    if (!park_stay) begin
-      for (int k = PARKS; k >= 1; k--) begin
-        if (park_valid[PARK_W'(int'(candidate_slot) + k)]) begin
-          park_next = PARK_W'(int'(candidate_slot) + k);
-        end
-      end
-    end
-  end
-
-  // A candidate is stale in the cycle after its bit was taken, parked or
-  // rewritten, or after its slot was emptied.
-  always_ff @(posedge clk) begin
-    if (first_found) begin
-      candidate_ctx <= first_index;
-      candidate_stale <= (((expire_pop && !candidate_parked) || park_offer || park_rearm) && candidate_ctx == first_index) || candidate_rewritten;
+    park_ctx_q <= candidate_ctx;
+    if (expire_pop) begin
+      park_code_q <= 4'd0;
+    end else if (!candidate_parked) begin
+      park_code_q <= {PARKED, !parity};
     end else begin
-      candidate_ctx <= park_ctx[park_next];
-      candidate_stale <= park_cleared[park_next];
+      park_code_q <= {PARKED, parity};
     end
   end
 
-  assign candidate_rewritten = apply && apply_ctx == first_index;
+  // A candidate is stale in the cycle after it was taken, parked or passed,
+  // or after a load of its context.
+  always_ff @(posedge clk) begin
+    candidate_ctx <= next_ctx;
+    candidate_stale <= (candidate_done && candidate_ctx == next_ctx) || candidate_rewritten;
+  end
+
+  assign candidate_rewritten = apply && apply_ctx == next_ctx;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       candidate_valid <= 1'b0;
       candidate_parked <= 1'b0;
-      candidate_slot <= '0;
+      candidate_room <= 1'b0;
     end else begin
-      candidate_valid <= first_found || (|park_valid);
-      candidate_parked <= !first_found;
-      if (!first_found) begin
-        candidate_slot <= park_next;
-      end
+      candidate_valid <= first_found || room_select;
+      candidate_parked <= !search_new;
+      candidate_room <= room_select;
     end
   end
 
@@ -342,6 +348,6 @@ module slc_timer
 
   assign expire_valid = candidate_valid && !candidate_stale && !candidate_loaded;
   assign expire_ctx = candidate_ctx;
-  assign expire_waits = candidate_parked && park_room[candidate_slot];
+  assign expire_waits = candidate_parked && candidate_room;
 
 endmodule
