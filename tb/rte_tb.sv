@@ -2705,6 +2705,34 @@ module rte_tb;
     end
   endtask
 
+  // Judge the time-out of a context's first send as the Latency section counts it: each later
+  // descriptor is counted as many cycles after its sch_ transfer as the first one took to leave
+  // pe_, and the first one that did not leave at once must be counted by the bound. A held one
+  // leaves with the replay, or never when an ACK retires it first.
+  task automatic check_hold(string name, longint at, int ctx, int bound);
+    longint sent_at;
+    longint head_accept;
+    longint first_held;
+    if (!model.started[ctx] || !model.first_send_cycle.exists(model.key(ctx, 0))) begin
+      tb_fail($sformatf("scenario %s cycle %0d: ctx %0d has sent nothing", name, at, ctx));
+      return;
+    end
+    sent_at = model.first_send_cycle[model.key(ctx, 0)];
+    head_accept = model.accept_cycle[model.key(ctx, 0)];
+    first_held = -1;
+    for (int seq = 1; seq < model.accepted[ctx] && first_held < 0; seq++) begin
+      longint key;
+      key = model.key(ctx, seq);
+      if (!model.first_send_cycle.exists(key) || model.first_send_replay[key]) first_held = model.accept_cycle[key] - head_accept;
+    end
+    if (first_held < 0)
+      tb_fail($sformatf("scenario %s cycle %0d: no descriptor of ctx %0d held back after its first send in bench cycle %0d", name, at, ctx, sent_at));
+    else if (first_held > bound)
+      tb_fail($sformatf("scenario %s cycle %0d: first descriptor of ctx %0d held back counted %0d cycles after its first send, beyond %0d", name, at, ctx, first_held, bound));
+    else
+      $display("cycle %0d scenario %s: first descriptor of ctx %0d held back counted %0d cycles after its first send, bound %0d", cycle, name, ctx, first_held, bound);
+  endtask
+
   // cases: play every scenario listed in tests/cases/index.txt
   task automatic play_scenario(string name, output bit passed);
     int file;
@@ -2774,10 +2802,10 @@ module rte_tb;
       case (word)
         "sch": needed = 2;
         "an": needed = 3;
-        "pe_ready", "ret_ready", "sent", "replays", "retired", "flushed", "drops", "timeouts": needed = 1;
+        "pe_ready", "ret_ready", "sent", "replays", "retired", "flushed", "drops", "timeouts", "ret_within": needed = 1;
         "crc", "replay_ended": needed = 1;
         "cfg", "offer": needed = 5;
-        "resume", "fabric", "sch_wait", "rate": needed = 2;
+        "resume", "fabric", "sch_wait", "rate", "hold": needed = 2;
         "end": needed = 0;
         default: needed = -1;
       endcase
@@ -2825,6 +2853,7 @@ module rte_tb;
       next_psn[c] = 0;
       pe_seen[c] = 1'b0;
     end
+    ret_bound = 0;
     repeat (8) @(posedge hclk);
     #0.3;
     hresetn = 1'b1;
@@ -2934,11 +2963,16 @@ module rte_tb;
         fork
           resume_at(a, b[23:0]);
         join_none
+      end else if (word == "ret_within") begin
+        ret_bound = a;
+      end else if (word == "hold") begin
+        check_hold(name, event_at[i], a, b);
       end else if (word == "end") begin
         break;
       end
     end
     while (cycle < base_cycle + end_cycle) @(posedge clk);
+    ret_bound = 0;
 
     // judge the longest wait on sch_ of the watched context
     if (sch_wait_on) begin
