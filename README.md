@@ -43,6 +43,8 @@ These changes have landed:
 | 23377a3 | `nack_behind_full_slice` | `rte_ackdisp` sends the oldest waiting ACK or NACK whose slice has a credit. |
 | 742fb0d, 27d9801, 8414365 | bench run `burst_slice`; `timeout_beside_three_stalled_walks`, `ack_beside_spent_retire_credits`, `ack_behind_walk_short_of_credits`, `timeout_beside_replay_and_stalled_walks` catch unsafe variants of the rule | A slice takes an ACK beside a retire walk that ends in that cycle, or beside a one-descriptor ACK that walks next with a retire credit (new `slc_ack` output `ret_room`). `rte_ackdisp` keeps waiting ACKs and NACKs as a list for each slice through 39 shared clock-gated rows, takes the slices in turn, and keeps queued NACKs in its three slots. |
 | a9a4e91 | top placement trial of the mend: `10007 flops on clk exceed 9 chains of 1100` | The top has ten `clk` scan chains and one `hclk` chain; `scan_in` and `scan_out` are 51 bits wide, the `hclk` chain on bit 50. |
+| 9b82187 | `replay_hold_beside_other_context`, `replay_hold_bursts_of_six`, `replay_end_alternating_contexts`, `replay_end_alternating_slices` | The merge holds a walked context's blocked descriptor only until it has taken two more replay heads of that slice since the context's last held-back descriptor, or, at the walk's tail, until the clear. `sch_` takes nothing while such a descriptor arrives, waits in the port register or is held, so other contexts wait on `sch_` only for those heads, and a replay ends under interleaved traffic. |
+| eb5dfcf | `flush_put_off_six`, `expiry_behind_sixteen_acks` | An expired context keeps a code in its own timer counter. The timer offers a tick's new expiries first, parks any number of expiries that wait for their own ACK or NACK and offers them in rounds, and keeps a flush put off for retire room in one room register. The four park slots are gone. |
 
 The slice has one new output, `rpl_hold`. At synthesis the slice has 49,352
 cells and 10,085.8 um2 (51,200 and 10,157.7 um2 at commit 6a33b55), and the
@@ -50,7 +52,10 @@ top's own logic 46,391 cells and 8,820.6 um2 (44,995 cells at commit
 6a33b55). With the mend of bursts to one slice (RTL of commit 8414365)
 synthesis gives the slice 49,409 cells and 10,151.4 um2 and the top's own
 logic 49,764 cells and 9,497.7 um2, `rte_ackdisp` 1,036.3 um2 of it; the
-78 clock gates of its rows are not in that area. The
+78 clock gates of its rows are not in that area. With the mends of
+commits 9b82187 and eb5dfcf, synthesis gives the slice 50,050 cells and
+10,212.4 um2 (9,469 flip-flops) and the top's own logic 49,721 cells and
+9,523.7 um2. The
 outlines that go with the freeze come from 54% routed utilization of the
 slice and from the top floorplan script:
 
@@ -79,10 +84,21 @@ These are open:
   of extraction, against 90% (slice back end 18: 95.0%). Setup (+47.1 ps
   at SS), hold (+7.7 ps at FF) and routing (0 violations) pass on the
   flow's final extraction; the slice's sign-off has not run in full.
-- **A context fed steadily can stay in its replay when other contexts'
-  descriptors are interleaved with it.** The merge holds a replaying
-  context's new descriptors only while no other context's descriptor waits
-  in the ingress port register. While it holds them, `sch_ready` stays low.
+- **Other contexts wait a few cycles on `sch_` beside a held replay.**
+  While the merge holds a walked context's descriptor, `sch_` takes nothing
+  until the merge has taken two replay heads of its slice. Beside a
+  200-head replay, a descriptor of another context behind bursts of three
+  of the walked context waits at most 4 cycles on `sch_`, and 7 behind
+  bursts of six (scenarios `replay_hold_beside_other_context` and
+  `replay_hold_bursts_of_six`, which allow 12), where moving each
+  descriptor ahead of it on in a cycle would take 3 and 6. No proof bounds
+  the wait. A context fed alone slows during its replay: `single_crc`
+  carries 666 per 1,000 cycles (686 before the mend).
+- **A replay starts late beside two busy contexts of one slice.** With two
+  contexts of slice 0 fed in turn, the walk of a CRC NACK starts about
+  1,950 cycles after the NACK, behind the slice's records and ACKs, with
+  487 entries to walk; the ports carry 546 per 1,000 cycles over the
+  scenario's window after it ends.
 - **The `nack` test's jitter probe fails on a few seeds.** The four slices'
   LFSRs are identical and run in step from reset, so six backoffs decided
   in consecutive cycles, one slice after another, can spread over less than
@@ -91,9 +107,12 @@ These are open:
   and 22 of seeds 5 to 24. The specification promises a maximal-length LFSR
   in each slice with a non-zero seed, and no spread for backoffs started in
   consecutive cycles.
-- **More than four waiting expiries or put-off flushes in a slice.** The
-  fifth and later fall back to a one-tick re-arm, and each then costs the
-  later expiries of its slice one or two cycles a tick while it waits.
+- **One room register for put-off flushes.** A second flush put off while
+  the room register is taken is parked like a waiting expiry and offered
+  again without the room wait. `flush_put_off_six` returns every descriptor
+  within 306 cycles against the 320 it allows. Nothing proves that the
+  timer's eight-entry load queue cannot overflow now that park, pass and
+  take writes go ahead of it.
 - **The slice's timing views are optimistic.** OpenSTA's
   `write_timing_model` sets the SDC's derates aside, and in slice back end
   10 an output driven by an INVx1 into 20 fF of top wire read 58 ps less in
@@ -106,7 +125,9 @@ These are open:
   reads 98.5% and 1.2 ps pessimistic; the two runs have not been compared
   endpoint by endpoint, so the cause of the change is not known. The slice
   passes (95.0%, slice back end 18).
-- **Mutant survivors.** On the RTL of the burst mend the top's mutants
+- **Mutant survivors.** Neither level's mutants check has run on the RTL
+  of the mends of commits 9b82187 and eb5dfcf, which changes the draw; the
+  line numbers below are those of the RTL of commit a9a4e91. On the RTL of the burst mend the top's mutants
   check (CI run of commit a9a4e91) drew a new set, and seven survived the
   bench. Four scenarios added since catch four of them (`rte_ackdisp` line
   411, `slc_ctx` lines 358 and 474, `slc_timer` line 195); the end of the
