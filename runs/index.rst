@@ -454,6 +454,16 @@ overflow and DRC are blank until the stage that measures them has run.
      - 0 router violations
      - 50,265 cells routed, 53.9% of the core
 
+   * - :doc:`slice-backend-20`
+     - slice
+     - RTL of 2db31aa (burst mend, timer mend) on the wider core, empty build folder; routes clean at 53.8%, meets setup and hold on the flow's extraction; correlation 76.9%, a miss; not signed off
+     - +34.3 (extracted)
+     - 0
+     - +9.8 (FF, extracted)
+     - 0
+     - 0 router violations
+     - 50,360 cells routed, 53.8% of the core
+
 .. toctree::
    :hidden:
 
@@ -498,3 +508,4 @@ overflow and DRC are blank until the stage that measures them has run.
    top-trial-18
    slice-backend-19
    slice-trial-20
+   slice-backend-20

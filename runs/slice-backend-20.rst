@@ -1,0 +1,94 @@
+Slice back end, twentieth run
+=============================
+
+The slice with the RTL on main at commit 2db31aa: the mend of bursts to one
+slice, the timer's mend (commit eb5dfcf: waiting expiries parked as a code in
+their own counters) and the wider core of commit f9e2a6e. Built from an
+empty build folder with ``make THREADS=12 ROUTE_THREADS=14 backend-slice``,
+beside the bench and mutants checks on three to five cores. The slice's
+sign-off has not run in full on it.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at SS (ps)
+     - Hold WNS (ps)
+     - Figures
+   * - synthesis
+     -
+     -
+     - 50,050 cells, 10,212.4 um2, 9,469 flip-flops
+   * - placement
+     - +24.3
+     -
+     - 47,885 cells, 7,424 um2 of cells, 52.4% of the core; 12.8% SLVT
+   * - clock tree
+     - +79.8
+     - +27.9 (SS), +8.9 (FF)
+     -
+   * - global route
+     - +45.1
+     - +30.8 (SS), +10.0 (FF)
+     - overflow 0
+   * - detailed route (7 passes)
+     -
+     -
+     - 0 violations; 50,360 cells, 53.8% of the core; 2,240 s
+   * - extraction of the route
+     - +8.0
+     - +26.8 (SS), +2.5 (FF)
+     - before the ECO's repair
+   * - ECO (repair on the extraction, touched nets routed again)
+     - +34.3
+     - +29.2 (SS), +9.8 (FF)
+     - 0 violations after its routes; ``check_antennas`` clean
+   * - ``port_eco``
+     - +34.3
+     - +9.8 (FF)
+     - worst hold from the clk inputs 10.0 ps against the 8 ps floor, so the
+       database is left as it is
+
+The flow's own lines::
+
+    route: routed cells 50360, cell area 7721 um2, taps 66 um2, macros 3511 um2, core 21006 um2, utilization 53.8%, router violations 0
+    port_eco: hold meets the margin and the floor, so the database is left as it is
+    correlation: 769 of 1000 worst setup endpoints within 25 ps (76.9%, 90% needed), mean global route minus extracted 10.7 ps, 0 endpoints without a global-route slack
+
+``scripts/check_floorplan.py`` on the final database: utilization 53.8%
+(cells and taps 7,798 um2, SRAMs 3,511 um2, core 21,006 um2), PASS.
+``scripts/slvt_share.py``: 12.2% SLVT, PASS.
+
+Correlation misses
+------------------
+
+The correlation fails: 76.9% against 90% (slice trial 20: 94.0%, slice
+back end 19: 88.3%). Of the 231 misses, 85 end at ``u_bank.free_map``, 75 at
+``u_replay.pending``, 31 at ``u_timer.counter``, 15 at ``u_ctx.open_head``
+and 11 at ``u_ack.slot_psn``. The worst, ``u_ctx.open_head[1][8]_reg/D``,
+reads +45.1 ps on the global routes and +8.0 ps extracted. Its path runs
+through two buffer nets that placement built, of 63 and 98 loads
+(``place2027``, ``place2026``): their wire delays are 31.9 and 76.5 ps on the
+global routes and 48.1 and 93.8 ps extracted, while their wire capacitance
+reads lower extracted (15.1 and 20.0 fF against 17.0 and 23.4 fF). The
+estimate therefore lacks resistance on long nets of many loads; the
+reset-tree misses of slice back end 19 showed the same. The cause (layer
+assignment, vias or the fitted values) has not been found.
+
+Stage times
+-----------
+
+From ``build/stage_times.txt`` (wall seconds; 12 threads, 14 for the route
+stage, with three to five cores taken by the checks): synthesis 259,
+floorplan 23, grid 66, global placement 459, placement 67, clock tree 179,
+global route 242, route 2,240, ECO 47 + 2,963 + 1,778, ``port_eco`` 235,
+extraction 131, GDS 17, views 56 + 58 + 53, 148 minutes in all.
+
+Not run
+-------
+
+The slice's full sign-off, its mutants check, scan shift and flat timing,
+and the top on these views.
