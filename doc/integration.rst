@@ -7,8 +7,8 @@ the views below and the connections that follow. Every figure names the run
 that measured it (see the runs table). Both levels are signed off
 (SIGNOFF PASS) on the RTL of commit 23377a3: the slice in slice back end 18,
 and the top in top back end 17 with its ``port_eco`` stage, on slice back
-end 18's views. The RTL on the main branch mends further defects and is not
-laid out yet. Figures on a path through an SRAM rest on the SRAMs'
+end 18's views. The RTL on the main branch mends further defects; its
+slice is laid out (slice back end 20) and neither level is signed off on it. Figures on a path through an SRAM rest on the SRAMs'
 typical-only views and are estimates, and so is every power and IR figure.
 
 Hand-off views
@@ -466,10 +466,13 @@ Open items
      - State
      - Run
    * - layout of the RTL on the main branch
-     - Neither level is laid out and signed off on it yet. The last
-       sign-offs (SIGNOFF PASS, 28 checks for the slice and 29 for the top)
-       are of the RTL of commit 23377a3.
-     - slice back end 18, top back end 17 with ``port_eco``
+     - Neither level is signed off on it yet. The slice is laid out (0
+       routing violations, 53.8% utilization, setup +34.3 ps and hold
+       +9.8 ps on the flow's extraction, correlation 76.9% against 90%);
+       the top is not. The last sign-offs (SIGNOFF PASS, 28 checks for the
+       slice and 29 for the top) are of the RTL of commit 23377a3.
+     - slice back end 20; slice back end 18, top back end 17 with
+       ``port_eco``
    * - top routing held to M7
      - Done: no net above M7, and no routing violation, at sign-off
      - top back end 17 with ``port_eco``

@@ -8,11 +8,14 @@ destination. It is built in ASAP7 at 800 MHz as four identical hardened slices
 
 ![Routed top level after its ECOs, top back end 17](runs/images/top_route_17.png)
 
-The RTL on main mends the frozen design's shortfall on bursts to one slice
-(see *RTL freeze*) and is **not signed off**. Its first slice layout
-(slice back end 19) routes clean and meets timing, but fills its core to
-54.6% against 54% (see *Known defects*); the top has not been laid out on
-it. The last layouts that are signed off (**SIGNOFF PASS**) are of the
+The RTL on main mends the frozen design's shortfall on bursts to one slice,
+the merge's hold of a replaying context and the timer's parking of waiting
+expiries (see *RTL freeze*), and is **not signed off**. Its slice layout,
+slice back end 20 on a core widened within the same die, routes clean,
+fills 53.8% of the core and meets setup (+34.3 ps) and hold (+9.8 ps) on
+the flow's extraction, but misses the correlation target (76.9% against
+90%, see *Known defects*); the slice's sign-off has not run on it and the
+top has not been laid out on it. The last layouts that are signed off (**SIGNOFF PASS**) are of the
 RTL of commit 23377a3, before the mend: slice back end 18, built from an
 empty build folder at commit e8844df, and top back end 17 on it, with the
 hold ECO on the top's `clk` inputs of commit 35af3fe. Every layout figure
@@ -75,15 +78,13 @@ core to 53.9% with taps and SRAMs (slice back ends 17 and 18).
 
 These are open:
 
-- **The mended RTL overfills the slice.** Slice back end 19, the first
-  layout of the RTL that mends bursts to one slice, fills its core to
-  54.6% (cells and taps 7,813 um2, SRAMs 3,511 um2, core 20,756 um2)
-  against 54%: 54.5% after its ECO and 54.6% with the 181 hold buffers of
-  its `port_eco` stage. The mend adds 0.65% of synthesized cell area.
-  The same run puts 88.3% of its 1,000 worst setup endpoints within 25 ps
-  of extraction, against 90% (slice back end 18: 95.0%). Setup (+47.1 ps
-  at SS), hold (+7.7 ps at FF) and routing (0 violations) pass on the
-  flow's final extraction; the slice's sign-off has not run in full.
+- **Global route is optimistic on the slice's long high-fanout nets.**
+  Slice back end 20 puts 76.9% of its 1,000 worst setup endpoints within
+  25 ps of extraction, against 90% (slice back end 19: 88.3%, slice trial
+  20: 94.0%, slice back end 18: 95.0%). The misses run through buffer nets
+  of 30 to 100 loads that placement built, whose extracted wire delay is up
+  to 17 ps a net above the estimate while their wire capacitance reads
+  lower, so the estimate lacks resistance; the cause is not found.
 - **Other contexts wait a few cycles on `sch_` beside a held replay.**
   While the merge holds a walked context's descriptor, `sch_` takes nothing
   until the merge has taken two replay heads of its slice. Beside a
@@ -168,13 +169,13 @@ These are open:
 | Top's own cells | about 16,000 | 44,995 synthesized, 44,154 placed, 47,941 at global route; 49,152 in the last routed top | top back end 7; top back end 4 |
 | Placed cells, four slices and the top | about 112,000 | 237,886 (4 x 48,433 + 44,154) | slice back end 10, top back end 7 |
 | SLVT share | at most 28% | slice 12.6% routed (`scripts/slvt_share.py`), top 14.9% after placement | slice back end 10, top back end 4 |
-| Slice utilization, routed | 54% | 53.9% of the 143 x 145 um core; 54.6% on the mended RTL, a miss (see *Known defects*) | slice back end 18; slice back end 19 |
+| Slice utilization, routed | 54% | 53.9% of the 143 x 145 um core (RTL of 23377a3); 53.8% of the 145 x 145 um core on the RTL on main | slice back end 18; slice back end 20 |
 | Channels between slices | at most 12 um | 10.368 and 10.8 um | top back end 3 |
 | Monitor keep-out | about 7% of the top outline | 7.03% | top back end 3 |
 | Scan shift through every chain | every chain passes | slice 10 of 10 and top 50 of 50 through the slices, on the final netlists | `make scan-shift-slice`, `make scan-shift-top` (slice back end 18, top back end 17 with `port_eco`) |
 | Clock slew | at most 60 ps | slice 43.1 ps at TT, 0 of 9,487 pins over; top 46.8 ps at TT, 0 of 8,645 pins over | slice back end 18, top back end 17 with `port_eco` (sign-off) |
 | Static IR drop | slice 1.0%, top 1.5%, both 2.5% | slice 0.75% (VDD) and 0.26% (VSS); top 1.15% (VDD) and 1.20% (VSS); added, 1.90% and 1.46%; estimates, since the SRAMs' power rests on their typical views and each slice's power on its sign-off figure | slice back end 18, top back end 17 with `port_eco` (sign-off) |
-| Pre-route to extracted slack | within 25 ps on 90% of 1,000 endpoints | slice 95.0% (global route 2.0 ps pessimistic on the mean), top 98.5% (1.2 ps pessimistic; 80.9% in top back end 15), on the flow's extractions | slice back end 18, top back end 17 |
+| Pre-route to extracted slack | within 25 ps on 90% of 1,000 endpoints | slice 95.0% (global route 2.0 ps pessimistic on the mean), top 98.5% (1.2 ps pessimistic; 80.9% in top back end 15), on the flow's extractions | slice back end 18, top back end 17; on the RTL on main the slice reads 76.9%, a miss (slice back end 20) |
 | Flat timing across the hierarchy | no negative slack; views within 25 ps of it | setup +12.6 ps and hold +3.8 ps at SS, hold +1.4 ps at FF; the views read each clock's worst setup 12.9 ps better and hold 14.1 ps better at SS, and paths from the top's registers into the slices up to 57.0 ps better in setup where both read over 500 ps | `scripts/flat_timing.sh`, top back end 17 with `port_eco` on slice back end 18 |
 
 The throughput figures are measured as the specification's *Throughput*
