@@ -534,9 +534,34 @@ reason = "the register block's widest register holds 16 bits, so write data abov
 # Mutant survivors
 # The scenarios third_nack_waits_for_abort.scn, flush_put_off_second_slice3.scn,
 # expiry_behind_five_acks_slice2.scn and timeout_to_flush_slice2.scn catch
-# the first four mutants below. The other three survive every test: two
-# cannot change any output, and one changes only cycles that the
-# specification leaves free.
+# the first four mutants below, drawn on the RTL of commit a9a4e91 (line
+# numbers of that RTL). The other three survive every test: two cannot
+# change any output, and one changes only cycles that the specification
+# leaves free.
+#
+# The draw on the RTL of commit 2db31aa (28 of 30 and 17 of 20 caught) left
+# slc_record line 111, slc_bank line 146, rte_merge line 91 (below) and two
+# new survivors:
+#
+# rtl/top/rte_ingress.sv line 239, in slice 3's count of replay heads,
+# bit 1 stuck at 1, so a held descriptor of a walked context is let through
+# after at most one replay head. replay_end_alternating_slices_slice3.scn
+# feeds contexts 3 and 0 in turn after a CRC NACK of context 3. Under the
+# mutant the appends keep pace with the walk, context 3 never leaves its
+# replay and 275 descriptors are still offered at the end.
+#
+# rtl/slice/slc_timer.sv line 216, in u_slice1, the count-down of local
+# context 218 no longer stopped while the context is expired. It changes
+# only a parked expiry's code: 0101 to 0100 flips its round parity, and
+# 0100 to 0011 makes it a new expiry, offered once more after the tick and
+# parked again. Nothing is lost, duplicated or reordered within a context;
+# a higher-numbered expiry of the slice is taken up to two cycles later in
+# that tick, which the interface specification's Latency section counts
+# among the items that may come ahead of an expiry. With sixteen parked
+# expiries and a time-out at each of 16 tick phases the hold was counted 55
+# to 69 cycles after the first send on the RTL and 57 to 71 under the
+# mutant, against 73. No test catches it; the argument is reasoned, not
+# proved.
 #
 # rtl/top/rte_ackdisp.sv line 411, the third NACK slot marked as holding a
 # NACK that has loaded its abort register, whether it has or not.

@@ -126,25 +126,40 @@ These are open:
   reads 98.5% and 1.2 ps pessimistic; the two runs have not been compared
   endpoint by endpoint, so the cause of the change is not known. The slice
   passes (95.0%, slice back end 18).
-- **Mutant survivors.** Neither level's mutants check has run on the RTL
-  of the mends of commits 9b82187 and eb5dfcf, which changes the draw; the
-  line numbers below are those of the RTL of commit a9a4e91. On the RTL of the burst mend the top's mutants
-  check (CI run of commit a9a4e91) drew a new set, and seven survived the
-  bench. Four scenarios added since catch four of them (`rte_ackdisp` line
-  411, `slc_ctx` lines 358 and 474, `slc_timer` line 195); the end of the
-  top's sign-off configuration names them and gives the arguments for the
-  other three: `slc_record` line 111 by the proof that the record buffer
-  never holds two records, `rte_merge` line 91 by an argument from the RTL
-  that is not proved, and `slc_bank` line 146, which changes only cycles
-  that the specification leaves free. The `slc_timer` scenario covers the
-  one context whose counter the draw mutated. Of the slice's survivors on
-  the RTL of 23377a3, `make formal-slice` proves two (`slc_record` line 108
-  and `slc_ack` line 321) unable to change any output that a user reads,
-  under assumptions that it states; the third (`slc_find_first` line 28)
-  makes a record wait one cycle for its bank, which the specification
-  allows, and has no test. The slice's mutants check has not run on the
-  mended RTL. The proofs assume that the retire walker frees only
-  allocated entries, which no check proves.
+- **Mutant survivors.** The top's mutants check on the RTL of commit
+  2db31aa (`signoff run signoff/rte_top.toml --only mutants`, 2,959 s on
+  three cores) caught 28 of 30 and 17 of 20 and left five survivors. A
+  scenario added since catches `rte_ingress` line 239 on the check's own
+  mutant model and on a hand-mutated copy
+  (`replay_end_alternating_slices_slice3`). `slc_timer` line 216 has no
+  test: it lets one parked expiry of slice 1 be offered once more after a
+  tick, which delays a later expiry by up to two cycles, within what the
+  interface specification's *Latency* section allows (55 to 69 cycles
+  against 57 to 71 under the mutant, bound 73); the argument is reasoned,
+  not proved. The other three stand from earlier draws: `slc_record` line
+  111 by the proof that the record buffer never holds two records,
+  `rte_merge` line 91 by an argument from the RTL that is not proved, and
+  `slc_bank` line 146, which changes only cycles that the specification
+  leaves free. The end of the top's sign-off configuration gives each
+  argument. Of the slice's survivors on the RTL of 23377a3, `make
+  formal-slice` proves two (`slc_record` line 108 and `slc_ack` line 321)
+  unable to change any output that a user reads, under assumptions that it
+  states; the third (`slc_find_first` line 28) makes a record wait one
+  cycle for its bank, which the specification allows, and has no test. The
+  slice's mutants check has not run on the mended RTL. The proofs assume
+  that the retire walker frees only allocated entries, which no check
+  proves.
+- **A time-out beside sixteen parked expiries can pass its bound.** With
+  sixteen parked expiries in a slice and two lower-numbered contexts timing
+  out in the same tick, the first held-back descriptor of a later time-out
+  was counted 73 to 83 cycles after its first send at tick phases 3 to 12,
+  against the 73-cycle bound. The interface specification counts one or two
+  cycles for each item ahead of an expiry and gives no bound once that work
+  exceeds 8 cycles, so this is at its edge; no scenario holds it.
+- **A TICK of 0 would starve parked expiries.** Read from the RTL, not
+  simulated: a tick every cycle keeps the search on new expiries, so parked
+  expiries and the room register are never offered. The specification's
+  programming rules exclude TICK 0, but the register accepts it.
 
 ## Targets and results
 
@@ -164,7 +179,7 @@ These are open:
 | Bursts to one slice | at least 744 descriptors per 1,000 cycles | 753 to 760 on every port on seeds 1 to 8, 0 replayed; 227 to 242 before the mend | bench run `burst_slice` at commit c2acc6b (RTL only; not laid out) |
 | One destination | at least 500 descriptors per 1,000 cycles | 714 on every port, 0 replayed | bench run `single` at commit 28d8699 |
 | Coverage | 90% of lines and of branches | slice 99.40% and 99.41%, top 99.26% and 99.07% | slice back end 10; top sign-off at commit 84a8f10 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30 and 19 of 20 (RTL of 23377a3); top 26 of 30 and 17 of 20 on the RTL of the burst mend, whose new draw left four more survivors, each since caught by a new scenario on a hand-mutated copy and on the sign-off's own mutant netlist (the mutants check has not run again) | slice back end 18 (bench of e8844df); top: the CI run of commit a9a4e91 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30 and 19 of 20 (RTL of 23377a3); top 28 of 30 and 17 of 20 on the RTL of commit 2db31aa, one survivor since caught by a new scenario | slice back end 18 (bench of e8844df); top: `signoff run --only mutants` at commit 2db31aa |
 | Slice cells | about 24,000 | 50,802 synthesized, 48,433 placed, 51,019 routed | slice back end 10 |
 | Top's own cells | about 16,000 | 44,995 synthesized, 44,154 placed, 47,941 at global route; 49,152 in the last routed top | top back end 7; top back end 4 |
 | Placed cells, four slices and the top | about 112,000 | 237,886 (4 x 48,433 + 44,154) | slice back end 10, top back end 7 |
