@@ -62,6 +62,21 @@ The flow's own lines::
 (cells and taps 7,798 um2, SRAMs 3,511 um2, core 21,006 um2), PASS.
 ``scripts/slvt_share.py``: 12.2% SLVT, PASS.
 
+Sign-off checks run
+-------------------
+
+``signoff run signoff/rte_slice.toml --only slack,clocks,electrical -j 4``
+on the final database, in a folder of its own::
+
+    PASS  electrical   19 of 19 items passed, 471 s
+    PASS  slack        63 of 63 items passed, 473 s
+    PASS  clocks       15 of 15 items passed, 1091 s
+    figures: period_ns=1.25 setup_slack_ns=0.034299 hold_slack_ns=0.009506
+
+So sign-off reads setup +34.3 ps and hold +9.5 ps, as the flow did. The
+other checks of the slice's sign-off have not run on this layout.
+``signoff run --early`` on its global placement passed (5 checks).
+
 Correlation misses
 ------------------
 
@@ -90,5 +105,5 @@ extraction 131, GDS 17, views 56 + 58 + 53, 148 minutes in all.
 Not run
 -------
 
-The slice's full sign-off, its mutants check, scan shift and flat timing,
-and the top on these views.
+The slice's full sign-off (routing, DRC, LVS, power, IR and the rest), its
+mutants check, scan shift and flat timing, and the top on these views.
