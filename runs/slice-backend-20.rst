@@ -76,6 +76,8 @@ on the final database, in a folder of its own::
 So sign-off reads setup +34.3 ps and hold +9.5 ps, as the flow did. The
 other checks of the slice's sign-off have not run on this layout.
 ``signoff run --early`` on its global placement passed (5 checks).
+``make scan-shift-slice`` on its final netlist: ``scan_shift: PASS 10
+chains``.
 
 Correlation misses
 ------------------
@@ -106,4 +108,4 @@ Not run
 -------
 
 The slice's full sign-off (routing, DRC, LVS, power, IR and the rest), its
-mutants check, scan shift and flat timing, and the top on these views.
+mutants check and flat timing, and the top on these views.
