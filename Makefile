@@ -277,6 +277,21 @@ correlation-top: $(KIT)
 	$(PYTHON) scripts/correlation_tables.py --title Top --run "$(TOP_RUN)" --reports $(TOP)/reports \
 	  --layer-rc $(KIT_DIR)/layer_rc.tcl flow/kit/layer_rc_fit.tcl --out $(CORRELATION_DIR)/rte_top.rst
 
+# Where the estimate and the extraction part on the slice's correlation
+# misses: the worst path to each missed endpoint on the global routes and on
+# the extraction of the route, split into each net's wire delay
+.PHONY: correlation-paths-slice
+correlation-paths-slice: $(KIT)
+	awk -F'\t' '!/^#/ && ($$4 > 25 || $$4 < -25) {print $$1}' $(SLICE)/reports/correlation_endpoints.tsv > $(SLICE)/reports/correlation_misses.txt
+	@test -s $(SLICE)/reports/correlation_misses.txt || { echo "correlation-paths-slice: no missed endpoint in $(SLICE)/reports"; exit 1; }
+	rm -rf $(SLICE)/correlation_paths
+	$(SLICE_ENV) SIDE=grt ENDPOINTS=$(SLICE)/reports/correlation_misses.txt OUT_DIR=$(SLICE)/correlation_paths \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/correlation_paths.tcl > $(SLICE)/logs/correlation_paths_grt.log 2>&1 & grt=$$!; \
+	$(SLICE_ENV) SIDE=rcx ENDPOINTS=$(SLICE)/reports/correlation_misses.txt OUT_DIR=$(SLICE)/correlation_paths \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/correlation_paths.tcl > $(SLICE)/logs/correlation_paths_rcx.log 2>&1 & rcx=$$!; \
+	wait $$grt && wait $$rcx
+	$(PYTHON) scripts/correlation_paths.py $(SLICE)/correlation_paths
+
 # Pre-route RC fit from a routed slice, committed in flow/kit/layer_rc_fit.tcl
 #
 # The estimate's networks come from the build's global routes and the

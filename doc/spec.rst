@@ -50,8 +50,9 @@ in order again.
      - Function
    * - ``rte_ingress``
      - ``sch_`` port register, blocked-vector lookup, new candidate to the
-       merge, record with the merge's decision to the owning slice, free-entry
-       credits per slice
+       merge, hold of a walked context's new descriptor until the merge has
+       taken two more replay heads of its slice, record with the merge's
+       decision to the owning slice, free-entry credits per slice
    * - ``rte_blocked``
      - 1,024-bit blocked vector in flip-flops
    * - ``rte_ackdisp``

@@ -62,8 +62,8 @@ The flow's own lines::
 (cells and taps 7,798 um2, SRAMs 3,511 um2, core 21,006 um2), PASS.
 ``scripts/slvt_share.py``: 12.2% SLVT, PASS.
 
-Sign-off checks run
--------------------
+Sign-off
+--------
 
 ``signoff run signoff/rte_slice.toml --only slack,clocks,electrical -j 4``
 on the final database, in a folder of its own::
@@ -73,11 +73,36 @@ on the final database, in a folder of its own::
     PASS  clocks       15 of 15 items passed, 1091 s
     figures: period_ns=1.25 setup_slack_ns=0.034299 hold_slack_ns=0.009506
 
-So sign-off reads setup +34.3 ps and hold +9.5 ps, as the flow did. The
-other checks of the slice's sign-off have not run on this layout.
 ``signoff run --early`` on its global placement passed (5 checks).
 ``make scan-shift-slice`` on its final netlist: ``scan_shift: PASS 10
 chains``.
+
+The full sign-off, ``scripts/signoff.sh slice`` (``signoff run
+signoff/rte_slice.toml -j 4 --record``), ran on the same build folder
+beside the top's back end from 21:06 and passed in 9,798 s::
+
+    SIGNOFF PASS rte_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: bench_spread_desc_per_kcycle=760 bench_single_desc_per_kcycle=714 synth_cells=50047
+      die_area_um2=21698 core_area_um2=21006 cell_area_um2=7732.2 wire_length_um=3.5897e+05
+      power_mw=29.266 period_ns=1.25 setup_slack_ns=0.034299 hold_slack_ns=0.009506
+      timed_endpoints=59948 exceptions=8 excepted_endpoints=9850 max_delays_ns=0.65
+
+Items read from its report: static IR drop 0.263% on VDD and 0.268% on VSS
+(at most 1%), at the context-table SRAM; power 29.27 mW on the workload
+run at TT, an estimate, as the SRAMs' views are typical only; DRC deck 258
+rules on 45 of 225 windows, 0 judged markers; 0 opens, shorts and routing
+rule violations; line coverage 99.2%, branch coverage 98.9%; the bench's
+15 runs took 109 s in all, over the 40 s that the design file names.
+
+The mutants check drew 30 mutants and caught 27 (90%, at least 85%), and 17
+of 20 in control logic (85%, at least 70%). Survivors: ``slc_find_first``
+line 28 and ``slc_record`` line 108 as before; ``slc_ack`` line 322 (line
+321 before a line was added above it), which ``make formal-slice`` covers
+as before; and three new ones on ``slc_timer`` line 235, the search of
+expired timers, each on one context's bit: the new-expiry term of local
+context 231 stuck at 0, bit 2 of local context 68's counter inverted in
+that term, and the round parity stuck at 0 in the parked term of local
+context 240. They need tests.
 
 Correlation misses
 ------------------
@@ -107,5 +132,4 @@ extraction 131, GDS 17, views 56 + 58 + 53, 148 minutes in all.
 Not run
 -------
 
-The slice's full sign-off (routing, DRC, LVS, power, IR and the rest), its
-mutants check and flat timing, and the top on these views.
+Flat timing, and the top on these views until top back end 18.

@@ -14,8 +14,9 @@ expiries (see *RTL freeze*), and is **not signed off**. Its slice layout,
 slice back end 20 on a core widened within the same die, routes clean,
 fills 53.8% of the core and meets setup (+34.3 ps) and hold (+9.8 ps) on
 the flow's extraction, but misses the correlation target (76.9% against
-90%, see *Known defects*); the slice's sign-off has not run on it and the
-top has not been laid out on it. The last layouts that are signed off (**SIGNOFF PASS**) are of the
+90%, see *Known defects*). Its sign-off passed (**SIGNOFF PASS**, 28
+checks: setup +34.3 ps at SS, hold +9.5 ps, 29.3 mW); the top has not been
+laid out on it to the end, so the pair is not signed off. The last layouts that are signed off (**SIGNOFF PASS**) are of the
 RTL of commit 23377a3, before the mend: slice back end 18, built from an
 empty build folder at commit e8844df, and top back end 17 on it, with the
 hold ECO on the top's `clk` inputs of commit 35af3fe. Every layout figure
@@ -82,9 +83,11 @@ These are open:
   Slice back end 20 puts 76.9% of its 1,000 worst setup endpoints within
   25 ps of extraction, against 90% (slice back end 19: 88.3%, slice trial
   20: 94.0%, slice back end 18: 95.0%). The misses run through buffer nets
-  of 30 to 100 loads that placement built, whose extracted wire delay is up
-  to 17 ps a net above the estimate while their wire capacitance reads
-  lower, so the estimate lacks resistance; the cause is not found.
+  that placement built: 210 of the 224 misses whose worst path starts at
+  the same point on both sides gain over 15 ps of wire delay on extraction
+  on nets whose driver sees over 40 fF, up to 68 ps on one net of 106
+  loads (`make correlation-paths-slice`). The routed tree reaches the far
+  loads of such a net over a longer path than the estimate's tree.
 - **Other contexts wait a few cycles on `sch_` beside a held replay.**
   While the merge holds a walked context's descriptor, `sch_` takes nothing
   until the merge has taken two replay heads of its slice. Beside a
@@ -142,11 +145,14 @@ These are open:
   `slc_bank` line 146, which changes only cycles that the specification
   leaves free. The end of the top's sign-off configuration gives each
   argument. Of the slice's survivors on the RTL of 23377a3, `make
-  formal-slice` proves two (`slc_record` line 108 and `slc_ack` line 321)
+  formal-slice` proves two (`slc_record` line 108 and `slc_ack` line 322)
   unable to change any output that a user reads, under assumptions that it
   states; the third (`slc_find_first` line 28) makes a record wait one
-  cycle for its bank, which the specification allows, and has no test. The
-  slice's mutants check has not run on the mended RTL. The proofs assume
+  cycle for its bank, which the specification allows, and has no test. On
+  the RTL of 2db31aa (slice back end 20's sign-off) the slice's check
+  caught 27 of 30 and 17 of 20, and three new survivors on `slc_timer`
+  line 235 (the expiry search, one context's bit each) have no test yet.
+  The proofs assume
   that the retire walker frees only allocated entries, which no check
   proves.
 - **A time-out beside sixteen parked expiries can pass its bound.** With
