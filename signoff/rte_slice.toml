@@ -95,6 +95,17 @@ names = ["crd_entries[1]"]
 reason = "slc_bank retires at most one entry a cycle, so the upper bit of the two-bit free-entry credit return is always 0; the port keeps the width of the top's per-slice credit inputs"
 
 # Mutant survivors
+# The draw on the RTL of slice back end 20 left three survivors on
+# rtl/slice/slc_timer.sv line 235, the expiry search, each on one context's
+# bit: local context 231's new-expiry term stuck at 0 (mutant 4), bit 2 of
+# local context 68's counter inverted in it (97), and the round parity stuck
+# at 0 in local context 240's parked term (105). The scenarios
+# expiry_behind_sixteen_parked (4 and 97: the new expiry comes 83 to 105
+# cycles after its first send, bound 73) and
+# expiry_parked_behind_duplicate_ack (105: the parked expiry is never offered
+# again and the time-out is lost) fail on the check's mutant netlist and on a
+# hand-mutated copy of the RTL, and pass on the design.
+#
 # Three mutants of the slice survive every bench run. make formal-slice checks
 # them with SymbiYosys on patched copies of the RTL (tests/formal/mutants),
 # proves by k-induction from reset, and fails when a proof does not pass or a

@@ -150,9 +150,17 @@ These are open:
   states; the third (`slc_find_first` line 28) makes a record wait one
   cycle for its bank, which the specification allows, and has no test. On
   the RTL of 2db31aa (slice back end 20's sign-off) the slice's check
-  caught 27 of 30 and 17 of 20, and three new survivors on `slc_timer`
-  line 235 (the expiry search, one context's bit each) have no test yet.
-  The proofs assume
+  caught 27 of 30 and 17 of 20. Its three new survivors, on `slc_timer`
+  line 235 (the expiry search, one context's bit each), are caught by two
+  later scenarios, `expiry_parked_behind_duplicate_ack` (a parked expiry
+  that no round offers again: the time-out is lost) and
+  `expiry_behind_sixteen_parked` (a new expiry found only among the parked
+  ones: 83 to 105 cycles against the bound of 73), shown on the check's
+  mutant netlist and on a hand-mutated copy of the RTL; the check itself
+  has not run again. `expiry_behind_sixteen_parked` catches the two new-
+  expiry mutants only at some tick phases (10 of 16 in single trials), and
+  the effect of a parked expiry of local context 68 being offered again as a
+  new one has no test. The proofs assume
   that the retire walker frees only allocated entries, which no check
   proves.
 - **A time-out beside sixteen parked expiries can pass its bound.** With
