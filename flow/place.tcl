@@ -7,6 +7,11 @@ source [file join [file dirname [info script]] scan.tcl]
 load_checkpoint $build_dir/pdn.odb
 read_constraints
 check_constraints
+
+# Bound the fanout that the placement repairs leave, where the level's settings ask
+if {[info exists placement_max_fanout]} {
+  set_max_fanout $placement_max_fanout [current_design]
+}
 set_parasitics
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
 

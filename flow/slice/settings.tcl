@@ -55,6 +55,18 @@ set routing_layer_adjustments {M2 0.65 M3 0.5 M4 0.2 M5 0.15 M6 0.15}
 # target a little above the cells' own share spreads them over the core.
 set place_density 0.52
 
+# Largest fanout that placement's repairs leave on a signal net
+#
+# In slice back end 20, placement buffers (BUFx6f, BUFx10) drove 58 to 121
+# loads each on the reset and select nets of u_replay.pending, u_bank.free_map
+# and u_timer.counter, and 210 of the 224 correlation misses that could be
+# compared gained over 15 ps of wire delay on such nets on extraction, up to
+# 68 ps on one: the routed tree reached their far loads over a longer path
+# than the global-route estimate's. With this bound, slice trial 22 put 98.8%
+# of its 1,000 worst endpoints within 25 ps (76.9% without it), for 0.5
+# points of utilization. A bound of 24 added about twice the buffers.
+set placement_max_fanout 40
+
 # Hold that the slice keeps on its final extraction, in ps
 #
 # Flat timing of top back end 15 read hold at FF 0.2 ps short on the

@@ -99,6 +99,17 @@ set scan_chain_limit 1100
 set scan_enable_tile 12.0
 set scan_enable_group 4
 
+# Largest fanout that placement's repairs leave on a signal net
+#
+# In top back end 18, a placement buffer (BUFx24) drove
+# 127 loads of u_merge's head buffers in a box of 13 x 19 um, and extraction
+# read 113 ps of wire delay to its far load where the global-route estimate,
+# which joins the pins of a routing cell at one point, read a small part of
+# it. Top back end 18 put 47.6% of its 1,000 worst endpoints within 25 ps.
+# The bound is the slice's; its effect on the top's correlation has not been
+# measured yet.
+set placement_max_fanout 40
+
 # Slew margin of every repair_design, in percent of the limit
 #
 # With the slice's 10%, top back end 8 read 581 pins over the 320 ps limit
