@@ -464,6 +464,26 @@ overflow and DRC are blank until the stage that measures them has run.
      - 0 router violations
      - 50,360 cells routed, 53.8% of the core
 
+   * - :doc:`top-backend-18`
+     - top
+     - RTL of 2db31aa on slice back end 20's views, beside the slice's sign-off; stopped in the ECO: correlation 47.6%, a miss
+     - +8.6 (after the ECO's repair; -12.4 extracted before it)
+     - 0
+     - +10.0 (FF, ECO estimate)
+     - 0
+     - 1 router violation left for the ECO
+     - 55,174 cells routed, 79.5% of the core with the slices
+
+   * - :doc:`slice-trial-22`
+     - slice
+     - a fanout bound of 24 and of 40 in placement, on slice back end 20's netlist; 40 stopped at the ECO after its extraction: correlation 98.8%
+     - +48.0 (route, extracted, bound 40)
+     - 0
+     - -0.6 (FF, extracted; +10.0 after the ECO's repair)
+     - 0
+     - 0 router violations
+     - 51,210 cells routed, 54.3% of the core
+
 .. toctree::
    :hidden:
 
@@ -509,3 +529,5 @@ overflow and DRC are blank until the stage that measures them has run.
    slice-backend-19
    slice-trial-20
    slice-backend-20
+   top-backend-18
+   slice-trial-22

@@ -15,8 +15,10 @@ slice back end 20 on a core widened within the same die, routes clean,
 fills 53.8% of the core and meets setup (+34.3 ps) and hold (+9.8 ps) on
 the flow's extraction, but misses the correlation target (76.9% against
 90%, see *Known defects*). Its sign-off passed (**SIGNOFF PASS**, 28
-checks: setup +34.3 ps at SS, hold +9.5 ps, 29.3 mW); the top has not been
-laid out on it to the end, so the pair is not signed off. The last layouts that are signed off (**SIGNOFF PASS**) are of the
+checks: setup +34.3 ps at SS, hold +9.5 ps, 29.3 mW). Top back end 18 on
+its views was stopped in the ECO, with the top's correlation at 47.6%. The
+flow on main bounds placement's fanout to mend both correlations (slice
+trial 22), so neither of those layouts is the one to sign off. The last layouts that are signed off (**SIGNOFF PASS**) are of the
 RTL of commit 23377a3, before the mend: slice back end 18, built from an
 empty build folder at commit e8844df, and top back end 17 on it, with the
 hold ECO on the top's `clk` inputs of commit 35af3fe. Every layout figure
@@ -79,15 +81,20 @@ core to 53.9% with taps and SRAMs (slice back ends 17 and 18).
 
 These are open:
 
-- **Global route is optimistic on the slice's long high-fanout nets.**
-  Slice back end 20 puts 76.9% of its 1,000 worst setup endpoints within
-  25 ps of extraction, against 90% (slice back end 19: 88.3%, slice trial
-  20: 94.0%, slice back end 18: 95.0%). The misses run through buffer nets
-  that placement built: 210 of the 224 misses whose worst path starts at
-  the same point on both sides gain over 15 ps of wire delay on extraction
-  on nets whose driver sees over 40 fF, up to 68 ps on one net of 106
-  loads (`make correlation-paths-slice`). The routed tree reaches the far
-  loads of such a net over a longer path than the estimate's tree.
+- **Global route was optimistic on long high-fanout nets; the mend is not
+  yet laid out.** Slice back end 20 put 76.9% of its 1,000 worst setup
+  endpoints within 25 ps of extraction and top back end 18 47.6%, against
+  90% (slice back end 18: 95.0%, top back end 17: 98.5%). The misses run
+  through buffer nets that placement built: in the slice, 210 of the 224
+  misses whose worst path starts at the same point on both sides gain over
+  15 ps of wire delay on extraction on nets whose driver sees over 40 fF, up
+  to 68 ps on one net of 106 loads (`make correlation-paths-slice`); at the
+  top, one BUFx24 drove 127 loads of the merge's head buffers. The estimate
+  joins the pins of a routing cell at one point, and the routed tree reaches
+  the far loads over a longer path. Since commit bf43b47 placement leaves no
+  net above 40 loads; slice trial 22 on that bound read 98.8% at 54.3%
+  routed utilization. Neither level has been laid out to the end and signed
+  off with it, and the top's correlation with it is not measured.
 - **Other contexts wait a few cycles on `sch_` beside a held replay.**
   While the merge holds a walked context's descriptor, `sch_` takes nothing
   until the merge has taken two replay heads of its slice. Beside a
@@ -204,7 +211,7 @@ These are open:
 | Scan shift through every chain | every chain passes | slice 10 of 10 and top 50 of 50 through the slices, on the final netlists | `make scan-shift-slice`, `make scan-shift-top` (slice back end 18, top back end 17 with `port_eco`) |
 | Clock slew | at most 60 ps | slice 43.1 ps at TT, 0 of 9,487 pins over; top 46.8 ps at TT, 0 of 8,645 pins over | slice back end 18, top back end 17 with `port_eco` (sign-off) |
 | Static IR drop | slice 1.0%, top 1.5%, both 2.5% | slice 0.75% (VDD) and 0.26% (VSS); top 1.15% (VDD) and 1.20% (VSS); added, 1.90% and 1.46%; estimates, since the SRAMs' power rests on their typical views and each slice's power on its sign-off figure | slice back end 18, top back end 17 with `port_eco` (sign-off) |
-| Pre-route to extracted slack | within 25 ps on 90% of 1,000 endpoints | slice 95.0% (global route 2.0 ps pessimistic on the mean), top 98.5% (1.2 ps pessimistic; 80.9% in top back end 15), on the flow's extractions | slice back end 18, top back end 17; on the RTL on main the slice reads 76.9%, a miss (slice back end 20) |
+| Pre-route to extracted slack | within 25 ps on 90% of 1,000 endpoints | slice 95.0% (global route 2.0 ps pessimistic on the mean), top 98.5% (1.2 ps pessimistic; 80.9% in top back end 15), on the flow's extractions | slice back end 18, top back end 17; on the RTL on main the slice read 76.9% and the top 47.6%, misses (slice back end 20, top back end 18), and the slice 98.8% with the fanout bound of bf43b47 (slice trial 22, stopped before its ECO) |
 | Flat timing across the hierarchy | no negative slack; views within 25 ps of it | setup +12.6 ps and hold +3.8 ps at SS, hold +1.4 ps at FF; the views read each clock's worst setup 12.9 ps better and hold 14.1 ps better at SS, and paths from the top's registers into the slices up to 57.0 ps better in setup where both read over 500 ps | `scripts/flat_timing.sh`, top back end 17 with `port_eco` on slice back end 18 |
 
 The throughput figures are measured as the specification's *Throughput*
