@@ -7,8 +7,11 @@ the views below and the connections that follow. Every figure names the run
 that measured it (see the runs table). Both levels are signed off
 (SIGNOFF PASS) on the RTL of commit 23377a3: the slice in slice back end 18,
 and the top in top back end 17 with its ``port_eco`` stage, on slice back
-end 18's views. The RTL on the main branch mends further defects; its
-slice is laid out (slice back end 20) and neither level is signed off on it. Figures on a path through an SRAM rest on the SRAMs'
+end 18's views. The RTL on the main branch mends further defects. Its
+slice layout of slice back end 20 passed sign-off, but both that layout and
+top back end 18 on its views miss the correlation target, and the flow on
+main now bounds placement's fanout to mend it; neither level is signed off
+with that flow. Figures on a path through an SRAM rest on the SRAMs'
 typical-only views and are estimates, and so is every power and IR figure.
 
 Hand-off views
