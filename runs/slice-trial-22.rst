@@ -89,10 +89,38 @@ The bound of 40 mends the correlation and gains setup at every stage, for
 0.5 points of utilization; 54.3% routed still rounds to the 54% of the
 outline. A bound of 24 added about half as many buffers again for no gain
 that the global route showed. Commit bf43b47 sets 40 at both levels. Slice
-back end 21 was started on it, and a top trial with it on the views of
-slice back end 20.
+back end 21 was started on it and stopped after its global route (setup
++56.5 ps at SS, hold +10.0 ps at FF, as in the trial).
 
 The first route of the bound-40 trial was stopped after 35 minutes to
 keep memory for the slice's sign-off and the top's route (three detailed
 routes of 17 to 20 GB each do not fit beside the sign-off); it ran again
 from the global-route checkpoint later.
+
+Top trial
+---------
+
+The top ran with the same bound (a worktree at the flow of commit bf43b47,
+the top's synthesized netlist of :doc:`top-backend-18`, the views of slice
+back end 20, each stage's script run directly on 10 threads in a build
+folder of its own). Against top back end 18:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Top back end 18
+     - Top trial, bound 40
+   * - placement: cells, cell area, WNS at SS
+     - 49,454, 7,937 um2, -100.4 ps
+     - 50,212, 8,035 um2, -59.5 ps (the ``test_mode`` to ``ahb_hresp``
+       bound in both)
+   * - clock tree: setup at SS, hold at FF, hold buffers
+     - -23.2, +6.8 ps, 2,892
+     - +14.3, +8.5 ps, 3,001
+   * - global route: setup at SS, hold at FF; time
+     - -0.8, +10.0 ps; 2,680 s
+     - +16.0, +9.3 ps; 859 s
+
+Its detailed route had not ended when the trial was stopped, so the top's
+correlation with the bound is not measured.
