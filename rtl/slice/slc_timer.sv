@@ -38,10 +38,11 @@ module slc_timer
   localparam int LOAD_W = $clog2(LOADS);
 
   // An expired timer holds zero until its expiry is taken or parked. A
-  // parked one holds 010P and is offered in the current round while P
-  // differs from the round's parity. A round ends when no parked expiry is
-  // left to offer.
-  localparam logic [2:0] PARKED = 3'b010;
+  // parked one holds 01, not P, P, and is offered in the current round
+  // while P differs from the round's parity; the parked search reads bit 1
+  // or bit 0 by the parity, so it never finds a zero. A round ends when no
+  // parked expiry is left to offer.
+  localparam logic [1:0] PARKED = 2'b01;
 
   logic               tick;
   logic [2:0]         load_q;
@@ -76,6 +77,14 @@ module slc_timer
   logic               first_found;
   logic [7:0]         first_index;
   logic               search_new;
+  logic               new_left;
+  logic               parked_turn;
+  logic               parked_turn_next;
+  logic               parked_some;
+  logic               parked_none_round;
+  logic               parked_work;
+  logic               new_done;
+  logic               parked_done;
   logic               parity;
   logic               room_take;
   logic               room_valid;
@@ -176,7 +185,7 @@ module slc_timer
       apply_ticks = park_code_q;
       apply_expired = park_code_q != 4'd0;
     end else if (queue_put_off[queue_read]) begin
-      apply_ticks = room_take ? 4'd0 : {PARKED, !parity};
+      apply_ticks = room_take ? 4'd0 : {PARKED, parity, !parity};
       apply_expired = !room_take;
     end else begin
       apply_ticks = queue_ticks[queue_read];
@@ -227,12 +236,11 @@ module slc_timer
     end
   end
 
-  // Search the new expiries after a tick until none is left, then the
-  // parked ones that the current round still offers. A new expiry comes
-  // only with a tick, so none is left when the parked ones are searched.
+  // Search either the new expiries or the parked ones that the current
+  // round still offers.
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
-      search[c] = expired[c] && (search_new ? !counter[c][2] : counter[c][0] ^ parity);
+      search[c] = expired[c] && (search_new ? !counter[c][2] : (parity ? counter[c][1] : counter[c][0]));
     end
   end
 
@@ -244,13 +252,55 @@ module slc_timer
 
   assign round_end = !search_new && !first_found;
 
+  // The new and the parked expiries take turns. The new ones are searched
+  // from a tick until none is left, but once an offer of theirs is taken or
+  // parked, the next offer goes to the room register or a parked expiry
+  // while there may be one. That turn lasts until the offer is taken,
+  // parked or passed, the parked search finds nothing, or the room register
+  // has been offered once; then the new ones have the search again while
+  // one may be left. So neither kind holds the other back, at any tick rate
+  // and however many new expiries come.
+  assign new_done = candidate_done && !candidate_parked;
+  assign parked_done = candidate_done && candidate_parked;
+  assign parked_work = parked_some || room_valid;
+
+  always_comb begin
+    if (search_new) begin
+      parked_turn_next = (new_done || !first_found) && parked_work;
+    end else begin
+      parked_turn_next = parked_turn && first_found && !room_select && !parked_done;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       search_new <= 1'b0;
+      new_left <= 1'b0;
+      parked_turn <= 1'b0;
       parity <= 1'b0;
     end else begin
-      search_new <= tick || (search_new && first_found);
+      new_left <= tick || (new_left && !(search_new && !first_found));
+      parked_turn <= parked_turn_next;
+      search_new <= (tick || (new_left && !(search_new && !first_found))) && !parked_turn_next;
       parity <= parity ^ round_end;
+    end
+  end
+
+  // A context may hold a parked code once a park, pass or take writes its
+  // code or a put-off is applied. None is left when two rounds in a row end
+  // with no such write, because together they search both parities, and an
+  // expiry that the parked search finds stays in it until its offer writes
+  // its code or a load replaces it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      parked_some <= 1'b0;
+      parked_none_round <= 1'b0;
+    end else if (park_q || (apply_queued && queue_put_off[queue_read])) begin
+      parked_some <= 1'b1;
+      parked_none_round <= 1'b0;
+    end else if (round_end) begin
+      parked_some <= parked_some && !parked_none_round;
+      parked_none_round <= 1'b1;
     end
   end
 
@@ -301,9 +351,9 @@ module slc_timer
     if (expire_pop) begin
       park_code_q <= 4'd0;
     end else if (!candidate_parked) begin
-      park_code_q <= {PARKED, !parity};
+      park_code_q <= {PARKED, parity, !parity};
     end else begin
-      park_code_q <= {PARKED, parity};
+      park_code_q <= {PARKED, !parity, parity};
     end
   end
 
