@@ -536,7 +536,8 @@ leaves 8 cycles for records, replay starts and expiries of other contexts
 that the slice takes or passes over ahead of the expiry, at one or two
 cycles each. An expiry of another context that waits for an ACK or NACK of
 its own context counts among them in the tick in which it expires, and
-later only when it is offered again just as the tick comes. One case
+later when it is offered again just as the tick comes, or in the turn
+that follows each other expiry taken or parked ahead of the expiry. One case
 exceeds the bound. A stream of
 records to the slice that keeps its record queue from emptying holds the
 expiry for as long as it lasts.

@@ -223,8 +223,10 @@ the lowest number c[9:2] first, so each of these and each expiry of a
 lower-numbered context of the slice in the same tick costs one or two
 cycles. An expiry of a lower-numbered context that waits for an ACK or NACK
 of its own context costs as much in the tick in which it expires, because the
-timer parks it and offers the next one (see below). A parked expiry costs
-one or two cycles more only when it is already offered as the tick comes. A
+timer parks it and offers the next one (see below). A parked expiry, or
+the room register, costs one or two cycles more when it is already offered
+as the tick comes, and again each time it takes the turn after a new expiry
+that goes ahead of the expiry. A
 stream of records that keeps the append queue from emptying holds the expiry
 for as long as it lasts.
 
@@ -245,16 +247,21 @@ An expiry that the timer offers while an ACK or NACK of its own context is
 still in the slice is parked, so that it holds back no other expiry. Any
 number of contexts can be parked, because a parked expiry is a code in the
 context's own counter, which stops counting while it is expired. After each
-tick the timer first offers the new expiries, lowest number first. Once none
-is left, it offers the parked expiries in rounds, each once per round and
+tick the timer first offers the new expiries, lowest number first. Once one
+of them is taken or parked, it gives the next offer to the room register or
+a parked expiry, if there is one, and then the new expiries have their turn
+again, so the two kinds take turns while both have work, at any TICK and
+however many new expiries come. Once no new expiry is left, it offers the
+parked expiries alone. It offers them in rounds, each once per round and
 lowest number first, and passes over one that still waits until the next
 round. A load of a parked context's timer, such as the reload by an ACK
 with progress, ends its parking, because the load replaces the expiry.
 
 An expiry that turns into a flush while the retire walker has no room for it
 is put off. The timer keeps the context in its room register and offers it
-after the new expiries and ahead of the parked ones, and that offer waits
-for room with the ACKs and NACKs behind it. A put-off that finds the
+in the turns of the parked expiries, ahead of them, and that offer waits
+for room with the ACKs and NACKs behind it until a new expiry may have the
+next turn. A put-off that finds the
 register taken is parked like a waiting expiry. When it is offered, it
 flushes if room has appeared and is otherwise put off again, into the
 register once that is free. Put-off flushes go out one after another as
