@@ -51,6 +51,7 @@ These changes have landed:
 | a9a4e91 | top placement trial of the mend: `10007 flops on clk exceed 9 chains of 1100` | The top has ten `clk` scan chains and one `hclk` chain; `scan_in` and `scan_out` are 51 bits wide, the `hclk` chain on bit 50. |
 | 9b82187 | `replay_hold_beside_other_context`, `replay_hold_bursts_of_six`, `replay_end_alternating_contexts`, `replay_end_alternating_slices` | The merge holds a walked context's blocked descriptor only until it has taken two more replay heads of that slice since the context's last held-back descriptor, or, at the walk's tail, until the clear. `sch_` takes nothing while such a descriptor arrives, waits in the port register or is held, so other contexts wait on `sch_` only for those heads, and a replay ends under interleaved traffic. |
 | eb5dfcf | `flush_put_off_six`, `expiry_behind_sixteen_acks` | An expired context keeps a code in its own timer counter. The timer offers a tick's new expiries first, parks any number of expiries that wait for their own ACK or NACK and offers them in rounds, and keeps a flush put off for retire room in one room register. The four park slots are gone. |
+| 129f465 | `expiry_tick0_behind_duplicate_ack`, `flush_put_off_tick0`, `expiry_parked_beside_new_expiries` | The timer's new and parked expiries take turns: once a new expiry is taken or parked, the room register or a parked expiry gets the next offer while one may be waiting, so parked expiries and put-off flushes are offered at any TICK, 0 included, and beside any number of new expiries. A parked code is 01, not P, P. |
 
 The slice has one new output, `rpl_hold`. At synthesis the slice has 49,352
 cells and 10,085.8 um2 (51,200 and 10,157.7 um2 at commit 6a33b55), and the
@@ -176,11 +177,10 @@ These are open:
   was counted 73 to 83 cycles after its first send at tick phases 3 to 12,
   against the 73-cycle bound. The interface specification counts one or two
   cycles for each item ahead of an expiry and gives no bound once that work
-  exceeds 8 cycles, so this is at its edge; no scenario holds it.
-- **A TICK of 0 would starve parked expiries.** Read from the RTL, not
-  simulated: a tick every cycle keeps the search on new expiries, so parked
-  expiries and the room register are never offered. The specification's
-  programming rules exclude TICK 0, but the register accepts it.
+  exceeds 8 cycles, so this is at its edge; no scenario holds it. These
+  figures are of the RTL before commit 129f465, whose turns add a parked
+  offer after each new expiry taken ahead of the expiry; they have not been
+  measured since.
 
 ## Targets and results
 
