@@ -693,20 +693,24 @@ record or marker, a replay start, an expiry, and an ACK or NACK. A replay
 start that a record kept out goes ahead of the next record, so a stream of
 records holds no start. An expiry still waits for the ACKs and NACKs of its
 own context (see Time-out). A replay start waits while more than one retire
-job is queued or on its way to the retire walker, so that the walkers hold at
-most two of the three registers and a record always finds one. An ACK is
-taken likewise, but it counts a retire context as gone when that walk ends in
-the same cycle, or when its ACK is in the window stage, retires one
-descriptor and walks in the next cycle with a retire credit. The new ACK
+job is queued or on its way to the retire walker, unless every queued job is
+of one context and none is on its way, so that the walkers hold at most two
+of the three registers and a record always finds one. An ACK is taken
+likewise, but while no start waits it also counts a retire context as gone
+when that walk ends in the same cycle, or when its ACK is in the window
+stage, retires one descriptor and walks in the next cycle with a retire
+credit. The new ACK
 fills a register a cycle after it is taken, so in the second case it fills
 the spare register for one cycle while the other walk still holds its own,
 and a record in the lookup stage behind it waits a cycle longer only if a
-record write delays that walk's bank read. An expiry, ACK
-or NACK passes a start that waits, under the same retire-room rules as when no
-start is offered, so a start that waits behind a stalled ``ret_`` port holds
-back no expiry. ACKs of the context of the last retire job queued, which join
-that job's register, can hold such a start for as long as they arrive as fast
-as its retire jobs end.
+record write delays that walk's bank read. An expiry passes a start that
+waits, under the same retire-room rules as when no start is offered, and so
+does an ACK or NACK of the context of the last retire job queued, which joins
+that job's register. A start that waits behind a stalled ``ret_`` port
+therefore holds back no expiry. Every other ACK or NACK waits with the start,
+so the retire jobs drain to one context however fast another context's ACKs
+arrive. ACKs that join the last job's register can still hold the start while
+one of them is always on its way to the retire walker.
 
 .. list-table:: Load per bank and table, one slice
    :header-rows: 1

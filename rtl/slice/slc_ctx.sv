@@ -215,6 +215,7 @@ module slc_ctx
   logic               retire_none;
   logic               retire_one;
   logic               retire_room;
+  logic               retire_single;
   logic               walk_leaves;
   logic               window_leaves;
   logic [LCTX_W-1:0]  retire_pick_ctx;
@@ -225,6 +226,7 @@ module slc_ctx
   logic               take_start;
   logic               start_first;
   logic               take_ack;
+  logic               ack_room;
   logic               take_expire;
   logic               take_resume;
   logic               expire_behind;
@@ -321,6 +323,10 @@ module slc_ctx
   assign retire_one = (job_count == 2'd0 && pipe_one) || (job_count == 2'd1 && pipe_none);
   assign retire_room = retire_none || retire_one || (job_count == 2'd0 && pipe_two) || (job_count == 2'd1 && pipe_one) || (job_count == 2'd2 && pipe_none);
 
+  // Queued retire jobs of one context pin a single register, however many
+  // there are, so they count as one retire context.
+  assign retire_single = pipe_none && (job_pins == 3'b001 || job_pins == 3'b010 || job_pins == 3'b100);
+
   // Count a retire context as gone when its walk ends now, or when its ACK
   // is in the window stage, retires one descriptor and walks next with a
   // retire credit in hand. An ACK taken now fills a register a cycle later,
@@ -335,10 +341,12 @@ module slc_ctx
   // Keep the retire jobs on one context while the replay walker runs, and on
   // two while it is idle, so that the walkers pin at most two registers and a
   // record always finds one to fill. A replay start waits until one retire
-  // context is left, and expiries, ACKs and NACKs pass it meanwhile, because
-  // the retire port can stall for any time.
+  // context is left. Expiries, and ACKs and NACKs that join the last retire
+  // job's register, pass it meanwhile, because the retire port can stall for
+  // any time. Other ACKs and NACKs wait with it, so that the retire jobs
+  // drain and acknowledged traffic of another context cannot hold the start.
   assign replay_busy = walk_active || (g0_valid && g0_kind == OP_START) || (g1_valid && g1_kind == OP_START) || (x_valid && x_kind == OP_START);
-  assign start_ready = start_valid && (retire_none || retire_one);
+  assign start_ready = start_valid && (retire_none || retire_one || retire_single);
   assign take_start = g0_free && !resume_valid && (!append_valid || start_first) && start_ready;
 
   // A replay start that a record kept out goes ahead of the next record,
@@ -370,7 +378,9 @@ module slc_ctx
   // register offers it again and waits for room with ACKs behind it.
   assign expire_room = pipe_none && (job_count == 2'd0 || (job_count == 2'd1 && !replay_busy));
   assign take_expire = g0_free && !resume_valid && !append_valid && !start_ready && expire_ready && (!expire_waits || expire_room);
-  assign take_ack = g0_free && !resume_valid && !append_valid && !start_ready && ack_op_valid && (retire_none || (retire_room && ack_op_match && retire_pick_held) || (!replay_busy && (retire_one || (retire_room && (walk_leaves || window_leaves))))) && !take_expire && !(expire_ready && expire_waits);
+  assign ack_room = retire_none || (retire_room && ack_op_match && retire_pick_held)
+                    || (!replay_busy && (retire_one || (retire_room && (retire_single || (!start_valid && (walk_leaves || window_leaves))))));
+  assign take_ack = g0_free && !resume_valid && !append_valid && !start_ready && ack_op_valid && ack_room && !take_expire && !(expire_ready && expire_waits);
   assign ack_op_match_ctx = retire_pick_ctx;
   assign append_pop = take_append;
   assign start_pop = take_start;
