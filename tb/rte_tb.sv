@@ -290,12 +290,20 @@ module rte_tb;
   int sch_wait_longest;
   bit pe_seen[CONTEXTS];
   bit pe_last_replay[CONTEXTS];
+  bit replay_start_on;
+  int replay_start_ctx;
+  int replay_start_limit;
+  longint replay_start_nack;
+  longint replay_start_wait;
 
   always @(posedge clk) begin
     if (pe_valid && pe_ready) begin
       pe_seen[int'(pe_ctx)] = 1'b1;
       pe_last_replay[int'(pe_ctx)] = pe_replay;
     end
+    if (replay_start_on && an_valid && an_ready && an_code != 2'd0 && int'(an_ctx) == replay_start_ctx && replay_start_nack < 0) replay_start_nack = cycle;
+    if (replay_start_on && pe_valid && pe_ready && pe_replay && int'(pe_ctx) == replay_start_ctx && replay_start_nack >= 0 && replay_start_wait < 0)
+      replay_start_wait = cycle - replay_start_nack;
     if (rst_n && sch_valid && !sch_ready && (sch_wait_ctx < 0 || int'(sch_ctx) == sch_wait_ctx)) sch_wait_cycles++;
     else sch_wait_cycles = 0;
     if (sch_wait_cycles > sch_wait_longest) sch_wait_longest = sch_wait_cycles;
@@ -2805,7 +2813,7 @@ module rte_tb;
         "pe_ready", "ret_ready", "sent", "replays", "retired", "flushed", "drops", "timeouts", "ret_within": needed = 1;
         "crc", "replay_ended": needed = 1;
         "cfg", "offer": needed = 5;
-        "resume", "fabric", "sch_wait", "rate", "hold": needed = 2;
+        "resume", "fabric", "sch_wait", "rate", "hold", "replay_start": needed = 2;
         "end": needed = 0;
         default: needed = -1;
       endcase
@@ -2849,6 +2857,7 @@ module rte_tb;
     pe_ready_percent = 100;
     ret_ready_percent = 100;
     sch_wait_on = 1'b0;
+    replay_start_on = 1'b0;
     for (int c = 0; c < CONTEXTS; c++) begin
       next_psn[c] = 0;
       pe_seen[c] = 1'b0;
@@ -2921,6 +2930,12 @@ module rte_tb;
         sch_wait_ctx = a;
         sch_wait_limit = b;
         sch_wait_longest = 0;
+      end else if (word == "replay_start") begin
+        replay_start_on = 1'b1;
+        replay_start_ctx = a;
+        replay_start_limit = b;
+        replay_start_nack = -1;
+        replay_start_wait = -1;
       end else if (word == "replay_ended") begin
         if (!pe_seen[a] || pe_last_replay[a])
           tb_fail($sformatf("scenario %s cycle %0d: ctx %0d has %s", name, event_at[i], a, pe_seen[a] ? "not left its replay" : "sent nothing"));
@@ -2982,6 +2997,21 @@ module rte_tb;
         tb_fail($sformatf("scenario %s: a descriptor of %s waited %0d cycles on sch_ with sch_ready low, more than %0d", name,
                           sch_wait_ctx < 0 ? "any context" : $sformatf("ctx %0d", sch_wait_ctx), sch_wait_longest, sch_wait_limit));
       sch_wait_on = 1'b0;
+    end
+
+    // judge the start of the watched context's replay after its first NACK
+    if (replay_start_on) begin
+      if (replay_start_nack < 0)
+        tb_fail($sformatf("scenario %s: no NACK of ctx %0d crossed an_", name, replay_start_ctx));
+      else if (replay_start_wait < 0)
+        tb_fail($sformatf("scenario %s: ctx %0d replayed nothing after its NACK in bench cycle %0d", name, replay_start_ctx, replay_start_nack));
+      else if (replay_start_wait > replay_start_limit)
+        tb_fail($sformatf("scenario %s: the first replayed descriptor of ctx %0d left pe_ %0d cycles after its NACK crossed an_, more than %0d",
+                          name, replay_start_ctx, replay_start_wait, replay_start_limit));
+      else
+        $display("cycle %0d scenario %s: the first replayed descriptor of ctx %0d left pe_ %0d cycles after its NACK crossed an_", cycle, name,
+                 replay_start_ctx, replay_start_wait);
+      replay_start_on = 1'b0;
     end
 
     // check that everything offered was taken and sent, and everything acknowledged retired
