@@ -699,15 +699,14 @@ of the three registers and a record always finds one. An ACK is taken
 likewise, but while no start waits it also counts a retire context as gone
 when that walk ends in the same cycle, or when its ACK is in the window
 stage, retires one descriptor and walks in the next cycle with a retire
-credit. The new ACK
-fills a register a cycle after it is taken, so in the second case it fills
-the spare register for one cycle while the other walk still holds its own,
-and a record in the lookup stage behind it waits a cycle longer only if a
-record write delays that walk's bank read. An expiry passes a start that
-waits, under the same retire-room rules as when no start is offered, and so
-does an ACK or NACK of the context of the last retire job queued, which joins
-that job's register. A start that waits behind a stalled ``ret_`` port
-therefore holds back no expiry. Every other ACK or NACK waits with the start,
+credit. The new ACK fills a register a cycle after it is taken, so in the
+second case it fills the spare register for one cycle while the other walk
+still holds its own, and a record in the lookup stage behind it waits a cycle
+longer only if a record write delays that walk's bank read. An expiry passes
+a start that waits, under the same retire-room rules as when no start is
+offered, and so does an ACK or NACK of the context of the last retire job
+queued, which joins that job's register. A start that waits behind a stalled
+``ret_`` port therefore holds back no expiry. Every other ACK or NACK waits with the start,
 so the retire jobs drain to one context however fast another context's ACKs
 arrive. ACKs that join the last job's register can still hold the start while
 one of them is always on its way to the retire walker.
