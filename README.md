@@ -52,6 +52,7 @@ These changes have landed:
 | 9b82187 | `replay_hold_beside_other_context`, `replay_hold_bursts_of_six`, `replay_end_alternating_contexts`, `replay_end_alternating_slices` | The merge holds a walked context's blocked descriptor only until it has taken two more replay heads of that slice since the context's last held-back descriptor, or, at the walk's tail, until the clear. `sch_` takes nothing while such a descriptor arrives, waits in the port register or is held, so other contexts wait on `sch_` only for those heads, and a replay ends under interleaved traffic. |
 | eb5dfcf | `flush_put_off_six`, `expiry_behind_sixteen_acks` | An expired context keeps a code in its own timer counter. The timer offers a tick's new expiries first, parks any number of expiries that wait for their own ACK or NACK and offers them in rounds, and keeps a flush put off for retire room in one room register. The four park slots are gone. |
 | 129f465 | `expiry_tick0_behind_duplicate_ack`, `flush_put_off_tick0`, `expiry_parked_beside_new_expiries` | The timer's new and parked expiries take turns: once a new expiry is taken or parked, the room register or a parked expiry gets the next offer while one may be waiting, so parked expiries and put-off flushes are offered at any TICK, 0 included, and beside any number of new expiries. A parked code is 01, not P, P. |
+| 4cfbcb6 | `crc_nack_beside_acked_context` | A replay start, and an ACK or NACK while the replay walker is idle, count queued retire jobs of one context as one retire context. ACKs and NACKs that would add a retire context wait while a start waits, so acknowledged traffic of another context no longer holds the start. |
 
 The slice has one new output, `rpl_hold`. At synthesis the slice has 49,352
 cells and 10,085.8 um2 (51,200 and 10,157.7 um2 at commit 6a33b55), and the
@@ -106,11 +107,21 @@ These are open:
   descriptor ahead of it on in a cycle would take 3 and 6. No proof bounds
   the wait. A context fed alone slows during its replay: `single_crc`
   carries 666 per 1,000 cycles (686 before the mend).
-- **A replay starts late beside two busy contexts of one slice.** With two
-  contexts of slice 0 fed in turn, the walk of a CRC NACK starts about
-  1,950 cycles after the NACK, behind the slice's records and ACKs, with
-  487 entries to walk; the ports carry 546 per 1,000 cycles over the
-  scenario's window after it ends.
+- **A replay starts late in a slice fed beyond its rate.** With two
+  contexts of slice 0 fed in turn, one descriptor every cycle, about 550 per
+  1,000 reach the slice, against the 500 that the specification gives one
+  slice. Records go ahead of ACKs in the context pipeline, so the slice
+  fills with descriptors that are acknowledged but not yet retired, and the
+  retire walker, which shares the banks with the records and is held by its
+  `ret_` credits, does not catch up. A CRC NACK's walk starts only once the
+  NACK's own retire job has retired its context's share of that backlog:
+  684 to 686 cycles after the NACK in `crc_nack_beside_acked_context`
+  (which allows 800) and 1,013 in `replay_end_alternating_contexts`, against
+  the tens of cycles of the specification's *Replay order*. The ports carry
+  551 per 1,000 over the latter's window. Holding the slice's record credits
+  back while a retire backlog lasts would shorten the wait but delays
+  descriptors already taken on `sch_` beyond the 9-cycle bound; no mend that
+  keeps both is known.
 - **The `nack` test's jitter probe fails on a few seeds.** The four slices'
   LFSRs are identical and run in step from reset, so six backoffs decided
   in consecutive cycles, one slice after another, can spread over less than
