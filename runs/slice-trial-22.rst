@@ -122,5 +122,37 @@ folder of its own). Against top back end 18:
      - -0.8, +10.0 ps; 2,680 s
      - +16.0, +9.3 ps; 859 s
 
-Its detailed route had not ended when the trial was stopped, so the top's
-correlation with the bound is not measured.
+Its first detailed route was stopped by the end of a working period and a
+second by the kernel's out-of-memory killer beside other jobs; the third ran
+from the global-route checkpoint on 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Top back end 18
+     - Top trial, bound 40
+   * - detailed route: passes, violations left; time
+     - 8 passes, 1; 5,510 s on 10 threads
+     - 8 passes (0 to 7), 1; 7,533 s on 8 threads
+   * - routed cells, cell area, utilization
+     - 55,174, 8,634 um2, 79.5%
+     - 55,497, 8,614 um2, 79.5% of the core with the slices
+   * - extracted, before the ECO: setup at SS, hold at FF
+     - -12.4, -0.5 ps
+     - +24.9, +3.7 ps
+   * - correlation: the 1,000 worst extracted setup endpoints within 25 ps
+       of global route
+     - 47.6%
+     - 92.4%, mean -2.4 ps
+
+The route stage's own line::
+
+    route: routed cells 55497, cell area 8614 um2, taps 166 um2, macros 89600 um2, core 123750 um2, utilization 79.5%, router violations 1
+
+The correlation was counted by a script of the trial with the rule of the
+project's check (the 1,000 worst endpoints by extracted slack, within
+25 ps) on the trial's endpoint reports, not by ``make correlation-top``.
+With the bound the top reads 92.4% against the 90% needed, on the views of
+slice back end 20. The trial stopped at its extraction; it was not
+repaired, finished or signed off.
