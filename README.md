@@ -9,16 +9,16 @@ destination. It is built in ASAP7 at 800 MHz as four identical hardened slices
 ![Routed top level after its ECOs, top back end 17](runs/images/top_route_17.png)
 
 The RTL on main mends the frozen design's shortfall on bursts to one slice,
-the merge's hold of a replaying context and the timer's parking of waiting
-expiries (see *RTL freeze*), and is **not signed off**. Its slice layout,
-slice back end 20 on a core widened within the same die, routes clean,
-fills 53.8% of the core and meets setup (+34.3 ps) and hold (+9.8 ps) on
-the flow's extraction, but misses the correlation target (76.9% against
-90%, see *Known defects*). Its sign-off passed (**SIGNOFF PASS**, 28
-checks: setup +34.3 ps at SS, hold +9.5 ps, 29.3 mW). Top back end 18 on
-its views was stopped in the ECO, with the top's correlation at 47.6%. The
-flow on main bounds placement's fanout to mend both correlations (slice
-trial 22), so neither of those layouts is the one to sign off. The last layouts that are signed off (**SIGNOFF PASS**) are of the
+the merge's hold of a replaying context, the timer's parking of waiting
+expiries and its offers at any TICK, and part of a replay start's wait for
+retire room (see *RTL freeze*), and is **not laid out or signed off**. On
+the RTL before the last two mends, slice back end 20 passed its sign-off
+(**SIGNOFF PASS**, 28 checks: setup +34.3 ps at SS, hold +9.5 ps,
+29.3 mW) but missed the correlation target (76.9% against 90%), and top
+back end 18 on its views was stopped in the ECO at 47.6%. The flow on main
+bounds placement's fanout to mend both correlations: slice trial 22 read
+98.8% and a top trial on slice back end 20's views 92.4% (see *Known
+defects*). The last layouts that are signed off (**SIGNOFF PASS**) are of the
 RTL of commit 23377a3, before the mend: slice back end 18, built from an
 empty build folder at commit e8844df, and top back end 17 on it, with the
 hold ECO on the top's `clk` inputs of commit 35af3fe. Every layout figure
@@ -95,8 +95,9 @@ These are open:
   joins the pins of a routing cell at one point, and the routed tree reaches
   the far loads over a longer path. Since commit bf43b47 placement leaves no
   net above 40 loads; slice trial 22 on that bound read 98.8% at 54.3%
-  routed utilization. Neither level has been laid out to the end and signed
-  off with it, and the top's correlation with it is not measured.
+  routed utilization, and its top trial on the views of slice back end 20
+  92.4% (both counted before their ECOs). Neither level has been laid out
+  to the end and signed off with it.
 - **Other contexts wait a few cycles on `sch_` beside a held replay.**
   While the merge holds a walked context's descriptor, `sch_` takes nothing
   until the merge has taken two replay heads of its slice. Beside a
