@@ -1,23 +1,27 @@
 # Slice settings
 
-# Core of 145 x 145 um, on whole rows (0.27 um) and on the M4 track grid
-# (0.048 um), so that macros flush with its edges have their pins on track.
-# The third back-end run grew the cell area 4.5% from global placement to
-# global route and filled a 145 x 147 um core to 52.6%; a 143.424 um wide
-# core of the same height then held the RTL of the freeze at 53.9% routed.
-# Slice back end 19 filled that core to 54.6% with the RTL that mends bursts
-# to one slice, 7,813 um2 of cells and taps and 3,511 um2 of SRAM, which fill
-# this core, 1.728 um wider within the same outline, to 53.9%.
+# Core of 145 x 146 um, on whole rows (0.27 um). The third back-end run grew
+# the cell area 4.5% from global placement to global route and filled a
+# 145 x 147 um core to 52.6%; a 143.424 um wide core of the same height then
+# held the RTL of the freeze at 53.9% routed. Slice back end 19 filled that
+# core to 54.6% with the RTL that mends bursts to one slice, and a core
+# 1.728 um wider within the same outline held it at 53.9%. The mends of the
+# timer's offers and of the replay start took the placed cell area from
+# 7,525 um2 (slice back end 21) to 7,663 um2 (a first placement of slice back
+# end 22), which the floorplan check projected to 54.8% routed on that core,
+# so the core now reaches 1.62 um further south within the same outline.
 set core_width 145.152
-set core_height 144.72
+set core_height 146.34
 set core_x 0.216
-set core_y 2.16
+set core_y 0.54
 
-# Keep a margin between the core and the north and south die edges so that
-# the pins stay clear of the M5 straps. The west and east edges carry no
-# pins, and the top keeps its rows 2 um from the slice.
+# Keep a margin of 2.16 um between the core and the north die edge so that
+# the pins stay clear of the M5 straps, and one of two rows at the south
+# edge, which carries no pins, as do the west and east edges. The top keeps
+# its rows 2 um from the slice.
+set core_north_margin 2.16
 set die_width [expr {$core_width + 2 * $core_x}]
-set die_height [expr {$core_height + 2 * $core_y}]
+set die_height [expr {$core_y + $core_height + $core_north_margin}]
 
 # Macro halo, also the distance from rows to a macro
 set macro_halo 2.0
