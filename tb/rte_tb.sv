@@ -3068,10 +3068,11 @@ module rte_tb;
     else $display("cases: played %0d scenarios, all passed", played);
   endtask
 
-  // Stop a run that hangs
+  // Stop a run that hangs. The cases run plays every scenario in turn and
+  // ends at about 88,000 cycles with the 62 scenarios of the index.
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    run_limit = test_name == "cases" ? 90000 : 60000;
+    run_limit = test_name == "cases" ? 120000 : 60000;
     wait (cycle >= run_limit);
     tb_fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, run_limit));
     $display("BENCH FAIL");
