@@ -484,6 +484,16 @@ overflow and DRC are blank until the stage that measures them has run.
      - 0 router violations
      - 51,210 cells routed, 54.3% of the core
 
+   * - :doc:`slice-backend-22`
+     - slice
+     - RTL of 89e5437 (the timer's turns, the replay start's count of retire jobs) with the fanout bound, on a core 1.62 um deeper in the same die; correlation 95.6%; routed utilization 54.52%, a miss of the 54% target by 0.02 points; sign-off not run
+     - +42.0 (extracted)
+     - 0
+     - +9.8 (FF, extracted)
+     - 0
+     - 0 router violations
+     - 53,290 cells routed, 54.5% of the core
+
 .. toctree::
    :hidden:
 
@@ -531,3 +541,4 @@ overflow and DRC are blank until the stage that measures them has run.
    slice-backend-20
    top-backend-18
    slice-trial-22
+   slice-backend-22

@@ -11,7 +11,12 @@ destination. It is built in ASAP7 at 800 MHz as four identical hardened slices
 The RTL on main mends the frozen design's shortfall on bursts to one slice,
 the merge's hold of a replaying context, the timer's parking of waiting
 expiries and its offers at any TICK, and part of a replay start's wait for
-retire room (see *RTL freeze*), and is **not laid out or signed off**. On
+retire room (see *RTL freeze*), and is **not signed off**. Slice back end
+22 laid it out with the placement fanout bound: it routes clean, meets
+setup (+42.0 ps) and hold (+9.8 ps) on the flow's extraction and reads
+95.6% correlation, but fills its core to 54.52%, a miss of the 54% target
+(see *Known defects*); its sign-off has not run, and no top is laid out on
+it. On
 the RTL before the last two mends, slice back end 20 passed its sign-off
 (**SIGNOFF PASS**, 28 checks: setup +34.3 ps at SS, hold +9.5 ps,
 29.3 mW) but missed the correlation target (76.9% against 90%), and top
@@ -83,8 +88,16 @@ core to 53.9% with taps and SRAMs (slice back ends 17 and 18).
 
 These are open:
 
-- **Global route was optimistic on long high-fanout nets; the mend is not
-  yet laid out.** Slice back end 20 put 76.9% of its 1,000 worst setup
+- **Slice back end 22 fills its core to 54.52%.** The routed and repaired
+  slice holds 8,071 um2 of cells and taps and 3,511 um2 of SRAM in a core
+  of 21,242 um2, which rounds to 55% against the 54% of the requirements
+  (`scripts/check_floorplan.py` fails it). Its cells grew 5.4% from global
+  placement, where the floorplan check had projected 54.2% with the 4.6%
+  growth of the third run. The flow on main now uses 5.4% and a core that
+  spans the die's full width (145.584 x 146.34 um); that core has not been
+  routed.
+- **Global route was optimistic on long high-fanout nets; the mend is laid
+  out on the slice only.** Slice back end 20 put 76.9% of its 1,000 worst setup
   endpoints within 25 ps of extraction and top back end 18 47.6%, against
   90% (slice back end 18: 95.0%, top back end 17: 98.5%). The misses run
   through buffer nets that placement built: in the slice, 210 of the 224
@@ -96,8 +109,9 @@ These are open:
   the far loads over a longer path. Since commit bf43b47 placement leaves no
   net above 40 loads; slice trial 22 on that bound read 98.8% at 54.3%
   routed utilization, and its top trial on the views of slice back end 20
-  92.4% (both counted before their ECOs). Neither level has been laid out
-  to the end and signed off with it.
+  92.4% (both counted before their ECOs), and slice back end 22, laid out
+  to the end with it, 95.6%. No top has been laid out to the end with it,
+  and neither level has been signed off with it.
 - **Other contexts wait a few cycles on `sch_` beside a held replay.**
   While the merge holds a walked context's descriptor, `sch_` takes nothing
   until the merge has taken two replay heads of its slice. Beside a
@@ -217,7 +231,7 @@ These are open:
 | Top's own cells | about 16,000 | 44,995 synthesized, 44,154 placed, 47,941 at global route; 49,152 in the last routed top | top back end 7; top back end 4 |
 | Placed cells, four slices and the top | about 112,000 | 237,886 (4 x 48,433 + 44,154) | slice back end 10, top back end 7 |
 | SLVT share | at most 28% | slice 12.6% routed (`scripts/slvt_share.py`), top 14.9% after placement | slice back end 10, top back end 4 |
-| Slice utilization, routed | 54% | 53.9% of the 143 x 145 um core (RTL of 23377a3); 53.8% of the 145 x 145 um core on the RTL on main | slice back end 18; slice back end 20 |
+| Slice utilization, routed | 54% | 53.9% of the 143 x 145 um core (RTL of 23377a3); 53.8% of the 145 x 145 um core (RTL of 2db31aa); **54.52%, a miss,** of the 145 x 146 um core on the RTL on main | slice back end 18; slice back end 20; slice back end 22 |
 | Channels between slices | at most 12 um | 10.368 and 10.8 um | top back end 3 |
 | Monitor keep-out | about 7% of the top outline | 7.03% | top back end 3 |
 | Scan shift through every chain | every chain passes | slice 10 of 10 and top 50 of 50 through the slices, on the final netlists | `make scan-shift-slice`, `make scan-shift-top` (slice back end 18, top back end 17 with `port_eco`) |
