@@ -1064,11 +1064,14 @@ fill it to 53.9%. The mends of the timer's offers and of the replay start
 took the slice's synthesis area from 10,212.4 to 10,322.3 um2 and its placed
 cell area from 7,525 um2 (slice back end 21) to 7,663 um2 (a first placement
 of slice back end 22 on that core), which the floorplan check projected to
-54.8% routed. The core is
-now 145.152 x 146.34 um (21,241.5 um2) in the same die: it reaches 0.54 um
-from the south edge, which carries no pins, and keeps 2.16 um from the north
-edge. The banks stand on the first M4 track above the core's south edge
-(0.036 um above it), and the context table ends at its north edge.
+54.8% routed. The core then
+reached 0.54 um from the south edge, which carries no pins, keeping 2.16 um
+from the north edge (145.152 x 146.34 um, 21,241.5 um2). Slice back end 22
+grew its cells 5.4% from global placement to the routed and repaired slice
+and filled that core to 54.52%. The core is now 145.584 x 146.34 um
+(21,304.8 um2) in the same die and spans its full width. The banks stand on
+the first M4 track above the core's south edge (0.036 um above it), and the
+context table ends at its north edge.
 
 Descriptor bank 0 and the context table stand in a column on the east edge
 (orientation R0, pins facing west), bank 0 at the south-east corner and the
@@ -1102,7 +1105,7 @@ the band is now 100 um high.
    * - ``rte_slice``
      - 145.584 x 149.04 um (21,697.8 um2)
      - 143.424 x 144.72 um (20,756.3 um2); 145.152 x 144.72 um
-       (21,006.4 um2) since the mends; 145.152 x 146.34 um (21,241.5 um2)
+       (21,006.4 um2) since the mends; 145.584 x 146.34 um (21,304.8 um2)
        since the mends of the timer's offers and the replay start
    * - ``rte_top``
      - 301.536 x 414.72 um (125,053.0 um2)

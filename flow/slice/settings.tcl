@@ -9,16 +9,19 @@
 # timer's offers and of the replay start took the placed cell area from
 # 7,525 um2 (slice back end 21) to 7,663 um2 (a first placement of slice back
 # end 22), which the floorplan check projected to 54.8% routed on that core,
-# so the core now reaches 1.62 um further south within the same outline.
-set core_width 145.152
+# so the core reached 1.62 um further south within the same outline. Slice
+# back end 22 then grew its cells 5.4% from global placement to the routed
+# and repaired slice (7,660 to 8,071 um2 of cells and taps) and filled that
+# core to 54.52%, so the core now also spans the outline's full width.
+set core_width 145.584
 set core_height 146.34
-set core_x 0.216
+set core_x 0.0
 set core_y 0.54
 
 # Keep a margin of 2.16 um between the core and the north die edge so that
 # the pins stay clear of the M5 straps, and one of two rows at the south
-# edge, which carries no pins, as do the west and east edges. The top keeps
-# its rows 2 um from the slice.
+# edge, which carries no pins. The west and east edges carry no pins either,
+# and the rows reach them. The top keeps its rows 2 um from the slice.
 set core_north_margin 2.16
 set die_width [expr {$core_width + 2 * $core_x}]
 set die_height [expr {$core_y + $core_height + $core_north_margin}]
@@ -85,9 +88,10 @@ set eco_hold_floor_ps 8
 set scan_chains {clk {0 1 2 3 4 5 6 7 8 9}}
 set scan_chain_limit 1100
 
-# Growth of the cell area from global placement to the routed slice, as the
-# third back-end run measured it (7,366 to 7,701 um2)
-set routed_growth 1.046
+# Growth of the cell area from global placement to the routed and repaired
+# slice, as slice back end 22 measured it (7,660 to 8,071 um2 of cells and
+# taps; the third back-end run measured 4.6%)
+set routed_growth 1.054
 
 # Scan enable tree: a buffer for each 12 um tile of loads, and one for each 4 x 4 tiles
 set scan_enable_tile 12.0
