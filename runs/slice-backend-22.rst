@@ -99,6 +99,9 @@ Outcome
 The fanout bound holds the correlation on the full run (95.6%), and the
 route meets setup and hold with the ECO's small repair. The utilization
 target is missed. The flow now measures the growth at 5.4% and lets the
-core span the die's full width (commit after this record), which a global
-placement on the same netlist projects below 54.5%; that core has not been
-routed. The slice's sign-off has not run on this layout.
+core span the die's full width (commit e999234), where a global
+placement on the same netlist, in a build folder of its own, projects
+54.4% (PASS, 52.4% before routing, 7,661 um2 of cells and taps in
+21,305 um2), and ``signoff run --early`` on it passed its four checks; that
+core has not been routed. The slice's sign-off was started on this layout
+(``scripts/signoff.sh slice`` on 8 cores).
