@@ -68,7 +68,9 @@ logic 49,764 cells and 9,497.7 um2, `rte_ackdisp` 1,036.3 um2 of it; the
 78 clock gates of its rows are not in that area. With the mends of
 commits 9b82187 and eb5dfcf, synthesis gives the slice 50,050 cells and
 10,212.4 um2 (9,469 flip-flops) and the top's own logic 49,721 cells and
-9,523.7 um2. The
+9,523.7 um2. With those of commits 129f465 and 4cfbcb6 the slice has 51,720
+cells and 10,322.3 um2 (9,474 flip-flops); each of the two alone gave
+10,215.1 and 10,179.3 um2 with the same script (slice back end 22). The
 outlines that go with the freeze come from 54% routed utilization of the
 slice and from the top floorplan script:
 
