@@ -148,11 +148,11 @@ for {set repair_round 1} {1} {incr repair_round} {
     stop "no slew limit in report_check_types: $text"
   }
   set text ""
-  tee -variable text -quiet {report_check_types -max_slew -violators}
+  tee -variable text -quiet {report_check_types -max_slew -max_capacitance -violators}
   set slew_violations [regexp -all -line {VIOLATED} $text]
-  puts "eco: $slew_violations pins over the slew limit of $slew_limit_ps ps on the extraction of the routed database"
+  puts "eco: $slew_violations pins over the slew limit of $slew_limit_ps ps or their capacitance limit on the extraction of the routed database"
   if {$worst_hold >= $eco_hold_floor_ps && $slew_violations == 0} {
-    puts "eco: hold at or above the floor of $eco_hold_floor_ps ps and no slew violation on the extraction of repair round $repair_round"
+    puts "eco: hold at or above the floor of $eco_hold_floor_ps ps and no slew or capacitance violation on the extraction of repair round $repair_round"
     break
   }
   set cells_before {}

@@ -33,7 +33,7 @@ proc stronger_cell {master_name} {
   return $best
 }
 
-# Split the nets that still break the slew limit on the extracted wires
+# Split the nets that still break the slew or capacitance limit on the extracted wires
 #
 # repair_design finds these nets on the extracted parasitics but rebuffers on
 # its own Steiner estimate, which reads their routed trees as fast. In slice
@@ -42,9 +42,11 @@ proc stronger_cell {master_name} {
 # or more gets a buffer for each half of its loads, split at the median
 # across its longer side. A port net or a net with fewer loads gets a
 # stronger driver instead, or a buffer beside a driver that has none.
+# Capacitance violators are taken too: in slice back end 23 repair_design
+# left an AOI21x1 with 12 XNOR2x2 loads at 24.2 fF against its 23.04 fF.
 proc split_slow_nets {weak_only} {
   set text ""
-  tee -variable text -quiet {report_check_types -max_slew -violators}
+  tee -variable text -quiet {report_check_types -max_slew -max_capacitance -violators}
   set nets {}
   foreach line [split $text \n] {
     if {![string match *VIOLATED* $line]} {
