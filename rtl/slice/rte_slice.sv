@@ -40,6 +40,7 @@ module rte_slice
   output logic [1:0]               crd_entries,
   output logic                     crd_ack,
   output logic                     crd_record,
+  output logic                     crd_backlog,
 
   // retire records
   output logic                     ret_valid,
@@ -93,6 +94,7 @@ module rte_slice
   logic [LCTX_W-1:0]  ack_op_ctx;
   logic [LCTX_W-1:0]  ack_op_match_ctx;
   logic               ack_op_match;
+  logic               ack_op_behind;
   logic               ack_op_pop;
   logic [LCTX_W-1:0]  query_ctx [5];
   logic [4:0]         query_queued;
@@ -124,6 +126,7 @@ module rte_slice
   logic               retire_request;
   logic               retire_grant;
   logic [DESC_W-1:0]  retire_desc;
+  logic               record_busy;
 
   logic [2:0]         pend_set;
   logic [LCTX_W-1:0]  pend_ctx [3];
@@ -211,6 +214,9 @@ module rte_slice
     .append_pop    (append_pop),
     .record_query  (record_query),
     .record_found  (record_in_intake),
+    .ack_query     (ack_op_ctx),
+    .ack_query_psn (ack_op_psn),
+    .ack_found     (ack_op_behind),
     .crd_record    (crd_record)
   );
 
@@ -250,6 +256,7 @@ module rte_slice
 
   // ACK queue and retire walker
   assign query_ctx[0] = exec_ctx;
+  assign record_busy = write_request || append_valid;
 
   slc_ack u_ack (
     .clk               (clk),
@@ -304,7 +311,9 @@ module rte_slice
     .ret_error         (ret_error),
     .ret_credit        (ret_credit),
     .ret_room          (retire_credit),
-    .evt_flush         (evt_flush)
+    .evt_flush         (evt_flush),
+    .record_busy       (record_busy),
+    .crd_backlog       (crd_backlog)
   );
 
   // replay pick and walker
@@ -408,6 +417,7 @@ module rte_slice
     .ack_op_ctx          (ack_op_ctx),
     .ack_op_match_ctx    (ack_op_match_ctx),
     .ack_op_match        (ack_op_match),
+    .ack_op_behind       (ack_op_behind),
     .ack_op_pop          (ack_op_pop),
     .start_valid         (start_valid),
     .start_ctx           (start_ctx),

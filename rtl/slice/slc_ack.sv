@@ -74,7 +74,11 @@ module slc_ack
   output logic               ret_error,
   input  logic               ret_credit,
   output logic               ret_room,
-  output logic               evt_flush
+  output logic               evt_flush,
+
+  // retire backlog toward the ingress
+  input  logic               record_busy,
+  output logic               crd_backlog
 );
 
   localparam int SLOTS = ACK_QUEUE;
@@ -140,6 +144,10 @@ module slc_ack
   logic               read_valid;
   logic [LCTX_W-1:0]  read_ctx;
   logic               read_error;
+  logic               jobs_apart;
+  logic               job_long;
+  logic [3:0]         stall_cycles;
+  logic               ret_stalled;
 
   // register the port
   always_ff @(posedge clk) begin
@@ -433,6 +441,36 @@ module slc_ack
   end
 
   assign ret_room = credits != 3'd0;
+
+  // count cycles of ret_ without a credit
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stall_cycles <= 4'd0;
+    end else if (credits != 3'd0) begin
+      stall_cycles <= 4'd0;
+    end else if (!ret_stalled) begin
+      stall_cycles <= stall_cycles + 4'd1;
+    end
+  end
+
+  assign ret_stalled = stall_cycles == 4'd8;
+
+  // Report a backlog while retire jobs of two contexts wait, or while the
+  // head job has 16 or more descriptors to retire and records compete for
+  // the banks. The ingress then takes no descriptor for this slice, so the
+  // walker catches up before the slice fills with acknowledged descriptors.
+  // A stalled ret_ port ends the report, because the walker cannot catch up
+  // then and the other slices' traffic must not wait on sch_ for the port.
+  assign jobs_apart = job_pins != 3'b000 && job_pins != 3'b001 && job_pins != 3'b010 && job_pins != 3'b100;
+  assign job_long = job_valid[0] && (flushing ? count[ENTRY_W:4] != '0 : !stop_distance[ENTRY_W+1] && stop_distance[ENTRY_W:4] != '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      crd_backlog <= 1'b0;
+    end else begin
+      crd_backlog <= (jobs_apart || (job_long && record_busy)) && !ret_stalled;
+    end
+  end
 
   // carry the job beside the bank read
   always_ff @(posedge clk) begin

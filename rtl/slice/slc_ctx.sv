@@ -22,6 +22,7 @@ module slc_ctx
   input  logic [LCTX_W-1:0]  ack_op_ctx,
   output logic [LCTX_W-1:0]  ack_op_match_ctx,
   input  logic               ack_op_match,
+  input  logic               ack_op_behind,
   output logic               ack_op_pop,
 
   // replay start from slc_replay
@@ -227,6 +228,9 @@ module slc_ctx
   logic               start_first;
   logic               take_ack;
   logic               ack_room;
+  logic               ack_ready;
+  logic               ack_first;
+  logic               ack_turn;
   logic               take_expire;
   logic               take_resume;
   logic               expire_behind;
@@ -337,7 +341,7 @@ module slc_ctx
   // A resume goes ahead of every record, so that each record that reaches
   // the slice after it finds the context out of the error state.
   assign take_resume = g0_free && resume_valid;
-  assign take_append = g0_free && !resume_valid && append_valid && !(start_first && start_ready);
+  assign take_append = g0_free && !resume_valid && append_valid && !(start_first && start_ready) && !ack_turn;
   // Keep the retire jobs on one context while the replay walker runs, and on
   // two while it is idle, so that the walkers pin at most two registers and a
   // record always finds one to fill. A replay start waits until one retire
@@ -380,7 +384,23 @@ module slc_ctx
   assign take_expire = g0_free && !resume_valid && !append_valid && !start_ready && expire_ready && (!expire_waits || expire_room);
   assign ack_room = retire_none || (retire_room && ack_op_match && retire_pick_held)
                     || (!replay_busy && (retire_one || (retire_room && (retire_single || (!start_valid && (walk_leaves || window_leaves))))));
-  assign take_ack = g0_free && !resume_valid && !append_valid && !start_ready && ack_op_valid && ack_room && !take_expire && !(expire_ready && expire_waits);
+
+  // An ACK or NACK that a record kept out goes ahead of the next record, so
+  // that a stream of records cannot starve the retire walker of its jobs.
+  // It never passes a queued marker of its own context, or a queued record
+  // whose PSN it may name.
+  assign ack_ready = ack_op_valid && ack_room && !start_ready && !expire_ready;
+  assign ack_turn = ack_first && ack_ready && !ack_op_behind;
+  assign take_ack = g0_free && !resume_valid && (!append_valid || ack_turn) && !start_ready && ack_op_valid && ack_room && !take_expire && !(expire_ready && expire_waits);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ack_first <= 1'b0;
+    end else begin
+      ack_first <= ack_ready && take_append;
+    end
+  end
+
   assign ack_op_match_ctx = retire_pick_ctx;
   assign append_pop = take_append;
   assign start_pop = take_start;

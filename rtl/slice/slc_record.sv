@@ -32,6 +32,11 @@ module slc_record
   input  logic [LCTX_W-1:0]  record_query,
   output logic               record_found,
 
+  // queued records that the ACK queue's head can name
+  input  logic [LCTX_W-1:0]  ack_query,
+  input  logic [PSN_W-1:0]   ack_query_psn,
+  output logic               ack_found,
+
   // record credits
   output logic               crd_record
 );
@@ -66,6 +71,8 @@ module slc_record
   logic [REC_QUEUE-1:0] queue_match;
   logic [HOLD-1:0]    hold_match;
   logic               in_match;
+  logic [REC_QUEUE-1:0] ack_match;
+  logic [ENTRY_W:0]   ack_distance [REC_QUEUE];
 
   // register the port
   always_ff @(posedge clk) begin
@@ -173,6 +180,19 @@ module slc_record
   end
 
   assign record_found = in_match || (|hold_match) || (|queue_match);
+
+  // Find a queued marker of the ACK queue's head context, or a queued record
+  // of it whose PSN is not past the head's. A record that an ACK or NACK can
+  // name lies within ENTRIES of its PSN, so the low bits of the distance
+  // order the two.
+  always_comb begin
+    for (int i = 0; i < REC_QUEUE; i++) begin
+      ack_distance[i] = queue_psn[i][ENTRY_W:0] - ack_query_psn[ENTRY_W:0];
+      ack_match[i] = queue_busy[i] && queue_ctx[i] == ack_query && (queue_marker[i] || ack_distance[i] == '0 || ack_distance[i][ENTRY_W]);
+    end
+  end
+
+  assign ack_found = |ack_match;
 
   assign append_valid = queue_count != '0;
   assign append_marker = queue_marker[queue_read];

@@ -45,6 +45,7 @@ module rte_ingress
   // free-entry and record credits
   input  logic [SLICES-1:0][1:0]         crd_entries,
   input  logic [SLICES-1:0]              crd_record,
+  input  logic [SLICES-1:0]              crd_backlog,
 
   // records and markers
   output logic [SLICES-1:0]              rec_valid,
@@ -101,6 +102,7 @@ module rte_ingress
   logic [SLICES-1:0]               paced;
   logic [1:0]                      entry_held;
   logic                            push_held;
+  logic                            offer_backlog;
   logic                            stop_next;
   logic [1:0]                      port_held;
   logic                            lookup_held;
@@ -262,7 +264,15 @@ module rte_ingress
   end
 
   assign push_held = port_push & replay_hold[sch_ctx[1:0]] & (replay_ctx[sch_ctx[1:0]] == sch_ctx[CTX_W-1:2]);
-  assign stop_next = push_held | (|entry_held) | hold_now;
+
+  // Take nothing on sch_ while the offered descriptor is for a slice that
+  // reports a retire backlog. The offer holds its context until it is
+  // taken, so the flop can decide on it. One descriptor for such a slice
+  // can still be taken where ready was already high, and descriptors
+  // already taken keep their latency.
+  assign offer_backlog = sch_valid & crd_backlog[sch_ctx[1:0]];
+
+  assign stop_next = push_held | (|entry_held) | hold_now | offer_backlog;
 
   // Mark a held candidate and the descriptors that wait behind it in the
   // port register. They leave with the replay flag, as the last of the

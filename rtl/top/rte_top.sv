@@ -103,6 +103,7 @@ module rte_top
   logic [SLICES-1:0][1:0]          slice_crd_entries;
   logic [SLICES-1:0]               slice_crd_ack;
   logic [SLICES-1:0]               slice_crd_record;
+  logic [SLICES-1:0]               slice_crd_backlog;
 
   // replay
   logic [SLICES-1:0]               replay_hold;
@@ -116,6 +117,7 @@ module rte_top
   logic [SLICES-1:0][1:0]          crd_entries;
   logic [SLICES-1:0]               crd_ack;
   logic [SLICES-1:0]               crd_record;
+  logic [SLICES-1:0]               crd_backlog;
 
   // retire
   logic [SLICES-1:0]               slice_ret_valid;
@@ -230,6 +232,7 @@ module rte_top
       crd_entries <= '0;
       crd_ack <= '0;
       crd_record <= '0;
+      crd_backlog <= '0;
       retire_valid <= '0;
       slice_timeout <= '0;
       slice_flush <= '0;
@@ -241,6 +244,7 @@ module rte_top
       crd_entries <= slice_crd_entries;
       crd_ack <= slice_crd_ack;
       crd_record <= slice_crd_record;
+      crd_backlog <= slice_crd_backlog;
       retire_valid <= slice_ret_valid;
       slice_timeout <= slice_evt_timeout;
       slice_flush <= slice_evt_flush;
@@ -286,6 +290,7 @@ module rte_top
     .held_ctx        (held_ctx),
     .crd_entries     (crd_entries),
     .crd_record      (crd_record),
+    .crd_backlog     (crd_backlog),
     .rec_valid       (rec_valid),
     .rec_marker      (rec_marker),
     .rec_sent        (rec_sent),
@@ -492,6 +497,7 @@ module rte_top
     .crd_entries    (slice_crd_entries[0]),
     .crd_ack        (slice_crd_ack[0]),
     .crd_record     (slice_crd_record[0]),
+    .crd_backlog    (slice_crd_backlog[0]),
     .ret_valid      (slice_ret_valid[0]),
     .ret_ctx        (slice_ret_ctx[0]),
     .ret_desc       (slice_ret_desc[0]),
@@ -541,6 +547,7 @@ module rte_top
     .crd_entries    (slice_crd_entries[1]),
     .crd_ack        (slice_crd_ack[1]),
     .crd_record     (slice_crd_record[1]),
+    .crd_backlog    (slice_crd_backlog[1]),
     .ret_valid      (slice_ret_valid[1]),
     .ret_ctx        (slice_ret_ctx[1]),
     .ret_desc       (slice_ret_desc[1]),
@@ -590,6 +597,7 @@ module rte_top
     .crd_entries    (slice_crd_entries[2]),
     .crd_ack        (slice_crd_ack[2]),
     .crd_record     (slice_crd_record[2]),
+    .crd_backlog    (slice_crd_backlog[2]),
     .ret_valid      (slice_ret_valid[2]),
     .ret_ctx        (slice_ret_ctx[2]),
     .ret_desc       (slice_ret_desc[2]),
@@ -639,6 +647,7 @@ module rte_top
     .crd_entries    (slice_crd_entries[3]),
     .crd_ack        (slice_crd_ack[3]),
     .crd_record     (slice_crd_record[3]),
+    .crd_backlog    (slice_crd_backlog[3]),
     .ret_valid      (slice_ret_valid[3]),
     .ret_ctx        (slice_ret_ctx[3]),
     .ret_desc       (slice_ret_desc[3]),

@@ -28,6 +28,7 @@ module ack_query_check
   input  logic               read_grant,
   input  logic [DESC_W-1:0]  read_desc,
   input  logic               ret_credit,
+  input  logic               record_busy,
   input  logic [LCTX_W-1:0]  query_ctx [5]
 );
 
@@ -58,6 +59,7 @@ module ack_query_check
   logic [DESC_W-1:0]  intact_ret_desc;
   logic               intact_ret_error;
   logic               intact_evt_flush;
+  logic               intact_crd_backlog;
   logic               mutant_crd_ack;
   logic               mutant_nack_now;
   logic [LCTX_W-1:0]  mutant_nack_now_ctx;
@@ -84,6 +86,7 @@ module ack_query_check
   logic [DESC_W-1:0]  mutant_ret_desc;
   logic               mutant_ret_error;
   logic               mutant_evt_flush;
+  logic               mutant_crd_backlog;
   logic               state_same;
 
   // Start both copies in one state, from a reset, because the power-up
@@ -151,7 +154,9 @@ module ack_query_check
     .ret_desc          (intact_ret_desc),
     .ret_error         (intact_ret_error),
     .ret_credit        (ret_credit),
-    .evt_flush         (intact_evt_flush)
+    .evt_flush         (intact_evt_flush),
+    .record_busy       (record_busy),
+    .crd_backlog       (intact_crd_backlog)
   );
 
   slc_ack_mutant u_mutant (
@@ -206,12 +211,16 @@ module ack_query_check
     .ret_desc          (mutant_ret_desc),
     .ret_error         (mutant_ret_error),
     .ret_credit        (ret_credit),
-    .evt_flush         (mutant_evt_flush)
+    .evt_flush         (mutant_evt_flush),
+    .record_busy       (record_busy),
+    .crd_backlog       (mutant_crd_backlog)
   );
 
   // compare every register of the two copies
   always_comb begin
     state_same = u_mutant.crd_ack == u_intact.crd_ack
+               && u_mutant.crd_backlog == u_intact.crd_backlog
+               && u_mutant.stall_cycles == u_intact.stall_cycles
                && u_mutant.credit_in == u_intact.credit_in
                && u_mutant.credit_owed == u_intact.credit_owed
                && u_mutant.credits == u_intact.credits
@@ -288,6 +297,7 @@ module ack_query_check
       assert (mutant_ret_desc == intact_ret_desc);
       assert (mutant_ret_error == intact_ret_error);
       assert (mutant_evt_flush == intact_evt_flush);
+      assert (mutant_crd_backlog == intact_crd_backlog);
     end
   end
 `endif

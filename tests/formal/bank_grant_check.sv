@@ -20,6 +20,8 @@ module bank_grant_check
   // context pipeline and walkers
   input  logic               append_pop,
   input  logic [LCTX_W-1:0]  record_query,
+  input  logic [LCTX_W-1:0]  ack_query,
+  input  logic [PSN_W-1:0]   ack_query_psn,
   input  logic               replay_request,
   input  logic               replay_link,
   input  logic [ENTRY_W-1:0] replay_entry,
@@ -50,6 +52,7 @@ module bank_grant_check
   logic               append_flag;
   logic [PSN_W-1:0]   append_psn;
   logic               record_found;
+  logic               ack_found;
   logic               crd_record;
   logic               replay_grant;
   logic [DESC_W-1:0]  replay_desc;
@@ -137,6 +140,9 @@ module bank_grant_check
     .append_pop    (append_pop),
     .record_query  (record_query),
     .record_found  (record_found),
+    .ack_query     (ack_query),
+    .ack_query_psn (ack_query_psn),
+    .ack_found     (ack_found),
     .crd_record    (crd_record)
   );
 

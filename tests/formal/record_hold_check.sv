@@ -13,7 +13,9 @@ module record_hold_check
   input  logic               bank_fresh,
   input  logic [ENTRY_W-1:0] write_entry,
   input  logic               append_pop,
-  input  logic [LCTX_W-1:0]  record_query
+  input  logic [LCTX_W-1:0]  record_query,
+  input  logic [LCTX_W-1:0]  ack_query,
+  input  logic [PSN_W-1:0]   ack_query_psn
 );
 
   logic               started = 1'b0;
@@ -28,6 +30,7 @@ module record_hold_check
   logic               intact_append_flag;
   logic [PSN_W-1:0]   intact_append_psn;
   logic               intact_record_found;
+  logic               intact_ack_found;
   logic               intact_crd_record;
 
   logic               mutant_write_request;
@@ -39,6 +42,7 @@ module record_hold_check
   logic               mutant_append_flag;
   logic [PSN_W-1:0]   mutant_append_psn;
   logic               mutant_record_found;
+  logic               mutant_ack_found;
   logic               mutant_crd_record;
 
   // start from a reset
@@ -97,6 +101,9 @@ module record_hold_check
     .append_pop    (append_pop),
     .record_query  (record_query),
     .record_found  (intact_record_found),
+    .ack_query     (ack_query),
+    .ack_query_psn (ack_query_psn),
+    .ack_found     (intact_ack_found),
     .crd_record    (intact_crd_record)
   );
 
@@ -121,6 +128,9 @@ module record_hold_check
     .append_pop    (append_pop),
     .record_query  (record_query),
     .record_found  (mutant_record_found),
+    .ack_query     (ack_query),
+    .ack_query_psn (ack_query_psn),
+    .ack_found     (mutant_ack_found),
     .crd_record    (mutant_crd_record)
   );
 
@@ -137,6 +147,7 @@ module record_hold_check
       assert (!intact_append_valid || mutant_append_flag == intact_append_flag);
       assert (!intact_append_valid || mutant_append_psn == intact_append_psn);
       assert (mutant_record_found == intact_record_found);
+      assert (mutant_ack_found == intact_ack_found);
       assert (mutant_crd_record == intact_crd_record);
     end
   end
@@ -163,6 +174,7 @@ module record_hold_check
       assert (u_mutant.queue_write == u_intact.queue_write);
       assert (u_mutant.queue_count == u_intact.queue_count);
       assert (u_mutant.queue_busy == u_intact.queue_busy);
+      assert (u_mutant.ack_match == u_intact.ack_match);
       assert (u_intact.queue_count <= 5'(REC_QUEUE));
       assert (u_intact.queue_write == u_intact.queue_read + 4'(u_intact.queue_count));
       for (int i = 0; i < REC_QUEUE; i++) begin
