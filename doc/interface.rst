@@ -337,6 +337,11 @@ cycle per event.
      - out
      - 1
      - pulse, one record or marker has left the slice's append queue
+   * - ``crd_backlog``
+     - out
+     - 1
+     - the retire walker has fallen behind the ACKs, so the top takes no
+       descriptor for this slice on ``sch_``
    * - ``ret_valid``
      - out
      - 1
@@ -425,6 +430,12 @@ room in a full egress queue, or while it is held during its context's replay
 (see Latency). While a replay holds the new descriptors of its context,
 ``sch_ready`` also falls in the cycle after one of them is taken, and stays
 low while it is held.
+
+``sch_ready`` also stays low, from the cycle after an offer, while the
+offered descriptor belongs to a slice whose retire walker has fallen behind
+its ACKs, until that walker has caught up. One such descriptor can be taken
+in a cycle in which ``sch_ready`` was already high. The specification's
+*Credits* section says when a slice reports this.
 
 Order and loss
 --------------

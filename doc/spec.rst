@@ -80,7 +80,8 @@ in order again.
        write, list append,
        free-entry credits
    * - ``slc_ack``
-     - ACK/NACK queue of eight with merging, retire walker, flush
+     - ACK/NACK queue of eight with merging, retire walker, flush, retire
+       backlog report
    * - ``slc_replay``
      - 256-bit replay-pending vector with a round-robin pick, one replay
        walker, two resume slots
@@ -338,8 +339,18 @@ or at the tail for the clear, and never for the rest of a long replay. A
 descriptor of another context that is already in the port register ends the
 hold at once, so that the hold never adds to its latency. A context fed a
 descriptor every cycle thus leaves its replay (the ``single_crc`` run
-measures about 2,900 cycles after a CRC error), and so does one fed every
+measures about 750 cycles after a CRC error), and so does one fed every
 other cycle between descriptors of another context.
+
+A NACK first retires the older descriptors of its context, and a CRC NACK's
+replay starts once that retire walk has ended. The walk stays short because
+the slice keeps few acknowledged descriptors waiting for its retire walker.
+While the walker falls behind, the slice raises ``crd_backlog`` and the
+ingress takes no descriptor for it (see Credits). Two contexts of one slice
+fed in turn, a descriptor every cycle, then start a CRC NACK's replay 22 to 45
+cycles after the NACK, both after 1,200 cycles and after 9,000
+(``crc_nack_beside_acked_context`` and ``crc_nack_in_overfed_slice``, seeds
+1 to 8).
 
 On the egress port a descriptor never overtakes an older one of its context,
 and a descriptor is never lost. The stream restarts at a lower PSN only where a
@@ -577,7 +588,21 @@ at its head waits there while its slice has no free-entry credit, and
 ``sch_ready`` falls when both entries are full, so up to two descriptors
 beyond a slice's free entries are taken. It also falls while a descriptor of a
 walked context that its slice holds is in the port register or held at the
-merge (see Replay order). A candidate that waits at the merge,
+merge (see Replay order). It stays low while the descriptor offered on
+``sch_`` belongs to a slice that raises ``crd_backlog``. The flip-flop of
+``sch_ready`` decides this from the offer of the cycle before, which stays on
+``sch_`` until it is taken, so one descriptor for that slice can still be
+taken in a cycle in which ``sch_ready`` was already high. Descriptors already
+taken never wait for the report, so it adds nothing to their latency.
+
+A slice raises ``crd_backlog`` while retire jobs of two contexts are queued,
+or while its first retire job has 16 or more descriptors left and a record
+waits for its bank or its context pipeline. It lowers the report after 8
+cycles without a retire credit, because a stalled ``ret_`` port stops the
+walker whatever arrives, and the other slices' traffic must not wait on
+``sch_`` for it.
+
+A candidate that waits at the merge,
 for a record credit, for room in a full egress queue or during its context's
 replay, holds the ingress in the same way. ``rte_ackdisp`` holds an
 ACK or NACK whose slice has no ACK credit, and every later one of that slice
@@ -625,15 +650,17 @@ register is free (see Bank and context-table access), so that the table,
 which takes at most one such ACK every two cycles, stays busy. The ACKs that
 the slice cannot take yet wait in its queue of eight and then in
 ``rte_ackdisp``, whose 39 rows let those of other slices pass. The
-``burst_slice`` run measures 753 to 760 per 1,000 cycles on seeds 1 to 8 (see
+``burst_slice`` run measures 758 to 760 per 1,000 cycles on seeds 1 to 8 (see
 Throughput), with no replay. When one slice's backlog fills the rows,
 ``an_ready`` falls and the ACKs of every slice wait. With 31 rows,
 ``an_ready`` is low on a quarter of the cycles of seed 1, and seeds 3 and 4
 measure 741 and 734.
 Sustained traffic to the
 contexts of one slice alone is limited to 500 per 1,000 cycles by its context
-table. Line rate needs destinations
-spread over the slices.
+table. Offered more, the slice holds ``sch_`` through its backlog report
+whenever its retire walker falls behind, and two contexts of one slice fed in
+turn carry about 515 per 1,000 cycles (``replay_end_alternating_contexts``).
+Line rate needs destinations spread over the slices.
 
 Bank and context-table access
 -----------------------------
@@ -698,25 +725,29 @@ yield to records and take turns with each other.
 The context pipeline takes one operation a cycle, in this order: a resume, a
 record or marker, a replay start, an expiry, and an ACK or NACK. A replay
 start that a record kept out goes ahead of the next record, so a stream of
-records holds no start. An expiry still waits for the ACKs and NACKs of its
-own context (see Time-out). A replay start waits while more than one retire
-job is queued or on its way to the retire walker, unless every queued job is
-of one context and none is on its way, so that the walkers hold at most two
-of the three registers and a record always finds one. An ACK is taken
-likewise, but while no start waits it also counts a retire context as gone
-when that walk ends in the same cycle, or when its ACK is in the window
-stage, retires one descriptor and walks in the next cycle with a retire
-credit. The new ACK fills a register a cycle after it is taken, so in the
-second case it fills the spare register for one cycle while the other walk
-still holds its own, and a record in the lookup stage behind it waits a cycle
-longer only if a record write delays that walk's bank read. An expiry passes
-a start that waits, under the same retire-room rules as when no start is
-offered, and so does an ACK or NACK of the context of the last retire job
-queued, which joins that job's register. A start that waits behind a stalled
-``ret_`` port therefore holds back no expiry. Every other ACK or NACK waits with the start,
-so the retire jobs drain to one context however fast another context's ACKs
-arrive. ACKs that join the last job's register can still hold the start while
-one of them is always on its way to the retire walker.
+records holds no start. An ACK or NACK that a record kept out goes ahead of
+the next record too, so a stream of records cannot starve the retire walker.
+It never passes a queued marker of its own context, or a queued record of its
+context whose PSN is not past its own, because it may name that record. An
+expiry still waits for the ACKs and NACKs of its own context (see Time-out). A
+replay start waits while more than one retire job is queued or on its way to
+the retire walker, unless every queued job is of one context and none is on
+its way, so that the walkers hold at most two of the three registers and a
+record always finds one. An ACK is taken likewise, but while no start waits it
+also counts a retire context as gone when that walk ends in the same cycle, or
+when its ACK is in the window stage, retires one descriptor and walks in the
+next cycle with a retire credit. The new ACK fills a register a cycle after it
+is taken, so in the second case it fills the spare register for one cycle
+while the other walk still holds its own, and a record in the lookup stage
+behind it waits a cycle longer only if a record write delays that walk's bank
+read. An expiry passes a start that waits, under the same retire-room rules as
+when no start is offered, and so does an ACK or NACK of the context of the
+last retire job queued, which joins that job's register. A start that waits
+behind a stalled ``ret_`` port therefore holds back no expiry. Every other ACK
+or NACK waits with the start, so the retire jobs drain to one context however
+fast another context's ACKs arrive. ACKs that join the last job's register can
+still hold the start while one of them is always on its way to the retire
+walker.
 
 .. list-table:: Load per bank and table, one slice
    :header-rows: 1
