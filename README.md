@@ -58,9 +58,10 @@ These changes have landed:
 | eb5dfcf | `flush_put_off_six`, `expiry_behind_sixteen_acks` | An expired context keeps a code in its own timer counter. The timer offers a tick's new expiries first, parks any number of expiries that wait for their own ACK or NACK and offers them in rounds, and keeps a flush put off for retire room in one room register. The four park slots are gone. |
 | 129f465 | `expiry_tick0_behind_duplicate_ack`, `flush_put_off_tick0`, `expiry_parked_beside_new_expiries` | The timer's new and parked expiries take turns: once a new expiry is taken or parked, the room register or a parked expiry gets the next offer while one may be waiting, so parked expiries and put-off flushes are offered at any TICK, 0 included, and beside any number of new expiries. A parked code is 01, not P, P. |
 | 4cfbcb6 | `crc_nack_beside_acked_context` | A replay start, and an ACK or NACK while the replay walker is idle, count queued retire jobs of one context as one retire context. ACKs and NACKs that would add a retire context wait while a start waits, so acknowledged traffic of another context no longer holds the start. |
+| (commit) | `crc_nack_beside_acked_context` with its bound at 60 cycles, `crc_nack_in_overfed_slice` | A slice raises a new output, `crd_backlog`, while retire jobs of two contexts are queued or its first retire job has 16 or more descriptors left beside waiting records, and lowers it after 8 cycles without a retire credit. `sch_` takes nothing while the offered descriptor belongs to a slice that raises it. An ACK or NACK that a record kept out of the context pipeline goes ahead of the next record, except of a queued marker of its context or a queued record whose PSN it may name. |
 
-The slice has one new output, `rpl_hold`. At synthesis the slice has 49,352
-cells and 10,085.8 um2 (51,200 and 10,157.7 um2 at commit 6a33b55), and the
+The slice has two new outputs, `rpl_hold` and `crd_backlog`. At synthesis
+the slice has 49,352 cells and 10,085.8 um2 (51,200 and 10,157.7 um2 at commit 6a33b55), and the
 top's own logic 46,391 cells and 8,820.6 um2 (44,995 cells at commit
 6a33b55). With the mend of bursts to one slice (RTL of commit 8414365)
 synthesis gives the slice 49,409 cells and 10,151.4 um2 and the top's own
@@ -70,7 +71,9 @@ commits 9b82187 and eb5dfcf, synthesis gives the slice 50,050 cells and
 10,212.4 um2 (9,469 flip-flops) and the top's own logic 49,721 cells and
 9,523.7 um2. With those of commits 129f465 and 4cfbcb6 the slice has 51,720
 cells and 10,322.3 um2 (9,474 flip-flops); each of the two alone gave
-10,215.1 and 10,179.3 um2 with the same script (slice back end 22). The
+10,215.1 and 10,179.3 um2 with the same script (slice back end 22). With
+the backlog report and the ACK turn the slice has 52,390 cells and
+10,442.0 um2 (9,478 flip-flops), which no layout has used yet. The
 outlines that go with the freeze come from 54% routed utilization of the
 slice and from the top floorplan script:
 
@@ -123,22 +126,20 @@ These are open:
   `replay_hold_bursts_of_six`, which allow 12), where moving each
   descriptor ahead of it on in a cycle would take 3 and 6. No proof bounds
   the wait. A context fed alone slows during its replay: `single_crc`
-  carries 666 per 1,000 cycles (686 before the mend).
-- **A replay starts late in a slice fed beyond its rate.** With two
-  contexts of slice 0 fed in turn, one descriptor every cycle, about 550 per
-  1,000 reach the slice, against the 500 that the specification gives one
-  slice. Records go ahead of ACKs in the context pipeline, so the slice
-  fills with descriptors that are acknowledged but not yet retired, and the
-  retire walker, which shares the banks with the records and is held by its
-  `ret_` credits, does not catch up. A CRC NACK's walk starts only once the
-  NACK's own retire job has retired its context's share of that backlog:
-  684 to 686 cycles after the NACK in `crc_nack_beside_acked_context`
-  (which allows 800) and 1,013 in `replay_end_alternating_contexts`, against
-  the tens of cycles of the specification's *Replay order*. The ports carry
-  551 per 1,000 over the latter's window. Holding the slice's record credits
-  back while a retire backlog lasts would shorten the wait but delays
-  descriptors already taken on `sch_` beyond the 9-cycle bound; no mend that
-  keeps both is known.
+  carried 666 per 1,000 cycles after the hold (686 before it), and 688 since
+  the backlog report and its ACK turn.
+- **The retire backlog report rests on chosen thresholds.** A slice fed
+  beyond its rate holds `sch_` through `crd_backlog`, so a CRC NACK's replay
+  starts 22 to 45 cycles after the NACK on seeds 1 to 8
+  (`crc_nack_beside_acked_context`, `crc_nack_in_overfed_slice`, bound 60),
+  against 684 to 686 and 535 to 747 before. The report's thresholds (two
+  retire contexts, 16 descriptors, 8 cycles without a retire credit) are
+  chosen, not derived, and no proof bounds the acknowledged backlog under
+  other traffic. Two contexts of one slice fed in turn carry 511 to 518 per
+  1,000 cycles on `sch_` and 501 to 516 on `ret_` on seeds 1 to 8, against
+  the 500 that `replay_end_alternating_contexts` requires. One destination
+  alone carries 700 per 1,000 cycles in the `single` run, against 714
+  before, and `single_crc` 688 against 666.
 - **The `nack` test's jitter probe fails on a few seeds.** The four slices'
   LFSRs are identical and run in step from reset, so six backoffs decided
   in consecutive cycles, one slice after another, can spread over less than
