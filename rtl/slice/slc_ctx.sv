@@ -374,8 +374,8 @@ module slc_ctx
 
   // An expiry can turn into a flush, whose retire job needs the room that
   // an ACK would. It is taken without that room and carries whether it had
-  // it. A flush that finds none is put off to the timer, whose room
-  // register offers it again and waits for room with ACKs behind it.
+  // it. A flush that finds none is put off to the timer, which parks it and
+  // offers it again with the wait for room and the ACKs behind it.
   assign expire_room = pipe_none && (job_count == 2'd0 || (job_count == 2'd1 && !replay_busy));
   assign take_expire = g0_free && !resume_valid && !append_valid && !start_ready && expire_ready && (!expire_waits || expire_room);
   assign ack_room = retire_none || (retire_room && ack_op_match && retire_pick_held)

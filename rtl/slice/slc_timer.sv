@@ -41,8 +41,10 @@ module slc_timer
   // parked one holds 01, not P, P, and is offered in the current round
   // while P differs from the round's parity; the parked search reads bit 1
   // or bit 0 by the parity, so it never finds a zero. A round ends when no
-  // parked expiry is left to offer.
+  // parked expiry is left to offer. A flush put off for retire room is
+  // parked as 11, not P, P, and its offer waits for room.
   localparam logic [1:0] PARKED = 2'b01;
+  localparam logic [1:0] PUT_OFF = 2'b11;
 
   logic               tick;
   logic [2:0]         load_q;
@@ -86,17 +88,14 @@ module slc_timer
   logic               new_done;
   logic               parked_done;
   logic               parity;
-  logic               room_take;
-  logic               room_valid;
-  logic               room_passed;
-  logic [LCTX_W-1:0]  room_ctx;
-  logic               room_select;
-  logic [LCTX_W-1:0]  next_ctx;
+  logic               first_put_off;
   logic               candidate_valid;
   logic [LCTX_W-1:0]  candidate_ctx;
   logic               candidate_stale;
   logic               candidate_parked;
-  logic               candidate_room;
+  logic               candidate_put_off;
+  logic               candidate_hold;
+  logic [LCTX_W-1:0]  next_ctx;
   logic               candidate_done;
   logic               round_end;
   logic               park_q;
@@ -173,20 +172,19 @@ module slc_timer
   // The offer that parks, passes or takes a parked expiry takes its context
   // out of the search, and its code is written in the next cycle, ahead of
   // the queue. A load that the pipeline sends later is applied after it and
-  // wins. A put-off comes through the queue and waits for retire room in the
-  // room register, or is parked like a waiting expiry while that is taken.
+  // wins. A put-off comes through the queue and is parked for the next
+  // round, so that every put-off of the current round goes out before it.
   assign apply_queued = queue_count != '0 && !park_q;
   assign apply = apply_queued || park_q;
   assign apply_ctx = park_q ? park_ctx_q : queue_ctx[queue_read];
-  assign room_take = apply_queued && queue_put_off[queue_read] && !room_valid;
 
   always_comb begin
     if (park_q) begin
       apply_ticks = park_code_q;
       apply_expired = park_code_q != 4'd0;
     end else if (queue_put_off[queue_read]) begin
-      apply_ticks = room_take ? 4'd0 : {PARKED, parity, !parity};
-      apply_expired = !room_take;
+      apply_ticks = {PUT_OFF, !parity, parity};
+      apply_expired = 1'b1;
     end else begin
       apply_ticks = queue_ticks[queue_read];
       apply_expired = 1'b0;
@@ -208,7 +206,7 @@ module slc_timer
   // decode the applied load and the offered expiry that leaves the search
   always_comb begin
     loaded = apply ? (CONTEXTS'(1) << apply_ctx) : '0;
-    pop_hit = (candidate_done && !candidate_room) ? (CONTEXTS'(1) << candidate_ctx) : '0;
+    pop_hit = candidate_done ? (CONTEXTS'(1) << candidate_ctx) : '0;
   end
 
   // count down on the tick while not expired
@@ -251,24 +249,24 @@ module slc_timer
   );
 
   assign round_end = !search_new && !first_found;
+  assign first_put_off = counter[first_index][3];
 
   // The new and the parked expiries take turns. The new ones are searched
   // from a tick until none is left, but once an offer of theirs is taken or
-  // parked, the next offer goes to the room register or a parked expiry
-  // while there may be one. That turn lasts until the offer is taken,
-  // parked or passed, the parked search finds nothing, or the room register
-  // has been offered once; then the new ones have the search again while
-  // one may be left. So neither kind holds the other back, at any tick rate
-  // and however many new expiries come.
+  // parked, the next offer goes to a parked expiry while there may be one.
+  // That turn lasts until the offer is taken, parked or passed, the parked
+  // search finds nothing, or a put-off has been offered once; then the new
+  // ones have the search again while one may be left. So neither kind holds
+  // the other back, at any tick rate and however many new expiries come.
   assign new_done = candidate_done && !candidate_parked;
   assign parked_done = candidate_done && candidate_parked;
-  assign parked_work = parked_some || room_valid;
+  assign parked_work = parked_some;
 
   always_comb begin
     if (search_new) begin
       parked_turn_next = (new_done || !first_found) && parked_work;
     end else begin
-      parked_turn_next = parked_turn && first_found && !room_select && !parked_done;
+      parked_turn_next = parked_turn && first_found && !first_put_off && !parked_done;
     end
   end
 
@@ -304,45 +302,18 @@ module slc_timer
     end
   end
 
-  // Keep one put-off in the room register until it is taken or a load of
-  // its context replaces it. It goes ahead of the parked expiries, unless
-  // it was passed over in the current round.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      room_valid <= 1'b0;
-    end else if (room_take) begin
-      room_valid <= 1'b1;
-    end else if ((expire_pop && candidate_room) || (apply && apply_ctx == room_ctx)) begin
-      room_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (room_take) begin
-      room_ctx <= apply_ctx;
-    end
-    if (room_take || round_end) begin
-      room_passed <= 1'b0;
-    end else if (expire_park && candidate_room) begin
-      room_passed <= 1'b1;
-    end
-  end
-
-  assign room_select = !search_new && room_valid && !room_passed;
-  assign next_ctx = room_select ? room_ctx : first_index;
-
   // An expiry that waits for an ACK or NACK of its own context is parked,
   // so that it holds back no other expiry. A parked expiry that still waits
   // is passed over until the round ends, and one that is taken stops its
-  // timer. The offer of the room register waits for retire room, with the
-  // ACKs and NACKs behind it.
+  // timer. The offer of a put-off waits for retire room, with the ACKs and
+  // NACKs behind it, so that no other put-off takes the room meanwhile.
   assign candidate_done = expire_pop || expire_park;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       park_q <= 1'b0;
     end else begin
-      park_q <= (expire_park || (expire_pop && candidate_parked)) && !candidate_room;
+      park_q <= expire_park || (expire_pop && candidate_parked);
     end
   end
 
@@ -353,28 +324,37 @@ module slc_timer
     end else if (!candidate_parked) begin
       park_code_q <= {PARKED, parity, !parity};
     end else begin
-      park_code_q <= {PARKED, !parity, parity};
+      park_code_q <= {expire_waits, 1'b1, !parity, parity};
     end
   end
 
+  // Keep offering a parked expiry while the search finds nothing else. A
+  // put-off ends the parked turn after one offer, and with a tick in every
+  // cycle the new search that follows mostly finds nothing, so without the
+  // hold its offer would come every other cycle and could miss every cycle
+  // with room under a steady stream of ACKs.
+  assign candidate_hold = !first_found && candidate_valid && candidate_parked && !candidate_stale && !candidate_done
+                          && !(apply && apply_ctx == candidate_ctx);
+  assign next_ctx = candidate_hold ? candidate_ctx : first_index;
+
   // A candidate is stale in the cycle after it was taken, parked or passed,
-  // or after a load of its context.
+  // or after a load of its context. A held candidate was neither.
   always_ff @(posedge clk) begin
     candidate_ctx <= next_ctx;
-    candidate_stale <= (candidate_done && candidate_ctx == next_ctx) || candidate_rewritten;
+    candidate_stale <= !candidate_hold && ((candidate_done && candidate_ctx == first_index) || candidate_rewritten);
   end
 
-  assign candidate_rewritten = apply && apply_ctx == next_ctx;
+  assign candidate_rewritten = apply && apply_ctx == first_index;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       candidate_valid <= 1'b0;
       candidate_parked <= 1'b0;
-      candidate_room <= 1'b0;
-    end else begin
-      candidate_valid <= first_found || room_select;
+      candidate_put_off <= 1'b0;
+    end else if (!candidate_hold) begin
+      candidate_valid <= first_found;
       candidate_parked <= !search_new;
-      candidate_room <= room_select;
+      candidate_put_off <= first_put_off;
     end
   end
 
@@ -398,6 +378,6 @@ module slc_timer
 
   assign expire_valid = candidate_valid && !candidate_stale && !candidate_loaded;
   assign expire_ctx = candidate_ctx;
-  assign expire_waits = candidate_parked && candidate_room;
+  assign expire_waits = candidate_parked && candidate_put_off;
 
 endmodule
