@@ -86,8 +86,8 @@ in order again.
        walker, two resume slots
    * - ``slc_timer``
      - one 4-bit down-counter per context for time-out and backoff, 16-bit
-       LFSR for jitter, parking of waiting expiries in the counters, one
-       register for a flush put off for retire room
+       LFSR for jitter, parking of waiting expiries and of flushes put off
+       for retire room in the counters
    * - ``slc_ctx``
      - context table port with three open context registers
    * - ``slc_bank``
@@ -223,12 +223,11 @@ the lowest number c[9:2] first, so each of these and each expiry of a
 lower-numbered context of the slice in the same tick costs one or two
 cycles. An expiry of a lower-numbered context that waits for an ACK or NACK
 of its own context costs as much in the tick in which it expires, because the
-timer parks it and offers the next one (see below). A parked expiry, or
-the room register, costs one or two cycles more when it is already offered
-as the tick comes, and again each time it takes the turn after a new expiry
-that goes ahead of the expiry. A
-stream of records that keeps the append queue from emptying holds the expiry
-for as long as it lasts.
+timer parks it and offers the next one (see below). A parked expiry or
+put-off flush costs one or two cycles more when it is already offered as the
+tick comes, and again each time it takes the turn after a new expiry that
+goes ahead of the expiry. A stream of records that keeps the append queue
+from emptying holds the expiry for as long as it lasts.
 
 An ACK that gives progress in the cycle of an expiry wins, and the time-out
 is not taken. An ACK without progress in that cycle does not stop it.
@@ -248,25 +247,28 @@ still in the slice is parked, so that it holds back no other expiry. Any
 number of contexts can be parked, because a parked expiry is a code in the
 context's own counter, which stops counting while it is expired. After each
 tick the timer first offers the new expiries, lowest number first. Once one
-of them is taken or parked, it gives the next offer to the room register or
-a parked expiry, if there is one, and then the new expiries have their turn
-again, so the two kinds take turns while both have work, at any TICK and
-however many new expiries come. Once no new expiry is left, it offers the
-parked expiries alone. It offers them in rounds, each once per round and
-lowest number first, and passes over one that still waits until the next
-round. A load of a parked context's timer, such as the reload by an ACK
-with progress, ends its parking, because the load replaces the expiry.
+of them is taken or parked, it gives the next offer to a parked expiry, if
+there is one, and then the new expiries have their turn again, so the two
+kinds take turns while both have work, at any TICK and however many new
+expiries come. Once no new expiry is left, it offers the parked expiries
+alone. It offers them in rounds, each once per round and lowest number
+first, and passes over one that still waits until the next round. An offer
+of a parked expiry stays in every cycle in which the search finds nothing
+else. A load of a parked context's timer, such as the reload by an ACK with
+progress, ends its parking, because the load replaces the expiry.
 
 An expiry that turns into a flush while the retire walker has no room for it
-is put off. The timer keeps the context in its room register and offers it
-in the turns of the parked expiries, ahead of them, and that offer waits
-for room with the ACKs and NACKs behind it until a new expiry may have the
-next turn. A put-off that finds the
-register taken is parked like a waiting expiry. When it is offered, it
-flushes if room has appeared and is otherwise put off again, into the
-register once that is free. Put-off flushes go out one after another as
-room appears, without waiting for a tick. A record that reaches a put-off
-context meanwhile is flushed with it.
+is put off. The timer parks the context with a code of its own for the round
+after the current one and offers it in the turns of the parked expiries.
+That offer waits for room with the ACKs and NACKs behind it, so a put-off is
+never taken without room and put off again. The parked turn ends after one
+such offer while a new expiry may be waiting, and the offer stays while the
+search finds none. Each round therefore flushes its put-offs lowest number
+first as room appears, and among put-offs one waits only for those of the
+current round and the lower-numbered ones of its own. New expiries still go
+first after a tick, and one of them can take room that appears while it is
+offered. Put-off flushes go out one after another, without waiting for a
+tick. A record that reaches a put-off context meanwhile is flushed with it.
 
 Backoff with jitter
 ~~~~~~~~~~~~~~~~~~~
