@@ -10,9 +10,10 @@ destination. It is built in ASAP7 at 800 MHz as four identical hardened slices
 
 The RTL on main mends the frozen design's shortfall on bursts to one slice,
 the merge's hold of a replaying context, the timer's parking of waiting
-expiries and its offers at any TICK, and part of a replay start's wait for
-retire room (see *RTL freeze*), and is **not signed off**. Slice back end
-22 laid it out with the placement fanout bound: it routes clean, meets
+expiries, its offers at any TICK and the order of its put-off flushes, and
+part of a replay start's wait for retire room (see *RTL freeze*), and is
+**not signed off**. Slice back end 22 laid out the RTL before the change
+to put-off flushes with the placement fanout bound: it routes clean, meets
 setup (+42.0 ps) and hold (+9.8 ps) on the flow's extraction and reads
 95.6% correlation, but fills its core to 54.52%, a miss of the 54% target
 (see *Known defects*); its sign-off has not run, and no top is laid out on
@@ -58,6 +59,7 @@ These changes have landed:
 | eb5dfcf | `flush_put_off_six`, `expiry_behind_sixteen_acks` | An expired context keeps a code in its own timer counter. The timer offers a tick's new expiries first, parks any number of expiries that wait for their own ACK or NACK and offers them in rounds, and keeps a flush put off for retire room in one room register. The four park slots are gone. |
 | 129f465 | `expiry_tick0_behind_duplicate_ack`, `flush_put_off_tick0`, `expiry_parked_beside_new_expiries` | The timer's new and parked expiries take turns: once a new expiry is taken or parked, the room register or a parked expiry gets the next offer while one may be waiting, so parked expiries and put-off flushes are offered at any TICK, 0 included, and beside any number of new expiries. A parked code is 01, not P, P. |
 | 4cfbcb6 | `crc_nack_beside_acked_context` | A replay start, and an ACK or NACK while the replay walker is idle, count queued retire jobs of one context as one retire context. ACKs and NACKs that would add a retire context wait while a start waits, so acknowledged traffic of another context no longer holds the start. |
+| 2d0f354 | `flush_put_off_tick0_six`, `flush_put_off_tick3_six` | The room register is gone. A flush put off for retire room is parked in its counter as 11, not P, P, for the next round, and every offer of it waits for room with the ACKs and NACKs behind it, so a put-off is never taken without room and put off again. An offer of a parked expiry stays while the search finds nothing else. |
 
 The slice has one new output, `rpl_hold`. At synthesis the slice has 49,352
 cells and 10,085.8 um2 (51,200 and 10,157.7 um2 at commit 6a33b55), and the
@@ -70,7 +72,9 @@ commits 9b82187 and eb5dfcf, synthesis gives the slice 50,050 cells and
 10,212.4 um2 (9,469 flip-flops) and the top's own logic 49,721 cells and
 9,523.7 um2. With those of commits 129f465 and 4cfbcb6 the slice has 51,720
 cells and 10,322.3 um2 (9,474 flip-flops); each of the two alone gave
-10,215.1 and 10,179.3 um2 with the same script (slice back end 22). The
+10,215.1 and 10,179.3 um2 with the same script (slice back end 22). With
+the change to put-off flushes (commit 2d0f354) it has 50,898 cells and
+10,273.6 um2 (9,465 flip-flops). The
 outlines that go with the freeze come from 54% routed utilization of the
 slice and from the top floorplan script:
 
@@ -147,12 +151,36 @@ These are open:
   and 22 of seeds 5 to 24. The specification promises a maximal-length LFSR
   in each slice with a non-zero seed, and no spread for backoffs started in
   consecutive cycles.
-- **One room register for put-off flushes.** A second flush put off while
-  the room register is taken is parked like a waiting expiry and offered
-  again without the room wait. `flush_put_off_six` returns every descriptor
-  within 306 cycles against the 320 it allows. Nothing proves that the
-  timer's eight-entry load queue cannot overflow now that park, pass and
-  take writes go ahead of it.
+- **New expiries go ahead of put-off flushes.** Put-off flushes take the
+  room in rounds, but the new expiries after a tick are offered first, and
+  each holds the context pipeline for three cycles or takes room that
+  appears while it is offered. With six error-state contexts of one slice
+  fed every 40 cycles at TICK 0, the last put-off of a group therefore waits
+  for the next group's expiries and comes back 77 cycles after its `sch_`
+  transfer, where the five before it come back 26 to 49 cycles after theirs
+  (`flush_put_off_tick0_six` allows 79). The table gives the longest wait
+  from `sch_` to `ret_` in cycles over about 2,000 cycles of such a feed
+  from cycle 600. Beside an acknowledged context of the same slice fed every
+  fourth cycle, descriptors come back up to 245 cycles after their `sch_`
+  transfer at TICK 0 and 321 at TICK 3, far beyond one tick. That case has
+  not been traced to its cause, and no scenario holds it.
+  `flush_put_off_six` returns every descriptor within 296 cycles against the
+  320 it allows (311 before). Nothing proves that the timer's eight-entry
+  load queue cannot overflow now that park, pass and take writes go ahead of
+  it.
+
+  | Feed | Before commit 2d0f354 | After |
+  |---|---|---|
+  | TICK 0 or 1, every 40 cycles | 1,622 | 77 |
+  | TICK 2, every 40 cycles | 153 | 76 |
+  | TICK 3, every 40 cycles | 124 (1,015 in `flush_put_off_tick3_six`) | 76 (61 in `flush_put_off_tick3_six`) |
+  | TICK 0, every 30 cycles | 982 | 97 |
+  | TICK 0, every 37 cycles | 258 | 74 |
+  | TICK 0, every 41 cycles | 1,982 | 78 |
+  | TICK 0, every 50, 64 or 100 cycles | 88, 59, 59 | 52 |
+  | TICK 0, every 40 cycles, beside an acknowledged context | 2,302 | 245 |
+  | TICK 3, every 40 cycles, beside an acknowledged context | 2,143 | 321 |
+
 - **The slice's timing views are optimistic.** OpenSTA's
   `write_timing_model` sets the SDC's derates aside, and in slice back end
   10 an output driven by an INVx1 into 20 fF of top wire read 58 ps less in
