@@ -52,13 +52,14 @@ set table [lindex $tables 0]
 # Place bank 0 and the context table in a column on the east edge, pins
 # facing west. The banks stand on the first M4 track (0.048 um) at or above
 # the core's south edge, so that their pins lie on the tracks; the context
-# table ends at the core's north edge, which lies on that grid.
+# table ends on the last track at or below the core's north edge.
 set master_width 16.72
 set table_height 42.0
 set m4_pitch 0.048
 set bank_bottom [expr {ceil($core_bottom / $m4_pitch - 1e-6) * $m4_pitch}]
+set table_bottom [expr {floor(($core_top - $table_height) / $m4_pitch + 1e-6) * $m4_pitch}]
 place_macro -macro_name $bank0 -location [list [expr {$core_right - $master_width}] $bank_bottom] -orientation R0
-place_macro -macro_name $table -location [list [expr {$core_right - $master_width}] [expr {$core_top - $table_height}]] -orientation R0
+place_macro -macro_name $table -location [list [expr {$core_right - $master_width}] $table_bottom] -orientation R0
 
 # Place bank 1 on the west edge, mirrored so that its pins face east
 place_macro -macro_name $bank1 -location [list $core_left $bank_bottom] -orientation MY

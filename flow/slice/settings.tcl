@@ -13,16 +13,21 @@
 # back end 22 then grew its cells 5.4% from global placement to the routed
 # and repaired slice (7,660 to 8,071 um2 of cells and taps) and filled that
 # core to 54.52%, so the core now also spans the outline's full width.
+# The mends of the replay start beside a retire backlog and of put-off
+# flushes took the cells and taps of a global placement on that core from
+# 7,661 to 7,787 um2, which the floorplan check projected to 55.0% routed,
+# so the core now keeps two rows from the north edge and one from the south.
 set core_width 145.584
-set core_height 146.34
+set core_height 148.23
 set core_x 0.0
-set core_y 0.54
+set core_y 0.27
 
-# Keep a margin of 2.16 um between the core and the north die edge so that
-# the pins stay clear of the M5 straps, and one of two rows at the south
-# edge, which carries no pins. The west and east edges carry no pins either,
-# and the rows reach them. The top keeps its rows 2 um from the slice.
-set core_north_margin 2.16
+# Keep two rows (0.54 um) between the core and the north die edge, so that
+# the ends of the M5 straps stay 0.25 um clear of the 0.288 um deep pins,
+# and one row at the south edge, which carries no pins. The west and east
+# edges carry no pins either, and the rows reach them. The top keeps its
+# rows 2 um from the slice.
+set core_north_margin 0.54
 set die_width [expr {$core_width + 2 * $core_x}]
 set die_height [expr {$core_y + $core_height + $core_north_margin}]
 
