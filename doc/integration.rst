@@ -317,7 +317,7 @@ from 312.444 to 319.548 um, between ``u_slice3`` and the keep-out. The north
 pins run from 71.916 to 190.572 um east of the west edge, between the egress
 banks and the keep-out. Inside the block, every ``rte_slice`` pin lies on the
 slice's north edge on M5 at a pitch of 0.288 um with 0.384 um more between
-groups, from 3.084 to 134.796 um of the slice. Its groups run west to east in
+groups, from 2.028 to 134.316 um of the slice. Its groups run west to east in
 the order in which the top's wires arrive from the band (``rpl_``, ``rec_``,
 ``crd_``, ``blk_``, clock, reset, test and scan, ``cfg_``, ``evt_``, ``ret_``
 and ``ack_``).

@@ -1101,10 +1101,17 @@ of slice back end 22 on that core), which the floorplan check projected to
 reached 0.54 um from the south edge, which carries no pins, keeping 2.16 um
 from the north edge (145.152 x 146.34 um, 21,241.5 um2). Slice back end 22
 grew its cells 5.4% from global placement to the routed and repaired slice
-and filled that core to 54.52%. The core is now 145.584 x 146.34 um
-(21,304.8 um2) in the same die and spans its full width. The banks stand on
-the first M4 track above the core's south edge (0.036 um above it), and the
-context table ends at its north edge.
+and filled that core to 54.52%, so the core was widened to 145.584 x
+146.34 um (21,304.8 um2), the die's full width, where the same RTL filled
+it to 54.3% (slice back end 23). The mends of the replay start beside a
+retire backlog and of put-off flushes took the cells and taps of a global
+placement on that core from 7,661 to 7,787 um2, which the floorplan check
+projected to 55.0% routed. The core is now 145.584 x 148.23 um (21,579.9
+um2), one row from the die's south edge and two rows from its north edge,
+where the 0.288 um deep pins then lie 0.25 um from the ends of the M5
+straps. The banks stand on the first M4 track above the core's south edge
+(0.018 um above it), and the context table ends on the last M4 track below
+its north edge (0.036 um below it).
 
 Descriptor bank 0 and the context table stand in a column on the east edge
 (orientation R0, pins facing west), bank 0 at the south-east corner and the
@@ -1139,7 +1146,9 @@ the band is now 100 um high.
      - 145.584 x 149.04 um (21,697.8 um2)
      - 143.424 x 144.72 um (20,756.3 um2); 145.152 x 144.72 um
        (21,006.4 um2) since the mends; 145.584 x 146.34 um (21,304.8 um2)
-       since the mends of the timer's offers and the replay start
+       since the mends of the timer's offers and the replay start;
+       145.584 x 148.23 um (21,579.9 um2) since the mends of the replay
+       start beside a retire backlog and of put-off flushes
    * - ``rte_top``
      - 301.536 x 414.72 um (125,053.0 um2)
      - 301.536 x 410.4 um (123,750.4 um2)

@@ -83,7 +83,7 @@ slice and from the top floorplan script:
 
 | Level | Die | Core |
 |---|---|---|
-| `rte_slice` | 145.584 x 149.04 um (21,697.8 um2) | 143.424 x 144.72 um (20,756.3 um2); 145.152 x 144.72 um (21,006.4 um2) in the same die since the mends, whose cells filled the narrower core to 54.6% (slice back end 19); 145.584 x 146.34 um (21,304.8 um2), across the die's full width and 1.62 um further south, since the mends of the timer's offers and the replay start |
+| `rte_slice` | 145.584 x 149.04 um (21,697.8 um2) | 143.424 x 144.72 um (20,756.3 um2); 145.152 x 144.72 um (21,006.4 um2) in the same die since the mends, whose cells filled the narrower core to 54.6% (slice back end 19); 145.584 x 146.34 um (21,304.8 um2), across the die's full width and 1.62 um further south, since the mends of the timer's offers and the replay start; 145.584 x 148.23 um (21,579.9 um2), one row from the south edge and two from the north edge, since the mends of the replay start beside a retire backlog and of put-off flushes |
 | `rte_top` | 301.536 x 414.72 um (125,053.0 um2) | 301.536 x 410.4 um (123,750.4 um2) |
 
 The slice core follows from the third slice back-end run, whose cells grew
