@@ -494,6 +494,16 @@ overflow and DRC are blank until the stage that measures them has run.
      - 0 router violations
      - 53,290 cells routed, 54.5% of the core
 
+   * - :doc:`slice-backend-23`
+     - slice
+     - RTL of 89e5437 on the core across the die's full width (commit e999234), empty build folder; 54.3% routed, correlation 99.0%; sign-off FAIL on one pin over its capacitance limit (27 checks passed), mended in the ECO by commit 2545cf3
+     - +32.9 (extracted)
+     - 0
+     - +9.5 (FF, extracted)
+     - 0
+     - 0 router violations
+     - 53,048 cells routed, 54.3% of the core
+
 .. toctree::
    :hidden:
 
@@ -542,3 +552,4 @@ overflow and DRC are blank until the stage that measures them has run.
    top-backend-18
    slice-trial-22
    slice-backend-22
+   slice-backend-23
