@@ -163,8 +163,17 @@ These are open:
   from `sch_` to `ret_` in cycles over about 2,000 cycles of such a feed
   from cycle 600. Beside an acknowledged context of the same slice fed every
   fourth cycle, descriptors come back up to 245 cycles after their `sch_`
-  transfer at TICK 0 and 321 at TICK 3, far beyond one tick. That case has
-  not been traced to its cause, and no scenario holds it.
+  transfer at TICK 0 and 321 at TICK 3, far beyond one tick. Traced at
+  TICK 0, the context pipeline's lookup stage is busy in 794 of 1,000
+  cycles, retire room and a free pipeline meet in only 83, an error-state
+  record's new expiry mostly passes the pipeline without room and is put
+  off (40 of 107 expiries taken), and each put-off that is taken lets an ACK
+  of the acknowledged context in ahead of the next offer. Parking an
+  error-state record's context as a put-off at once, instead of arming one
+  tick, brought TICK 0 to 146 cycles and TICK 3 to 129 in a trial, against
+  the 138 and 142 that the specification's words give, and added 80 um2
+  to the slice at synthesis, so it is not on main. No scenario of the bench
+  holds this case.
   `flush_put_off_six` returns every descriptor within 296 cycles against the
   320 it allows (311 before). Nothing proves that the timer's eight-entry
   load queue cannot overflow now that park, pass and take writes go ahead of
