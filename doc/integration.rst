@@ -8,11 +8,11 @@ that measured it (see the runs table). Both levels are signed off
 (SIGNOFF PASS) on the RTL of commit 23377a3: the slice in slice back end 18,
 and the top in top back end 17 with its ``port_eco`` stage, on slice back
 end 18's views. The RTL on the main branch mends further defects. Its
-slice layout of slice back end 22, with the placement fanout bound, meets
-setup and hold on the flow's extraction and the correlation target (95.6%)
-but fills its core to 54.52% against 54%, and the flow on main now gives
-the slice a wider core in the same die; no top is laid out on it, and
-neither level is signed off on that RTL. Figures on a path through an SRAM rest on the SRAMs'
+slice layout of slice back end 24 meets setup and hold on the flow's
+extraction, the correlation target (96.8%) and the utilization target
+(54.1%) on a core of 145.584 x 148.23 um in the same die. Its sign-off
+was started and has no result yet.
+No top is laid out on it yet, so the top is not signed off on that RTL. Figures on a path through an SRAM rest on the SRAMs'
 typical-only views and are estimates, and so is every power and IR figure.
 
 Hand-off views
@@ -470,13 +470,13 @@ Open items
      - State
      - Run
    * - layout of the RTL on the main branch
-     - Neither level is signed off on it yet. The slice is laid out (0
-       routing violations, setup +42.0 ps and hold +9.8 ps on the flow's
-       extraction, correlation 95.6%) but fills its core to 54.52%, a miss
-       of the 54% target; the top is not laid out. The last sign-offs
-       (SIGNOFF PASS, 28 checks for the slice and 29 for the top) are of
-       the RTL of commit 23377a3.
-     - slice back end 22; slice back end 18, top back end 17 with
+     - The slice is laid out (0 routing violations, setup +19.2 ps and
+       hold +9.8 ps on the flow's extraction, correlation 96.8%, 54.1% of
+       its core). Its sign-off
+       has no result yet. The top is not laid out yet. The last
+       sign-offs of both levels (SIGNOFF PASS, 28 checks for the slice and
+       29 for the top) are of the RTL of commit 23377a3.
+     - slice back end 24; slice back end 18, top back end 17 with
        ``port_eco``
    * - top routing held to M7
      - Done: no net above M7, and no routing violation, at sign-off

@@ -504,6 +504,16 @@ overflow and DRC are blank until the stage that measures them has run.
      - 0 router violations
      - 53,048 cells routed, 54.3% of the core
 
+   * - :doc:`slice-backend-24`
+     - slice
+     - RTL on main (backlog report, put-off parking) on a core of 145.584 x 148.23 um (commit 510074e), new build folder; routes clean at 54.1%, correlation 96.8%; sign-off started beside top back end 19
+     - +19.2 (extracted)
+     - 0
+     - +9.8 (FF, extracted)
+     - 0
+     - 0 router violations
+     - 53,816 cells routed, 54.1% of the core
+
 .. toctree::
    :hidden:
 
@@ -553,3 +563,4 @@ overflow and DRC are blank until the stage that measures them has run.
    slice-trial-22
    slice-backend-22
    slice-backend-23
+   slice-backend-24

@@ -11,24 +11,21 @@ destination. It is built in ASAP7 at 800 MHz as four identical hardened slices
 The RTL on main mends the frozen design's shortfall on bursts to one slice,
 the merge's hold of a replaying context, the timer's parking of waiting
 expiries, its offers at any TICK and the order of its put-off flushes, and
-part of a replay start's wait for retire room (see *RTL freeze*), and is
-**not signed off**. Slice back end 22 laid out the RTL before the change
-to put-off flushes with the placement fanout bound: it routes clean, meets
-setup (+42.0 ps) and hold (+9.8 ps) on the flow's extraction and reads
-95.6% correlation, but fills its core to 54.52%, a miss of the 54% target
-(see *Known defects*); its sign-off has not run, and no top is laid out on
-it. On
-the RTL before the last two mends, slice back end 20 passed its sign-off
-(**SIGNOFF PASS**, 28 checks: setup +34.3 ps at SS, hold +9.5 ps,
-29.3 mW) but missed the correlation target (76.9% against 90%), and top
-back end 18 on its views was stopped in the ECO at 47.6%. The flow on main
-bounds placement's fanout to mend both correlations: slice trial 22 read
-98.8% and a top trial on slice back end 20's views 92.4% (see *Known
-defects*). The last layouts that are signed off (**SIGNOFF PASS**) are of the
-RTL of commit 23377a3, before the mend: slice back end 18, built from an
-empty build folder at commit e8844df, and top back end 17 on it, with the
-hold ECO on the top's `clk` inputs of commit 35af3fe. Every layout figure
-below comes from those runs unless it names another.
+a replay start's wait for retire room in a slice fed beyond its rate (see
+*RTL freeze*), and is **not signed off**. Slice back end 24 laid it out on
+a core of 145.584 x 148.23 um: it routes clean, meets setup (+19.2 ps at
+SS) and hold (+9.8 ps at FF) on the flow's extraction, reads 96.8%
+correlation and fills its core to 54.1%. Its sign-off was started beside top back end 19. No top is laid out
+on it yet: top back end 19 on its views was started and had not finished
+its global route when this was written. Slice back end 23 laid out the RTL
+before the last two mends on the core of 145.584 x 146.34 um (54.3%, 99.0%
+correlation) and failed its sign-off on one pin over its capacitance
+limit, which the ECO now repairs. The last layouts that are signed off
+(**SIGNOFF PASS**) are of the RTL of commit 23377a3, before the mends:
+slice back end 18, built from an empty build folder at commit e8844df, and
+top back end 17 on it, with the hold ECO on the top's `clk` inputs of
+commit 35af3fe. Every layout figure below comes from those runs unless it
+names another.
 
 | Level | Last layout | Sign-off |
 |---|---|---|
@@ -97,14 +94,6 @@ core to 53.9% with taps and SRAMs (slice back ends 17 and 18).
 
 These are open:
 
-- **Slice back end 22 fills its core to 54.52%.** The routed and repaired
-  slice holds 8,071 um2 of cells and taps and 3,511 um2 of SRAM in a core
-  of 21,242 um2, which rounds to 55% against the 54% of the requirements
-  (`scripts/check_floorplan.py` fails it). Its cells grew 5.4% from global
-  placement, where the floorplan check had projected 54.2% with the 4.6%
-  growth of the third run. The flow on main now uses 5.4% and a core that
-  spans the die's full width (145.584 x 146.34 um); that core has not been
-  routed.
 - **Global route was optimistic on long high-fanout nets; the mend is laid
   out on the slice only.** Slice back end 20 put 76.9% of its 1,000 worst setup
   endpoints within 25 ps of extraction and top back end 18 47.6%, against
@@ -118,9 +107,9 @@ These are open:
   the far loads over a longer path. Since commit bf43b47 placement leaves no
   net above 40 loads; slice trial 22 on that bound read 98.8% at 54.3%
   routed utilization, and its top trial on the views of slice back end 20
-  92.4% (both counted before their ECOs), and slice back end 22, laid out
-  to the end with it, 95.6%. No top has been laid out to the end with it,
-  and neither level has been signed off with it.
+  92.4% (both counted before their ECOs), and slice back ends 22, 23 and
+  24, laid out to the end with it, 95.6%, 99.0% and 96.8%. No top has been
+  laid out to the end with it.
 - **Other contexts wait a few cycles on `sch_` beside a held replay.**
   While the merge holds a walked context's descriptor, `sch_` takes nothing
   until the merge has taken two replay heads of its slice. Beside a
@@ -262,22 +251,22 @@ These are open:
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 passed | top back end 17 with `port_eco` |
 | New descriptor, `sch_` to `pe_`, empty queue | at most 9 cycles | 4 cycles by design; the bench checks the bound on every watched descriptor and saw no miss | bench runs of the sign-off runs |
 | After a NACK, nothing of its context enters the egress queue later than | 6 cycles | 3 cycles by design; the reference model checks the bound on every NACK and saw no miss | bench runs of the sign-off runs |
-| Spread throughput | at least 744 descriptors per 1,000 cycles | 760 on every port, 0 replayed | bench run `workload` at commit 28d8699 |
-| Bursts to one slice | at least 744 descriptors per 1,000 cycles | 753 to 760 on every port on seeds 1 to 8, 0 replayed; 227 to 242 before the mend | bench run `burst_slice` at commit c2acc6b (RTL only; not laid out) |
-| One destination | at least 500 descriptors per 1,000 cycles | 714 on every port, 0 replayed | bench run `single` at commit 28d8699 |
+| Spread throughput | at least 744 descriptors per 1,000 cycles | 760 on every port, 0 replayed; 759 on the RTL on main | bench run `workload` at commit 28d8699; at commit cfb268d |
+| Bursts to one slice | at least 744 descriptors per 1,000 cycles | 758 to 760 on every port on seeds 1 to 8, 0 replayed; 227 to 242 before the mend | bench run `burst_slice` at commit cfb268d (RTL of slice back end 24) |
+| One destination | at least 500 descriptors per 1,000 cycles | 714 on every port, 0 replayed; 700 on the RTL on main | bench run `single` at commit 28d8699; at commit cfb268d |
 | Coverage | 90% of lines and of branches | slice 99.40% and 99.41%, top 99.26% and 99.07% | slice back end 10; top sign-off at commit 84a8f10 |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30 and 19 of 20 (RTL of 23377a3); top 28 of 30 and 17 of 20 on the RTL of commit 2db31aa, one survivor since caught by a new scenario | slice back end 18 (bench of e8844df); top: `signoff run --only mutants` at commit 2db31aa |
 | Slice cells | about 24,000 | 50,802 synthesized, 48,433 placed, 51,019 routed | slice back end 10 |
 | Top's own cells | about 16,000 | 44,995 synthesized, 44,154 placed, 47,941 at global route; 49,152 in the last routed top | top back end 7; top back end 4 |
 | Placed cells, four slices and the top | about 112,000 | 237,886 (4 x 48,433 + 44,154) | slice back end 10, top back end 7 |
 | SLVT share | at most 28% | slice 12.6% routed (`scripts/slvt_share.py`), top 14.9% after placement | slice back end 10, top back end 4 |
-| Slice utilization, routed | 54% | 53.9% of the 143 x 145 um core (RTL of 23377a3); 53.8% of the 145 x 145 um core (RTL of 2db31aa); **54.52%, a miss,** of the 145 x 146 um core on the RTL on main | slice back end 18; slice back end 20; slice back end 22 |
+| Slice utilization, routed | 54% | 53.9% of the 143 x 145 um core (RTL of 23377a3); 53.8% of the 145 x 145 um core (RTL of 2db31aa); **54.52%, a miss,** and 54.3% of the 145 x 146 um cores (RTL of 89e5437); 54.1% of the 146 x 148 um core on the RTL on main | slice back ends 18, 20, 22 and 23; slice back end 24 |
 | Channels between slices | at most 12 um | 10.368 and 10.8 um | top back end 3 |
 | Monitor keep-out | about 7% of the top outline | 7.03% | top back end 3 |
 | Scan shift through every chain | every chain passes | slice 10 of 10 and top 50 of 50 through the slices, on the final netlists | `make scan-shift-slice`, `make scan-shift-top` (slice back end 18, top back end 17 with `port_eco`) |
 | Clock slew | at most 60 ps | slice 43.1 ps at TT, 0 of 9,487 pins over; top 46.8 ps at TT, 0 of 8,645 pins over | slice back end 18, top back end 17 with `port_eco` (sign-off) |
 | Static IR drop | slice 1.0%, top 1.5%, both 2.5% | slice 0.75% (VDD) and 0.26% (VSS); top 1.15% (VDD) and 1.20% (VSS); added, 1.90% and 1.46%; estimates, since the SRAMs' power rests on their typical views and each slice's power on its sign-off figure | slice back end 18, top back end 17 with `port_eco` (sign-off) |
-| Pre-route to extracted slack | within 25 ps on 90% of 1,000 endpoints | slice 95.0% (global route 2.0 ps pessimistic on the mean), top 98.5% (1.2 ps pessimistic; 80.9% in top back end 15), on the flow's extractions | slice back end 18, top back end 17; on the RTL on main the slice read 76.9% and the top 47.6%, misses (slice back end 20, top back end 18), and the slice 98.8% with the fanout bound of bf43b47 (slice trial 22, stopped before its ECO) |
+| Pre-route to extracted slack | within 25 ps on 90% of 1,000 endpoints | slice 95.0% (global route 2.0 ps pessimistic on the mean), top 98.5% (1.2 ps pessimistic; 80.9% in top back end 15), on the flow's extractions | slice back end 18, top back end 17; on the RTL on main the slice read 76.9% and the top 47.6%, misses (slice back end 20, top back end 18), and the slice 98.8% with the fanout bound of bf43b47 (slice trial 22, stopped before its ECO) and 96.8% in slice back end 24 |
 | Flat timing across the hierarchy | no negative slack; views within 25 ps of it | setup +12.6 ps and hold +3.8 ps at SS, hold +1.4 ps at FF; the views read each clock's worst setup 12.9 ps better and hold 14.1 ps better at SS, and paths from the top's registers into the slices up to 57.0 ps better in setup where both read over 500 ps | `scripts/flat_timing.sh`, top back end 17 with `port_eco` on slice back end 18 |
 
 The throughput figures are measured as the specification's *Throughput*
