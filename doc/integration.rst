@@ -10,8 +10,9 @@ and the top in top back end 17 with its ``port_eco`` stage, on slice back
 end 18's views. The RTL on the main branch mends further defects. Its
 slice layout of slice back end 24 meets setup and hold on the flow's
 extraction, the correlation target (96.8%) and the utilization target
-(54.1%) on a core of 145.584 x 148.23 um in the same die. Its sign-off
-was started and has no result yet.
+(54.1%) on a core of 145.584 x 148.23 um in the same die, but its sign-off
+fails in gate-level simulation, where two contexts of one slice fed in turn
+fall below the 500 descriptors per 1,000 cycles that the slice must carry.
 No top is laid out on it yet, so the top is not signed off on that RTL. Figures on a path through an SRAM rest on the SRAMs'
 typical-only views and are estimates, and so is every power and IR figure.
 
@@ -472,8 +473,8 @@ Open items
    * - layout of the RTL on the main branch
      - The slice is laid out (0 routing violations, setup +19.2 ps and
        hold +9.8 ps on the flow's extraction, correlation 96.8%, 54.1% of
-       its core). Its sign-off
-       has no result yet. The top is not laid out yet. The last
+       its core). Its sign-off fails in gate-level
+       simulation (494 against 500 per 1,000 cycles in one scenario). The top is not laid out yet. The last
        sign-offs of both levels (SIGNOFF PASS, 28 checks for the slice and
        29 for the top) are of the RTL of commit 23377a3.
      - slice back end 24; slice back end 18, top back end 17 with

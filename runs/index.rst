@@ -506,7 +506,7 @@ overflow and DRC are blank until the stage that measures them has run.
 
    * - :doc:`slice-backend-24`
      - slice
-     - RTL on main (backlog report, put-off parking) on a core of 145.584 x 148.23 um (commit 510074e), new build folder; routes clean at 54.1%, correlation 96.8%; sign-off started beside top back end 19
+     - RTL on main (backlog report, put-off parking) on a core of 145.584 x 148.23 um (commit 510074e), new build folder; routes clean at 54.1%, correlation 96.8%; SIGNOFF FAIL: gate-level simulation read 494 against the floor of 500 per 1,000 cycles in replay_end_alternating_contexts
      - +19.2 (extracted)
      - 0
      - +9.8 (FF, extracted)

@@ -107,5 +107,33 @@ The layout picture, ``make image-route-slice``:
 Sign-off
 --------
 
-``CORES=7 bash scripts/signoff.sh slice`` was started beside top back end
-19 and has no result yet.
+``CORES=7 bash scripts/signoff.sh slice``, beside top back end 19::
+
+    FAIL  gatesim      22 of 24 items passed, 3820 s
+            fail synth/test=cases: fails from seed2: BENCH FAIL, after: cycle 374 scenario replay_end_nack.scn passed: ...
+            fail final/test=cases: fails from seed2: BENCH FAIL, after: cycle 374 scenario replay_end_nack.scn passed: ...
+
+The run's own log of the final netlist::
+
+    BENCH ERROR cycle 50247 scenario replay_end_alternating_contexts.scn: an_ carried 494 per 1,000 cycles over 2000 cycles, below 500
+
+The same scenario read 501 to 516 on the RTL bench of the backlog report
+alone on seeds 1 to 8, and passed in the RTL bench of this sign-off, so the
+miss is the thin margin of the backlog report's hold on ``sch_`` (two
+contexts of one slice fed in turn), seen at another seed, and not a
+difference of the netlist. Every other check passed: DRC, LVS, equivalence, the RTL bench, setup and hold
+in every mode, electrical, IR drop, the power grid, crossings, coverage and
+mutants, whose three survivors are those of slice back end 18 at new line
+numbers (``slc_find_first`` line 28, ``slc_record`` line 115 and
+``slc_ack`` line 330). The verdict::
+
+    SIGNOFF FAIL rte_slice (not signed off): 27 passed; failed: gatesim; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Outcome
+-------
+
+The layout meets its physical targets on the RTL on main, but the RTL
+misses the slice's rate in one scenario at some seeds, so the backlog
+report needs a mend before the slice is laid out again. No top has been
+laid out on this slice; top back end 19 was cut after its global route
+(setup -23.8 ps at SS on ``ahb_hresp``, hold +10.0 ps at FF).

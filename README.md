@@ -15,7 +15,7 @@ a replay start's wait for retire room in a slice fed beyond its rate (see
 *RTL freeze*), and is **not signed off**. Slice back end 24 laid it out on
 a core of 145.584 x 148.23 um: it routes clean, meets setup (+19.2 ps at
 SS) and hold (+9.8 ps at FF) on the flow's extraction, reads 96.8%
-correlation and fills its core to 54.1%. Its sign-off was started beside top back end 19. No top is laid out
+correlation and fills its core to 54.1%. Its sign-off fails (**SIGNOFF FAIL**): gate-level simulation of the cases run at its second seed, on the synthesized and the final netlist, read 494 descriptors per 1,000 cycles on `an_` in `replay_end_alternating_contexts`, below that scenario's floor of 500, where the RTL bench of the backlog report alone had read 501 to 516 on seeds 1 to 8; DRC, LVS, timing, electrical, IR drop and the RTL bench passed (see `runs/slice-backend-24.rst`). No top is laid out
 on it yet: top back end 19 on its views was started and had not finished
 its global route when this was written. Slice back end 23 laid out the RTL
 before the last two mends on the core of 145.584 x 146.34 um (54.3%, 99.0%
@@ -130,7 +130,8 @@ These are open:
   chosen, not derived, and no proof bounds the acknowledged backlog under
   other traffic. Two contexts of one slice fed in turn carry 511 to 518 per
   1,000 cycles on `sch_` and 501 to 516 on `ret_` on seeds 1 to 8, against
-  the 500 that `replay_end_alternating_contexts` requires. One destination
+  the 500 that `replay_end_alternating_contexts` requires, and the slice's
+  gate-level simulation at another seed 494 on `an_`, a miss. One destination
   alone carries 700 per 1,000 cycles in the `single` run, against 714
   before, and `single_crc` 688 against 666.
 - **The `nack` test's jitter probe fails on a few seeds.** The four slices'
@@ -235,7 +236,11 @@ These are open:
   exceeds 8 cycles, so this is at its edge; no scenario holds it. These
   figures are of the RTL before commit 129f465, whose turns add a parked
   offer after each new expiry taken ahead of the expiry; they have not been
-  measured since.
+  measured since. On the RTL on main, with TICK 15 and TIMEOUT 3 and four
+  lower-numbered contexts of the slice timing out just before another, the
+  hold of that context was counted 71, 71, 77 and 75 cycles at four tick
+  phases, and 81 to 87 with six such contexts, against 73; these were
+  probes, and no scenario holds them.
 
 ## Targets and results
 
