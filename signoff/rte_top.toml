@@ -599,6 +599,9 @@ reason = "the register block's widest register holds 16 bits, so write data abov
 # buffer never holds two records, which tests/formal/bank_grant.sby proves
 # (make formal-slice) under its assumption that the retire walker frees only
 # allocated entries, so slot 0 never keeps a record when another arrives.
+# The draw on the RTL of commit df3228c finds the same condition stuck at 1
+# at line 118, in the logic of the slots' context fields, and the same proof
+# covers it.
 #
 # rtl/slice/slc_bank.sv line 146, in u_slice1, the retire walker never given
 # the turn after losing a meeting, so the replay walker wins every meeting.
