@@ -624,3 +624,15 @@ reason = "the register block's widest register holds 16 bits, so write data abov
 # holds a head only when position 0 does, and the intact compare of position
 # 0 then gives the same answer. The argument is reasoned from the RTL and is
 # not proved.
+#
+# The draw on the RTL of commit df3228c left slc_record line 118 (line 111
+# above), slc_bank line 146 and rte_merge line 91 standing, and six new
+# survivors:
+#
+# rtl/slice/rte_slice.sv line 259, in u_slice3, the append queue's valid
+# inverted in record_busy, so the slice reports a backlog beside a long
+# retire job while no record waits, and stays quiet while records wait only
+# in the append queue. retire_walk_beside_offers_slice3.scn offers pairs of
+# descriptors to slice 3 during a retire walk of 40. Under the mutant the
+# second of a pair waits 8 cycles on sch_ with sch_ready low, and on the RTL
+# none waits.
