@@ -636,3 +636,9 @@ reason = "the register block's widest register holds 16 bits, so write data abov
 # descriptors to slice 3 during a retire walk of 40. Under the mutant the
 # second of a pair waits 8 cycles on sch_ with sch_ready low, and on the RTL
 # none waits.
+#
+# rtl/slice/slc_record.sv line 195, in u_slice0, ack_found stuck at 0, so an
+# ACK that a record kept out of the context pipeline goes ahead of a queued
+# record whose PSN it names. ack_beside_own_records.scn answers 40
+# descriptors of one context, offered back to back, one cycle after each
+# leaves pe_. Under the mutant CNT_DROP reads 14 and 9 of the 40 retire.
