@@ -126,7 +126,7 @@ reason = "slc_bank retires at most one entry a cycle, so the upper bit of the tw
 # assumes that the retire walker frees only entries that are allocated, which
 # the lists of slc_ctx and slc_link keep but no check proves.
 #
-# rtl/slice/slc_ack.sv line 322, the compare of retire job slot 1 with the
+# rtl/slice/slc_ack.sv line 331, the compare of retire job slot 1 with the
 # replay candidate inverted, changes nothing either. tests/formal/ack_query.sby
 # proves every register and output of the two slc_ack copies equal, except the
 # candidate's answer while two or three retire jobs are queued, because slot 1

@@ -313,6 +313,7 @@ module rte_slice
     .ret_room          (retire_credit),
     .evt_flush         (evt_flush),
     .record_busy       (record_busy),
+    .rec_taken         (rec_valid && !rec_marker),
     .crd_backlog       (crd_backlog)
   );
 

@@ -78,6 +78,7 @@ module slc_ack
 
   // retire backlog toward the ingress
   input  logic               record_busy,
+  input  logic               rec_taken,
   output logic               crd_backlog
 );
 
@@ -464,11 +465,43 @@ module slc_ack
   assign jobs_apart = job_pins != 3'b000 && job_pins != 3'b001 && job_pins != 3'b010 && job_pins != 3'b100;
   assign job_long = job_valid[0] && (flushing ? count[ENTRY_W:4] != '0 : !stop_distance[ENTRY_W+1] && stop_distance[ENTRY_W:4] != '0);
 
+  // Count the descriptors that the slice takes against a pace of LEAD_RATE
+  // in every 64 cycles. The lead rises by one for each descriptor taken and
+  // falls by one in LEAD_RATE of every 64 cycles, held between -64 and 63.
+  // The backlog is reported only while the lead is positive: a slice behind
+  // that pace reports none until it is ahead again, so the report never
+  // holds the slice's intake below the pace for longer than its round trip
+  // through the ingress. The pace, 531 per 1,000 cycles, lies a little above
+  // the specification's 500 so that a window of the intake holds 500 too.
+  localparam int LEAD_RATE = 34;
+
+  logic [5:0]         lead_phase;
+  logic               lead_fall;
+  logic signed [6:0]  lead;
+  logic               lead_ahead;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lead_phase <= 6'd0;
+      lead <= 7'sd0;
+    end else begin
+      lead_phase <= lead_phase + 6'd1;
+      if (rec_taken && !lead_fall && lead != 7'sd63) begin
+        lead <= lead + 7'sd1;
+      end else if (!rec_taken && lead_fall && lead != -7'sd64) begin
+        lead <= lead - 7'sd1;
+      end
+    end
+  end
+
+  assign lead_fall = lead_phase[0] || lead_phase[5:1] < 5'(LEAD_RATE - 32);
+  assign lead_ahead = lead > 7'sd0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       crd_backlog <= 1'b0;
     end else begin
-      crd_backlog <= (jobs_apart || (job_long && record_busy)) && !ret_stalled;
+      crd_backlog <= (jobs_apart || (job_long && record_busy)) && !ret_stalled && lead_ahead;
     end
   end
 

@@ -29,6 +29,7 @@ module ack_query_check
   input  logic [DESC_W-1:0]  read_desc,
   input  logic               ret_credit,
   input  logic               record_busy,
+  input  logic               rec_taken,
   input  logic [LCTX_W-1:0]  query_ctx [5]
 );
 
@@ -156,6 +157,7 @@ module ack_query_check
     .ret_credit        (ret_credit),
     .evt_flush         (intact_evt_flush),
     .record_busy       (record_busy),
+    .rec_taken         (rec_taken),
     .crd_backlog       (intact_crd_backlog)
   );
 
@@ -213,6 +215,7 @@ module ack_query_check
     .ret_credit        (ret_credit),
     .evt_flush         (mutant_evt_flush),
     .record_busy       (record_busy),
+    .rec_taken         (rec_taken),
     .crd_backlog       (mutant_crd_backlog)
   );
 
@@ -220,6 +223,8 @@ module ack_query_check
   always_comb begin
     state_same = u_mutant.crd_ack == u_intact.crd_ack
                && u_mutant.crd_backlog == u_intact.crd_backlog
+               && u_mutant.lead == u_intact.lead
+               && u_mutant.lead_phase == u_intact.lead_phase
                && u_mutant.stall_cycles == u_intact.stall_cycles
                && u_mutant.credit_in == u_intact.credit_in
                && u_mutant.credit_owed == u_intact.credit_owed
