@@ -340,8 +340,9 @@ cycle per event.
    * - ``crd_backlog``
      - out
      - 1
-     - the retire walker has fallen behind the ACKs, so the top takes no
-       descriptor for this slice on ``sch_``
+     - the retire walker has fallen behind the ACKs while the slice is ahead
+       of 34 descriptors in 64 cycles, so the top takes no descriptor for
+       this slice on ``sch_``
    * - ``ret_valid``
      - out
      - 1

@@ -349,10 +349,10 @@ replay starts once that retire walk has ended. The walk stays short because
 the slice keeps few acknowledged descriptors waiting for its retire walker.
 While the walker falls behind, the slice raises ``crd_backlog`` and the
 ingress takes no descriptor for it (see Credits). Two contexts of one slice
-fed in turn, a descriptor every cycle, then start a CRC NACK's replay 22 to 45
-cycles after the NACK, both after 1,200 cycles and after 9,000
-(``crc_nack_beside_acked_context`` and ``crc_nack_in_overfed_slice``, seeds
-1 to 8).
+fed in turn, a descriptor every cycle, then start a CRC NACK's replay 23 to 52
+cycles after the NACK after 1,200 cycles and 22 to 48 cycles after it after
+9,000 (``crc_nack_beside_acked_context`` and ``crc_nack_in_overfed_slice``,
+RTL bench, seeds 1 to 39).
 
 On the egress port a descriptor never overtakes an older one of its context,
 and a descriptor is never lost. The stream restarts at a lower PSN only where a
@@ -602,7 +602,13 @@ or while its first retire job has 16 or more descriptors left and a record
 waits for its bank or its context pipeline. It lowers the report after 8
 cycles without a retire credit, because a stalled ``ret_`` port stops the
 walker whatever arrives, and the other slices' traffic must not wait on
-``sch_`` for it.
+``sch_`` for it. It raises the report only while it is ahead of a pace of 34
+descriptors in every 64 cycles (531 per 1,000): a lead register rises by one
+for each descriptor that the slice takes and falls by one in 34 of every 64
+cycles, held between -64 and 63, and the report needs it positive. So the
+report never holds a slice below that pace for longer than its round trip
+through the ingress, and a slice offered more than it carries still takes
+the 500 per 1,000 cycles that it is specified to carry.
 
 A candidate that waits at the merge,
 for a record credit, for room in a full egress queue or during its context's
@@ -652,7 +658,7 @@ register is free (see Bank and context-table access), so that the table,
 which takes at most one such ACK every two cycles, stays busy. The ACKs that
 the slice cannot take yet wait in its queue of eight and then in
 ``rte_ackdisp``, whose 39 rows let those of other slices pass. The
-``burst_slice`` run measures 758 to 760 per 1,000 cycles on seeds 1 to 8 (see
+``burst_slice`` run measures 759 to 761 per 1,000 cycles on seeds 1 to 8 (see
 Throughput), with no replay. When one slice's backlog fills the rows,
 ``an_ready`` falls and the ACKs of every slice wait. With 31 rows,
 ``an_ready`` is low on a quarter of the cycles of seed 1, and seeds 3 and 4
@@ -660,8 +666,9 @@ measure 741 and 734.
 Sustained traffic to the
 contexts of one slice alone is limited to 500 per 1,000 cycles by its context
 table. Offered more, the slice holds ``sch_`` through its backlog report
-whenever its retire walker falls behind, and two contexts of one slice fed in
-turn carry about 515 per 1,000 cycles (``replay_end_alternating_contexts``).
+whenever its retire walker falls behind and it is ahead of its pace, and two
+contexts of one slice fed in turn carry 515 to 544 per 1,000 cycles on every
+port (``replay_end_alternating_contexts``, RTL bench, seeds 1 to 39).
 Line rate needs destinations spread over the slices.
 
 Bank and context-table access

@@ -3069,7 +3069,7 @@ module rte_tb;
   endtask
 
   // Stop a run that hangs. The cases run plays every scenario in turn and
-  // ends at about 110,000 cycles with the 69 scenarios of the index.
+  // ends at about 112,000 cycles with the 69 scenarios of the index.
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     run_limit = test_name == "cases" ? 120000 : 60000;

@@ -58,6 +58,7 @@ These changes have landed:
 | 4cfbcb6 | `crc_nack_beside_acked_context` | A replay start, and an ACK or NACK while the replay walker is idle, count queued retire jobs of one context as one retire context. ACKs and NACKs that would add a retire context wait while a start waits, so acknowledged traffic of another context no longer holds the start. |
 | c013aaa | `crc_nack_beside_acked_context` with its bound at 60 cycles, `crc_nack_in_overfed_slice` | A slice raises a new output, `crd_backlog`, while retire jobs of two contexts are queued or its first retire job has 16 or more descriptors left beside waiting records, and lowers it after 8 cycles without a retire credit. `sch_` takes nothing while the offered descriptor belongs to a slice that raises it. An ACK or NACK that a record kept out of the context pipeline goes ahead of the next record, except of a queued marker of its context or a queued record whose PSN it may name. |
 | 2d0f354 | `flush_put_off_tick0_six`, `flush_put_off_tick3_six` | The room register is gone. A flush put off for retire room is parked in its counter as 11, not P, P, for the next round, and every offer of it waits for room with the ACKs and NACKs behind it, so a put-off is never taken without room and put off again. An offer of a parked expiry stays while the search finds nothing else. |
+| fc8911b | `replay_end_alternating_contexts` (gate-level simulation at one seed, 494 per 1,000 cycles on `an_`; RTL bench 495 to 521 on seeds 1 to 39 with 6,000 descriptors offered, 7 of 39 below 500) | `crd_backlog` rises only while the slice is ahead of a pace of 34 descriptors in every 64 cycles, which a lead register counts, so the report never holds a slice below 531 per 1,000 cycles for longer than its round trip. The scenario offers 6,000 descriptors, not 4,800, so that its rate window lies inside the offered traffic at the faster intake. |
 
 The slice has two new outputs, `rpl_hold` and `crd_backlog`. At synthesis
 the slice has 49,352 cells and 10,085.8 um2 (51,200 and 10,157.7 um2 at commit 6a33b55), and the
@@ -123,15 +124,17 @@ These are open:
   the backlog report and its ACK turn.
 - **The retire backlog report rests on chosen thresholds.** A slice fed
   beyond its rate holds `sch_` through `crd_backlog`, so a CRC NACK's replay
-  starts 22 to 45 cycles after the NACK on seeds 1 to 8
+  starts 23 to 52 and 22 to 48 cycles after the NACK on seeds 1 to 39
   (`crc_nack_beside_acked_context`, `crc_nack_in_overfed_slice`, bound 60),
   against 684 to 686 and 535 to 747 before. The report's thresholds (two
-  retire contexts, 16 descriptors, 8 cycles without a retire credit) are
-  chosen, not derived, and no proof bounds the acknowledged backlog under
-  other traffic. Two contexts of one slice fed in turn carry 511 to 518 per
-  1,000 cycles on `sch_` and 501 to 516 on `ret_` on seeds 1 to 8, against
-  the 500 that `replay_end_alternating_contexts` requires, and the slice's
-  gate-level simulation at another seed 494 on `an_`, a miss. One destination
+  retire contexts, 16 descriptors, 8 cycles without a retire credit, a pace
+  of 34 descriptors in 64 cycles) are chosen, not derived, and no proof
+  bounds the acknowledged backlog under other traffic or the intake of a
+  window. Two contexts of one slice fed in turn carry 515 to 544 per 1,000
+  cycles on every port on seeds 1 to 39, against the 500 that
+  `replay_end_alternating_contexts` requires (a pace of 35 in 64 gave 533
+  to 558, with replay starts up to 53 cycles, on seeds 1 to 13). The margin
+  of 8 cycles under the replay start's bound of 60 is thin. One destination
   alone carries 700 per 1,000 cycles in the `single` run, against 714
   before, and `single_crc` 688 against 666.
 - **The `nack` test's jitter probe fails on a few seeds.** The four slices'
@@ -256,9 +259,9 @@ These are open:
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 passed | top back end 17 with `port_eco` |
 | New descriptor, `sch_` to `pe_`, empty queue | at most 9 cycles | 4 cycles by design; the bench checks the bound on every watched descriptor and saw no miss | bench runs of the sign-off runs |
 | After a NACK, nothing of its context enters the egress queue later than | 6 cycles | 3 cycles by design; the reference model checks the bound on every NACK and saw no miss | bench runs of the sign-off runs |
-| Spread throughput | at least 744 descriptors per 1,000 cycles | 760 on every port, 0 replayed; 759 on the RTL on main | bench run `workload` at commit 28d8699; at commit cfb268d |
-| Bursts to one slice | at least 744 descriptors per 1,000 cycles | 758 to 760 on every port on seeds 1 to 8, 0 replayed; 227 to 242 before the mend | bench run `burst_slice` at commit cfb268d (RTL of slice back end 24) |
-| One destination | at least 500 descriptors per 1,000 cycles | 714 on every port, 0 replayed; 700 on the RTL on main | bench run `single` at commit 28d8699; at commit cfb268d |
+| Spread throughput | at least 744 descriptors per 1,000 cycles | 760 on every port, 0 replayed; 760 on the RTL on main | bench run `workload` at commit 28d8699; at commit fc8911b |
+| Bursts to one slice | at least 744 descriptors per 1,000 cycles | 759 to 761 on `sch_` and 760 to 773 on the other ports on seeds 1 to 8, 0 replayed; 227 to 242 before the mend | bench run `burst_slice` at commit fc8911b |
+| One destination | at least 500 descriptors per 1,000 cycles | 714 on every port, 0 replayed; 700 on the RTL on main | bench run `single` at commit 28d8699; at commit fc8911b |
 | Coverage | 90% of lines and of branches | slice 99.40% and 99.41%, top 99.26% and 99.07% | slice back end 10; top sign-off at commit 84a8f10 |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30 and 19 of 20 (RTL of 23377a3); top 28 of 30 and 17 of 20 on the RTL of commit 2db31aa, one survivor since caught by a new scenario | slice back end 18 (bench of e8844df); top: `signoff run --only mutants` at commit 2db31aa |
 | Slice cells | about 24,000 | 50,802 synthesized, 48,433 placed, 51,019 routed | slice back end 10 |
