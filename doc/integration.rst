@@ -8,12 +8,11 @@ that measured it (see the runs table). Both levels are signed off
 (SIGNOFF PASS) on the RTL of commit 23377a3: the slice in slice back end 18,
 and the top in top back end 17 with its ``port_eco`` stage, on slice back
 end 18's views. The RTL on the main branch mends further defects. Its
-slice layout of slice back end 24 meets setup and hold on the flow's
-extraction, the correlation target (96.8%) and the utilization target
-(54.1%) on a core of 145.584 x 148.23 um in the same die, but its sign-off
-fails in gate-level simulation, where two contexts of one slice fed in turn
-fall below the 500 descriptors per 1,000 cycles that the slice must carry.
-No top is laid out on it yet, so the top is not signed off on that RTL. Figures on a path through an SRAM rest on the SRAMs'
+slice layout of slice back end 25 meets setup and hold on the flow's
+extraction, the correlation target (96.4%) and the utilization target
+(54.2%) on a core of 145.584 x 148.23 um in the same die, and its sign-off
+passes (SIGNOFF PASS, 28 checks). No top is laid out on it yet, so the top
+is not signed off on that RTL. Figures on a path through an SRAM rest on the SRAMs'
 typical-only views and are estimates, and so is every power and IR figure.
 
 Hand-off views
@@ -471,14 +470,13 @@ Open items
      - State
      - Run
    * - layout of the RTL on the main branch
-     - The slice is laid out (0 routing violations, setup +19.2 ps and
-       hold +9.8 ps on the flow's extraction, correlation 96.8%, 54.1% of
-       its core). Its sign-off fails in gate-level
-       simulation (494 against 500 per 1,000 cycles in one scenario). The top is not laid out yet. The last
-       sign-offs of both levels (SIGNOFF PASS, 28 checks for the slice and
-       29 for the top) are of the RTL of commit 23377a3.
-     - slice back end 24; slice back end 18, top back end 17 with
-       ``port_eco``
+     - The slice is laid out on the RTL of commit fc8911b (0 routing
+       violations, setup +29.1 ps and hold +9.4 ps on the flow's
+       extraction, correlation 96.4%, 54.2% of its core); its sign-off
+       gives SIGNOFF PASS (28 checks). The top is not laid out on it: a top back end
+       on its views was stopped in detailed routing. The last top sign-off
+       (SIGNOFF PASS, 29 checks) is of the RTL of commit 23377a3.
+     - slice back end 25; top back end 17 with ``port_eco``
    * - top routing held to M7
      - Done: no net above M7, and no routing violation, at sign-off
      - top back end 17 with ``port_eco``

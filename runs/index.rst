@@ -514,6 +514,16 @@ overflow and DRC are blank until the stage that measures them has run.
      - 0 router violations
      - 53,816 cells routed, 54.1% of the core
 
+   * - :doc:`slice-backend-25`
+     - slice
+     - RTL of fc8911b (backlog report with a pace of 34 descriptors in 64 cycles) on the core of slice back end 24, new build folder on a new machine; routes clean at 54.1% (54.2% after the ECO), correlation 96.4%; SIGNOFF PASS, 28 checks
+     - +29.1 (extracted)
+     - 0
+     - +9.4 (FF, extracted)
+     - 0
+     - 0 router violations
+     - 53,878 cells routed, 54.2% of the core after the ECO
+
 .. toctree::
    :hidden:
 
@@ -564,3 +574,4 @@ overflow and DRC are blank until the stage that measures them has run.
    slice-backend-22
    slice-backend-23
    slice-backend-24
+   slice-backend-25

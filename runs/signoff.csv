@@ -1,19 +1,19 @@
 name,figure,value
 rte_slice,bench_single_desc_per_kcycle,700
-rte_slice,bench_spread_desc_per_kcycle,759
-rte_slice,cell_area_um2,8103.52
+rte_slice,bench_spread_desc_per_kcycle,760
+rte_slice,cell_area_um2,8106.77
 rte_slice,core_area_um2,21579.9
 rte_slice,die_area_um2,21697.8
-rte_slice,excepted_endpoints,9886
+rte_slice,excepted_endpoints,9938
 rte_slice,exceptions,8
-rte_slice,hold_slack_ns,0.009817
+rte_slice,hold_slack_ns,0.009472
 rte_slice,max_delays_ns,0.65
 rte_slice,period_ns,1.25
-rte_slice,power_mw,29.1532
-rte_slice,setup_slack_ns,0.019153
-rte_slice,synth_cells,52015
-rte_slice,timed_endpoints,59963
-rte_slice,wire_length_um,384744
+rte_slice,power_mw,29.1061
+rte_slice,setup_slack_ns,0.029102
+rte_slice,synth_cells,52186
+rte_slice,timed_endpoints,60041
+rte_slice,wire_length_um,396192
 rte_top,bench_single_desc_per_kcycle,714
 rte_top,bench_spread_desc_per_kcycle,760
 rte_top,cell_area_um2,7572.21

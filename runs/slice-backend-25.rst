@@ -88,3 +88,28 @@ random starts and from all ones; ``replay_end_alternating_contexts``
 carried 522 to 541 descriptors per 1,000 cycles on every port (its floor
 is 500). The final netlist was not there yet, so that run's verdict was a
 failure of the missing file.
+
+Sign-off
+--------
+
+``make -j 2 SIGNOFF_JOBS=6 THREADS=8 ROUTE_THREADS=8 TOP_THREADS=8
+TOP_ROUTE_THREADS=8 signoff-slice-level backend-top``, so
+``CORES=6 bash scripts/signoff.sh slice`` beside a top back end on this
+slice's views, which was stopped in its detailed routing once the slice's
+checks were nearly done, to give them the cores. The verdict (5,915 s)::
+
+    SIGNOFF PASS rte_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Gate-level simulation passed 24 of 24 items; ``replay_end_alternating_contexts``
+read 522 to 541 descriptors per 1,000 cycles on every port in the cases run
+of both netlists from the three random starts and from all ones. Setup
++29.1 ps and hold +9.5 ps at sign-off, 29.1 mW. The mutants check caught
+28 of 30 and 19 of 20 in control logic; its three survivors are those of
+slice back end 24 (``slc_find_first`` line 28, ``slc_record`` line 115 and
+``slc_ack`` line 331, one line lower for the new port). The figures are in
+``runs/signoff.csv``.
+
+The top back end on these views reached global route: setup -21.7 ps at SS
+on ``ahb_hresp`` alone (the test_mode bound, as in top back end 19), every
+other endpoint at +50.2 ps or more, hold +10.0 ps at FF. It has no record
+of its own.

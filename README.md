@@ -11,25 +11,25 @@ destination. It is built in ASAP7 at 800 MHz as four identical hardened slices
 The RTL on main mends the frozen design's shortfall on bursts to one slice,
 the merge's hold of a replaying context, the timer's parking of waiting
 expiries, its offers at any TICK and the order of its put-off flushes, and
-a replay start's wait for retire room in a slice fed beyond its rate (see
-*RTL freeze*), and is **not signed off**. Slice back end 24 laid it out on
-a core of 145.584 x 148.23 um: it routes clean, meets setup (+19.2 ps at
-SS) and hold (+9.8 ps at FF) on the flow's extraction, reads 96.8%
-correlation and fills its core to 54.1%. Its sign-off fails (**SIGNOFF FAIL**): gate-level simulation of the cases run at its second seed, on the synthesized and the final netlist, read 494 descriptors per 1,000 cycles on `an_` in `replay_end_alternating_contexts`, below that scenario's floor of 500, where the RTL bench of the backlog report alone had read 501 to 516 on seeds 1 to 8; DRC, LVS, timing, electrical, IR drop and the RTL bench passed (see `runs/slice-backend-24.rst`). No top is laid out
-on it yet: top back end 19 on its views was started and had not finished
-its global route when this was written. Slice back end 23 laid out the RTL
-before the last two mends on the core of 145.584 x 146.34 um (54.3%, 99.0%
-correlation) and failed its sign-off on one pin over its capacitance
-limit, which the ECO now repairs. The last layouts that are signed off
-(**SIGNOFF PASS**) are of the RTL of commit 23377a3, before the mends:
-slice back end 18, built from an empty build folder at commit e8844df, and
-top back end 17 on it, with the hold ECO on the top's `clk` inputs of
-commit 35af3fe. Every layout figure below comes from those runs unless it
+a replay start's wait for retire room in a slice fed beyond its rate, with
+a pace under which a slice reports no retire backlog (see *RTL freeze*).
+Slice back end 25 laid out the RTL of commit fc8911b on a core of
+145.584 x 148.23 um: it routes clean, meets setup (+29.1 ps at SS) and hold
+(+9.4 ps at FF) on the flow's extraction, reads 96.4% correlation and fills
+its core to 54.2%, and its sign-off gives **SIGNOFF PASS** (28 checks passed, gate-level simulation among them) (see
+`runs/slice-backend-25.rst`). The top is **not laid out** on it: a top back
+end on its views reached global route (setup -21.7 ps at SS on `ahb_hresp`
+alone, the test_mode bound, and hold +10.0 ps at FF) and was stopped in
+detailed routing, so `rte_top` is **not signed off** on the RTL on main.
+The last top that is signed off (**SIGNOFF PASS**) is top back end 17 with
+the hold ECO on the top's `clk` inputs of commit 35af3fe, on slice back end
+18, both of the RTL of commit 23377a3, before the mends. Every layout
+figure below comes from slice back end 18 and top back end 17 unless it
 names another.
 
 | Level | Last layout | Sign-off |
 |---|---|---|
-| `rte_slice` | slice back end 18 | **SIGNOFF PASS**, 28 checks passed: setup +12.6 ps at SS, hold +10.0 ps, 28.8 mW |
+| `rte_slice` | slice back end 25 (RTL of fc8911b) | **SIGNOFF PASS**, 28 checks passed: setup +29.1 ps at SS, hold +9.5 ps, 29.1 mW |
 | `rte_top` | top back end 17 with the `port_eco` stage, on slice back end 18 | **SIGNOFF PASS**, 29 checks passed: setup +25.4 ps at SS, hold +8.1 ps, 149.1 mW |
 
 No release has been made and `v1.0` is not tagged. The figures of every
@@ -249,13 +249,13 @@ These are open:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slice setup slack at SS | not negative at sign-off | +12.6 ps at sign-off in every mode, the reset bound included | slice back end 18 |
-| Slice hold slack | not negative at SS and FF | +10.0 ps at sign-off | slice back end 18 |
+| Slice setup slack at SS | not negative at sign-off | +29.1 ps at sign-off in every mode, the reset bound included | slice back end 25 |
+| Slice hold slack | not negative at SS and FF | +9.5 ps at sign-off | slice back end 25 |
 | Top setup slack at SS | not negative at sign-off | +25.4 ps at sign-off on the repaired, routed top | top back end 17 with `port_eco` |
 | Top hold slack | not negative at SS and FF | +8.1 ps at sign-off | top back end 17 with `port_eco` |
 | Slice and top global route | no overflow | 0 and 0 | slice back end 17, top back end 15 |
 | Detailed route | no violation | slice 1 after seven passes and 0 after its ECO; top 6 after eight passes and 0 after the ECO's route of every net | slice back end 17, top back end 15 |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed | slice back end 18 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed | slice back end 25 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 passed | top back end 17 with `port_eco` |
 | New descriptor, `sch_` to `pe_`, empty queue | at most 9 cycles | 4 cycles by design; the bench checks the bound on every watched descriptor and saw no miss | bench runs of the sign-off runs |
 | After a NACK, nothing of its context enters the egress queue later than | 6 cycles | 3 cycles by design; the reference model checks the bound on every NACK and saw no miss | bench runs of the sign-off runs |
@@ -263,18 +263,18 @@ These are open:
 | Bursts to one slice | at least 744 descriptors per 1,000 cycles | 759 to 761 on `sch_` and 760 to 773 on the other ports on seeds 1 to 8, 0 replayed; 227 to 242 before the mend | bench run `burst_slice` at commit fc8911b |
 | One destination | at least 500 descriptors per 1,000 cycles | 714 on every port, 0 replayed; 700 on the RTL on main | bench run `single` at commit 28d8699; at commit fc8911b |
 | Coverage | 90% of lines and of branches | slice 99.40% and 99.41%, top 99.26% and 99.07% | slice back end 10; top sign-off at commit 84a8f10 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30 and 19 of 20 (RTL of 23377a3); top 28 of 30 and 17 of 20 on the RTL of commit 2db31aa, one survivor since caught by a new scenario | slice back end 18 (bench of e8844df); top: `signoff run --only mutants` at commit 2db31aa |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30 and 19 of 20 (RTL of fc8911b, slice back end 25); top 28 of 30 and 17 of 20 on the RTL of commit 2db31aa, one survivor since caught by a new scenario | slice back end 25; top: `signoff run --only mutants` at commit 2db31aa |
 | Slice cells | about 24,000 | 50,802 synthesized, 48,433 placed, 51,019 routed | slice back end 10 |
 | Top's own cells | about 16,000 | 44,995 synthesized, 44,154 placed, 47,941 at global route; 49,152 in the last routed top | top back end 7; top back end 4 |
 | Placed cells, four slices and the top | about 112,000 | 237,886 (4 x 48,433 + 44,154) | slice back end 10, top back end 7 |
 | SLVT share | at most 28% | slice 12.6% routed (`scripts/slvt_share.py`), top 14.9% after placement | slice back end 10, top back end 4 |
-| Slice utilization, routed | 54% | 53.9% of the 143 x 145 um core (RTL of 23377a3); 53.8% of the 145 x 145 um core (RTL of 2db31aa); **54.52%, a miss,** and 54.3% of the 145 x 146 um cores (RTL of 89e5437); 54.1% of the 146 x 148 um core on the RTL on main | slice back ends 18, 20, 22 and 23; slice back end 24 |
+| Slice utilization, routed | 54% | 53.9% of the 143 x 145 um core (RTL of 23377a3); 53.8% of the 145 x 145 um core (RTL of 2db31aa); **54.52%, a miss,** and 54.3% of the 145 x 146 um cores (RTL of 89e5437); 54.1% of the 146 x 148 um core on the RTL of c013aaa and 2d0f354, and 54.2% on the RTL on main | slice back ends 18, 20, 22 and 23; slice back ends 24 and 25 |
 | Channels between slices | at most 12 um | 10.368 and 10.8 um | top back end 3 |
 | Monitor keep-out | about 7% of the top outline | 7.03% | top back end 3 |
 | Scan shift through every chain | every chain passes | slice 10 of 10 and top 50 of 50 through the slices, on the final netlists | `make scan-shift-slice`, `make scan-shift-top` (slice back end 18, top back end 17 with `port_eco`) |
 | Clock slew | at most 60 ps | slice 43.1 ps at TT, 0 of 9,487 pins over; top 46.8 ps at TT, 0 of 8,645 pins over | slice back end 18, top back end 17 with `port_eco` (sign-off) |
 | Static IR drop | slice 1.0%, top 1.5%, both 2.5% | slice 0.75% (VDD) and 0.26% (VSS); top 1.15% (VDD) and 1.20% (VSS); added, 1.90% and 1.46%; estimates, since the SRAMs' power rests on their typical views and each slice's power on its sign-off figure | slice back end 18, top back end 17 with `port_eco` (sign-off) |
-| Pre-route to extracted slack | within 25 ps on 90% of 1,000 endpoints | slice 95.0% (global route 2.0 ps pessimistic on the mean), top 98.5% (1.2 ps pessimistic; 80.9% in top back end 15), on the flow's extractions | slice back end 18, top back end 17; on the RTL on main the slice read 76.9% and the top 47.6%, misses (slice back end 20, top back end 18), and the slice 98.8% with the fanout bound of bf43b47 (slice trial 22, stopped before its ECO) and 96.8% in slice back end 24 |
+| Pre-route to extracted slack | within 25 ps on 90% of 1,000 endpoints | slice 95.0% (global route 2.0 ps pessimistic on the mean), top 98.5% (1.2 ps pessimistic; 80.9% in top back end 15), on the flow's extractions | slice back end 18, top back end 17; on the RTL on main the slice read 76.9% and the top 47.6%, misses (slice back end 20, top back end 18), and the slice 98.8% with the fanout bound of bf43b47 (slice trial 22, stopped before its ECO) 96.8% in slice back end 24 and 96.4% in slice back end 25 |
 | Flat timing across the hierarchy | no negative slack; views within 25 ps of it | setup +12.6 ps and hold +3.8 ps at SS, hold +1.4 ps at FF; the views read each clock's worst setup 12.9 ps better and hold 14.1 ps better at SS, and paths from the top's registers into the slices up to 57.0 ps better in setup where both read over 500 ps | `scripts/flat_timing.sh`, top back end 17 with `port_eco` on slice back end 18 |
 
 The throughput figures are measured as the specification's *Throughput*
