@@ -152,12 +152,12 @@ TOP_ECO_LONG_NETS = 1
 eco-top: $(TOP)/eco.odb
 
 $(TOP)/eco_route.sum: $(TOP)/route.sum FORCE
-	$(call stamp,$(TOP)/route.sum $(TOP_BACKEND_SCRIPTS) $(ECO_ROUTE_SCRIPTS) $(TOP_SDC_FILES),$(TOP_SDC_FILES) $(TOP_ROUTE_THREADS) $(TOP_ECO_ROUTE) $(TOP_ECO_LONG_NETS))
+	$(call stamp,$(TOP)/route.sum $(TOP_BACKEND_SCRIPTS) $(ECO_ROUTE_SCRIPTS) flow/top/eco.tcl $(TOP_SDC_FILES),$(TOP_SDC_FILES) $(TOP_ROUTE_THREADS) $(TOP_ECO_ROUTE) $(TOP_ECO_LONG_NETS))
 
 $(TOP)/eco_routed.odb: $(TOP)/eco_route.sum $(TOP)/route.odb
 	$(TOP_ENV) ROUTED_DB=$(TOP)/route.odb SPEF=$(TOP)/route.spef $(TOP_OPENROAD) flow/extract.tcl 2>&1 | tee $(TOP)/logs/eco_extract.log
 	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) SPEF=$(TOP)/route.spef ECO_ROUTE=$(TOP_ECO_ROUTE) ECO_LONG_NETS=$(TOP_ECO_LONG_NETS) \
-	  $(TIMED) openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/eco.tcl 2>&1 | tee $(TOP)/logs/eco.log
+	  $(TIMED) openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/top/eco.tcl 2>&1 | tee $(TOP)/logs/eco.log
 
 # The ECO's second stage: cleanup rounds, fill and extraction
 $(TOP)/eco.sum: $(TOP)/eco_route.sum FORCE

@@ -90,19 +90,46 @@ if [ "$PART" = top ]; then
   read -r passed failed open_items slice_failures < "$OUT/slice.result"
   failures=(${slice_failures:-})
 fi
+# Project checks that signoff does not make, beside the top's level
+#
+# They read only the finished databases, so they run in a subshell of their
+# own and hand back their counts through a file.
+rm -f "$OUT/checks.result"
+(
+  passed=0
+  failed=0
+  open_items=0
+  failures=()
+  step four_state bash scripts/four_state.sh
+  step scan_shift_slice make scan-shift-slice
+  step scan_shift_top make scan-shift-top
+  step flat_timing make flat-timing
+  step correlation_slice python3 scripts/correlation.py build/rte_slice/reports/correlation_endpoints.tsv
+  step correlation_top python3 scripts/correlation.py build/rte_top/reports/correlation_endpoints.tsv
+  step slvt_slice python3 scripts/slvt_share.py build/rte_slice/final/rte_slice.v
+  step slvt_top python3 scripts/slvt_share.py build/rte_top/final/rte_top.v
+  step floorplan_slice openroad -python -no_splash -exit scripts/check_floorplan.py rte_slice build/rte_slice/final/rte_slice.odb
+  step floorplan_top openroad -python -no_splash -exit scripts/check_floorplan.py rte_top build/rte_top/final/rte_top.odb
+  echo "$passed $failed $open_items ${failures[*]:-}" > "$OUT/checks.result"
+) > "$OUT/checks.out" 2>&1 &
+checks_job=$!
+
 level rte_top
 
-# Project checks that signoff does not make
-step four_state bash scripts/four_state.sh
-step scan_shift_slice make scan-shift-slice
-step scan_shift_top make scan-shift-top
-step flat_timing make flat-timing
-step correlation_slice python3 scripts/correlation.py build/rte_slice/reports/correlation_endpoints.tsv
-step correlation_top python3 scripts/correlation.py build/rte_top/reports/correlation_endpoints.tsv
-step slvt_slice python3 scripts/slvt_share.py build/rte_slice/final/rte_slice.v
-step slvt_top python3 scripts/slvt_share.py build/rte_top/final/rte_top.v
-step floorplan_slice openroad -python -no_splash -exit scripts/check_floorplan.py rte_slice build/rte_slice/final/rte_slice.odb
-step floorplan_top openroad -python -no_splash -exit scripts/check_floorplan.py rte_top build/rte_top/final/rte_top.odb
+# Collect the project checks
+wait "$checks_job"
+cat "$OUT/checks.out"
+checks_passed=0
+checks_failed=1
+checks_open=0
+checks_failures=project_checks
+if [ -s "$OUT/checks.result" ]; then
+  read -r checks_passed checks_failed checks_open checks_failures < "$OUT/checks.result"
+fi
+passed=$((passed + checks_passed))
+failed=$((failed + checks_failed))
+open_items=$((open_items + checks_open))
+failures+=(${checks_failures:-})
 
 echo "signoff: failed steps: ${failures[*]:-none}; open items on the pending list: $open_items"
 echo "$passed passed, $failed failed, $open_items open"
