@@ -238,7 +238,11 @@ a change after it:
      - Reads the routed database and its extraction, buffers long and slow
        nets, repairs slew, setup and hold, legalizes the new cells and
        routes the changed nets again (every net at the top), then writes
-       the routed database and the router's count.
+       the routed database and the router's count. The top runs it through
+       ``flow/top/eco.tcl``, whose setup repair removes no buffers, because
+       that move asks the global router for the route of a net that
+       already has wires and stopped the stage with GRT-0703 (top back end
+       20).
    * - ``eco.odb`` (``flow/eco_finish.tcl``)
      - Routes the nets of the last violations again in up to three cleanup
        rounds (``flow/route_cleanup.tcl``), checks antennas, fills, writes

@@ -11,8 +11,9 @@ end 18's views. The RTL on the main branch mends further defects. Its
 slice layout of slice back end 25 meets setup and hold on the flow's
 extraction, the correlation target (96.4%) and the utilization target
 (54.2%) on a core of 145.584 x 148.23 um in the same die, and its sign-off
-passes (SIGNOFF PASS, 28 checks). No top is laid out on it yet, so the top
-is not signed off on that RTL. Figures on a path through an SRAM rest on the SRAMs'
+passes (SIGNOFF PASS, 28 checks). Top back end 20 lays the top out on its
+views and has not reached its GDS, so the top is not signed off on that
+RTL. Figures on a path through an SRAM rest on the SRAMs'
 typical-only views and are estimates, and so is every power and IR figure.
 
 Hand-off views
@@ -473,10 +474,12 @@ Open items
      - The slice is laid out on the RTL of commit fc8911b (0 routing
        violations, setup +29.1 ps and hold +9.4 ps on the flow's
        extraction, correlation 96.4%, 54.2% of its core); its sign-off
-       gives SIGNOFF PASS (28 checks). The top is not laid out on it: a top back end
-       on its views was stopped in detailed routing. The last top sign-off
-       (SIGNOFF PASS, 29 checks) is of the RTL of commit 23377a3.
-     - slice back end 25; top back end 17 with ``port_eco``
+       gives SIGNOFF PASS (28 checks). Top back end 20 on its views
+       routes, and its ECO's first stage routes every net again to 0
+       violations; its later stages and sign-off have not run to the end.
+       The last top sign-off (SIGNOFF PASS, 29 checks) is of the RTL of
+       commit 23377a3.
+     - slice back end 25; top back end 20; top back end 17 with ``port_eco``
    * - top routing held to M7
      - Done: no net above M7, and no routing violation, at sign-off
      - top back end 17 with ``port_eco``

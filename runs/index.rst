@@ -524,6 +524,16 @@ overflow and DRC are blank until the stage that measures them has run.
      - 0 router violations
      - 53,878 cells routed, 54.2% of the core after the ECO
 
+   * - :doc:`top-backend-20`
+     - top
+     - RTL of fc8911b on slice back end 25's views; the ECO's first stage stopped with GRT-0703 in buffer removal, then ran without it and routed every net to 0 violations; correlation 99.2% at the route's extraction; later ECO stages and sign-off not finished
+     - -19.3 (the flow's test_mode bound, which sign-off does not time; after the ECO's first stage)
+     - -19.3
+     - +8.5 (FF, extracted)
+     - 0
+     - 0 router violations
+     - 55,765 cells routed, 79.6% of the core with the slices
+
 .. toctree::
    :hidden:
 
@@ -575,3 +585,4 @@ overflow and DRC are blank until the stage that measures them has run.
    slice-backend-23
    slice-backend-24
    slice-backend-25
+   top-backend-20

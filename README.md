@@ -17,10 +17,14 @@ Slice back end 25 laid out the RTL of commit fc8911b on a core of
 145.584 x 148.23 um: it routes clean, meets setup (+29.1 ps at SS) and hold
 (+9.4 ps at FF) on the flow's extraction, reads 96.4% correlation and fills
 its core to 54.2%, and its sign-off gives **SIGNOFF PASS** (28 checks passed, gate-level simulation among them) (see
-`runs/slice-backend-25.rst`). The top is **not laid out** on it: a top back
-end on its views reached global route (setup -21.7 ps at SS on `ahb_hresp`
-alone, the test_mode bound, and hold +10.0 ps at FF) and was stopped in
-detailed routing, so `rte_top` is **not signed off** on the RTL on main.
+`runs/slice-backend-25.rst`). Top back end 20 lays the top out on its
+views (see `runs/top-backend-20.rst`). It routes with 6 violations left
+for its ECO, whose first stage routes every net again to 0 violations
+with hold +10.0 ps at FF on its estimate. The flow's own bound from
+`test_mode` to `ahb_hresp` stays 19.3 ps short, a path that sign-off does
+not time since it holds `test_mode` constant in every mode. The ECO's
+later stages, the GDS and the top's sign-off have not run to the end, so
+`rte_top` is **not signed off** on the RTL on main.
 The last top that is signed off (**SIGNOFF PASS**) is top back end 17 with
 the hold ECO on the top's `clk` inputs of commit 35af3fe, on slice back end
 18, both of the RTL of commit 23377a3, before the mends. Every layout
@@ -109,8 +113,23 @@ These are open:
   net above 40 loads; slice trial 22 on that bound read 98.8% at 54.3%
   routed utilization, and its top trial on the views of slice back end 20
   92.4% (both counted before their ECOs), and slice back ends 22, 23 and
-  24, laid out to the end with it, 95.6%, 99.0% and 96.8%. No top has been
-  laid out to the end with it.
+  24, laid out to the end with it, 95.6%, 99.0% and 96.8%. Top back end 20,
+  on slice back end 25's views, read 99.2% at the extraction of its route,
+  and has not been laid out to the end.
+- **A CRC NACK's replay waits for the retire walks queued ahead of it.**
+  A slice keeps its retire jobs in a first-in first-out queue of three and
+  takes a NACK only with retire room, so a NACK's retire walk, and the
+  replay start after it, wait for every acknowledged descriptor whose walk
+  was queued first. With 400 descriptors of one context acknowledged in one
+  ACK and a CRC NACK of another context of the slice one cycle later, the
+  replay starts 582 cycles after the NACK. Contexts fed in turn in bursts
+  of about 500 cycles after 1,500 idle ones, with a CRC NACK 200 cycles
+  into each burst, start it 75 to 115 cycles after the NACK (seeds 1 to
+  39), because after idle time the backlog report's lead sits at its floor
+  of -64 and lets the slice take 64 descriptors beyond its pace before it
+  reports a backlog. These are RTL bench runs of trial scenarios that main
+  does not hold, against the few tens of cycles of the specification's
+  *Replay order*.
 - **Other contexts wait a few cycles on `sch_` beside a held replay.**
   While the merge holds a walked context's descriptor, `sch_` takes nothing
   until the merge has taken two replay heads of its slice. Beside a
