@@ -65,7 +65,14 @@ Synthesis gave 49,619 cells of the top's own logic (9,520.5 um2).
      - -19.3
      - +29.0 (SS), +8.5 (FF)
      - 4 pins over the slew or capacitance limit; 11 nets over 288 ps
-       buffered halfway, 22 nets routed again
+       buffered halfway, 22 nets routed again (757, 147, 151, 4 and 0
+       violations), then 0 pins over; ``check_antennas`` clean; 4,736 s
+       for the stage
+   * - ``port_eco``
+     - -19.3
+     - +29.0 (SS), +8.5 (FF)
+     - hold from the 146 ``clk`` inputs 15.1 ps with the margin of 41 ps,
+       so the database is left as it is; 147 s
 
 Every setup miss above is the flow's bound of one core cycle from the
 ``test_mode`` input to ``ahb_hresp``, which the flow's SDC sets so that
@@ -115,21 +122,21 @@ the routed database, each from the same point of the stage:
 ``-skip_buffer_removal`` on setup repair. The flow's bound stays missed by
 19.8 ps, and no target changed.
 
-Not finished
-------------
+Sign-off
+--------
 
-The ECO's second stage was routing those 22 nets, and the ``port_eco``
-stage, the GDS, the views and the top's sign-off had not run, when this
-record was committed. ``make backend-top`` with the same thread counts
-goes on from the last database that the build folder holds.
+``CORES=12 bash scripts/signoff.sh top`` started on this layout once
+``make backend-top`` had written the GDS, with the slice's outcome from
+slice back end 25's sign-off. It had not ended when this record was
+committed.
 
 Correlation
 -----------
 
-The 1,000 worst setup endpoints on the extraction of the route against
-their global-route slack, compared as ``flow/finish.tcl`` does: 992 within
-25 ps (99.2%, 90% needed), the global route 6.1 ps pessimistic on the
-mean, 58.6 ps apart at most.
+The finish stage compares the 1,000 worst setup endpoints on the
+extraction of the route with their global-route slack::
+
+    correlation: 992 of 1000 worst setup endpoints within 25 ps (99.2%, 90% needed), mean global route minus extracted -6.1 ps, 0 endpoints without a global-route slack
 
 Stage times
 -----------
@@ -137,10 +144,8 @@ Stage times
 From ``build/stage_times.txt`` (wall seconds; 8 threads, 12 for the route
 and the ECO): synthesis 113, floorplan 22, grid 121, global placement 616,
 placement 288, clock tree 914, global route 1,562, route 6,690, the
-ECO's extraction 57 and its first stage 6,966.
-
-The picture is of the route stage's database, before the ECO, drawn by
-``flow/top/image.py`` from the DEF that the route stage wrote.
+ECO's extraction 57, its first stage 6,966 and its second 4,736,
+``port_eco`` 147, the final extraction 188 and the GDS 44.
 
 .. image:: images/top_route_20.png
    :width: 400

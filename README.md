@@ -18,13 +18,13 @@ Slice back end 25 laid out the RTL of commit fc8911b on a core of
 (+9.4 ps at FF) on the flow's extraction, reads 96.4% correlation and fills
 its core to 54.2%, and its sign-off gives **SIGNOFF PASS** (28 checks passed, gate-level simulation among them) (see
 `runs/slice-backend-25.rst`). Top back end 20 lays the top out on its
-views (see `runs/top-backend-20.rst`). It routes with 6 violations left
-for its ECO, whose first stage routes every net again to 0 violations
-with hold +10.0 ps at FF on its estimate. The flow's own bound from
+views to GDS (see `runs/top-backend-20.rst`): its ECO routes every net to
+0 violations, and the final extraction reads hold +8.5 ps at FF, no slew
+or capacitance violation and 99.2% correlation. The flow's own bound from
 `test_mode` to `ahb_hresp` stays 19.3 ps short, a path that sign-off does
-not time since it holds `test_mode` constant in every mode. The ECO's
-later stages, the GDS and the top's sign-off have not run to the end, so
-`rte_top` is **not signed off** on the RTL on main.
+not time since it holds `test_mode` constant in every mode. The top's
+sign-off on this layout has not ended, so `rte_top` is **not signed off**
+on the RTL on main.
 The last top that is signed off (**SIGNOFF PASS**) is top back end 17 with
 the hold ECO on the top's `clk` inputs of commit 35af3fe, on slice back end
 18, both of the RTL of commit 23377a3, before the mends. Every layout
