@@ -12,8 +12,8 @@ slice layout of slice back end 25 meets setup and hold on the flow's
 extraction, the correlation target (96.4%) and the utilization target
 (54.2%) on a core of 145.584 x 148.23 um in the same die, and its sign-off
 passes (SIGNOFF PASS, 28 checks). Top back end 20 lays the top out on its
-views to GDS, and its sign-off has not ended, so the top is not signed off
-on that RTL. Figures on a path through an SRAM rest on the SRAMs'
+views to GDS, and its sign-off fails on clock slew and port skew alone, so
+the top is not signed off on that RTL. Figures on a path through an SRAM rest on the SRAMs'
 typical-only views and are estimates, and so is every power and IR figure.
 
 Hand-off views
@@ -476,7 +476,9 @@ Open items
        extraction, correlation 96.4%, 54.2% of its core); its sign-off
        gives SIGNOFF PASS (28 checks). Top back end 20 lays the top out on
        its views to GDS (0 routing violations, hold +8.5 ps at FF on the
-       flow's extraction); its sign-off has not ended.
+       flow's extraction); its sign-off fails on clock slew (70.4 ps at TT
+       against 60) and port skew (142.9 ps at SS against 62.5), and passes
+       every other check.
        The last top sign-off (SIGNOFF PASS, 29 checks) is of the RTL of
        commit 23377a3.
      - slice back end 25; top back end 20; top back end 17 with ``port_eco``

@@ -526,7 +526,7 @@ overflow and DRC are blank until the stage that measures them has run.
 
    * - :doc:`top-backend-20`
      - top
-     - RTL of fc8911b on slice back end 25's views, to GDS; the ECO's first stage stopped with GRT-0703 in buffer removal, then ran without it and routed every net to 0 violations; correlation 99.2%
+     - RTL of fc8911b on slice back end 25's views, to GDS; the ECO's first stage stopped with GRT-0703 in buffer removal, then ran without it and routed every net to 0 violations; correlation 99.2%; sign-off fails on clock slew and port skew alone
      - -19.3 (the flow's test_mode bound, which sign-off does not time; final extraction)
      - -19.3
      - +8.5 (FF, extracted)

@@ -125,10 +125,58 @@ the routed database, each from the same point of the stage:
 Sign-off
 --------
 
-``CORES=12 bash scripts/signoff.sh top`` started on this layout once
-``make backend-top`` had written the GDS, with the slice's outcome from
-slice back end 25's sign-off. It had not ended when this record was
-committed.
+``CORES=12 bash scripts/signoff.sh top`` on this layout, with the slice's
+outcome from slice back end 25's sign-off. The project's checks ran beside
+the level for the first time. The level's lines::
+
+    PASS  bench        16 of 16 items passed, 2438 s
+    PASS  electrical   19 of 19 items passed, 2929 s
+    PASS  slack        66 of 66 items passed, 2932 s
+    PASS  gatesim      24 of 24 items passed, 3502 s
+    FAIL  clocks       18 of 24 items passed, 3676 s
+    PASS  drc          3 of 3 items passed, 4561 s
+    PASS  mutants      2 of 2 items passed, 4764 s
+    figures: bench_spread_desc_per_kcycle=760 bench_single_desc_per_kcycle=700 synth_cells=49613 die_area_um2=1.2505e+05 core_area_um2=1.2375e+05 cell_area_um2=8742.6 wire_length_um=6.3297e+05 power_mw=150.49 period_ns=1.25 setup_slack_ns=0.024132 hold_slack_ns=0.00847 timed_endpoints=65119 exceptions=14 excepted_endpoints=7920 max_delays_ns=3.75
+    SIGNOFF FAIL rte_top (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+The two clock misses, read in an STA of the layout at SS without the
+derates:
+
+- ``u_egress.pending_index[6]_reg`` and nine other registers hang on
+  ``clknet_leaf_184_clk_regs``, one BUFx8 with 12 loads and 56 fF. The tree
+  stage hung both SRAMs' clock pins on that net (``clock: hung
+  u_egress.gen_bank[0].u_bank.u_ram/clk on clknet_leaf_184_clk_regs``),
+  and their pins are most of its load.
+- ``u_ackdisp.gen_row[28].stored_data[12]_reg`` and three others sit behind
+  the row's clock gate, whose branch leaves ``clkbuf_1_0_0_clk`` through 29
+  delay buffers (``delaybuf_7_clk`` to ``delaybuf_35_clk``) that the tree
+  builder added. They are clocked at 658 ps, the register that drives
+  them at 584 ps.
+
+Both stand in ``signoff/pending`` with their figures. Top back end 17
+passed both items. Both need a change to the tree stage or a scripted ECO
+of the tree on the routed database, and neither has been tried.
+
+The level took 4,764 s on 12 cores and reads setup +24.1 ps, hold +8.5 ps
+and 150.5 mW. The two pending rows were written while it ran, so it reads
+FAIL, not OPEN. The mutants check left six survivors. ``rte_merge`` line 91
+and ``slc_bank`` line 146 stand from earlier draws with the README's
+arguments. ``rte_slice`` line 316 (``rec_taken`` stuck at 1, in slice 3),
+``slc_record`` line 118, ``slc_timer`` line 296 and ``slc_timer`` line 241
+have neither a test nor an argument yet. The project's checks, beside the level::
+
+    signoff: PASS four_state (109 s)
+    signoff: PASS scan_shift_slice (150 s)
+    signoff: PASS scan_shift_top (790 s)
+    signoff: PASS flat_timing (2822 s)
+    signoff: PASS correlation_slice (0 s)
+    signoff: PASS correlation_top (0 s)
+    signoff: PASS slvt_slice (2 s)
+    signoff: PASS slvt_top (2 s)
+    signoff: PASS floorplan_slice (44 s)
+    signoff: PASS floorplan_top (72 s)
+    signoff: failed steps: level_rte_top; open items on the pending list: 0
+    11 passed, 1 failed, 0 open
 
 Correlation
 -----------

@@ -22,9 +22,15 @@ views to GDS (see `runs/top-backend-20.rst`): its ECO routes every net to
 0 violations, and the final extraction reads hold +8.5 ps at FF, no slew
 or capacitance violation and 99.2% correlation. The flow's own bound from
 `test_mode` to `ahb_hresp` stays 19.3 ps short, a path that sign-off does
-not time since it holds `test_mode` constant in every mode. The top's
-sign-off on this layout has not ended, so `rte_top` is **not signed off**
-on the RTL on main.
+not time since it holds `test_mode` constant in every mode. Its
+sign-off fails only on clocks: 10 clock pins over the 60 ps slew limit at
+TT (70.4 ps, a leaf buffer that also drives both SRAMs' clock pins) and 4
+port registers up to 142.9 ps from the mean clock arrival at SS (behind a
+clock gate of `u_ackdisp` whose branch leaves the root through 29 delay
+buffers). Both stand in `signoff/pending`. Every other check of the level
+(setup +24.1 ps, hold +8.5 ps, 150.5 mW) and every project check passes, flat timing among them (setup +24.1 ps and
+hold +19.3 ps at SS, hold +8.5 ps at FF), so `rte_top` is **not signed
+off** on the RTL on main.
 The last top that is signed off (**SIGNOFF PASS**) is top back end 17 with
 the hold ECO on the top's `clk` inputs of commit 35af3fe, on slice back end
 18, both of the RTL of commit 23377a3, before the mends. Every layout
