@@ -22,7 +22,7 @@ views to GDS (see `runs/top-backend-20.rst`): its ECO routes every net to
 0 violations, and the final extraction reads hold +8.5 ps at FF, no slew
 or capacitance violation and 99.2% correlation. The flow's own bound from
 `test_mode` to `ahb_hresp` stays 19.3 ps short, a path that sign-off does
-not time since it holds `test_mode` constant in every mode. Its
+not time since it holds `test_mode` constant in every mode. The top's
 sign-off fails only on clocks: 10 clock pins over the 60 ps slew limit at
 TT (70.4 ps, a leaf buffer that also drives both SRAMs' clock pins) and 4
 port registers up to 142.9 ps from the mean clock arrival at SS (behind a
